@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements
+and the plan, and who worked concrete cases through it. A second reading of the plan
+followed. Each finding below was checked against the plan and the kit, and the plan
+was corrected without easing a requirement. The tests and runs named in the last
+column are those of the testbench (tb/) and of the flow (runs/).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The uncorrectable status needs the root count over all 544 positions. It is
+       ready about 63 cycles after a group's first flit, so flagging the first flit
+       would need about 185 cycles of latency.
+     - The status travels with the codeword's last beat and is given on the group's
+       last flit, which carries its last data symbols. Earlier flits carry no
+       status.
+     - Bench run ``uncorrectable`` (16 errors, Lambda with roots outside positions
+       0 to 543, aborted group): flags on exactly the last flit, latency unchanged.
+   * - R2
+     - high
+     - A 64-entry ring that stores the AM and has a write-to-read delay holds only
+       about 61 beats of skew.
+     - No AM row, a marker bit on the first data beat, the read starts from the
+       latest lane's input register, and a four-entry register extension gives 68
+       entries. Skew above 64 is an alignment error.
+     - Bench run ``skew``: 64 beats with opposite gap phases (no loss), 65 beats
+       (error counted, no corrupt flit).
+   * - R3
+     - high
+     - With synchronous resets and gates that open only on valid, a gated register
+       sees no edge during reset, so a stale ``out_valid`` or a half-searched
+       codeword survives it.
+     - Every gate enable ORs in the reset, SRAM enables are held low in reset, and
+       each reset's minimum length is derived from the chain it must clear.
+     - Four-state reset simulation; bench run ``resets`` (minimum lengths, alone
+       and together, mid-traffic, random start, access in the first cycle after).
+   * - R4
+     - high
+     - A root gate that follows only the input valid strands the last codeword
+       inside the partition when traffic stops.
+     - The root enable is ``enable`` OR the partition's busy flag OR reset, and a
+       decoder outputs a codeword's 68 beats back to back once its solver result is
+       ready.
+     - Bench run ``idle``: every flit of the last group arrives before idle, and
+       the idle power window starts after the drain.
+   * - R5
+     - high
+     - In ``mbist`` the functional enables are 0, so the partition BIST and its
+       macros get no clock.
+     - ``mbist_en`` is ORed into every gate in front of a macro or a BIST
+       controller and drives each partition's ``enable``. The RAM wrappers select
+       the BIST's port while it runs.
+     - Bench runs ``mbist`` (pass) and ``mbist_fault`` (a stuck bit in a RAM model
+       reported as a fail); BIST on the final netlists.
+   * - R6
+     - high
+     - A checkerboard 50 um bump array gives each rail about one bump per 5,000 um2,
+       so a top share of 1.8% was out of reach with a stock mesh.
+     - The split is 0.4% in a partition and 2.0% at the top (2.4% at full load,
+       3% at 1.25 times), with a dense M8 and M9 mesh and every strap under a pad as
+       a feed point.
+     - Early IR run on the first placed top; ``signoff`` ir at both levels.
+   * - R7
+     - medium
+     - A root-gate enable register clocked ahead of the tree is a port register
+       about 250 ps early, which fails the port-register skew check.
+     - The enable register is an ordinary balanced leaf beside the gate, and its
+       path to the gate comes straight from it.
+     - ``signoff`` clocks at the partition; the enable-to-gate path in the placed
+       timing record.
+   * - R8
+     - medium
+     - The solver loop estimate used SLVT delays and a five-level tree. With six
+       XOR levels it is about 700 ps in RVT, and an all-SLVT solver alone would use
+       the whole SLVT cap.
+     - The loop is budgeted in LVT (about 530 ps with derate), SLVT only for repair.
+     - Placed timing of the solver loop at SS; SLVT share script at each level.
+   * - R9
+     - medium
+     - The throughput figure as first defined read 19 at line rate and 18 with the
+       AM bubble, failing a correct design.
+     - The workload holds every ``lane_valid`` high except on AM beats, and the
+       figure spans ``3M`` groups less the AM cycles, over ``12M`` codewords,
+       rounded up.
+     - Bench run ``workload`` (``FIGURE codeword_interval_cycles``) and its loss
+       check.
+   * - R10
+     - medium
+     - The latency table assumed valid in every cycle. At line rate a codeword takes
+       about 72 cycles to arrive, which eats about 5 cycles of margin.
+     - The design aims at 121 cycles at full rate, and the bench checks 130 in every
+       full-width run, gaps included.
+     - Latency assertion in bench run ``line_rate``; ``FIGURE latency_cycles`` in
+       ``workload``.
+   * - R11
+     - medium
+     - About 110 cycles of codewords decode after a map switch. Mapped back with the
+       new map, a retired lane's corrections are charged to healthy lanes.
+     - An epoch tag travels with each codeword through the partition, and lane
+       health charges corrections with that epoch's map and the gearbox phase
+       rebuilt from the group and beat index, only for correctable codewords.
+     - Bench run ``retire``: a failing lane retired under full load, no healthy
+       lane flagged.
+   * - R12
+     - medium
+     - Choosing the parallelism nearest 68,000 cells picks 4 whenever 8 synthesizes
+       above about 88,000, and at 4 the throughput and latency targets fail.
+     - Keep 8. Use 4 only above about 110,000 synthesized cells a partition, and
+       correct the planned size to the measured count otherwise.
+     - First synthesis at both settings, recorded in runs/.
+   * - R13
+     - low
+     - The keep-out was given by its centre 8 um above the south edge, which put
+       7 um of it outside the die.
+     - The keep-out is a box whose lower edge lies 8 um above the south edge, with
+       its centre at 60% of the width.
+     - Floorplan check script.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The AM lies outside the RS code and is damaged with a probability of about
+       20% per lane at full error load. A switch from four lanes to three with a
+       damaged width on one lane makes that lane expect its next AM at the wrong
+       beat, and a crossbar that used its copy would scramble the epoch.
+     - The AM carries four copies of a checked field word and a three-of-four
+       pattern. A field decodes only when two good copies agree. The port combines
+       the locked lanes' fields into one map, which sets every lane's AM spacing and
+       the crossbar. With no decodable copy the previous map is kept and counted.
+     - Bench runs with damaged AM symbols in ``retire`` and ``three_lanes``;
+       Murphi message model.
+   * - S2
+     - high
+     - A decoder that outputs at its input cadence overflows its 128-entry buffer
+       when two lanes return to four, and never drains when the lanes stop.
+     - Once a solver result is ready, the decoder reads, corrects and outputs the
+       codeword's 68 beats in consecutive cycles at every width. At most 109 entries
+       are then in use.
+     - Bench run ``retire`` (lanes added back under load); partition unit bench
+       with gappy input.
+   * - S3
+     - high
+     - A lane that stops in the middle of a group leaves the decoders with a partial
+       codeword: kept, it shifts every later codeword; dropped, the group is lost
+       without a flag; and if all lanes stop the busy flag never falls.
+     - A mapped lane that loses lock (16 cycles without valid, overflow, missed AMs)
+       stops the read. The top completes the open group with zero beats marked
+       ``in_abort``, which forces the uncorrectable status, and resumes at the next
+       readable epoch.
+     - Bench run ``uncorrectable`` (lane stopped mid-group).
+   * - S4
+     - medium
+     - The flushed last flit mixed fill with data and nothing marked it, and the
+       rotator's offset after a restart broke the user's group count.
+     - Every group ends with its own flit, ``flit_last``, holding the last 8 data
+       symbols and zeros: 65 flits per 68 cycles, no rotator and no flush.
+     - Every bench run checks ``flit_last`` and the data of the last flit.
+   * - S5
+     - medium
+     - A reset of one clock domain alone was not defined: after a core reset the
+       core could restart with the reset ``M`` while the ring register reads 4, and
+       a ring read of a core value in flight could wait forever.
+     - The ring domain sends its configuration to the core continuously, so a core
+       reset keeps the written values. A snapshot or clear cut by a core reset ends
+       with an error status. A ring reset returns the ring registers to their reset
+       values, which the core then receives like any write.
+     - Bench run ``resets`` (``M`` = 2 kept over a core reset, core reset in each
+       cycle of a snapshot).
+   * - S6
+     - medium
+     - The plan put the status on beat 64, but Chien search reaches position 0 in
+       beat 67, and dropping the parity beats in the partition hides parity
+       corrections from lane health.
+     - The partition outputs all 68 beats with the status on beat 67, and the
+       assembler holds the group's last flit for three cycles.
+     - Bench runs check the flags' flit; lane health counts in ``retire``.

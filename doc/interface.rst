@@ -1,0 +1,530 @@
+Cinclodes-FEC interface
+=======================
+
+This document gives what is seen at the ports and registers of ``cinclodes_fec``
+and of its decoder partition ``fec_decoder``. It is written to be verified from:
+every number and rule that a testbench needs is stated here once. The
+architecture behind it is in the specification (doc/specification.rst).
+
+Symbols are ten bits wide. In every bus that carries symbols, symbol ``i`` sits in
+bits ``[10i+9:10i]``.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - south, centre
+     -
+     - core clock, 1.41 GHz (709 ps)
+   * - ``core_rst_n``
+     - in
+     - east
+     -
+     - core-domain reset, active low, asserted asynchronously
+   * - ``lane_data[319:0]``
+     - in
+     - south
+     - ``core_clk``
+     - physical lane ``p`` in bits ``[80p+79:80p]``, eight symbols
+   * - ``lane_valid[3:0]``
+     - in
+     - south
+     - ``core_clk``
+     - lane ``p`` carries a beat in this cycle
+   * - ``flit_data[319:0]``
+     - out
+     - north
+     - ``core_clk``
+     - 32 corrected data symbols
+   * - ``flit_valid``
+     - out
+     - north
+     - ``core_clk``
+     - a flit is present (valid only, no back pressure)
+   * - ``flit_last``
+     - out
+     - north
+     - ``core_clk``
+     - the flit is the last of a codeword group
+   * - ``flit_corrected``
+     - out
+     - north
+     - ``core_clk``
+     - with ``flit_last``: some codeword of the group was corrected
+   * - ``flit_uncorrectable``
+     - out
+     - north
+     - ``core_clk``
+     - with ``flit_last``: some codeword of the group is uncorrectable
+   * - ``degrade_req[3:0]``
+     - out
+     - north
+     - ``core_clk``
+     - physical lane ``p`` is asking to be retired
+   * - ``ring_clk``
+     - in
+     - west
+     -
+     - register ring clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - west
+     -
+     - ring-domain reset, active low, asserted asynchronously
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - in
+     - west
+     - ``ring_clk``
+     - register ring input, one byte a cycle
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - out
+     - west
+     - ``ring_clk``
+     - register ring output
+   * - ``scan_en``, ``test_mode``
+     - in
+     - east
+     - ``core_clk``
+     - scan shift enable and test mode
+   * - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - in, out
+     - east
+     - per chain
+     - scan chains: ``[4k+3:4k]`` partition ``k``, ``[19:16]`` top core
+       domain, ``[20]`` ring domain
+   * - ``mbist_en``
+     - in
+     - east
+     - ``core_clk``
+     - memory BIST mode
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - east
+     - ``core_clk``
+     - memory BIST result
+
+Outputs are driven straight from registers and are low while ``core_rst_n`` or
+``ring_rst_n`` (for the ring outputs) is asserted.
+
+Lane stream
+-----------
+
+The link partner sends a stream of codeword groups. A group is four RS(544,514)
+codewords, one for each decoder stream, interleaved symbol by symbol: symbol ``j``
+of the logical symbol stream belongs to stream ``j mod 4``. A logical beat is 32
+symbols. A group is 68 logical beats (2,176 symbols), of which the first 2,056
+symbols are data (64 logical beats and the first 8 symbols of logical beat 64) and
+the rest is parity.
+
+With ``A`` active lanes (4, 3 or 2), the partner cuts the logical symbol stream into
+chunks of 8 symbols and sends chunk ``c`` of an epoch on the active lane of rank
+``c mod A``, in physical beat ``c div A`` of that lane. Active lanes are ranked by
+their logical lane number, lowest first. Every lane, active or not, carries beats at
+the same rate. An inactive lane carries filler, which is ignored.
+
+Time is cut into epochs. Each epoch starts with one alignment marker (AM) beat on
+every lane, followed by ``L = 816 M / A`` data beats on every lane, where ``M`` is
+``CONTROL.am_multiplier`` and ``A`` is the width that the epoch's AM announced
+(``L`` is 204, 272 or 408 for ``M`` = 1). An epoch carries exactly ``3M`` codeword
+groups, and every epoch starts a group on every lane.
+
+``lane_valid[p]`` may be low in any cycle. The SerDes gearbox gives at least 16
+valid beats in any 17 cycles. Beats are counted only when valid. Lanes may be
+skewed by up to 64 beats against each other.
+
+Alignment marker
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - content
+   * - 0 to 3
+     - fixed pattern ``0x2D9``, ``0x0B6``, ``0x371``, ``0x1CE``
+   * - 4 to 7
+     - four copies of the field word
+
+The field word is ``{check[3:0], lane[1:0], mask[3:0]}`` (bits 9 to 6, 5 to 4 and 3
+to 0). ``lane`` is the sending lane's logical number. ``mask`` bit ``l`` is set when
+logical lane ``l`` is active in the epoch that this AM starts. With the payload
+``p[5:0] = {lane, mask}``, the check bits are::
+
+    check[0] = p[0] ^ p[1] ^ p[3] ^ p[4]
+    check[1] = p[0] ^ p[2] ^ p[3] ^ p[5]
+    check[2] = p[1] ^ p[2] ^ p[3]
+    check[3] = ~(p[4] ^ p[5])
+
+A beat is an AM candidate when at least three of symbols 0 to 3 equal the pattern.
+A copy of the field word is good when its check bits match its payload. The AM's
+field decodes to the payload carried by the most good copies, when at least two
+good copies carry it and no other payload has as many; otherwise the field is
+undecodable. One damaged symbol in an AM therefore changes neither its detection
+nor its field.
+
+Lock
+~~~~
+
+Each physical lane has its own lock state machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event
+     - next
+   * - search
+     - AM candidate with a decodable field whose mask has two or more lanes
+     - verify, one good AM, next AM expected after ``L`` beats from that mask
+   * - verify
+     - AM candidate at the expected beat, decodable, same lane number
+     - verify with one more good AM, or locked at the third
+   * - verify
+     - anything else at the expected beat
+     - search
+   * - locked
+     - any beat at the expected position
+     - taken as the AM; four AMs in a row that are not candidates return the lane
+       to search
+   * - locked
+     - ``lane_valid[p]`` low for 16 cycles in a row
+     - search (signal loss)
+   * - locked
+     - deskew overflow (skew above 64 beats)
+     - search
+
+A locked lane keeps the lane number that it locked with. While locked, the expected
+spacing after each AM comes from the port's combined map of that epoch (below), and
+not from the lane's own copy of the field, so a damaged field on one lane cannot
+move its AM position.
+
+Combined map
+~~~~~~~~~~~~
+
+For each epoch, the port combines the decoded fields of its locked lanes into one
+map. The epoch's mask is the value given by the most locked lanes. When no locked
+lane decodes its field, or two values tie, the previous epoch's mask is kept and
+``MAP_ERRORS`` counts one. A physical lane is active in the epoch when it is locked
+and the mask has its lane number. When a lane in the mask has no locked physical
+lane, or fewer than two lanes are active, the epoch is not read, nothing of it
+reaches the decoders, and ``ALIGN_ERRORS`` counts one. The link is up while epochs
+are read.
+
+Deskew and lost alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each locked lane's data beats are buffered, 68 beats deep. An epoch's read starts
+when every locked lane has the first data beat of that epoch, and all locked lanes
+are read together, one beat each, in every cycle in which each of them has a beat.
+Inactive lanes are read and their beats dropped. A lane whose buffer would hold a
+69th beat has more than 64 beats of skew: it loses lock and ``ALIGN_ERRORS`` counts
+one.
+
+When an active lane loses lock in the middle of an epoch, the read stops. The codeword
+group that was open is completed with zero symbols marked as aborted, and comes out
+with ``flit_uncorrectable`` on its last flit. Reading resumes at the next epoch whose
+map can be read. Groups of the epoch that had not started are not delivered.
+
+Flit output
+~~~~~~~~~~~
+
+Each codeword group leaves as 65 flits. Flits 0 to 63 carry logical beats 0 to 63
+of the group, with ``flit_data`` symbol ``i`` equal to symbol ``i`` of the logical
+beat. Flit 64 has ``flit_last`` set, carries the first 8 symbols of logical beat 64
+in symbols 0 to 7 and zeros in symbols 8 to 31, and carries the group's status:
+
+- ``flit_corrected`` is 1 when at least one of the group's four codewords was
+  corrected (at least one symbol changed) and was correctable;
+- ``flit_uncorrectable`` is 1 when at least one codeword is uncorrectable or the
+  group was aborted. Such a codeword's symbols are delivered as received.
+
+Both flags are 0 on flits without ``flit_last``. Flits 0 to 63 of a group come in
+consecutive cycles, and flit 64 follows flit 63 after three idle cycles. Consecutive
+groups never share a cycle and never reorder. Parity is never delivered.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Latency is counted from the cycle in which the first beat of a group has arrived on
+every active lane to the cycle of the group's first flit. At full width it is at most
+130 cycles, valid gaps included. At full width with every ``lane_valid`` high except
+on AM beats, one group leaves every 68 cycles, a codeword interval of 17 cycles.
+
+Degrade requests
+~~~~~~~~~~~~~~~~
+
+Each corrected symbol of a correctable codeword is charged to the physical lane that
+carried it, using the map of the epoch in which its group arrived. Corrections in
+uncorrectable codewords are not charged. Counting runs over windows of
+``HEALTH_WINDOW`` codeword groups. At the end of a window, ``degrade_req[p]`` is set
+for each lane ``p`` whose corrections in that window exceed ``HEALTH_THRESHOLD``, and
+the window's counts restart from zero. ``degrade_req[p]`` stays set until cleared
+through ``CLEAR``. When a clear and a new set of the same lane fall in the same
+cycle, the request stays set.
+
+Register ring
+-------------
+
+The ring carries frames of seven bytes, one byte a ``ring_clk`` cycle, with
+``ring_in_valid`` high for all seven. Frames may follow each other with no gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - ``{op[1:0], status[1:0], 4'b0}``: op 1 is read, 2 is write, 0 and 3 do
+       nothing; status as below
+   * - 1
+     - hop count
+   * - 2
+     - register address
+   * - 3 to 6
+     - data, most significant byte first
+
+A frame whose hop count is 0 is for this port: it is executed, its status is
+written, read data replaces bytes 3 to 6, and it leaves with hop count 255. A frame
+with hop count 255 passes unchanged. Any other frame leaves with its hop count
+less one. Every frame leaves ``ring_out`` exactly 4 ``ring_clk`` cycles after it
+entered, byte for byte, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - not executed (op 0 or 3, or not for this port)
+   * - 1
+     - done
+   * - 2
+     - refused: the core domain is in reset, or a snapshot or clear was cut by a
+       core reset
+   * - 3
+     - no such register, or a write to a read-only register; nothing changes
+
+Frames are executed one at a time in ring order, so two ring accesses never meet on
+one register.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits. The configuration registers live in the ring domain. The
+counters and status live in the core domain and are read through a snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0x0FEC0544``
+     - fixed value
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - ``0x00000001``
+     - ``[7:0] am_multiplier`` (``M``, 1 to 255; 0 acts as 1)
+   * - 0x02
+     - ``HEALTH_WINDOW``
+     - RW
+     - ``0x00000400``
+     - ``[15:0]`` window in codeword groups; 0 stops degrade requests
+   * - 0x03
+     - ``HEALTH_THRESHOLD``
+     - RW
+     - ``0x00000100``
+     - ``[15:0]`` corrections a lane may have in one window
+   * - 0x04
+     - ``SNAPSHOT``
+     - RW
+     - 0
+     - write ``[0]`` = 1 starts a snapshot; read ``[0]`` busy, ``[1]`` done,
+       ``[2]`` error
+   * - 0x05
+     - ``CLEAR``
+     - WO
+     -
+     - write ``[0]`` = 1 clears every counter, ``[7:4]`` clears
+       ``degrade_req[3:0]``
+   * - 0x10
+     - ``STATUS``
+     - RO, snapshot
+     - 0
+     - ``[3:0]`` lane locked, ``[4]`` link up, ``[11:8]`` active physical lanes,
+       ``[23:16]`` logical number of lane ``p`` in ``[2p+17:2p+16]``,
+       ``[27:24]`` ``degrade_req``
+   * - 0x11
+     - ``GROUPS``
+     - RO, snapshot
+     - 0
+     - codeword groups delivered
+   * - 0x12
+     - ``CORRECTED``
+     - RO, snapshot
+     - 0
+     - codewords corrected
+   * - 0x13
+     - ``UNCORRECTABLE``
+     - RO, snapshot
+     - 0
+     - codewords uncorrectable or aborted
+   * - 0x14 to 0x17
+     - ``LANE_CORRECTIONS0`` to ``3``
+     - RO, snapshot
+     - 0
+     - corrected symbols charged to physical lane 0 to 3
+   * - 0x18
+     - ``ALIGN_ERRORS``
+     - RO, snapshot
+     - 0
+     - skew overflows, unreadable epochs and active lanes lost mid-epoch
+   * - 0x19
+     - ``MAP_ERRORS``
+     - RO, snapshot
+     - 0
+     - AMs of locked lanes with an undecodable field, and epochs whose mask was
+       kept
+   * - 0x1A
+     - ``LOCK_LOSSES``
+     - RO, snapshot
+     - 0
+     - locked lanes returned to search
+
+Counters are 32 bits and stop at ``0xFFFFFFFF``. Reads of unused addresses and writes
+to read-only ones return status 3.
+
+Outcomes where requests meet:
+
+- Snapshot against an increment: the snapshot holds every counter's value at the end
+  of one core cycle, the capture cycle, including that cycle's increments.
+- Clear against an increment: the counter restarts at that cycle's increment, so no
+  event after the clear is lost.
+- ``degrade_req`` clear against a new set in the same cycle: the request stays set.
+- A write of ``SNAPSHOT`` while a snapshot is busy, or of ``CLEAR`` while a clear is
+  busy, is done (status 1) and starts nothing new.
+- A snapshot or clear that is busy when ``core_rst_n`` is asserted ends with status
+  2 for the frame that started it, or ``SNAPSHOT[2]`` set once it completes.
+- Configuration written on the ring reaches the core domain within 200 ns. The
+  order of a configuration write and an epoch boundary is free: a changed
+  ``am_multiplier`` is meant to be written while the link is down, and a change while
+  it is up makes the lanes lose lock and lock again.
+- An AM map change against a lane's lock loss in the same epoch: the lock loss wins,
+  and if the lost lane is in the new mask the epoch is not read.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, and at least 4 ``ring_clk`` cycles
+     - every core-domain register returns to its reset value: lanes unlocked,
+       buffers empty, decoders emptied, flit and degrade outputs low, counters zero.
+       The core's copy of the configuration is reloaded from the ring domain within
+       200 ns of the release. The ring keeps passing frames; accesses that need the
+       core end with status 2.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ring registers return to their reset values and the ring outputs are low;
+       frames inside the ring stage are lost. The core keeps running and receives
+       the reset configuration within 200 ns, as after any write.
+
+Both resets may be asserted together, in any order. While a reset is asserted, its
+domain's inputs are ignored: lane beats are dropped, ring frames are not executed or
+forwarded. The first cycle after the release of ``core_rst_n`` may carry a lane beat;
+it is handled like any other. The first ``ring_clk`` cycle after the release of
+``ring_rst_n`` may carry the first byte of a frame.
+
+Test modes
+----------
+
+In ``shift`` mode (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns) the scan
+chains shift from ``scan_in`` to ``scan_out``. Chain data is inverted along a chain,
+since the kit's scan flops give an inverted output.
+
+Memory BIST runs while ``mbist_en`` is 1, with both resets released and the clocks at
+their functional periods. It runs March C- on all 16 macros, eight at the top and two
+in each partition. ``mbist_done`` rises when every macro is tested and stays high
+while ``mbist_en`` is 1; ``mbist_fail`` is valid with it. A run takes under 4,000
+``core_clk`` cycles. Lane beats are ignored in this mode.
+
+Decoder partition ports
+-----------------------
+
+All ports of ``fec_decoder`` are on its south edge and timed by ``core_clk``. Every
+input enters a register and every output leaves one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, at least 8 cycles
+   * - ``enable``
+     - in
+     - high from at least two cycles before the first ``in_valid`` while traffic
+       may arrive, and in memory BIST
+   * - ``in_data[79:0]``, ``in_valid``
+     - in
+     - beat ``b`` of a codeword holds its symbols ``8b`` to ``8b+7``
+   * - ``in_first``
+     - in
+     - with beat 0; exactly 68 valid beats form a codeword
+   * - ``in_abort``
+     - in
+     - on any beat: the codeword is uncorrectable and passes uncorrected
+   * - ``in_epoch[1:0]``
+     - in
+     - epoch tag, constant over a codeword
+   * - ``out_data[79:0]``, ``out_valid``
+     - out
+     - corrected beat; the 68 beats of a codeword leave in consecutive cycles
+   * - ``out_first``, ``out_last``
+     - out
+     - beat 0, beat 67
+   * - ``out_epoch[1:0]``
+     - out
+     - the codeword's tag
+   * - ``out_error[7:0]``
+     - out
+     - symbol ``i`` of this beat was changed
+   * - ``out_corrected``, ``out_uncorrectable``
+     - out
+     - with ``out_last``: codeword status
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - in, out
+     - memory BIST of the two buffer macros
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan
+
+Symbol ``j`` of a codeword is the coefficient of ``x^(543-j)``, so symbol 0 leaves
+first and the 30 parity symbols last. The decoder's latency is fixed: beat 0 leaves
+``out_data`` exactly ``D`` cycles after beat 67 entered ``in_data``, whatever the
+data, the errors and the input cadence, with ``D`` at most 42.

@@ -1,0 +1,379 @@
+Cinclodes-FEC specification
+===========================
+
+Cinclodes-FEC is the receive side of one switch port. It takes four 106 Gb/s SerDes
+lanes, already retimed to the core clock, finds each lane's alignment markers,
+deskews the lanes, and remaps whichever lanes are active into four interleaved
+RS(544,514) codeword streams. Each stream is decoded in its own decoder partition,
+and the corrected data leaves as 320-bit flits with corrected and uncorrectable
+flags. A lane-health unit counts corrections per lane and raises degrade requests.
+Configuration and counters sit on a register ring with its own clock.
+
+The design is built in ASAP7 and closes at 1.41 GHz (709 ps) at the slow corner
+(SS, 0.63 V, 100 C). The hierarchy is one decoder partition, ``fec_decoder``,
+hardened once and placed four times (``u_decoder0`` to ``u_decoder3``) under the
+top, ``cinclodes_fec``, which holds the lane logic, the crossbar, the flit assembler,
+lane health, the register ring, memory BIST and the deskew macros. What is seen at
+the ports and registers is specified in doc/interface.rst.
+
+Code and stream
+---------------
+
+The code is RS(544,514) over GF(2^10) with the field polynomial
+``x^10 + x^3 + 1`` and generator roots ``alpha^0`` to ``alpha^29``, so it corrects
+up to 15 symbol errors. Symbol ``j`` of a codeword is the coefficient of
+``x^(543-j)``. Position numbers used below are exponents, so symbol ``j`` sits at
+position ``543 - j``.
+
+Four codewords are interleaved symbol by symbol into a codeword group. A logical beat
+is 32 symbols, and the decoder of stream ``s`` sees 8 symbols per logical beat, the
+symbols at positions ``s``, ``s+4``, ... ``s+28`` of the beat. A group is 68 logical
+beats, and each decoder sees one codeword as 68 beats of 8 symbols.
+
+With ``A`` active lanes the partner sends 8 symbols per lane per physical beat, so
+``8A`` symbols a cycle reach the crossbar. An epoch is ``3M`` groups
+(``3M x 2176 = 6528M`` symbols, ``816M`` chunks of 8), which is a whole number of
+physical beats at ``A`` = 2, 3 and 4 (408M, 272M and 204M). Every epoch therefore
+starts a group on every lane, and a map change takes effect at a group boundary with
+nothing drained.
+
+Alignment markers and the map
+-----------------------------
+
+An AM is one beat on every lane at the start of each epoch. Its first four symbols
+are a fixed pattern and its last four are four copies of a field word that carries
+the lane's logical number, the mask of logical lanes active in the epoch, and four
+check bits. The format and the lock rules are in doc/interface.rst.
+
+The AM lies outside the RS code, and at full error load (15 bad symbols in 544) an
+eight-symbol AM is damaged with a probability of about 20% on each lane. We
+therefore make every field decision robust to one damaged symbol:
+
+- detection needs three of the four pattern symbols;
+- a field decodes only when two good copies agree and none disagree as strongly;
+- the port uses one combined map, the majority of the locked lanes' fields, for
+  every lane's AM spacing and for the crossbar, so no single lane's copy can move
+  an epoch boundary;
+- with no decodable copy the previous mask is kept and counted.
+
+With each symbol damaged independently with probability ``q = 15/544``, an AM is
+missed (two or more pattern symbols damaged) with probability ``6q^2``, about 0.5%,
+and a locked lane needs four such misses in a row to lose lock, about ``5e-10`` per
+epoch.
+
+Datapath
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``lane_align`` x4
+     - top
+     - AM detection, field decoding, lock state machine, signal-loss watchdog,
+       epoch beat count
+   * - ``lane_map``
+     - top
+     - combines the locked lanes' fields into the epoch map, ranks active lanes
+   * - ``lane_deskew`` x4
+     - top
+     - writes a locked lane's data beats with an epoch-start marker into a pair of
+       ``fakeregfile_64x64`` macros (64 entries of 128 bits) and a four-entry
+       register extension, 68 entries in all; detects overflow
+   * - ``lane_crossbar``
+     - top
+     - joint read control, orders active lanes by rank, two-beat gearbox from ``8A``
+       symbols a cycle to 32-symbol logical beats, stream split, group framing,
+       epoch tag, abort fill
+   * - ``flit_assembler``
+     - top
+     - re-interleaves the four corrected streams, drops parity, emits 65 flits per
+       group with the status on the last
+   * - ``lane_health``
+     - top
+     - charges corrections to physical lanes, windows, thresholds, ``degrade_req``
+   * - ``register_ring``
+     - top, ring domain
+     - frame pass-through, register decode, configuration transfer and snapshot
+       crossings
+   * - ``memory_bist``
+     - top
+     - March C- on the eight deskew macros, start and result collection for the
+       partitions
+   * - ``fec_syndrome``
+     - partition
+     - 30 syndromes by 8-parallel Horner steps, zero flag
+   * - ``fec_solver``
+     - partition
+     - reformulated inversionless Berlekamp-Massey, 46 processing elements, one
+       iteration a cycle, 30 iterations
+   * - ``fec_chien_forney``
+     - partition
+     - 8 positions a cycle from 543 down, pipelined Forney with a pipelined inverse,
+       root count
+   * - ``fec_symbol_buffer``
+     - partition
+     - a pair of ``fakeregfile_128x64`` macros, 128 beats deep
+   * - ``fec_decoder_control``
+     - partition
+     - framing, stage sequencing, clock-gate enables, busy flag, status
+   * - ``fec_memory_bist``
+     - partition
+     - March C- on the two buffer macros
+
+A codeword is uncorrectable when the number of roots that Chien search finds in
+positions 0 to 543 differs from the degree of Lambda, or when that degree differs
+from the solver's register length ``(30 - k) / 2`` taken from its ``k`` counter. The
+second rule catches error patterns that give a low-degree Lambda with all its roots
+found, for example a weight-30 pattern on the parity whose syndromes are
+``(1, 0, ..., 0)``: Lambda is 1, no root is expected and none is found, but ``k``
+shows that no locator of degree 15 or less explains the syndromes.
+
+The crossbar emits one logical beat to all four decoders in the same cycle, so the
+four decoders stay in lockstep. A decoder delivers a codeword's 68 beats in
+consecutive cycles once its solver result is ready, whatever the input cadence.
+Solver results are at least 68 cycles apart, because a codeword takes at least 68
+cycles to arrive. At degraded width a decoder's symbol buffer therefore holds at most
+the codeword being read (68 beats) plus what has arrived of the next one during the
+41-cycle decode delay (41 beats), 109 of its 128 entries. An output at the input
+cadence would overflow it when lanes are added back, and would never drain a
+codeword when traffic stops.
+
+Flit assembly needs no rotator. Each group leaves as 64 full flits and one last flit
+with the group's 8 last data symbols, its ``flit_last`` and its status. That is 65
+flits in 68 cycles, under the full rate. The status of a codeword is known only
+after Chien search has reached position 0, in its beat 67, so the partition sends
+all 68 beats and the status with beat 67, and the assembler holds the last flit for
+three cycles. The corrected parity beats also reach lane health, which charges their
+corrections to lanes.
+
+Latency
+-------
+
+Latency runs from the cycle in which a group's first beat has arrived on every active
+lane to the cycle of its first flit. With valid in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - lane input register, deskew write and read
+     - 4
+   * - crossbar remap, gearbox and stream split
+     - 3
+   * - flight to the partitions and input register
+     - 2
+   * - rest of the codeword arriving
+     - 67
+   * - syndrome final sum and handover
+     - 2
+   * - solver load, 30 iterations, result register
+     - 32
+   * - Chien, Forney and correction of the first beat
+     - 7
+   * - partition output and flight to the assembler
+     - 2
+   * - assembler and flit output register
+     - 2
+   * - total
+     - 121
+
+That leaves 9 cycles under the limit of 130. At line rate a codeword takes about 72
+cycles to arrive (16 valid beats in 17 cycles), which costs about 5 of them.
+
+Timing budget of the solver loop
+--------------------------------
+
+The solver's iteration cannot be pipelined: each processing element computes
+``delta_i' = gamma * delta_(i+1) + delta_0 * theta_i`` and selects ``theta_i'`` by
+``delta_0 != 0 and k >= 0``, and the next iteration needs the result. Each output bit
+of a GF(2^10) product sum is the XOR of up to 42 AND terms, a six-level XOR tree.
+``delta_0`` and ``gamma`` reach all 46 elements, about 900 loads a bit, so element
+0's update is computed in four copies, each driving a quarter of the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item, LVT at SS
+     - ps
+   * - scan flop clock to output
+     - 79
+   * - two-buffer broadcast of ``delta_0`` and ``gamma``
+     - 76
+   * - AND
+     - 38
+   * - six XOR levels
+     - 228
+   * - select
+     - 39
+   * - setup
+     - 24
+   * - uncertainty
+     - 21
+   * - total with 5% derate
+     - about 530
+
+About 180 ps remain for wire and clock skew. RVT would take about 700 ps, so the
+solver is built in LVT and SLVT is kept for repair within the 28% cap.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides, so a boundary path is one flight
+of wire between a top register and a partition register. The longest flight is from
+the crossbar beside the keep-out to the south edge of ``u_decoder0`` or
+``u_decoder3``, about 180 um across and 50 um up. We give the outside of each
+partition port 400 ps of the 709 (clock to output of the top's register, the flight,
+and the top's share of skew), so the partition keeps 309 ps for its own input
+register's setup and its output register's clock to output. In the partition's SDC
+every data input has an input delay of 400 ps and every output an output delay of
+400 ps, against the mean arrival of the partition clock.
+
+Clocks
+------
+
+``core_clk`` enters at the south centre and is balanced to the lane registers, the
+crossbar and assembler, the north port registers and the four partition clock pins.
+The partitions' own insertion comes from their timing views, and the top's tree
+drives each partition clock pin early by that amount. ``ring_clk`` has its own small
+tree in the south strip. The two clocks are asynchronous. Every crossing goes through
+``fec_synchronizer`` (single control bits and toggles) or is qualified data held
+stable while a synchronized toggle announces it. Crossings are bounded in the SDC by
+``set_max_delay`` of one core period with ``set_false_path -hold``.
+
+Clock gating
+------------
+
+The requirements ask for idle power at most 15% of full load and two-lane traffic at
+most 60%, so every stage is gated per cycle, not only per codeword. Gates use the
+kit's ICG behind ``fec_clock_gate``, with the test enable driven by
+``scan_en | test_mode``.
+
+- The partition root gate follows its clock pin. Its enable is the OR of three
+  terms, registered once in an ordinary leaf register beside the gate: ``enable``
+  from the top, the partition's busy flag (a codeword inside), and reset. The root
+  gate sees the clock about one tree depth (about 280 ps) before the registers that
+  drive it, so its enable must come straight from that register.
+- Each decoder stage has its own gate. The solver and Chien are gated by their own
+  activity in each cycle, and Chien and Forney stay off for codewords whose
+  syndromes are all zero.
+- Every enable is produced a cycle ahead from a look-ahead valid.
+- Every gate enable ORs in the reset, because the resets are synchronous and must
+  reach every gated register. SRAM enables are instead held low during reset.
+- ``mbist_en`` is ORed into every gate in front of a macro or a BIST controller, and
+  the top drives each partition's ``enable`` with it.
+
+Resets
+------
+
+Both top resets are asserted asynchronously and released synchronously by
+``fec_reset_synchronizer``. Everything behind them uses synchronous resets, because
+the kit's scan flops have no asynchronous reset. The core reset reaches the four
+partitions through a registered pipeline of the same depth for all four. The reset
+synchronizers are left off the scan chains.
+
+The minimum lengths in doc/interface.rst cover the longest chain that each reset must
+clear. For ``core_rst_n``: the synchronizer output falls at once, the pipeline to the
+partitions is three registers, the partition registers its reset once more, the gate
+enables take one cycle to open, and one edge then clears every gated register, eight
+cycles in all. The ring domain must also see the core reset, through two ring-clock
+synchronizer stages, to end a pending snapshot or clear with an error. Four ring
+cycles are 20 ns, so 32 core cycles (22.7 ns) cover both. For ``ring_rst_n``: two
+synchronizer stages and the frame pipeline, four ring cycles.
+
+A reset of one domain alone:
+
+- ``core_rst_n``: the lanes drop lock, every buffer empties, the decoders are emptied
+  without output, and the counters return to zero. The ring domain keeps the
+  configuration and sends it again, so the core runs with the written ``M`` after the
+  reset; it does not fall back to the reset value.
+- ``ring_rst_n``: the ring registers return to their reset values, and the core
+  receives them as it would any write. Traffic is not disturbed unless ``M`` changes.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held inputs
+   * - ``func``
+     - ``core_clk`` 709 ps, ``ring_clk`` 5 ns
+     - ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - ``mbist``
+     - functional periods
+     - ``mbist_en`` 1, ``scan_en`` 0, ``test_mode`` 0
+
+``func`` covers full and degraded width alike.
+
+Floorplan
+---------
+
+The outline follows the data flow from south to north. Lane pins with their align and
+deskew logic and deskew macro pairs are spread along the south edge, one lane per
+quarter. The crossbar converges in the centre of the south strip beside the keep-out.
+The four partitions sit in a row along the north with at most 12 um between them, and
+each takes its stream and returns its corrected stream through its south edge. The
+flit assembler and lane health sit beside the crossbar. Flit and degrade registers
+drive the north pins over the partitions on M7, so those pins sit above the middle
+two partitions.
+
+The outline is derived from the first synthesis (see runs/). The plan's estimate was
+68,000 cells at about 0.12 um2 each plus two macros of 281 um2, about 13,800 um2 of
+partition core at 63% utilization (for instance 104 x 133 um). Four partitions with
+three 12 um channels and 8 um margins then give a die of about 468 x 187 um
+(2.5:1), and a south strip of about 46 um.
+
+The keep-out for the port's thermal and voltage monitor is a 30 x 30 um box whose
+lower edge lies 8 um above the south edge and whose centre lies at 60% of the die
+width from the west edge. It has no rows and no metal on M1 to M7. Only the M8 and M9
+power mesh crosses it.
+
+Macros are placed by script from queries, on the manufacturing grid, with their pin
+edge (left, M4) facing the logic that uses them and halos that leave room for about
+five hold buffers per input.
+
+Power grid and IR drop
+----------------------
+
+Partitions route on M1 to M6 and bring VDD and VSS out as M6 pins. The top routes
+signals on M1 to M7 and keeps M8 and M9 for power. The grid is M1 and M2 followpins,
+M5 and M6 straps, sparse M7 straps, and a dense M8 and M9 mesh over the whole outline.
+The top joins each partition from M8 through M7 to its M6 straps.
+
+Supply comes from a 50 um bump array in a checkerboard (bump centres at
+``25 + 50i`` and ``25 + 50j`` um, VDD where ``i + j`` is even). The limit is 3% per
+rail at 1.25 times full-load power. Drop scales with current, so the budget at
+full-load power is 3% / 1.25 = 2.4%. It is shared as 0.4% inside a partition (fed
+over its M6 straps) and 2.0% at the top, since the drops of the two levels add.
+The checkerboard gives each rail one bump per 5,000 um2 or so, twice the area of a
+per-rail 50 um grid, so the M8 and M9 mesh is dense, every strap under a pad is a
+feed point, and an early IR analysis on the placed top comes before the grid is
+frozen. Each 128x64 macro counts as 2.5 mW and each 64x64 macro as 1.8 mW.
+
+Test
+----
+
+The design has full scan with the kit's SDFH flops, whose output is inverted. Chains
+are separate per clock domain and stitched by location after global placement: four
+per partition, four in the top's core domain and one in the ring domain. No chain
+ends on a synchronizer's first stage. Memory BIST runs March C- at speed in ``mbist``
+mode on all 16 macros.
+
+Verification
+------------
+
+The bit-exact Python reference model in model/ encodes, stripes, decodes and
+assembles flits. The self-checking top-level testbench in tb/ is written from this
+specification and doc/interface.rst. Its runs include a sustained full-load workload
+that prints ``FIGURE latency_cycles N`` and ``FIGURE codeword_interval_cycles N``.
+The lane-map switch is model-checked (``make model``). Each level is signed off with
+the ``signoff`` command, the partition with the top's bench at ``dut.u_decoder0``.
