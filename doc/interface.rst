@@ -217,17 +217,26 @@ lane decodes its field, or two values tie, the previous epoch's mask is kept and
 and the mask has its lane number. When a lane in the mask has no locked physical
 lane, or fewer than two lanes are active, the epoch is not read, nothing of it
 reaches the decoders, and ``ALIGN_ERRORS`` counts one. The link is up while epochs
-are read.
+are read. Epochs that a lane delivered in full before it lost lock are still read.
 
 Deskew and lost alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each locked lane's data beats are buffered, 68 beats deep. An epoch's read starts
-when every locked lane has the first data beat of that epoch, and all locked lanes
-are read together, one beat each, in every cycle in which each of them has a beat.
-Inactive lanes are read and their beats dropped. A lane whose buffer would hold a
-69th beat has more than 64 beats of skew: it loses lock and ``ALIGN_ERRORS`` counts
-one.
+A lane's data beats are buffered from the first data beat after the AM that
+completes its lock, 68 beats deep, so the first epoch delivered after a lane locks
+is the one that its third good AM starts. An epoch's read starts when every locked
+lane has the first data beat of that epoch, and all locked lanes are read together,
+one beat each, in every cycle in which each of them has a beat. Inactive lanes are
+read and their beats dropped.
+
+Skew is measured at every epoch start. Beats of an epoch are numbered from 0 on each
+lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as, some
+locked lane writes its beat 0 of that epoch has more than 64 beats of skew: it loses
+lock and ``ALIGN_ERRORS`` counts one. A lane whose skew measured this way is 64 at
+every epoch start loses nothing, whatever valid gaps either lane has within the
+epoch. Note that with valid gaps a lane held a fixed number of cycles ahead measures
+one beat more or less from one epoch to the next. When two locked lanes carry
+the same logical number the epoch is not read, as for a missing lane.
 
 When an active lane loses lock in the middle of an epoch, the read stops. The codeword
 group that was open is completed with zero symbols marked as aborted, and comes out
@@ -245,7 +254,16 @@ in symbols 0 to 7 and zeros in symbols 8 to 31, and carries the group's status:
 - ``flit_corrected`` is 1 when at least one of the group's four codewords was
   corrected (at least one symbol changed) and was correctable;
 - ``flit_uncorrectable`` is 1 when at least one codeword is uncorrectable or the
-  group was aborted. Such a codeword's symbols are delivered as received.
+  group was aborted.
+
+A codeword is uncorrectable when Chien search finds a number of roots in positions 0
+to 543 other than the degree of Lambda, or when that degree differs from the
+solver's register length. An aborted codeword, and one that the solver already shows
+to be uncorrectable (the second rule), is delivered as received. One that only the
+root count shows has partly left by the time it is known, so its symbols carry the
+corrections at the roots that were found. The data of a group flagged uncorrectable
+is not to be trusted either way, and a testbench checks only the flags of such a
+group.
 
 Both flags are 0 on flits without ``flit_last``. Flits 0 to 63 of a group come in
 consecutive cycles, and flit 64 follows flit 63 after three idle cycles. Consecutive

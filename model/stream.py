@@ -1,0 +1,775 @@
+"""Lane striping, alignment, deskew, decoding and flit assembly of the port."""
+
+from collections import Counter, deque
+from dataclasses import dataclass, field
+
+import rs544
+
+LANES = 4
+STREAMS = 4
+CHUNK_SYMBOLS = 8
+LOGICAL_BEAT_SYMBOLS = 32
+GROUP_SYMBOLS = STREAMS * rs544.CODEWORD_SYMBOLS
+GROUP_DATA_SYMBOLS = STREAMS * rs544.DATA_SYMBOLS
+GROUP_CHUNKS = GROUP_SYMBOLS // CHUNK_SYMBOLS
+GROUP_LOGICAL_BEATS = GROUP_SYMBOLS // LOGICAL_BEAT_SYMBOLS
+FULL_FLITS = GROUP_DATA_SYMBOLS // LOGICAL_BEAT_SYMBOLS
+LAST_FLIT_SYMBOLS = GROUP_DATA_SYMBOLS - FULL_FLITS * LOGICAL_BEAT_SYMBOLS
+GROUPS_PER_MULTIPLIER = 3
+EPOCH_CHUNKS_PER_MULTIPLIER = GROUPS_PER_MULTIPLIER * GROUP_CHUNKS
+
+AM_PATTERN = (0x2D9, 0x0B6, 0x371, 0x1CE)
+AM_PATTERN_NEEDED = 3
+FIELD_COPIES_NEEDED = 2
+LOCK_GOOD_AMS = 3
+LOCK_MISSED_AMS = 4
+SIGNAL_LOSS_CYCLES = 16
+
+# Deskew
+# Skew is judged when a locked lane writes data beat 0 of an epoch. Any other
+# locked lane that has written beat 65 of that epoch by the end of the same
+# cycle is more than 64 beats ahead and loses lock.
+SKEW_LIMIT = 64
+
+# AMs of one epoch arrive within the skew limit of each other. We group a
+# locked lane's AM with the others of its epoch when it comes within this many
+# cycles of the first, which is well under the shortest epoch (205 beats).
+EPOCH_WINDOW_CYCLES = 128
+
+# When an epoch's first AM arrives, a verifying lane whose third AM is due
+# within this many beats is waited for, so that it joins the epoch its AM starts.
+LOCKING_HORIZON = 96
+
+SEARCH = "search"
+VERIFY = "verify"
+LOCKED = "locked"
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def mask_lanes(mask):
+    return [lane for lane in range(LANES) if mask >> lane & 1]
+
+
+def epoch_data_beats(mask, multiplier):
+    """Data beats per lane in an epoch of the given mask (L = 816 M / A)."""
+    width = popcount(mask)
+    if width == 0:
+        raise ValueError("empty lane mask")
+    return EPOCH_CHUNKS_PER_MULTIPLIER * multiplier // width
+
+
+def effective_multiplier(value):
+    value &= 0xFF
+    return value if value else 1
+
+
+# Alignment marker field
+def check_bits(payload):
+    bit = [payload >> i & 1 for i in range(6)]
+    check0 = bit[0] ^ bit[1] ^ bit[3] ^ bit[4]
+    check1 = bit[0] ^ bit[2] ^ bit[3] ^ bit[5]
+    check2 = bit[1] ^ bit[2] ^ bit[3]
+    check3 = 1 ^ bit[4] ^ bit[5]
+    return check0 | check1 << 1 | check2 << 2 | check3 << 3
+
+
+def field_word(lane, mask):
+    payload = (lane & 3) << 4 | (mask & 0xF)
+    return check_bits(payload) << 6 | payload
+
+
+def field_payload(word):
+    """Payload (lane, mask) of one copy, or None when its check bits fail."""
+    payload = word & 0x3F
+    if word >> 6 != check_bits(payload):
+        return None
+    return payload >> 4, payload & 0xF
+
+
+def decode_field(beat):
+    """Field of an AM beat: the payload of the most good copies, or None."""
+    votes = Counter()
+    for word in beat[4:8]:
+        payload = field_payload(word)
+        if payload is not None:
+            votes[payload] += 1
+    if not votes:
+        return None
+    ranked = votes.most_common()
+    payload, count = ranked[0]
+    if count < FIELD_COPIES_NEEDED:
+        return None
+    if len(ranked) > 1 and ranked[1][1] == count:
+        return None
+    return payload
+
+
+def is_am_candidate(beat):
+    matches = sum(1 for symbol, pattern in zip(beat[:4], AM_PATTERN) if symbol == pattern)
+    return matches >= AM_PATTERN_NEEDED
+
+
+def am_beat(lane, mask):
+    return list(AM_PATTERN) + [field_word(lane, mask)] * 4
+
+
+# Codeword groups
+def interleave(codewords):
+    group = [0] * GROUP_SYMBOLS
+    for stream, codeword in enumerate(codewords):
+        group[stream::STREAMS] = codeword
+    return group
+
+
+def deinterleave(group):
+    return [list(group[stream::STREAMS]) for stream in range(STREAMS)]
+
+
+def encode_group(data):
+    """2056 data symbols in logical order to the 2176 symbols of a group."""
+    if len(data) != GROUP_DATA_SYMBOLS:
+        raise ValueError(f"expected {GROUP_DATA_SYMBOLS} data symbols")
+    return interleave([rs544.encode(list(data[stream::STREAMS])) for stream in range(STREAMS)])
+
+
+def group_data(group):
+    return list(group[:GROUP_DATA_SYMBOLS])
+
+
+def group_symbol(stream, index):
+    """Position in the group of codeword symbol index of a stream."""
+    return STREAMS * index + stream
+
+
+def correction_rank(width, group_in_epoch, beat, symbol):
+    """Rank of the active lane that carried symbol `symbol` of partition beat `beat`.
+
+    The symbol sits in logical lane symbol // 2 of logical beat `beat` of the
+    group, so its chunk in the epoch is 4 (68 g + beat) + symbol // 2. At full
+    width the rank is symbol // 2 alone, at two lanes (symbol // 2) mod 2, and
+    at three lanes it also depends on the beat and the group.
+    """
+    chunk = STREAMS * (GROUP_LOGICAL_BEATS * group_in_epoch + beat) + symbol // 2
+    return chunk % width
+
+
+def symbol_lane(position, mask, placement=None, group_in_epoch=0):
+    """Physical lane that carries a group symbol, by the striping rule."""
+    ranked = mask_lanes(mask)
+    chunk = (group_in_epoch * GROUP_SYMBOLS + position) // CHUNK_SYMBOLS
+    logical = ranked[chunk % len(ranked)]
+    return placement[logical] if placement is not None else logical
+
+
+@dataclass
+class Flit:
+    data: tuple
+    last: bool = False
+    corrected: bool = False
+    uncorrectable: bool = False
+    checked: bool = True
+
+
+def group_flits(data, corrected=False, uncorrectable=False, checked=True):
+    flits = []
+    for index in range(FULL_FLITS):
+        start = index * LOGICAL_BEAT_SYMBOLS
+        flits.append(Flit(tuple(data[start : start + LOGICAL_BEAT_SYMBOLS]), checked=checked))
+    tail = list(data[FULL_FLITS * LOGICAL_BEAT_SYMBOLS :])
+    tail += [0] * (LOGICAL_BEAT_SYMBOLS - LAST_FLIT_SYMBOLS)
+    flits.append(Flit(tuple(tail), True, corrected, uncorrectable, checked))
+    return flits
+
+
+# Link partner
+@dataclass
+class EpochPlan:
+    """One epoch as sent: its mask, 3M groups and any AM damage.
+
+    am_damage maps a logical lane to a list of (symbol, xor value) applied to
+    that lane's AM beat.
+    """
+
+    mask: int
+    groups: list
+    am_damage: dict = field(default_factory=dict)
+
+
+def filler_beat():
+    return [0] * CHUNK_SYMBOLS
+
+
+def stripe_epoch(groups, mask):
+    """Data beats of each logical lane of the mask for one epoch."""
+    ranked = mask_lanes(mask)
+    width = len(ranked)
+    symbols = [symbol for group in groups for symbol in group]
+    beats = {lane: [] for lane in ranked}
+    for chunk in range(len(symbols) // CHUNK_SYMBOLS):
+        start = chunk * CHUNK_SYMBOLS
+        beats[ranked[chunk % width]].append(symbols[start : start + CHUNK_SYMBOLS])
+    return beats
+
+
+def transmit(epochs, multiplier=1, placement=(0, 1, 2, 3), lead_in=(0, 0, 0, 0), trailing=4):
+    """Beat streams of the four physical lanes.
+
+    placement[l] is the physical lane that carries logical lane l. lead_in[p]
+    filler beats go ahead of the first AM on physical lane p, which sets the
+    skew between lanes in beats.
+    """
+    multiplier = effective_multiplier(multiplier)
+    lanes = [[filler_beat() for _ in range(lead_in[p])] for p in range(LANES)]
+    for plan in epochs:
+        if len(plan.groups) != GROUPS_PER_MULTIPLIER * multiplier:
+            raise ValueError("an epoch carries exactly 3M groups")
+        length = epoch_data_beats(plan.mask, multiplier)
+        data = stripe_epoch(plan.groups, plan.mask)
+        for logical in range(LANES):
+            marker = am_beat(logical, plan.mask)
+            for symbol, value in plan.am_damage.get(logical, ()):
+                marker[symbol] ^= value
+            physical = placement[logical]
+            lanes[physical].append(marker)
+            lanes[physical].extend(data.get(logical, [filler_beat() for _ in range(length)]))
+    for p in range(LANES):
+        lanes[p].extend(filler_beat() for _ in range(trailing))
+    return lanes
+
+
+def line_rate_valid(cycle, phase, period=17):
+    """SerDes gearbox cadence: one empty cycle in every period."""
+    return (cycle + phase) % period != 0
+
+
+def schedule(lanes, gap_phases=None, gap_period=17, outages=(), stalls=()):
+    """Cycle-by-cycle lane input from per-lane beat streams.
+
+    Each cycle is (valid bits, [beat or None] * 4). gap_phases gives each lane
+    a line-rate cadence (None for valid in every cycle). An outage (lane,
+    first cycle, cycles) drops the lane's beats in those cycles, as a lost
+    signal does. A stall (lane, first cycle, cycles) holds the lane's beats
+    back, which adds that many beats of skew.
+    """
+    position = [0] * LANES
+    cycles = []
+    cycle = 0
+    while any(position[p] < len(lanes[p]) for p in range(LANES)):
+        valid = 0
+        beats = [None] * LANES
+        for p in range(LANES):
+            if position[p] >= len(lanes[p]):
+                continue
+            if gap_phases is not None and gap_phases[p] is not None:
+                if not line_rate_valid(cycle, gap_phases[p], gap_period):
+                    continue
+            if any(lane == p and first <= cycle < first + length for lane, first, length in stalls):
+                continue
+            beat = lanes[p][position[p]]
+            position[p] += 1
+            if any(lane == p and first <= cycle < first + length for lane, first, length in outages):
+                continue
+            valid |= 1 << p
+            beats[p] = beat
+        cycles.append((valid, beats))
+        cycle += 1
+    return cycles
+
+
+def pack_lanes(beats):
+    """lane_data[319:0] of one cycle, symbol i of lane p in [80p+10i+9:80p+10i]."""
+    value = 0
+    for p, beat in enumerate(beats):
+        if beat is None:
+            continue
+        for i, symbol in enumerate(beat):
+            value |= symbol << (80 * p + 10 * i)
+    return value
+
+
+def pack_symbols(symbols):
+    value = 0
+    for i, symbol in enumerate(symbols):
+        value |= symbol << (10 * i)
+    return value
+
+
+# Receiver
+@dataclass
+class GroupRecord:
+    sequence: int
+    epoch: int
+    index: int
+    mask: int
+    active_lanes: list
+    first_beat_cycle: int
+    aborted: bool
+    corrected: bool
+    uncorrectable: bool
+    statuses: list
+    lane_corrections: list
+    data: list
+
+
+@dataclass
+class EpochRecord:
+    number: int
+    first_cycle: int
+    members: dict = field(default_factory=dict)
+    awaited: set = field(default_factory=set)
+    final: bool = False
+    mask: int = 0
+    length: int = 0
+    ranked: list = field(default_factory=list)
+    readable: bool = False
+    dead: bool = False
+    rows: list = field(default_factory=list)
+    processed_rows: int = 0
+    symbols: list = field(default_factory=list)
+    groups_done: int = 0
+    read_count: int = 0
+    skew: int = None
+
+
+class LaneState:
+    def __init__(self, index):
+        self.index = index
+        self.state = SEARCH
+        self.beat_count = 0
+        self.expected = None
+        self.good = 0
+        self.missed = 0
+        self.lane_number = None
+        self.invalid_run = 0
+        self.epoch = None
+        self.epoch_beats = 0
+        self.fifo = deque()
+
+
+class Receiver:
+    """Expected behaviour of the port for a given lane input.
+
+    Works cycle by cycle on lane_valid and lane_data, and gives the flits in
+    order, the group records behind them, the counters and the degrade
+    requests. Flit timing is not modelled, only order and content.
+    """
+
+    def __init__(
+        self,
+        multiplier=1,
+        health_window=0x400,
+        health_threshold=0x100,
+        check_register_length=True,
+        early_corrections=True,
+    ):
+        self.multiplier = effective_multiplier(multiplier)
+        self.health_window = health_window & 0xFFFF
+        self.health_threshold = health_threshold & 0xFFFF
+        self.decoder_options = {
+            "check_register_length": check_register_length,
+            "early_corrections": early_corrections,
+        }
+        self.lanes = [LaneState(p) for p in range(LANES)]
+        self.epochs = []
+        self.read_epoch = 0
+        self.open_epoch = 0
+        self.previous_mask = 0
+        self.flits = []
+        self.groups = []
+        self.events = []
+        self.counters = Counter()
+        self.lane_corrections = [0] * LANES
+        self.window_counts = [0] * LANES
+        self.window_groups = 0
+        self.degrade_req = 0
+        self.degrade_events = []
+        self.starting = []
+        self.cycle = 0
+
+    def run(self, cycles):
+        for valid, beats in cycles:
+            self.step(valid, beats)
+        return self
+
+    def step(self, valid, beats):
+        cycle = self.cycle
+        self.starting = []
+        for lane in self.lanes:
+            if valid >> lane.index & 1:
+                lane.invalid_run = 0
+                self._lane_beat(lane, beats[lane.index], cycle)
+            else:
+                lane.invalid_run += 1
+                if lane.state == LOCKED and lane.invalid_run == SIGNAL_LOSS_CYCLES:
+                    self._lose_lock(lane, "signal")
+        self._check_skew()
+
+        while self.open_epoch < len(self.epochs):
+            epoch = self.epochs[self.open_epoch]
+            if cycle - epoch.first_cycle < EPOCH_WINDOW_CYCLES:
+                break
+            self._finalize(epoch)
+            self.open_epoch += 1
+
+        self._read(cycle)
+        self.cycle += 1
+
+    # Lane alignment
+    def _lane_beat(self, lane, beat, cycle):
+        index = lane.beat_count
+        lane.beat_count += 1
+
+        if lane.state == SEARCH:
+            payload = decode_field(beat) if is_am_candidate(beat) else None
+            if payload is not None and popcount(payload[1]) >= 2:
+                lane.state = VERIFY
+                lane.good = 1
+                lane.lane_number = payload[0]
+                lane.expected = index + 1 + epoch_data_beats(payload[1], self.multiplier)
+                self.events.append((cycle, lane.index, "verify"))
+            return
+
+        if lane.state == VERIFY:
+            if index != lane.expected:
+                return
+            payload = decode_field(beat) if is_am_candidate(beat) else None
+            if payload is None or payload[0] != lane.lane_number or payload[1] == 0:
+                lane.state = SEARCH
+                lane.expected = None
+                self.events.append((cycle, lane.index, "search"))
+                return
+            lane.good += 1
+            if lane.good < LOCK_GOOD_AMS:
+                lane.expected = index + 1 + epoch_data_beats(payload[1], self.multiplier)
+                return
+            lane.state = LOCKED
+            lane.missed = 0
+            self.events.append((cycle, lane.index, "locked"))
+            self._take_am(lane, beat, index, cycle)
+            return
+
+        if lane.expected is not None and index == lane.expected:
+            if is_am_candidate(beat):
+                lane.missed = 0
+            else:
+                lane.missed += 1
+                if lane.missed == LOCK_MISSED_AMS:
+                    self._lose_lock(lane, "markers")
+                    return
+            self._take_am(lane, beat, index, cycle)
+            return
+
+        lane.epoch_beats += 1
+        if lane.epoch_beats == 1:
+            self.starting.append(lane)
+        if lane.index in self.epochs[lane.epoch].members:
+            lane.fifo.append((lane.epoch, beat, cycle))
+
+    def _take_am(self, lane, beat, index, cycle):
+        current = self.epochs[-1] if self.epochs else None
+        if (
+            current is None
+            or current.final
+            or lane.index in current.members
+            or cycle - current.first_cycle >= EPOCH_WINDOW_CYCLES
+        ):
+            current = EpochRecord(number=len(self.epochs), first_cycle=cycle)
+            current.awaited = self._awaited(lane, current.number)
+            self.epochs.append(current)
+        # A lane whose AM comes after the epoch's read has started cannot join
+        # it. Its beats of that epoch are dropped.
+        if not (current.number == self.read_epoch and current.read_count > 0):
+            current.members[lane.index] = (index, decode_field(beat))
+        else:
+            self.events.append((cycle, lane.index, f"late for epoch {current.number}"))
+        lane.epoch = current.number
+        lane.epoch_beats = 0
+        lane.expected = None
+
+    def _check_skew(self):
+        """Judge skew against the lanes that wrote beat 0 of an epoch in this cycle."""
+        for late in self.starting:
+            if late.state != LOCKED:
+                continue
+            epoch = self.epochs[late.epoch]
+            for lane in self.lanes:
+                if lane is late or lane.state != LOCKED or lane.epoch is None or lane.epoch < epoch.number:
+                    continue
+
+                # A lane already in a later epoch wrote all of this one
+                if lane.epoch == epoch.number:
+                    ahead = lane.epoch_beats - 1
+                    epoch.skew = ahead if epoch.skew is None else max(epoch.skew, ahead)
+                    if ahead <= SKEW_LIMIT:
+                        continue
+                self.counters["align_errors"] += 1
+                self._lose_lock(lane, "skew")
+
+    def _awaited(self, first, number):
+        """Lanes whose AM of a new epoch is still to come."""
+        awaited = set()
+        for lane in self.lanes:
+            if lane is first:
+                continue
+            if lane.state == LOCKED and (lane.epoch is None or lane.epoch < number):
+                awaited.add(lane.index)
+            if (
+                lane.state == VERIFY
+                and lane.good == LOCK_GOOD_AMS - 1
+                and lane.expected - lane.beat_count <= LOCKING_HORIZON
+            ):
+                awaited.add(lane.index)
+        return awaited
+
+    def _lose_lock(self, lane, reason):
+        self.events.append((self.cycle, lane.index, "lost " + reason))
+        self.counters["lock_losses"] += 1
+        lane.state = SEARCH
+        lane.good = 0
+        lane.missed = 0
+        lane.expected = None
+
+        # Beats of an epoch that the lane has delivered in full stay readable.
+        # Its unfinished epoch loses the lane.
+        number = lane.epoch
+        lane.epoch = None
+        if number is None:
+            return
+        epoch = self.epochs[number]
+        complete = epoch.final and lane.epoch_beats >= epoch.length
+        if complete:
+            return
+        epoch.members.pop(lane.index, None)
+        lane.fifo = deque(entry for entry in lane.fifo if entry[0] != number)
+        if not epoch.final or not epoch.readable or epoch.dead:
+            return
+        if lane.index not in epoch.ranked:
+            return
+        self.counters["align_errors"] += 1
+        self._cut(epoch)
+
+    def _finalize(self, epoch):
+        epoch.final = True
+        fields = [payload for _, payload in epoch.members.values()]
+        undecodable = sum(1 for payload in fields if payload is None)
+        self.counters["map_errors"] += undecodable
+        votes = Counter(payload[1] for payload in fields if payload is not None).most_common()
+        if not votes or (len(votes) > 1 and votes[0][1] == votes[1][1]):
+            mask = self.previous_mask
+            self.counters["map_errors"] += 1
+        else:
+            mask = votes[0][0]
+        self.previous_mask = mask
+        epoch.mask = mask
+
+        # An empty mask (no field decoded since reset) has no width, so the
+        # lanes keep the full-width spacing until a field decodes.
+        epoch.length = epoch_data_beats(mask if mask else 0xF, self.multiplier)
+
+        # Two locked lanes with one logical number make the epoch unreadable,
+        # whether or not the mask has that number.
+        numbers = {p: self.lanes[p].lane_number for p in epoch.members}
+        readable = popcount(mask) >= 2 and len(set(numbers.values())) == len(numbers)
+        ranked = []
+        for logical in mask_lanes(mask):
+            carriers = [p for p, number in numbers.items() if number == logical]
+            if carriers:
+                ranked.append(carriers[0])
+            else:
+                readable = False
+        epoch.ranked = ranked
+        epoch.readable = readable
+        if not readable:
+            self.counters["align_errors"] += 1
+        self.events.append((self.cycle, None, f"epoch {epoch.number} mask {mask:x} readable {readable}"))
+
+        for p, (index, _) in epoch.members.items():
+            if self.lanes[p].epoch == epoch.number:
+                self.lanes[p].expected = index + 1 + epoch.length
+
+    # Deskew read
+    def _participants(self, epoch):
+        lanes = set(epoch.members)
+        if not epoch.final:
+            for p in epoch.awaited:
+                lane = self.lanes[p]
+                waiting = lane.state == LOCKED and (lane.epoch is None or lane.epoch < epoch.number)
+                locking = lane.state == VERIFY and lane.good == LOCK_GOOD_AMS - 1
+                if waiting or locking:
+                    lanes.add(p)
+        return sorted(lanes)
+
+    def _read(self, cycle):
+        if self.read_epoch >= len(self.epochs):
+            return
+        epoch = self.epochs[self.read_epoch]
+        for lane in self.lanes:
+            while lane.fifo and lane.fifo[0][0] is not None and lane.fifo[0][0] < epoch.number:
+                lane.fifo.popleft()
+
+        participants = self._participants(epoch)
+        if not participants:
+            if epoch.final:
+                self._finish_epoch(epoch)
+            return
+        for p in participants:
+            fifo = self.lanes[p].fifo
+            if not fifo or fifo[0][0] != epoch.number:
+                return
+
+        row = {p: self.lanes[p].fifo.popleft() for p in participants}
+        epoch.rows.append({p: (entry[1], entry[2]) for p, entry in row.items()})
+        epoch.read_count += 1
+        self._process(epoch)
+        if epoch.final and epoch.read_count >= epoch.length:
+            self._finish_epoch(epoch)
+
+    def _finish_epoch(self, epoch):
+        self._process(epoch)
+        self.read_epoch = epoch.number + 1
+
+    def _process(self, epoch):
+        if not epoch.final or not epoch.readable or epoch.dead:
+            return
+        while epoch.processed_rows < len(epoch.rows):
+            row = epoch.rows[epoch.processed_rows]
+            epoch.processed_rows += 1
+            for p in epoch.ranked:
+                epoch.symbols.extend(row[p][0])
+            while len(epoch.symbols) >= (epoch.groups_done + 1) * GROUP_SYMBOLS:
+                start = epoch.groups_done * GROUP_SYMBOLS
+                self._deliver(epoch, epoch.symbols[start : start + GROUP_SYMBOLS], aborted=False)
+
+    def _cut(self, epoch):
+        if epoch is self.epochs[self.read_epoch] and epoch.read_count > 0:
+            self._process(epoch)
+            start = epoch.groups_done * GROUP_SYMBOLS
+            partial = epoch.symbols[start:]
+            if partial:
+                filled = partial + [0] * (GROUP_SYMBOLS - len(partial))
+                self._deliver(epoch, filled, aborted=True)
+        epoch.dead = True
+        self.events.append((self.cycle, None, f"epoch {epoch.number} cut"))
+
+    def _first_beat_cycle(self, epoch, index):
+        width = len(epoch.ranked)
+        first_chunk = index * GROUP_CHUNKS
+        latest = None
+        for rank, p in enumerate(epoch.ranked):
+            chunk = first_chunk + (rank - first_chunk) % width
+            row = chunk // width
+            if row >= len(epoch.rows):
+                continue
+            arrival = epoch.rows[row][p][1]
+            latest = arrival if latest is None else max(latest, arrival)
+        return latest
+
+    # Decoding, flits and lane health
+    def _deliver(self, epoch, symbols, aborted):
+        index = epoch.groups_done
+        epoch.groups_done += 1
+        codewords = deinterleave(symbols)
+        statuses = []
+        outputs = []
+        for codeword in codewords:
+            if aborted:
+                outputs.append(list(codeword))
+                statuses.append(None)
+            else:
+                word, status = rs544.decode(codeword, **self.decoder_options)
+                outputs.append(word)
+                statuses.append(status)
+        corrected_group = interleave(outputs)
+
+        if aborted:
+            corrected = False
+            uncorrectable = True
+        else:
+            corrected = any(s.corrected for s in statuses)
+            uncorrectable = any(s.uncorrectable for s in statuses)
+
+        charges = [0] * LANES
+        width = len(epoch.ranked)
+        for stream, status in enumerate(statuses):
+            if status is None:
+                continue
+            if status.uncorrectable:
+                self.counters["uncorrectable"] += 1
+                continue
+            if status.corrected:
+                self.counters["corrected"] += 1
+            for symbol_index in status.error_indices:
+                rank = correction_rank(width, index, symbol_index // 8, symbol_index % 8)
+                charges[epoch.ranked[rank]] += 1
+        if aborted:
+            self.counters["uncorrectable"] += STREAMS
+
+        data = group_data(corrected_group)
+        record = GroupRecord(
+            sequence=len(self.groups),
+            epoch=epoch.number,
+            index=index,
+            mask=epoch.mask,
+            active_lanes=list(epoch.ranked),
+            first_beat_cycle=self._first_beat_cycle(epoch, index),
+            aborted=aborted,
+            corrected=corrected,
+            uncorrectable=uncorrectable,
+            statuses=statuses,
+            lane_corrections=charges,
+            data=data,
+        )
+        self.groups.append(record)
+        # The contract leaves the data of an uncorrectable group open, so only
+        # its flags are compared.
+        self.flits.extend(group_flits(data, corrected, uncorrectable, checked=not uncorrectable))
+        self.counters["groups"] += 1
+        self._health(charges)
+
+    def _health(self, charges):
+        for p in range(LANES):
+            self.lane_corrections[p] += charges[p]
+            self.window_counts[p] += charges[p]
+        if self.health_window == 0:
+            return
+        self.window_groups += 1
+        if self.window_groups < self.health_window:
+            return
+        for p in range(LANES):
+            if self.window_counts[p] > self.health_threshold:
+                if not self.degrade_req >> p & 1:
+                    self.degrade_events.append((len(self.groups), p))
+                self.degrade_req |= 1 << p
+        self.window_counts = [0] * LANES
+        self.window_groups = 0
+
+    def clear_degrade(self, lanes):
+        self.degrade_req &= ~lanes & 0xF
+
+    @property
+    def locked(self):
+        return sum(1 << lane.index for lane in self.lanes if lane.state == LOCKED)
+
+
+def expected_flits(cycles, **options):
+    """Flits that the port must produce for the given lane input."""
+    return Receiver(**options).run(cycles).flits
+
+
+# Decoder partition beats
+def codeword_beats(word):
+    return [word[8 * beat : 8 * beat + 8] for beat in range(rs544.CODEWORD_SYMBOLS // 8)]
+
+
+def partition_output(received, aborted=False, **decoder_options):
+    """Expected out_data beats, out_error bits and status of one codeword."""
+    if aborted:
+        return codeword_beats(received), [0] * 68, False, True
+    word, status = rs544.decode(received, **decoder_options)
+    errors = [0] * 68
+    for index in status.error_indices:
+        errors[index // 8] |= 1 << (index % 8)
+    return codeword_beats(word), errors, status.corrected, status.uncorrectable
