@@ -1,0 +1,6 @@
+# cinclodes_fec constraints without driving cells, for timing views
+
+# The views leave out the driving cell, which would otherwise count into every
+# arc of the written model.
+set timing_view 1
+source [file join [file dirname [info script]] cinclodes_fec.sdc]

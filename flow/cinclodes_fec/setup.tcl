@@ -1,0 +1,53 @@
+# cinclodes_fec layout settings
+
+set design_name cinclodes_fec
+set build_dir [file join $flow_root build cinclodes_fec]
+if {[info exists ::env(FLOW_NETLIST)]} {
+    set netlist $::env(FLOW_NETLIST)
+} else {
+    set netlist [file join $build_dir synth synth.v]
+}
+set sdc_file [file join $flow_root constraints cinclodes_fec.sdc]
+set view_sdc_file [file join $flow_root constraints cinclodes_fec_view.sdc]
+set corners {slow fast}
+
+set partition_views [file join $flow_root build fec_decoder abstract]
+set macro_lefs [list \
+    [file join $lef_dir fakeregfile_64x64.lef] \
+    [file join $partition_views fec_decoder.lef]]
+set macro_libs [dict create \
+    slow [list [file join $lib_dir fakeregfile_64x64.lib] [file join $partition_views fec_decoder_slow.lib]] \
+    fast [list [file join $lib_dir fakeregfile_64x64.lib] [file join $partition_views fec_decoder_fast.lib]]]
+
+# Floorplan
+set site_width 0.054
+set row_height 0.27
+set strip_utilization 0.63
+set core_margin 1.08
+set partition_margin 8.1
+set partition_channel 10.8
+set partition_gap 2.16
+set keepout_size 30.0
+set keepout_floor 8.0
+set keepout_centre 0.60
+set keepout_clearance 8.1
+set macro_halo 1.08
+set hold_buffer_strip 3.0
+set lane_channel 8.1
+set keepout_room 15.0
+set tap_distance 20
+
+# Power grid
+set strap_pitch 5.4
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 5.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Placement
+set placement_density 0.70
+set scan_band 10.0

@@ -1,0 +1,23 @@
+# fec_decoder clock tree
+
+set here [file dirname [info script]]
+source [file join $here .. lib.tcl]
+source [file join $here setup.tcl]
+
+open_stage place
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# Port budgets now count from the built tree's mean arrival.
+set clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+save_stage cts

@@ -1,0 +1,38 @@
+# fec_decoder layout settings
+
+set design_name fec_decoder
+set build_dir [file join $flow_root build fec_decoder]
+if {[info exists ::env(FLOW_NETLIST)]} {
+    set netlist $::env(FLOW_NETLIST)
+} else {
+    set netlist [file join $build_dir synth synth.v]
+}
+set sdc_file [file join $flow_root constraints fec_decoder.sdc]
+set view_sdc_file [file join $flow_root constraints fec_decoder_view.sdc]
+set corners {slow fast}
+set macro_lefs [list [file join $lef_dir fakeregfile_128x64.lef]]
+set macro_libs [dict create \
+    slow [list [file join $lib_dir fakeregfile_128x64.lib]] \
+    fast [list [file join $lib_dir fakeregfile_128x64.lib]]]
+
+# Floorplan
+set site_width 0.054
+set row_height 0.27
+set core_utilization 0.63
+set core_aspect 1.28
+set core_margin 1.08
+set macro_halo 1.08
+set hold_buffer_strip 3.0
+set tap_distance 20
+
+# Power grid
+set strap_pitch 5.4
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# Placement
+set placement_density 0.72
+set scan_band 10.0
