@@ -1,0 +1,325 @@
+// Joint deskew read, lane remap and codeword stream framing
+//
+// The read control pops all locked lanes together. An epoch starts when every
+// locked lane shows its marked first beat and no lane is about to lock, and
+// then runs in every cycle in which each participating lane has a beat. The
+// popped beats are put in rank order, a two-beat gearbox packs the 8A symbols
+// of a cycle into 32-symbol logical beats, and each logical beat is split into
+// the four 8-symbol decoder streams with group framing and the epoch tag. When
+// an active lane is lost mid-epoch, the open group is filled with zero beats
+// marked as aborted and the rest of the epoch is drained without output.
+module lane_crossbar (
+    input  wire         clock,
+    input  wire         reset,
+    input  wire         test_enable,
+    input  wire [11:0]  filled_counts,
+    input  wire [3:0]   head_marked,
+    input  wire [3:0]   next_marked,
+    input  wire [3:0]   far_ahead,
+    input  wire [319:0] read_data,
+    input  wire [3:0]   locked,
+    input  wire [3:0]   lock_pending,
+    input  wire [7:0]   map_lane_of_rank,
+    input  wire [2:0]   map_width,
+    input  wire [3:0]   map_active,
+    input  wire         map_readable,
+    input  wire [19:0]  epoch_length,
+    output reg  [3:0]   pop,
+    output reg          epoch_start,
+    output reg  [3:0]   participants,
+    output reg  [319:0] stream_data,
+    output reg  [3:0]   stream_valid,
+    output reg  [3:0]   stream_first,
+    output reg  [3:0]   stream_abort,
+    output reg  [7:0]   stream_epoch,
+    output reg          health_map_write,
+    output reg  [1:0]   health_map_tag,
+    output reg  [7:0]   health_map_lanes,
+    output reg  [2:0]   health_map_width,
+    output reg          group_sent,
+    output reg          unreadable_epoch,
+    output reg  [3:0]   lost_active,
+    output reg          link_up,
+    output reg  [3:0]   active_lanes,
+    output reg          busy
+);
+
+integer lane;
+integer rank;
+integer symbol;
+
+// Read control
+reg  [3:0] available;
+reg  [3:0] marked;
+reg        in_epoch;
+reg        filling;
+wire [3:0] current = participants & locked;
+
+always @(*) begin
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+        if (pop[lane]) begin
+            available[lane] = filled_counts[3 * lane +: 3] >= 3'd2;
+            marked[lane] = next_marked[lane];
+        end else begin
+            available[lane] = filled_counts[3 * lane +: 3] != 3'd0;
+            marked[lane] = head_marked[lane];
+        end
+    end
+end
+
+wire continue_ready = in_epoch & (current != 4'd0) & (&(~current | (available & ~marked)));
+wire start_ready = (locked != 4'd0) & (&(~locked | (available & marked))) & (lock_pending == 4'd0) & ~filling;
+
+reg [3:0] lost;
+
+always @(posedge clock) begin
+    if (reset) begin
+        pop <= 4'd0;
+        epoch_start <= 1'b0;
+        participants <= 4'd0;
+        in_epoch <= 1'b0;
+        lost <= 4'd0;
+    end else begin
+        epoch_start <= start_ready;
+        lost <= participants & ~locked;
+        if (start_ready) begin
+            pop <= locked & ~far_ahead;
+            participants <= locked & ~far_ahead;
+            in_epoch <= 1'b1;
+        end else begin
+            pop <= continue_ready ? current : 4'd0;
+            participants <= current;
+        end
+    end
+end
+
+// Pipeline alongside the deskew read registers
+reg       popped;
+reg       start_popped;
+reg [3:0] lost_popped;
+
+always @(posedge clock) begin
+    if (reset) begin
+        popped <= 1'b0;
+        start_popped <= 1'b0;
+        lost_popped <= 4'd0;
+    end else begin
+        popped <= pop != 4'd0;
+        start_popped <= epoch_start;
+        lost_popped <= lost;
+    end
+end
+
+// Epoch state
+reg        delivering;
+reg        epoch_open;
+reg [19:0] epoch_beats;
+reg [1:0]  tag;
+
+wire       abort_now = ~start_popped & delivering & epoch_open & ((lost_popped & map_active) != 4'd0);
+wire       ranked_valid_next = popped & (start_popped ? map_readable : (delivering & ~abort_now));
+wire [19:0] epoch_beats_next = start_popped ? {19'd0, popped} : epoch_beats + {19'd0, popped};
+wire [1:0] tag_next = (start_popped & map_readable) ? tag + 2'd1 : tag;
+wire       link_up_next = start_popped ? map_readable : (link_up & ((lost_popped & map_active) == 4'd0));
+
+always @(posedge clock) begin
+    if (reset) begin
+        delivering <= 1'b0;
+        epoch_open <= 1'b0;
+        epoch_beats <= 20'd0;
+        tag <= 2'd0;
+        link_up <= 1'b0;
+        active_lanes <= 4'd0;
+        unreadable_epoch <= 1'b0;
+        lost_active <= 4'd0;
+        health_map_write <= 1'b0;
+        health_map_tag <= 2'd0;
+        health_map_lanes <= 8'd0;
+        health_map_width <= 3'd0;
+    end else begin
+        if (start_popped) begin
+            delivering <= map_readable;
+        end else if (abort_now) begin
+            delivering <= 1'b0;
+        end
+        epoch_open <= (start_popped | epoch_open) & (epoch_beats_next != epoch_length);
+        epoch_beats <= epoch_beats_next;
+        tag <= tag_next;
+        link_up <= link_up_next;
+        active_lanes <= link_up_next ? map_active : 4'd0;
+        unreadable_epoch <= start_popped & ~map_readable;
+        lost_active <= (start_popped | ~epoch_open) ? 4'd0 : (lost_popped & map_active);
+        health_map_write <= start_popped & map_readable;
+        health_map_tag <= tag_next;
+        health_map_lanes <= map_lane_of_rank;
+        health_map_width <= map_width;
+    end
+end
+
+// Rank order
+reg         ranked_valid;
+reg         ranked_first;
+reg         ranked_abort;
+reg  [2:0]  ranked_width;
+reg  [1:0]  ranked_tag;
+reg  [79:0] ranked [0:3];
+reg         rank_enable;
+wire        rank_clock;
+
+always @(posedge clock) begin
+    rank_enable <= reset | (pop != 4'd0);
+end
+
+fec_clock_gate u_rank_gate (
+    .clock       (clock),
+    .enable      (rank_enable),
+    .test_enable (test_enable),
+    .gated_clock (rank_clock)
+);
+
+always @(posedge rank_clock) begin
+    if (popped) begin
+        for (rank = 0; rank < 4; rank = rank + 1) begin
+            ranked[rank] <= read_data[80 * map_lane_of_rank[2 * rank +: 2] +: 80];
+        end
+    end
+end
+
+always @(posedge clock) begin
+    if (reset) begin
+        ranked_valid <= 1'b0;
+        ranked_first <= 1'b0;
+        ranked_abort <= 1'b0;
+        ranked_width <= 3'd0;
+        ranked_tag <= 2'd0;
+    end else begin
+        ranked_valid <= ranked_valid_next;
+        ranked_first <= start_popped;
+        ranked_abort <= abort_now;
+        ranked_width <= map_width;
+        ranked_tag <= tag_next;
+    end
+end
+
+// Gearbox
+reg  [1:0]  held_count;
+reg  [79:0] held [0:2];
+reg  [6:0]  group_beat;
+reg  [1:0]  fill_tag;
+
+wire [1:0]  held_now = ranked_first ? 2'd0 : held_count;
+wire [2:0]  gathered = {1'b0, held_now} + ranked_width;
+wire        emit = ranked_valid & ~filling & (gathered >= 3'd4);
+wire        fill_beat = filling;
+wire        beat_out = emit | fill_beat;
+wire        filling_next = (filling & (group_beat != 7'd67)) | (ranked_abort & (group_beat != 7'd0));
+
+reg [79:0] beat_chunk [0:3];
+
+always @(*) begin
+    case (held_now)
+        2'd1: begin
+            beat_chunk[0] = held[0];
+            beat_chunk[1] = ranked[0];
+            beat_chunk[2] = ranked[1];
+            beat_chunk[3] = ranked[2];
+        end
+        2'd2: begin
+            beat_chunk[0] = held[0];
+            beat_chunk[1] = held[1];
+            beat_chunk[2] = ranked[0];
+            beat_chunk[3] = ranked[1];
+        end
+        2'd3: begin
+            beat_chunk[0] = held[0];
+            beat_chunk[1] = held[1];
+            beat_chunk[2] = held[2];
+            beat_chunk[3] = ranked[0];
+        end
+        default: begin
+            beat_chunk[0] = ranked[0];
+            beat_chunk[1] = ranked[1];
+            beat_chunk[2] = ranked[2];
+            beat_chunk[3] = ranked[3];
+        end
+    endcase
+end
+
+always @(posedge clock) begin
+    if (reset) begin
+        held_count <= 2'd0;
+        group_beat <= 7'd0;
+        filling <= 1'b0;
+        fill_tag <= 2'd0;
+        stream_valid <= 4'd0;
+        stream_first <= 4'd0;
+        stream_abort <= 4'd0;
+        stream_epoch <= 8'd0;
+        group_sent <= 1'b0;
+        busy <= 1'b0;
+    end else begin
+        filling <= filling_next;
+        if (ranked_valid | ranked_first) begin
+            fill_tag <= ranked_tag;
+        end
+
+        if (ranked_abort | ranked_first) begin
+            held_count <= 2'd0;
+        end
+        if (ranked_valid & ~filling) begin
+            held_count <= gathered[1:0];
+        end
+
+        if (beat_out) begin
+            group_beat <= (group_beat == 7'd67) ? 7'd0 : group_beat + 7'd1;
+        end
+
+        stream_valid <= {4{beat_out}};
+        stream_first <= {4{beat_out & (group_beat == 7'd0)}};
+        stream_abort <= {4{fill_beat}};
+        stream_epoch <= fill_beat ? {4{fill_tag}} : {4{ranked_tag}};
+        group_sent <= beat_out & (group_beat == 7'd67);
+        busy <= delivering | filling | (group_beat != 7'd0) | ranked_valid | (pop != 4'd0);
+    end
+end
+
+// Held chunks and stream registers
+reg  output_enable;
+wire output_clock;
+
+always @(posedge clock) begin
+    output_enable <= reset | ranked_valid_next | filling_next;
+end
+
+fec_clock_gate u_output_gate (
+    .clock       (clock),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clock (output_clock)
+);
+
+always @(posedge output_clock) begin
+    if (ranked_valid & ~filling) begin
+        if (emit) begin
+            if (held_now == 2'd3) begin
+                held[0] <= ranked[1];
+                held[1] <= ranked[2];
+            end else begin
+                held[0] <= ranked[2];
+            end
+        end else begin
+            held[0] <= ranked[0];
+            held[1] <= ranked[1];
+            held[2] <= ranked[2];
+        end
+    end
+
+    // Symbol 4i+s of the logical beat goes to position i of stream s.
+    if (beat_out) begin
+        for (symbol = 0; symbol < 32; symbol = symbol + 1) begin
+            stream_data[80 * (symbol % 4) + 10 * (symbol / 4) +: 10] <= fill_beat ? 10'd0 : beat_chunk[symbol / 8][10 * (symbol % 8) +: 10];
+        end
+    end
+end
+
+endmodule

@@ -1,0 +1,221 @@
+// Deskew buffer of one physical lane
+//
+// A locked lane's data beats are queued 68 deep: 64 in a pair of 64x64 macros
+// used side by side as one 128-bit word (80 data bits and the epoch marker),
+// and four register slots at the head. A beat goes straight into a slot while
+// the macros are empty, and otherwise through the macros, which refill the
+// slots in order. The joint read control sees registered counts of filled
+// slots and the markers of the first two, so it can pop every cycle.
+module lane_deskew (
+    input  wire        clock,
+    input  wire        reset,
+    input  wire        test_enable,
+    input  wire        locked,
+    input  wire        write_valid,
+    input  wire [79:0] write_data,
+    input  wire        write_marker,
+    input  wire        pop,
+    input  wire        epoch_start,
+    output reg  [2:0]  filled_count,
+    output reg         head_marked,
+    output reg         next_marked,
+    output reg         far_ahead,
+    output reg         overflow,
+    output reg  [79:0] read_data,
+    input  wire        bist_select,
+    input  wire        bist_read_enable,
+    input  wire [5:0]  bist_read_address,
+    input  wire        bist_write_enable,
+    input  wire [5:0]  bist_write_address,
+    input  wire        bist_pattern,
+    input  wire        bist_compare,
+    input  wire        bist_expected,
+    output reg         bist_error
+);
+
+// Skew check at an epoch start decision: the latest lane holds one beat then,
+// so more than 65 beats here means more than 64 beats of skew. The read
+// control leaves such a lane out of the start, and we report the overflow.
+localparam [6:0] START_LIMIT = 7'd65;
+
+integer index;
+
+// Queue state
+reg [6:0]  ram_count;
+reg [5:0]  ram_write_address;
+reg [5:0]  ram_read_address;
+reg [2:0]  allocated;
+reg [6:0]  occupancy;
+reg [1:0]  head;
+reg [1:0]  tail;
+reg [3:0]  slot_filled;
+reg [3:0]  slot_marker;
+reg [79:0] slot_data [0:3];
+reg        refill_valid;
+reg [1:0]  refill_slot;
+
+wire [63:0] ram_low_data;
+wire [63:0] ram_high_data;
+
+// Slot allocation
+wire flush = ~locked;
+wire pop_now = pop;
+wire slot_free = (allocated != 3'd4) | pop_now;
+wire ram_empty = ram_count == 7'd0;
+wire issue = ~flush & ~ram_empty & slot_free;
+wire bypass = ~flush & write_valid & ram_empty & slot_free;
+wire ram_room = (ram_count != 7'd64) | issue;
+wire ram_write = ~flush & write_valid & ~bypass & ram_room;
+wire lost_beat = ~flush & write_valid & ~bypass & ~ram_room;
+reg  far_ahead_seen;
+reg  overflow_seen;
+wire skew_too_large = ~flush & epoch_start & far_ahead_seen;
+
+reg [3:0] filled_next;
+reg [3:0] marker_next;
+reg [1:0] head_next;
+
+always @(*) begin
+    filled_next = slot_filled;
+    marker_next = slot_marker;
+    if (refill_valid) begin
+        filled_next[refill_slot] = 1'b1;
+        marker_next[refill_slot] = ram_high_data[16];
+    end
+    if (bypass) begin
+        filled_next[tail] = 1'b1;
+        marker_next[tail] = write_marker;
+    end
+    if (pop_now) begin
+        filled_next[head] = 1'b0;
+    end
+    head_next = head + {1'b0, pop_now};
+end
+
+always @(posedge clock) begin
+    if (reset | flush) begin
+        ram_count <= 7'd0;
+        ram_write_address <= 6'd0;
+        ram_read_address <= 6'd0;
+        allocated <= 3'd0;
+        occupancy <= 7'd0;
+        head <= 2'd0;
+        tail <= 2'd0;
+        slot_filled <= 4'd0;
+        slot_marker <= 4'd0;
+        refill_valid <= 1'b0;
+        refill_slot <= 2'd0;
+        filled_count <= 3'd0;
+        head_marked <= 1'b0;
+        next_marked <= 1'b0;
+    end else begin
+        ram_count <= ram_count + {6'd0, ram_write} - {6'd0, issue};
+        if (ram_write) begin
+            ram_write_address <= ram_write_address + 6'd1;
+        end
+        if (issue) begin
+            ram_read_address <= ram_read_address + 6'd1;
+        end
+        allocated <= allocated + {2'd0, issue | bypass} - {2'd0, pop_now};
+        occupancy <= occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now};
+        head <= head_next;
+        tail <= tail + {1'b0, issue | bypass};
+        slot_filled <= filled_next;
+        slot_marker <= marker_next;
+        refill_valid <= issue;
+        refill_slot <= tail;
+        filled_count <= filled_count + {2'd0, bypass} + {2'd0, refill_valid} - {2'd0, pop_now};
+        head_marked <= filled_next[head_next] & marker_next[head_next];
+        next_marked <= filled_next[head_next + 2'd1] & marker_next[head_next + 2'd1];
+    end
+end
+
+always @(posedge clock) begin
+    if (reset) begin
+        overflow <= 1'b0;
+        overflow_seen <= 1'b0;
+        far_ahead <= 1'b0;
+        far_ahead_seen <= 1'b0;
+    end else begin
+        overflow <= (lost_beat | skew_too_large) & ~overflow_seen;
+        overflow_seen <= ~flush & (overflow_seen | lost_beat | skew_too_large);
+        far_ahead <= ~flush & (occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now} > START_LIMIT);
+        far_ahead_seen <= far_ahead;
+    end
+end
+
+// Slot and read data clock gate
+reg  data_enable;
+wire data_clock;
+
+always @(posedge clock) begin
+    data_enable <= reset | locked | (occupancy != 7'd0) | refill_valid;
+end
+
+fec_clock_gate u_data_gate (
+    .clock       (clock),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gated_clock (data_clock)
+);
+
+always @(posedge data_clock) begin
+    for (index = 0; index < 4; index = index + 1) begin
+        if (refill_valid & (refill_slot == index[1:0])) begin
+            slot_data[index] <= {ram_high_data[15:0], ram_low_data};
+        end else if (bypass & (tail == index[1:0])) begin
+            slot_data[index] <= write_data;
+        end
+    end
+    if (pop_now) begin
+        read_data <= slot_data[head];
+    end
+end
+
+// Macro pair
+wire        ram_read_enable = issue & ~reset;
+wire        ram_write_enable = ram_write & ~reset;
+wire [63:0] ram_high_write = {47'd0, write_marker, write_data[79:64]};
+
+fec_ram_64x64 u_ram_low (
+    .clock              (clock),
+    .read_enable        (ram_read_enable),
+    .read_address       (ram_read_address),
+    .read_data          (ram_low_data),
+    .write_enable       (ram_write_enable),
+    .write_address      (ram_write_address),
+    .write_data         (write_data[63:0]),
+    .bist_select        (bist_select),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    ({64{bist_pattern}})
+);
+
+fec_ram_64x64 u_ram_high (
+    .clock              (clock),
+    .read_enable        (ram_read_enable),
+    .read_address       (ram_read_address),
+    .read_data          (ram_high_data),
+    .write_enable       (ram_write_enable),
+    .write_address      (ram_write_address),
+    .write_data         (ram_high_write),
+    .bist_select        (bist_select),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    ({64{bist_pattern}})
+);
+
+// Memory test compare
+always @(posedge clock) begin
+    if (reset) begin
+        bist_error <= 1'b0;
+    end else begin
+        bist_error <= bist_compare & ((ram_low_data != {64{bist_expected}}) | (ram_high_data != {64{bist_expected}}));
+    end
+end
+
+endmodule
