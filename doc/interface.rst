@@ -225,7 +225,10 @@ Deskew and lost alignment
 A lane's data beats are buffered from the first data beat after the AM that
 completes its lock, 68 beats deep, so the first epoch delivered after a lane locks
 is the one that its third good AM starts. An epoch's read starts when every locked
-lane has the first data beat of that epoch, and all locked lanes are read together,
+lane has the first data beat of that epoch. At start-up the lanes lock up to 64 beats
+apart, so the read also waits for a lane in verify that has two good AMs and whose
+third is due within 72 beats. The epoch that completes every lane's lock is then
+read. All locked lanes are read together,
 one beat each, in every cycle in which each of them has a beat. Inactive lanes are
 read and their beats dropped.
 
@@ -293,7 +296,10 @@ Register ring
 -------------
 
 The ring carries frames of seven bytes, one byte a ``ring_clk`` cycle, with
-``ring_in_valid`` high for all seven. Frames may follow each other with no gap.
+``ring_in_valid`` high for all seven. Frames may follow each other with no gap. A
+frame starts with the first valid byte after a cycle without valid, or with the byte
+after a frame's seventh. The status of a write is decided by its address alone,
+because byte 0 leaves before the data has arrived.
 
 .. list-table::
    :header-rows: 1
