@@ -326,15 +326,51 @@ flit assembler and lane health sit beside the crossbar. Flit and degrade registe
 drive the north pins over the partitions on M7, so those pins sit above the middle
 two partitions.
 
-The outline is derived from the first synthesis (see runs/). The plan's estimate was
-68,000 cells at about 0.12 um2 each plus two macros of 281 um2, about 13,800 um2 of
-partition core at 63% utilization (for instance 104 x 133 um). Four partitions with
-three 12 um channels and 8 um margins then give a die of about 468 x 187 um
-(2.5:1), and a south strip of about 46 um.
+The plan's estimate was 68,000 cells a partition at about 0.12 um2 each. The first
+synthesis (runs/first_synthesis.rst) gave 46,902 cells at ``DECODER_PARALLELISM`` =
+8 (27,303 at 4) and 26,200 cells of the top's own logic, so 8 is kept, as it is far
+below the 110,000 cells that sign-off can take in one level, and the planned size of
+a partition is corrected to about 47,000 cells. Its outline follows from its placed
+standard-cell area at 63% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - partition standard cells after scan swap
+     - placed netlist
+     - 6,460 um2
+   * - partition macros
+     - 2 x 8.36 x 33.6 um
+     - 562 um2
+   * - partition core
+     - 6,460 / 0.63 + 562, at about 0.78:1
+     - 93.3 x 119.9 um
+   * - partition outline
+     - core plus 1.08 um margins
+     - 95.5 x 122.0 um
+   * - top die width
+     - 4 x 95.5 + 3 x 10.8 channels + 2 x 12.2 margins
+     - 430.7 um
+   * - south strip
+     - keep-out 8 + 30 um, plus a channel above it
+     - 46.4 um
+   * - top die height
+     - 46.4 + 122.0 + margins
+     - 179.8 um
+   * - aspect ratio
+     - 430.7 / 179.8
+     - 2.40:1
+
+The strip is set by the keep-out, not by area: the top's own cells (about 4,600 um2
+placed) and the eight deskew macros (1,870 um2) fill about a quarter of it.
 
 The keep-out for the port's thermal and voltage monitor is a 30 x 30 um box whose
 lower edge lies 8 um above the south edge and whose centre lies at 60% of the die
-width from the west edge. It has no rows and no metal on M1 to M7. Only the M8 and M9
+width from the west edge (x 243.4 to 273.4 um, y 8 to 38 um on the present die).
+It has no rows and no metal on M1 to M7. Only the M8 and M9
 power mesh crosses it.
 
 Macros are placed by script from queries, on the manufacturing grid, with their pin

@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow edges
+     - DRC
+     - std-cell area um2
+   * - first_placement
+     - ``fec_decoder``
+     - cts
+     - +13.7
+     - 0
+     - +5.9
+     - 12 (trial)
+     - not routed
+     - 6,726
+   * - first_placement
+     - ``cinclodes_fec``
+     - cts
+     - +33.1
+     - 0
+     - +7.4
+     - 16 (trial)
+     - not routed
+     - 4,806
