@@ -13,6 +13,14 @@ module fakeregfile_128x64 (
 
 reg [63:0] memory [0:127];
 
+// Fault injection for the BIST test
+// With +ram_fault, bit 5 of every word reads as 0 (a stuck-at-0 cell column).
+reg stuck_bit;
+
+initial begin
+    stuck_bit = $test$plusargs("ram_fault");
+end
+
 // Masked write
 always @(posedge wclk) begin
     if (wen_in) begin
@@ -24,7 +32,7 @@ end
 // rdata_out holds its value in cycles without a read.
 always @(posedge rclk) begin
     if (ren_in) begin
-        rdata_out <= memory[raddr_in];
+        rdata_out <= memory[raddr_in] & ~{58'd0, stuck_bit, 5'd0};
     end
 end
 

@@ -46,9 +46,6 @@ wire core_reset = ~core_reset_n;
 wire ring_reset = ~ring_reset_n;
 wire test_enable = scan_en | test_mode;
 
-// Scan chains are stitched after placement.
-assign scan_out = 21'd0;
-
 // Partition reset pipeline, the same three registers for every partition
 reg       partition_reset_n_1;
 reg       partition_reset_n_2;
@@ -259,6 +256,11 @@ wire [31:0]  out_error;
 wire [3:0]   out_corrected;
 wire [3:0]   out_uncorrectable;
 wire [15:0]  partition_scan_out;
+
+// Scan outputs
+// The partitions' chains pass straight through. The top's own five chains are
+// stitched after placement and replace the zeros.
+assign scan_out = {5'd0, partition_scan_out};
 
 fec_decoder u_decoder0 (
     .core_clk          (core_clk),
