@@ -211,35 +211,50 @@ Combined map
 ~~~~~~~~~~~~
 
 For each epoch, the port combines the decoded fields of its locked lanes into one
-map. The epoch's mask is the value given by the most locked lanes. When no locked
-lane decodes its field, or two values tie, the previous epoch's mask is kept and
-``MAP_ERRORS`` counts one. A physical lane is active in the epoch when it is locked
-and the mask has its lane number. When a lane in the mask has no locked physical
-lane, or fewer than two lanes are active, the epoch is not read, nothing of it
-reaches the decoders, and ``ALIGN_ERRORS`` counts one. The link is up while epochs
-are read. Epochs that a lane delivered in full before it lost lock are still read.
+map. The map of an epoch is decided when every locked lane has taken its AM of that
+epoch, and every awaited verifying lane has locked or returned to search. The
+awaited lanes are the verifying lanes with two good AMs whose third AM is due within
+72 beats when the first AM of the epoch arrives. At start-up the lanes lock up to 64
+beats apart, and this lets the epoch that completes every lane's lock be read. A
+lane that locks at an AM of an epoch whose map is already decided joins the
+following epoch and writes no beat of this one.
+
+The epoch's mask is the value given by the most locked lanes. A locked lane's field
+votes when it decodes, whether or not the AM beat was a candidate. When no locked
+lane decodes its field, or two values tie, the previous mask is kept, ``MAP_ERRORS``
+counts one and the epoch is not read, because its width and so its length are not
+known. At the next AM position, a locked lane whose beat is not an AM candidate then
+returns to search at once. A physical lane is active in the epoch when it is locked,
+counted in the map and the mask has its lane number. When a lane in the mask has no
+locked physical lane, two locked lanes carry the same logical number, or fewer than
+two lanes are active, the epoch is not read, nothing of it reaches the decoders, and
+``ALIGN_ERRORS`` counts one. The link is up while epochs are read. Epochs that a lane
+delivered in full before it lost lock are still read.
 
 Deskew and lost alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane's data beats are buffered from the first data beat after the AM that
 completes its lock, 68 beats deep, so the first epoch delivered after a lane locks
-is the one that its third good AM starts. An epoch's read starts when every locked
-lane has the first data beat of that epoch. At start-up the lanes lock up to 64 beats
-apart, so the read also waits for a lane in verify that has two good AMs and whose
-third is due within 72 beats. The epoch that completes every lane's lock is then
-read. All locked lanes are read together,
-one beat each, in every cycle in which each of them has a beat. Inactive lanes are
-read and their beats dropped.
+is the one that its third good AM starts. An epoch's read starts when its map is
+decided, the previous epoch's read and any abort fill are done, and every lane
+counted in the map has the epoch's first data beat at the head of its buffer. The
+lanes counted in the map are read together, one beat each, in every cycle in which
+each of them has a beat. Inactive lanes among them are read and their beats dropped.
+A lane that locks later keeps its beats from its epoch-start marker until the next
+epoch's read starts.
 
 Skew is measured at every epoch start. Beats of an epoch are numbered from 0 on each
-lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as, some
-locked lane writes its beat 0 of that epoch has more than 64 beats of skew: it loses
-lock and ``ALIGN_ERRORS`` counts one. A lane whose skew measured this way is 64 at
-every epoch start loses nothing, whatever valid gaps either lane has within the
-epoch. Note that with valid gaps a lane held a fixed number of cycles ahead measures
-one beat more or less from one epoch to the next. When two locked lanes carry
-the same logical number the epoch is not read, as for a missing lane.
+lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as,
+some lane of the map writes its beat 0 of that epoch is more than 64 beats ahead.
+The lanes that the read or the map is waiting for at that moment (an empty buffer,
+or no AM yet for the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each.
+The read goes on without them, so a lagging or silent lane cannot take the healthy
+lanes down with it. The same holds whenever a beat arrives for a full buffer while
+the read waits on other lanes. A lane whose skew measured this way is 64 at every
+epoch start loses nothing, whatever valid gaps either lane has within the epoch.
+Note that with valid gaps a lane held a fixed number of cycles ahead measures one
+beat more or less from one epoch to the next.
 
 When an active lane loses lock in the middle of an epoch, the read stops. The codeword
 group that was open is completed with zero symbols marked as aborted, and comes out

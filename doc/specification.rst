@@ -404,6 +404,111 @@ per partition, four in the top's core domain and one in the ring domain. No chai
 ends on a synchronizer's first stage. Memory BIST runs March C- at speed in ``mbist``
 mode on all 16 macros.
 
+Model checking of the lane-map switch
+-------------------------------------
+
+Two Murphi models in model/murphi check the lane-map switch at the smallest size at
+which its requests collide. ``make model`` generates their checkers with Rumur,
+compiles them with ``cc -O2 -mcx16`` and runs them on two threads, outside CI.
+``make -C model/murphi counterexamples`` turns each rule below back to its earlier
+text and checks that a counterexample still comes out.
+
+The message model has three lanes that receive AM and data beats one at a time, in
+any order the skew allows. An AM may arrive clean, with its field damaged, with its
+pattern damaged, or both. The partner picks any mask of two or more lanes at every
+epoch boundary, so lanes are retired and returned. A lane can lose its signal,
+overflow or miss AMs. Each lane runs the lock state machine, and an event that the
+state has no rule for is an error. At each map decision the model checks that all
+votes come from one epoch, and that an epoch that is read has the mask it was sent
+with and every active lane framed on its AM. It also checks that the link can always
+come up again.
+
+The pipeline model steps the same lanes cycle by cycle through the deskew buffers,
+the map decision, the joint read, and the crossbar's map register, gearbox phase and
+abort fill, with only the stalls stated here. It checks that lanes read together
+hold the same beat, that every beat is read once, in order, under the map its epoch
+was sent with, that an epoch is skipped or cut only with an error counted, that
+every epoch starts and ends on a logical-beat boundary, that no buffer of a lane
+within the skew limit overflows, and that the read always progresses again once the
+lanes keep sending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - models
+   * - lanes, widths
+     - 4, A = 2 to 4
+     - 3, A = 2 and 3
+   * - data beats per epoch
+     - 408, 272, 204 (M = 1)
+     - 6, 4 (an epoch of 12 chunks)
+   * - group
+     - 68 logical beats, 3 per epoch
+     - 1 logical beat, 3 per epoch
+   * - skew, deskew buffer
+     - 64 beats, 68 entries
+     - 1 beat, 2 entries (2 and 3 in the wide runs)
+   * - signal-loss watchdog, missed AMs
+     - 16 cycles, 4
+     - 2 beats, 2
+
+The models leave out false AM candidates in data and fields that decode to a wrong
+payload, so two masks never tie and the tie rule is not exercised. They leave out
+beat loss shorter than the watchdog. Physical lane ``p`` always carries logical lane
+``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
+counter values are outside them. The epoch tag is not modelled, because tracking it
+took the pipeline model past five minutes; the model checks what the tag relies on
+instead, that the map register changes only at a read start and that no group spans
+two epochs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - message model, liveness included
+     - 1,684,504
+     - 89 s
+     - pass
+   * - pipeline model, liveness included
+     - 300,847
+     - 80 s
+     - pass
+   * - message model, skew 2, safety only
+     - 5,323,330
+     - 91 s
+     - pass
+   * - pipeline model, skew 2, safety only
+     - 1,241,584
+     - 116 s
+     - pass
+
+The models showed four faults in the first text of the lane rules, and the rules in
+doc/interface.rst ("Combined map", "Deskew and lost alignment") now close them.
+
+- Joint read. Reading every locked lane together took a lane that locked while an
+  epoch was being read into that epoch, one beat off. Only the lanes counted in the
+  epoch's map are now read, and a later lane waits for the next epoch.
+- Overflow. When the read waits for a lane whose signal is lost, the other lanes'
+  buffers fill before the 16-cycle watchdog fires once the skew exceeds about 50
+  beats, and the healthy lanes lost lock. A lane lagging by more than 64 beats kept
+  its lock while the others overflowed at every relock, so the link never came up.
+  The lanes that the read waits for now lose lock instead.
+- Map decision. The time of the decision was not stated. Decided from the locked
+  lanes alone, the first lane to lock at bring-up decided an epoch by itself, and the
+  lanes that locked at the same AM a few beats later had no epoch to join. The
+  decision now waits for verifying lanes about to lock.
+- Kept mask. If every locked lane's field is undecodable at an AM that changes the
+  width, an epoch read under the old map counts the wrong length. Such an epoch is
+  now not read, and a locked lane that finds no AM candidate at the next AM position
+  returns to search at once.
+
+Each counterexample is replayed by the testbench (doc/design_review.rst, M1 to M4).
+
 Verification
 ------------
 
