@@ -758,15 +758,36 @@ function automatic bit [9:0] expected_symbol(int slot, int q);
     return group_good[slot * GROUP_SYMBOLS + q];
 endfunction
 
-function automatic bit flit0_matches(int serial);
+// A codeword planned uncorrectable may leave as received, corrected or partly
+// corrected, so its symbols take no part in telling groups apart. A group of
+// four such codewords is known only by its place in the sequence.
+function automatic bit group_unmatchable(int serial);
     int slot;
-    bit [9:0] symbol;
 
     slot = serial % GROUP_SLOTS;
     if (serial < 0 || group_serial[slot] != serial) begin
         return 1'b0;
     end
+    for (int s = 0; s < 4; s++) begin
+        if (group_outcome[slot * 4 + s] != OUTCOME_UNCORRECTABLE) begin
+            return 1'b0;
+        end
+    end
+    return 1'b1;
+endfunction
+
+function automatic bit flit0_matches(int serial);
+    int slot;
+    bit [9:0] symbol;
+
+    slot = serial % GROUP_SLOTS;
+    if (serial < 0 || group_serial[slot] != serial || group_unmatchable(serial)) begin
+        return 1'b0;
+    end
     for (int i = 0; i < 32; i++) begin
+        if (group_outcome[slot * 4 + i % 4] == OUTCOME_UNCORRECTABLE) begin
+            continue;
+        end
         symbol = flit_data[10 * i +: 10];
         if (symbol != expected_symbol(slot, i) && symbol != group_sent[slot * GROUP_SYMBOLS + i]) begin
             return 1'b0;
@@ -828,6 +849,9 @@ function automatic int identify_group();
                 return s;
             end
         end
+        if (group_unmatchable(expect_serial)) begin
+            return expect_serial;
+        end
         if (!abort_any) begin
             fail($sformatf("flit 0 of group %0d matches no group sent: %s", expect_serial, nearest_group()));
         end
@@ -859,6 +883,10 @@ function automatic int identify_group();
                            s, group_epoch[slot], group_index[slot]));
             return s;
         end
+    end
+    if (synced && !after_abort && group_unmatchable(expect_serial) &&
+        !(resume_after >= 0 && epoch_first_marker[group_epoch[expect_serial % GROUP_SLOTS] % EPOCH_SLOTS] <= resume_after)) begin
+        return expect_serial;
     end
     if (!abort_any) begin
         fail($sformatf("a flit 0 arrived that starts no expected group: %s", nearest_group()));
