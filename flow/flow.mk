@@ -1,6 +1,8 @@
-# Layout flow: floorplan, power grid, placement and abstracts per level
+# Layout flow per level: floorplan to routing, GDS and the partition views
 
 include tools/layout.mk
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 LAYOUT_VIEWER ?= openroad -no_splash -exit
 LAYOUT_PICTURE_ENV := QT_QPA_PLATFORM=offscreen
@@ -10,10 +12,12 @@ DECODER_LAYOUT := $(BUILD)/fec_decoder
 TOP_LAYOUT := $(BUILD)/cinclodes_fec
 
 # One stage of one level: $(1) level, $(2) stage script, $(3) log name,
-# $(4) environment settings
-run_stage = mkdir -p $(BUILD)/$(1)/logs && \
-	$(4) $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
-	|| { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+# $(4) environment settings, $(5) layout command (default $(PNR)).
+# Each stage adds its wall time to logs/runtime.txt.
+run_stage = mkdir -p $(BUILD)/$(1)/logs && start=$$(date +%s) && \
+	{ $(4) $(or $(5),$(PNR)) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; } && \
+	echo "$(3) $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/logs/runtime.txt
 
 # Decoder partition
 DECODER_FLOW := $(FLOW_COMMON) flow/fec_decoder/setup.tcl constraints/fec_decoder.sdc
@@ -28,8 +32,27 @@ $(DECODER_LAYOUT)/place.odb: $(DECODER_LAYOUT)/floorplan.odb flow/fec_decoder/pl
 $(DECODER_LAYOUT)/cts.odb: $(DECODER_LAYOUT)/place.odb flow/fec_decoder/cts.tcl
 	$(call run_stage,fec_decoder,cts,cts)
 
+$(DECODER_LAYOUT)/groute.odb: $(DECODER_LAYOUT)/cts.odb flow/fec_decoder/groute.tcl
+	$(call run_stage,fec_decoder,groute,groute)
+
+$(DECODER_LAYOUT)/repair.odb: $(DECODER_LAYOUT)/groute.odb flow/fec_decoder/repair.tcl
+	$(call run_stage,fec_decoder,repair,repair)
+
+$(DECODER_LAYOUT)/route.odb: $(DECODER_LAYOUT)/repair.odb flow/fec_decoder/route.tcl
+	$(call run_stage,fec_decoder,route,route,,$(PNR_ROUTE))
+
+$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/route.odb flow/fec_decoder/fill.tcl
+	$(call run_stage,fec_decoder,fill,fill)
+
+$(DECODER_LAYOUT)/final.odb $(DECODER_LAYOUT)/final/final.def &: $(DECODER_LAYOUT)/fill.odb flow/fec_decoder/final.tcl
+	$(call run_stage,fec_decoder,final,final)
+
+$(DECODER_LAYOUT)/final/final.gds: $(DECODER_LAYOUT)/final/final.def flow/gds.py
+	$(call merge_gds,fec_decoder,$(DECODER_GDS_LEFS),,)
+
+# The top is laid out on the views of the routed partition.
 DECODER_ABSTRACT := $(DECODER_LAYOUT)/abstract
-DECODER_ABSTRACT_STAGE ?= cts
+DECODER_ABSTRACT_STAGE ?= final
 
 $(DECODER_ABSTRACT)/fec_decoder_slow.lib $(DECODER_ABSTRACT)/fec_decoder.lef &: \
 		$(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb flow/fec_decoder/abstract.tcl \
@@ -47,6 +70,20 @@ $(DECODER_ABSTRACT)/fec_decoder_typical.lib: $(DECODER_LAYOUT)/$(DECODER_ABSTRAC
 DECODER_VIEWS := $(DECODER_ABSTRACT)/fec_decoder.lef $(DECODER_ABSTRACT)/fec_decoder_slow.lib \
 	$(DECODER_ABSTRACT)/fec_decoder_typical.lib $(DECODER_ABSTRACT)/fec_decoder_fast.lib
 
+# GDS merge: $(1) level, $(2) LEF files, $(3) GDS of hardened blocks.
+# The fakeregfile models have no layout of their own.
+KIT_LEF := $(PLATFORM_DIR)/lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeregfile_.*
+KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+DECODER_GDS_LEFS := $(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef
+merge_gds = start=$$(date +%s) && klayout -zz -r flow/gds.py -rd design_def=$(BUILD)/$(1)/final/final.def \
+	-rd out_gds=$(BUILD)/$(1)/final/final.gds -rd tech_file=$(GDS_TECH) -rd lefs="$(2)" \
+	-rd gds="$(KIT_GDS)" -rd blocks="$(3)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	> $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/logs/runtime.txt
+
 # Top level, with the partitions as abstracts
 TOP_FLOW := $(FLOW_COMMON) flow/cinclodes_fec/setup.tcl constraints/cinclodes_fec.sdc $(DECODER_VIEWS)
 
@@ -59,6 +96,26 @@ $(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/floorplan.odb flow/cinclodes_fec/place.tc
 
 $(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/place.odb flow/cinclodes_fec/cts.tcl
 	$(call run_stage,cinclodes_fec,cts,cts)
+
+$(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/cinclodes_fec/groute.tcl
+	$(call run_stage,cinclodes_fec,groute,groute)
+
+$(TOP_LAYOUT)/repair.odb: $(TOP_LAYOUT)/groute.odb flow/cinclodes_fec/repair.tcl
+	$(call run_stage,cinclodes_fec,repair,repair)
+
+$(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/repair.odb flow/cinclodes_fec/route.tcl
+	$(call run_stage,cinclodes_fec,route,route,,$(PNR_ROUTE))
+
+$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/route.odb flow/cinclodes_fec/fill.tcl
+	$(call run_stage,cinclodes_fec,fill,fill)
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final/final.def &: $(TOP_LAYOUT)/fill.odb flow/cinclodes_fec/final.tcl
+	$(call run_stage,cinclodes_fec,final,final)
+
+TOP_GDS_LEFS := $(KIT_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef $(DECODER_ABSTRACT)/fec_decoder.lef
+
+$(TOP_LAYOUT)/final/final.gds: $(TOP_LAYOUT)/final/final.def $(DECODER_LAYOUT)/final/final.gds flow/gds.py
+	$(call merge_gds,cinclodes_fec,$(TOP_GDS_LEFS),$(DECODER_LAYOUT)/final/final.gds)
 
 # Early drop analysis of the placed top, with the partitions' own estimate
 $(DECODER_LAYOUT)/reports/power/power_mw.txt: $(DECODER_LAYOUT)/cts.odb flow/fec_decoder/power.tcl
@@ -82,12 +139,30 @@ floorplan-top: $(TOP_LAYOUT)/floorplan.odb
 place-top: $(TOP_LAYOUT)/place.odb
 place: place-decoder place-top
 
+.PHONY: groute-decoder repair-decoder route-decoder final-decoder gds-decoder
+.PHONY: groute-top repair-top route-top final-top gds-top route gds
+groute-decoder: $(DECODER_LAYOUT)/groute.odb
+repair-decoder: $(DECODER_LAYOUT)/repair.odb
+route-decoder: $(DECODER_LAYOUT)/route.odb
+final-decoder: $(DECODER_LAYOUT)/final/final.def
+gds-decoder: $(DECODER_LAYOUT)/final/final.gds
+groute-top: $(TOP_LAYOUT)/groute.odb
+repair-top: $(TOP_LAYOUT)/repair.odb
+route-top: $(TOP_LAYOUT)/route.odb
+final-top: $(TOP_LAYOUT)/final/final.def
+gds-top: $(TOP_LAYOUT)/final/final.gds
+route: route-decoder route-top
+gds: gds-decoder gds-top
+
 # Pictures of a stage, from its DEF
 %/place.png: %/place.odb flow/picture.tcl
 	LAYOUT_DEF=$*/place.def LAYOUT_PNG=$@ $(LAYOUT_PICTURE_ENV) $(LAYOUT_VIEWER) flow/picture.tcl > $*/logs/picture.log 2>&1
 
+%/route.png: %/route.odb flow/picture.tcl
+	LAYOUT_DEF=$*/route.def LAYOUT_PNG=$@ LAYOUT_HIDDEN_LAYERS= $(LAYOUT_PICTURE_ENV) $(LAYOUT_VIEWER) flow/picture.tcl > $*/logs/picture_route.log 2>&1
+
 .PHONY: pictures
-pictures: $(DECODER_LAYOUT)/place.png $(TOP_LAYOUT)/place.png
+pictures: $(DECODER_LAYOUT)/place.png $(TOP_LAYOUT)/place.png $(DECODER_LAYOUT)/route.png $(TOP_LAYOUT)/route.png
 
 # Floorplan, scan and Vt checks on the placed levels
 CHECK_VIEWER ?= openroad -no_splash -exit

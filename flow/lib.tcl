@@ -61,12 +61,22 @@ proc set_kit_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN*}
 }
 
+# The SDC, with a count of the object queries in it that found nothing
+proc read_constraints {sdc} {
+    with_output_to_variable messages {read_sdc $sdc}
+    puts -nonewline $messages
+    set ::unmatched_constraints [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.?$} $messages]
+}
+
 # Open a saved stage with its timing views and constraints
 proc open_stage {stage} {
     global build_dir design_name macro_libs sdc_file corners
     read_db [file join $build_dir $stage.odb]
     read_kit_libraries $corners $macro_libs
-    read_sdc $sdc_file
+    if {$stage ni {floorplan place}} {
+        set ::clock_tree_built 1
+    }
+    read_constraints $sdc_file
     set_kit_parasitics
     set_kit_dont_use
 }
@@ -75,6 +85,7 @@ proc save_stage {stage} {
     global build_dir
     write_db [file join $build_dir $stage.odb]
     write_def [file join $build_dir $stage.def]
+    write_verilog [file join $build_dir $stage.v]
 }
 
 # Geometry helpers
@@ -164,10 +175,146 @@ proc report_stage {stage} {
     report_cell_usage -verbose -file [file join $report cell_usage.json]
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > [file join $report setup_slow.rpt]
     report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 > [file join $report hold_fast.rpt]
-    set figures [file join $report figures.txt]
-    set out [open $figures w]
-    puts $out "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-    puts $out "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-    puts $out "hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    set wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    set tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    lassign [placed_figures] cells cell_area utilization
+    set out [open [file join $report figures.txt] w]
+    puts $out "wns_ps $wns"
+    puts $out "tns_ps $tns"
+    puts $out "hold_ps $hold"
+    puts $out "cells $cells"
+    puts $out "cell_area_um2 [format %.1f $cell_area]"
+    puts $out "utilization_pct [format %.1f $utilization]"
     close $out
+
+    # Checks for the slack report; the routing ones only once there are wires
+    check_setup -verbose -unconstrained_endpoints > [file join $report unconstrained.txt]
+    set unconstrained [count_lines [file join $report unconstrained.txt] {^\s*[^\s\[]}]
+    set placement_report [file join $report placement.rpt]
+    file delete $placement_report
+    set placement_failed [catch {check_placement -report_file_name $placement_report}]
+    set placement_faults [count_lines $placement_report {"shape":}]
+    if {$placement_failed && $placement_faults == 0} {
+        set placement_faults 1
+    }
+    lassign [macro_faults] unplaced illegal
+    if {[routed_design]} {
+        set unrouted [unrouted_nets]
+        set drc [count_lines [file join $report drc.rpt] {^violation type}]
+    } else {
+        set unrouted -
+        set drc -
+    }
+    set out [open [file join $report checks.txt] w]
+    puts $out "wns_ps $wns"
+    puts $out "tns_ps $tns"
+    puts $out "hold_ps $hold"
+    puts $out "unconstrained_endpoints $unconstrained"
+    puts $out "unmatched_constraints [expr {[info exists ::unmatched_constraints] ? $::unmatched_constraints : "-"}]"
+    puts $out "unplaced_macros $unplaced"
+    puts $out "illegal_macros $illegal"
+    puts $out "placement_violations $placement_faults"
+    puts $out "unconnected_supply_pins [unconnected_supply_pins]"
+    puts $out "unrouted_nets $unrouted"
+    puts $out "drc_violations $drc"
+    close $out
+}
+
+proc count_lines {file pattern} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set in [open $file]
+    set count [regexp -all -line -- $pattern [read $in]]
+    close $in
+    return $count
+}
+
+# Cells without taps and fillers, their area, and the share of the core that
+# cells, taps and macros take
+proc placed_figures {} {
+    set cells 0
+    set cell_area 0.0
+    set used_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [master_area $master]
+        set type [$master getType]
+        if {$type eq "CORE_SPACER"} continue
+        set used_area [expr {$used_area + $area}]
+        if {$type ne "CORE_WELLTAP" && ![$master isBlock]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+    return [list $cells $cell_area [expr {100.0 * $used_area / $core_area}]]
+}
+
+# Macros that are not fixed in place, and those outside the core, off the
+# manufacturing grid or over another macro
+proc macro_faults {} {
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [[ord::get_db_block] getCoreArea]
+    set macros [macro_instances]
+    set unplaced 0
+    set illegal 0
+    foreach macro $macros {
+        if {[$macro getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+            incr unplaced
+        }
+        set box [$macro getBBox]
+        set fault [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
+        lassign [$macro getLocation] x y
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            set fault 1
+        }
+        foreach other $macros {
+            if {$other eq $macro} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                set fault 1
+            }
+        }
+        incr illegal $fault
+    }
+    return [list $unplaced $illegal]
+}
+
+proc unconnected_supply_pins {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+proc routed_design {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
 }

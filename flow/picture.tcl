@@ -10,12 +10,15 @@ if {[file exists $abstract]} {
 read_kit_lefs $macro_lefs
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros and blockages, with the grid and signal wires left out
-save_image -resolution 0.1 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Layers/M1 false} \
-    -display_option {Layers/M2 false} \
-    -display_option {Layers/M5 false} \
-    -display_option {Layers/M6 false} \
-    $::env(LAYOUT_PNG)
+# Cells, macros, blockages and signal wires, with the grid left out. A placed
+# stage hides the layers that carry only the grid there.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(LAYOUT_HIDDEN_LAYERS)]} {
+    set hidden_layers $::env(LAYOUT_HIDDEN_LAYERS)
+} else {
+    set hidden_layers {M1 M2 M5 M6}
+}
+foreach layer $hidden_layers {
+    lappend options -display_option "Layers/$layer" false
+}
+save_image -resolution 0.1 {*}$options $::env(LAYOUT_PNG)

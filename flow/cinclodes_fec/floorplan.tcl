@@ -9,9 +9,14 @@ read_kit_lefs $macro_lefs
 read_kit_libraries $corners $macro_libs
 read_verilog $netlist
 link_design $design_name
-read_sdc $sdc_file
+read_constraints $sdc_file
 set_kit_parasitics
 set_kit_dont_use
+
+# Repair leaves nets over the partitions and macros unbuffered against
+# crosstalk, which no check of this design asks for: after global routing it
+# put 7,700 buffers on them. The setting stays in the database.
+set_signoff_parts -noise_cures 0
 
 swap_scan_flops scan_en
 
@@ -65,12 +70,13 @@ set index 0
 foreach partition $partitions {
     set x [expr {$core_margin + [snap_up [expr {$partition_margin - $core_margin \
         + $index * ($partition_width + $partition_channel)}] $site_width]}]
-    $partition setOrient R0
-    $partition setLocation [expr {round($x * [dbu])}] [expr {round($partition_y * [dbu])}]
+    place_macro -macro_name [$partition getName] -location [list $x $partition_y] -orientation R0
     $partition setPlacementStatus FIRM
-    lappend partition_x $x
+    lassign [$partition getLocation] placed_x placed_y
+    lappend partition_x [to_microns $placed_x]
     incr index
 }
+set partition_y [to_microns $placed_y]
 
 # The flit and degrade registers stay in the strip and drive the north pins
 # over the partitions on M7, so the band of the partitions, their channels and
@@ -90,6 +96,14 @@ odb::dbBlockage_create $block {*}$keepout_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
+
+# The crossbar's east-west wires pass the keep-out in the channel above it,
+# and cells there took the tracks at its north-west corner: the channel stays
+# free of cells, from a little west of the corner to the partitions.
+set channel [odb::dbBlockage_create $block \
+    [expr {round(($keepout_x0 - $keepout_corner_margin) * [dbu])}] [expr {round($keepout_y1 * [dbu])}] \
+    [expr {round($keepout_x1 * [dbu])}] [expr {round($partition_y * [dbu])}]]
+$channel setSoft
 
 # Deskew macro pairs, one lane a quarter along the south edge
 # A lane's logic lies between its pins and the crossbar in the middle of the
@@ -131,10 +145,11 @@ foreach {first second} $deskew_macros {
         set edges [list $west $east]
     }
     foreach macro [list $first $second] x [list $west $east] edge $edges {
-        $macro setOrient $orient
-        $macro setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+        place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient
         $macro setPlacementStatus FIRM
-        lappend pin_edges [list $side $edge $y [expr {$y + $macro_height}]]
+        lassign [$macro getLocation] placed_x placed_y
+        set shift [expr {[to_microns $placed_x] - $x}]
+        lappend pin_edges [list $side [expr {$edge + $shift}] [to_microns $placed_y] [expr {[to_microns $placed_y] + $macro_height}]]
     }
 }
 

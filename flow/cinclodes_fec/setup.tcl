@@ -31,6 +31,7 @@ set keepout_size 30.0
 set keepout_floor 8.0
 set keepout_centre 0.60
 set keepout_clearance 8.1
+set keepout_corner_margin 2.0
 set macro_halo 1.08
 set hold_buffer_strip 3.0
 set lane_channel 8.1
@@ -40,7 +41,10 @@ set tap_distance 20
 # Power grid
 set strap_pitch 5.4
 set m7_pitch 10.8
-set mesh_width 1.6
+# Straps of 1 um and wider need 1 um to their neighbours on M8 and M9, so a
+# VDD and VSS pair fits a 5 um pitch at 1.5 um each.
+set mesh_width 1.5
+set mesh_spacing 1.0
 set mesh_pitch 5.0
 
 # Routing
@@ -51,3 +55,13 @@ set min_clock_layer M4
 # Placement
 set placement_density 0.70
 set scan_band 10.0
+
+# Global route and the repair on its parasitics
+# M6 is the only layer that runs east-west over the deskew macros, so it keeps
+# less in reserve there than the layers below, which reach the pins.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.15}
+set route_setup_margin 5
+set route_hold_margin 0
+
+# Filler
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

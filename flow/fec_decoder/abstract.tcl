@@ -20,7 +20,11 @@ if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
 set_kit_parasitics
-estimate_parasitics -placement
+if {$stage in {place cts}} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+}
 
 write_timing_model -corner $corner -library_name ${design_name}_$corner \
     [file join $abstract_dir ${design_name}_$corner.lib]

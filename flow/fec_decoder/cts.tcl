@@ -11,7 +11,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
 
 # Port budgets now count from the built tree's mean arrival.
 set clock_tree_built 1
-read_sdc $sdc_file
+read_constraints $sdc_file
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold

@@ -9,7 +9,7 @@ read_kit_lefs $macro_lefs
 read_kit_libraries $corners $macro_libs
 read_verilog $netlist
 link_design $design_name
-read_sdc $sdc_file
+read_constraints $sdc_file
 set_kit_parasitics
 set_kit_dont_use
 
@@ -41,9 +41,13 @@ foreach macro [macro_instances] {
     set width [to_microns [$master getWidth]]
     set height [to_microns [$master getHeight]]
     set macro_x [snap_down [expr {$core_east - $width}] 0.001]
-    $macro setOrient R0
-    $macro setLocation [expr {round($macro_x * [dbu])}] [expr {round($macro_y * [dbu])}]
+    # place_macro moves the macro onto the grid where its pins meet the tracks.
+    place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation R0
     $macro setPlacementStatus FIRM
+    lassign [$macro getLocation] placed_x placed_y
+    set macro_x [to_microns $placed_x]
+    set macro_y [to_microns $placed_y]
+    puts [format "floorplan: %s at %.3f %.3f" [$macro getName] $macro_x $macro_y]
     lappend pin_edges [list $macro_x $macro_y [expr {$macro_y + $height}]]
     set macro_y [snap_up [expr {$macro_y + $height + 2 * $macro_halo}] $row_height]
 }

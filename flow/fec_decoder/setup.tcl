@@ -34,5 +34,13 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # Placement
-set placement_density 0.72
+set placement_density 0.68
 set scan_band 10.0
+
+# Global route and the repair on its parasitics
+set routing_adjustments {M2-M6 0.25}
+set route_setup_margin 5
+set route_hold_margin 5
+
+# Filler
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,18 @@
+# fec_decoder filler
+
+set here [file dirname [info script]]
+source [file join $here .. lib.tcl]
+source [file join $here setup.tcl]
+
+open_stage route
+
+# Plain fillers only: the decap cells carry M1 obstructions that the wires
+# already laid can run into.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+set report [file join $build_dir reports fill]
+file mkdir $report
+detailed_route -check_only -output_drc [file join $report drc.rpt]
+save_stage fill
