@@ -1,0 +1,99 @@
+{
+ "top": "cinclodes_fec",
+ "files": [
+  "rtl/common/fec_clock_gate.v",
+  "rtl/common/fec_ram_128x64.v",
+  "rtl/common/fec_ram_64x64.v",
+  "rtl/common/fec_reset_synchronizer.v",
+  "rtl/common/fec_synchronizer.v",
+  "rtl/partition/fec_chien_forney.v",
+  "rtl/partition/fec_decoder.v",
+  "rtl/partition/fec_decoder_control.v",
+  "rtl/partition/fec_memory_bist.v",
+  "rtl/partition/fec_solver.v",
+  "rtl/partition/fec_symbol_buffer.v",
+  "rtl/partition/fec_syndrome.v",
+  "rtl/top/cinclodes_fec.v",
+  "rtl/top/flit_assembler.v",
+  "rtl/top/lane_align.v",
+  "rtl/top/lane_crossbar.v",
+  "rtl/top/lane_deskew.v",
+  "rtl/top/lane_health.v",
+  "rtl/top/lane_map.v",
+  "rtl/top/memory_bist.v",
+  "rtl/top/register_ring.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.709,
+   "target_ns": 0.709
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "cinclodes_fec_tb",
+  "files": [
+   "tb/cinclodes_fec_tb_code.sv",
+   "tb/cinclodes_fec_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=idle",
+   "+test=degraded",
+   "+test=three_lanes",
+   "+test=line_rate",
+   "+test=retire",
+   "+test=skew",
+   "+test=uncorrectable",
+   "+test=resets",
+   "+test=ring",
+   "+test=mbist",
+   "+test=mbist_fault +ram_fault"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/stream.py",
+ "macros": [
+  "fakeregfile_64x64",
+  "fakeregfile_128x64",
+  "fec_decoder"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/cinclodes_fec/setup.tcl",
+  "sdc": [
+   "constraints/cinclodes_fec.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_codeword_interval_cycles",
+  "claimed": 17
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,47 @@
+# Top level with the four decoder partitions
+include = "signoff/cinclodes_fec.limits.toml"
+design = "designs/cinclodes_fec.json"
+patience = 4
+
+[files]
+synth = "build/cinclodes_fec/synth/synth.v"
+def = "build/cinclodes_fec/final/final.def"
+gds = "build/cinclodes_fec/final/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fec_decoder"
+lef = "build/fec_decoder/abstract/fec_decoder.lef"
+gds = "build/fec_decoder/final/final.gds"
+lib = { slow = "build/fec_decoder/abstract/fec_decoder_slow.lib", typical = "build/fec_decoder/abstract/fec_decoder_typical.lib", fast = "build/fec_decoder/abstract/fec_decoder_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cinclodes_fec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cinclodes_fec.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cinclodes_fec.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "both resets are asserted asynchronously at the pins and released through their reset synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"
