@@ -13,10 +13,8 @@ read_constraints $sdc_file
 set_kit_parasitics
 set_kit_dont_use
 
-# Repair leaves nets over the partitions and macros unbuffered against
-# crosstalk, which no check of this design asks for: after global routing it
-# put 7,700 buffers on them. The setting stays in the database.
-set_signoff_parts -noise_cures 0
+# No crosstalk buffering over the partitions and macros
+source tools/top_floorplan_settings.tcl
 
 swap_scan_flops scan_en
 
