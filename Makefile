@@ -1,0 +1,226 @@
+# Cinclodes-FEC build
+
+BUILD := build
+DECODER_PARALLELISM ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+include flow/gate.mk
+include flow/timing.mk
+include flow/lane_rules.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all
+all: synth-decoder synth-top
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+PARTITION_RTL := $(sort $(wildcard rtl/partition/*.v))
+TOP_RTL := $(sort $(wildcard rtl/top/*.v))
+
+# Content stamps
+# A stage depends on a stamp that changes only when the content of its inputs
+# or its settings change, not their dates.
+define update_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+DECODER_SDC := constraints/fec_decoder.sdc
+TOP_SDC := constraints/cinclodes_fec.sdc
+
+# Synthesis of the decoder partition
+DECODER_SYNTH := $(BUILD)/fec_decoder/synth$(if $(filter 8,$(DECODER_PARALLELISM)),,_p$(DECODER_PARALLELISM))
+DECODER_INPUTS := $(PARTITION_RTL) $(COMMON_RTL) $(DECODER_SDC) tools/synth.tcl tools/tools.mk
+
+$(DECODER_SYNTH)/inputs.sha256: $(DECODER_SDC) FORCE
+	$(call update_stamp,$(DECODER_INPUTS),DECODER_PARALLELISM=$(DECODER_PARALLELISM))
+
+$(DECODER_SYNTH)/synth.v: $(DECODER_SYNTH)/inputs.sha256
+	$(call synthesize,fec_decoder,$(@D),$(PARTITION_RTL) $(COMMON_RTL),$(DECODER_SDC),DECODER_PARALLELISM=$(DECODER_PARALLELISM))
+
+.PHONY: synth-decoder
+synth-decoder: $(DECODER_SYNTH)/synth.v
+
+# Synthesis of the top
+# The partitions are black boxes, timed by DECODER_LIB once a view exists.
+TOP_SYNTH := $(BUILD)/cinclodes_fec/synth
+TOP_SOURCES := $(TOP_RTL) rtl/partition/fec_decoder.v $(COMMON_RTL)
+TOP_INPUTS := $(TOP_SOURCES) $(TOP_SDC) $(DECODER_LIB) tools/synth.tcl tools/tools.mk
+
+$(TOP_SYNTH)/inputs.sha256: $(TOP_SDC) FORCE
+	$(call update_stamp,$(TOP_INPUTS),DECODER_LIB=$(DECODER_LIB))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
+	$(call synthesize,cinclodes_fec,$(@D),$(TOP_SOURCES),$(TOP_SDC),,fec_decoder,$(DECODER_LIB))
+
+.PHONY: synth-top
+synth-top: $(TOP_SYNTH)/synth.v
+
+# Cell counts of every synthesis of both levels
+.PHONY: counts
+counts: synth-decoder synth-top
+	@$(cell_count_header)
+	@$(foreach folder,$(sort $(dir $(wildcard $(BUILD)/fec_decoder/synth*/results.rpt $(BUILD)/cinclodes_fec/synth*/results.rpt))),$(call cell_count,$(folder:/=));)
+
+# Stage that each level reaches in CI
+# The checks below read the DEF, netlist and reports of this stage. The final
+# stage keeps its DEF and netlist in final/.
+DECODER_LAST_STAGE ?= final
+TOP_LAST_STAGE ?= final
+stage_files = $(BUILD)/$(1)/$(if $(filter final,$(2)),final/final,$(2))
+DECODER_LAST := $(call stage_files,fec_decoder,$(DECODER_LAST_STAGE))
+TOP_LAST := $(call stage_files,cinclodes_fec,$(TOP_LAST_STAGE))
+
+ifneq ($(DECODER_LAST_STAGE),final)
+$(DECODER_LAST).def: $(DECODER_LAYOUT)/$(DECODER_LAST_STAGE).odb
+endif
+ifneq ($(TOP_LAST_STAGE),final)
+$(TOP_LAST).def: $(TOP_LAYOUT)/$(TOP_LAST_STAGE).odb
+endif
+$(DECODER_LAST).v: $(DECODER_LAST).def
+$(TOP_LAST).v: $(TOP_LAST).def
+
+.PHONY: layout-decoder layout-top
+layout-decoder: $(DECODER_LAST).def $(DECODER_VIEWS)
+layout-top: $(TOP_LAST).def
+
+# Reference model
+PYTHON ?= python3
+
+.PHONY: model-test model
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+model:
+	$(MAKE) -C model/murphi
+
+# Sign-off command
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench bench-decoder bench-top
+bench: bench-decoder bench-top
+
+bench-decoder:
+	$(SIGNOFF) run signoff/fec_decoder.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/fec_decoder.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/cinclodes_fec.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/cinclodes_fec.bench
+
+# Constraints and taps of the placed levels, before routing
+DECODER_EARLY ?= $(DECODER_LAYOUT)/place.def
+TOP_EARLY ?= $(TOP_LAYOUT)/place.def
+
+$(DECODER_LAYOUT)/place.def: $(DECODER_LAYOUT)/place.odb
+$(TOP_LAYOUT)/place.def: $(TOP_LAYOUT)/place.odb
+
+.PHONY: early early-decoder early-top
+early: early-decoder early-top
+
+early-decoder: $(DECODER_EARLY)
+	$(SIGNOFF) run signoff/fec_decoder.toml --early $(DECODER_EARLY) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/fec_decoder.early
+
+early-top: $(TOP_EARLY)
+	$(SIGNOFF) run signoff/cinclodes_fec.toml --early $(TOP_EARLY) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/cinclodes_fec.early
+
+# Equivalence of the last netlist of each level with the RTL
+# Scan outputs are tied off in the RTL and driven by the chains in the layout,
+# so both sides leave them out, and scan_en is held low in the proof.
+DECODER_EQUIV := $(DECODER_LAYOUT)/equiv
+
+$(DECODER_EQUIV)/ref.sha256: FORCE
+	$(call update_stamp,$(PARTITION_RTL) $(COMMON_RTL) tools/equiv.mk,)
+
+$(DECODER_EQUIV)/ref.v: $(DECODER_EQUIV)/ref.sha256
+	@echo "reference of fec_decoder: $@"
+	@$(call equiv_reference,fec_decoder,$@,$(PARTITION_RTL) $(COMMON_RTL),,scan_out)
+
+$(DECODER_EQUIV)/net.v: $(DECODER_LAST).v scripts/remove_output_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/remove_output_ports.py $(DECODER_LAST).v $@ fec_decoder scan_out
+
+$(DECODER_EQUIV)/proved: $(DECODER_EQUIV)/ref.v $(DECODER_EQUIV)/net.v $(DECODER_LAYOUT)/synth/synth.v \
+		tools/equiv/fec_decoder.yaml
+	@rm -f $@
+	@$(call equiv_prove,fec_decoder,$(DECODER_LAYOUT))
+	@touch $@
+
+# The top's own logic, with the partitions as black boxes
+TOP_EQUIV := $(TOP_LAYOUT)/equiv
+
+$(TOP_EQUIV)/ref.sha256: FORCE
+	$(call update_stamp,$(TOP_SOURCES) tools/equiv.mk,)
+
+$(TOP_EQUIV)/ref.v: $(TOP_EQUIV)/ref.sha256
+	@echo "reference of cinclodes_fec: $@"
+	@$(call equiv_reference,cinclodes_fec,$@,$(TOP_SOURCES),fec_decoder,scan_out)
+
+$(TOP_EQUIV)/net.v: $(TOP_LAST).v scripts/remove_output_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/remove_output_ports.py $(TOP_LAST).v $@ cinclodes_fec scan_out
+
+$(TOP_EQUIV)/proved: $(TOP_EQUIV)/ref.v $(TOP_EQUIV)/net.v $(TOP_LAYOUT)/synth/synth.v \
+		tools/equiv/cinclodes_fec.yaml
+	@rm -f $@
+	@$(call equiv_prove,cinclodes_fec,$(TOP_LAYOUT))
+	@touch $@
+
+.PHONY: equiv equiv-decoder equiv-top
+equiv: equiv-decoder equiv-top
+equiv-decoder: $(DECODER_EQUIV)/proved
+equiv-top: $(TOP_EQUIV)/proved
+
+# Timing, constraint, macro and supply figures of the last stage
+# A miss that signoff/pending lists under LEVEL/flow/ITEM is reported and passes.
+SLACK_REPORTS := fec_decoder=$(DECODER_LAYOUT)/reports/$(DECODER_LAST_STAGE)/checks.txt \
+	cinclodes_fec=$(TOP_LAYOUT)/reports/$(TOP_LAST_STAGE)/checks.txt
+
+.PHONY: slack-check slack-check-bad
+slack-check: $(DECODER_LAST).def $(TOP_LAST).def
+	$(PYTHON) scripts/check_slack.py --pending signoff/pending $(SLACK_REPORTS)
+
+# The check must fail on each bad report in tests/cases/slack_check.
+slack-check-bad:
+	@for report in tests/cases/slack_check/*.txt tests/cases/slack_check/absent.txt; do \
+	  if $(PYTHON) scripts/check_slack.py --pending /dev/null \
+	      bad_level=$$report > $(BUILD)/slack_check.bad.log 2>&1; then \
+	    cat $(BUILD)/slack_check.bad.log; echo "slack check: passed $$report"; exit 1; \
+	  else \
+	    grep FAIL $(BUILD)/slack_check.bad.log; \
+	    echo "slack check: failed on $$report, as it must"; \
+	  fi; \
+	done
+
+# CI
+# Every step runs, also after a failure, and build/ci/steps.tsv keeps each
+# result and its time.
+CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
+	layout-decoder layout-top check-layout check-layout-bad slack-check slack-check-bad \
+	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad lane-rules
+
+.PHONY: ci test
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/steps.tsv
+	@for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
+	  printf '%s\t%s\t%d\n' $$step $$result $$(( $$(date +%s) - start )) >> $(BUILD)/ci/steps.tsv; \
+	done
+	@echo "=== steps"
+	@awk -F '\t' '{ printf "%-18s %-7s %6d s\n", $$1, $$2, $$3 } $$2 != "passed" { failed++ } \
+		END { exit failed > 0 }' $(BUILD)/ci/steps.tsv
+
+test: ci
