@@ -19,6 +19,6 @@ if {[info exists ::env(LAYOUT_HIDDEN_LAYERS)]} {
     set hidden_layers {M1 M2 M5 M6}
 }
 foreach layer $hidden_layers {
-    lappend options -display_option "Layers/$layer" false
+    lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.1 {*}$options $::env(LAYOUT_PNG)
