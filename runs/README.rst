@@ -31,3 +31,30 @@ Runs
      - 16 (trial)
      - not routed
      - 4,806
+   * - first_route
+     - ``fec_decoder``
+     - final (GDS)
+     - +31.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,763
+   * - first_route
+     - ``cinclodes_fec``
+     - final (GDS)
+     - +43.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,172
+   * - fec_decoder_signoff_1
+     - ``fec_decoder``
+     - sign-off
+     - +43.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 6,763
