@@ -9,6 +9,7 @@ include tools/equiv.mk
 include flow/gate.mk
 include flow/timing.mk
 include flow/lane_rules.mk
+include flow/power.mk
 
 .DEFAULT_GOAL := all
 
@@ -224,3 +225,27 @@ ci:
 		END { exit failed > 0 }' $(BUILD)/ci/steps.tsv
 
 test: ci
+
+# Whole sign-off, outside CI
+# Both levels to GDS, the sign-off command on the partition and then the top
+# (one whole run at a time), and the project's own checks on the results.
+SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
+	lane-rules slack-check
+
+.PHONY: signoff signoff-decoder signoff-top
+signoff-decoder: gds
+	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder
+
+signoff-top: gds
+	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/steps.tsv
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step FLAT_TOP_DIR=$(BUILD)/signoff/cinclodes_fec \
+	      FLAT_PARTITION_DIR=$(BUILD)/signoff/fec_decoder; then result=passed; else result=failed; fi; \
+	  printf '%s\t%s\n' $$step $$result >> $(BUILD)/signoff/steps.tsv; \
+	done
+	@awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(BUILD)/signoff/steps.tsv
