@@ -65,14 +65,36 @@ wire [3:0]   field_decodable;
 wire [15:0]  field_masks;
 wire [3:0]   field_error;
 wire [3:0]   lock_loss;
+wire [3:0]   loss_complete;
+wire [3:0]   holding;
 wire [3:0]   skew_overflow;
+wire [3:0]   buffer_overflow;
+wire [3:0]   lane_blame;
+wire [3:0]   map_abandoned;
+wire [3:0]   blame_now;
+wire         map_timeout;
+wire [3:0]   am_taken;
+wire [3:0]   lock_taken;
+wire [3:0]   waiting_first;
+wire [3:0]   beat_limit;
+wire [3:0]   write_next;
+wire [3:0]   occupied;
+wire [3:0]   full_next;
+wire [3:0]   map_reject;
+wire         map_open;
+wire [3:0]   map_voted;
+wire         map_decided;
+wire         map_settling;
+wire [3:0]   map_members;
+wire         map_kept_level;
+wire         read_kept;
+wire [19:0]  read_length;
 wire [3:0]   write_valid;
 wire [319:0] write_data;
 wire [3:0]   write_marker;
 wire [11:0]  filled_counts;
 wire [3:0]   head_marked;
 wire [3:0]   next_marked;
-wire [3:0]   far_ahead;
 wire [319:0] read_data;
 wire [3:0]   pop;
 wire         epoch_start;
@@ -121,7 +143,9 @@ generate
             .lane_valid      (lane_valid[lane]),
             .lengths         (lengths),
             .epoch_length    (epoch_length),
-            .overflow        (skew_overflow[lane]),
+            .blame           (skew_overflow[lane]),
+            .reject          (map_reject[lane]),
+            .kept            (map_kept_level),
             .write_valid     (write_valid[lane]),
             .write_data      (write_data[80 * lane +: 80]),
             .write_marker    (write_marker[lane]),
@@ -131,7 +155,13 @@ generate
             .field_decodable (field_decodable[lane]),
             .field_mask      (field_masks[4 * lane +: 4]),
             .field_error     (field_error[lane]),
-            .lock_loss       (lock_loss[lane])
+            .lock_loss       (lock_loss[lane]),
+            .loss_complete   (loss_complete[lane]),
+            .am_taken        (am_taken[lane]),
+            .lock_taken      (lock_taken[lane]),
+            .waiting_first   (waiting_first[lane]),
+            .beat_limit      (beat_limit[lane]),
+            .write_next      (write_next[lane])
         );
 
         lane_deskew u_deskew (
@@ -139,16 +169,20 @@ generate
             .reset              (core_reset),
             .test_enable        (test_enable),
             .locked             (locked[lane]),
+            .loss_complete      (loss_complete[lane]),
+            .participant        (participants[lane]),
             .write_valid        (write_valid[lane]),
             .write_data         (write_data[80 * lane +: 80]),
             .write_marker       (write_marker[lane]),
+            .write_next         (write_next[lane]),
             .pop                (pop[lane]),
-            .epoch_start        (epoch_start),
             .filled_count       (filled_counts[3 * lane +: 3]),
             .head_marked        (head_marked[lane]),
             .next_marked        (next_marked[lane]),
-            .far_ahead          (far_ahead[lane]),
-            .overflow           (skew_overflow[lane]),
+            .occupied           (occupied[lane]),
+            .full_next          (full_next[lane]),
+            .overflow           (buffer_overflow[lane]),
+            .holding            (holding[lane]),
             .read_data          (read_data[80 * lane +: 80]),
             .bist_select        (bist_mode),
             .bist_read_enable   (bist_read_enable),
@@ -163,6 +197,9 @@ generate
     end
 endgenerate
 
+// Lanes that lose lock for skew, counted as alignment errors
+assign skew_overflow = lane_blame | buffer_overflow | map_abandoned;
+
 lane_map u_map (
     .clock           (core_clk),
     .reset           (core_reset),
@@ -171,14 +208,29 @@ lane_map u_map (
     .lane_numbers    (lane_numbers),
     .field_decodable (field_decodable),
     .field_masks     (field_masks),
+    .am_taken        (am_taken),
+    .lock_taken      (lock_taken),
+    .lock_pending    (lock_pending),
+    .timeout         (map_timeout),
+    .blame           (blame_now),
     .epoch_start     (epoch_start),
     .participants    (participants),
+    .reject          (map_reject),
+    .open            (map_open),
+    .voted           (map_voted),
+    .abandoned       (map_abandoned),
+    .decided         (map_decided),
+    .settling        (map_settling),
+    .members         (map_members),
+    .kept            (map_kept_level),
     .lengths         (lengths),
     .epoch_length    (epoch_length),
+    .read_length     (read_length),
     .lane_of_rank    (map_lane_of_rank),
     .width           (map_width),
     .active          (map_active),
     .readable        (map_readable),
+    .read_kept       (read_kept),
     .mask_kept       (mask_kept)
 );
 
@@ -206,16 +258,30 @@ lane_crossbar u_crossbar (
     .filled_counts    (filled_counts),
     .head_marked      (head_marked),
     .next_marked      (next_marked),
-    .far_ahead        (far_ahead),
+    .occupied         (occupied),
+    .full_next        (full_next),
     .read_data        (read_data),
     .locked           (locked),
-    .lock_pending     (lock_pending),
+    .holding          (holding),
+    .waiting_first    (waiting_first),
+    .beat_limit       (beat_limit),
+    .write_valid      (write_valid),
+    .write_marker     (write_marker),
+    .map_open         (map_open),
+    .map_voted        (map_voted),
+    .map_decided      (map_decided),
+    .map_settling     (map_settling),
+    .map_members      (map_members),
+    .map_kept         (read_kept),
     .map_lane_of_rank (map_lane_of_rank),
     .map_width        (map_width),
     .map_active       (map_active),
     .map_readable     (map_readable),
-    .epoch_length     (epoch_length),
+    .epoch_length     (read_length),
     .pop              (pop),
+    .timeout          (map_timeout),
+    .blame_now        (blame_now),
+    .blame            (lane_blame),
     .epoch_start      (epoch_start),
     .participants     (participants),
     .stream_data      (stream_data),

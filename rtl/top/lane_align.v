@@ -5,7 +5,9 @@
 // three good AMs at the spacing announced by its own field, and once locked it
 // takes whatever beat sits at the expected position as the AM, with the spacing
 // taken from the port's combined map. Data beats of a locked lane leave as write
-// requests, the first one after each AM marked as the start of an epoch.
+// requests, the first one after each AM marked as the start of an epoch. A lane
+// that locks at an AM whose epoch map is already decided writes nothing until
+// its next AM.
 module lane_align (
     input  wire        clock,
     input  wire        reset,
@@ -15,7 +17,9 @@ module lane_align (
     input  wire        lane_valid,
     input  wire [79:0] lengths,
     input  wire [19:0] epoch_length,
-    input  wire        overflow,
+    input  wire        blame,
+    input  wire        reject,
+    input  wire        kept,
     output reg         write_valid,
     output reg  [79:0] write_data,
     output reg         write_marker,
@@ -25,7 +29,13 @@ module lane_align (
     output reg         field_decodable,
     output reg  [3:0]  field_mask,
     output reg         field_error,
-    output reg         lock_loss
+    output reg         lock_loss,
+    output reg         loss_complete,
+    output reg         am_taken,
+    output reg         lock_taken,
+    output wire        waiting_first,
+    output reg         beat_limit,
+    output wire        write_next
 );
 
 localparam [9:0] PATTERN0 = 10'h2D9;
@@ -193,6 +203,7 @@ reg [19:0] beat_count;
 reg [19:0] lane_length;
 reg        first_pending;
 reg [4:0]  quiet_count;
+reg        writes;
 
 // The expected-AM flag is kept as a register, set when the count reaches
 // the epoch length, so the 20-bit compare stays out of the counter loop.
@@ -200,7 +211,8 @@ reg  [19:0] length_less_one;
 reg  [19:0] pending_start;
 reg         at_expected;
 wire signal_lost = ~valid_1 & (quiet_count == 5'd15);
-wire drop_lock = (state != SEARCH) & (signal_lost | (overflow & (state == LOCKED)));
+wire drop_lock = (state != SEARCH) & (signal_lost | blame);
+wire writing = writes & ~reject;
 wire count_step = valid_2 & ~drop_lock & ((state == VERIFY) | (state == LOCKED)) & ~at_expected;
 
 always @(posedge clock) begin
@@ -244,12 +256,22 @@ always @(posedge clock) begin
         field_mask <= 4'd0;
         field_error <= 1'b0;
         lock_loss <= 1'b0;
+        loss_complete <= 1'b0;
         write_valid <= 1'b0;
         write_marker <= 1'b0;
+        writes <= 1'b0;
+        am_taken <= 1'b0;
+        lock_taken <= 1'b0;
+        beat_limit <= 1'b0;
     end else begin
         field_error <= 1'b0;
         lock_loss <= 1'b0;
+        loss_complete <= 1'b0;
         write_valid <= 1'b0;
+        am_taken <= 1'b0;
+        lock_taken <= 1'b0;
+        beat_limit <= 1'b0;
+        writes <= writing;
 
         if (state == LOCKED) begin
             lane_length <= epoch_length;
@@ -257,7 +279,9 @@ always @(posedge clock) begin
 
         if (drop_lock) begin
             state <= SEARCH;
+            writes <= 1'b0;
             lock_loss <= state == LOCKED;
+            loss_complete <= (state == LOCKED) & at_expected;
         end else if (valid_2) begin
             case (state)
                 SEARCH: begin
@@ -280,6 +304,8 @@ always @(posedge clock) begin
                                 state <= LOCKED;
                                 miss_count <= 2'd0;
                                 first_pending <= 1'b1;
+                                writes <= 1'b1;
+                                lock_taken <= 1'b1;
                                 field_decodable <= 1'b1;
                                 field_mask <= new_mask;
                             end
@@ -296,23 +322,33 @@ always @(posedge clock) begin
                         beat_count <= 20'd0;
                         first_pending <= 1'b1;
                         field_decodable <= decodable;
-                        field_error <= ~decodable;
+                        field_error <= ~decodable & (candidate | ~kept);
                         if (decodable) begin
                             field_mask <= new_mask;
                         end
+                        writes <= 1'b1;
+                        am_taken <= 1'b1;
+
+                        // After a kept mask the AM position is uncertain, so
+                        // one missing candidate ends the lock.
                         if (candidate) begin
                             miss_count <= 2'd0;
-                        end else if (miss_count == 2'd3) begin
+                        end else if (kept | (miss_count == 2'd3)) begin
                             state <= SEARCH;
+                            writes <= 1'b0;
+                            am_taken <= 1'b0;
                             lock_loss <= 1'b1;
                         end else begin
                             miss_count <= miss_count + 2'd1;
                         end
                     end else begin
                         beat_count <= beat_count + 20'd1;
-                        first_pending <= 1'b0;
-                        write_valid <= 1'b1;
-                        write_marker <= first_pending;
+                        if (writing) begin
+                            first_pending <= 1'b0;
+                            write_valid <= 1'b1;
+                            write_marker <= first_pending;
+                            beat_limit <= beat_count == 20'd65;
+                        end
                     end
                 end
 
@@ -326,7 +362,7 @@ end
 
 // Write data
 always @(posedge data_clock) begin
-    if (valid_2 & (state == LOCKED) & ~at_expected) begin
+    if (write_next) begin
         write_data <= data_2;
     end
 end
@@ -334,6 +370,8 @@ end
 // Status outputs. The locked flag is the state bit itself, so the deskew
 // clock gate opens before the first write.
 assign locked = state[1];
+assign waiting_first = first_pending & writes;
+assign write_next = valid_2 & (state == LOCKED) & ~at_expected & ~drop_lock & writing;
 
 always @(posedge clock) begin
     if (reset) begin

@@ -1,9 +1,11 @@
 // Joint deskew read, lane remap and codeword stream framing
 //
-// The read control pops all locked lanes together. An epoch starts when every
-// locked lane shows its marked first beat and no lane is about to lock, and
-// then runs in every cycle in which each participating lane has a beat. The
-// popped beats are put in rank order, a two-beat gearbox packs the 8A symbols
+// The read control pops the members of an epoch's map together. An epoch starts
+// once its map is decided and every member shows its marked first beat, and
+// then runs in every cycle in which each participating lane has a beat. Lanes
+// that the read or the map waits for lose lock when another lane gets more than
+// 64 beats ahead or a beat is due for a full buffer. The popped beats are put
+// in rank order, a two-beat gearbox packs the 8A symbols
 // of a cycle into 32-symbol logical beats, and each logical beat is split into
 // the four 8-symbol decoder streams with group framing and the epoch tag. When
 // an active lane is lost mid-epoch, the open group is filled with zero beats
@@ -15,16 +17,30 @@ module lane_crossbar (
     input  wire [11:0]  filled_counts,
     input  wire [3:0]   head_marked,
     input  wire [3:0]   next_marked,
-    input  wire [3:0]   far_ahead,
+    input  wire [3:0]   occupied,
+    input  wire [3:0]   full_next,
     input  wire [319:0] read_data,
     input  wire [3:0]   locked,
-    input  wire [3:0]   lock_pending,
+    input  wire [3:0]   holding,
+    input  wire [3:0]   waiting_first,
+    input  wire [3:0]   beat_limit,
+    input  wire [3:0]   write_valid,
+    input  wire [3:0]   write_marker,
+    input  wire         map_open,
+    input  wire [3:0]   map_voted,
+    input  wire         map_decided,
+    input  wire         map_settling,
+    input  wire [3:0]   map_members,
+    input  wire         map_kept,
     input  wire [7:0]   map_lane_of_rank,
     input  wire [2:0]   map_width,
     input  wire [3:0]   map_active,
     input  wire         map_readable,
     input  wire [19:0]  epoch_length,
     output reg  [3:0]   pop,
+    output wire         timeout,
+    output wire [3:0]   blame_now,
+    output reg  [3:0]   blame,
     output reg          epoch_start,
     output reg  [3:0]   participants,
     output reg  [319:0] stream_data,
@@ -53,7 +69,8 @@ reg  [3:0] available;
 reg  [3:0] marked;
 reg        in_epoch;
 reg        filling;
-wire [3:0] current = participants & locked;
+wire [3:0] current = participants & (locked | holding) & ~blame;
+wire [3:0] candidates = map_decided ? (map_members & locked & ~blame) : 4'd0;
 
 always @(*) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
@@ -67,8 +84,28 @@ always @(*) begin
     end
 end
 
-wire continue_ready = in_epoch & (current != 4'd0) & (&(~current | (available & ~marked)));
-wire start_ready = (locked != 4'd0) & (&(~locked | (available & marked))) & (lock_pending == 4'd0) & ~filling;
+// Lanes without beat 0 of the epoch that another lane has written beat 65 of
+wire [3:0] no_marker = {4{map_open}} & ~map_voted;
+wire [3:0] first_missing = waiting_first | (write_valid & write_marker);
+wire [3:0] chosen = (map_decided | map_settling) ? (map_members & locked & ~blame) : 4'd0;
+wire [3:0] started = ({4{map_open}} & map_voted) | chosen;
+wire [3:0] behind = locked & ~blame & (no_marker | (started & first_missing));
+wire       skew_limit = (beat_limit != 4'd0) & (behind != 4'd0);
+wire [3:0] skew_blame = skew_limit ? (behind & (no_marker | ~occupied)) : 4'd0;
+
+// Lanes that the read waits for when a beat is due for a full buffer
+wire       reading = (current & ~(available & marked)) != 4'd0;
+wire [3:0] waited = reading ? (current & ~available) : (candidates & ~available);
+wire       full_due = (full_next & locked & ~blame) != 4'd0;
+wire [3:0] full_blame = full_due ? waited : 4'd0;
+
+assign timeout = map_open & ((beat_limit & map_voted) != 4'd0);
+assign blame_now = skew_blame | full_blame;
+
+wire [3:0] current_kept = current & ~blame_now;
+wire [3:0] members_kept = candidates & ~blame_now;
+wire continue_ready = in_epoch & (current_kept != 4'd0) & (&(~current_kept | (available & ~marked)));
+wire start_ready = (members_kept != 4'd0) & (&(~members_kept | (available & marked))) & ~filling & ~epoch_start;
 
 reg [3:0] lost;
 
@@ -79,16 +116,18 @@ always @(posedge clock) begin
         participants <= 4'd0;
         in_epoch <= 1'b0;
         lost <= 4'd0;
+        blame <= 4'd0;
     end else begin
         epoch_start <= start_ready;
-        lost <= participants & ~locked;
+        lost <= participants & ~((locked | holding) & ~blame_now);
+        blame <= blame_now & locked;
         if (start_ready) begin
-            pop <= locked & ~far_ahead;
-            participants <= locked & ~far_ahead;
+            pop <= members_kept;
+            participants <= members_kept;
             in_epoch <= 1'b1;
         end else begin
-            pop <= continue_ready ? current : 4'd0;
-            participants <= current;
+            pop <= continue_ready ? current_kept : 4'd0;
+            participants <= current_kept;
         end
     end
 end
@@ -147,7 +186,7 @@ always @(posedge clock) begin
         tag <= tag_next;
         link_up <= link_up_next;
         active_lanes <= link_up_next ? map_active : 4'd0;
-        unreadable_epoch <= start_popped & ~map_readable;
+        unreadable_epoch <= start_popped & ~map_readable & ~map_kept;
         lost_active <= (start_popped | ~epoch_open) ? 4'd0 : (lost_popped & map_active);
         health_map_write <= start_popped & map_readable;
         health_map_tag <= tag_next;

@@ -5,22 +5,27 @@
 // and four register slots at the head. A beat goes straight into a slot while
 // the macros are empty, and otherwise through the macros, which refill the
 // slots in order. The joint read control sees registered counts of filled
-// slots and the markers of the first two, so it can pop every cycle.
+// slots and the markers of the first two, so it can pop every cycle. It also
+// sees a cycle ahead when a beat is due for a full buffer.
 module lane_deskew (
     input  wire        clock,
     input  wire        reset,
     input  wire        test_enable,
     input  wire        locked,
+    input  wire        loss_complete,
+    input  wire        participant,
     input  wire        write_valid,
     input  wire [79:0] write_data,
     input  wire        write_marker,
+    input  wire        write_next,
     input  wire        pop,
-    input  wire        epoch_start,
     output reg  [2:0]  filled_count,
     output reg         head_marked,
     output reg         next_marked,
-    output reg         far_ahead,
+    output reg         occupied,
+    output wire        full_next,
     output reg         overflow,
+    output wire        holding,
     output reg  [79:0] read_data,
     input  wire        bist_select,
     input  wire        bist_read_enable,
@@ -33,10 +38,7 @@ module lane_deskew (
     output reg         bist_error
 );
 
-// Skew check at an epoch start decision: the latest lane holds one beat then,
-// so more than 65 beats here means more than 64 beats of skew. The read
-// control leaves such a lane out of the start, and we report the overflow.
-localparam [6:0] START_LIMIT = 7'd65;
+localparam [6:0] DEPTH = 7'd68;
 
 integer index;
 
@@ -58,7 +60,11 @@ wire [63:0] ram_low_data;
 wire [63:0] ram_high_data;
 
 // Slot allocation
-wire flush = ~locked;
+// A lane that loses lock after writing its whole epoch keeps its beats while
+// the read takes them, so the epoch is still delivered.
+reg  draining;
+assign holding = ~locked & (draining | loss_complete);
+wire flush = ~locked & ~holding;
 wire pop_now = pop;
 wire slot_free = (allocated != 3'd4) | pop_now;
 wire ram_empty = ram_count == 7'd0;
@@ -67,9 +73,11 @@ wire bypass = ~flush & write_valid & ram_empty & slot_free;
 wire ram_room = (ram_count != 7'd64) | issue;
 wire ram_write = ~flush & write_valid & ~bypass & ram_room;
 wire lost_beat = ~flush & write_valid & ~bypass & ~ram_room;
-reg  far_ahead_seen;
+wire [6:0] occupancy_next = occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now};
 reg  overflow_seen;
-wire skew_too_large = ~flush & epoch_start & far_ahead_seen;
+
+// A beat due next cycle for a full buffer, which only a pop in that cycle saves
+assign full_next = ~flush & write_next & (occupancy_next == DEPTH);
 
 reg [3:0] filled_next;
 reg [3:0] marker_next;
@@ -78,6 +86,12 @@ reg [1:0] head_next;
 always @(*) begin
     filled_next = slot_filled;
     marker_next = slot_marker;
+
+    // The pop clears its slot first: with all four slots taken, a bypass
+    // fills the same slot in the same cycle.
+    if (pop_now) begin
+        filled_next[head] = 1'b0;
+    end
     if (refill_valid) begin
         filled_next[refill_slot] = 1'b1;
         marker_next[refill_slot] = ram_high_data[16];
@@ -85,9 +99,6 @@ always @(*) begin
     if (bypass) begin
         filled_next[tail] = 1'b1;
         marker_next[tail] = write_marker;
-    end
-    if (pop_now) begin
-        filled_next[head] = 1'b0;
     end
     head_next = head + {1'b0, pop_now};
 end
@@ -130,17 +141,18 @@ always @(posedge clock) begin
     end
 end
 
+// A beat lost all the same ends the lane's own lock.
 always @(posedge clock) begin
     if (reset) begin
         overflow <= 1'b0;
         overflow_seen <= 1'b0;
-        far_ahead <= 1'b0;
-        far_ahead_seen <= 1'b0;
+        occupied <= 1'b0;
+        draining <= 1'b0;
     end else begin
-        overflow <= (lost_beat | skew_too_large) & ~overflow_seen;
-        overflow_seen <= ~flush & (overflow_seen | lost_beat | skew_too_large);
-        far_ahead <= ~flush & (occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now} > START_LIMIT);
-        far_ahead_seen <= far_ahead;
+        draining <= holding & participant & (occupancy_next != 7'd0);
+        overflow <= lost_beat & ~overflow_seen;
+        overflow_seen <= ~flush & (overflow_seen | lost_beat);
+        occupied <= ~flush & (occupancy_next != 7'd0);
     end
 end
 

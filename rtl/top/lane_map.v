@@ -1,10 +1,14 @@
 // Combined epoch map of the port
 //
-// The locked lanes' latest decoded masks are voted on continuously, and the
-// vote is taken as the epoch's mask at each epoch start of the read control.
-// A tie or no vote keeps the previous mask and counts a map error. The map
-// gives each active physical lane its rank, tells whether the epoch can be
-// read, and sets the epoch length that locked lanes use to find their next AM.
+// An epoch opens when a locked lane takes its AM, and its map is decided once
+// every locked lane has taken the AM of that epoch and every verifying lane that
+// was about to lock then has locked or given up. The lanes that took the AM are
+// the epoch's members, and their decoded masks are voted on a few cycles later.
+// A timeout instead drops the verifying lanes still awaited and takes the vote
+// already in hand. A tie or no vote keeps the previous mask, counts a map error
+// and leaves the epoch unread. The decided map sets the spacing of the locked
+// lanes at once and becomes the read map, with ranks and readability, when the
+// epoch's read starts.
 module lane_map (
     input  wire        clock,
     input  wire        reset,
@@ -13,16 +17,36 @@ module lane_map (
     input  wire [7:0]  lane_numbers,
     input  wire [3:0]  field_decodable,
     input  wire [15:0] field_masks,
+    input  wire [3:0]  am_taken,
+    input  wire [3:0]  lock_taken,
+    input  wire [3:0]  lock_pending,
+    input  wire        timeout,
+    input  wire [3:0]  blame,
     input  wire        epoch_start,
     input  wire [3:0]  participants,
+    output wire [3:0]  reject,
+    output reg         open,
+    output reg  [3:0]  voted,
+    output reg  [3:0]  abandoned,
+    output reg         decided,
+    output wire        settling,
+    output reg  [3:0]  members,
+    output reg         kept,
     output reg  [79:0] lengths,
     output reg  [19:0] epoch_length,
+    output reg  [19:0] read_length,
     output reg  [7:0]  lane_of_rank,
     output reg  [2:0]  width,
     output reg  [3:0]  active,
     output reg         readable,
+    output reg         read_kept,
     output reg         mask_kept
 );
+
+// A lane that locks this soon after a decision has locked at an AM of the
+// decided epoch: 64 beats of skew with valid gaps and the pipeline, well short
+// of the 140 beats to the next epoch's AM at the shortest epoch.
+localparam [6:0] LATE_WINDOW = 7'd100;
 
 integer lane;
 integer other;
@@ -64,8 +88,9 @@ reg [3:0] winner;
 reg [3:0] best_mask;
 reg       best_found;
 
+// While an epoch is open its voted lanes vote, so the result is ready at a timeout
 always @(*) begin
-    voter = locked & field_decodable;
+    voter = (open ? voted : members) & locked & field_decodable;
 end
 
 always @(posedge clock) begin
@@ -122,9 +147,104 @@ always @(posedge clock) begin
     end
 end
 
-// Epoch map
+// Epoch decision
+reg  [3:0] awaited;
+reg  [6:0] late_count;
+reg  [2:0] deciding;
+reg        quick;
+wire [3:0] taking = am_taken | (lock_taken & ~reject);
+wire       opening = ~open & (taking != 4'd0);
+wire [3:0] voted_now = (open ? voted : 4'd0) | taking;
+wire [3:0] awaited_now = (open ? awaited : lock_pending) & lock_pending & ~taking;
+wire [3:0] counted = locked & ~blame;
+wire       complete = ((counted & ~voted_now) == 4'd0) & (awaited_now == 4'd0);
+wire       decide = (open | opening) & (timeout | complete);
+
+// On a timeout the voters have been steady for 65 beats, so the vote already
+// in hand is taken at once. Waiting for a fresh vote would overflow the full
+// buffers of the lanes that took their AM first.
+wire       steady = (voted_now & counted & field_decodable) == voter_seen;
+wire       hurry = timeout & steady;
+
+assign reject = lock_taken & {4{~open & (late_count != 7'd0)}};
+assign settling = (deciding != 3'd0) | quick;
+
+always @(posedge clock) begin
+    if (reset | (locked == 4'd0)) begin
+        open <= 1'b0;
+        voted <= 4'd0;
+        awaited <= 4'd0;
+        members <= 4'd0;
+        late_count <= 7'd0;
+        deciding <= 3'd0;
+        quick <= 1'b0;
+        abandoned <= 4'd0;
+    end else begin
+        abandoned <= {4{timeout}} & awaited_now;
+        deciding <= {deciding[1:0], decide & ~hurry};
+        quick <= hurry;
+        if (decide) begin
+            open <= 1'b0;
+            voted <= 4'd0;
+            awaited <= 4'd0;
+            members <= voted_now & counted;
+            late_count <= LATE_WINDOW;
+        end else begin
+            open <= open | opening;
+            voted <= voted_now & counted;
+            awaited <= awaited_now;
+            if (late_count != 7'd0) begin
+                late_count <= late_count - 7'd1;
+            end
+        end
+    end
+end
+
+// Decided map, taken once the members' vote has settled
 reg [3:0] mask;
-reg [3:0] epoch_mask;
+reg [3:0] decided_mask;
+reg [2:0] decided_width;
+reg [19:0] decided_length;
+
+always @(*) begin
+    decided_mask = vote_valid ? vote_mask : mask;
+    decided_width = {2'b00, decided_mask[0]} + {2'b00, decided_mask[1]} + {2'b00, decided_mask[2]} + {2'b00, decided_mask[3]};
+    case (decided_width)
+        3'd2: decided_length = lengths[39:20];
+        3'd3: decided_length = lengths[59:40];
+        3'd4: decided_length = lengths[79:60];
+        default: decided_length = lengths[19:0];
+    endcase
+end
+
+always @(posedge clock) begin
+    if (reset) begin
+        mask <= 4'd0;
+        kept <= 1'b0;
+        decided <= 1'b0;
+        epoch_length <= 20'd816;
+        mask_kept <= 1'b0;
+    end else begin
+        mask_kept <= (deciding[2] | quick) & ~vote_valid;
+        if (deciding[2] | quick) begin
+            mask <= decided_mask;
+            kept <= ~vote_valid;
+            decided <= 1'b1;
+            epoch_length <= decided_length;
+        end else begin
+            if (hurry) begin
+                decided <= 1'b1;
+            end else if (epoch_start) begin
+                decided <= 1'b0;
+            end
+            if (locked == 4'd0) begin
+                kept <= 1'b0;
+            end
+        end
+    end
+end
+
+// Read map
 reg [3:0] epoch_active;
 reg [3:0] covered;
 reg [3:0] duplicated;
@@ -132,17 +252,16 @@ reg [2:0] epoch_width;
 reg [1:0] lane_rank [0:3];
 reg [7:0] epoch_lane_of_rank;
 reg       epoch_readable;
-reg [19:0] epoch_length_next;
 
 always @(*) begin
-    epoch_mask = vote_valid ? vote_mask : mask;
-    epoch_width = {2'b00, epoch_mask[0]} + {2'b00, epoch_mask[1]} + {2'b00, epoch_mask[2]} + {2'b00, epoch_mask[3]};
+    number = 2'd0;
+    epoch_width = {2'b00, mask[0]} + {2'b00, mask[1]} + {2'b00, mask[2]} + {2'b00, mask[3]};
 
     for (lane = 0; lane < 4; lane = lane + 1) begin
-        epoch_active[lane] = participants[lane] & epoch_mask[lane_numbers[2 * lane +: 2]];
+        epoch_active[lane] = participants[lane] & mask[lane_numbers[2 * lane +: 2]];
         lane_rank[lane] = 2'd0;
         for (logical = 0; logical < 4; logical = logical + 1) begin
-            if ((logical < lane_numbers[2 * lane +: 2]) & epoch_mask[logical]) begin
+            if ((logical < lane_numbers[2 * lane +: 2]) & mask[logical]) begin
                 lane_rank[lane] = lane_rank[lane] + 2'd1;
             end
         end
@@ -157,7 +276,7 @@ always @(*) begin
             covered[number] = 1'b1;
         end
     end
-    epoch_readable = (covered == epoch_mask) & (duplicated == 4'd0) & (epoch_width >= 3'd2);
+    epoch_readable = (covered == mask) & (duplicated == 4'd0) & (epoch_width >= 3'd2) & ~kept;
 
     epoch_lane_of_rank = 8'd0;
     for (rank = 0; rank < 4; rank = rank + 1) begin
@@ -167,34 +286,23 @@ always @(*) begin
             end
         end
     end
-
-    case (epoch_width)
-        3'd2: epoch_length_next = lengths[39:20];
-        3'd3: epoch_length_next = lengths[59:40];
-        3'd4: epoch_length_next = lengths[79:60];
-        default: epoch_length_next = lengths[19:0];
-    endcase
 end
 
 always @(posedge clock) begin
     if (reset) begin
-        mask <= 4'd0;
         width <= 3'd0;
         active <= 4'd0;
         readable <= 1'b0;
+        read_kept <= 1'b0;
         lane_of_rank <= 8'd0;
-        epoch_length <= 20'd816;
-        mask_kept <= 1'b0;
-    end else begin
-        mask_kept <= epoch_start & ~vote_valid;
-        if (epoch_start) begin
-            mask <= epoch_mask;
-            width <= epoch_width;
-            active <= epoch_active;
-            readable <= epoch_readable;
-            lane_of_rank <= epoch_lane_of_rank;
-            epoch_length <= epoch_length_next;
-        end
+        read_length <= 20'd816;
+    end else if (epoch_start) begin
+        width <= epoch_width;
+        active <= epoch_active;
+        readable <= epoch_readable;
+        read_kept <= kept;
+        lane_of_rank <= epoch_lane_of_rank;
+        read_length <= epoch_length;
     end
 end
 
