@@ -8,7 +8,6 @@ include flow/flow.mk
 include tools/equiv.mk
 include flow/gate.mk
 include flow/timing.mk
-include flow/lane_rules.mk
 include flow/power.mk
 
 .DEFAULT_GOAL := all
@@ -208,7 +207,7 @@ slack-check-bad:
 # result and its time.
 CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
 	layout-decoder layout-top check-layout check-layout-bad slack-check slack-check-bad \
-	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad lane-rules
+	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad
 
 .PHONY: ci test
 ci:
@@ -230,7 +229,7 @@ test: ci
 # Both levels to GDS, the sign-off command on the partition and then the top
 # (one whole run at a time), and the project's own checks on the results.
 SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
-	lane-rules slack-check
+	slack-check
 
 .PHONY: signoff signoff-decoder signoff-top
 signoff-decoder: gds

@@ -59,8 +59,8 @@
    "+test=uncorrectable",
    "+test=resets",
    "+test=ring",
-   "+test=mbist",
-   "+test=mbist_fault +ram_fault"
+   "+test=mbist +ram_fault=128 +fault_from_ns=1100",
+   "+test=mbist_fault +ram_fault=64"
   ]
  },
  "spec": "doc/specification.rst",

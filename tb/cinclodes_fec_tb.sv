@@ -29,6 +29,7 @@ localparam int KIND_CLEAN = 0;
 localparam int KIND_ERRORS = 1;
 localparam int KIND_SIXTEEN = 2;
 localparam int KIND_OUTSIDE = 3;
+localparam int KIND_COUNT = 16;  // plus n: a correctable codeword with n errors
 
 // Codeword outcomes
 localparam int OUTCOME_CLEAN = 0;
@@ -288,6 +289,8 @@ int lane_stop_epoch [4] = '{-1, -1, -1, -1};
 int lane_stop_beat [4];
 int lane_stop_state [4];
 int lane_resume_epoch [4];
+int lane_dark_cycles [4] = '{0, 0, 0, 0};
+int lane_dark_left [4] = '{0, 0, 0, 0};
 longint lane_sent [4];
 longint gap_origin = 0;
 bit lanes_start_on_release = 1'b0;
@@ -372,7 +375,7 @@ function automatic void make_codeword(int group_slot, int epoch_slot, int index,
         KIND_ERRORS: count = error_setting;
         KIND_SIXTEEN: count = 16;
         KIND_OUTSIDE: count = 15 - outside - lane_random(3);
-        default: count = 0;
+        default: count = (kind > KIND_COUNT) ? kind - KIND_COUNT : 0;
     endcase
     if (kind == KIND_SIXTEEN || kind == KIND_OUTSIDE) begin
         outcome = OUTCOME_UNCORRECTABLE;
@@ -507,28 +510,36 @@ endfunction
 function automatic bit [79:0] marker_beat(int p, int slot);
     bit [79:0] beat;
     bit [9:0] field;
+    bit [9:0] value;
+    bit chosen;
     int symbol;
 
     field = field_word(lane_logical[p], epoch_mask[slot]);
     beat = {field, field, field, field, 10'h1CE, 10'h371, 10'h0B6, 10'h2D9};
 
+    chosen = 1'b0;
     foreach (damage_epoch[i]) begin
         if (lane_epoch[p] == damage_epoch[i] && (damage_lane[i] < 0 || damage_lane[i] == p)) begin
+            chosen = 1'b1;
             if (damage_pattern[i]) begin
-                beat[9:0] = beat[9:0] ^ 10'h155;
-                beat[29:20] = beat[29:20] ^ 10'h0AA;
+                beat[9:0] = beat[9:0] ^ 10'h001;
+                beat[19:10] = beat[19:10] ^ 10'h001;
             end else begin
-                for (int copy = 4; copy < 7; copy++) begin
-                    beat[10 * copy +: 10] = beat[10 * copy +: 10] ^ 10'h040;
+                for (int copy = 5; copy < 8; copy++) begin
+                    beat[10 * copy +: 10] = beat[10 * copy +: 10] ^ 10'h001;
                 end
             end
         end
     end
 
-    // one damaged symbol changes neither detection nor the field
+    // One damaged symbol changes neither detection nor the field. It is left
+    // off an AM with chosen damage, where it could undo that damage.
     if (am_damage_percent > 0 && lane_random(100) < am_damage_percent) begin
         symbol = lane_random(8);
-        beat[10 * symbol +: 10] = beat[10 * symbol +: 10] ^ 10'(1 + lane_random(1023));
+        value = 10'(1 + lane_random(1023));
+        if (!chosen) begin
+            beat[10 * symbol +: 10] = beat[10 * symbol +: 10] ^ value;
+        end
     end
     return beat;
 endfunction
@@ -610,8 +621,19 @@ function automatic void drive_lanes();
         if (lane_epoch[p] == lane_stop_epoch[p] && lane_beat[p] == lane_stop_beat[p]) begin
             lane_state[p] = lane_stop_state[p];
             lane_stop_epoch[p] = -1;
+            lane_dark_left[p] = lane_dark_cycles[p];
             if (lane_state[p] == LANE_OFF) begin
                 continue;
+            end
+        end
+
+        // a loss of signal for a set number of cycles drops that many beats
+        if (lane_state[p] == LANE_DARK && lane_dark_cycles[p] > 0) begin
+            if (lane_dark_left[p] == 0) begin
+                lane_state[p] = LANE_RUN;
+                lane_dark_cycles[p] = 0;
+            end else begin
+                lane_dark_left[p]--;
             end
         end
         if (lane_state[p] == LANE_DARK && lane_beat[p] == 0 && lane_epoch[p] >= lane_resume_epoch[p]) begin
@@ -739,6 +761,8 @@ int last_clean_latency = -1;
 int max_latency = -1;
 int interval_peak = -1;
 int delivered = 0;
+int last_epoch_delivered = -1;
+int last_index_delivered = -1;
 int aborted_groups = 0;
 int skipped_groups = 0;
 int mismatch_expected = 0;
@@ -1101,6 +1125,8 @@ function automatic void finish_group();
     end
     group_delivered[slot] = 1'b1;
     delivered++;
+    last_epoch_delivered = group_epoch[slot];
+    last_index_delivered = group_index[slot];
     expect_serial = check_serial + 1;
     check_serial = -1;
 endfunction
@@ -1647,6 +1673,33 @@ task automatic check_status_up(int active, string what);
     end
 endtask
 
+// STATUS with any set of lanes locked; an active value below 0 is not
+// checked, nor are the logical numbers of unlocked lanes
+task automatic check_status(int locked, bit up, int active, string what);
+    bit [31:0] wanted;
+    bit [31:0] care;
+    wanted = '0;
+    care = '0;
+    wanted[3:0] = 4'(locked);
+    care[4:0] = 5'h1F;
+    wanted[4] = up;
+    if (active >= 0) begin
+        wanted[11:8] = 4'(active);
+        care[11:8] = 4'hF;
+    end
+    for (int p = 0; p < 4; p++) begin
+        if (((locked >> p) & 1) != 0) begin
+            wanted[16 + 2 * p +: 2] = 2'(lane_logical[p]);
+            care[16 + 2 * p +: 2] = 2'b11;
+        end
+    end
+    wanted[27:24] = degrade_req;
+    care[27:24] = 4'hF;
+    if ((snap[SNAP_STATUS] & care) != wanted) begin
+        fail($sformatf("%s: STATUS %h, expected %h in the bits %h", what, snap[SNAP_STATUS], wanted, care));
+    end
+endtask
+
 // ---------------------------------------------------------------------------
 // Test sequence helpers
 // ---------------------------------------------------------------------------
@@ -1664,6 +1717,61 @@ task automatic wait_for_groups(int count, int limit, string what);
             return;
         end
         @(posedge core_clk);
+    end
+endtask
+
+task automatic wait_for_group_of(int epoch, int index, int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(last_epoch_delivered > epoch || (last_epoch_delivered == epoch && last_index_delivered >= index))) begin
+        if (cycle > deadline) begin
+            fail($sformatf("%s: group %0d of epoch %0d not delivered, last was epoch %0d index %0d",
+                           what, index, epoch, last_epoch_delivered, last_index_delivered));
+            return;
+        end
+        @(posedge core_clk);
+    end
+endtask
+
+task automatic wait_for_lane_beat(int p, int epoch, int beat, int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (lane_epoch[p] < epoch || (lane_epoch[p] == epoch && lane_beat[p] < beat)) begin
+        if (cycle > deadline) begin
+            fail($sformatf("%s: lane %0d did not reach beat %0d of epoch %0d", what, p, beat, epoch));
+            return;
+        end
+        @(posedge core_clk);
+    end
+endtask
+
+// The partner changes the mask from the given epoch on
+task automatic mask_from(int epoch, int mask);
+    fork
+        begin
+            while (epoch_count < epoch) begin
+                @(posedge core_clk);
+            end
+            next_mask = mask;
+        end
+    join_none
+endtask
+
+function automatic void damage(int epoch, int lane, bit pattern);
+    damage_epoch.push_back(epoch);
+    damage_lane.push_back(lane);
+    damage_pattern.push_back(pattern);
+endfunction
+
+task automatic lanes_off();
+    for (int p = 0; p < 4; p++) begin
+        lane_state[p] = LANE_OFF;
+    end
+endtask
+
+task automatic expect_counter_range(int word, longint low, longint high, string name, string what);
+    if (snap[word] < 32'(low) || snap[word] > 32'(high)) begin
+        fail($sformatf("%s: %s %0d, expected %0d to %0d", what, name, snap[word], low, high));
     end
 endtask
 
@@ -1721,6 +1829,7 @@ task automatic start_lanes(int lead0, int lead1, int lead2, int lead3, int delay
         lane_stop_epoch[p] = -1;
         lane_skip_gap[p] = 1'b0;
         lane_resume_epoch[p] = 1 << 30;
+        lane_dark_cycles[p] = 0;
         lane_epoch_cycle[p] = -(1 << 20);
         lane_epoch_data[p] = 0;
         lane_window[p] = '1;
@@ -1791,15 +1900,17 @@ endfunction
 // Runs
 // ---------------------------------------------------------------------------
 
-// Full load: four lanes valid in every cycle, 15 errors in every codeword
+// Full load: four lanes valid in every cycle, 15 errors in every codeword.
+// The lanes start 0, 2, 4 and 6 beats apart with clean AMs, so all four lock
+// at epoch 2's AM and that epoch is read.
 task automatic run_workload();
     realtime from_ns;
     realtime to_ns;
 
     power_on(40, 8);
-    am_damage_percent = 20;
-    start_lanes(0, 0, 0, 0);
+    start_lanes(0, 2, 4, 6);
     wait_for_groups(1, 1400, "link up");
+    am_damage_percent = 20;
     from_ns = $realtime;
     wait_for_groups(delivered + 24, 24 * 70 + 200, "full load");
     to_ns = $realtime;
@@ -1807,6 +1918,7 @@ task automatic run_workload();
     check_counters("after the workload");
     expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "after the workload");
     expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "after the workload");
+    expect_counter(SNAP_LOCK_LOSSES, 4, "LOCK_LOSSES", "after the workload (the four lanes at the end)");
     if (skipped_groups != 0) begin
         fail($sformatf("%0d groups lost", skipped_groups));
     end
@@ -1872,61 +1984,115 @@ task automatic run_degraded();
     print_window("degraded", from_ns, to_ns);
 endtask
 
-// Three lanes with valid gaps and skew
+// Three lanes with valid gaps. Physical lane 3 runs 20 beats ahead of the
+// others, has no AM candidate in epochs 0 and 1, and so locks at epoch 4's AM
+// while the other lanes still read epoch 3. It joins epoch 4 as an inactive
+// lane and is active from epoch 5.
 task automatic run_three_lanes();
     lane_logical = '{3, 1, 0, 2};
     next_mask = 4'b1011;
     lane_gaps = '{1, 1, 1, 1};
     lane_gap_phase = '{0, 5, 9, 13};
     am_damage_percent = 20;
+    damage(0, 3, 1'b1);
+    damage(1, 3, 1'b1);
+    mask_from(5, 4'hF);
     power_on(40, 8);
-    start_lanes(0, 5, 2, 9);
+    start_lanes(20, 20, 20, 0);
     wait_for_groups(1, 2000, "link up");
-    wait_for_groups(delivered + 12, 12 * 100 + 200, "three-lane traffic");
+
+    // lane 3 is still verifying
     take_snapshot("three lanes");
     expect_groups_in_traffic("three lanes");
-    check_status_up(4'b0111, "three lanes");
+    check_status(4'b0111, 1'b1, 4'b0111, "three lanes, lane 3 verifying");
+    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "three lanes");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "three lanes");
+    expect_counter(SNAP_LOCK_LOSSES, 0, "LOCK_LOSSES", "three lanes");
+
+    // four lanes from epoch 5
+    wait_for_group_of(6, 2, 5 * 300, "after lane 3 locked");
+    take_snapshot("four lanes");
+    expect_groups_in_traffic("four lanes");
+    check_status_up(4'hF, "four lanes");
+    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "four lanes");
+    expect_counter(SNAP_LOCK_LOSSES, 0, "LOCK_LOSSES", "four lanes");
     stop_and_drain("three lanes");
     check_counters("after three-lane traffic");
+    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "after three-lane traffic");
     expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "after three-lane traffic");
+    expect_counter(SNAP_LOCK_LOSSES, 4, "LOCK_LOSSES", "after three-lane traffic (the four lanes at the end)");
     if (skipped_groups != 0) begin
         fail($sformatf("%0d groups lost", skipped_groups));
     end
 endtask
 
-// Full width at line rate: one empty cycle in 17 on every lane
+// Full width at line rate: one empty cycle in 17 on every lane. Lane 2's AM
+// of epoch 3 is no candidate and is still taken as the AM. Epoch 5 moves to
+// three lanes with no decodable field on any lane, so its mask is kept and it
+// is not read. Each lane then finds data at beat 205, where the kept map puts
+// the next AM, and returns to search. They lock again at epoch 8.
 task automatic run_line_rate();
+    int restore_epoch;
+
     lane_gaps = '{1, 1, 1, 1};
     lane_gap_phase = '{0, 5, 11, 14};
     am_damage_percent = 20;
+    damage(3, 2, 1'b1);
+    damage(5, -1, 1'b0);
+    mask_from(5, 4'b0111);
     power_on(40, 8);
     start_lanes(0, 3, 7, 1);
     wait_for_groups(1, 1500, "link up");
+    wait_for_group_of(4, 2, 3 * 300, "epochs 2 to 4");
+    if (skipped_groups != 0) begin
+        fail($sformatf("%0d groups lost before the kept mask", skipped_groups));
+    end
 
-    // no decodable field on any lane: the mask is kept; a locked lane's AM
-    // that is no candidate is still taken as the AM
-    damage_epoch.push_back(epoch_count + 1);
-    damage_lane.push_back(-1);
-    damage_pattern.push_back(1'b0);
-    damage_epoch.push_back(epoch_count + 2);
-    damage_lane.push_back(2);
-    damage_pattern.push_back(1'b1);
-    wait_for_groups(delivered + 24, 24 * 75 + 200, "line rate");
+    // no lane locked between beat 205 of epoch 5 and epoch 8's AM
+    allow_skip = 1'b1;
+    wait_for_lane_beat(0, 6, 20, 3 * 300, "kept mask");
+    take_snapshot("after the kept mask");
+    check_status(4'b0000, 1'b0, -1, "after the kept mask");
+    expect_counter(SNAP_MAP_ERRORS, 5, "MAP_ERRORS", "after the kept mask (four undecodable fields, one kept mask)");
+    expect_counter(SNAP_LOCK_LOSSES, 4, "LOCK_LOSSES", "after the kept mask");
+
+    // epochs 5 to 7 never leave
+    wait_for_groups(delivered + 1, 4 * 300, "link up at three lanes");
+    if (last_epoch_delivered != 8 || last_index_delivered != 0) begin
+        fail($sformatf("the first group after the kept mask is epoch %0d index %0d, epoch 8 index 0 expected",
+                       last_epoch_delivered, last_index_delivered));
+    end
+    if (skipped_groups != 9) begin
+        fail($sformatf("%0d groups skipped over the kept mask, the 9 of epochs 5 to 7 expected", skipped_groups));
+    end
+    allow_skip = 1'b0;
+    wait_for_group_of(9, 2, 2 * 300, "three lanes after the kept mask");
+    take_snapshot("three lanes after the kept mask");
+    expect_groups_in_traffic("three lanes after the kept mask");
+    check_status_up(4'b0111, "three lanes after the kept mask");
+
+    // back to full width with decodable fields
+    restore_epoch = epoch_count;
+    next_mask = 4'hF;
+    wait_for_group_of(restore_epoch + 2, 2, 4 * 300, "four lanes again");
     stop_and_drain("line rate");
     check_counters("after line-rate traffic");
-    expect_counter(SNAP_MAP_ERRORS, 5, "MAP_ERRORS", "after line-rate traffic (four undecodable fields, one kept mask)");
-    expect_counter(SNAP_LOCK_LOSSES, 4, "LOCK_LOSSES", "after line-rate traffic");
-    if (skipped_groups != 0) begin
-        fail($sformatf("%0d groups lost", skipped_groups));
+    expect_counter(SNAP_MAP_ERRORS, 5, "MAP_ERRORS", "after line-rate traffic");
+    expect_counter(SNAP_LOCK_LOSSES, 8, "LOCK_LOSSES", "after line-rate traffic (four at beat 205, four at the end)");
+    if (skipped_groups != 9) begin
+        fail($sformatf("%0d groups skipped, 9 expected", skipped_groups));
     end
     $display("FIGURE latency_cycles %0d", max_latency);
 endtask
 
-// A failing lane trips its window, is retired at an AM and later added back
+// A failing lane trips its window, is retired at an AM and later added back.
+// A lane locked alone then loses its field at a change to two lanes.
 task automatic run_retire();
     int failing;
     int retire_epoch;
     int restore_epoch;
+    int base;
+    int skipped_before;
     longint deadline;
 
     lane_logical = '{1, 0, 3, 2};
@@ -2003,11 +2169,63 @@ task automatic run_retire();
     if (skipped_groups != 0) begin
         fail($sformatf("%0d groups lost across the map changes", skipped_groups));
     end
+
+    // Two lanes from epoch 5. Lanes 1 and 3 never show an AM candidate and
+    // lane 2 none before epoch 4, so lane 0 is locked alone when its field
+    // of epoch 5 is undecodable. The mask is kept, and lane 0 returns to
+    // search at beat 205. Lane 2 locks at epoch 6, lane 0 again at epoch 8.
+    expect_write(REG_HEALTH_WINDOW, 32'h400, 1, "health window");
+    expect_write(REG_HEALTH_THRESHOLD, 32'h100, 1, "health threshold");
+    lanes_off();
+    lane_logical = '{0, 1, 2, 3};
+    next_mask = 4'hF;
+    am_damage_percent = 0;
+    reset_core(core_reset_length());
+    base = epoch_count;
+    for (int e = base; e < base + 16; e++) begin
+        damage(e, 1, 1'b1);
+        damage(e, 3, 1'b1);
+    end
+    for (int e = base; e < base + 4; e++) begin
+        damage(e, 2, 1'b1);
+    end
+    damage(base + 5, 0, 1'b0);
+    mask_from(base + 5, 4'b0101);
+    skipped_before = skipped_groups;
+    start_lanes(0, 0, 0, 0);
+    lock_origin = -1;
+    wait_for_lane_beat(0, base + 6, 20, 7 * 420, "one strike");
+    take_snapshot("one strike");
+    check_status(4'b0100, 1'b0, -1, "one strike, lane 2 locked and lane 0 searching");
+    expect_counter(SNAP_GROUPS, 0, "GROUPS", "one strike");
+    expect_counter(SNAP_MAP_ERRORS, 2, "MAP_ERRORS", "one strike (an undecodable field, a kept mask)");
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", "one strike");
+    wait_for_groups(delivered + 1, 3 * 420 + 400, "link up at two lanes");
+    if (last_epoch_delivered != base + 8 || last_index_delivered != 0) begin
+        fail($sformatf("one strike: the first group is epoch %0d index %0d, epoch %0d index 0 expected",
+                       last_epoch_delivered, last_index_delivered, base + 8));
+    end
+    wait_for_group_of(base + 9, 2, 2 * 420, "two lanes");
+    take_snapshot("two lanes after one strike");
+    expect_groups_in_traffic("two lanes after one strike");
+    check_status(4'b0101, 1'b1, 4'b0101, "two lanes after one strike");
+    expect_counter(SNAP_MAP_ERRORS, 2, "MAP_ERRORS", "two lanes after one strike");
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", "two lanes after one strike");
+    expect_counter_range(SNAP_ALIGN_ERRORS, 5, 6, "ALIGN_ERRORS",
+                         "two lanes after one strike (epochs 2 to 4, 6 and 7 unreadable, 5 kept)");
+    stop_and_drain("one strike");
+    check_counters("after one strike");
+    if (skipped_groups != skipped_before) begin
+        fail($sformatf("one strike: %0d groups lost", skipped_groups - skipped_before));
+    end
 endtask
 
-// Skew of 64 beats with opposite gap phases, then 65
+// Skew of 64 beats with opposite gap phases, then 65, then a lane that falls
+// silent behind the others, and one held beyond the skew limit
 task automatic run_skew();
     int earliest;
+    int base;
+    int skipped_before;
     bit [31:0] align_before;
     bit [31:0] lock_before;
     int delivered_before;
@@ -2039,8 +2257,10 @@ task automatic run_skew();
     align_before = snap[SNAP_ALIGN_ERRORS];
     lock_before = snap[SNAP_LOCK_LOSSES];
 
-    // one more beat on the earliest lane: 65 at every epoch start
-    abort_any = 1'b1;
+    // One more beat on the earliest lane gives 65 at every epoch start. Lane
+    // 0, whose AM the map then waits for, loses lock and the epoch is not
+    // read. The leading lane and the others keep their lock, and every epoch
+    // that lane 0 delivered in full is still read.
     allow_skip = 1'b1;
     latency_check = 1'b0;
     start_skew_peak = 0;
@@ -2048,21 +2268,84 @@ task automatic run_skew();
     skew_watch = 1'b1;
     lane_skip_gap[earliest] = 1'b1;
     delivered_before = delivered;
-    wait_cycles(3 * 218);
+    for (int i = 0; i < 2; i++) begin
+        wait_cycles(2 * 218);
+        take_snapshot("skew 65");
+        if (snap[SNAP_STATUS][3:1] != 3'b111) begin
+            fail($sformatf("skew 65: STATUS %h, lanes 1 to 3 must keep their lock", snap[SNAP_STATUS]));
+        end
+        if (snap[SNAP_STATUS][4] != 1'b0) begin
+            fail($sformatf("skew 65: STATUS %h shows the link up without lane 0", snap[SNAP_STATUS]));
+        end
+    end
     skew_watch = 1'b0;
     note($sformatf("skew 65: %0d to %0d at epoch starts", start_skew_floor, start_skew_peak));
     if (start_skew_peak != 65 || start_skew_floor != 65) begin
         fail("bench: skew not 65 at every epoch start");
     end
-    take_snapshot("skew 65");
-    if (snap[SNAP_ALIGN_ERRORS] <= align_before) begin
-        fail($sformatf("skew 65: ALIGN_ERRORS stayed at %0d", snap[SNAP_ALIGN_ERRORS]));
+    if (snap[SNAP_ALIGN_ERRORS] < align_before + 2) begin
+        fail($sformatf("skew 65: ALIGN_ERRORS %0d, at least %0d expected (lane 0 lost, its epoch not read)",
+                       snap[SNAP_ALIGN_ERRORS], align_before + 2));
     end
-    if (snap[SNAP_LOCK_LOSSES] <= lock_before) begin
+    if (snap[SNAP_LOCK_LOSSES] < lock_before + 1) begin
         fail($sformatf("skew 65: LOCK_LOSSES stayed at %0d", snap[SNAP_LOCK_LOSSES]));
     end
-    note($sformatf("skew 65: %0d groups after the change, %0d aborted, ALIGN_ERRORS %0d",
-                   delivered - delivered_before, aborted_groups, snap[SNAP_ALIGN_ERRORS]));
+    if (aborted_groups != 0) begin
+        fail($sformatf("skew 65: %0d groups aborted, lane 0 is lost only at an epoch start", aborted_groups));
+    end
+    note($sformatf("skew 65: %0d groups after the change, ALIGN_ERRORS %0d, LOCK_LOSSES %0d",
+                   delivered - delivered_before, snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES]));
+
+    // Lane 3, inactive and 60 beats behind, loses its signal for 20 cycles
+    // in the middle of epoch 4. The other buffers fill while the read waits
+    // for it, so lane 3 loses lock and the read goes on without it. It is
+    // back from epoch 7.
+    lanes_off();
+    lane_gaps_anchored = '{0, 0, 0, 0};
+    lane_gaps = '{0, 0, 0, 0};
+    latency_check = 1'b1;
+    next_mask = 4'b0111;
+    reset_core(core_reset_length());
+    base = epoch_count;
+    skipped_before = skipped_groups;
+    start_lanes(0, 0, 0, 60);
+    lane_stop_epoch[3] = base + 4;
+    lane_stop_beat[3] = 136;
+    lane_stop_state[3] = LANE_DARK;
+    lane_dark_cycles[3] = 20;
+    wait_for_groups(delivered + 1, 2000, "link up with lane 3 60 beats behind");
+    allow_skip = 1'b0;
+    wait_for_group_of(base + 8, 0, 7 * 300, "lane 3 silent");
+    take_snapshot("after lane 3 was silent");
+    expect_groups_in_traffic("after lane 3 was silent");
+    check_status_up(4'b0111, "after lane 3 was silent");
+    expect_counter(SNAP_ALIGN_ERRORS, 1, "ALIGN_ERRORS", "after lane 3 was silent");
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", "after lane 3 was silent");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "after lane 3 was silent");
+    expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", "after lane 3 was silent");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("lane 3 silent: %0d groups lost, %0d aborted", skipped_groups - skipped_before, aborted_groups));
+    end
+
+    // Lane 3 70 beats behind: it is dropped each time the map waits for it,
+    // and the link stays up at three lanes.
+    lanes_off();
+    reset_core(core_reset_length());
+    base = epoch_count;
+    start_lanes(0, 0, 0, 70);
+    wait_for_groups(delivered + 1, 2000, "link up with lane 3 70 beats behind");
+    wait_for_group_of(base + 6, 2, 5 * 300, "lane 3 70 beats behind");
+    take_snapshot("lane 3 70 beats behind");
+    expect_groups_in_traffic("lane 3 70 beats behind");
+    check_status(4'b0111 | (snap[SNAP_STATUS][3] << 3), 1'b1, 4'b0111, "lane 3 70 beats behind");
+    expect_counter_range(SNAP_ALIGN_ERRORS, 3, 5, "ALIGN_ERRORS", "lane 3 70 beats behind (dropped at epochs 2, 4 and 6)");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "lane 3 70 beats behind");
+    stop_and_drain("lane 3 70 beats behind");
+    check_counters("after lane 3 70 beats behind");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("lane 3 70 beats behind: %0d groups lost, %0d aborted",
+                       skipped_groups - skipped_before, aborted_groups));
+    end
 endtask
 
 // Uncorrectable groups and an abort by a lane stopping mid-group
@@ -2092,6 +2375,12 @@ task automatic run_uncorrectable();
     group_plans.push_back(plan(KIND_ERRORS, KIND_OUTSIDE, KIND_ERRORS, KIND_ERRORS));
     group_plans.push_back(plan(KIND_ERRORS, KIND_ERRORS, KIND_ERRORS, KIND_SIXTEEN));
     group_plans.push_back(plan(KIND_CLEAN, KIND_CLEAN, KIND_SIXTEEN, KIND_CLEAN));
+
+    // every Lambda degree from 1 to 15 in correctable codewords
+    for (int errors = 1; errors <= 15; errors += 4) begin
+        group_plans.push_back(plan(KIND_COUNT + errors, KIND_COUNT + errors + 1, KIND_COUNT + errors + 2,
+                                   KIND_COUNT + (errors + 3 > 15 ? 13 : errors + 3)));
+    end
     while (group_plans.size() > 0) begin
         @(posedge core_clk);
     end
@@ -2155,10 +2444,48 @@ task automatic run_uncorrectable();
 endtask
 
 // MBIST with and without a stuck bit
-task automatic run_mbist(bit faulty);
+// With +fault_from_ns the macro models turn their fault on at that time. The
+// first test must pass before it, mbist_done and mbist_fail must hold while
+// mbist_en stays high across it, and a second test must then fail.
+bit mbist_fail_held = 1'b0;
+
+task automatic bist_pass(bit faulty, string what);
     longint start;
     longint deadline;
 
+    mbist_en = 1'b1;
+    start = cycle;
+    deadline = cycle + MBIST_LIMIT;
+    while (mbist_done !== 1'b1 && cycle < deadline) begin
+        @(posedge core_clk);
+    end
+    if (mbist_done !== 1'b1) begin
+        fail($sformatf("%s: mbist_done not high %0d cycles after mbist_en", what, MBIST_LIMIT));
+    end else begin
+        note($sformatf("%s: mbist_done after %0d cycles, mbist_fail %b", what, cycle - start, mbist_fail));
+        if (mbist_fail !== faulty) begin
+            fail($sformatf("%s: mbist_fail %b with %s", what, mbist_fail, faulty ? "a stuck RAM bit" : "fault-free RAMs"));
+        end
+    end
+endtask
+
+task automatic bist_hold(int count, string what);
+    for (int i = 0; i < count; i++) begin
+        @(posedge core_clk);
+        if (mbist_done !== 1'b1 || mbist_fail !== mbist_fail_held) begin
+            fail($sformatf("%s: mbist_done %b mbist_fail %b while mbist_en stays high", what, mbist_done, mbist_fail));
+            break;
+        end
+    end
+endtask
+
+task automatic run_mbist(bit faulty);
+    real fault_from_ns;
+    longint deadline;
+
+    if (!$value$plusargs("fault_from_ns=%f", fault_from_ns)) begin
+        fault_from_ns = 0.0;
+    end
     power_on(40, 8);
     wait_cycles(20);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
@@ -2169,26 +2496,29 @@ task automatic run_mbist(bit faulty);
     flits_forbidden = 1'b1;
     start_lanes(0, 0, 0, 0);
     @(posedge core_clk);
-    mbist_en = 1'b1;
-    start = cycle;
-    deadline = cycle + MBIST_LIMIT;
-    while (mbist_done !== 1'b1 && cycle < deadline) begin
-        @(posedge core_clk);
-    end
-    if (mbist_done !== 1'b1) begin
-        fail($sformatf("mbist_done not high %0d cycles after mbist_en", MBIST_LIMIT));
+    bist_pass(faulty && fault_from_ns == 0.0, "first test");
+    mbist_fail_held = mbist_fail;
+    if (fault_from_ns == 0.0) begin
+        bist_hold(300, "first test");
     end else begin
-        note($sformatf("mbist_done after %0d cycles, mbist_fail %b", cycle - start, mbist_fail));
-        if (mbist_fail !== faulty) begin
-            fail($sformatf("mbist_fail %b with %s", mbist_fail, faulty ? "a stuck RAM bit" : "fault-free RAMs"));
+        // a fault that appears after the test has ended changes nothing
+        if ($realtime >= fault_from_ns) begin
+            fail($sformatf("bench: the first test ended after the fault came on at %0.0f ns", fault_from_ns));
         end
-    end
-    for (int i = 0; i < 300; i++) begin
-        @(posedge core_clk);
-        if (mbist_done !== 1'b1 || mbist_fail !== faulty) begin
-            fail($sformatf("mbist_done %b mbist_fail %b while mbist_en stays high", mbist_done, mbist_fail));
-            break;
+        bist_hold(int'((fault_from_ns - $realtime) / period_ns) + 1500, "across the fault");
+
+        mbist_en = 1'b0;
+        deadline = cycle + 20;
+        while (mbist_done !== 1'b0 && cycle < deadline) begin
+            @(posedge core_clk);
         end
+        if (mbist_done !== 1'b0) begin
+            fail("mbist_done still high 20 cycles after mbist_en fell");
+        end
+        wait_cycles(10);
+        bist_pass(faulty, "second test");
+        mbist_fail_held = mbist_fail;
+        bist_hold(300, "second test");
     end
     if (degrade_req !== 4'b0) begin
         fail("degrade_req set in memory BIST");
@@ -2893,6 +3223,8 @@ initial begin
 
     case (test_name)
         "workload": watchdog_ns = 6000.0;
+        "retire": watchdog_ns = 20000.0;
+        "skew": watchdog_ns = 20000.0;
         "resets": watchdog_ns = 60000.0;
         "ring": watchdog_ns = 30000.0;
         default: watchdog_ns = 12000.0;
@@ -2909,7 +3241,7 @@ initial begin
         "uncorrectable": run_uncorrectable();
         "resets": run_resets();
         "ring": run_ring();
-        "mbist": run_mbist(1'b0);
+        "mbist": run_mbist($test$plusargs("ram_fault"));
         "mbist_fault": run_mbist(1'b1);
         "selfcheck": run_selfcheck();
         default: fail($sformatf("unknown run '%s'", test_name));
