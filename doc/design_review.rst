@@ -221,14 +221,16 @@ the lane-map switch") found four more faults in the lane rules.
        misaligned.
      - Only the lanes counted in the epoch's map are read. A lane that locks later
        keeps its beats for the next epoch.
-     - Bench scenario S1 (lane 3 locks 20 beats into a read); pipeline model.
+     - Bench run ``three_lanes`` (scenario S1: lane 3 locks 20 beats into a read);
+       pipeline model.
    * - M2
      - high
      - A silent or lagging lane made the healthy lanes' buffers overflow, and the
        healthy lanes lost lock. A lane more than 64 beats late kept the link down.
      - The lanes that the read or the map waits for lose lock, and the read goes
        on without them.
-     - Bench scenarios S2 and S2c in run ``skew``; pipeline model.
+     - Bench run ``skew`` (scenarios S2 and S2c, and the corrected 65-beat case);
+       pipeline model.
    * - M3
      - medium
      - The time of the map decision was not stated. At bring-up the first lane to
@@ -236,11 +238,13 @@ the lane-map switch") found four more faults in the lane rules.
        join.
      - The decision waits for every locked lane's AM and for verifying lanes whose
        third AM is due within 72 beats.
-     - Bench scenario S3 (lanes 0, 2, 4 and 6 beats apart); message model.
+     - Bench run ``workload`` (scenario S3: lanes 0, 2, 4 and 6 beats apart);
+       message model.
    * - M4
      - medium
      - An epoch read under a kept mask after a width change counted the wrong
        length, and a lane locking then read with the others beats off.
      - An epoch whose mask was kept is not read, and a locked lane that finds no AM
        candidate at the next AM position returns to search at once.
-     - Bench scenarios S4 and S5; message model.
+     - Bench runs ``line_rate`` (scenario S4) and ``retire`` (scenario S5); message
+       model.

@@ -58,3 +58,21 @@ Runs
      - 0
      - 0
      - 6,763
+   * - lane_rules_and_grid
+     - ``fec_decoder``
+     - final (GDS)
+     - +17.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,763
+   * - lane_rules_and_grid
+     - ``cinclodes_fec``
+     - final (GDS)
+     - +30.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,172
