@@ -66,7 +66,7 @@ Runs
      - +8.1
      - 0
      - 0
-     - 6,763
+     - 6,711
    * - lane_rules_and_grid
      - ``cinclodes_fec``
      - final (GDS)
@@ -75,4 +75,4 @@ Runs
      - +6.9
      - 0
      - 0
-     - 5,172
+     - 5,174
