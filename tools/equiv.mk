@@ -14,10 +14,11 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
 	$(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
 
 # Reference of one level, written from its RTL
-# $(1) top module, $(2) output file, $(3) RTL files, $(4) black boxes, $(5) outputs to leave out
+# $(1) top module, $(2) output file, $(3) RTL files, $(4) black boxes, $(5) outputs to leave out,
+# $(6) include folders
 equiv_reference = mkdir -p $(dir $(2)) && \
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(4)) \
-	$(addprefix --remove-port ,$(5)) --findings $(2).findings -o $(2) $(3) > $(2).log 2>&1 \
+	$(addprefix --remove-port ,$(5)) $(addprefix -I ,$(6)) --findings $(2).findings -o $(2) $(3) > $(2).log 2>&1 \
 	|| { tail -20 $(2).log; exit 1; }
 
 # Proof of one level, by the job file tools/equiv/LEVEL.yaml

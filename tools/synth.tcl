@@ -54,7 +54,11 @@ set blackboxes {}
 foreach module $env(SYNTH_BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $top {*}$parameters {*}$blackboxes $env(SYNTH_RTL)
+set includes {}
+foreach folder $env(SYNTH_INCLUDES) {
+    lappend includes -include $folder
+}
+read_rtl -top $top {*}$parameters {*}$blackboxes {*}$includes $env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

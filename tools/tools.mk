@@ -6,9 +6,10 @@ SYNTH_THREADS ?= 8
 
 # Synthesis of one level
 # $(1) top module, $(2) output folder, $(3) RTL files, $(4) SDC file,
-# $(5) parameters (NAME=VALUE), $(6) black boxes, $(7) Liberty views of hardened blocks
+# $(5) parameters (NAME=VALUE), $(6) black boxes, $(7) Liberty views of hardened blocks,
+# $(8) include folders
 synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
-	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_BLOCK_LIBS='$(7)' \
+	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_BLOCK_LIBS='$(7)' SYNTH_INCLUDES='$(8)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
