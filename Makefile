@@ -17,6 +17,7 @@ all: synth-decoder synth-top
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
 PARTITION_RTL := $(sort $(wildcard rtl/partition/*.v))
+PARTITION_INCLUDES := $(sort $(wildcard rtl/partition/*.vh))
 TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 
 # Content stamps
@@ -36,13 +37,13 @@ TOP_SDC := constraints/cinclodes_fec.sdc
 
 # Synthesis of the decoder partition
 DECODER_SYNTH := $(BUILD)/fec_decoder/synth$(if $(filter 8,$(DECODER_PARALLELISM)),,_p$(DECODER_PARALLELISM))
-DECODER_INPUTS := $(PARTITION_RTL) $(COMMON_RTL) $(DECODER_SDC) tools/synth.tcl tools/tools.mk
+DECODER_INPUTS := $(PARTITION_RTL) $(PARTITION_INCLUDES) $(COMMON_RTL) $(DECODER_SDC) tools/synth.tcl tools/tools.mk
 
 $(DECODER_SYNTH)/inputs.sha256: $(DECODER_SDC) FORCE
 	$(call update_stamp,$(DECODER_INPUTS),DECODER_PARALLELISM=$(DECODER_PARALLELISM))
 
 $(DECODER_SYNTH)/synth.v: $(DECODER_SYNTH)/inputs.sha256
-	$(call synthesize,fec_decoder,$(@D),$(PARTITION_RTL) $(COMMON_RTL),$(DECODER_SDC),DECODER_PARALLELISM=$(DECODER_PARALLELISM))
+	$(call synthesize,fec_decoder,$(@D),$(PARTITION_RTL) $(COMMON_RTL),$(DECODER_SDC),DECODER_PARALLELISM=$(DECODER_PARALLELISM),,,rtl/partition)
 
 .PHONY: synth-decoder
 synth-decoder: $(DECODER_SYNTH)/synth.v
@@ -140,11 +141,11 @@ early-top: $(TOP_EARLY)
 DECODER_EQUIV := $(DECODER_LAYOUT)/equiv
 
 $(DECODER_EQUIV)/ref.sha256: FORCE
-	$(call update_stamp,$(PARTITION_RTL) $(COMMON_RTL) tools/equiv.mk,)
+	$(call update_stamp,$(PARTITION_RTL) $(PARTITION_INCLUDES) $(COMMON_RTL) tools/equiv.mk,)
 
 $(DECODER_EQUIV)/ref.v: $(DECODER_EQUIV)/ref.sha256
 	@echo "reference of fec_decoder: $@"
-	@$(call equiv_reference,fec_decoder,$@,$(PARTITION_RTL) $(COMMON_RTL),,scan_out)
+	@$(call equiv_reference,fec_decoder,$@,$(PARTITION_RTL) $(COMMON_RTL),,scan_out,rtl/partition)
 
 $(DECODER_EQUIV)/net.v: $(DECODER_LAST).v scripts/remove_output_ports.py
 	@mkdir -p $(@D)

@@ -23,7 +23,9 @@
   "rtl/top/memory_bist.v",
   "rtl/top/register_ring.v"
  ],
- "inc": [],
+ "inc": [
+  "rtl/partition"
+ ],
  "clocks": [
   {
    "port": "core_clk",

@@ -13,7 +13,9 @@
   "rtl/partition/fec_symbol_buffer.v",
   "rtl/partition/fec_syndrome.v"
  ],
- "inc": [],
+ "inc": [
+  "rtl/partition"
+ ],
  "clocks": [
   {
    "port": "core_clk",

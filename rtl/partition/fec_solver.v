@@ -23,20 +23,7 @@ localparam ELEMENTS = 46;
 localparam PASS_ELEMENTS = ELEMENTS / FOLD;
 localparam QUARTER_ELEMENTS = (PASS_ELEMENTS + 3) / 4;
 
-function [9:0] gf_multiply;
-    input [9:0] a;
-    input [9:0] b;
-    reg [18:0] product;
-    integer i;
-    begin
-        product = 19'd0;
-        for (i = 0; i < 10; i = i + 1)
-            product = product ^ ({19{b[i]}} & ({9'd0, a} << i));
-        for (i = 18; i >= 10; i = i - 1)
-            product = product ^ ({19{product[i]}} & (19'h409 << (i - 10)));
-        gf_multiply = product[9:0];
-    end
-endfunction
+`include "fec_gf_functions.vh"
 
 // Element registers
 reg  [459:0] delta;
