@@ -68,6 +68,18 @@ proc read_constraints {sdc} {
     set ::unmatched_constraints [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.?$} $messages]
 }
 
+# Open the synthesized netlist with its views and constraints
+proc open_netlist {} {
+    global design_name netlist macro_lefs macro_libs sdc_file corners
+    read_kit_lefs $macro_lefs
+    read_kit_libraries $corners $macro_libs
+    read_verilog $netlist
+    link_design $design_name
+    read_constraints $sdc_file
+    set_kit_parasitics
+    set_kit_dont_use
+}
+
 # Open a saved stage with its timing views and constraints
 proc open_stage {stage} {
     global build_dir design_name macro_libs sdc_file corners
@@ -103,6 +115,18 @@ proc snap_down {value pitch} {
 
 proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+# Soft placement blockage over a box given in microns
+proc soft_blockage {x0 y0 x1 y1} {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * [dbu])}}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+    $blockage setSoft
+}
+
+# Full names of the ports that match the patterns, for pin constraints
+proc port_names {patterns} {
+    return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
 
 proc macro_instances {} {

@@ -5,13 +5,7 @@ source [file join $here .. lib.tcl]
 source [file join $here .. scan.tcl]
 source [file join $here setup.tcl]
 
-read_kit_lefs $macro_lefs
-read_kit_libraries $corners $macro_libs
-read_verilog $netlist
-link_design $design_name
-read_constraints $sdc_file
-set_kit_parasitics
-set_kit_dont_use
+open_netlist
 
 # No crosstalk buffering over the partitions and macros
 source tools/top_floorplan_settings.tcl
@@ -79,10 +73,7 @@ set partition_y [to_microns $placed_y]
 # The flit and degrade registers stay in the strip and drive the north pins
 # over the partitions on M7, so the band of the partitions, their channels and
 # the north margin is closed to the placer (repair may still use it).
-set band [odb::dbBlockage_create $block \
-    [expr {round($core_margin * [dbu])}] [expr {round($partition_y * [dbu])}] \
-    [expr {round(($core_margin + $core_width) * [dbu])}] [expr {round(($core_margin + $core_height) * [dbu])}]]
-$band setSoft
+soft_blockage $core_margin $partition_y [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]
 
 # Keep-out for the thermal and voltage monitor
 set keepout_x0 [snap_down [expr {$keepout_centre * $die_width - $keepout_size / 2}] 0.001]
@@ -98,10 +89,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # The crossbar's east-west wires pass the keep-out in the channel above it,
 # and cells there took the tracks at its north-west corner: the channel stays
 # free of cells, from a little west of the corner to the partitions.
-set channel [odb::dbBlockage_create $block \
-    [expr {round(($keepout_x0 - $keepout_corner_margin) * [dbu])}] [expr {round($keepout_y1 * [dbu])}] \
-    [expr {round($keepout_x1 * [dbu])}] [expr {round($partition_y * [dbu])}]]
-$channel setSoft
+soft_blockage [expr {$keepout_x0 - $keepout_corner_margin}] $keepout_y1 $keepout_x1 $partition_y
 
 # Deskew macro pairs, one lane a quarter along the south edge
 # A lane's logic lies between its pins and the crossbar in the middle of the
@@ -161,9 +149,7 @@ foreach edge $pin_edges {
         set x0 [expr {$x + $macro_halo}]
         set x1 [expr {$x + $front}]
     }
-    set blockage [odb::dbBlockage_create $block \
-        [expr {round($x0 * [dbu])}] [expr {round($y0 * [dbu])}] [expr {round($x1 * [dbu])}] [expr {round($y1 * [dbu])}]]
-    $blockage setSoft
+    soft_blockage $x0 $y0 $x1 $y1
 }
 
 # Rows and taps, with no rows in the keep-out
@@ -175,9 +161,6 @@ tapcell -distance $tap_distance \
     -halo_width_y $macro_halo
 
 # Pins by interface edge
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
 set quarter [expr {$die_width / 4}]
 for {set lane 0} {$lane < 4} {incr lane} {
     set lane_ports [port_names [list lane_valid\[$lane\]]]

@@ -5,13 +5,7 @@ source [file join $here .. lib.tcl]
 source [file join $here .. scan.tcl]
 source [file join $here setup.tcl]
 
-read_kit_lefs $macro_lefs
-read_kit_libraries $corners $macro_libs
-read_verilog $netlist
-link_design $design_name
-read_constraints $sdc_file
-set_kit_parasitics
-set_kit_dont_use
+open_netlist
 
 # Scan flops before sizing, since SDFH is a quarter wider than DFFHQN
 swap_scan_flops scan_en
@@ -55,13 +49,9 @@ set macro_west [tcl::mathfunc::min {*}[lmap edge $pin_edges {lindex $edge 0}]]
 
 # Room for hold buffers in front of the macro pins: the placer leaves this
 # strip free, and repair can still put its buffers there.
-set block [ord::get_db_block]
 foreach edge $pin_edges {
     lassign $edge x y0 y1
-    set blockage [odb::dbBlockage_create $block \
-        [expr {round(($x - $macro_halo - $hold_buffer_strip) * [dbu])}] [expr {round($y0 * [dbu])}] \
-        [expr {round(($x - $macro_halo) * [dbu])}] [expr {round($y1 * [dbu])}]]
-    $blockage setSoft
+    soft_blockage [expr {$x - $macro_halo - $hold_buffer_strip}] $y0 [expr {$x - $macro_halo}] $y1
 }
 
 # Rows and taps
@@ -72,9 +62,6 @@ tapcell -distance $tap_distance \
     -halo_width_y $macro_halo
 
 # Pins, all on the south edge: inputs west of the clock, outputs east of it
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
 set middle [expr {$die_width / 2}]
 set input_ports [port_names {rst_n enable in_* mbist_en scan_en test_mode scan_in*}]
 set output_ports [port_names {out_* mbist_done mbist_fail scan_out*}]
