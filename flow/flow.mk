@@ -13,9 +13,10 @@ TOP_LAYOUT := $(BUILD)/cinclodes_fec
 
 # One stage of one level: $(1) level, $(2) stage script, $(3) log name,
 # $(4) environment settings, $(5) layout command (default $(PNR)).
+# The scripts in flow/stages serve both levels and read the level's setup.tcl.
 # Each stage adds its wall time to logs/runtime.txt.
 run_stage = mkdir -p $(BUILD)/$(1)/logs && start=$$(date +%s) && \
-	{ $(4) $(or $(5),$(PNR)) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	{ FLOW_LEVEL=$(1) $(4) $(or $(5),$(PNR)) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; } && \
 	echo "$(3) $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/logs/runtime.txt
 
@@ -24,28 +25,28 @@ DECODER_FLOW := $(FLOW_COMMON) flow/fec_decoder/setup.tcl constraints/fec_decode
 
 $(DECODER_LAYOUT)/floorplan.odb: $(DECODER_LAYOUT)/synth/synth.v $(DECODER_FLOW) \
 		flow/fec_decoder/floorplan.tcl flow/fec_decoder/pdn.tcl
-	$(call run_stage,fec_decoder,floorplan,floorplan)
+	$(call run_stage,fec_decoder,flow/fec_decoder/floorplan.tcl,floorplan)
 
-$(DECODER_LAYOUT)/place.odb: $(DECODER_LAYOUT)/floorplan.odb flow/fec_decoder/place.tcl
-	$(call run_stage,fec_decoder,place,place)
+$(DECODER_LAYOUT)/place.odb: $(DECODER_LAYOUT)/floorplan.odb flow/stages/place.tcl
+	$(call run_stage,fec_decoder,flow/stages/place.tcl,place)
 
-$(DECODER_LAYOUT)/cts.odb: $(DECODER_LAYOUT)/place.odb flow/fec_decoder/cts.tcl
-	$(call run_stage,fec_decoder,cts,cts)
+$(DECODER_LAYOUT)/cts.odb: $(DECODER_LAYOUT)/place.odb flow/stages/cts.tcl
+	$(call run_stage,fec_decoder,flow/stages/cts.tcl,cts)
 
-$(DECODER_LAYOUT)/groute.odb: $(DECODER_LAYOUT)/cts.odb flow/fec_decoder/groute.tcl
-	$(call run_stage,fec_decoder,groute,groute)
+$(DECODER_LAYOUT)/groute.odb: $(DECODER_LAYOUT)/cts.odb flow/stages/groute.tcl
+	$(call run_stage,fec_decoder,flow/stages/groute.tcl,groute)
 
-$(DECODER_LAYOUT)/repair.odb: $(DECODER_LAYOUT)/groute.odb flow/fec_decoder/repair.tcl
-	$(call run_stage,fec_decoder,repair,repair)
+$(DECODER_LAYOUT)/repair.odb: $(DECODER_LAYOUT)/groute.odb flow/stages/repair.tcl
+	$(call run_stage,fec_decoder,flow/stages/repair.tcl,repair)
 
-$(DECODER_LAYOUT)/route.odb: $(DECODER_LAYOUT)/repair.odb flow/fec_decoder/route.tcl
-	$(call run_stage,fec_decoder,route,route,,$(PNR_ROUTE))
+$(DECODER_LAYOUT)/route.odb: $(DECODER_LAYOUT)/repair.odb flow/stages/route.tcl
+	$(call run_stage,fec_decoder,flow/stages/route.tcl,route,,$(PNR_ROUTE))
 
-$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/route.odb flow/fec_decoder/fill.tcl
-	$(call run_stage,fec_decoder,fill,fill)
+$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/route.odb flow/stages/fill.tcl
+	$(call run_stage,fec_decoder,flow/stages/fill.tcl,fill)
 
-$(DECODER_LAYOUT)/final.odb $(DECODER_LAYOUT)/final/final.def &: $(DECODER_LAYOUT)/fill.odb flow/fec_decoder/final.tcl
-	$(call run_stage,fec_decoder,final,final)
+$(DECODER_LAYOUT)/final.odb $(DECODER_LAYOUT)/final/final.def &: $(DECODER_LAYOUT)/fill.odb flow/stages/final.tcl
+	$(call run_stage,fec_decoder,flow/stages/final.tcl,final)
 
 $(DECODER_LAYOUT)/final/final.gds: $(DECODER_LAYOUT)/final/final.def flow/gds.py
 	$(call merge_gds,fec_decoder,$(DECODER_GDS_LEFS),,)
@@ -57,15 +58,15 @@ DECODER_ABSTRACT_STAGE ?= final
 $(DECODER_ABSTRACT)/fec_decoder_slow.lib $(DECODER_ABSTRACT)/fec_decoder.lef &: \
 		$(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb flow/fec_decoder/abstract.tcl \
 		constraints/fec_decoder_view.sdc
-	$(call run_stage,fec_decoder,abstract,abstract_slow,FLOW_CORNER=slow FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
+	$(call run_stage,fec_decoder,flow/fec_decoder/abstract.tcl,abstract_slow,FLOW_CORNER=slow FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
 
 $(DECODER_ABSTRACT)/fec_decoder_fast.lib: $(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb \
 		flow/fec_decoder/abstract.tcl constraints/fec_decoder_view.sdc
-	$(call run_stage,fec_decoder,abstract,abstract_fast,FLOW_CORNER=fast FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
+	$(call run_stage,fec_decoder,flow/fec_decoder/abstract.tcl,abstract_fast,FLOW_CORNER=fast FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
 
 $(DECODER_ABSTRACT)/fec_decoder_typical.lib: $(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb \
 		flow/fec_decoder/abstract.tcl constraints/fec_decoder_view.sdc
-	$(call run_stage,fec_decoder,abstract,abstract_typical,FLOW_CORNER=typical FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
+	$(call run_stage,fec_decoder,flow/fec_decoder/abstract.tcl,abstract_typical,FLOW_CORNER=typical FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
 
 DECODER_VIEWS := $(DECODER_ABSTRACT)/fec_decoder.lef $(DECODER_ABSTRACT)/fec_decoder_slow.lib \
 	$(DECODER_ABSTRACT)/fec_decoder_typical.lib $(DECODER_ABSTRACT)/fec_decoder_fast.lib
@@ -89,28 +90,28 @@ TOP_FLOW := $(FLOW_COMMON) flow/cinclodes_fec/setup.tcl constraints/cinclodes_fe
 
 $(TOP_LAYOUT)/floorplan.odb: $(TOP_LAYOUT)/synth/synth.v $(TOP_FLOW) \
 		flow/cinclodes_fec/floorplan.tcl flow/cinclodes_fec/pdn.tcl
-	$(call run_stage,cinclodes_fec,floorplan,floorplan)
+	$(call run_stage,cinclodes_fec,flow/cinclodes_fec/floorplan.tcl,floorplan)
 
-$(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/floorplan.odb flow/cinclodes_fec/place.tcl
-	$(call run_stage,cinclodes_fec,place,place)
+$(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/floorplan.odb flow/stages/place.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/place.tcl,place)
 
-$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/place.odb flow/cinclodes_fec/cts.tcl
-	$(call run_stage,cinclodes_fec,cts,cts)
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/place.odb flow/stages/cts.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/cts.tcl,cts)
 
-$(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/cinclodes_fec/groute.tcl
-	$(call run_stage,cinclodes_fec,groute,groute)
+$(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/stages/groute.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/groute.tcl,groute)
 
-$(TOP_LAYOUT)/repair.odb: $(TOP_LAYOUT)/groute.odb flow/cinclodes_fec/repair.tcl
-	$(call run_stage,cinclodes_fec,repair,repair)
+$(TOP_LAYOUT)/repair.odb: $(TOP_LAYOUT)/groute.odb flow/stages/repair.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/repair.tcl,repair)
 
-$(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/repair.odb flow/cinclodes_fec/route.tcl
-	$(call run_stage,cinclodes_fec,route,route,,$(PNR_ROUTE))
+$(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/repair.odb flow/stages/route.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/route.tcl,route,,$(PNR_ROUTE))
 
-$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/route.odb flow/cinclodes_fec/fill.tcl
-	$(call run_stage,cinclodes_fec,fill,fill)
+$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/route.odb flow/stages/fill.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/fill.tcl,fill)
 
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final/final.def &: $(TOP_LAYOUT)/fill.odb flow/cinclodes_fec/final.tcl
-	$(call run_stage,cinclodes_fec,final,final)
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final/final.def &: $(TOP_LAYOUT)/fill.odb flow/stages/final.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/final.tcl,final)
 
 TOP_GDS_LEFS := $(KIT_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef $(DECODER_ABSTRACT)/fec_decoder.lef
 
@@ -119,11 +120,11 @@ $(TOP_LAYOUT)/final/final.gds: $(TOP_LAYOUT)/final/final.def $(DECODER_LAYOUT)/f
 
 # Early drop analysis of the placed top, with the partitions' own estimate
 $(DECODER_LAYOUT)/reports/power/power_mw.txt: $(DECODER_LAYOUT)/cts.odb flow/fec_decoder/power.tcl
-	$(call run_stage,fec_decoder,power,power)
+	$(call run_stage,fec_decoder,flow/fec_decoder/power.tcl,power)
 
 $(TOP_LAYOUT)/reports/ir/VDD.voltage.csv: $(TOP_LAYOUT)/cts.odb $(DECODER_LAYOUT)/reports/power/power_mw.txt \
 		flow/cinclodes_fec/ir.tcl
-	$(call run_stage,cinclodes_fec,ir,ir)
+	$(call run_stage,cinclodes_fec,flow/cinclodes_fec/ir.tcl,ir)
 
 .PHONY: ir-top
 ir-top: $(TOP_LAYOUT)/reports/ir/VDD.voltage.csv

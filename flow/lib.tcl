@@ -190,11 +190,17 @@ proc cut_rows_at_box {llx lly urx ury} {
     }
 }
 
+# Report folder of a stage
+proc report_folder {stage} {
+    global build_dir
+    set folder [file join $build_dir reports $stage]
+    file mkdir $folder
+    return $folder
+}
+
 # Reports of a stage at the slow corner
 proc report_stage {stage} {
-    global build_dir
-    set report [file join $build_dir reports $stage]
-    file mkdir $report
+    set report [report_folder $stage]
     report_design_area
     report_cell_usage -verbose -file [file join $report cell_usage.json]
     report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > [file join $report setup_slow.rpt]

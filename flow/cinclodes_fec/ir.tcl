@@ -36,8 +36,7 @@ foreach macro [macro_instances] {
 set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set report [file join $build_dir reports ir]
-file mkdir $report
+set report [report_folder ir]
 set die [[ord::get_db_block] getDieArea]
 foreach net {VDD VSS} parity {0 1} volts [list $supply 0.0] {
     set sources [file join $report $net.vsrc]

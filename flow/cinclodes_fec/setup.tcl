@@ -56,6 +56,14 @@ set min_clock_layer M4
 set placement_density 0.70
 set scan_band 10.0
 
+# Scan chains by clock, as indexes of scan_in and scan_out
+# Chains 0 to 15 run through the partitions.
+set scan_chains {core_clk {16 17 18 19} ring_clk {20}}
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
 # Global route and the repair on its parasitics
 # M6 is the only layer that runs east-west over the deskew macros, so it keeps
 # less in reserve there than the layers below, which reach the pins.

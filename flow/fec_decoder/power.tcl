@@ -16,8 +16,7 @@ estimate_parasitics -placement
 # two, about the load of random payload. The macros count at their stated
 # power in place of their model's.
 set_power_activity -input -activity 0.5
-set report [file join $build_dir reports power]
-file mkdir $report
+set report [report_folder power]
 report_power -corner typical > [file join $report power.rpt]
 set cells_mw 0.0
 set in [open [file join $report power.rpt]]

@@ -37,6 +37,13 @@ set min_clock_layer M4
 set placement_density 0.68
 set scan_band 10.0
 
+# Scan chains by clock, as indexes of scan_in and scan_out
+set scan_chains {core_clk {0 1 2 3}}
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
 # Global route and the repair on its parasitics
 set routing_adjustments {M2-M6 0.25}
 set route_setup_margin 5

@@ -1,13 +1,13 @@
-# fec_decoder clock tree
+# Clock tree of the level in FLOW_LEVEL
 
 set here [file dirname [info script]]
 source [file join $here .. lib.tcl]
-source [file join $here setup.tcl]
+source [file join $flow_root flow $::env(FLOW_LEVEL) setup.tcl]
 
 open_stage place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # Port budgets now count from the built tree's mean arrival.
 set clock_tree_built 1

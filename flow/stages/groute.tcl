@@ -1,8 +1,8 @@
-# fec_decoder global route
+# Global route of the level in FLOW_LEVEL
 
 set here [file dirname [info script]]
 source [file join $here .. lib.tcl]
-source [file join $here setup.tcl]
+source [file join $flow_root flow $::env(FLOW_LEVEL) setup.tcl]
 
 open_stage cts
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -10,8 +10,7 @@ dict for {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-set report [file join $build_dir reports groute]
-file mkdir $report
+set report [report_folder groute]
 global_route -congestion_report_file [file join $report congestion.rpt] -verbose
 
 estimate_parasitics -global_routing

@@ -1,8 +1,8 @@
-# cinclodes_fec repair on global-route parasitics
+# Repair on global-route parasitics of the level in FLOW_LEVEL
 
 set here [file dirname [info script]]
 source [file join $here .. lib.tcl]
-source [file join $here setup.tcl]
+source [file join $flow_root flow $::env(FLOW_LEVEL) setup.tcl]
 
 open_stage groute
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -19,8 +19,7 @@ check_placement
 
 # A whole new route takes seconds here, and leaves no overflow behind that an
 # incremental one would keep.
-set report [file join $build_dir reports repair]
-file mkdir $report
+set report [report_folder repair]
 global_route -congestion_report_file [file join $report congestion.rpt] -verbose
 
 estimate_parasitics -global_routing

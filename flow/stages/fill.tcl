@@ -1,8 +1,8 @@
-# fec_decoder filler
+# Filler of the level in FLOW_LEVEL
 
 set here [file dirname [info script]]
 source [file join $here .. lib.tcl]
-source [file join $here setup.tcl]
+source [file join $flow_root flow $::env(FLOW_LEVEL) setup.tcl]
 
 open_stage route
 
@@ -12,7 +12,6 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-set report [file join $build_dir reports fill]
-file mkdir $report
+set report [report_folder fill]
 detailed_route -check_only -output_drc [file join $report drc.rpt]
 save_stage fill
