@@ -82,14 +82,18 @@ gate-reset-top: tests/gate/reset_x_tb.v $(GATE_TOP_FILES)
 	@$(call gate_check,reset_top,reset_x_tb,$< $(GATE_TOP_FILES),)
 
 # Memory BIST, clean and with a stuck bit in every macro model
-.PHONY: gate-bist-decoder gate-bist-top
-gate-bist-decoder: tests/gate/decoder_bist_tb.v $(GATE_DECODER_FILES)
-	@$(call gate_check,bist_decoder,decoder_bist_tb,$< $(GATE_DECODER_FILES),)
-	@$(call gate_check,bist_decoder_fault,decoder_bist_tb,$< $(GATE_DECODER_FILES),+ram_fault +expect_fail)
+GATE_BIST_DECODER := tests/gate/decoder_bist_tb.v tests/gate/bist_driver.v
+GATE_BIST_TOP := tests/gate/bist_tb.v tests/gate/bist_driver.v
 
-gate-bist-top: tests/gate/bist_tb.v $(GATE_TOP_FILES)
-	@$(call gate_check,bist_top,bist_tb,$< $(GATE_TOP_FILES),)
-	@$(call gate_check,bist_top_fault,bist_tb,$< $(GATE_TOP_FILES),+ram_fault +expect_fail)
+.PHONY: gate-bist-decoder gate-bist-top
+gate-bist-decoder: $(GATE_BIST_DECODER) $(GATE_DECODER_FILES)
+	@$(call gate_check,bist_decoder,decoder_bist_tb,$(GATE_BIST_DECODER) $(GATE_DECODER_FILES),)
+	@$(call gate_check,bist_decoder_fault,decoder_bist_tb,$(GATE_BIST_DECODER) $(GATE_DECODER_FILES), \
+		+ram_fault +expect_fail)
+
+gate-bist-top: $(GATE_BIST_TOP) $(GATE_TOP_FILES)
+	@$(call gate_check,bist_top,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES),)
+	@$(call gate_check,bist_top_fault,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES),+ram_fault +expect_fail)
 
 # Bad inputs
 # Each check is run once on a netlist copy with a fault, or on faulty macros,
@@ -129,7 +133,7 @@ gate-bad-reset: tests/gate/decoder_reset_x_tb.v tests/gate/reset_x_tb.v $(GATE_T
 	@$(call gate_check_bad,reset_top_no_reset,reset_x_tb, \
 		tests/gate/reset_x_tb.v $(GATE)/bad/top_no_reset.v $(GATE_DECODER_NETLIST) $(GATE_TOP_MODELS),)
 
-gate-bad-bist: tests/gate/decoder_bist_tb.v tests/gate/bist_tb.v $(GATE_TOP_FILES)
+gate-bad-bist: $(GATE_BIST_DECODER) $(GATE_BIST_TOP) $(GATE_TOP_FILES)
 	@$(call gate_check_bad,bist_decoder_ram_fault,decoder_bist_tb, \
-		tests/gate/decoder_bist_tb.v $(GATE_DECODER_FILES),+ram_fault)
-	@$(call gate_check_bad,bist_top_ram_fault,bist_tb,tests/gate/bist_tb.v $(GATE_TOP_FILES),+ram_fault)
+		$(GATE_BIST_DECODER) $(GATE_DECODER_FILES),+ram_fault)
+	@$(call gate_check_bad,bist_top_ram_fault,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES),+ram_fault)
