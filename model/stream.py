@@ -26,19 +26,15 @@ LOCK_MISSED_AMS = 4
 SIGNAL_LOSS_CYCLES = 16
 
 # Deskew
-# Skew is judged when a locked lane writes data beat 0 of an epoch. Any other
-# locked lane that has written beat 65 of that epoch by the end of the same
-# cycle is more than 64 beats ahead and loses lock.
+# A locked lane buffers up to 68 data beats. A lane that has written beat 65
+# of an epoch by the end of the cycle in which some lane of the map writes its
+# beat 0 is more than 64 beats ahead.
 SKEW_LIMIT = 64
+DESKEW_DEPTH = 68
 
-# AMs of one epoch arrive within the skew limit of each other. We group a
-# locked lane's AM with the others of its epoch when it comes within this many
-# cycles of the first, which is well under the shortest epoch (205 beats).
-EPOCH_WINDOW_CYCLES = 128
-
-# When an epoch's first AM arrives, a verifying lane whose third AM is due
-# within this many beats is waited for, so that it joins the epoch its AM starts.
-LOCKING_HORIZON = 96
+# A verifying lane with two good AMs whose third AM is due within this many
+# beats of an epoch's first AM is awaited by that epoch's map.
+AWAIT_BEATS = 72
 
 SEARCH = "search"
 VERIFY = "verify"
@@ -320,9 +316,13 @@ class EpochRecord:
     first_cycle: int
     members: dict = field(default_factory=dict)
     awaited: set = field(default_factory=set)
-    final: bool = False
+    decided: bool = False
+    decided_cycle: int = None
+    kept: bool = False
     mask: int = 0
     length: int = 0
+    started: bool = False
+    participants: list = field(default_factory=list)
     ranked: list = field(default_factory=list)
     readable: bool = False
     dead: bool = False
@@ -342,10 +342,13 @@ class LaneState:
         self.expected = None
         self.good = 0
         self.missed = 0
+        self.strike = False
         self.lane_number = None
         self.invalid_run = 0
         self.epoch = None
         self.epoch_beats = 0
+        self.first_write = None
+        self.complete = set()
         self.fifo = deque()
 
 
@@ -375,7 +378,7 @@ class Receiver:
         self.lanes = [LaneState(p) for p in range(LANES)]
         self.epochs = []
         self.read_epoch = 0
-        self.open_epoch = 0
+        self.fill_until = 0
         self.previous_mask = 0
         self.flits = []
         self.groups = []
@@ -386,7 +389,7 @@ class Receiver:
         self.window_groups = 0
         self.degrade_req = 0
         self.degrade_events = []
-        self.starting = []
+        self.opened = []
         self.cycle = 0
 
     def run(self, cycles):
@@ -396,7 +399,7 @@ class Receiver:
 
     def step(self, valid, beats):
         cycle = self.cycle
-        self.starting = []
+        self.opened = []
         for lane in self.lanes:
             if valid >> lane.index & 1:
                 lane.invalid_run = 0
@@ -405,16 +408,15 @@ class Receiver:
                 lane.invalid_run += 1
                 if lane.state == LOCKED and lane.invalid_run == SIGNAL_LOSS_CYCLES:
                     self._lose_lock(lane, "signal")
-        self._check_skew()
 
-        while self.open_epoch < len(self.epochs):
-            epoch = self.epochs[self.open_epoch]
-            if cycle - epoch.first_cycle < EPOCH_WINDOW_CYCLES:
-                break
-            self._finalize(epoch)
-            self.open_epoch += 1
+        # Awaited lanes are judged once every lane has had its beat of the cycle
+        for epoch in self.opened:
+            epoch.awaited = self._awaited(epoch)
 
+        self._check_skew(cycle)
+        self._decide(cycle)
         self._read(cycle)
+        self._decide(cycle)
         self.cycle += 1
 
     # Lane alignment
@@ -447,192 +449,277 @@ class Receiver:
                 return
             lane.state = LOCKED
             lane.missed = 0
+            lane.strike = False
             self.events.append((cycle, lane.index, "locked"))
-            self._take_am(lane, beat, index, cycle)
+            self._take_am(lane, payload, index, cycle, locking=True)
             return
 
         if lane.expected is not None and index == lane.expected:
             if is_am_candidate(beat):
                 lane.missed = 0
+            elif lane.strike:
+                # The position came from a kept mask, so one miss ends the lock
+                self._lose_lock(lane, "markers")
+                return
             else:
                 lane.missed += 1
                 if lane.missed == LOCK_MISSED_AMS:
                     self._lose_lock(lane, "markers")
                     return
-            self._take_am(lane, beat, index, cycle)
+            lane.strike = False
+            payload = decode_field(beat)
+            if payload is None:
+                self.counters["map_errors"] += 1
+            self._take_am(lane, payload, index, cycle)
             return
 
+        if lane.epoch is None:
+            return
+        epoch = self.epochs[lane.epoch]
+        if lane.epoch_beats == 0:
+            lane.first_write = cycle
         lane.epoch_beats += 1
-        if lane.epoch_beats == 1:
-            self.starting.append(lane)
-        if lane.index in self.epochs[lane.epoch].members:
-            lane.fifo.append((lane.epoch, beat, cycle))
+        lane.fifo.append((epoch.number, beat, cycle))
+        if epoch.decided and lane.epoch_beats >= epoch.length:
+            lane.complete.add(epoch.number)
 
-    def _take_am(self, lane, beat, index, cycle):
-        current = self.epochs[-1] if self.epochs else None
-        if (
-            current is None
-            or current.final
-            or lane.index in current.members
-            or cycle - current.first_cycle >= EPOCH_WINDOW_CYCLES
-        ):
-            current = EpochRecord(number=len(self.epochs), first_cycle=cycle)
-            current.awaited = self._awaited(lane, current.number)
-            self.epochs.append(current)
-        # A lane whose AM comes after the epoch's read has started cannot join
-        # it. Its beats of that epoch are dropped.
-        if not (current.number == self.read_epoch and current.read_count > 0):
-            current.members[lane.index] = (index, decode_field(beat))
-        else:
-            self.events.append((cycle, lane.index, f"late for epoch {current.number}"))
-        lane.epoch = current.number
+    def _take_am(self, lane, payload, index, cycle, locking=False):
+        lane.epoch = None
         lane.epoch_beats = 0
+        lane.first_write = None
         lane.expected = None
+        epoch = self._open_epoch()
 
-    def _check_skew(self):
-        """Judge skew against the lanes that wrote beat 0 of an epoch in this cycle."""
-        for late in self.starting:
-            if late.state != LOCKED:
-                continue
-            epoch = self.epochs[late.epoch]
-            for lane in self.lanes:
-                if lane is late or lane.state != LOCKED or lane.epoch is None or lane.epoch < epoch.number:
-                    continue
+        # A lane that locks at an AM of an epoch whose map is decided writes
+        # nothing of that epoch and joins at its next AM.
+        if epoch is None and locking and self.epochs and self._current(self.epochs[-1]):
+            latest = self.epochs[-1]
+            lane.expected = index + 1 + latest.length
+            lane.strike = latest.kept
+            self.events.append((cycle, lane.index, f"late for epoch {latest.number}"))
+            return
 
-                # A lane already in a later epoch wrote all of this one
-                if lane.epoch == epoch.number:
-                    ahead = lane.epoch_beats - 1
-                    epoch.skew = ahead if epoch.skew is None else max(epoch.skew, ahead)
-                    if ahead <= SKEW_LIMIT:
-                        continue
-                self.counters["align_errors"] += 1
-                self._lose_lock(lane, "skew")
+        if epoch is None:
+            epoch = EpochRecord(number=len(self.epochs), first_cycle=cycle)
+            self.epochs.append(epoch)
+            self.opened.append(epoch)
+        epoch.members[lane.index] = (index, payload, lane.lane_number)
+        epoch.awaited.discard(lane.index)
+        lane.epoch = epoch.number
 
-    def _awaited(self, first, number):
-        """Lanes whose AM of a new epoch is still to come."""
+    def _open_epoch(self):
+        if self.epochs and not self.epochs[-1].decided:
+            return self.epochs[-1]
+        return None
+
+    def _current(self, epoch):
+        """An AM now belongs to this decided epoch while its lanes are in its first half."""
+        beats = [self.lanes[p].epoch_beats for p in epoch.members if self.lanes[p].epoch == epoch.number]
+        return bool(beats) and max(beats) < epoch.length // 2
+
+    def _awaited(self, epoch):
         awaited = set()
         for lane in self.lanes:
-            if lane is first:
-                continue
-            if lane.state == LOCKED and (lane.epoch is None or lane.epoch < number):
-                awaited.add(lane.index)
-            if (
-                lane.state == VERIFY
-                and lane.good == LOCK_GOOD_AMS - 1
-                and lane.expected - lane.beat_count <= LOCKING_HORIZON
-            ):
-                awaited.add(lane.index)
+            if lane.state == VERIFY and lane.good == LOCK_GOOD_AMS - 1:
+                if lane.expected - lane.beat_count + 1 <= AWAIT_BEATS:
+                    awaited.add(lane.index)
         return awaited
+
+    def _map_waits(self, epoch):
+        """Lanes whose AM the undecided map of the epoch still needs."""
+        waits = [lane.index for lane in self.lanes if lane.state == LOCKED and lane.index not in epoch.members]
+        for p in sorted(epoch.awaited):
+            lane = self.lanes[p]
+            if lane.state == VERIFY and lane.good == LOCK_GOOD_AMS - 1:
+                waits.append(p)
+        return waits
+
+    def _counted(self, epoch):
+        return [
+            p
+            for p in sorted(epoch.members)
+            if self.lanes[p].state == LOCKED or epoch.number in self.lanes[p].complete
+        ]
+
+    def _written(self, p, epoch):
+        lane = self.lanes[p]
+        if lane.epoch == epoch.number:
+            return lane.epoch_beats
+        if epoch.number in lane.complete or (lane.epoch is not None and lane.epoch > epoch.number):
+            return epoch.length
+        return 0
+
+    def _check_skew(self, cycle):
+        # Skew of each lane that wrote beat 0 in this cycle
+        for lane in self.lanes:
+            if lane.first_write != cycle or lane.epoch is None:
+                continue
+            epoch = self.epochs[lane.epoch]
+            for p in epoch.members:
+                if p != lane.index:
+                    ahead = self._written(p, epoch) - 1
+                    epoch.skew = ahead if epoch.skew is None else max(epoch.skew, ahead)
+
+        # Lanes more than 64 beats behind lose lock, not the lanes ahead
+        for epoch in self.epochs[self.read_epoch :]:
+            if epoch.started:
+                continue
+            if not any(self._written(p, epoch) > SKEW_LIMIT + 1 for p in self._counted(epoch)):
+                continue
+            behind = []
+            for p in self._counted(epoch):
+                lane = self.lanes[p]
+                if lane.epoch == epoch.number and lane.first_write in (None, cycle):
+                    behind.append(p)
+            if not epoch.decided:
+                behind += self._map_waits(epoch)
+            for p in behind:
+                self.counters["align_errors"] += 1
+                self._lose_lock(self.lanes[p], "skew")
 
     def _lose_lock(self, lane, reason):
         self.events.append((self.cycle, lane.index, "lost " + reason))
-        self.counters["lock_losses"] += 1
+        if lane.state == LOCKED:
+            self.counters["lock_losses"] += 1
         lane.state = SEARCH
         lane.good = 0
         lane.missed = 0
+        lane.strike = False
         lane.expected = None
 
-        # Beats of an epoch that the lane has delivered in full stay readable.
-        # Its unfinished epoch loses the lane.
+        # Epochs that the lane wrote in full stay readable
         number = lane.epoch
         lane.epoch = None
-        if number is None:
+        lane.first_write = None
+        lane.fifo = deque(entry for entry in lane.fifo if entry[0] in lane.complete)
+        if number is None or number in lane.complete:
             return
         epoch = self.epochs[number]
-        complete = epoch.final and lane.epoch_beats >= epoch.length
-        if complete:
-            return
         epoch.members.pop(lane.index, None)
-        lane.fifo = deque(entry for entry in lane.fifo if entry[0] != number)
-        if not epoch.final or not epoch.readable or epoch.dead:
+        if not epoch.started or lane.index not in epoch.participants:
             return
-        if lane.index not in epoch.ranked:
+        epoch.participants.remove(lane.index)
+        if epoch.read_count >= epoch.length or lane.index not in epoch.ranked:
             return
         self.counters["align_errors"] += 1
-        self._cut(epoch)
+        if epoch.readable and not epoch.dead:
+            self._cut(epoch)
 
-    def _finalize(self, epoch):
-        epoch.final = True
-        fields = [payload for _, payload in epoch.members.values()]
-        undecodable = sum(1 for payload in fields if payload is None)
-        self.counters["map_errors"] += undecodable
-        votes = Counter(payload[1] for payload in fields if payload is not None).most_common()
-        if not votes or (len(votes) > 1 and votes[0][1] == votes[1][1]):
+    def _decide(self, cycle):
+        epoch = self._open_epoch()
+        if epoch is None or self._map_waits(epoch):
+            return
+        if not epoch.members:
+            self.epochs.pop()
+            return
+
+        votes = Counter(payload[1] for _, payload, _ in epoch.members.values() if payload is not None)
+        ranked = votes.most_common()
+        kept = not ranked or (len(ranked) > 1 and ranked[0][1] == ranked[1][1])
+        if kept:
             mask = self.previous_mask
             self.counters["map_errors"] += 1
         else:
-            mask = votes[0][0]
+            mask = ranked[0][0]
         self.previous_mask = mask
         epoch.mask = mask
+        epoch.kept = kept
+        epoch.decided = True
+        epoch.decided_cycle = cycle
 
-        # An empty mask (no field decoded since reset) has no width, so the
-        # lanes keep the full-width spacing until a field decodes.
-        epoch.length = epoch_data_beats(mask if mask else 0xF, self.multiplier)
+        # With no mask since reset there is no width, and the spacing is that
+        # of one lane.
+        epoch.length = EPOCH_CHUNKS_PER_MULTIPLIER * self.multiplier // max(popcount(mask), 1)
+        for p, (index, _, _) in epoch.members.items():
+            lane = self.lanes[p]
+            lane.expected = index + 1 + epoch.length
+            lane.strike = kept
+        self.events.append((cycle, None, f"epoch {epoch.number} mask {mask:x} kept {kept}"))
 
-        # Two locked lanes with one logical number make the epoch unreadable,
+    # Deskew read
+    def _read(self, cycle):
+        waited = self._read_row(cycle)
+
+        # A beat for a full buffer costs the lanes that the read waits for
+        # their lock, and the read goes on without them.
+        full = [lane for lane in self.lanes if len(lane.fifo) > DESKEW_DEPTH]
+        if waited and full:
+            for p in waited:
+                self.counters["align_errors"] += 1
+                self._lose_lock(self.lanes[p], "full")
+            self._read_row(cycle)
+
+        # With nothing to wait for, the beat is lost and the lane overflows
+        for lane in self.lanes:
+            if len(lane.fifo) > DESKEW_DEPTH:
+                lane.fifo.pop()
+                self.counters["align_errors"] += 1
+                self._lose_lock(lane, "overflow")
+
+    def _read_row(self, cycle):
+        """Reads one row if it can, else gives the lanes that the read waits for."""
+        while self.read_epoch < len(self.epochs):
+            epoch = self.epochs[self.read_epoch]
+            for lane in self.lanes:
+                while lane.fifo and lane.fifo[0][0] < epoch.number:
+                    lane.fifo.popleft()
+            if not epoch.decided:
+                return self._map_waits(epoch)
+
+            if not epoch.started:
+                if cycle < self.fill_until:
+                    return []
+                counted = self._counted(epoch)
+                if not counted:
+                    self.read_epoch += 1
+                    continue
+                waiting = [p for p in counted if not self._has_head(p, epoch)]
+                if waiting:
+                    return waiting
+                self._start(epoch, counted)
+
+            if not epoch.participants or epoch.read_count >= epoch.length:
+                self.read_epoch += 1
+                continue
+            waiting = [p for p in epoch.participants if not self._has_head(p, epoch)]
+            if waiting:
+                return waiting
+            row = {p: self.lanes[p].fifo.popleft() for p in epoch.participants}
+            epoch.rows.append({p: (entry[1], entry[2]) for p, entry in row.items()})
+            epoch.read_count += 1
+            self._process(epoch)
+            if epoch.read_count >= epoch.length:
+                self.read_epoch += 1
+            return None
+        return []
+
+    def _has_head(self, p, epoch):
+        fifo = self.lanes[p].fifo
+        return bool(fifo) and fifo[0][0] == epoch.number
+
+    def _start(self, epoch, counted):
+        epoch.started = True
+        epoch.participants = list(counted)
+        numbers = {p: epoch.members[p][2] for p in counted}
+
+        # Two counted lanes with one logical number make the epoch unreadable,
         # whether or not the mask has that number.
-        numbers = {p: self.lanes[p].lane_number for p in epoch.members}
-        readable = popcount(mask) >= 2 and len(set(numbers.values())) == len(numbers)
+        readable = not epoch.kept and popcount(epoch.mask) >= 2 and len(set(numbers.values())) == len(numbers)
         ranked = []
-        for logical in mask_lanes(mask):
-            carriers = [p for p, number in numbers.items() if number == logical]
+        for logical in mask_lanes(epoch.mask):
+            carriers = [p for p in counted if numbers[p] == logical]
             if carriers:
                 ranked.append(carriers[0])
             else:
                 readable = False
         epoch.ranked = ranked
         epoch.readable = readable
-        if not readable:
+        if not readable and not epoch.kept:
             self.counters["align_errors"] += 1
-        self.events.append((self.cycle, None, f"epoch {epoch.number} mask {mask:x} readable {readable}"))
-
-        for p, (index, _) in epoch.members.items():
-            if self.lanes[p].epoch == epoch.number:
-                self.lanes[p].expected = index + 1 + epoch.length
-
-    # Deskew read
-    def _participants(self, epoch):
-        lanes = set(epoch.members)
-        if not epoch.final:
-            for p in epoch.awaited:
-                lane = self.lanes[p]
-                waiting = lane.state == LOCKED and (lane.epoch is None or lane.epoch < epoch.number)
-                locking = lane.state == VERIFY and lane.good == LOCK_GOOD_AMS - 1
-                if waiting or locking:
-                    lanes.add(p)
-        return sorted(lanes)
-
-    def _read(self, cycle):
-        if self.read_epoch >= len(self.epochs):
-            return
-        epoch = self.epochs[self.read_epoch]
-        for lane in self.lanes:
-            while lane.fifo and lane.fifo[0][0] is not None and lane.fifo[0][0] < epoch.number:
-                lane.fifo.popleft()
-
-        participants = self._participants(epoch)
-        if not participants:
-            if epoch.final:
-                self._finish_epoch(epoch)
-            return
-        for p in participants:
-            fifo = self.lanes[p].fifo
-            if not fifo or fifo[0][0] != epoch.number:
-                return
-
-        row = {p: self.lanes[p].fifo.popleft() for p in participants}
-        epoch.rows.append({p: (entry[1], entry[2]) for p, entry in row.items()})
-        epoch.read_count += 1
-        self._process(epoch)
-        if epoch.final and epoch.read_count >= epoch.length:
-            self._finish_epoch(epoch)
-
-    def _finish_epoch(self, epoch):
-        self._process(epoch)
-        self.read_epoch = epoch.number + 1
+        self.events.append((self.cycle, None, f"epoch {epoch.number} read readable {readable}"))
 
     def _process(self, epoch):
-        if not epoch.final or not epoch.readable or epoch.dead:
+        if not epoch.readable or epoch.dead:
             return
         while epoch.processed_rows < len(epoch.rows):
             row = epoch.rows[epoch.processed_rows]
@@ -644,13 +731,17 @@ class Receiver:
                 self._deliver(epoch, epoch.symbols[start : start + GROUP_SYMBOLS], aborted=False)
 
     def _cut(self, epoch):
-        if epoch is self.epochs[self.read_epoch] and epoch.read_count > 0:
-            self._process(epoch)
-            start = epoch.groups_done * GROUP_SYMBOLS
-            partial = epoch.symbols[start:]
-            if partial:
-                filled = partial + [0] * (GROUP_SYMBOLS - len(partial))
-                self._deliver(epoch, filled, aborted=True)
+        self._process(epoch)
+        start = epoch.groups_done * GROUP_SYMBOLS
+        partial = epoch.symbols[start:]
+        if partial:
+            filled = partial + [0] * (GROUP_SYMBOLS - len(partial))
+            self._deliver(epoch, filled, aborted=True)
+
+            # The fill takes a cycle per missing logical beat, and the next
+            # epoch's read waits for it.
+            missing = -(-(GROUP_SYMBOLS - len(partial)) // LOGICAL_BEAT_SYMBOLS)
+            self.fill_until = self.cycle + missing
         epoch.dead = True
         self.events.append((self.cycle, None, f"epoch {epoch.number} cut"))
 

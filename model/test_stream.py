@@ -51,7 +51,7 @@ class Link:
 
     def lanes(self, placement=(0, 1, 2, 3), lead_in=(0, 0, 0, 0)):
         self.placement = placement
-        return transmit(self.plans, self.multiplier, placement, lead_in)
+        return transmit(self.plans, self.multiplier, placement, lead_in, trailing=0)
 
     def random_errors(self, per_codeword):
         errors = {}
@@ -285,6 +285,9 @@ def test_undecodable_field_on_one_lane_is_counted():
 
 
 def test_tied_map_keeps_previous_mask():
+    # Lanes 0 and 1 announce 0x7 in epoch 3 and lanes 2 and 3 0xF. The tie
+    # keeps 0xF, whose spacing is right, so every lane keeps its lock, and
+    # only the epoch with the kept mask is not read.
     link = Link(8)
     for epoch in range(5):
         damage = {}
@@ -294,9 +297,11 @@ def test_tied_map_keeps_previous_mask():
                 damage[lane] = [(4, change), (5, change), (6, change)]
         link.epoch(0xF, am_damage=damage)
     result = receive(schedule(link.lanes()))
-    assert len(result.groups) == 9
-    assert result.groups[4].mask == 0xF
+    assert len(result.groups) == 6
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] in (2, 4)]
     assert result.counters["map_errors"] == 1
+    assert result.counters["align_errors"] == 0
+    assert result.counters["lock_losses"] == 0
 
 
 def test_signal_loss_aborts_the_open_group():
@@ -357,8 +362,9 @@ def skew_at_epoch_starts(cycles, lead_in, epochs, length=204):
     ],
 )
 def test_skew_rule(skew, phases, measured, groups):
-    # Lock comes with the third AM, so skew counts from epoch 2. No epoch after
-    # an overflow is read, because relocking takes three more AMs.
+    # Lock comes with the third AM, so skew counts from epoch 2. Past the limit
+    # lane 3, the late one, loses lock each time the map or the read waits for
+    # it, and lanes 0 to 2 keep theirs until the traffic ends.
     link = Link(11)
     for _ in range(6):
         link.epoch(0xF)
@@ -372,12 +378,13 @@ def test_skew_rule(skew, phases, measured, groups):
     read = groups // 3
     assert [e.skew for e in result.epochs[:read]] == measured[2 : 2 + read]
     skew_losses = [event for event in result.events if event[2] == "lost skew"]
+    other_losses = [event for event in result.events if event[2].startswith("lost") and event[2] != "lost signal"]
     if read + 2 < 6:
-        assert result.epochs[read].skew > 64
-        assert sorted(event[1] for event in skew_losses[:3]) == [0, 1, 2]
-        assert result.counters["align_errors"] >= 4
+        assert skew_losses and {event[1] for event in skew_losses} == {3}
+        assert other_losses == skew_losses
+        assert result.counters["align_errors"] >= 2
     else:
-        assert not skew_losses
+        assert not other_losses
         assert result.counters["align_errors"] == 0
 
 
@@ -416,15 +423,16 @@ def test_skew_overflow_scenario():
     assert lanes["lead_in"] == (0, 0, 0, 65)
     assert skew_at_epoch_starts(cycles, lanes["lead_in"], len(traffic.plans)) == [65] * 4
 
-    # Lane 3 writes beat 0 of epoch 2 in the cycle in which lanes 0 to 2 write beat 65
+    # Lanes 0 to 2 write beat 65 of epoch 2 in the cycle in which lane 3 writes
+    # beat 0, so lane 3 is more than 64 beats behind and loses lock.
     beat0 = 65 + 2 * 205 + 1
     losses = [event for event in result.events if event[2] == "lost skew"]
-    assert [event[1] for event in losses] == [0, 1, 2]
-    assert {event[0] for event in losses} == {beat0}
+    assert losses == [(beat0, 3, "lost skew")]
     assert result.epochs[0].skew == 65
     assert not result.groups
-    # three lanes, then epochs 2 and 3 without lanes 0 to 2
-    assert result.counters["align_errors"] == 5
+
+    # lane 3 lost, then epochs 2 and 3 without it
+    assert result.counters["align_errors"] == 3
 
 
 def test_degrade_request_follows_the_noisy_lane():
