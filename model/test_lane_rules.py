@@ -1,0 +1,227 @@
+import pytest
+
+from stream import schedule
+from test_stream import Link, delivered, receive
+
+UNDECODABLE = [(4, 1), (5, 2), (6, 4)]
+NO_PATTERN = [(0, 1), (1, 1)]
+IDLE = [(0, [None] * 4)] * 40
+
+
+def decisions(result):
+    """Cycle and mask of each epoch's map decision, in order."""
+    found = []
+    for cycle, lane, text in result.events:
+        words = text.split()
+        if lane is None and words[0] == "epoch" and words[2] == "mask":
+            found.append((cycle, int(words[3], 16)))
+    return found
+
+
+def losses(result):
+    return [(lane, text[5:]) for _, lane, text in result.events if text.startswith("lost")]
+
+
+# Map decision
+
+
+@pytest.mark.parametrize("lead_in", [(0, 2, 4, 6), (0, 0, 0, 40)])
+def test_map_is_decided_when_the_last_lane_takes_its_marker(lead_in):
+    # At bring-up the later lanes are awaited, so the epoch that completes
+    # every lock is read on all four. Later maps wait for the last AM.
+    link = Link(21)
+    for _ in range(5):
+        link.epoch(0xF)
+    result = receive(schedule(link.lanes(lead_in=lead_in)))
+
+    locks = [cycle for cycle, _, text in result.events if text == "locked"]
+    assert len(locks) == 4
+    last = max(lead_in)
+    assert max(locks) == last + 2 * 205
+    assert decisions(result) == [(last + epoch * 205, 0xF) for epoch in (2, 3, 4)]
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent[6:]]
+    assert result.counters["align_errors"] == 0
+    assert result.counters["map_errors"] == 0
+
+
+def test_lane_due_after_72_beats_joins_the_next_epoch():
+    # Lane 3 is inactive and 80 beats behind. It is not awaited, locks after
+    # the map is decided and writes nothing of that epoch. At the next epoch
+    # the map waits for its AM until lane 0 writes beat 65, and lane 3 loses
+    # lock, not the three lanes ahead.
+    link = Link(22)
+    for _ in range(7):
+        link.epoch(0x7)
+    result = receive(schedule(link.lanes(lead_in=(0, 0, 0, 80))) + IDLE)
+
+    late = [event for event in result.events if event[2].startswith("late")]
+    assert [(lane, text) for _, lane, text in late] == [(3, "late for epoch 0"), (3, "late for epoch 3")]
+    assert late[0][0] == 2 * 273 + 80
+    assert all(epoch.participants == [0, 1, 2] for epoch in result.epochs)
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent[6:]]
+    assert losses(result)[:2] == [(3, "skew"), (3, "skew")]
+    assert result.counters["align_errors"] == 2
+
+
+def test_lane_locking_ahead_joins_its_epoch_as_inactive():
+    # Three lanes of four (mask 0xB) at line rate, four from epoch 5. Physical
+    # lane 3 carries logical lane 2, runs 20 beats ahead and has no AM
+    # candidate in epochs 0 and 1, so it locks at epoch 4's AM while the other
+    # lanes still read epoch 3. It opens epoch 4, is read with it as an
+    # inactive lane and is active from epoch 5.
+    link = Link(23)
+    for epoch in range(8):
+        damage = {2: NO_PATTERN} if epoch < 2 else {}
+        link.epoch(0xB if epoch < 5 else 0xF, am_damage=damage)
+    lanes = link.lanes(placement=(2, 1, 3, 0), lead_in=(20, 20, 20, 0))
+    cycles = schedule(lanes, gap_phases=(0, 5, 9, 13))
+    result = receive(cycles + IDLE)
+
+    # The decision of epoch 4 waits for the AM of the last of lanes 0 to 2
+    marker_cycles = []
+    for p in range(3):
+        index = 20 + 4 * 273
+        marker_cycles.append([c for c, (valid, _) in enumerate(cycles) if valid >> p & 1][index])
+    assert decisions(result)[2] == (max(marker_cycles), 0xB)
+
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent[6:]]
+    assert [epoch.participants for epoch in result.epochs[1:4]] == [[0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]]
+    assert [epoch.ranked for epoch in result.epochs[2:4]] == [[2, 1, 0], [2, 1, 3, 0]]
+    assert result.counters["align_errors"] == 0
+
+
+# Kept mask
+
+
+def test_kept_mask_epoch_is_not_read_and_lanes_return_to_search():
+    # Full width at line rate. Lane 2 has no AM candidate in epoch 3 and keeps
+    # its lock. Epoch 5 moves to three lanes with no decodable field, so the
+    # mask 0xF is kept and epoch 5 is not read. Every lane finds data where
+    # the kept map puts the next AM and returns to search at once. They lock
+    # again at epoch 8, and epochs 6 and 7 are lost.
+    link = Link(24)
+    for epoch in range(11):
+        damage = {}
+        if epoch == 3:
+            damage = {2: NO_PATTERN}
+        if epoch == 5:
+            damage = {lane: UNDECODABLE for lane in range(4)}
+        link.epoch(0xF if epoch < 5 else 0x7, am_damage=damage)
+    result = receive(schedule(link.lanes(lead_in=(0, 3, 7, 1)), gap_phases=(0, 5, 11, 14)) + IDLE)
+
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] in (2, 3, 4, 8, 9, 10)]
+    assert not any(g.uncorrectable for g in result.groups)
+    assert sorted(losses(result)[:4]) == [(p, "markers") for p in range(4)]
+    assert decisions(result)[3][1] == 0xF
+    assert result.epochs[3].kept and not result.epochs[3].readable
+    assert result.counters["map_errors"] == 5
+    assert result.counters["lock_losses"] == 8
+    assert result.counters["align_errors"] == 0
+
+
+def test_one_missing_marker_after_a_kept_mask_ends_the_lock():
+    # Epoch 3 has no decodable field, so its mask is kept. Lane 1 then has no
+    # AM candidate at epoch 4 and returns to search at once, where a single
+    # miss would otherwise be taken as the AM.
+    link = Link(26)
+    for epoch in range(7):
+        damage = {}
+        if epoch == 3:
+            damage = {lane: UNDECODABLE for lane in range(4)}
+        if epoch == 4:
+            damage = {1: NO_PATTERN}
+        link.epoch(0xF, am_damage=damage)
+    result = receive(schedule(link.lanes()))
+
+    assert losses(result) == [(1, "markers")]
+    assert [g.epoch for g in result.groups] == [0, 0, 0]
+    assert result.counters["map_errors"] == 5
+    assert result.counters["align_errors"] == 3
+
+    clean = Link(26)
+    for epoch in range(7):
+        clean.epoch(0xF, am_damage={1: NO_PATTERN} if epoch == 4 else {})
+    tolerated = receive(schedule(clean.lanes()))
+    assert not losses(tolerated)
+    assert len(tolerated.groups) == 15
+
+
+def test_lane_locked_alone_keeps_no_mask_across_a_width_change():
+    # Lanes 1 and 3 never show an AM candidate and lane 2 none before epoch 4,
+    # so lane 0 is locked alone when its field of epoch 5 is undecodable at the
+    # change to two lanes (0x5). The mask 0xF is kept, and lane 0 returns to
+    # search at beat 205. Lane 2 locks at epoch 6 and lane 0 again at epoch 8.
+    link = Link(25)
+    for epoch in range(11):
+        damage = {1: NO_PATTERN, 3: NO_PATTERN}
+        if epoch < 4:
+            damage[2] = NO_PATTERN
+        if epoch == 5:
+            damage[0] = UNDECODABLE
+        link.epoch(0xF if epoch < 5 else 0x5, am_damage=damage)
+    result = receive(schedule(link.lanes()) + IDLE)
+
+    strike = 5 * 205 + 205
+    assert [event for event in result.events if event[2].startswith("lost")][0] == (strike, 0, "lost markers")
+    assert [epoch.kept for epoch in result.epochs] == [False, False, False, True, False, False, False, False, False]
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] >= 8]
+    assert result.counters["map_errors"] == 2
+    assert result.counters["align_errors"] == 5
+
+
+# Skew and full buffers
+
+
+def test_awaited_lane_too_far_behind_returns_to_search():
+    # Lane 3, inactive, is 70 beats behind. Each time it has two good AMs the
+    # map waits for it, lane 0 writes beat 65 first, and lane 3 goes back to
+    # search before it locks (epochs 2, 4 and 6). The three lanes ahead are
+    # read throughout, and only their own signal loss at the end is a lock
+    # loss.
+    link = Link(29)
+    for _ in range(8):
+        link.epoch(0x7)
+    result = receive(schedule(link.lanes(lead_in=(0, 0, 0, 70))) + IDLE)
+
+    dropped = [event for event in result.events if event[2] == "lost skew"]
+    assert [event[0] for event in dropped] == [epoch * 273 + 66 for epoch in (2, 4, 6)]
+    assert {event[1] for event in dropped} == {3}
+    assert not any(text == "locked" for _, lane, text in result.events if lane == 3)
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent[6:]]
+    assert result.counters["align_errors"] == 3
+    assert result.counters["lock_losses"] == 3
+
+
+def test_silent_lane_loses_lock_when_a_buffer_fills():
+    # Lane 3, inactive and 60 beats behind, loses its signal for 20 cycles in
+    # epoch 4. The read waits for it and lane 0's buffer is full 8 cycles
+    # later, so lane 3 loses lock there, before the watchdog, and the read
+    # goes on without it. Nothing is lost or aborted. Lane 3 is back at
+    # epoch 7.
+    link = Link(27)
+    for _ in range(10):
+        link.epoch(0x7)
+    silent = 60 + 4 * 273 + 1 + 136
+    result = receive(schedule(link.lanes(lead_in=(0, 0, 0, 60)), outages=[(3, silent, 20)]) + IDLE)
+
+    lost = [event for event in result.events if event[2].startswith("lost")]
+    assert lost[0] == (silent + 8, 3, "lost full")
+    everyone = [0, 1, 2, 3]
+    assert [epoch.participants for epoch in result.epochs[1:6]] == [everyone] + [[0, 1, 2]] * 3 + [everyone]
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent[6:]]
+    assert not any(g.aborted or g.uncorrectable for g in result.groups)
+    assert result.counters["align_errors"] == 1
+
+
+def test_each_active_lane_lost_mid_epoch_is_counted():
+    # Lanes 1 and 2 go dark together in epoch 3. The open group is aborted,
+    # both losses count, and epochs 4 and 5 lack the two lanes.
+    link = Link(28)
+    for _ in range(6):
+        link.epoch(0xF)
+    result = receive(schedule(link.lanes(), outages=[(1, 800, 20), (2, 800, 20)]))
+
+    assert losses(result) == [(1, "signal"), (2, "signal")]
+    assert [g.aborted for g in result.groups] == [False] * 5 + [True]
+    assert result.counters["align_errors"] == 4
+    assert result.counters["uncorrectable"] == 4
