@@ -513,7 +513,18 @@ Verification
 ------------
 
 The bit-exact Python reference model in model/ encodes, stripes, decodes and
-assembles flits. The self-checking top-level testbench in tb/ is written from this
+assembles flits. Its receiver follows the lane rules of doc/interface.rst cycle by
+cycle, with the map decision, the 68-beat deskew buffers, the loss of the lanes that
+the read or the map waits for, the unread epoch under a kept mask and the single
+miss after it. Its tests replay the counterexample scenarios S1 to S5.
+
+The model fixes two points that the interface leaves open. A lane that locks while
+no map is being decided has locked at an AM of the last decided epoch when that
+epoch's lanes are still in its first half, so it joins the following epoch.
+Otherwise its AM opens a new epoch. An abort fill takes one cycle per missing
+logical beat.
+
+The self-checking top-level testbench in tb/ is written from this
 specification and doc/interface.rst. Its runs include a sustained full-load workload
 that prints ``FIGURE latency_cycles N`` and ``FIGURE codeword_interval_cycles N``.
 The lane-map switch is model-checked (``make model``). Each level is signed off with
