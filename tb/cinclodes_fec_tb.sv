@@ -1985,8 +1985,9 @@ task automatic run_degraded();
 endtask
 
 // Three lanes with valid gaps. Physical lane 3 runs 20 beats ahead of the
-// others, has no AM candidate in epochs 0 and 1, and so locks at epoch 4's AM
-// while the other lanes still read epoch 3. It joins epoch 4 as an inactive
+// others. It starts to verify at epoch 0's AM, finds no AM candidate at epoch
+// 1's and returns to search, and so locks at epoch 4's AM while the other
+// lanes still read epoch 3. It joins epoch 4 as an inactive
 // lane and is active from epoch 5.
 task automatic run_three_lanes();
     lane_logical = '{3, 1, 0, 2};
@@ -1994,7 +1995,6 @@ task automatic run_three_lanes();
     lane_gaps = '{1, 1, 1, 1};
     lane_gap_phase = '{0, 5, 9, 13};
     am_damage_percent = 20;
-    damage(0, 3, 1'b1);
     damage(1, 3, 1'b1);
     mask_from(5, 4'hF);
     power_on(40, 8);
@@ -2891,6 +2891,10 @@ task automatic run_ring();
         end
     end
     expect_read(REG_HEALTH_THRESHOLD, 32'h0000_0033, "after passing writes");
+
+    // M = 0 acts as 1
+    expect_write(REG_CONTROL, 0, 1, "CONTROL");
+    expect_read(REG_CONTROL, 0, "CONTROL");
 
     // every lane sets its request at the end of every group
     expect_write(REG_HEALTH_WINDOW, 1, 1, "health window");
