@@ -54,3 +54,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "fec_chien_forney"
+text = ["root_total[6] ? 6'd63"]
+reason = "Lambda_0 is a product of nonzero discrepancies, so the locator is never zero and has at most 15 roots, far below the saturation at 64"
+
+[[coverage.exclude]]
+module = "fec_decoder_control"
+text = ["if (buffer_read_enable) begin"]
+reason = "at parallelism 8, the only setting the levels are built with, every running beat reads the buffer, and the beat without a read exists only at parallelism 4"
