@@ -103,7 +103,7 @@ model:
 # Sign-off command
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-decoder bench-top
 bench: bench-decoder bench-top
