@@ -201,20 +201,35 @@ always @(posedge clock) begin
 end
 
 // Decided map, taken once the members' vote has settled
-reg [3:0] mask;
-reg [3:0] decided_mask;
-reg [2:0] decided_width;
-reg [19:0] decided_length;
+// The length of a kept mask is registered ahead, so the vote only selects
+// between two lengths and stays off the width count.
+reg [3:0]  mask;
+reg [19:0] mask_length;
+reg [2:0]  vote_width;
+reg [19:0] vote_length;
+reg [2:0]  epoch_width;
 
 always @(*) begin
-    decided_mask = vote_valid ? vote_mask : mask;
-    decided_width = {2'b00, decided_mask[0]} + {2'b00, decided_mask[1]} + {2'b00, decided_mask[2]} + {2'b00, decided_mask[3]};
-    case (decided_width)
-        3'd2: decided_length = lengths[39:20];
-        3'd3: decided_length = lengths[59:40];
-        3'd4: decided_length = lengths[79:60];
-        default: decided_length = lengths[19:0];
+    vote_width = {2'b00, vote_mask[0]} + {2'b00, vote_mask[1]} + {2'b00, vote_mask[2]} + {2'b00, vote_mask[3]};
+    case (vote_width)
+        3'd2: vote_length = lengths[39:20];
+        3'd3: vote_length = lengths[59:40];
+        3'd4: vote_length = lengths[79:60];
+        default: vote_length = lengths[19:0];
     endcase
+end
+
+always @(posedge clock) begin
+    if (reset) begin
+        mask_length <= 20'd816;
+    end else begin
+        case (epoch_width)
+            3'd2: mask_length <= lengths[39:20];
+            3'd3: mask_length <= lengths[59:40];
+            3'd4: mask_length <= lengths[79:60];
+            default: mask_length <= lengths[19:0];
+        endcase
+    end
 end
 
 always @(posedge clock) begin
@@ -227,10 +242,14 @@ always @(posedge clock) begin
     end else begin
         mask_kept <= (deciding[2] | quick) & ~vote_valid;
         if (deciding[2] | quick) begin
-            mask <= decided_mask;
+            if (vote_valid) begin
+                mask <= vote_mask;
+                epoch_length <= vote_length;
+            end else begin
+                epoch_length <= mask_length;
+            end
             kept <= ~vote_valid;
             decided <= 1'b1;
-            epoch_length <= decided_length;
         end else begin
             if (hurry) begin
                 decided <= 1'b1;
@@ -248,7 +267,6 @@ end
 reg [3:0] epoch_active;
 reg [3:0] covered;
 reg [3:0] duplicated;
-reg [2:0] epoch_width;
 reg [1:0] lane_rank [0:3];
 reg [7:0] epoch_lane_of_rank;
 reg       epoch_readable;
