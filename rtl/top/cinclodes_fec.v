@@ -78,6 +78,7 @@ wire [3:0]   lock_taken;
 wire [3:0]   waiting_first;
 wire [3:0]   beat_limit;
 wire [3:0]   write_next;
+wire [3:0]   retired;
 wire [3:0]   occupied;
 wire [3:0]   full_next;
 wire [3:0]   map_reject;
@@ -161,7 +162,8 @@ generate
             .lock_taken      (lock_taken[lane]),
             .waiting_first   (waiting_first[lane]),
             .beat_limit      (beat_limit[lane]),
-            .write_next      (write_next[lane])
+            .write_next      (write_next[lane]),
+            .retired         (retired[lane])
         );
 
         lane_deskew u_deskew (
@@ -175,6 +177,7 @@ generate
             .write_data         (write_data[80 * lane +: 80]),
             .write_marker       (write_marker[lane]),
             .write_next         (write_next[lane]),
+            .write_blank        (retired[lane]),
             .pop                (pop[lane]),
             .filled_count       (filled_counts[3 * lane +: 3]),
             .head_marked        (head_marked[lane]),
@@ -211,6 +214,7 @@ lane_map u_map (
     .am_taken        (am_taken),
     .lock_taken      (lock_taken),
     .lock_pending    (lock_pending),
+    .retired         (retired),
     .timeout         (map_timeout),
     .blame           (blame_now),
     .epoch_start     (epoch_start),

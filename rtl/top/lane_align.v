@@ -7,7 +7,8 @@
 // taken from the port's combined map. Data beats of a locked lane leave as write
 // requests, the first one after each AM marked as the start of an epoch. A lane
 // that locks at an AM whose epoch map is already decided writes nothing until
-// its next AM.
+// its next AM. A locked lane that its own AM leaves out of the mask is retired
+// for the epoch, and its data registers then load only at the expected AM.
 module lane_align (
     input  wire        clock,
     input  wire        reset,
@@ -35,7 +36,8 @@ module lane_align (
     output reg         lock_taken,
     output wire        waiting_first,
     output reg         beat_limit,
-    output wire        write_next
+    output wire        write_next,
+    output reg         retired
 );
 
 localparam [9:0] PATTERN0 = 10'h2D9;
@@ -120,14 +122,14 @@ assign equal_1[4] = payload_1[1] == payload_1[3];
 assign equal_1[5] = payload_1[2] == payload_1[3];
 
 // Decode register
-reg [79:0] data_2;
+reg [17:0] payloads_2;
 reg [3:0]  match_2;
 reg [3:0]  good_2;
 reg [5:0]  equal_2;
 reg        valid_2;
 
 always @(posedge data_clock) begin
-    data_2 <= data_1;
+    payloads_2 <= {payload_1[2], payload_1[1], payload_1[0]};
     match_2 <= match_1;
     good_2 <= good_1;
     equal_2 <= equal_1;
@@ -172,11 +174,11 @@ reg [5:0] field;
 
 always @(*) begin
     if (supported[0]) begin
-        field = data_2[45:40];
+        field = payloads_2[5:0];
     end else if (supported[1]) begin
-        field = data_2[55:50];
+        field = payloads_2[11:6];
     end else begin
-        field = data_2[65:60];
+        field = payloads_2[17:12];
     end
 end
 
@@ -263,6 +265,7 @@ always @(posedge clock) begin
         am_taken <= 1'b0;
         lock_taken <= 1'b0;
         beat_limit <= 1'b0;
+        retired <= 1'b0;
     end else begin
         field_error <= 1'b0;
         lock_loss <= 1'b0;
@@ -279,6 +282,7 @@ always @(posedge clock) begin
 
         if (drop_lock) begin
             state <= SEARCH;
+            retired <= 1'b0;
             writes <= 1'b0;
             lock_loss <= state == LOCKED;
             loss_complete <= (state == LOCKED) & at_expected;
@@ -308,6 +312,7 @@ always @(posedge clock) begin
                                 lock_taken <= 1'b1;
                                 field_decodable <= 1'b1;
                                 field_mask <= new_mask;
+                                retired <= ~new_mask[lane_number];
                             end
                         end else begin
                             state <= SEARCH;
@@ -326,6 +331,7 @@ always @(posedge clock) begin
                         if (decodable) begin
                             field_mask <= new_mask;
                         end
+                        retired <= decodable & ~new_mask[lane_number];
                         writes <= 1'b1;
                         am_taken <= 1'b1;
 
@@ -335,6 +341,7 @@ always @(posedge clock) begin
                             miss_count <= 2'd0;
                         end else if (kept | (miss_count == 2'd3)) begin
                             state <= SEARCH;
+                            retired <= 1'b0;
                             writes <= 1'b0;
                             am_taken <= 1'b0;
                             lock_loss <= 1'b1;
@@ -354,15 +361,36 @@ always @(posedge clock) begin
 
                 default: begin
                     state <= SEARCH;
+                    retired <= 1'b0;
                 end
             endcase
         end
     end
 end
 
-// Write data
-always @(posedge data_clock) begin
-    if (write_next) begin
+// Write data clock gate
+// A retired lane keeps no data, so its data registers load only from the last
+// data beat before the expected AM, in time for the first beat after an AM
+// that returns the lane.
+reg  [79:0] data_2;
+reg         write_enable;
+wire        write_clock;
+wire        listening = ~retired | at_expected | (count_step & (beat_count == length_less_one));
+
+always @(posedge clock) begin
+    write_enable <= reset | (listening & ((lane_valid & ~bist_mode) | valid_1));
+end
+
+fec_clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+);
+
+always @(posedge write_clock) begin
+    data_2 <= data_1;
+    if (write_next & ~retired) begin
         write_data <= data_2;
     end
 end

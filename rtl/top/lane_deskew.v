@@ -6,7 +6,9 @@
 // the macros are empty, and otherwise through the macros, which refill the
 // slots in order. The joint read control sees registered counts of filled
 // slots and the markers of the first two, so it can pop every cycle. It also
-// sees a cycle ahead when a beat is due for a full buffer.
+// sees a cycle ahead when a beat is due for a full buffer. Beats of a retired
+// lane are queued blank, with their markers but without data, and the slot and
+// read data clock runs only while the lane writes data or holds some.
 module lane_deskew (
     input  wire        clock,
     input  wire        reset,
@@ -18,6 +20,7 @@ module lane_deskew (
     input  wire [79:0] write_data,
     input  wire        write_marker,
     input  wire        write_next,
+    input  wire        write_blank,
     input  wire        pop,
     output reg  [2:0]  filled_count,
     output reg         head_marked,
@@ -52,6 +55,8 @@ reg [1:0]  head;
 reg [1:0]  tail;
 reg [3:0]  slot_filled;
 reg [3:0]  slot_marker;
+reg [3:0]  slot_blank;
+reg [6:0]  loaded;
 reg [79:0] slot_data [0:3];
 reg        refill_valid;
 reg [1:0]  refill_slot;
@@ -74,6 +79,9 @@ wire ram_room = (ram_count != 7'd64) | issue;
 wire ram_write = ~flush & write_valid & ~bypass & ram_room;
 wire lost_beat = ~flush & write_valid & ~bypass & ~ram_room;
 wire [6:0] occupancy_next = occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now};
+wire       refill_blank = ram_high_data[17];
+wire       pop_loaded = pop_now & ~slot_blank[head];
+wire [6:0] loaded_next = loaded + {6'd0, (ram_write | bypass) & ~write_blank} - {6'd0, pop_loaded};
 reg  overflow_seen;
 
 // A beat due next cycle for a full buffer, which only a pop in that cycle saves
@@ -81,11 +89,13 @@ assign full_next = ~flush & write_next & (occupancy_next == DEPTH);
 
 reg [3:0] filled_next;
 reg [3:0] marker_next;
+reg [3:0] blank_next;
 reg [1:0] head_next;
 
 always @(*) begin
     filled_next = slot_filled;
     marker_next = slot_marker;
+    blank_next = slot_blank;
 
     // The pop clears its slot first: with all four slots taken, a bypass
     // fills the same slot in the same cycle.
@@ -95,10 +105,12 @@ always @(*) begin
     if (refill_valid) begin
         filled_next[refill_slot] = 1'b1;
         marker_next[refill_slot] = ram_high_data[16];
+        blank_next[refill_slot] = refill_blank;
     end
     if (bypass) begin
         filled_next[tail] = 1'b1;
         marker_next[tail] = write_marker;
+        blank_next[tail] = write_blank;
     end
     head_next = head + {1'b0, pop_now};
 end
@@ -114,6 +126,8 @@ always @(posedge clock) begin
         tail <= 2'd0;
         slot_filled <= 4'd0;
         slot_marker <= 4'd0;
+        slot_blank <= 4'd0;
+        loaded <= 7'd0;
         refill_valid <= 1'b0;
         refill_slot <= 2'd0;
         filled_count <= 3'd0;
@@ -133,6 +147,8 @@ always @(posedge clock) begin
         tail <= tail + {1'b0, issue | bypass};
         slot_filled <= filled_next;
         slot_marker <= marker_next;
+        slot_blank <= blank_next;
+        loaded <= loaded_next;
         refill_valid <= issue;
         refill_slot <= tail;
         filled_count <= filled_count + {2'd0, bypass} + {2'd0, refill_valid} - {2'd0, pop_now};
@@ -161,7 +177,7 @@ reg  data_enable;
 wire data_clock;
 
 always @(posedge clock) begin
-    data_enable <= reset | locked | (occupancy != 7'd0) | refill_valid;
+    data_enable <= reset | (write_next & ~write_blank) | (~flush & (loaded_next != 7'd0));
 end
 
 fec_clock_gate u_data_gate (
@@ -174,12 +190,14 @@ fec_clock_gate u_data_gate (
 always @(posedge data_clock) begin
     for (index = 0; index < 4; index = index + 1) begin
         if (refill_valid & (refill_slot == index[1:0])) begin
-            slot_data[index] <= {ram_high_data[15:0], ram_low_data};
-        end else if (bypass & (tail == index[1:0])) begin
+            if (~refill_blank) begin
+                slot_data[index] <= {ram_high_data[15:0], ram_low_data};
+            end
+        end else if (bypass & (tail == index[1:0]) & ~write_blank) begin
             slot_data[index] <= write_data;
         end
     end
-    if (pop_now) begin
+    if (pop_loaded) begin
         read_data <= slot_data[head];
     end
 end
@@ -187,7 +205,7 @@ end
 // Macro pair
 wire        ram_read_enable = issue & ~reset;
 wire        ram_write_enable = ram_write & ~reset;
-wire [63:0] ram_high_write = {47'd0, write_marker, write_data[79:64]};
+wire [63:0] ram_high_write = {46'd0, write_blank, write_marker, write_data[79:64]};
 
 fec_ram_64x64 u_ram_low (
     .clock              (clock),

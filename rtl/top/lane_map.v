@@ -20,6 +20,7 @@ module lane_map (
     input  wire [3:0]  am_taken,
     input  wire [3:0]  lock_taken,
     input  wire [3:0]  lock_pending,
+    input  wire [3:0]  retired,
     input  wire        timeout,
     input  wire [3:0]  blame,
     input  wire        epoch_start,
@@ -204,12 +205,20 @@ end
 // The length of a kept mask is registered ahead, so the vote only selects
 // between two lengths and stays off the width count.
 reg [3:0]  mask;
+reg [3:0]  decided_mask;
+reg [3:0]  blank;
+reg [3:0]  blank_next;
 reg [19:0] mask_length;
 reg [2:0]  vote_width;
 reg [19:0] vote_length;
 reg [2:0]  epoch_width;
 
 always @(*) begin
+    decided_mask = vote_valid ? vote_mask : mask;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+        blank_next[lane] = retired[lane] & decided_mask[lane_numbers[2 * lane +: 2]];
+    end
+
     vote_width = {2'b00, vote_mask[0]} + {2'b00, vote_mask[1]} + {2'b00, vote_mask[2]} + {2'b00, vote_mask[3]};
     case (vote_width)
         3'd2: vote_length = lengths[39:20];
@@ -235,6 +244,7 @@ end
 always @(posedge clock) begin
     if (reset) begin
         mask <= 4'd0;
+        blank <= 4'd0;
         kept <= 1'b0;
         decided <= 1'b0;
         epoch_length <= 20'd816;
@@ -248,6 +258,7 @@ always @(posedge clock) begin
             end else begin
                 epoch_length <= mask_length;
             end
+            blank <= blank_next;
             kept <= ~vote_valid;
             decided <= 1'b1;
         end else begin
@@ -294,7 +305,9 @@ always @(*) begin
             covered[number] = 1'b1;
         end
     end
-    epoch_readable = (covered == mask) & (duplicated == 4'd0) & (epoch_width >= 3'd2) & ~kept;
+
+    // A lane in the mask that its own AM retired has no data of the epoch.
+    epoch_readable = (covered == mask) & (duplicated == 4'd0) & (epoch_width >= 3'd2) & ~kept & ((participants & blank) == 4'd0);
 
     epoch_lane_of_rank = 8'd0;
     for (rank = 0; rank < 4; rank = rank + 1) begin
