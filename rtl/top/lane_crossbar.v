@@ -176,9 +176,11 @@ always @(posedge clock) begin
         health_map_lanes <= 8'd0;
         health_map_width <= 3'd0;
     end else begin
+        // A lost active lane also ends delivery between epochs, so the
+        // partitions can stop once the link is down.
         if (start_popped) begin
             delivering <= map_readable;
-        end else if (abort_now) begin
+        end else if ((lost_popped & map_active) != 4'd0) begin
             delivering <= 1'b0;
         end
         epoch_open <= (start_popped | epoch_open) & (epoch_beats_next != epoch_length);
@@ -201,28 +203,37 @@ reg         ranked_first;
 reg         ranked_abort;
 reg  [2:0]  ranked_width;
 reg  [1:0]  ranked_tag;
-reg  [79:0] ranked [0:3];
-reg         rank_enable;
-wire        rank_clock;
+reg  [319:0] ranked;
+reg  [3:0]  rank_enable;
+wire [3:0]  rank_clock;
+
+// Each rank loads only while the epoch is delivered and uses it. In the
+// cycle of an epoch start the map is not yet the epoch's, so every rank loads.
+wire delivering_ahead = start_popped ? map_readable : delivering;
 
 always @(posedge clock) begin
-    rank_enable <= reset | (pop != 4'd0);
-end
-
-fec_clock_gate u_rank_gate (
-    .clock       (clock),
-    .enable      (rank_enable),
-    .test_enable (test_enable),
-    .gated_clock (rank_clock)
-);
-
-always @(posedge rank_clock) begin
-    if (popped) begin
-        for (rank = 0; rank < 4; rank = rank + 1) begin
-            ranked[rank] <= read_data[80 * map_lane_of_rank[2 * rank +: 2] +: 80];
-        end
+    for (rank = 0; rank < 4; rank = rank + 1) begin
+        rank_enable[rank] <= reset | ((pop != 4'd0) & (epoch_start | (delivering_ahead & (map_width > rank[2:0]))));
     end
 end
+
+genvar gate;
+generate
+    for (gate = 0; gate < 4; gate = gate + 1) begin : g_rank
+        fec_clock_gate u_rank_gate (
+            .clock       (clock),
+            .enable      (rank_enable[gate]),
+            .test_enable (test_enable),
+            .gated_clock (rank_clock[gate])
+        );
+
+        always @(posedge rank_clock[gate]) begin
+            if (popped) begin
+                ranked[80 * gate +: 80] <= read_data[80 * map_lane_of_rank[2 * gate +: 2] +: 80];
+            end
+        end
+    end
+endgenerate
 
 always @(posedge clock) begin
     if (reset) begin
@@ -242,7 +253,7 @@ end
 
 // Gearbox
 reg  [1:0]  held_count;
-reg  [79:0] held [0:2];
+reg  [239:0] held;
 reg  [6:0]  group_beat;
 reg  [1:0]  fill_tag;
 
@@ -258,28 +269,28 @@ reg [79:0] beat_chunk [0:3];
 always @(*) begin
     case (held_now)
         2'd1: begin
-            beat_chunk[0] = held[0];
-            beat_chunk[1] = ranked[0];
-            beat_chunk[2] = ranked[1];
-            beat_chunk[3] = ranked[2];
+            beat_chunk[0] = held[79:0];
+            beat_chunk[1] = ranked[79:0];
+            beat_chunk[2] = ranked[159:80];
+            beat_chunk[3] = ranked[239:160];
         end
         2'd2: begin
-            beat_chunk[0] = held[0];
-            beat_chunk[1] = held[1];
-            beat_chunk[2] = ranked[0];
-            beat_chunk[3] = ranked[1];
+            beat_chunk[0] = held[79:0];
+            beat_chunk[1] = held[159:80];
+            beat_chunk[2] = ranked[79:0];
+            beat_chunk[3] = ranked[159:80];
         end
         2'd3: begin
-            beat_chunk[0] = held[0];
-            beat_chunk[1] = held[1];
-            beat_chunk[2] = held[2];
-            beat_chunk[3] = ranked[0];
+            beat_chunk[0] = held[79:0];
+            beat_chunk[1] = held[159:80];
+            beat_chunk[2] = held[239:160];
+            beat_chunk[3] = ranked[79:0];
         end
         default: begin
-            beat_chunk[0] = ranked[0];
-            beat_chunk[1] = ranked[1];
-            beat_chunk[2] = ranked[2];
-            beat_chunk[3] = ranked[3];
+            beat_chunk[0] = ranked[79:0];
+            beat_chunk[1] = ranked[159:80];
+            beat_chunk[2] = ranked[239:160];
+            beat_chunk[3] = ranked[319:240];
         end
     endcase
 end
@@ -322,38 +333,75 @@ always @(posedge clock) begin
     end
 end
 
-// Held chunks and stream registers
-reg  output_enable;
-wire output_clock;
+// Gearbox a cycle ahead, for the clock gates of the held chunks and streams
+wire [1:0] held_count_next = (ranked_valid & ~filling) ? gathered[1:0] : ((ranked_abort | ranked_first) ? 2'd0 : held_count);
+wire [1:0] held_ahead = start_popped ? 2'd0 : held_count_next;
+wire [2:0] gathered_ahead = {1'b0, held_ahead} + map_width;
+wire       gather_ahead = ranked_valid_next & ~filling_next;
+
+// Held chunk k loads only when the gearbox keeps more than k chunks.
+reg  [2:0] held_enable;
+wire [2:0] held_clock;
+reg        stream_enable;
+wire       stream_clock;
 
 always @(posedge clock) begin
-    output_enable <= reset | ranked_valid_next | filling_next;
+    held_enable[0] <= reset | (gather_ahead & (gathered_ahead[1:0] != 2'd0));
+    held_enable[1] <= reset | (gather_ahead & gathered_ahead[1]);
+    held_enable[2] <= reset | (gather_ahead & (gathered_ahead[1:0] == 2'd3));
+    stream_enable <= reset | filling_next | (gather_ahead & gathered_ahead[2]);
 end
 
-fec_clock_gate u_output_gate (
+generate
+    for (gate = 0; gate < 3; gate = gate + 1) begin : g_held
+        fec_clock_gate u_held_gate (
+            .clock       (clock),
+            .enable      (held_enable[gate]),
+            .test_enable (test_enable),
+            .gated_clock (held_clock[gate])
+        );
+    end
+endgenerate
+
+fec_clock_gate u_stream_gate (
     .clock       (clock),
-    .enable      (output_enable),
+    .enable      (stream_enable),
     .test_enable (test_enable),
-    .gated_clock (output_clock)
+    .gated_clock (stream_clock)
 );
 
-always @(posedge output_clock) begin
+always @(posedge held_clock[0]) begin
     if (ranked_valid & ~filling) begin
         if (emit) begin
             if (held_now == 2'd3) begin
-                held[0] <= ranked[1];
-                held[1] <= ranked[2];
+                held[79:0] <= ranked[159:80];
             end else begin
-                held[0] <= ranked[2];
+                held[79:0] <= ranked[239:160];
             end
         end else begin
-            held[0] <= ranked[0];
-            held[1] <= ranked[1];
-            held[2] <= ranked[2];
+            held[79:0] <= ranked[79:0];
         end
     end
+end
 
-    // Symbol 4i+s of the logical beat goes to position i of stream s.
+always @(posedge held_clock[1]) begin
+    if (ranked_valid & ~filling) begin
+        if (emit) begin
+            held[159:80] <= ranked[239:160];
+        end else begin
+            held[159:80] <= ranked[159:80];
+        end
+    end
+end
+
+always @(posedge held_clock[2]) begin
+    if (ranked_valid & ~filling & ~emit) begin
+        held[239:160] <= ranked[239:160];
+    end
+end
+
+// Symbol 4i+s of the logical beat goes to position i of stream s.
+always @(posedge stream_clock) begin
     if (beat_out) begin
         for (symbol = 0; symbol < 32; symbol = symbol + 1) begin
             stream_data[80 * (symbol % 4) + 10 * (symbol / 4) +: 10] <= fill_beat ? 10'd0 : beat_chunk[symbol / 8][10 * (symbol % 8) +: 10];
