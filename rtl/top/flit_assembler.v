@@ -91,11 +91,26 @@ always @(*) begin
     end
 end
 
+// Flit clock gate, a cycle ahead from the decoder output valid
+reg  flit_enable;
+wire flit_clock;
+
+always @(posedge clock) begin
+    flit_enable <= reset | out_valid[0] | input_valid;
+end
+
+fec_clock_gate u_flit_gate (
+    .clock       (clock),
+    .enable      (flit_enable),
+    .test_enable (test_enable),
+    .gated_clock (flit_clock)
+);
+
 // Beat index within the codeword
 reg [6:0] beat_index;
 wire [6:0] beat_now = input_first ? 7'd0 : beat_index;
 
-always @(posedge data_clock) begin
+always @(posedge flit_clock) begin
     if (reset) begin
         beat_index <= 7'd0;
     end else if (input_valid) begin
@@ -110,7 +125,7 @@ wire full_flit = input_valid & ~input_last & (beat_now < 7'd64);
 wire keep_last = input_valid & ~input_last & (beat_now == 7'd64);
 wire [3:0] corrected_good = input_corrected & ~input_uncorrectable;
 
-always @(posedge data_clock) begin
+always @(posedge flit_clock) begin
     if (keep_last) begin
         last_symbols <= logical_beat[79:0];
     end
@@ -123,7 +138,7 @@ always @(posedge data_clock) begin
     end
 end
 
-always @(posedge data_clock) begin
+always @(posedge flit_clock) begin
     if (reset) begin
         flit_valid <= 1'b0;
         flit_last <= 1'b0;

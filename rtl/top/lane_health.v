@@ -71,7 +71,7 @@ always @(posedge clock) begin
     end
 end
 
-// Clock gate of the beat pipeline
+// Clock gate of the input registers
 reg  beat_enable;
 wire beat_clock;
 
@@ -84,6 +84,21 @@ fec_clock_gate u_beat_gate (
     .enable      (beat_enable),
     .test_enable (test_enable),
     .gated_clock (beat_clock)
+);
+
+// The later stages follow the decoder output valid, a cycle ahead of them.
+reg  stage_enable;
+wire stage_clock;
+
+always @(posedge clock) begin
+    stage_enable <= reset | out_valid[0] | valid_1 | valid_2 | valid_3;
+end
+
+fec_clock_gate u_stage_gate (
+    .clock       (clock),
+    .enable      (stage_enable),
+    .test_enable (test_enable),
+    .gated_clock (stage_clock)
 );
 
 // Input registers
@@ -118,7 +133,7 @@ wire       new_epoch = ~tag_seen | (epoch_1 != last_tag);
 wire [1:0] group_phase_now = ~first_1 ? group_phase : (new_epoch ? 2'd0 : ((group_phase == 2'd2) ? 2'd0 : group_phase + 2'd1));
 wire [1:0] beat_phase_now = first_1 ? 2'd0 : beat_phase;
 
-always @(posedge beat_clock) begin
+always @(posedge stage_clock) begin
     if (reset) begin
         group_phase <= 2'd0;
         beat_phase <= 2'd0;
@@ -167,7 +182,7 @@ reg        first_2;
 reg        last_2;
 reg [3:0]  uncorrectable_2;
 
-always @(posedge beat_clock) begin
+always @(posedge stage_clock) begin
     if (reset) begin
         valid_2 <= 1'b0;
         first_2 <= 1'b0;
@@ -204,7 +219,7 @@ always @(*) begin
     end
 end
 
-always @(posedge beat_clock) begin
+always @(posedge stage_clock) begin
     if (reset) begin
         valid_3 <= 1'b0;
         restart_3 <= 4'd0;
@@ -225,7 +240,7 @@ reg [3:0] tally [0:15];
 reg [3:0] final_tally [0:15];
 reg       final_valid;
 
-always @(posedge beat_clock) begin
+always @(posedge stage_clock) begin
     for (lane = 0; lane < 16; lane = lane + 1) begin
         if (valid_3) begin
             tally[lane] <= (restart_3[lane / 4] ? 4'd0 : tally[lane]) + increment_3[lane];
