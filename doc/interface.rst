@@ -228,8 +228,10 @@ returns to search at once. A physical lane is active in the epoch when it is loc
 counted in the map and the mask has its lane number. When a lane in the mask has no
 locked physical lane, two locked lanes carry the same logical number, or fewer than
 two lanes are active, the epoch is not read, nothing of it reaches the decoders, and
-``ALIGN_ERRORS`` counts one. The link is up while epochs are read. Epochs that a lane
-delivered in full before it lost lock are still read.
+``ALIGN_ERRORS`` counts one. A locked lane whose own field decodes to a mask without
+its lane number writes no data of that epoch, so the epoch is likewise not read when
+the map makes that lane active. The link is up while epochs are read. Epochs that a
+lane delivered in full before it lost lock are still read.
 
 Deskew and lost alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~

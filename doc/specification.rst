@@ -266,6 +266,31 @@ kit's ICG behind ``fec_clock_gate``, with the test enable driven by
 - ``mbist_en`` is ORed into every gate in front of a macro or a BIST controller, and
   the top drives each partition's ``enable`` with it.
 
+In two-lane traffic the partner keeps sending AMs and filler on the two lanes it
+retired, and those lanes stay locked. The top therefore gates by the lane's own
+view of the epoch as well as by valid beats.
+
+- A locked lane whose own AM decodes to a mask without its lane number is retired
+  for that epoch. Its AM detection still runs on every valid beat, but its data
+  and write registers load only from the last data beat before the expected AM, in
+  time for the first data beat after an AM that returns the lane.
+- A retired lane's deskew buffer queues its beats blank, with their epoch markers
+  but no data, so every count that the joint read sees is unchanged. A blank bit per
+  entry rides in the high macro beside the marker. The slot and read data registers
+  are clocked only while a beat with data is written or held.
+- A lane whose own field is undecodable keeps its data. If the combined map makes a
+  retired lane active, the epoch is not read (doc/interface.rst, "Combined map").
+  This needs three field copies damaged alike, which the AM format makes negligible.
+- The crossbar's four rank registers load only for the ranks that the epoch's width
+  uses and only while its groups are delivered. The held chunks load only when the
+  gearbox keeps them, and the stream registers only on an output beat, so at width
+  2 each runs half the time and at width 4 the held chunks never run.
+- The later stages of lane health and the flit registers of the assembler follow the
+  partition's ``out_valid``, registered a cycle ahead. Only the input registers of
+  both units stay on the coarse enable of groups inside the decoders.
+- A lost active lane ends delivery also between epochs, so the partition enables
+  fall once every lane has lost lock.
+
 Resets
 ------
 
