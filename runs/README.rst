@@ -76,3 +76,21 @@ Runs
      - 0
      - 0
      - 5,174
+   * - power_ratios_2
+     - ``fec_decoder``
+     - final (GDS)
+     - +17.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,711
+   * - power_ratios_2
+     - ``cinclodes_fec``
+     - final (GDS)
+     - +16.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,319
