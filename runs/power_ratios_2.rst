@@ -38,7 +38,7 @@ blame, which no run can see. We dropped that gate.
 Results
 -------
 
-``make power-ratios`` on commit ``7457e77`` (branch wt-power), both levels laid out in
+``make power-ratios`` on commit ``abe930d`` (branch wt-power), both levels laid out in
 that worktree's build. Netlists build/cinclodes_fec/final/final.v (sha256 12f8ece5...)
 and build/fec_decoder/final/final.v (sha256 25566db8...).
 
