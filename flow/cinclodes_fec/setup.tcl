@@ -39,13 +39,18 @@ set keepout_room 15.0
 set tap_distance 20
 
 # Power grid
+# Bumps feed each rail once per 5,000 um2, so the drop is mostly spread in the
+# mesh: M8 and M9 carry as much metal as their rules allow (0.48 um straps need
+# only 0.06 um between them, where 1 um straps need 1 um), and M7, which the
+# top's signals hardly use, takes a pair every 2.7 um.
 set strap_pitch 5.4
-set m7_pitch 10.8
-# Straps of 1 um and wider need 1 um to their neighbours on M8 and M9, so a
-# VDD and VSS pair fits a 5 um pitch at 1.5 um each.
-set mesh_width 1.5
-set mesh_spacing 1.0
-set mesh_pitch 5.0
+set m5_pitch 2.7
+set m7_pitch 2.7
+set mesh_width 0.48
+set mesh_spacing 0.06
+set mesh_pitch 1.08
+set deskew_m5_pitch 1.08
+set deskew_pitch 2.7
 
 # Routing
 set min_routing_layer M2
