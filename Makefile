@@ -235,7 +235,9 @@ SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power
 signoff-decoder: gds
 	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder
 
+# The bump feed points follow the routed grid, so they are written afresh.
 signoff-top: gds
+	$(PYTHON) scripts/bump_sources.py $(TOP_LAYOUT)/final/final.def signoff/cinclodes_fec.bumps.toml
 	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec
 
 signoff:

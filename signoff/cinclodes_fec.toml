@@ -1,5 +1,5 @@
 # Top level with the four decoder partitions
-include = "signoff/cinclodes_fec.limits.toml"
+include = ["signoff/cinclodes_fec.limits.toml", "signoff/cinclodes_fec.bumps.toml"]
 design = "designs/cinclodes_fec.json"
 patience = 4
 
