@@ -382,8 +382,11 @@ Power grid and IR drop
 
 Partitions route on M1 to M6 and bring VDD and VSS out as M6 pins. The top routes
 signals on M1 to M7 and keeps M8 and M9 for power. The grid is M1 and M2 followpins,
-M5 and M6 straps, sparse M7 straps, and a dense M8 and M9 mesh over the whole outline.
-The top joins each partition from M8 through M7 to its M6 straps.
+M5 and M6 straps in the south strip, M7 straps every 2.7 um, and an M8 and M9 mesh
+of 0.48 um straps at a 1.08 um pitch over the whole outline, which is as much metal
+as the layers' spacing rules allow. The top joins each partition from M8 through M7
+to its M6 straps. Over each deskew macro a grid of its own crosses the macro's M4
+rails with M5 every 1.08 um and adds M6 and M7 every 2.7 um.
 
 Supply comes from a 50 um bump array in a checkerboard (bump centres at
 ``25 + 50i`` and ``25 + 50j`` um, VDD where ``i + j`` is even). The limit is 3% per
@@ -393,7 +396,10 @@ over its M6 straps) and 2.0% at the top, since the drops of the two levels add.
 The checkerboard gives each rail one bump per 5,000 um2 or so, twice the area of a
 per-rail 50 um grid, so the M8 and M9 mesh is dense, every strap under a pad is a
 feed point, and an early IR analysis on the placed top comes before the grid is
-frozen. Each 128x64 macro counts as 2.5 mW and each 64x64 macro as 1.8 mW.
+frozen. Each 128x64 macro counts as 2.5 mW and each 64x64 macro as 1.8 mW. Sign-off
+takes the feed points from signoff/cinclodes_fec.bumps.toml, which ``make signoff``
+writes from the routed top before the top's run, and counts each partition at the
+power of its own sign-off run.
 
 Test
 ----
