@@ -76,3 +76,12 @@ Runs
      - 0
      - 0
      - 5,174
+   * - top_ir_1
+     - ``cinclodes_fec``
+     - final (GDS)
+     - +30.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,237
