@@ -195,12 +195,16 @@ Each physical lane has its own lock state machine.
      - any beat at the expected position
      - taken as the AM; four AMs in a row that are not candidates return the lane
        to search
-   * - locked
+   * - verify or locked
      - ``lane_valid[p]`` low for 16 cycles in a row
      - search (signal loss)
    * - locked
      - deskew overflow (skew above 64 beats)
      - search
+
+The signal-loss watchdog runs in verify as well as in locked, because a lane
+without signal cannot finish verifying. Only locked lanes that return to search
+count in ``LOCK_LOSSES``.
 
 A locked lane keeps the lane number that it locked with. While locked, the expected
 spacing after each AM comes from the port's combined map of that epoch (below), and

@@ -406,7 +406,7 @@ class Receiver:
                 self._lane_beat(lane, beats[lane.index], cycle)
             else:
                 lane.invalid_run += 1
-                if lane.state == LOCKED and lane.invalid_run == SIGNAL_LOSS_CYCLES:
+                if lane.state != SEARCH and lane.invalid_run == SIGNAL_LOSS_CYCLES:
                     self._lose_lock(lane, "signal")
 
         # Awaited lanes are judged once every lane has had its beat of the cycle

@@ -22,6 +22,30 @@ def losses(result):
     return [(lane, text[5:]) for _, lane, text in result.events if text.startswith("lost")]
 
 
+# Lock
+
+
+def test_verifying_lane_without_signal_returns_to_search():
+    # Lane 3 has no AM candidate in epoch 0, so it is still verifying when
+    # lanes 0 to 2 lock at epoch 2. Its signal is lost for 20 cycles in epoch
+    # 2, and it returns to search after 16 of them, as a locked lane would.
+    # It finds epoch 3's AM and locks at epoch 5, and epochs 2 to 4 lack it.
+    # Kept in verify, it would miss epoch 3's AM and lock only at epoch 6.
+    link = Link(30)
+    for epoch in range(8):
+        link.epoch(0xF, am_damage={3: NO_PATTERN} if epoch == 0 else {})
+    silent = 2 * 205 + 100
+    result = receive(schedule(link.lanes(), outages=[(3, silent, 20)]))
+
+    assert losses(result) == [(3, "signal")]
+    assert (silent + 15, 3, "lost signal") in result.events
+    locks = [cycle for cycle, lane, text in result.events if lane == 3 and text == "locked"]
+    assert locks == [5 * 205]
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] >= 5]
+    assert result.counters["align_errors"] == 3
+    assert result.counters["lock_losses"] == 0
+
+
 # Map decision
 
 
