@@ -230,9 +230,11 @@ counts one and the epoch is not read, because its width and so its length are no
 known. At the next AM position, a locked lane whose beat is not an AM candidate then
 returns to search at once. A physical lane is active in the epoch when it is locked,
 counted in the map and the mask has its lane number. When a lane in the mask has no
-locked physical lane, two locked lanes carry the same logical number, or fewer than
+locked physical lane, two active lanes carry the same logical number, or fewer than
 two lanes are active, the epoch is not read, nothing of it reaches the decoders, and
-``ALIGN_ERRORS`` counts one. The link is up while epochs are read. Epochs that a lane
+``ALIGN_ERRORS`` counts one. A locked lane whose number is not in the mask carries
+no data of the epoch, so it may share its number with an active lane (a retired
+lane, say) without harm. The link is up while epochs are read. Epochs that a lane
 delivered in full before it lost lock are still read.
 
 Deskew and lost alignment

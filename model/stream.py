@@ -702,9 +702,10 @@ class Receiver:
         epoch.participants = list(counted)
         numbers = {p: epoch.members[p][2] for p in counted}
 
-        # Two counted lanes with one logical number make the epoch unreadable,
-        # whether or not the mask has that number.
-        readable = not epoch.kept and popcount(epoch.mask) >= 2 and len(set(numbers.values())) == len(numbers)
+        # Two active lanes with one logical number make the epoch unreadable.
+        # A lane outside the mask carries none of its data and is not checked.
+        active = [number for number in numbers.values() if epoch.mask >> number & 1]
+        readable = not epoch.kept and popcount(epoch.mask) >= 2 and len(set(active)) == len(active)
         ranked = []
         for logical in mask_lanes(epoch.mask):
             carriers = [p for p in counted if numbers[p] == logical]

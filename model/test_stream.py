@@ -480,9 +480,10 @@ def test_decoder_options_reach_the_decoder():
     assert compare_flits(held.flits, early.flits) is None
 
 
-def test_duplicate_lane_number_stops_the_epoch():
+def test_duplicate_lane_number_on_a_retired_lane_is_read():
     # Logical lanes 0 and 1 are active. Physical lanes 2 and 3 both carry
-    # logical lane 3, which the mask does not have.
+    # logical lane 3, which the mask does not have, so they carry no data and
+    # every epoch is read.
     link = Link(17)
     for _ in range(4):
         link.epoch(0x3)
@@ -493,6 +494,22 @@ def test_duplicate_lane_number_stops_the_epoch():
 
     doubled = list(lanes)
     doubled[2] = lanes[3]
+    result = receive(schedule(doubled))
+    assert result.locked == 0b1111
+    assert [g.data for g in result.groups] == [g.data for g in good.groups]
+    assert all(epoch.participants == [0, 1, 2, 3] for epoch in result.epochs)
+    assert result.counters["align_errors"] == 0
+
+
+def test_duplicate_active_lane_number_stops_the_epoch():
+    # Logical lanes 0 to 2 are active, and physical lanes 2 and 3 both carry
+    # logical lane 2.
+    link = Link(19)
+    for _ in range(4):
+        link.epoch(0x7)
+    lanes = link.lanes()
+    doubled = list(lanes)
+    doubled[3] = lanes[2]
     result = receive(schedule(doubled))
     assert result.locked == 0b1111
     assert not result.groups
