@@ -267,6 +267,11 @@ group that was open is completed with zero symbols marked as aborted, and comes 
 with ``flit_uncorrectable`` on its last flit. Reading resumes at the next epoch whose
 map can be read. Groups of the epoch that had not started are not delivered.
 
+Only the beats of the epoch that a lane was writing are lost with its lock. For
+example, a lane 60 beats ahead of the others that loses its signal a few beats into
+epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1``
+then has no locked lane for that lane's number and is not read.
+
 Flit output
 ~~~~~~~~~~~
 

@@ -2221,7 +2221,8 @@ task automatic run_retire();
 endtask
 
 // Skew of 64 beats with opposite gap phases, then 65, then a lane that falls
-// silent behind the others, and one held beyond the skew limit
+// silent behind the others, one held beyond the skew limit, and lanes that
+// lose lock after sending an epoch that is still being read
 task automatic run_skew();
     int earliest;
     int base;
@@ -2346,6 +2347,88 @@ task automatic run_skew();
         fail($sformatf("lane 3 70 beats behind: %0d groups lost, %0d aborted",
                        skipped_groups - skipped_before, aborted_groups));
     end
+
+    // Four lanes. Lane 0, 60 beats ahead, loses its signal for 20 cycles two
+    // data beats into epoch base + 4, while the others still send epoch
+    // base + 3. That epoch, which lane 0 sent in full, is read intact from its
+    // buffer. The next three lack lane 0 and are not read, with no group
+    // aborted, and lane 0 locks again at the AM of epoch base + 7.
+    lanes_off();
+    next_mask = 4'hF;
+    reset_core(core_reset_length());
+    base = epoch_count;
+    skipped_before = skipped_groups;
+    start_lanes(0, 60, 60, 60);
+    lane_stop_epoch[0] = base + 4;
+    lane_stop_beat[0] = 3;
+    lane_stop_state[0] = LANE_DARK;
+    lane_dark_cycles[0] = 20;
+    wait_for_groups(delivered + 1, 2000, "link up with lane 0 60 beats ahead");
+    wait_for_group_of(base + 3, 2, 3 * 300, "lane 0 dark after sending its epoch in full");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("lane 0 dark: %0d groups lost, %0d aborted before the loss",
+                       skipped_groups - skipped_before, aborted_groups));
+    end
+    allow_skip = 1'b1;
+    wait_for_groups(delivered + 1, 5 * 300, "lane 0 locked again");
+    if (last_epoch_delivered != base + 7 || last_index_delivered != 0) begin
+        fail($sformatf("lane 0 dark: the first group after the loss is epoch %0d index %0d, epoch %0d index 0 expected",
+                       last_epoch_delivered, last_index_delivered, base + 7));
+    end
+    if (skipped_groups - skipped_before != 9 || aborted_groups != 0) begin
+        fail($sformatf("lane 0 dark: %0d groups skipped and %0d aborted, the 9 of epochs %0d to %0d and none expected",
+                       skipped_groups - skipped_before, aborted_groups, base + 4, base + 6));
+    end
+    allow_skip = 1'b0;
+    wait_for_group_of(base + 7, 2, 300, "four lanes after lane 0 was dark");
+    take_snapshot("after lane 0 was dark");
+    expect_groups_in_traffic("after lane 0 was dark");
+    check_status_up(4'hF, "after lane 0 was dark");
+    expect_counter(SNAP_ALIGN_ERRORS, 3, "ALIGN_ERRORS", "after lane 0 was dark (epochs base + 4 to 6 unreadable)");
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", "after lane 0 was dark");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "after lane 0 was dark");
+    expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", "after lane 0 was dark");
+    stop_and_drain("lane 0 dark");
+    check_counters("after lane 0 was dark");
+
+    // Lane 1 has no AM candidate at four AMs in a row, from epoch base + 3,
+    // and returns to search at the fourth. Epoch base + 5, which it sent in
+    // full just before, is still read intact, epochs base + 6 to 8 are not,
+    // and lane 1 locks again at epoch base + 9.
+    lanes_off();
+    reset_core(core_reset_length());
+    base = epoch_count;
+    skipped_before = skipped_groups;
+    for (int e = base + 3; e < base + 7; e++) begin
+        damage(e, 1, 1'b1);
+    end
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 2000, "link up before the missing AMs");
+    wait_for_group_of(base + 5, 2, 4 * 300, "four AMs missing on lane 1");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("four AMs missing: %0d groups lost, %0d aborted before the fourth",
+                       skipped_groups - skipped_before, aborted_groups));
+    end
+    allow_skip = 1'b1;
+    wait_for_groups(delivered + 1, 5 * 300, "lane 1 locked again");
+    if (last_epoch_delivered != base + 9 || last_index_delivered != 0) begin
+        fail($sformatf("four AMs missing: the first group after the loss is epoch %0d index %0d, epoch %0d index 0 expected",
+                       last_epoch_delivered, last_index_delivered, base + 9));
+    end
+    if (skipped_groups - skipped_before != 9 || aborted_groups != 0) begin
+        fail($sformatf("four AMs missing: %0d groups skipped and %0d aborted, the 9 of epochs %0d to %0d and none expected",
+                       skipped_groups - skipped_before, aborted_groups, base + 6, base + 8));
+    end
+    allow_skip = 1'b0;
+    take_snapshot("after four AMs missing");
+    expect_groups_in_traffic("after four AMs missing");
+    check_status_up(4'hF, "after four AMs missing");
+    expect_counter(SNAP_ALIGN_ERRORS, 3, "ALIGN_ERRORS", "after four AMs missing (epochs base + 6 to 8 unreadable)");
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", "after four AMs missing");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "after four AMs missing");
+    expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", "after four AMs missing");
+    stop_and_drain("four AMs missing");
+    check_counters("after four AMs missing");
 endtask
 
 // Uncorrectable groups and an abort by a lane stopping mid-group
