@@ -234,7 +234,9 @@ locked physical lane, two active lanes carry the same logical number, or fewer t
 two lanes are active, the epoch is not read, nothing of it reaches the decoders, and
 ``ALIGN_ERRORS`` counts one. A locked lane whose number is not in the mask carries
 no data of the epoch, so it may share its number with an active lane (a retired
-lane, say) without harm. The link is up while epochs are read. Epochs that a lane
+lane, say) without harm. A locked lane whose own field decodes to a mask without its
+lane number writes no data of that epoch, so the epoch is likewise not read when the
+map makes that lane active. The link is up while epochs are read. Epochs that a lane
 delivered in full before it lost lock are still read.
 
 Deskew and lost alignment
