@@ -345,6 +345,7 @@ always @(posedge clock) begin
                             writes <= 1'b0;
                             am_taken <= 1'b0;
                             lock_loss <= 1'b1;
+                            loss_complete <= 1'b1;
                         end else begin
                             miss_count <= miss_count + 2'd1;
                         end

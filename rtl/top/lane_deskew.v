@@ -65,10 +65,13 @@ wire [63:0] ram_low_data;
 wire [63:0] ram_high_data;
 
 // Slot allocation
-// A lane that loses lock after writing its whole epoch keeps its beats while
-// the read takes them, so the epoch is still delivered.
+// A lane that loses lock keeps the beats of the epochs it wrote in full while
+// the read takes them, so those epochs are still delivered. They are the whole
+// queue when the loss falls at the AM position, and otherwise the beats ahead
+// of the newest epoch marker.
 reg  draining;
-assign holding = ~locked & (draining | loss_complete);
+reg  earlier_held;
+assign holding = ~locked & (draining | loss_complete | earlier_held);
 wire flush = ~locked & ~holding;
 wire pop_now = pop;
 wire slot_free = (allocated != 3'd4) | pop_now;
@@ -79,6 +82,7 @@ wire ram_room = (ram_count != 7'd64) | issue;
 wire ram_write = ~flush & write_valid & ~bypass & ram_room;
 wire lost_beat = ~flush & write_valid & ~bypass & ~ram_room;
 wire [6:0] occupancy_next = occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now};
+wire       marker_write = (ram_write | bypass) & write_marker;
 wire       refill_blank = ram_high_data[17];
 wire       pop_loaded = pop_now & ~slot_blank[head];
 wire [6:0] loaded_next = loaded + {6'd0, (ram_write | bypass) & ~write_blank} - {6'd0, pop_loaded};
@@ -157,6 +161,28 @@ always @(posedge clock) begin
     end
 end
 
+// Beats queued ahead of the newest epoch marker
+reg  [6:0] earlier;
+reg  [6:0] earlier_next;
+
+always @(*) begin
+    if (marker_write) begin
+        earlier_next = occupancy - {6'd0, pop_now};
+    end else if (pop_now & (earlier != 7'd0)) begin
+        earlier_next = earlier - 7'd1;
+    end else begin
+        earlier_next = earlier;
+    end
+end
+
+always @(posedge clock) begin
+    if (reset | flush) begin
+        earlier <= 7'd0;
+    end else begin
+        earlier <= earlier_next;
+    end
+end
+
 // A beat lost all the same ends the lane's own lock.
 always @(posedge clock) begin
     if (reset) begin
@@ -164,7 +190,9 @@ always @(posedge clock) begin
         overflow_seen <= 1'b0;
         occupied <= 1'b0;
         draining <= 1'b0;
+        earlier_held <= 1'b0;
     end else begin
+        earlier_held <= locked & (earlier_next != 7'd0);
         draining <= holding & participant & (occupancy_next != 7'd0);
         overflow <= lost_beat & ~overflow_seen;
         overflow_seen <= ~flush & (overflow_seen | lost_beat);
