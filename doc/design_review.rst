@@ -248,3 +248,32 @@ the lane-map switch") found four more faults in the lane rules.
        candidate at the next AM position returns to search at once.
      - Bench runs ``line_rate`` (scenario S4) and ``retire`` (scenario S5); message
        model.
+
+Testbench
+---------
+
+A scenario written from doc/interface.rst ("Combined map", "Deskew and lost
+alignment") found a fault in the lane logic itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - high
+     - A lane kept its deskew buffer on a lock loss only when the watchdog or a skew
+       loss fell exactly at the AM position. A lane 60 beats ahead that lost its
+       signal two beats into an epoch, or a lane at its fourth missing AM, flushed
+       an epoch it had sent in full while that epoch was being read. The open group
+       was aborted and the rest of the epoch lost.
+     - The buffer counts the beats queued ahead of the newest epoch marker and
+       keeps them at a loss, and a loss by missing AMs keeps the whole queue like
+       the other losses at the AM position. The read takes the kept beats, and the
+       rest is flushed when the next epoch's read starts without the lane.
+     - Bench run ``skew`` (lane 0 dark, lane 1 with four missing AMs); model tests
+       of both cases.
