@@ -195,12 +195,16 @@ Each physical lane has its own lock state machine.
      - any beat at the expected position
      - taken as the AM; four AMs in a row that are not candidates return the lane
        to search
-   * - locked
+   * - verify or locked
      - ``lane_valid[p]`` low for 16 cycles in a row
      - search (signal loss)
    * - locked
      - deskew overflow (skew above 64 beats)
      - search
+
+The signal-loss watchdog runs in verify as well as in locked, because a lane
+without signal cannot finish verifying. Only locked lanes that return to search
+count in ``LOCK_LOSSES``.
 
 A locked lane keeps the lane number that it locked with. While locked, the expected
 spacing after each AM comes from the port's combined map of that epoch (below), and
@@ -226,12 +230,14 @@ counts one and the epoch is not read, because its width and so its length are no
 known. At the next AM position, a locked lane whose beat is not an AM candidate then
 returns to search at once. A physical lane is active in the epoch when it is locked,
 counted in the map and the mask has its lane number. When a lane in the mask has no
-locked physical lane, two locked lanes carry the same logical number, or fewer than
+locked physical lane, two active lanes carry the same logical number, or fewer than
 two lanes are active, the epoch is not read, nothing of it reaches the decoders, and
-``ALIGN_ERRORS`` counts one. A locked lane whose own field decodes to a mask without
-its lane number writes no data of that epoch, so the epoch is likewise not read when
-the map makes that lane active. The link is up while epochs are read. Epochs that a
-lane delivered in full before it lost lock are still read.
+``ALIGN_ERRORS`` counts one. A locked lane whose number is not in the mask carries
+no data of the epoch, so it may share its number with an active lane (a retired
+lane, say) without harm. A locked lane whose own field decodes to a mask without its
+lane number writes no data of that epoch, so the epoch is likewise not read when the
+map makes that lane active. The link is up while epochs are read. Epochs that a lane
+delivered in full before it lost lock are still read.
 
 Deskew and lost alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,6 +268,11 @@ When an active lane loses lock in the middle of an epoch, the read stops. The co
 group that was open is completed with zero symbols marked as aborted, and comes out
 with ``flit_uncorrectable`` on its last flit. Reading resumes at the next epoch whose
 map can be read. Groups of the epoch that had not started are not delivered.
+
+Only the beats of the epoch that a lane was writing are lost with its lock. For
+example, a lane 60 beats ahead of the others that loses its signal a few beats into
+epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1``
+then has no locked lane for that lane's number and is not read.
 
 Flit output
 ~~~~~~~~~~~
