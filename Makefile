@@ -229,17 +229,21 @@ test: ci
 # Whole sign-off, outside CI
 # Both levels to GDS, the sign-off command on the partition and then the top
 # (one whole run at a time), and the project's own checks on the results.
+# SIGNOFF_RECORD=--record writes the figures of each level into runs/signoff.csv.
+SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
 	slack-check
 
 .PHONY: signoff signoff-decoder signoff-top
 signoff-decoder: gds
-	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder
+	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder \
+		$(SIGNOFF_RECORD)
 
 # The bump feed points follow the routed grid, so they are written afresh.
 signoff-top: gds
 	$(PYTHON) scripts/bump_sources.py $(TOP_LAYOUT)/final/final.def signoff/cinclodes_fec.bumps.toml
-	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec
+	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec \
+		$(SIGNOFF_RECORD)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
