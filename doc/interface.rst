@@ -360,8 +360,8 @@ entered, byte for byte, in order.
    * - 1
      - done
    * - 2
-     - refused: the core domain is in reset, or a snapshot or clear was cut by a
-       core reset
+     - refused: the core domain is in reset, a counter is read while a snapshot is
+       busy, or a snapshot or clear was cut by a core reset
    * - 3
      - no such register, or a write to a read-only register; nothing changes
 

@@ -40,6 +40,40 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
 reason = "both resets are asserted asynchronously at the pins and released through their reset synchronizers"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_second"]
+reason = "the released core reset enters the ring domain only through its own two-stage synchronizer, so a core reset can end a pending snapshot or clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.clear_ack", "u_ring.clear_request", "u_ring.config_ack", "u_ring.config_request", "u_ring.snapshot_ack", "u_ring.snapshot_request"]
+reason = "request and acknowledge toggles of the configuration, snapshot and clear handshakes between the ring and core domains, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_word"]
+to = ["u_ring.frame_read_word"]
+reason = "snapshot words are written in the core domain before the snapshot acknowledge toggles, and read by the ring only after that toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.clear_hold"]
+to = ["u_ring.clear_counters", "u_ring.clear_degrade_lanes"]
+reason = "the clear bits are held in the ring domain from the request toggle until its acknowledge, and loaded by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold"]
+to = ["u_ring.am_multiplier", "u_ring.health_threshold", "u_ring.health_window"]
+reason = "the configuration is held in the ring domain from the request toggle until its acknowledge, and loaded by the core on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_decoder*.scan_in*"]
+reason = "scan data inputs run straight to the partitions' chain heads, whose scan inputs are selected only while scan_en is 1, which func and mbist hold at 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

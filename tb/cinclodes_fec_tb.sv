@@ -2856,6 +2856,7 @@ task automatic writes_while_busy();
     int w1;
     int w2;
     int r1;
+    int r2;
     int c1;
     int c2;
     int status;
@@ -2869,13 +2870,18 @@ task automatic writes_while_busy();
     w1 = frame_push(OP_WRITE, 0, REG_SNAPSHOT, 1);
     w2 = frame_push(OP_WRITE, 0, REG_SNAPSHOT, 1);
     r1 = frame_push(OP_READ, 0, REG_SNAPSHOT, '0);
-    frame_wait(r1);
+    r2 = frame_push(OP_READ, 0, REG_LOCK_LOSSES, '0);
+    frame_wait(r2);
     if (frame_status[w1 % FRAME_SLOTS] != 1 || frame_status[w2 % FRAME_SLOTS] != 1) begin
         fail($sformatf("SNAPSHOT writes back to back: status %0d and %0d, expected 1 and 1",
                        frame_status[w1 % FRAME_SLOTS], frame_status[w2 % FRAME_SLOTS]));
     end
     if (frame_data[r1 % FRAME_SLOTS][0] !== 1'b1) begin
         fail($sformatf("bench: SNAPSHOT %h not busy after the second write", frame_data[r1 % FRAME_SLOTS]));
+    end
+    if (frame_status[r2 % FRAME_SLOTS] != 2 || frame_data[r2 % FRAME_SLOTS] != 32'd0) begin
+        fail($sformatf("counter read while a snapshot is busy: status %0d data %h, expected 2 and 0",
+                       frame_status[r2 % FRAME_SLOTS], frame_data[r2 % FRAME_SLOTS]));
     end
     done = 1'b0;
     for (int poll = 0; poll < 40 && !done; poll++) begin

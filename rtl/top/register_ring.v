@@ -168,7 +168,7 @@ always @(*) begin
         decode_status = STATUS_IDLE;
     end else if (frame_op == OP_READ) begin
         if (counter_address) begin
-            decode_status = core_in_reset ? STATUS_REFUSED : STATUS_DONE;
+            decode_status = (core_in_reset | snapshot_busy) ? STATUS_REFUSED : STATUS_DONE;
         end else if (local_address) begin
             decode_status = STATUS_DONE;
         end else begin
@@ -190,7 +190,8 @@ always @(*) begin
         ADDRESS_WINDOW: decode_word = {16'd0, window_ring};
         ADDRESS_THRESHOLD: decode_word = {16'd0, threshold_ring};
         ADDRESS_SNAPSHOT: decode_word = {29'd0, snapshot_error, snapshot_done, snapshot_busy};
-        default: decode_word = (address[3:0] <= 4'd10) ? snapshot_word[address[3:0]] : 32'd0;
+        // Snapshot words change only while busy, so the read mux is closed then.
+        default: decode_word = ((address[3:0] <= 4'd10) & ~snapshot_busy) ? snapshot_word[address[3:0]] : 32'd0;
     endcase
 end
 
@@ -409,7 +410,9 @@ always @(posedge core_clock) begin
         end
         clear_ack <= clear_seen;
         clear_degrade_valid <= clear_now;
-        clear_degrade_lanes <= clear_hold[4:1];
+        if (clear_request_core != clear_seen) begin
+            clear_degrade_lanes <= clear_hold[4:1];
+        end
         if (config_request_core != config_seen) begin
             am_multiplier <= config_hold[39:32];
             health_window <= config_hold[31:16];
