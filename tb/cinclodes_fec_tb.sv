@@ -2220,6 +2220,17 @@ task automatic run_retire();
     end
 endtask
 
+// Lane 3 has locked at its AM of the given epoch, after the map of that epoch
+// was decided, and is dropped only at the next epoch start
+task automatic late_lock_check(int epoch, int drops, string what);
+    wait_for_lane_beat(3, epoch, 20, 5 * 300, what);
+    take_snapshot(what);
+    expect_groups_in_traffic(what);
+    check_status(4'hF, 1'b1, 4'b0111, what);
+    expect_counter(SNAP_ALIGN_ERRORS, drops, "ALIGN_ERRORS", what);
+    expect_counter(SNAP_LOCK_LOSSES, drops, "LOCK_LOSSES", what);
+endtask
+
 // Skew of 64 beats with opposite gap phases, then 65, then a lane that falls
 // silent behind the others, one held beyond the skew limit, and lanes that
 // lose lock after sending an epoch that is still being read
@@ -2345,6 +2356,30 @@ task automatic run_skew();
     check_counters("after lane 3 70 beats behind");
     if (skipped_groups != skipped_before || aborted_groups != 0) begin
         fail($sformatf("lane 3 70 beats behind: %0d groups lost, %0d aborted",
+                       skipped_groups - skipped_before, aborted_groups));
+    end
+
+    // Lane 3 80 beats behind has its third AM more than 72 beats away when
+    // lanes 0 to 2 take theirs, so the map is decided without waiting for it
+    // and lane 3 locks after the decision. It writes nothing of that epoch,
+    // joins the next one and is dropped there when lane 0 writes its beat 65.
+    // This repeats every third epoch.
+    lanes_off();
+    reset_core(core_reset_length());
+    base = epoch_count;
+    start_lanes(0, 0, 0, 80);
+    late_lock_check(base + 2, 0, "lane 3 locked late");
+    late_lock_check(base + 5, 1, "lane 3 locked late again");
+    wait_for_group_of(base + 6, 2, 4 * 300, "lane 3 80 beats behind");
+    take_snapshot("lane 3 80 beats behind");
+    expect_groups_in_traffic("lane 3 80 beats behind");
+    expect_counter(SNAP_ALIGN_ERRORS, 2, "ALIGN_ERRORS", "lane 3 80 beats behind (dropped at epochs 3 and 6)");
+    expect_counter(SNAP_LOCK_LOSSES, 2, "LOCK_LOSSES", "lane 3 80 beats behind");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "lane 3 80 beats behind");
+    stop_and_drain("lane 3 80 beats behind");
+    check_counters("after lane 3 80 beats behind");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("lane 3 80 beats behind: %0d groups lost, %0d aborted",
                        skipped_groups - skipped_before, aborted_groups));
     end
 
