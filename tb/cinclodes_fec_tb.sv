@@ -2499,6 +2499,12 @@ task automatic run_uncorrectable();
         group_plans.push_back(plan(KIND_COUNT + errors, KIND_COUNT + errors + 1, KIND_COUNT + errors + 2,
                                    KIND_COUNT + (errors + 3 > 15 ? 13 : errors + 3)));
     end
+
+    // and every degree in every decoder
+    for (int row = 0; row < 15; row++) begin
+        group_plans.push_back(plan(KIND_COUNT + 1 + row, KIND_COUNT + 1 + (row + 4) % 15,
+                                   KIND_COUNT + 1 + (row + 8) % 15, KIND_COUNT + 1 + (row + 12) % 15));
+    end
     while (group_plans.size() > 0) begin
         @(posedge core_clk);
     end
@@ -2559,6 +2565,44 @@ task automatic run_uncorrectable();
     expect_counter(SNAP_MAP_ERRORS, map_before, "MAP_ERRORS", "after the abort");
     // the dark lane once, then all four at the end
     expect_counter(SNAP_LOCK_LOSSES, lock_before + 5, "LOCK_LOSSES", "after the abort");
+
+    // At two lanes every lane stops 110 beats into group 1 of an epoch and
+    // loses lock at the same time. The decoders have sent the group before
+    // and are idle, no lane is locked, and the open group is still completed
+    // with the abort fill.
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    next_mask = 4'b0101;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 3000, "link up before every lane stops");
+    stop_epoch = epoch_count + 1;
+    for (int p = 0; p < 4; p++) begin
+        lane_stop_epoch[p] = stop_epoch;
+        lane_stop_beat[p] = 247;
+        lane_stop_state[p] = LANE_OFF;
+    end
+    abort_epoch = stop_epoch;
+    abort_index = 1;
+    abort_limit = (2 * 246 - GROUP_CHUNKS) * 8;
+    deadline = cycle + 6 * 205;
+    while (aborted_groups == 0 && cycle < deadline) begin
+        @(posedge core_clk);
+    end
+    if (aborted_groups != 1 || last_epoch_delivered != stop_epoch || last_index_delivered != 1) begin
+        fail($sformatf("every lane stopped: %0d aborted groups, the last group delivered is epoch %0d index %0d",
+                       aborted_groups, last_epoch_delivered, last_index_delivered));
+    end
+    wait_cycles(200);
+    check_counters("after every lane stopped");
+    check_status(4'b0000, 1'b0, -1, "after every lane stopped");
+    expect_counter(SNAP_LOCK_LOSSES, 4, "LOCK_LOSSES", "after every lane stopped");
+
+    // the decoders take the next groups intact
+    next_mask = 4'hF;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 3, 1400 + 3 * 70, "link up after every lane stopped");
+    stop_and_drain("after every lane stopped");
+    check_counters("traffic after every lane stopped");
 endtask
 
 // MBIST with and without a stuck bit
