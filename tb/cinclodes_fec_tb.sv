@@ -2929,6 +2929,41 @@ task automatic clears_during_traffic();
     end
 endtask
 
+// A window of 0 stops degrade requests, although every group has
+// corrections above a threshold of 0
+task automatic window_off();
+    expect_write(REG_HEALTH_WINDOW, 0, 1, "health window 0");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    expect_write(REG_CLEAR, 32'hF0, 1, "degrade clear");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    if (degrade_req !== 4'b0) begin
+        fail($sformatf("degrade_req %b 200 ns after CLEAR with a window of 0", degrade_req));
+    end
+    degrade_allowed = 0;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 1400, "link up with a window of 0");
+    wait_for_groups(delivered + 4, 4 * 70 + 100, "traffic with a window of 0");
+    stop_and_drain("window of 0");
+    take_snapshot("window of 0");
+    if (snap[SNAP_STATUS][27:24] != 4'b0 || snap[SNAP_LANE] == 0) begin
+        fail($sformatf("window of 0: STATUS %h, LANE_CORRECTIONS0 %0d, corrections without degrade requests expected",
+                       snap[SNAP_STATUS], snap[SNAP_LANE]));
+    end
+
+    // The window counts stayed at zero while the window was 0. Four groups
+    // charge about 60 corrections to each lane, well under the threshold.
+    expect_write(REG_HEALTH_WINDOW, 4, 1, "health window 4");
+    expect_write(REG_HEALTH_THRESHOLD, 100, 1, "health threshold 100");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 1400, "link up with a window of 4");
+    wait_for_groups(delivered + 9, 9 * 70 + 100, "traffic with a window of 4");
+    stop_and_drain("window of 4");
+    if (degrade_req !== 4'b0) begin
+        fail($sformatf("window of 4 after a window of 0: degrade_req %b", degrade_req));
+    end
+endtask
+
 // SNAPSHOT and CLEAR written again while busy, with a slow core clock so
 // that the first transfer is still under way
 task automatic writes_while_busy();
@@ -3071,6 +3106,7 @@ task automatic run_ring();
     degrade_clear_against_set();
     clears_during_traffic();
     writes_while_busy();
+    window_off();
 endtask
 
 // ---------------------------------------------------------------------------
