@@ -1580,6 +1580,22 @@ task automatic expect_write(int address, bit [31:0] value, int wanted, string wh
     end
 endtask
 
+// The snapshot words without a snapshot since the last core reset
+task automatic snapshot_words_clear(string what);
+    int ids [SNAP_WORDS];
+
+    for (int i = 0; i < SNAP_WORDS; i++) begin
+        ids[i] = frame_push(OP_READ, 0, REG_STATUS + i, 32'(test_random(32'h7FFF_FFFF)));
+    end
+    frame_wait(ids[SNAP_WORDS - 1]);
+    for (int i = 0; i < SNAP_WORDS; i++) begin
+        if (frame_status[ids[i] % FRAME_SLOTS] != 1 || frame_data[ids[i] % FRAME_SLOTS] != 32'h0) begin
+            fail($sformatf("%s: read of 0x%02h has status %0d value %h, 0 expected", what, REG_STATUS + i,
+                           frame_status[ids[i] % FRAME_SLOTS], frame_data[ids[i] % FRAME_SLOTS]));
+        end
+    end
+endtask
+
 // Snapshot and counters; a snapshot in traffic holds the counts of one
 // cycle between its write and its done poll
 bit [31:0] snap [SNAP_WORDS];
@@ -3041,6 +3057,7 @@ task automatic run_ring();
     expect_read(REG_HEALTH_WINDOW, 32'h400, "reset value");
     expect_read(REG_HEALTH_THRESHOLD, 32'h100, "reset value");
     expect_read(REG_SNAPSHOT, 32'h0, "reset value");
+    snapshot_words_clear("reset value");
 
     // ops 0 and 3 do nothing
     id = frame_push(OP_NONE, 0, REG_HEALTH_WINDOW, 32'h0000_0123, 3);
@@ -3290,9 +3307,15 @@ task automatic run_resets();
     wait_for_groups(delivered + 1, 6 * 410, "link up with M = 2");
     wait_for_groups(delivered + 3, 3 * 70 + 100, "traffic with M = 2");
 
-    // core reset alone in mid-traffic: M = 2 is kept
+    // core reset alone in mid-traffic: M = 2 is kept, and the snapshot
+    // taken before it reads as zero
+    take_snapshot("before a core reset in traffic");
+    if (snap[SNAP_GROUPS] == 0 || snap[SNAP_STATUS] == 0) begin
+        fail("bench: the snapshot before the core reset holds no traffic");
+    end
     wait_cycles(test_random(68));
     reset_core(core_reset_length());
+    snapshot_words_clear("after a core reset in traffic");
     wait_for_groups(delivered + 1, 7 * 410, "link up after a core reset with M = 2");
     wait_for_groups(delivered + 3, 3 * 70 + 100, "traffic after a core reset");
     stop_and_drain("after a core reset");
