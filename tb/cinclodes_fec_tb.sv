@@ -1580,6 +1580,22 @@ task automatic expect_write(int address, bit [31:0] value, int wanted, string wh
     end
 endtask
 
+// The snapshot words without a snapshot since the last core reset
+task automatic snapshot_words_clear(string what);
+    int ids [SNAP_WORDS];
+
+    for (int i = 0; i < SNAP_WORDS; i++) begin
+        ids[i] = frame_push(OP_READ, 0, REG_STATUS + i, 32'(test_random(32'h7FFF_FFFF)));
+    end
+    frame_wait(ids[SNAP_WORDS - 1]);
+    for (int i = 0; i < SNAP_WORDS; i++) begin
+        if (frame_status[ids[i] % FRAME_SLOTS] != 1 || frame_data[ids[i] % FRAME_SLOTS] != 32'h0) begin
+            fail($sformatf("%s: read of 0x%02h has status %0d value %h, 0 expected", what, REG_STATUS + i,
+                           frame_status[ids[i] % FRAME_SLOTS], frame_data[ids[i] % FRAME_SLOTS]));
+        end
+    end
+endtask
+
 // Snapshot and counters; a snapshot in traffic holds the counts of one
 // cycle between its write and its done poll
 bit [31:0] snap [SNAP_WORDS];
@@ -2220,6 +2236,17 @@ task automatic run_retire();
     end
 endtask
 
+// Lane 3 has locked at its AM of the given epoch, after the map of that epoch
+// was decided, and is dropped only at the next epoch start
+task automatic late_lock_check(int epoch, int drops, string what);
+    wait_for_lane_beat(3, epoch, 20, 5 * 300, what);
+    take_snapshot(what);
+    expect_groups_in_traffic(what);
+    check_status(4'hF, 1'b1, 4'b0111, what);
+    expect_counter(SNAP_ALIGN_ERRORS, drops, "ALIGN_ERRORS", what);
+    expect_counter(SNAP_LOCK_LOSSES, drops, "LOCK_LOSSES", what);
+endtask
+
 // Skew of 64 beats with opposite gap phases, then 65, then a lane that falls
 // silent behind the others, one held beyond the skew limit, and lanes that
 // lose lock after sending an epoch that is still being read
@@ -2348,6 +2375,30 @@ task automatic run_skew();
                        skipped_groups - skipped_before, aborted_groups));
     end
 
+    // Lane 3 80 beats behind has its third AM more than 72 beats away when
+    // lanes 0 to 2 take theirs, so the map is decided without waiting for it
+    // and lane 3 locks after the decision. It writes nothing of that epoch,
+    // joins the next one and is dropped there when lane 0 writes its beat 65.
+    // This repeats every third epoch.
+    lanes_off();
+    reset_core(core_reset_length());
+    base = epoch_count;
+    start_lanes(0, 0, 0, 80);
+    late_lock_check(base + 2, 0, "lane 3 locked late");
+    late_lock_check(base + 5, 1, "lane 3 locked late again");
+    wait_for_group_of(base + 6, 2, 4 * 300, "lane 3 80 beats behind");
+    take_snapshot("lane 3 80 beats behind");
+    expect_groups_in_traffic("lane 3 80 beats behind");
+    expect_counter(SNAP_ALIGN_ERRORS, 2, "ALIGN_ERRORS", "lane 3 80 beats behind (dropped at epochs 3 and 6)");
+    expect_counter(SNAP_LOCK_LOSSES, 2, "LOCK_LOSSES", "lane 3 80 beats behind");
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", "lane 3 80 beats behind");
+    stop_and_drain("lane 3 80 beats behind");
+    check_counters("after lane 3 80 beats behind");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("lane 3 80 beats behind: %0d groups lost, %0d aborted",
+                       skipped_groups - skipped_before, aborted_groups));
+    end
+
     // Four lanes. Lane 0, 60 beats ahead, loses its signal for 20 cycles two
     // data beats into epoch base + 4, while the others still send epoch
     // base + 3. That epoch, which lane 0 sent in full, is read intact from its
@@ -2464,6 +2515,12 @@ task automatic run_uncorrectable();
         group_plans.push_back(plan(KIND_COUNT + errors, KIND_COUNT + errors + 1, KIND_COUNT + errors + 2,
                                    KIND_COUNT + (errors + 3 > 15 ? 13 : errors + 3)));
     end
+
+    // and every degree in every decoder
+    for (int row = 0; row < 15; row++) begin
+        group_plans.push_back(plan(KIND_COUNT + 1 + row, KIND_COUNT + 1 + (row + 4) % 15,
+                                   KIND_COUNT + 1 + (row + 8) % 15, KIND_COUNT + 1 + (row + 12) % 15));
+    end
     while (group_plans.size() > 0) begin
         @(posedge core_clk);
     end
@@ -2524,6 +2581,44 @@ task automatic run_uncorrectable();
     expect_counter(SNAP_MAP_ERRORS, map_before, "MAP_ERRORS", "after the abort");
     // the dark lane once, then all four at the end
     expect_counter(SNAP_LOCK_LOSSES, lock_before + 5, "LOCK_LOSSES", "after the abort");
+
+    // At two lanes every lane stops 110 beats into group 1 of an epoch and
+    // loses lock at the same time. The decoders have sent the group before
+    // and are idle, no lane is locked, and the open group is still completed
+    // with the abort fill.
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    next_mask = 4'b0101;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 3000, "link up before every lane stops");
+    stop_epoch = epoch_count + 1;
+    for (int p = 0; p < 4; p++) begin
+        lane_stop_epoch[p] = stop_epoch;
+        lane_stop_beat[p] = 247;
+        lane_stop_state[p] = LANE_OFF;
+    end
+    abort_epoch = stop_epoch;
+    abort_index = 1;
+    abort_limit = (2 * 246 - GROUP_CHUNKS) * 8;
+    deadline = cycle + 6 * 205;
+    while (aborted_groups == 0 && cycle < deadline) begin
+        @(posedge core_clk);
+    end
+    if (aborted_groups != 1 || last_epoch_delivered != stop_epoch || last_index_delivered != 1) begin
+        fail($sformatf("every lane stopped: %0d aborted groups, the last group delivered is epoch %0d index %0d",
+                       aborted_groups, last_epoch_delivered, last_index_delivered));
+    end
+    wait_cycles(200);
+    check_counters("after every lane stopped");
+    check_status(4'b0000, 1'b0, -1, "after every lane stopped");
+    expect_counter(SNAP_LOCK_LOSSES, 4, "LOCK_LOSSES", "after every lane stopped");
+
+    // the decoders take the next groups intact
+    next_mask = 4'hF;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 3, 1400 + 3 * 70, "link up after every lane stopped");
+    stop_and_drain("after every lane stopped");
+    check_counters("traffic after every lane stopped");
 endtask
 
 // MBIST with and without a stuck bit
@@ -2850,6 +2945,41 @@ task automatic clears_during_traffic();
     end
 endtask
 
+// A window of 0 stops degrade requests, although every group has
+// corrections above a threshold of 0
+task automatic window_off();
+    expect_write(REG_HEALTH_WINDOW, 0, 1, "health window 0");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    expect_write(REG_CLEAR, 32'hF0, 1, "degrade clear");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    if (degrade_req !== 4'b0) begin
+        fail($sformatf("degrade_req %b 200 ns after CLEAR with a window of 0", degrade_req));
+    end
+    degrade_allowed = 0;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 1400, "link up with a window of 0");
+    wait_for_groups(delivered + 4, 4 * 70 + 100, "traffic with a window of 0");
+    stop_and_drain("window of 0");
+    take_snapshot("window of 0");
+    if (snap[SNAP_STATUS][27:24] != 4'b0 || snap[SNAP_LANE] == 0) begin
+        fail($sformatf("window of 0: STATUS %h, LANE_CORRECTIONS0 %0d, corrections without degrade requests expected",
+                       snap[SNAP_STATUS], snap[SNAP_LANE]));
+    end
+
+    // The window counts stayed at zero while the window was 0. Four groups
+    // charge about 60 corrections to each lane, well under the threshold.
+    expect_write(REG_HEALTH_WINDOW, 4, 1, "health window 4");
+    expect_write(REG_HEALTH_THRESHOLD, 100, 1, "health threshold 100");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 1400, "link up with a window of 4");
+    wait_for_groups(delivered + 9, 9 * 70 + 100, "traffic with a window of 4");
+    stop_and_drain("window of 4");
+    if (degrade_req !== 4'b0) begin
+        fail($sformatf("window of 4 after a window of 0: degrade_req %b", degrade_req));
+    end
+endtask
+
 // SNAPSHOT and CLEAR written again while busy, with a slow core clock so
 // that the first transfer is still under way
 task automatic writes_while_busy();
@@ -2933,6 +3063,7 @@ task automatic run_ring();
     expect_read(REG_HEALTH_WINDOW, 32'h400, "reset value");
     expect_read(REG_HEALTH_THRESHOLD, 32'h100, "reset value");
     expect_read(REG_SNAPSHOT, 32'h0, "reset value");
+    snapshot_words_clear("reset value");
 
     // ops 0 and 3 do nothing
     id = frame_push(OP_NONE, 0, REG_HEALTH_WINDOW, 32'h0000_0123, 3);
@@ -2998,6 +3129,7 @@ task automatic run_ring();
     degrade_clear_against_set();
     clears_during_traffic();
     writes_while_busy();
+    window_off();
 endtask
 
 // ---------------------------------------------------------------------------
@@ -3181,9 +3313,15 @@ task automatic run_resets();
     wait_for_groups(delivered + 1, 6 * 410, "link up with M = 2");
     wait_for_groups(delivered + 3, 3 * 70 + 100, "traffic with M = 2");
 
-    // core reset alone in mid-traffic: M = 2 is kept
+    // core reset alone in mid-traffic: M = 2 is kept, and the snapshot
+    // taken before it reads as zero
+    take_snapshot("before a core reset in traffic");
+    if (snap[SNAP_GROUPS] == 0 || snap[SNAP_STATUS] == 0) begin
+        fail("bench: the snapshot before the core reset holds no traffic");
+    end
     wait_cycles(test_random(68));
     reset_core(core_reset_length());
+    snapshot_words_clear("after a core reset in traffic");
     wait_for_groups(delivered + 1, 7 * 410, "link up after a core reset with M = 2");
     wait_for_groups(delivered + 3, 3 * 70 + 100, "traffic after a core reset");
     stop_and_drain("after a core reset");
