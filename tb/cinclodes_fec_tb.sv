@@ -2078,6 +2078,7 @@ task automatic run_line_rate();
     stop_and_drain("line rate");
     check_counters("after line-rate traffic");
     expect_counter(SNAP_MAP_ERRORS, 5, "MAP_ERRORS", "after line-rate traffic");
+    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "after line-rate traffic (a kept epoch is no alignment error)");
     expect_counter(SNAP_LOCK_LOSSES, 8, "LOCK_LOSSES", "after line-rate traffic (four at beat 205, four at the end)");
     if (skipped_groups != 9) begin
         fail($sformatf("%0d groups skipped, 9 expected", skipped_groups));
