@@ -392,6 +392,14 @@ standard-cell area at 63% utilization:
 The strip is set by the keep-out, not by area: the top's own cells (about 4,600 um2
 placed) and the eight deskew macros (1,870 um2) fill about a quarter of it.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``3f78096``. The frozen outline is the one above: a
+partition die of 95.472 x 122.040 um (11,651 um2) and a top die of
+430.704 x 179.820 um (77,449 um2), with the four partitions inside it. From here on
+an RTL change needs a reason from a report, a review or a failing test.
+
 The keep-out for the port's thermal and voltage monitor is a 30 x 30 um box whose
 lower edge lies 8 um above the south edge and whose centre lies at 60% of the die
 width from the west edge (x 243.4 to 273.4 um, y 8 to 38 um on the present die).
