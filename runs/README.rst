@@ -103,3 +103,21 @@ Runs
      - 0
      - 0
      - 5,237
+   * - signoff_2
+     - ``fec_decoder``
+     - sign-off, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - signoff_2
+     - ``cinclodes_fec``
+     - sign-off, SIGNOFF PASS
+     - +41.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,353

@@ -129,3 +129,9 @@ boundary setup +156.9 ps and hold +25.2 ps, and the partitions' port registers w
 3 ps of the top's in clock latency. The gate-level checks passed: scan shift through
 all 21 chains (19,592 flops), reset from X with no unknown control output, and memory
 BIST on all 16 macros, with the faulty-macro runs flagging as they must.
+
+The power ratios were not measured. The power tool's VCD reader stopped with
+``Error: power_report.tcl, 64 stoll`` on the workload window, whose trace now holds
+the bench's 64-bit ``degrade_rise`` and ``degrade_fall`` stamps at all ones. The
+figures of runs/power_ratios_2.rst stand as the latest, on the RTL before the deskew
+and ring changes, and the item is open in signoff/pending.
