@@ -2,6 +2,11 @@
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 GATESYN ?= gatesyn
+
+# Netlist simulation for the power ratios
+# Verilator's trace of the whole bench stopped the power tool's VCD reader
+# ("stoll"), so the simulator's own Verilator-compatible build makes it.
+VERILATE ?= poppy verilate
 SYNTH_THREADS ?= 8
 
 # Synthesis of one level
