@@ -40,7 +40,10 @@ int main(int argc, char** argv) {
         }
         from = static_cast<uint64_t>(std::llround(std::atof(from_text.c_str()) * ticks_per_ns));
         to = static_cast<uint64_t>(std::llround(std::atof(to_text.c_str()) * ticks_per_ns));
+        // Only the design is traced: the power tool reads no other scope, and
+        // the bench's own 64-bit stamps stop its VCD reader.
         vcd = std::make_unique<VerilatedVcdC>();
+        vcd->dumpvars(99, "cinclodes_fec_tb.cinclodes_fec_tb.dut");
         bench->trace(vcd.get(), 99);
     }
     bool opened = false;
