@@ -121,3 +121,21 @@ Runs
      - 0
      - 0
      - 5,353
+   * - power_ratios_3
+     - ``fec_decoder``
+     - final (GDS), power ratios
+     - +17.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,711
+   * - power_ratios_3
+     - ``cinclodes_fec``
+     - final (GDS), power ratios
+     - +32.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,353
