@@ -9,6 +9,7 @@ include tools/equiv.mk
 include flow/gate.mk
 include flow/timing.mk
 include flow/power.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
