@@ -121,3 +121,21 @@ Runs
      - 0
      - 0
      - 5,353
+   * - handoff_1
+     - ``fec_decoder``
+     - hand-off views
+     - +12.0
+     - 0
+     - +9.4
+     - not recorded
+     - 0
+     - 6,711
+   * - handoff_1
+     - ``cinclodes_fec``
+     - hand-off views
+     - +32.4
+     - 0
+     - +7.7
+     - not recorded
+     - 0
+     - 5,353
