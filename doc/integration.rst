@@ -136,7 +136,7 @@ supply. The partitions themselves route on M1 to M6 and the top's signals on M1 
 so M8 and M9 carry power alone.
 
 The limit is 3% static drop per rail at 1.25 times full-load power, that is 2.4% at
-full load, shared as 0.4% inside a partition and 2.0% at the top. Measured at full
+full load, split as 0.4% inside a partition and 2.0% at the top. Measured at full
 load (*signoff_2*), the top's share was 1.718% on ``VDD`` and 1.642% on ``VSS``, and a
 partition's 0.263% and 0.269%. These figures assume the bump pattern above; another
 pattern needs a new analysis.

@@ -203,7 +203,7 @@ def timing_summary(folder, levels):
 
 
 def replace_file(path, text):
-    """Writes a new file in place of the old, which may be a link shared with another folder."""
+    """Writes a new file in place of the old, which may be a hard link into another folder."""
     with open(path + ".new", "w") as output:
         output.write(text)
     os.replace(path + ".new", path)
