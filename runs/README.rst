@@ -121,13 +121,31 @@ Runs
      - 0
      - 0
      - 5,353
+   * - power_ratios_3
+     - ``fec_decoder``
+     - final (GDS), power ratios
+     - +17.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,711
+   * - power_ratios_3
+     - ``cinclodes_fec``
+     - final (GDS), power ratios
+     - +32.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,353
    * - handoff_1
      - ``fec_decoder``
      - hand-off views
      - +12.0
      - 0
      - +9.4
-     - not recorded
+     - 0
      - 0
      - 6,711
    * - handoff_1
@@ -136,6 +154,6 @@ Runs
      - +32.4
      - 0
      - +7.7
-     - not recorded
+     - 0
      - 0
      - 5,353
