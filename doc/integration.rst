@@ -69,9 +69,13 @@ constraint set as the timer holds it, with every port budget resolved. The reaso
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
 
-Note that ``make handoff`` fails while ``make power-ratios`` fails, which it does on
-the frozen RTL (see the README). ``make -k handoff`` then still builds every other
-view, but writes no manifest.
+The power reports give standard-cell power at the typical corner from the
+testbench's full-load, idle and two-lane runs. In *handoff_1* they read 159.551 mW at
+full load, 6.220 mW idle (3.9%) and 91.518 mW in two-lane traffic (57.4%), against
+limits of 15% and 60%.
+
+Note that ``make handoff`` fails when ``make power-ratios`` fails. ``make -k handoff``
+then still builds every other view, but writes no manifest.
 
 Outline and pins
 ----------------
@@ -314,4 +318,5 @@ Known limits
   the same parasitics, and the corners differ only by their cell views.
 - The register-file macros have a typical view only, which every corner uses with a
   10% derate.
-- The power reports are standard-cell power at the typical corner, without macros.
+- The power reports leave out the macros. Like every power figure of the project
+  they are estimates, because the register files have typical-only models.

@@ -11,7 +11,7 @@ the view script then redid all 30 sessions in 2 min 30 s, and the figures below 
 from that run.
 
 Every view but the power reports was written. ``make power-ratios`` failed as in the
-whole sign-off run, so no manifest was written::
+whole sign-off run, so no manifest was written in this first run::
 
     POWER FAIL: not measured: power_cinclodes_fec.log failed (exit 1)
     Error: power_report.tcl, 64 stoll
@@ -90,9 +90,31 @@ capacitance in the partition, 57.6558 pF in the top), because ASAP7 has one set 
 extraction rules. The top's files differ in the sixth digit of 167 values from one
 extraction to the next.
 
+With the power measurement
+--------------------------
+
+Once the power ratios were measured again on main, with the netlist simulation
+built by the simulator named in tools/, we merged main into this branch and ran
+``make handoff``. The changed tools include redid both syntheses and layouts, which
+gave the same final DEF, so no view was redone. The whole run took 20 min 3 s,
+and the check passed::
+
+    idle_ratio 0.039 limit 0.15 pass
+    degraded_ratio 0.574 limit 0.60 pass
+    POWER PASS
+    HANDOFF PASS: 102 files in build/handoff/MANIFEST
+
+The figures equal those of power_ratios_3 (159.551 mW at full load, 6.220 mW idle,
+91.518 mW in two-lane traffic, standard cells at the typical corner, estimates), and
+``sha256sum -c MANIFEST`` passed in the folder.
+
+A last ``make handoff`` from an empty ``build/handoff/`` then took 14 min 32 s on
+four cores: the 30 sessions of the views in about 2 min and the power measurement in
+765 s. It gave the same figures, the same check result and a manifest that
+``sha256sum -c`` passed, and ``make handoff-bad`` failed on each of its five copies.
+
 Not checked
 -----------
 
-The power reports, which were not measured. The views were not read back by a
-chip-level tool, and the SDC files were not compared with the sign-off command's own
-reading of the constraints.
+The views were not read back by a chip-level tool, and the SDC files were not
+compared with the sign-off command's own reading of the constraints.
