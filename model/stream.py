@@ -713,6 +713,13 @@ class Receiver:
                 ranked.append(carriers[0])
             else:
                 readable = False
+
+        # A lane whose own AM leaves its number out of the mask writes blank
+        # beats, so the map must not make it active.
+        for p in counted:
+            payload = epoch.members[p][1]
+            if payload is not None and not payload[1] >> numbers[p] & 1 and epoch.mask >> numbers[p] & 1:
+                readable = False
         epoch.ranked = ranked
         epoch.readable = readable
         if not readable and not epoch.kept:

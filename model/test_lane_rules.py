@@ -1,6 +1,6 @@
 import pytest
 
-from stream import schedule
+from stream import field_word, schedule
 from test_stream import Link, delivered, receive
 
 UNDECODABLE = [(4, 1), (5, 2), (6, 4)]
@@ -191,6 +191,49 @@ def test_lane_locked_alone_keeps_no_mask_across_a_width_change():
     assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] >= 8]
     assert result.counters["map_errors"] == 2
     assert result.counters["align_errors"] == 5
+
+
+# A lane retired by its own marker
+
+
+def retiring_field(lane, mask):
+    """AM damage that turns every field copy of a lane to announce mask."""
+    change = field_word(lane, 0xF) ^ field_word(lane, mask)
+    return [(symbol, change) for symbol in range(4, 8)]
+
+
+def test_lane_retired_by_its_own_marker_stops_the_epoch_the_map_reads_it_in():
+    # In epoch 3 every field copy of lane 1 announces 0xD, without lane 1,
+    # and the other lanes announce 0xF. The map takes 0xF, which makes lane 1
+    # active, but lane 1 writes blank beats, so epoch 3 is not read. Lane 1
+    # keeps its lock and epoch 4 is read.
+    link = Link(30)
+    for epoch in range(6):
+        link.epoch(0xF, am_damage={1: retiring_field(1, 0xD)} if epoch == 3 else {})
+    result = receive(schedule(link.lanes()))
+
+    assert decisions(result)[1][1] == 0xF
+    assert not result.epochs[1].readable and not result.epochs[1].kept
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] in (2, 4, 5)]
+    assert not losses(result)
+    assert result.counters["align_errors"] == 1
+    assert result.counters["map_errors"] == 0
+
+
+def test_lane_retired_by_every_marker_is_left_out_and_read_again():
+    # The partner retires lane 1 for epochs 3 and 4. Its own marker and the
+    # map agree, so those epochs are read at three lanes, and lane 1 is
+    # active again from epoch 5.
+    link = Link(31)
+    for epoch in range(7):
+        link.epoch(0xD if epoch in (3, 4) else 0xF)
+    result = receive(schedule(link.lanes()))
+
+    assert [epoch.mask for epoch in result.epochs] == [0xF, 0xD, 0xD, 0xF, 0xF]
+    assert [g.data for g in result.groups] == [e[3] for e in link.sent if e[0] >= 2]
+    assert [epoch.ranked for epoch in result.epochs[1:4]] == [[0, 2, 3], [0, 2, 3], [0, 1, 2, 3]]
+    assert not losses(result)
+    assert result.counters["align_errors"] == 0
 
 
 # Skew and full buffers
