@@ -91,9 +91,15 @@ gate-bist-decoder: $(GATE_BIST_DECODER) $(GATE_DECODER_FILES)
 	@$(call gate_check,bist_decoder_fault,decoder_bist_tb,$(GATE_BIST_DECODER) $(GATE_DECODER_FILES), \
 		+ram_fault +expect_fail)
 
+# The macros of one partition alone must reach mbist_fail through that
+# partition's own fail flag.
+GATE_ONE_PARTITION := +ram_fault=128 +fault_path=u_decoder2
+
 gate-bist-top: $(GATE_BIST_TOP) $(GATE_TOP_FILES)
 	@$(call gate_check,bist_top,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES),)
 	@$(call gate_check,bist_top_fault,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES),+ram_fault +expect_fail)
+	@$(call gate_check,bist_top_one_partition,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES), \
+		$(GATE_ONE_PARTITION) +expect_fail)
 
 # Bad inputs
 # Each check is run once on a netlist copy with a fault, or on faulty macros,
@@ -137,3 +143,5 @@ gate-bad-bist: $(GATE_BIST_DECODER) $(GATE_BIST_TOP) $(GATE_TOP_FILES)
 	@$(call gate_check_bad,bist_decoder_ram_fault,decoder_bist_tb, \
 		$(GATE_BIST_DECODER) $(GATE_DECODER_FILES),+ram_fault)
 	@$(call gate_check_bad,bist_top_ram_fault,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES),+ram_fault)
+	@$(call gate_check_bad,bist_top_one_partition,bist_tb,$(GATE_BIST_TOP) $(GATE_TOP_FILES), \
+		$(GATE_ONE_PARTITION))

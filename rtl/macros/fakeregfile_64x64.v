@@ -14,24 +14,10 @@ module fakeregfile_64x64 (
 
 reg [63:0] memory [0:63];
 
-// Fault injection for the BIST test
-// With +ram_fault, bit 5 of every word reads as 0 (a stuck-at-0 cell column).
-// +ram_fault=64 or +ram_fault=128 limits the fault to the macros of that
-// depth, and +fault_from_ns=T holds it off until T, so one run can see a
-// passing BIST and then a failing one.
-reg stuck_bit;
-real fault_from_ns;
-integer fault_depth;
+localparam DEPTH = 64;
 
-initial begin
-    stuck_bit = $test$plusargs("ram_fault");
-    if ($value$plusargs("ram_fault=%d", fault_depth)) begin
-        stuck_bit = (fault_depth == 64);
-    end
-    if (!$value$plusargs("fault_from_ns=%f", fault_from_ns)) begin
-        fault_from_ns = 0.0;
-    end
-end
+// Paths are from the project's root, where every simulation runs.
+`include "rtl/macros/ram_fault.vh"
 
 // Masked write
 always @(posedge wclk) begin
@@ -42,9 +28,13 @@ end
 
 // A read and a write of the same word on the same edge return the old word.
 // rdata_out holds its value in cycles without a read.
+reg fault_on;
+
 always @(posedge rclk) begin
+    fault_on = stuck_bit && ($realtime >= fault_from_ns)
+               && (fault_step_ns == 0.0 || $realtime < fault_from_ns + fault_step_ns);
     if (ren_in) begin
-        rdata_out <= memory[raddr_in] & ~{58'd0, stuck_bit && ($realtime >= fault_from_ns), 5'd0};
+        rdata_out <= memory[raddr_in] & ~{58'd0, fault_on, 5'd0};
     end
 end
 
