@@ -311,6 +311,11 @@ int damage_epoch [$];
 int damage_lane [$];
 bit damage_pattern [$];
 
+// Chosen field: every copy of a lane's AM field announces another mask
+int announce_epoch [$];
+int announce_lane [$];
+int announce_mask [$];
+
 // Dump for the model cross-check
 bit dump_lanes = 1'b0;
 bit dump_absolute = 1'b0;  // with +dump_lanes, for the model receiver
@@ -515,9 +520,15 @@ function automatic bit [79:0] marker_beat(int p, int slot);
     int symbol;
 
     field = field_word(lane_logical[p], epoch_mask[slot]);
+    chosen = 1'b0;
+    foreach (announce_epoch[i]) begin
+        if (lane_epoch[p] == announce_epoch[i] && announce_lane[i] == p) begin
+            field = field_word(lane_logical[p], announce_mask[i]);
+            chosen = 1'b1;
+        end
+    end
     beat = {field, field, field, field, 10'h1CE, 10'h371, 10'h0B6, 10'h2D9};
 
-    chosen = 1'b0;
     foreach (damage_epoch[i]) begin
         if (lane_epoch[p] == damage_epoch[i] && (damage_lane[i] < 0 || damage_lane[i] == p)) begin
             chosen = 1'b1;
@@ -1779,6 +1790,12 @@ function automatic void damage(int epoch, int lane, bit pattern);
     damage_pattern.push_back(pattern);
 endfunction
 
+function automatic void announce(int epoch, int lane, int mask);
+    announce_epoch.push_back(epoch);
+    announce_lane.push_back(lane);
+    announce_mask.push_back(mask);
+endfunction
+
 task automatic lanes_off();
     for (int p = 0; p < 4; p++) begin
         lane_state[p] = LANE_OFF;
@@ -2102,12 +2119,17 @@ task automatic run_line_rate();
     $display("FIGURE latency_cycles %0d", max_latency);
 endtask
 
-// A failing lane trips its window, is retired at an AM and later added back.
+// A failing lane trips its window, is retired at an AM and later added back,
+// then is retired by its own AM alone while the map keeps it active.
 // A lane locked alone then loses its field at a change to two lanes.
 task automatic run_retire();
     int failing;
     int retire_epoch;
     int restore_epoch;
+    int blank_epoch;
+    bit [31:0] align_before;
+    bit [31:0] lock_before;
+    bit [31:0] map_before;
     int base;
     int skipped_before;
     longint deadline;
@@ -2180,11 +2202,43 @@ task automatic run_retire();
     take_snapshot("four lanes again");
     expect_groups_in_traffic("four lanes again");
     check_status_up(4'hF, "four lanes again");
+
+    // Every field copy of the failing lane's AM announces the mask without
+    // it, while the other lanes keep 0xF. The map makes the lane active, but
+    // its own AM retired it and it writes blank beats, so that epoch is not
+    // read. The lane keeps its lock and the next epoch is read.
+    align_before = snap[SNAP_ALIGN_ERRORS];
+    lock_before = snap[SNAP_LOCK_LOSSES];
+    map_before = snap[SNAP_MAP_ERRORS];
+    blank_epoch = epoch_count + 1;
+    announce(blank_epoch, failing, 4'hF & ~(1 << lane_logical[failing]));
+    note($sformatf("lane %0d retired by its own AM alone in epoch %0d", failing, blank_epoch));
+    wait_for_group_of(blank_epoch - 1, 2, 4 * 205 + 200, "before the lane's own retirement");
+    if (skipped_groups != 0) begin
+        fail($sformatf("%0d groups lost across the map changes", skipped_groups));
+    end
+    allow_skip = 1'b1;
+    wait_for_groups(delivered + 1, 2 * 205 + 300, "after the lane's own retirement");
+    if (last_epoch_delivered != blank_epoch + 1 || last_index_delivered != 0) begin
+        fail($sformatf("own retirement: the first group after it is epoch %0d index %0d, epoch %0d index 0 expected",
+                       last_epoch_delivered, last_index_delivered, blank_epoch + 1));
+    end
+    if (skipped_groups != 3) begin
+        fail($sformatf("own retirement: %0d groups skipped, the 3 of epoch %0d expected", skipped_groups, blank_epoch));
+    end
+    allow_skip = 1'b0;
+    wait_for_group_of(blank_epoch + 1, 2, 205 + 200, "four lanes after the lane's own retirement");
+    take_snapshot("after the lane's own retirement");
+    expect_groups_in_traffic("after the lane's own retirement");
+    check_status_up(4'hF, "after the lane's own retirement");
+    expect_counter(SNAP_ALIGN_ERRORS, align_before + 1, "ALIGN_ERRORS", "after the lane's own retirement (one epoch not read)");
+    expect_counter(SNAP_LOCK_LOSSES, lock_before, "LOCK_LOSSES", "after the lane's own retirement");
+    expect_counter(SNAP_MAP_ERRORS, map_before, "MAP_ERRORS", "after the lane's own retirement");
     stop_and_drain("retire");
     check_counters("after the retirement");
     expect_counter(SNAP_MAP_ERRORS, 1, "MAP_ERRORS", "after the retirement (one undecodable field)");
-    if (skipped_groups != 0) begin
-        fail($sformatf("%0d groups lost across the map changes", skipped_groups));
+    if (skipped_groups != 3) begin
+        fail($sformatf("%0d groups lost across the map changes, the 3 of epoch %0d expected", skipped_groups, blank_epoch));
     end
 
     // Two lanes from epoch 5. Lanes 1 and 3 never show an AM candidate and
@@ -2625,7 +2679,10 @@ endtask
 // MBIST with and without a stuck bit
 // With +fault_from_ns the macro models turn their fault on at that time. The
 // first test must pass before it, mbist_done and mbist_fail must hold while
-// mbist_en stays high across it, and a second test must then fail.
+// mbist_en stays high across it, and a second test must then fail. With
+// +fault_path and +fault_step_ns the fault moves from one listed macro to the
+// next, a test must fail in each step, and a last test after the steps must
+// pass again.
 bit mbist_fail_held = 1'b0;
 
 task automatic bist_pass(bit faulty, string what);
@@ -2658,12 +2715,47 @@ task automatic bist_hold(int count, string what);
     end
 endtask
 
+task automatic bist_again(bit faulty, string what);
+    longint deadline;
+
+    mbist_en = 1'b0;
+    deadline = cycle + 20;
+    while (mbist_done !== 1'b0 && cycle < deadline) begin
+        @(posedge core_clk);
+    end
+    if (mbist_done !== 1'b0) begin
+        fail($sformatf("%s: mbist_done still high 20 cycles after mbist_en fell", what));
+    end
+    wait_cycles(10);
+    bist_pass(faulty, what);
+    mbist_fail_held = mbist_fail;
+    bist_hold(300, what);
+endtask
+
 task automatic run_mbist(bit faulty);
     real fault_from_ns;
-    longint deadline;
+    real fault_step_ns;
+    string fault_path;
+    string entries [$];
+    int start;
 
     if (!$value$plusargs("fault_from_ns=%f", fault_from_ns)) begin
         fault_from_ns = 0.0;
+    end
+    if (!$value$plusargs("fault_step_ns=%f", fault_step_ns)) begin
+        fault_step_ns = 0.0;
+    end
+    fault_path = "";
+    void'($value$plusargs("fault_path=%s", fault_path));
+    start = 0;
+    for (int i = 0; i <= fault_path.len(); i++) begin
+        if (i == fault_path.len() || fault_path[i] == ",") begin
+            entries.push_back(fault_path.substr(start, i - 1));
+            start = i + 1;
+        end
+    end
+    if (fault_step_ns > 0.0 && (fault_from_ns == 0.0 || entries.size() < 2)) begin
+        fail("bench: +fault_step_ns needs +fault_from_ns and two or more +fault_path entries");
     end
     power_on(40, 8);
     wait_cycles(20);
@@ -2685,19 +2777,24 @@ task automatic run_mbist(bit faulty);
             fail($sformatf("bench: the first test ended after the fault came on at %0.0f ns", fault_from_ns));
         end
         bist_hold(int'((fault_from_ns - $realtime) / period_ns) + 1500, "across the fault");
+        bist_again(faulty, fault_step_ns > 0.0 ? {"second test, fault in ", entries[0]} : "second test");
 
-        mbist_en = 1'b0;
-        deadline = cycle + 20;
-        while (mbist_done !== 1'b0 && cycle < deadline) begin
-            @(posedge core_clk);
+        // one faulty macro at a time, each flagged through its own path
+        if (fault_step_ns > 0.0) begin
+            for (int k = 1; k <= entries.size(); k++) begin
+                if ($realtime >= fault_from_ns + k * fault_step_ns) begin
+                    fail($sformatf("bench: the test of step %0d ended after its fault window", k - 1));
+                end
+                while ($realtime < fault_from_ns + k * fault_step_ns + 2.0 * period_ns) begin
+                    @(posedge core_clk);
+                end
+                if (k < entries.size()) begin
+                    bist_again(faulty, {"fault in ", entries[k]});
+                end else begin
+                    bist_again(1'b0, "after the last fault window");
+                end
+            end
         end
-        if (mbist_done !== 1'b0) begin
-            fail("mbist_done still high 20 cycles after mbist_en fell");
-        end
-        wait_cycles(10);
-        bist_pass(faulty, "second test");
-        mbist_fail_held = mbist_fail;
-        bist_hold(300, "second test");
     end
     if (degrade_req !== 4'b0) begin
         fail("degrade_req set in memory BIST");
@@ -3455,6 +3552,7 @@ initial begin
 
     case (test_name)
         "workload": watchdog_ns = 6000.0;
+        "mbist": watchdog_ns = 20000.0;
         "retire": watchdog_ns = 20000.0;
         "skew": watchdog_ns = 20000.0;
         "resets": watchdog_ns = 60000.0;
