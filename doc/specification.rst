@@ -464,7 +464,11 @@ come up again.
 
 The pipeline model steps the same lanes cycle by cycle through the deskew buffers,
 the map decision, the joint read, and the crossbar's map register, gearbox phase and
-abort fill, with only the stalls stated here. It checks that lanes read together
+abort fill, with only the stalls stated here. Each lane is in search, verify or
+locked. A good AM takes a searching lane to verify and a verifying lane to locked,
+and a plain beat at the AM position returns a verifying lane to search. The
+signal-loss watchdog returns a verifying lane to search as well as a locked one, as
+the lock table of doc/interface.rst states. It checks that lanes read together
 hold the same beat, that every beat is read once, in order, under the map its epoch
 was sent with, that an epoch is skipped or cut only with an error counted, that
 every epoch starts and ends on a logical-beat boundary, that no buffer of a lane
@@ -495,7 +499,11 @@ lanes keep sending.
 
 The models leave out false AM candidates in data and fields that decode to a wrong
 payload, so two masks never tie and the tie rule is not exercised. They leave out
-beat loss shorter than the watchdog. Physical lane ``p`` always carries logical lane
+beat loss shorter than the watchdog. In the pipeline model one verify step stands
+for the design's two good AMs in verify, its lanes carry no AM field, and the
+awaited verifying lanes of the map decision are left to the message model. Neither
+model has the rule that an epoch is not read when the map makes active a lane that
+its own AM retired. The Python model and the bench's ``retire`` run check that rule. Physical lane ``p`` always carries logical lane
 ``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
 counter values are outside them. The epoch tag is not modelled, because tracking it
 took the pipeline model past five minutes; the model checks what the tag relies on
@@ -514,17 +522,25 @@ two epochs.
      - 89 s
      - pass
    * - pipeline model, liveness included
-     - 300,847
-     - 80 s
+     - 520,162
+     - 215 s
      - pass
    * - message model, skew 2, safety only
      - 5,323,330
      - 91 s
      - pass
    * - pipeline model, skew 2, safety only
-     - 1,241,584
-     - 116 s
+     - 2,132,308
+     - 394 s
      - pass
+
+The pipeline rows come from the runs with verify in the pipeline model
+(runs/verification_gaps.rst), made on one thread (``THREADS=1 LIMIT=900``) while other
+jobs shared the machine. The message rows are those of the two-thread runs before.
+The cover ``width changes between epochs`` was reached in the pipeline model without
+verify only by a lane that lost its signal and locked again at the next AM, which
+the lane rules do not allow. It now asks for a read while the next epoch, of another
+width, is decided.
 
 The models showed four faults in the first text of the lane rules, and the rules in
 doc/interface.rst ("Combined map", "Deskew and lost alignment") now close them.
@@ -555,7 +571,8 @@ The bit-exact Python reference model in model/ encodes, stripes, decodes and
 assembles flits. Its receiver follows the lane rules of doc/interface.rst cycle by
 cycle, with the map decision, the 68-beat deskew buffers, the loss of the lanes that
 the read or the map waits for, the unread epoch under a kept mask and the single
-miss after it. Its tests replay the counterexample scenarios S1 to S5.
+miss after it, and the unread epoch in which the map makes active a lane that its
+own AM retired. Its tests replay the counterexample scenarios S1 to S5.
 
 The model fixes two points that the interface leaves open. A lane that locks while
 no map is being decided has locked at an AM of the last decided epoch when that
@@ -566,5 +583,16 @@ logical beat.
 The self-checking top-level testbench in tb/ is written from this
 specification and doc/interface.rst. Its runs include a sustained full-load workload
 that prints ``FIGURE latency_cycles N`` and ``FIGURE codeword_interval_cycles N``.
-The lane-map switch is model-checked (``make model``). Each level is signed off with
+The lane-map switch is model-checked (``make model``).
+
+The macro models fault bit 5 of every word read when given ``+ram_fault``, limited to
+one depth by ``+ram_fault=64`` or ``+ram_fault=128``, to instance paths that contain
+an entry of ``+fault_path=A,B,...``, and to times from ``+fault_from_ns=T`` on. With
+``+fault_step_ns=S`` the macros of entry ``k`` are faulty from ``T + kS`` to
+``T + (k+1)S`` only. The bench's ``mbist`` run uses this to fault one macro of each
+partition in turn, so each partition's own fail flag must reach ``mbist_fail``, and
+the gate-level check ``bist_top_one_partition`` faults the macros of ``u_decoder2``
+alone.
+
+Each level is signed off with
 the ``signoff`` command, the partition with the top's bench at ``dut.u_decoder0``.

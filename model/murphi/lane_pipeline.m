@@ -38,7 +38,8 @@ type
     offset : offset_t;
     dark : 0..SIGNAL_LOSS;
 
-    -- alignment
+    -- alignment: search, verify (one good AM) or locked
+    verifying : boolean;
     locked : boolean;
     writes : boolean;
     voted : boolean;
@@ -466,20 +467,33 @@ begin
   case GAP:
 
   case LOST:
+    -- The watchdog runs in verify as well as in locked.
     if lane[p].dark < SIGNAL_LOSS then
       lane[p].dark := lane[p].dark + 1;
-      if lane[p].dark = SIGNAL_LOSS & lane[p].locked then
-        lose(p);
+      if lane[p].dark = SIGNAL_LOSS then
+        lane[p].verifying := false;
+        if lane[p].locked then
+          lose(p);
+        endif;
       endif;
     endif;
     advance(p);
 
   else
     lane[p].dark := 0;
+
+    -- At an AM position an EVENT is a good AM to a lane in search or verify
+    -- and a lost AM to a locked lane. One verify step stands for the two good
+    -- AMs that the design needs there, and a plain beat ends it.
     if lane[p].offset = 0 then
       if i = EVENT & lane[p].locked then
         lose(p);
+      elsif i = EVENT & !lane[p].verifying & !lane[p].locked then
+        lane[p].verifying := true;
+      elsif i = BEAT & lane[p].verifying then
+        lane[p].verifying := false;
       elsif i = EVENT | lane[p].locked then
+        lane[p].verifying := false;
         if !lane[p].locked & !READ_SET_FIXED & read != IDLE then
           lane[p].reading := true;
         endif;
@@ -578,6 +592,7 @@ startstate "link idle"
     lane[p].slot := 0;
     lane[p].offset := 0;
     lane[p].dark := 0;
+    lane[p].verifying := false;
     lane[p].locked := false;
     lane[p].writes := false;
     lane[p].voted := false;
@@ -649,7 +664,9 @@ cover "abort fill" fill = 1;
 cover "lane read after losing lock"
   exists p : lane_t do lane[p].reading & !lane[p].locked endexists;
 cover "width changes between epochs"
-  read = READ & decided & next_readable & width(read_mask) != width(next_mask);
+  read = READ & decided & width(read_mask) != width(next_mask);
 cover "lane locks while an epoch is read"
   read = READ & exists p : lane_t do lane[p].voted & !lane[p].reading endexists;
 cover "epoch dropped" read = DROP;
+cover "verifying lane dark"
+  exists p : lane_t do lane[p].verifying & lane[p].dark > 0 endexists;
