@@ -519,28 +519,26 @@ two epochs.
      - result
    * - message model, liveness included
      - 1,684,504
-     - 89 s
+     - 91 s
      - pass
    * - pipeline model, liveness included
      - 520,162
-     - 215 s
+     - 159 s
      - pass
    * - message model, skew 2, safety only
      - 5,323,330
-     - 91 s
+     - 97 s
      - pass
    * - pipeline model, skew 2, safety only
      - 2,132,308
-     - 394 s
+     - 198 s
      - pass
 
-The pipeline rows come from the runs with verify in the pipeline model
-(runs/verification_gaps.rst), made on one thread (``THREADS=1 LIMIT=900``) while other
-jobs shared the machine. The message rows are those of the two-thread runs before.
-The cover ``width changes between epochs`` was reached in the pipeline model without
-verify only by a lane that lost its signal and locked again at the next AM, which
-the lane rules do not allow. It now asks for a read while the next epoch, of another
-width, is decided.
+The figures come from ``make model`` with verify in the pipeline model
+(runs/verification_gaps.rst), while other jobs loaded the machine. The cover ``width
+changes between epochs`` was reached in the pipeline model without verify only by a
+lane that lost its signal and locked again at the next AM, which the lane rules do
+not allow. It now asks for a read while the next epoch, of another width, is decided.
 
 The models showed four faults in the first text of the lane rules, and the rules in
 doc/interface.rst ("Combined map", "Deskew and lost alignment") now close them.
