@@ -96,20 +96,23 @@ def build_simulator(out_dir, verilate, jobs):
     models = write_cell_models(os.path.join(out_dir, "models"))
     sources = [os.path.join(ROOT, "tb", "cinclodes_fec_tb_code.sv"), os.path.join(ROOT, "tb", "cinclodes_fec_tb.sv")]
     sources += netlists()
-    sources += sorted(os.path.join(ROOT, "rtl", "macros", name) for name in os.listdir(os.path.join(ROOT, "rtl", "macros")))
+    # Included files are read through the models, not compiled on their own.
+    macro_dir = os.path.join(ROOT, "rtl", "macros")
+    sources += sorted(os.path.join(macro_dir, name) for name in os.listdir(macro_dir) if name.endswith(".v"))
+    includes = sorted(os.path.join(macro_dir, name) for name in os.listdir(macro_dir) if name.endswith(".vh"))
     sources += models
     harness = os.path.join(ROOT, "scripts", "power_harness.cpp")
-    for path in sources + [harness]:
+    for path in sources + includes + [harness]:
         if not os.path.exists(path):
             raise MeasureError("missing input %s" % path)
 
     # Rebuild only when a source or an option other than the job count changes
     options = ["--cc", "--exe", "--build", "--timing", "--trace", "--trace-underscore",
                "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps", "--top-module", "cinclodes_fec_tb",
+               "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps", "--top-module", "cinclodes_fec_tb", "-I" + ROOT,
                "-Mdir", os.path.join(sim_dir, "obj"), "-o", "power_sim"]
     digest = hashlib.sha256(" ".join([verilate] + options + sources + [harness]).encode())
-    for path in sources + [harness]:
+    for path in sources + includes + [harness]:
         digest.update(file_digest(path).encode())
     command = shlex.split(verilate) + ["-j", str(jobs)] + options + sources + [harness]
     stamp = os.path.join(sim_dir, "inputs.sha256")
