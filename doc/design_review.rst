@@ -202,7 +202,7 @@ Second reading
 Model checking
 --------------
 
-The Murphi models of the lane-map switch (doc/specification.rst, "Model checking of
+The Murphi models of the lane-map switch (Cinclodes-FEC specification, "Model checking of
 the lane-map switch") found four more faults in the lane rules.
 
 .. list-table::
@@ -252,7 +252,7 @@ the lane-map switch") found four more faults in the lane rules.
 Testbench
 ---------
 
-A scenario written from doc/interface.rst ("Combined map", "Deskew and lost
+A scenario written from the Cinclodes-FEC interface ("Combined map", "Deskew and lost
 alignment") found a fault in the lane logic itself.
 
 .. list-table::

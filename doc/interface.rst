@@ -4,7 +4,7 @@ Cinclodes-FEC interface
 This document gives what is seen at the ports and registers of ``cinclodes_fec``
 and of its decoder partition ``fec_decoder``. It is written to be verified from:
 every number and rule that a testbench needs is stated here once. The
-architecture behind it is in the specification (doc/specification.rst).
+architecture behind it is in the Cinclodes-FEC specification.
 
 Symbols are ten bits wide. In every bus that carries symbols, symbol ``i`` sits in
 bits ``[10i+9:10i]``.

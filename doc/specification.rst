@@ -14,7 +14,7 @@ The design is built in ASAP7 and closes at 1.41 GHz (709 ps) at the slow corner
 hardened once and placed four times (``u_decoder0`` to ``u_decoder3``) under the
 top, ``cinclodes_fec``, which holds the lane logic, the crossbar, the flit assembler,
 lane health, the register ring, memory BIST and the deskew macros. What is seen at
-the ports and registers is specified in doc/interface.rst.
+the ports and registers is specified in the Cinclodes-FEC interface.
 
 Code and stream
 ---------------
@@ -43,7 +43,7 @@ Alignment markers and the map
 An AM is one beat on every lane at the start of each epoch. Its first four symbols
 are a fixed pattern and its last four are four copies of a field word that carries
 the lane's logical number, the mask of logical lanes active in the epoch, and four
-check bits. The format and the lock rules are in doc/interface.rst.
+check bits. The format and the lock rules are in the interface.
 
 The AM lies outside the RS code, and at full error load (15 bad symbols in 544) an
 eight-symbol AM is damaged with a probability of about 20% on each lane. We
@@ -279,7 +279,7 @@ view of the epoch as well as by valid beats.
   entry rides in the high macro beside the marker. The slot and read data registers
   are clocked only while a beat with data is written or held.
 - A lane whose own field is undecodable keeps its data. If the combined map makes a
-  retired lane active, the epoch is not read (doc/interface.rst, "Combined map").
+  retired lane active, the epoch is not read (interface, "Combined map").
   This needs three field copies damaged alike, which the AM format makes negligible.
 - The crossbar's four rank registers load only for the ranks that the epoch's width
   uses and only while its groups are delivered. The held chunks load only when the
@@ -300,7 +300,7 @@ the kit's scan flops have no asynchronous reset. The core reset reaches the four
 partitions through a registered pipeline of the same depth for all four. The reset
 synchronizers are left off the scan chains.
 
-The minimum lengths in doc/interface.rst cover the longest chain that each reset must
+The minimum lengths in the interface cover the longest chain that each reset must
 clear. For ``core_rst_n``: the synchronizer output falls at once, the pipeline to the
 partitions is three registers, the partition registers its reset once more, the gate
 enables take one cycle to open, and one edge then clears every gated register, eight
@@ -468,7 +468,7 @@ abort fill, with only the stalls stated here. Each lane is in search, verify or
 locked. A good AM takes a searching lane to verify and a verifying lane to locked,
 and a plain beat at the AM position returns a verifying lane to search. The
 signal-loss watchdog returns a verifying lane to search as well as a locked one, as
-the lock table of doc/interface.rst states. It checks that lanes read together
+the lock table of the interface states. It checks that lanes read together
 hold the same beat, that every beat is read once, in order, under the map its epoch
 was sent with, that an epoch is skipped or cut only with an error counted, that
 every epoch starts and ends on a logical-beat boundary, that no buffer of a lane
@@ -541,7 +541,7 @@ lane that lost its signal and locked again at the next AM, which the lane rules 
 not allow. It now asks for a read while the next epoch, of another width, is decided.
 
 The models showed four faults in the first text of the lane rules, and the rules in
-doc/interface.rst ("Combined map", "Deskew and lost alignment") now close them.
+the interface ("Combined map", "Deskew and lost alignment") now close them.
 
 - Joint read. Reading every locked lane together took a lane that locked while an
   epoch was being read into that epoch, one beat off. Only the lanes counted in the
@@ -560,13 +560,13 @@ doc/interface.rst ("Combined map", "Deskew and lost alignment") now close them.
   now not read, and a locked lane that finds no AM candidate at the next AM position
   returns to search at once.
 
-Each counterexample is replayed by the testbench (doc/design_review.rst, M1 to M4).
+Each counterexample is replayed by the testbench (design review, M1 to M4).
 
 Verification
 ------------
 
 The bit-exact Python reference model in model/ encodes, stripes, decodes and
-assembles flits. Its receiver follows the lane rules of doc/interface.rst cycle by
+assembles flits. Its receiver follows the lane rules of the interface cycle by
 cycle, with the map decision, the 68-beat deskew buffers, the loss of the lanes that
 the read or the map waits for, the unread epoch under a kept mask and the single
 miss after it, and the unread epoch in which the map makes active a lane that its
@@ -579,7 +579,7 @@ Otherwise its AM opens a new epoch. An abort fill takes one cycle per missing
 logical beat.
 
 The self-checking top-level testbench in tb/ is written from this
-specification and doc/interface.rst. Its runs include a sustained full-load workload
+specification and the interface. Its runs include a sustained full-load workload
 that prints ``FIGURE latency_cycles N`` and ``FIGURE codeword_interval_cycles N``.
 The lane-map switch is model-checked (``make model``).
 

@@ -4,7 +4,7 @@ Lane rules after model checking, and the partition grid
 Lane rules
 ----------
 
-The Murphi models found four faults in the first lane rules (doc/design_review.rst,
+The Murphi models found four faults in the first lane rules (design review,
 M1 to M4). The testbench replays each counterexample (scenarios S1 to S5 and the
 corrected skew-65 case). On the RTL of commit ``aea9b63`` four runs failed:
 

@@ -10,7 +10,7 @@ Lane retired by its own AM
 
 A locked lane whose own field decodes to a mask without its lane number writes blank
 beats, so the epoch must not be read when the combined map makes that lane active
-(doc/interface.rst, "Combined map"). The RTL has had this rule since the top was
+(Cinclodes-FEC interface, "Combined map"). The RTL has had this rule since the top was
 gated, but the reference model read such an epoch, and no bench run reached it.
 
 The model's receiver now drops the epoch at its read start and counts one
