@@ -61,7 +61,7 @@
    "+test=uncorrectable",
    "+test=resets",
    "+test=ring",
-   "+test=mbist +ram_fault=128 +fault_path=u_decoder0.u_symbol_buffer.u_ram_low,u_decoder1.u_symbol_buffer.u_ram_high,u_decoder2.u_symbol_buffer.u_ram_low,u_decoder3.u_symbol_buffer.u_ram_high +fault_from_ns=1100 +fault_step_ns=3000",
+   "+test=mbist +ram_fault=128 +fault_path=u_decoder0,u_decoder1,u_decoder2,u_decoder3 +fault_from_ns=1100 +fault_step_ns=3000",
    "+test=mbist_fault +ram_fault=64"
   ]
  },

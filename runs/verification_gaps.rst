@@ -52,15 +52,23 @@ The macro models faulted all four partitions alike, so a mutant that lost one
 partition's fail flag was hidden by the other three. The models now take
 ``+fault_path=A,B,...``, matched against each instance's path, and
 ``+fault_step_ns=S``, which gives entry ``k`` its own window. The ``mbist`` run faults
-``u_ram_low`` of partition 0, ``u_ram_high`` of partition 1, ``u_ram_low`` of
-partition 2 and ``u_ram_high`` of partition 3, 3 us each, and every test in a window
-must give ``mbist_fail`` 1 and the test after the last window 0::
+both buffer macros of partition 0, then of partition 1, 2 and 3, 3 us each, and every
+test in a window must give ``mbist_fail`` 1 and the test after the last window 0::
 
-    NOTE ... second test, fault in u_decoder0.u_symbol_buffer.u_ram_low: mbist_done after 1290 cycles, mbist_fail 1
-    NOTE ... fault in u_decoder1.u_symbol_buffer.u_ram_high: mbist_done after 1290 cycles, mbist_fail 1
-    NOTE ... fault in u_decoder2.u_symbol_buffer.u_ram_low: mbist_done after 1290 cycles, mbist_fail 1
-    NOTE ... fault in u_decoder3.u_symbol_buffer.u_ram_high: mbist_done after 1290 cycles, mbist_fail 1
+    NOTE ... second test, fault in u_decoder0: mbist_done after 1290 cycles, mbist_fail 1
+    NOTE ... fault in u_decoder1: mbist_done after 1290 cycles, mbist_fail 1
+    NOTE ... fault in u_decoder2: mbist_done after 1290 cycles, mbist_fail 1
+    NOTE ... fault in u_decoder3: mbist_done after 1290 cycles, mbist_fail 1
     NOTE ... after the last fault window: mbist_done after 1290 cycles, mbist_fail 0
+
+The first version named one macro in each partition (``u_decoder0.u_symbol_buffer.u_ram_low``
+and so on). It passed on the RTL but failed the sign-off command's netlist simulation
+of the partition (``gatesim``, 22 of 24 items, in a whole run of ``fc051c0``), because
+the command's flattening renames the macro instances of a netlist
+(``u_decoder0.u_u_symbol_buffer.u_ram_low.u_memory``), so no entry matched and no
+fault was set. Entries that name only the partition match in the RTL and in every
+netlist. With them, ``signoff run --only gatesim`` passed 24 of 24 items at both
+levels, and ``--only bench`` passed at the top.
 
 With a list entry that matches no macro the run fails (``mbist_fail 0 with a stuck
 RAM bit``). The top's mutant 2, which inverts ``u_decoder1.mbist_en_q`` in that

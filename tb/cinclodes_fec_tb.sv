@@ -2680,8 +2680,8 @@ endtask
 // With +fault_from_ns the macro models turn their fault on at that time. The
 // first test must pass before it, mbist_done and mbist_fail must hold while
 // mbist_en stays high across it, and a second test must then fail. With
-// +fault_path and +fault_step_ns the fault moves from one listed macro to the
-// next, a test must fail in each step, and a last test after the steps must
+// +fault_path and +fault_step_ns the fault moves from the macros of one listed instance
+// to the next, a test must fail in each step, and a last test after the steps must
 // pass again.
 bit mbist_fail_held = 1'b0;
 
