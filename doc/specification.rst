@@ -503,8 +503,8 @@ beat loss shorter than the watchdog. In the pipeline model one verify step stand
 for the design's two good AMs in verify, its lanes carry no AM field, and the
 awaited verifying lanes of the map decision are left to the message model. Neither
 model has the rule that an epoch is not read when the map makes active a lane that
-its own AM retired. The Python model and the bench's ``retire`` run check that rule. Physical lane ``p`` always carries logical lane
-``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
+its own AM retired. The Python model and the bench's ``retire`` run check that rule.
+Physical lane ``p`` always carries logical lane ``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
 counter values are outside them. The epoch tag is not modelled, because tracking it
 took the pipeline model past five minutes; the model checks what the tag relies on
 instead, that the map register changes only at a read start and that no group spans

@@ -175,3 +175,21 @@ Runs
      - 0
      - 0
      - 5,353
+   * - signoff_4
+     - ``fec_decoder``
+     - sign-off, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - signoff_4
+     - ``cinclodes_fec``
+     - sign-off, SIGNOFF PASS, all project checks
+     - +41.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,353
