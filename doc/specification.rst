@@ -397,8 +397,11 @@ RTL freeze
 
 The RTL is frozen at commit ``3f78096``. The frozen outline is the one above: a
 partition die of 95.472 x 122.040 um (11,651 um2) and a top die of
-430.704 x 179.820 um (77,449 um2), with the four partitions inside it. From here on
-an RTL change needs a reason from a report, a review or a failing test.
+430.704 x 179.820 um (77,449 um2), with the four partitions inside it. The limits
+of both levels hold the die area to these outlines, and both floorplans set the die
+sizes as fixed numbers in their settings, so that no netlist change can move them.
+The layout check in CI holds both sizes and the channels between the partitions.
+From here on an RTL change needs a reason from a report, a review or a failing test.
 
 The keep-out for the port's thermal and voltage monitor is a 30 x 30 um box whose
 lower edge lies 8 um above the south edge and whose centre lies at 60% of the die

@@ -85,3 +85,8 @@ max = 130
 [[goal]]
 figure = "bench_codeword_interval_cycles"
 max = 17
+
+# outline frozen at RTL freeze: 430.7 x 179.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 77450

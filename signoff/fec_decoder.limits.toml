@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline frozen at RTL freeze: 95.5 x 122.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 11652

@@ -28,31 +28,34 @@ set partition_width [to_microns [$partition_master getWidth]]
 set partition_height [to_microns [$partition_master getHeight]]
 
 # Outline
-# The width is the row of four partitions with their channels and margins.
-# The south strip holds the top's own cells at the strip utilization, the
-# deskew macros and the keep-out, and leaves the crossbar's wires a channel
-# above the keep-out at least as wide as the one below it.
+# The die is fixed. The partitions take the north with the margin above them,
+# and the south strip is what lies below them, which must hold the keep-out
+# with room for the crossbar's wires above it.
 lassign [netlist_area] cell_area macro_area
 set deskew_area 0.0
 foreach macro $deskew_macros {
     set deskew_area [expr {$deskew_area + [master_area [$macro getMaster]]}]
 }
 set partition_count [llength $partitions]
-set die_width [snap_up [expr {2 * $partition_margin + $partition_count * $partition_width \
-    + ($partition_count - 1) * $partition_channel}] [expr {8 * $site_width}]]
+set row_width [expr {2 * $partition_margin + $partition_count * $partition_width \
+    + ($partition_count - 1) * $partition_channel}]
+if {$row_width > $die_width} {
+    error [format "floorplan: the row of partitions needs %.3f um of the die's %.3f um" $row_width $die_width]
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
-set strip_area [expr {$cell_area / $strip_utilization + $deskew_area + $keepout_size * $keepout_size}]
-set strip_height [expr {max($strip_area / $core_width, $keepout_floor + $keepout_size + $keepout_clearance)}]
-set strip_height [snap_up $strip_height [expr {2 * $row_height}]]
-set core_height [snap_up [expr {$strip_height + $partition_gap + $partition_height + $partition_margin - $core_margin}] [expr {2 * $row_height}]]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set strip_height [expr {$core_height - $partition_gap - $partition_height - $partition_margin + $core_margin}]
+if {$strip_height < $keepout_floor + $keepout_size + $keepout_clearance} {
+    error [format "floorplan: the south strip of %.2f um cannot hold the keep-out" $strip_height]
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
-puts [format "floorplan: cells %.1f um2, deskew macros %.1f um2, partition %.3f x %.3f um, strip %.2f um, die %.2f x %.2f um (%.2f:1)" \
+puts [format "floorplan: cells %.1f um2, deskew macros %.1f um2, partition %.3f x %.3f um, strip %.2f um, die %.3f x %.3f um (%.2f:1), strip utilization %.3f" \
     $cell_area $deskew_area $partition_width $partition_height $strip_height $die_width $die_height \
-    [expr {$die_width / $die_height}]]
+    [expr {$die_width / $die_height}] \
+    [expr {$cell_area / ($core_width * $strip_height - $deskew_area - $keepout_size * $keepout_size)}]]
 
 # Partitions in a row along the north edge, stream k in the k-th place
 set partition_y [snap_down [expr {$die_height - $partition_margin - $partition_height - $core_margin}] $row_height]

@@ -20,9 +20,14 @@ set macro_libs [dict create \
     fast [list [file join $lib_dir fakeregfile_64x64.lib] [file join $partition_views fec_decoder_fast.lib]]]
 
 # Floorplan
+# The outline was frozen with the RTL (430.704 x 179.820 um), so no netlist
+# change can move it. It came from the first layouts: the row of partitions
+# sets the width, and the keep-out with the crossbar's channel above it sets
+# the height of the south strip.
 set site_width 0.054
 set row_height 0.27
-set strip_utilization 0.63
+set die_width 430.704
+set die_height 179.820
 set core_margin 1.08
 set partition_margin 8.1
 set partition_channel 10.8

@@ -12,17 +12,15 @@ swap_scan_flops scan_en
 
 # Outline
 lassign [netlist_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] [expr {8 * $site_width}]]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.3f x %.3f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Buffer macros
 # The pair stands on the east edge of the core, one above the other, with its

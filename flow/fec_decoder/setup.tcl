@@ -16,10 +16,12 @@ set macro_libs [dict create \
     fast [list [file join $lib_dir fakeregfile_128x64.lib]]]
 
 # Floorplan
+# The outline was frozen with the RTL (95.472 x 122.040 um), so no netlist
+# change can move it. It came from the first layouts at 63% utilization.
 set site_width 0.054
 set row_height 0.27
-set core_utilization 0.63
-set core_aspect 1.28
+set die_width 95.472
+set die_height 122.040
 set core_margin 1.08
 set macro_halo 1.08
 set hold_buffer_strip 3.0
