@@ -231,20 +231,29 @@ test: ci
 # Both levels to GDS, the sign-off command on the partition and then the top
 # (one whole run at a time), and the project's own checks on the results.
 # SIGNOFF_RECORD=--record writes the figures of each level into runs/signoff.csv.
+# SIGNOFF_RELEASE=1 holds both levels to the release bars, where nothing may be
+# open and only the design's own bench counts. A release run cannot record.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+ifneq ($(SIGNOFF_RELEASE),)
+ifneq ($(SIGNOFF_RECORD),)
+$(error a release run cannot record: set SIGNOFF_RECORD or SIGNOFF_RELEASE, not both)
+endif
+endif
+SIGNOFF_FLAGS := $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
 SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
 	slack-check
 
 .PHONY: signoff signoff-decoder signoff-top
 signoff-decoder: gds
 	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder \
-		$(SIGNOFF_RECORD)
+		$(SIGNOFF_FLAGS)
 
 # The bump feed points follow the routed grid, so they are written afresh.
 signoff-top: gds
 	$(PYTHON) scripts/bump_sources.py $(TOP_LAYOUT)/final/final.def signoff/cinclodes_fec.bumps.toml
 	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec \
-		$(SIGNOFF_RECORD)
+		$(SIGNOFF_FLAGS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
