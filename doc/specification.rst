@@ -377,7 +377,7 @@ standard-cell area at 63% utilization:
      - core plus 1.08 um margins
      - 95.5 x 122.0 um
    * - top die width
-     - 4 x 95.5 + 3 x 10.8 channels + 2 x 12.2 margins
+     - 4 x 95.5 + 3 x 10.8 channels + 2 x 8.2 margins
      - 430.7 um
    * - south strip
      - keep-out 8 + 30 um, plus a channel above it
@@ -400,7 +400,10 @@ partition die of 95.472 x 122.040 um (11,651 um2) and a top die of
 430.704 x 179.820 um (77,449 um2), with the four partitions inside it. The limits
 of both levels hold the die area to these outlines, and both floorplans set the die
 sizes as fixed numbers in their settings, so that no netlist change can move them.
-The layout check in CI holds both sizes and the channels between the partitions.
+The layout check in CI holds both die sizes exactly, in the placed layout and in
+the floorplan settings, and holds every channel between neighbouring partitions and
+every margin between a partition and the west, east or north die edge to 12 um at
+most.
 From here on an RTL change needs a reason from a report, a review or a failing test.
 
 The keep-out for the port's thermal and voltage monitor is a 30 x 30 um box whose

@@ -179,15 +179,23 @@ check-layout-top: $(TOP_LAYOUT)/place.odb
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/floorplan.tcl
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/vt_share.tcl
 
-# Each check must fail on the small bad layout in tests/cases.
+# Each check must fail on the small bad layout in tests/cases, on every item
+# that failures.txt lists for it.
+LAYOUT_BAD := tests/cases/floorplan_bad
+
 check-layout-bad:
-	@for check in floorplan vt_share; do \
-	  if CHECK_TARGETS=tests/cases/floorplan_bad/targets.tcl \
-	     CHECK_LEVEL=floorplan_bad CHECK_DEF=tests/cases/floorplan_bad/bad.def \
-	     $(CHECK_VIEWER) flow/checks/$$check.tcl > $(BUILD)/check_$$check.bad.log 2>&1; then \
-	    echo "$$check: passed a bad layout"; exit 1; \
-	  else \
-	    grep FAIL $(BUILD)/check_$$check.bad.log; \
-	    echo "$$check: failed on the bad layout, as it must"; \
+	@for case in floorplan vt_share; do \
+	  log=$(BUILD)/check_$$case.bad.log; \
+	  if CHECK_TARGETS=$(LAYOUT_BAD)/targets.tcl CHECK_SETUP=$(LAYOUT_BAD)/setup.tcl \
+	     CHECK_LEVEL=floorplan_bad CHECK_DEF=$(LAYOUT_BAD)/bad.def \
+	     $(CHECK_VIEWER) flow/checks/$$case.tcl > $$log 2>&1; then \
+	    cat $$log; echo "$$case: passed a bad layout"; exit 1; \
 	  fi; \
+	  grep FAIL $$log; \
+	  items=$$(sed -n "s/^$$case //p" $(LAYOUT_BAD)/failures.txt); \
+	  if [ -z "$$items" ]; then echo "$$case: no items in failures.txt"; exit 1; fi; \
+	  echo "$$items" | while read -r item; do \
+	    grep -q "^FAIL $$item" $$log || { echo "$$case: did not fail on $$item"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$case: failed on the bad layout, on each listed item, as it must"; \
 	done

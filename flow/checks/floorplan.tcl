@@ -28,9 +28,48 @@ proc pass {message} {
     puts "pass $message"
 }
 
+# The flow's settings, read apart so that their names stay out of this script
+if {[info exists ::env(CHECK_SETUP)]} {
+    set setup_file $::env(CHECK_SETUP)
+} else {
+    set setup_file [file join $flow_root flow $level setup.tcl]
+}
+set settings [interp create]
+foreach name {flow_root lef_dir lib_dir} {
+    $settings eval [list set $name [set $name]]
+}
+if {[catch {$settings eval [list source $setup_file]} message]} {
+    fail "settings: cannot read $setup_file ($message)"
+}
+proc setting {name} {
+    global settings
+    if {[catch {$settings eval [list set $name]} value]} {
+        return "none"
+    }
+    return $value
+}
+
+# Die: the frozen outline, in the layout and in the settings
+# The targets keep their own copy of the outline, so that an edit to the
+# settings alone is caught here and not carried into the layout unseen.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [to_microns [$die dx]]
+set die_height [to_microns [$die dy]]
+set outline [format "%.3f x %.3f um" $target(die_width) $target(die_height)]
+if {[$die dx] != round($target(die_width) * [dbu]) || [$die dy] != round($target(die_height) * [dbu])} {
+    fail [format "die size: %.3f x %.3f um, not %s" $die_width $die_height $outline]
+} else {
+    pass [format "die size: %s (%.0f um2)" $outline [expr {$die_width * $die_height}]]
+}
+set setup_width [setting die_width]
+set setup_height [setting die_height]
+if {![string is double -strict $setup_width] || ![string is double -strict $setup_height]
+        || $setup_width != $target(die_width) || $setup_height != $target(die_height)} {
+    fail "die settings: $setup_width x $setup_height um, not $outline"
+} else {
+    pass "die settings: $outline"
+}
 
 # Utilization of the rows, partitions left out
 set cell_area 0.0
@@ -48,9 +87,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]] - $block_area}]
 set utilization [expr {$cell_area / $core_area}]
 if {$utilization < $target(min_utilization) || $utilization > $target(max_utilization)} {
-    fail [format "utilization %.3f outside %.2f to %.2f" $utilization $target(min_utilization) $target(max_utilization)]
+    fail [format "utilization: %.3f, outside %.2f to %.2f" $utilization $target(min_utilization) $target(max_utilization)]
 } else {
-    pass [format "utilization %.3f" $utilization]
+    pass [format "utilization: %.3f" $utilization]
 }
 
 # Keep-outs: no cell, row, blockage gap or metal below M8 inside
@@ -101,9 +140,9 @@ foreach keepout $target(keepouts) {
         }
     }
     if {$cells || $rows || $shapes || [llength $missing]} {
-        fail "keep-out $inside holds $cells cells, $rows rows, $shapes supply shapes below M8, and lacks routing blockages on {$missing}"
+        fail "keep-out: $inside holds $cells cells, $rows rows, $shapes supply shapes below M8, and lacks routing blockages on {$missing}"
     } else {
-        pass "keep-out $inside is empty and blocked on M1 to M7"
+        pass "keep-out: $inside is empty and blocked on M1 to M7"
     }
 }
 
@@ -142,39 +181,40 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$wrong_side || $too_high} {
-    fail "$wrong_side pins on the wrong edge, $too_high pins above $target(max_routing_layer)"
+    fail "pins: $wrong_side on the wrong edge, $too_high above $target(max_routing_layer)"
 } else {
-    pass "every pin on its edge, none above $target(max_routing_layer)"
+    pass "pins: every pin on its edge, none above $target(max_routing_layer)"
 }
 
 # The flow's own routing layers
-set setup [file join $flow_root flow $level setup.tcl]
-if {[file exists $setup]} {
-    source $setup
-    if {$max_routing_layer ne $target(max_routing_layer)} {
-        fail "the flow routes up to $max_routing_layer, not $target(max_routing_layer)"
-    } else {
-        pass "the flow routes up to $max_routing_layer"
-    }
+set max_routing_layer [setting max_routing_layer]
+if {$max_routing_layer ne $target(max_routing_layer)} {
+    fail "routing layers: the flow routes up to $max_routing_layer, not $target(max_routing_layer)"
+} else {
+    pass "routing layers: the flow routes up to $max_routing_layer"
 }
 
 # Signal wires above the top routing layer
-set high_wires 0
+set routed_nets 0
+set high_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
+    incr routed_nets
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+            incr high_nets
+            break
         }
     }
 }
-if {$high_wires} {
-    fail "$high_wires signal wire shapes above $target(max_routing_layer)"
+if {$high_nets} {
+    fail "signal wires: above $target(max_routing_layer) on $high_nets of $routed_nets routed nets"
 } else {
-    pass "no signal wire above $target(max_routing_layer)"
+    pass "signal wires: none above $target(max_routing_layer)"
 }
 
 # Macros: signal pin edge faces the cells on its nets, within the die, on the grid
@@ -185,10 +225,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set origin [$inst getLocation]
     if {[lindex $origin 0] % $grid || [lindex $origin 1] % $grid} {
-        fail "[$inst getName] is off the manufacturing grid"
+        fail "macro: [$inst getName] is off the manufacturing grid"
     }
     if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax] || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
-        fail "[$inst getName] lies outside the die"
+        fail "macro: [$inst getName] lies outside the die"
     }
     set pin_x 0
     set pins 0
@@ -212,34 +252,55 @@ foreach inst [$block getInsts] {
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set facing [expr {$pin_x < $centre ? "west" : "east"}]
     if {$loads == 0} {
-        fail "[$inst getName] has no logic on its pins"
+        fail "macro: [$inst getName] has no logic on its pins"
         continue
     }
     set logic_x [expr {$logic_x / $loads}]
     set logic_side [expr {$logic_x < $centre ? "west" : "east"}]
     set offset [format %.1f [to_microns [expr {$logic_x - $centre}]]]
     if {$facing ne $logic_side} {
-        fail "[$inst getName] ([$inst getOrient]) faces its pins $facing, but its logic lies $offset um off its centre"
+        fail "macro: [$inst getName] ([$inst getOrient]) faces its pins $facing, but its logic lies $offset um off its centre"
     } else {
-        pass "[$inst getName] ([$inst getOrient]) faces its pins $facing, to logic $offset um off its centre"
+        pass "macro: [$inst getName] ([$inst getOrient]) faces its pins $facing, to logic $offset um off its centre"
     }
 }
 
-# Partition channels
-if {[llength $partitions] > 1} {
-    set spans [lsort -integer -index 0 [lmap inst $partitions {
+# Partitions in one row along the north edge
+# Every channel between neighbours and every margin to the die edge (west of
+# the first, east of the last, north of each) is held to the channel limit.
+if {[llength $partitions] != $target(partition_count)} {
+    fail "partitions: [llength $partitions] of $target(partition_master), not $target(partition_count)"
+}
+if {[llength $partitions]} {
+    set boxes [lsort -integer -index 0 [lmap inst $partitions {
         set box [$inst getBBox]
-        list [$box xMin] [$box xMax]
+        list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName]
     }]]
-    set widest 0
-    for {set i 1} {$i < [llength $spans]} {incr i} {
-        set gap [expr {[lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]}]
-        set widest [expr {max($widest, $gap)}]
+    set gaps [list [list "west margin" [expr {[lindex $boxes 0 0] - [$die xMin]}]]]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes [expr {$i - 1}]] - west_edge west_bottom west_top west_name
+        lassign [lindex $boxes $i] east_edge - east_bottom east_top east_name
+        if {$east_bottom >= $west_top || $west_bottom >= $east_top} {
+            fail "partitions: $west_name and $east_name are not in one row"
+        }
+        lappend gaps [list "channel $west_name to $east_name" [expr {$east_edge - $west_edge}]]
     }
-    if {[to_microns $widest] > $target(max_channel)} {
-        fail [format "partition channel of %.2f um, over %.1f" [to_microns $widest] $target(max_channel)]
+    lappend gaps [list "east margin" [expr {[$die xMax] - [lindex $boxes end 1]}]]
+    foreach box $boxes {
+        lappend gaps [list "north margin of [lindex $box 4]" [expr {[$die yMax] - [lindex $box 3]}]]
+    }
+    set over {}
+    foreach gap $gaps {
+        lassign $gap name width
+        puts [format "  %-34s %7.3f um" $name [to_microns $width]]
+        if {$width < 0 || [to_microns $width] > $target(max_channel)} {
+            lappend over $name
+        }
+    }
+    if {[llength $over]} {
+        fail [format "channels: {%s} outside 0 to %.1f um" [join $over ", "] $target(max_channel)]
     } else {
-        pass [format "partition channels at most %.2f um" [to_microns $widest]]
+        pass [format "channels: %d channels and margins within %.1f um" [llength $gaps] $target(max_channel)]
     }
 }
 
@@ -313,9 +374,9 @@ foreach inst [$block getInsts] {
 }
 set off_chain [expr {$scan_flops - [dict size $on_chain]}]
 if {$chains != $target(scan_chains) || $off_chain || [llength $broken]} {
-    fail "$chains scan chains of $target(scan_chains), $off_chain of $scan_flops scan flops on none, broken at {$broken}"
+    fail "scan: $chains chains of $target(scan_chains), $off_chain of $scan_flops scan flops on none, broken at {$broken}"
 } else {
-    pass "$chains scan chains hold all $scan_flops scan flops"
+    pass "scan: $chains chains hold all $scan_flops scan flops"
 }
 
 if {$failures} {

@@ -1,5 +1,9 @@
 # cinclodes_fec floorplan and scan targets
 
+# Outline frozen with the RTL
+set target(die_width) 430.704
+set target(die_height) 179.820
+
 # The strip's own utilization, counted over the core less the partitions.
 set target(min_utilization) 0.15
 set target(max_utilization) 0.75
@@ -20,4 +24,5 @@ set target(pin_sides) {
 set target(keepouts) {{0.60 8.0 30.0}}
 set target(scan_chains) 5
 set target(partition_master) fec_decoder
+set target(partition_count) 4
 set target(max_channel) 12.0

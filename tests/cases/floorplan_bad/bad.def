@@ -250,7 +250,7 @@ TRACKS Y 225 DO 222 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 222 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 2778 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 1667 STEP 36 LAYER M1 ;
-COMPONENTS 9 ;
+COMPONENTS 11 ;
     - u_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 20034 1080 ) N ;
     - u_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 20034 1350 ) N ;
     - u_inv0 INVx1_ASAP7_75t_SL + PLACED ( 60012 20010 ) N ;
@@ -259,6 +259,8 @@ COMPONENTS 9 ;
     - u_inv3 INVx1_ASAP7_75t_SL + PLACED ( 15012 2160 ) N ;
     - u_inv4 INVx1_ASAP7_75t_SL + PLACED ( 15012 2430 ) N ;
     - u_inv5 INVx1_ASAP7_75t_SL + PLACED ( 15012 2700 ) N ;
+    - u_part0 fakeregfile_128x64 + FIXED ( 20000 12400 ) N ;
+    - u_part1 fakeregfile_128x64 + FIXED ( 80000 12400 ) N ;
     - u_ram fakeregfile_64x64 + FIXED ( 1080 1080 ) N ;
 END COMPONENTS
 PINS 4 ;
@@ -280,7 +282,8 @@ PINS 4 ;
         + FIXED ( 99958 12012 ) N ;
 END PINS
 NETS 12 ;
-    - a ( u_inv1 A ) ( u_inv0 Y ) + USE SIGNAL ;
+    - a ( u_inv1 A ) ( u_inv0 Y ) + USE SIGNAL
+      + ROUTED M8 ( 10000 50000 ) ( 10000 55000 ) ;
     - b ( u_inv2 A ) ( u_inv1 Y ) + USE SIGNAL ;
     - c ( u_inv3 A ) ( u_inv2 Y ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( u_ram wclk ) ( u_ram rclk ) ( u_flop1 CLK ) ( u_flop0 CLK ) + USE SIGNAL ;
