@@ -217,7 +217,11 @@ of a GF(2^10) product sum is the XOR of up to 42 AND terms, a six-level XOR tree
      - about 530
 
 About 180 ps remain for wire and clock skew. RVT would take about 700 ps, so the
-solver is built in LVT and SLVT is kept for repair within the 28% cap.
+solver is built in LVT and SLVT is kept for repair within the 28% cap. The cap is
+checked in CI and at sign-off on the final layout of each level, so the cells that
+clock trees and repair add are counted, and over the whole block, where each of the
+four partition instances counts the partition's cells and the top adds its own.
+Taps, fillers and decaps are not counted.
 
 Partition port budgets
 ----------------------

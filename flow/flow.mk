@@ -179,16 +179,34 @@ check-layout-top: $(TOP_LAYOUT)/place.odb
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/floorplan.tcl
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/vt_share.tcl
 
+# SLVT share of the final layouts, per level and over the whole block
+# The partition's run writes its counts, and every partition instance in the
+# top counts them. Both runs report before either failure counts.
+VT_SHARE_FIGURES := $(DECODER_LAYOUT)/reports/final/vt_share.txt
+
+.PHONY: vt-share
+vt-share: $(DECODER_LAYOUT)/final/final.def $(TOP_LAYOUT)/final/final.def
+	rm -f $(VT_SHARE_FIGURES)
+	CHECK_DEF=$(DECODER_LAYOUT)/final/final.def CHECK_FIGURES=$(VT_SHARE_FIGURES) \
+		$(CHECK_VIEWER) flow/checks/vt_share.tcl; decoder=$$?; \
+	CHECK_DEF=$(TOP_LAYOUT)/final/final.def CHECK_PARTITIONS=fec_decoder=$(VT_SHARE_FIGURES) \
+		$(CHECK_VIEWER) flow/checks/vt_share.tcl && exit $$decoder
+
 # Each check must fail on the small bad layout in tests/cases, on every item
-# that failures.txt lists for it.
+# that failures.txt lists for it. The SLVT check also runs once without the
+# figures of its partitions.
 LAYOUT_BAD := tests/cases/floorplan_bad
 
 check-layout-bad:
-	@for case in floorplan vt_share; do \
+	@for case in floorplan vt_share vt_share_unread; do \
+	  check=$${case%_unread}; \
+	  figures=$(LAYOUT_BAD)/partition_vt_share.txt; \
+	  if [ $$case = vt_share_unread ]; then figures=$(LAYOUT_BAD)/absent.txt; fi; \
 	  log=$(BUILD)/check_$$case.bad.log; \
 	  if CHECK_TARGETS=$(LAYOUT_BAD)/targets.tcl CHECK_SETUP=$(LAYOUT_BAD)/setup.tcl \
 	     CHECK_LEVEL=floorplan_bad CHECK_DEF=$(LAYOUT_BAD)/bad.def \
-	     $(CHECK_VIEWER) flow/checks/$$case.tcl > $$log 2>&1; then \
+	     CHECK_PARTITIONS=fakeregfile_128x64=$$figures \
+	     $(CHECK_VIEWER) flow/checks/$$check.tcl > $$log 2>&1; then \
 	    cat $$log; echo "$$case: passed a bad layout"; exit 1; \
 	  fi; \
 	  grep FAIL $$log; \
