@@ -217,7 +217,11 @@ of a GF(2^10) product sum is the XOR of up to 42 AND terms, a six-level XOR tree
      - about 530
 
 About 180 ps remain for wire and clock skew. RVT would take about 700 ps, so the
-solver is built in LVT and SLVT is kept for repair within the 28% cap.
+solver is built in LVT and SLVT is kept for repair within the 28% cap. The cap is
+checked in CI and at sign-off on the final layout of each level, so the cells that
+clock trees and repair add are counted, and over the whole block, where each of the
+four partition instances counts the partition's cells and the top adds its own.
+Taps, fillers and decaps are not counted.
 
 Partition port budgets
 ----------------------
@@ -377,7 +381,7 @@ standard-cell area at 63% utilization:
      - core plus 1.08 um margins
      - 95.5 x 122.0 um
    * - top die width
-     - 4 x 95.5 + 3 x 10.8 channels + 2 x 12.2 margins
+     - 4 x 95.5 + 3 x 10.8 channels + 2 x 8.2 margins
      - 430.7 um
    * - south strip
      - keep-out 8 + 30 um, plus a channel above it
@@ -400,7 +404,10 @@ partition die of 95.472 x 122.040 um (11,651 um2) and a top die of
 430.704 x 179.820 um (77,449 um2), with the four partitions inside it. The limits
 of both levels hold the die area to these outlines, and both floorplans set the die
 sizes as fixed numbers in their settings, so that no netlist change can move them.
-The layout check in CI holds both sizes and the channels between the partitions.
+The layout check in CI holds both die sizes exactly, in the placed layout and in
+the floorplan settings, and holds every channel between neighbouring partitions and
+every margin between a partition and the west, east or north die edge to 12 um at
+most.
 From here on an RTL change needs a reason from a report, a review or a failing test.
 
 The keep-out for the port's thermal and voltage monitor is a 30 x 30 um box whose

@@ -179,15 +179,41 @@ check-layout-top: $(TOP_LAYOUT)/place.odb
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/floorplan.tcl
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/vt_share.tcl
 
-# Each check must fail on the small bad layout in tests/cases.
+# SLVT share of the final layouts, per level and over the whole block
+# The partition's run writes its counts, and every partition instance in the
+# top counts them. Both runs report before either failure counts.
+VT_SHARE_FIGURES := $(DECODER_LAYOUT)/reports/final/vt_share.txt
+
+.PHONY: vt-share
+vt-share: $(DECODER_LAYOUT)/final/final.def $(TOP_LAYOUT)/final/final.def
+	rm -f $(VT_SHARE_FIGURES)
+	CHECK_DEF=$(DECODER_LAYOUT)/final/final.def CHECK_FIGURES=$(VT_SHARE_FIGURES) \
+		$(CHECK_VIEWER) flow/checks/vt_share.tcl; decoder=$$?; \
+	CHECK_DEF=$(TOP_LAYOUT)/final/final.def CHECK_PARTITIONS=fec_decoder=$(VT_SHARE_FIGURES) \
+		$(CHECK_VIEWER) flow/checks/vt_share.tcl && exit $$decoder
+
+# Each check must fail on the small bad layout in tests/cases, on every item
+# that failures.txt lists for it. The SLVT check also runs once without the
+# figures of its partitions.
+LAYOUT_BAD := tests/cases/floorplan_bad
+
 check-layout-bad:
-	@for check in floorplan vt_share; do \
-	  if CHECK_TARGETS=tests/cases/floorplan_bad/targets.tcl \
-	     CHECK_LEVEL=floorplan_bad CHECK_DEF=tests/cases/floorplan_bad/bad.def \
-	     $(CHECK_VIEWER) flow/checks/$$check.tcl > $(BUILD)/check_$$check.bad.log 2>&1; then \
-	    echo "$$check: passed a bad layout"; exit 1; \
-	  else \
-	    grep FAIL $(BUILD)/check_$$check.bad.log; \
-	    echo "$$check: failed on the bad layout, as it must"; \
+	@for case in floorplan vt_share vt_share_unread; do \
+	  check=$${case%_unread}; \
+	  figures=$(LAYOUT_BAD)/partition_vt_share.txt; \
+	  if [ $$case = vt_share_unread ]; then figures=$(LAYOUT_BAD)/absent.txt; fi; \
+	  log=$(BUILD)/check_$$case.bad.log; \
+	  if CHECK_TARGETS=$(LAYOUT_BAD)/targets.tcl CHECK_SETUP=$(LAYOUT_BAD)/setup.tcl \
+	     CHECK_LEVEL=floorplan_bad CHECK_DEF=$(LAYOUT_BAD)/bad.def \
+	     CHECK_PARTITIONS=fakeregfile_128x64=$$figures \
+	     $(CHECK_VIEWER) flow/checks/$$check.tcl > $$log 2>&1; then \
+	    cat $$log; echo "$$case: passed a bad layout"; exit 1; \
 	  fi; \
+	  grep FAIL $$log; \
+	  items=$$(sed -n "s/^$$case //p" $(LAYOUT_BAD)/failures.txt); \
+	  if [ -z "$$items" ]; then echo "$$case: no items in failures.txt"; exit 1; fi; \
+	  echo "$$items" | while read -r item; do \
+	    grep -q "^FAIL $$item" $$log || { echo "$$case: did not fail on $$item"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$case: failed on the bad layout, on each listed item, as it must"; \
 	done
