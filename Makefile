@@ -208,7 +208,7 @@ slack-check-bad:
 # Every step runs, also after a failure, and build/ci/steps.tsv keeps each
 # result and its time.
 CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
-	layout-decoder layout-top vt-share check-layout check-layout-bad slack-check slack-check-bad \
+	layout-decoder layout-top vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad
 
 .PHONY: ci test
@@ -242,7 +242,7 @@ endif
 endif
 SIGNOFF_FLAGS := $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
 SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
-	slack-check vt-share
+	slack-check vt-share check-final
 
 .PHONY: signoff signoff-decoder signoff-top
 signoff-decoder: gds

@@ -179,6 +179,13 @@ check-layout-top: $(TOP_LAYOUT)/place.odb
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/floorplan.tcl
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/place.def $(CHECK_VIEWER) flow/checks/vt_share.tcl
 
+# The same floorplan targets on the finished top, where the keep-out's signal
+# wires can be seen; utilization is held on the placed layout only.
+.PHONY: check-final
+check-final: $(TOP_LAYOUT)/final/final.def
+	CHECK_STAGE=final CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/final/final.def \
+		$(CHECK_VIEWER) flow/checks/floorplan.tcl
+
 # SLVT share of the final layouts, per level and over the whole block
 # The partition's run writes its counts, and every partition instance in the
 # top counts them. Both runs report before either failure counts.

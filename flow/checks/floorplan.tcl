@@ -86,7 +86,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]] - $block_area}]
 set utilization [expr {$cell_area / $core_area}]
-if {$utilization < $target(min_utilization) || $utilization > $target(max_utilization)} {
+# Filler cells take the rows of a finished layout, so the target is held on the
+# placed layout only.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ne "place"} {
+    puts [format "not checked utilization: %.3f with filler on the %s layout" $utilization $stage]
+} elseif {$utilization < $target(min_utilization) || $utilization > $target(max_utilization)} {
     fail [format "utilization: %.3f, outside %.2f to %.2f" $utilization $target(min_utilization) $target(max_utilization)]
 } else {
     pass [format "utilization: %.3f" $utilization]
@@ -126,6 +131,32 @@ foreach keepout $target(keepouts) {
             }
         }
     }
+    # Signal wires, segment by segment, from the routed layout
+    set wires 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set last {}
+                continue
+            }
+            if {$op != $odb::dbWireDecoder_POINT} continue
+            set level [[$decoder getLayer] getRoutingLevel]
+            lassign [$decoder getPoint] x y
+            if {[llength $last] && $level > 0 && $level < 8} {
+                lassign $last last_x last_y
+                if {max($x, $last_x) >= $x0 && min($x, $last_x) <= $x1 && max($y, $last_y) >= $y0 && min($y, $last_y) <= $y1} {
+                    incr wires
+                }
+            }
+            set last [list $x $y]
+        }
+    }
     set blocked {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -143,6 +174,11 @@ foreach keepout $target(keepouts) {
         fail "keep-out: $inside holds $cells cells, $rows rows, $shapes supply shapes below M8, and lacks routing blockages on {$missing}"
     } else {
         pass "keep-out: $inside is empty and blocked on M1 to M7"
+    }
+    if {$wires} {
+        fail "keep-out signal wires: $wires segments below M8 in $inside"
+    } else {
+        pass "keep-out signal wires: none below M8 in $inside"
     }
 }
 

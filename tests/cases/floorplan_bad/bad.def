@@ -284,7 +284,8 @@ END PINS
 NETS 12 ;
     - a ( u_inv1 A ) ( u_inv0 Y ) + USE SIGNAL
       + ROUTED M8 ( 10000 50000 ) ( 10000 55000 ) ;
-    - b ( u_inv2 A ) ( u_inv1 Y ) + USE SIGNAL ;
+    - b ( u_inv2 A ) ( u_inv1 Y ) + USE SIGNAL
+      + ROUTED M3 ( 50000 20000 ) ( 50000 30000 ) ;
     - c ( u_inv3 A ) ( u_inv2 Y ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( u_ram wclk ) ( u_ram rclk ) ( u_flop1 CLK ) ( u_flop0 CLK ) + USE SIGNAL ;
     - d ( u_inv4 A ) ( u_inv3 Y ) + USE SIGNAL ;
