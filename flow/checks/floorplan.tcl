@@ -97,6 +97,32 @@ if {$stage ne "place"} {
     pass [format "utilization: %.3f" $utilization]
 }
 
+# Wire segments of the routed signal nets, as {net level x0 y0 x1 y1}
+proc signal_segments {block} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op != $odb::dbWireDecoder_POINT} {
+                set last {}
+                continue
+            }
+            set point [$decoder getPoint]
+            if {[llength $last]} {
+                lappend segments [list $net [[$decoder getLayer] getRoutingLevel] {*}$last {*}$point]
+            }
+            set last $point
+        }
+    }
+    return $segments
+}
+set segments [signal_segments $block]
+
 # Keep-outs: no cell, row, blockage gap or metal below M8 inside
 foreach keepout $target(keepouts) {
     lassign $keepout centre floor size
@@ -131,30 +157,13 @@ foreach keepout $target(keepouts) {
             }
         }
     }
-    # Signal wires, segment by segment, from the routed layout
+    # Signal wires below M8
     set wires 0
-    set decoder [odb::dbWireDecoder]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $decoder begin $wire
-        set last {}
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-                set last {}
-                continue
-            }
-            if {$op != $odb::dbWireDecoder_POINT} continue
-            set level [[$decoder getLayer] getRoutingLevel]
-            lassign [$decoder getPoint] x y
-            if {[llength $last] && $level > 0 && $level < 8} {
-                lassign $last last_x last_y
-                if {max($x, $last_x) >= $x0 && min($x, $last_x) <= $x1 && max($y, $last_y) >= $y0 && min($y, $last_y) <= $y1} {
-                    incr wires
-                }
-            }
-            set last [list $x $y]
+    foreach segment $segments {
+        lassign $segment net level ax ay bx by
+        if {$level > 0 && $level < 8 && max($ax, $bx) >= $x0 && min($ax, $bx) <= $x1
+                && max($ay, $by) >= $y0 && min($ay, $by) <= $y1} {
+            incr wires
         }
     }
     set blocked {}
@@ -231,22 +240,10 @@ if {$max_routing_layer ne $target(max_routing_layer)} {
 }
 
 # Signal wires above the top routing layer
-set routed_nets 0
-set high_nets 0
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr routed_nets
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT && [[$decoder getLayer] getRoutingLevel] > $top_level} {
-            incr high_nets
-            break
-        }
-    }
-}
+set routed_nets [llength [lsort -unique [lmap segment $segments {lindex $segment 0}]]]
+set high_nets [llength [lsort -unique [lmap segment $segments {
+    expr {[lindex $segment 1] > $top_level ? [lindex $segment 0] : [continue]}
+}]]]
 if {$high_nets} {
     fail "signal wires: above $target(max_routing_layer) on $high_nets of $routed_nets routed nets"
 } else {
