@@ -46,16 +46,35 @@ set figures [list \
     hold_failing_endpoints [failing_endpoints min]]
 
 # Clock latency at the registers, midway between early and late arrival
+proc midway_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
 foreach clock [all_clocks] {
     set latencies {}
     foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        lappend latencies [midway_arrival $pin]
     }
     if {![llength $latencies]} continue
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     lappend figures [get_name $clock]_latency_ps [format %.1f $mean] \
         [get_name $clock]_latency_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+}
+
+# Clock arrival at the partitions' clock pins, the same midway point
+set partition_arrivals {}
+foreach partition [get_cells -quiet -filter "ref_name == fec_decoder" *] {
+    set arrival [midway_arrival [get_pins [get_full_name $partition]/core_clk]]
+    lappend partition_arrivals $arrival
+    lappend figures [get_full_name $partition]_core_clk_ps [format %.1f $arrival]
+}
+if {$design_name eq "cinclodes_fec"} {
+    if {[llength $partition_arrivals] != 4} {
+        error "found [llength $partition_arrivals] of the 4 partition clock pins"
+    }
+    lappend figures partition_core_clk_spread_ps \
+        [format %.1f [expr {[tcl::mathfunc::max {*}$partition_arrivals] - [tcl::mathfunc::min {*}$partition_arrivals]}]]
 }
 
 set out [open [file join $report_dir figures.txt] w]
