@@ -193,3 +193,12 @@ Runs
      - 0
      - 0
      - 5,353
+   * - clock_pins_1
+     - ``cinclodes_fec``
+     - hand-off timing sessions
+     - +32.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,353
