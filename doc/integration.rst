@@ -10,10 +10,13 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-Figures marked *handoff_1* come from the first hand-off run, and those marked
-*signoff_2* from the second whole sign-off, both recorded under those names in runs/. Every figure
-that involves the register-file macros rests on their typical-only models and is an
-estimate.
+Every figure below names the run that made it, and the runs are recorded under those
+names in runs/: *signoff_4* is the last whole sign-off of both levels, *handoff_1*
+the first run of the hand-off views, and *clock_pins_1* a run of the hand-off timing
+sessions that adds the clock arrival at the partition clock pins. The figures stand
+in tables with the run beside them, and the last section lists where each run's
+figures are read, so that a later run can replace them. Every figure that involves
+the register-file macros rests on their typical-only models and is an estimate.
 
 Views
 -----
@@ -68,11 +71,6 @@ failing endpoints and the clock latency at the registers). The handed-over SDC i
 constraint set as the timer holds it, with every port budget resolved. The reasons
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
-
-The power reports give standard-cell power at the typical corner from the
-testbench's full-load, idle and two-lane runs. In *handoff_1* they read 159.551 mW at
-full load, 6.220 mW idle (3.9%) and 91.518 mW in two-lane traffic (57.4%), against
-limits of 15% and 60%.
 
 Note that ``make handoff`` fails when ``make power-ratios`` fails. ``make -k handoff``
 then still builds every other view, but writes no manifest.
@@ -311,6 +309,51 @@ These figures time each level alone, the top on the partitions' views. Flat
 timing of both netlists together (``make flat-timing``) gave +25.2 ps setup and
 +7.3 ps hold over every mode and corner in *signoff_2*.
 
+Power
+-----
+
+The power reports give standard-cell power at the typical corner (TT, 0.7 V, 25 C)
+from the netlist activity of three testbench runs on the final netlists, macros
+excluded. Full load is four lanes of random payload with 15 symbol errors in every
+codeword, the workload that draws the most. Idle has the lanes down and the ring
+running, and two-lane traffic carries the same error load on two lanes. All three
+are estimates, because the register files have typical-only models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - total (mW)
+     - top's own cells (mW)
+     - four partitions (mW)
+     - share of full load
+     - limit
+     - run
+   * - full load
+     - 159.329
+     - 31.027
+     - 128.302
+     -
+     -
+     - signoff_4
+   * - idle
+     - 6.419
+     - 5.877
+     - 0.542
+     - 4.0%
+     - 15%
+     - signoff_4
+   * - two-lane
+     - 91.467
+     - 21.717
+     - 69.750
+     - 57.4%
+     - 60%
+     - signoff_4
+
+``power/breakdown.txt`` splits each figure by clock gate, so the chip team can see
+which gates stay shut when idle.
+
 Known limits
 ------------
 
@@ -318,5 +361,32 @@ Known limits
   the same parasitics, and the corners differ only by their cell views.
 - The register-file macros have a typical view only, which every corner uses with a
   10% derate.
-- The power reports leave out the macros. Like every power figure of the project
-  they are estimates, because the register files have typical-only models.
+
+Sources of the figures
+----------------------
+
+A new run replaces the figures of the run that it repeats. The hand-off figures come
+from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figures
+     - read from
+   * - signoff_4
+     - drop per rail, port-register skew, flat timing, chain lengths, BIST
+       cycles, power
+     - ``signoff/LEVEL/report.json`` (checks ``ir`` and ``clocks``),
+       ``flat/summary.txt``, ``gate/scan_top.log``, ``gate/bist_*.log``,
+       ``power/summary.txt``
+   * - handoff_1
+     - pin positions, slack of each level alone, the partition's insertion
+     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/summary.txt``,
+       ``handoff/timing/fec_decoder/*/figures.txt``
+   * - clock_pins_1
+     - the top's insertion and the arrival at the partition clock pins
+     - ``handoff/timing/cinclodes_fec/*/figures.txt``
+   * - not yet run
+     - offset of the partition supply connection points
+     - the top's final DEF (``cinclodes_fec/final/final.def``)
