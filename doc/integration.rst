@@ -80,45 +80,83 @@ Outline and pins
 
 The block is a rectangle of 430.704 x 179.820 um (77,449 um2) with its origin at the
 south-west corner. The four partitions lie in a row along the north, and the top's
-logic and the eight deskew macros along the south. Signal pins sit on M5 on the
-north and south edges and on M4 on the east and west edges. The positions below are
-those of the handoff_1 abstract.
+logic and the eight deskew macros along the south, so that data enters at the south
+edge and leaves at the north. The abstract declares no symmetry, and the block is
+placed in R0 (N) only. A mirrored or rotated block would move the pins to other
+edges, the monitor keep-out to another place and the block against the bump array,
+and the drop analysis below would no longer hold.
+
+Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
+M4 on the east and west edges. Positions are pin centres from the block's origin, in
+the abstract that ``make handoff`` wrote from the *signoff_4* layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
+   * - edge
      - layer
+     - ports
      - position (um)
-   * - ``core_clk``
-     - south
+   * - south
      - M5
-     - x 215.3, the centre
-   * - ``lane_data[319:0]``, ``lane_valid[3:0]``
-     - south
+     - ``core_clk``
+     - x 215.340, the centre
+   * - south
      - M5
-     - each lane in its own quarter of the width, x 70.7 to 358.3 in all
-   * - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
-       ``flit_uncorrectable``, ``degrade_req[3:0]``
-     - north
+     - ``lane_data[79:0]``, ``lane_valid[0]``
+     - x 70.668 to 94.956, ``lane_valid[0]`` at 105.612
+   * - south
      - M5
-     - above the middle two partitions, x 114.4 to 316.0
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
+     - ``lane_data[159:80]``, ``lane_valid[1]``
+     - x 177.516 to 206.988, ``lane_valid[1]`` at 207.948
+   * - south
+     - M5
+     - ``lane_data[239:160]``, ``lane_valid[2]``
+     - x 275.628 to 320.940, ``lane_valid[2]`` at 229.260
+   * - south
+     - M5
+     - ``lane_data[319:240]``, ``lane_valid[3]``
+     - x 333.228 to 358.284, ``lane_valid[3]`` at 325.068
+   * - north
+     - M5
+     - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
+       ``flit_uncorrectable``
+     - x 114.444 to 316.044, above the middle two partitions
+   * - north
+     - M5
+     - ``degrade_req[3:0]``
+     - x 120.876 to 121.356
+   * - west
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-     - west
+     - y 22.092 to 26.316
+   * - east
      - M4
-     - y 22.1 to 26.3
-   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, ``mbist_done``,
-       ``mbist_fail``, ``scan_in[20:0]``, ``scan_out[20:0]``
-     - east
+     - ``core_rst_n``, ``mbist_en``, ``scan_en``
+     - y 19.116, 23.916 and 25.644
+   * - east
      - M4
-     - y 2.2 to 47.4
+     - ``mbist_done``, ``mbist_fail``, ``test_mode``
+     - y 44.172 to 44.364
+   * - east
+     - M4
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` (partition chains)
+     - y 44.460 to 47.436
+   * - east
+     - M4
+     - ``scan_in[20:16]``, ``scan_out[20:16]`` (top chains)
+     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 34.380 to 34.764
+   * - every edge
+     - M8, M9
+     - ``VDD``, ``VSS``
+     - the M9 straps over the whole height, and the ends of the M8 straps on the
+       east and west edges (see Supply)
 
-The abstract has a pin for every port and for each supply. Its obstructions cover the
-whole outline on every layer that the block uses, M1 to M9 and the threshold-voltage
-implant layers, except the monitor keep-out below, so the chip routes around the
-block and reaches it only at its pins.
+Each lane's pins lie in its own quarter of the width, next to its align and deskew
+logic. The abstract's obstructions cover the whole outline on M1 to M9 and on the
+threshold-voltage implant layers, except the monitor keep-out on M1 to M7, so the
+chip routes around the block and reaches it only at its pins.
 
 Supply
 ------
@@ -380,10 +418,12 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - ``signoff/LEVEL/report.json`` (checks ``ir`` and ``clocks``),
        ``flat/summary.txt``, ``gate/scan_top.log``, ``gate/bist_*.log``,
        ``power/summary.txt``
+   * - signoff_4, hand-off views
+     - pin positions, keep-out in the abstract
+     - ``handoff/lef/cinclodes_fec.lef``
    * - handoff_1
-     - pin positions, slack of each level alone, the partition's insertion
-     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/summary.txt``,
-       ``handoff/timing/fec_decoder/*/figures.txt``
+     - slack of each level alone, the partition's insertion
+     - ``handoff/timing/summary.txt``, ``handoff/timing/fec_decoder/*/figures.txt``
    * - clock_pins_1
      - the top's insertion and the arrival at the partition clock pins
      - ``handoff/timing/cinclodes_fec/*/figures.txt``
