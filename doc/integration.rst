@@ -161,25 +161,114 @@ chip routes around the block and reaches it only at its pins.
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``. The top's mesh on M8 and M9 has 0.48 um
-straps at a 1.08 um pitch over the whole outline, and its M9 straps are the
-abstract's supply pins. The chip feeds them from a 50 um bump array laid over the
-block as a checkerboard, with bump centres at ``25 + 50i`` and ``25 + 50j`` um from the
-block's origin and ``VDD`` where ``i + j`` is even. Every M9
-strap of a bump's rail under its pad is a feed point. The sign-off drop analysis was
-fed this way, from signoff/cinclodes_fec.bumps.toml, which ``make signoff`` writes
-from the routed top.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. The top's mesh on
+M8 (east to west) and M9 (north to south) covers the whole outline with 0.48 um
+straps, one of each rail every 1.08 um, ``VDD`` and ``VSS`` alternating 0.54 um apart.
+The abstract's supply pins are the 396 M9 straps of each rail, over the whole
+height, and the ends of the M8 straps on the east and west edges. M8 and M9 carry
+power alone, because the partitions route on M1 to M6 and the top's signals on M1
+to M7.
 
-Below the mesh, M7 straps every 2.7 um reach the top's M5 and M6 straps in the south
-strip and each partition's M6 straps, through which the partitions draw their
-supply. The partitions themselves route on M1 to M6 and the top's signals on M1 to M7,
-so M8 and M9 carry power alone.
+The chip feeds the M9 straps from its 50 um bump array. The drop analysis assumed
+the array's phase as follows, and a block placed at another phase needs a new
+analysis.
 
-The limit is 3% static drop per rail at 1.25 times full-load power, that is 2.4% at
-full load, split as 0.4% inside a partition and 2.0% at the top. Measured at full
-load (*signoff_2*), the top's share was 1.718% on ``VDD`` and 1.642% on ``VSS``, and a
-partition's 0.263% and 0.269%. These figures assume the bump pattern above; another
-pattern needs a new analysis.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - assumed
+   * - bump pitch
+     - 50 um in x and y
+   * - bump centres
+     - ``(25 + 50i, 25 + 50j)`` um from the block's origin, ``i`` = 0 to 8,
+       ``j`` = 0 to 3 (36 bumps)
+   * - rail
+     - ``VDD`` where ``i + j`` is even, ``VSS`` where it is odd (a checkerboard)
+   * - feed points
+     - every M9 strap of the bump's rail under its 16 um pad, at three points 6 um
+       apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
+
+So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
+The feed point counts are those of the *signoff_4* layout.
+
+Partition connection points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions draw their supply from the top's mesh only. M7 straps of the top run
+north to south over each partition and land on the partition's M6 supply pins, and
+they join the M8 and M9 mesh above. These connections lie inside the block under
+the abstract's obstructions, so the chip neither connects to them nor routes over
+them. The connection points are the same in all four partitions, and the
+partition's own drop analysis is fed at them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - M7 straps
+     - 0.544 um wide, one of each rail every 2.7 um, ``VDD`` and ``VSS`` 1.35 um
+       apart, over the partition's whole height (122.04 um)
+     - signoff_4
+   * - partition M6 supply pins
+     - 0.288 um straps over the partition's whole width (95.472 um), one of each
+       rail every 5.4 um, 23 a rail
+     - signoff_4
+   * - landing points
+     - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail
+     - signoff_4
+   * - partition origins
+     - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
+       326.928 um, y 49.680 um, all R0
+     - signoff_4
+   * - **offset of the first M7 VDD strap centre from each partition's origin**
+     - **open: to be filled from the top's final DEF**
+     - **open**
+
+In *signoff_4* the M7 straps did not yet sit at the same offset in every partition,
+and the partition's drop analysis was fed over the whole length of its M6 pins.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% static drop per rail at 1.25 times full-load power. The drops of the
+partition and of the top add, and a static drop scales with current, so the
+combined figure below is the sum of the two levels' worst drops on each rail at full
+load, scaled by 1.25. The two worst points lie in different places (the partition's
+at its symbol buffer macro, the top's at a deskew macro in the south strip), so the
+sum is an upper bound. The figures are estimates, because the macros' power rests
+on their typical-only models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition, full load
+     - top, full load
+     - sum, full load
+     - combined at 1.25 times full load
+     - limit
+     - run
+   * - ``VDD``
+     - 0.263%
+     - 1.718%
+     - 1.981%
+     - 2.476%
+     - 3%
+     - signoff_4
+   * - ``VSS``
+     - 0.269%
+     - 1.642%
+     - 1.911%
+     - 2.389%
+     - 3%
+     - signoff_4
+
+The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
+at full load (Cinclodes-FEC specification, "Power grid and IR drop"). The figures
+assume the bump array above.
 
 Clocks
 ------
@@ -427,6 +516,7 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
    * - clock_pins_1
      - the top's insertion and the arrival at the partition clock pins
      - ``handoff/timing/cinclodes_fec/*/figures.txt``
-   * - not yet run
+   * - open
      - offset of the partition supply connection points
-     - the top's final DEF (``cinclodes_fec/final/final.def``)
+     - the top's final DEF (``cinclodes_fec/final/final.def``), M7 stripes of
+       ``VDD`` over each ``u_decoder`` instance
