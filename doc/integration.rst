@@ -277,32 +277,116 @@ Clocks
    :header-rows: 1
 
    * - clock
+     - pin
      - ``func``, ``mbist``
      - ``shift``
-     - latency to the registers, slow / typical / fast (*handoff_1*)
    * - ``core_clk``
+     - south, centre
      - 709 ps
      - 10 ns
-     - 473.1 / 328.3 / 247.2 ps
    * - ``ring_clk``
+     - west
      - 5 ns
      - 10 ns
-     - 154.9 / 110.8 / 85.7 ps
 
 The two clocks are asynchronous to each other, and every crossing between them is
 synchronized inside the block. The uncertainty is 21 ps for setup and 8 ps for hold.
 
-The latency is the mean, over the top's own registers, of the arrival midway between
-early and late, counted from the clock pin. The top's tree drives each partition's
-clock pin early by the partition's own insertion (310.5 ps at slow in *handoff_1*),
+Insertion delay is counted from the clock pin, as the arrival midway between early
+and late. At the registers it is the mean over the level's own registers. The
+top's tree drives each partition's clock pin early by the partition's own insertion,
 so that the partitions' registers are balanced with the top's (Cinclodes-FEC
-specification, "Clocks"). The port budgets below
-count from that mean arrival, so the chip's registers on the other side of a port see
-the budget if their clock arrives when the block's registers get theirs. The
-chip's tree therefore reaches ``core_clk`` about one latency ahead of those registers.
-The timing views hold the latency inside their arcs (clock to output from the
-``core_clk`` pin, and a hold requirement at the inputs of about the latency less the
-input's own path), so a chip-level run on them needs no latency of its own at the pin.
+specification, "Clocks"). The figures are the same in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` to the top's registers
+     - ``ring_clk`` to the ring registers
+     - ``core_clk`` to the partition clock pins (``u_decoder0`` / ``1`` / ``2`` /
+       ``3``)
+     - partition clock pin to the partition's registers
+   * - slow
+     - 473.1 ps
+     - 154.9 ps
+     - 165.1 / 155.7 / 162.0 / 162.2 ps
+     - 310.5 ps
+   * - typical
+     - 328.3 ps
+     - 110.8 ps
+     - 116.7 / 107.0 / 113.2 / 113.8 ps
+     - 219.6 ps
+   * - fast
+     - 247.2 ps
+     - 85.7 ps
+     - 89.0 / 80.1 / 85.7 / 86.4 ps
+     - 167.4 ps
+   * - run
+     - clock_pins_1
+     - clock_pins_1
+     - clock_pins_1
+     - handoff_1
+
+For example, at slow a register in ``u_decoder1`` sees ``core_clk`` about
+155.7 + 310.5 = 466.2 ps after the pin, within 7 ps of the top's mean.
+
+The port budgets below count from the mean arrival at the top's registers, so the
+chip's registers on the other side of a port see the budget if their clock arrives
+when the block's registers get theirs. The chip's tree therefore reaches
+``core_clk`` about one insertion delay ahead of those registers. The timing views
+hold the insertion inside their arcs (clock to output from the ``core_clk`` pin, and
+a hold requirement at the inputs of about the insertion less the input's own path),
+so a chip-level run on them needs no latency of its own at the pin.
+
+The sign-off's clock check measures the skew at the port registers: the largest
+difference between the clock arrival at a register behind a port and the mean
+arrival at the level's registers. Its limit is 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - port registers
+     - slow
+     - typical
+     - fast
+     - limit
+     - run
+   * - ``cinclodes_fec``, ``core_clk``
+     - 664
+     - 18.3 ps
+     - 20.1 ps
+     - 20.7 ps
+     - 35.45 ps, 500 ps in ``shift``
+     - signoff_4
+   * - ``cinclodes_fec``, ``ring_clk``
+     - 20
+     - 1.8 ps
+     - 1.7 ps
+     - 1.7 ps
+     - 250 ps, 500 ps in ``shift``
+     - signoff_4
+   * - ``fec_decoder``, ``core_clk``
+     - 193
+     - 19.1 ps
+     - 12.3 ps
+     - 9.2 ps
+     - 35.45 ps, 500 ps in ``shift``
+     - signoff_4
+   * - between the partitions' and the top's registers at the partition ports, in
+       flat timing
+     - both sides
+     - -0.8 ps
+     - +3.0 ps
+     - +2.8 ps
+     -
+     - signoff_4
+
+In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
+its ``ring_clk`` and one to the partition, and the figures change by 0.1 ps at most. The flat
+figure is the mean arrival at the partition-side registers less that at the
+top-side registers.
 
 Modes
 -----
@@ -502,8 +586,8 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - figures
      - read from
    * - signoff_4
-     - drop per rail, port-register skew, flat timing, chain lengths, BIST
-       cycles, power
+     - drop per rail, feed points, port-register skew, flat timing, chain
+       lengths, BIST cycles, power
      - ``signoff/LEVEL/report.json`` (checks ``ir`` and ``clocks``),
        ``flat/summary.txt``, ``gate/scan_top.log``, ``gate/bist_*.log``,
        ``power/summary.txt``
@@ -514,7 +598,8 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - slack of each level alone, the partition's insertion
      - ``handoff/timing/summary.txt``, ``handoff/timing/fec_decoder/*/figures.txt``
    * - clock_pins_1
-     - the top's insertion and the arrival at the partition clock pins
+     - the top's insertion and the arrival at the partition clock pins (the
+       top's insertion equals handoff_1's)
      - ``handoff/timing/cinclodes_fec/*/figures.txt``
    * - open
      - offset of the partition supply connection points
