@@ -425,26 +425,45 @@ are such a case.
 Resets
 ------
 
+Both resets are active low and may be asserted asynchronously, together or alone, in
+any order. Each is released inside the block through its own reset synchronizer, so
+the chip needs no synchronous release. At power-up both clocks run, both resets are
+asserted for at least their minimum length and released in any order. The lengths
+cover the longest chain of synchronizer and pipeline stages that each reset must
+clear (Cinclodes-FEC specification, "Resets").
+
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum assertion
-     - clears
+     - while asserted
+     - after a reset of this domain alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles, and at least 4 ``ring_clk`` cycles
-     - the core domain, partitions included. The core reloads its configuration
-       from the ring domain within 200 ns of the release.
+     - lane beats are dropped, and the flit, degrade and BIST outputs are low.
+       The ring keeps passing frames, and accesses that need the core end with
+       status 2.
+     - every core register is back at its reset value: lanes unlocked, buffers
+       empty, decoders emptied without output, counters at zero. The ring keeps
+       the configuration and sends it again within 200 ns of the release, so the
+       core runs with the written values, not the reset ones.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - the ring domain. The core receives the reset configuration within 200 ns.
+     - ring frames are neither executed nor forwarded, and the ring outputs are
+       low. Frames inside the ring stage are lost.
+     - the ring registers are back at their reset values, and the core receives
+       them within 200 ns as after any write. Traffic goes on undisturbed unless
+       ``am_multiplier`` changes, in which case the lanes lose lock and lock again.
 
-Both resets are active low and may be asserted asynchronously, together or alone, in
-any order. Each is released inside the block through its own reset synchronizer, so
-the chip needs no synchronous release. Lane beats and ring frames are ignored while
-their domain is in reset, and the first cycle after the release may already carry one.
-The lengths cover the longest chain of synchronizer and pipeline stages that each
-reset must clear (Cinclodes-FEC specification, "Resets").
+The first cycle after the release of ``core_rst_n`` may carry a lane beat, and the
+first ``ring_clk`` cycle after the release of ``ring_rst_n`` may carry the first byte
+of a frame. The interface's reset section gives the full rules (Cinclodes-FEC
+interface, "Resets").
+
+The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
+``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
+and 58 ring cycles that followed (*signoff_4*).
 
 Monitor keep-out
 ----------------
@@ -518,7 +537,7 @@ On the handed-over parasitics (*handoff_1*) both levels meet every mode and corn
 
 These figures time each level alone, the top on the partitions' views. Flat
 timing of both netlists together (``make flat-timing``) gave +25.2 ps setup and
-+7.3 ps hold over every mode and corner in *signoff_2*.
++7.3 ps hold over every mode and corner in *signoff_4*.
 
 Power
 -----
