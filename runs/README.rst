@@ -202,3 +202,12 @@ Runs
      - 0
      - 0
      - 5,353
+   * - keepout_1
+     - ``cinclodes_fec``
+     - keep-out check of the final layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 5,353
