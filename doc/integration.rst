@@ -67,7 +67,8 @@ its netlist, and that each SPEF names its own level. It then writes
 
 Each timing report folder holds ``setup.rpt`` and ``hold.rpt`` (the ten worst paths
 of each path group), ``check_setup.rpt`` and ``figures.txt`` (worst and total slack,
-failing endpoints and the clock latency at the registers). The handed-over SDC is the
+failing endpoints, the clock latency at the registers and, at the top, the clock
+arrival at each partition clock pin). The handed-over SDC is the
 constraint set as the timer holds it, with every port budget resolved. The reasons
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
@@ -270,6 +271,31 @@ The levels' own shares are limited to 0.4% for the partition and 2.0% for the to
 at full load (Cinclodes-FEC specification, "Power grid and IR drop"). The figures
 assume the bump array above.
 
+Monitor keep-out
+----------------
+
+The port's thermal and voltage monitor goes into a keep-out of 30 x 30 um whose lower
+edge lies 8 um above the block's south edge and whose centre lies at 60% of the width
+(Cinclodes-FEC specification, "RTL freeze"). The block leaves the box free of rows,
+cells and metal on M1 to M7, and only its M8 and M9 supply mesh crosses it, so no
+signal of the block crosses the box below M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - box
+     - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
+     - signoff_4
+   * - cells, rows and metal of the block on M1 to M7 inside the box
+     - none, in the floorplan check and a scan of every routed wire
+     - keepout_1
+   * - abstract
+     - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
+     - signoff_4
+
 Clocks
 ------
 
@@ -422,6 +448,72 @@ constant. The timer leaves out exceptions given with
 tighter than the SDC. The ``scan_out`` outputs, whose setup is timed only in shift,
 are such a case.
 
+Port timing budgets
+-------------------
+
+Each budget is the delay outside the block, counted from the mean clock arrival at
+the block's registers, and each port also has a minimum delay of 0. In ``shift`` every
+``core_clk`` and ``ring_clk`` port has 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in ``func`` and ``mbist``
+   * - ``lane_data``, ``lane_valid``
+     - ``core_clk``
+     - input 250 ps
+   * - ``flit_data``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
+       ``flit_uncorrectable``
+     - ``core_clk``
+     - output 355 ps
+   * - ``degrade_req``
+     - ``core_clk``
+     - output 320 ps
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, ``scan_in[19:0]``
+     - ``core_clk``
+     - input 250 ps
+   * - ``mbist_done``, ``mbist_fail``, ``scan_out[19:0]``
+     - ``core_clk``
+     - output 355 ps
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_rst_n``, ``scan_in[20]``
+     - ``ring_clk``
+     - input 2.25 ns
+   * - ``ring_out_data``, ``ring_out_valid``, ``scan_out[20]``
+     - ``ring_clk``
+     - output 2.25 ns
+
+Outside ``shift`` the setup of ``scan_in`` and ``scan_out`` is not checked, because
+the chains carry data only while shifting. Every output is timed into a load of 5 fF,
+and every input is driven by a ``BUFx2_ASAP7_75t_R``. The partition's ports have
+400 ps on either side against 709 ps (2.5 ns in ``shift``).
+
+On the handed-over parasitics both levels meet every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, slow, ``func`` and ``mbist``
+     - setup, slow, ``shift``
+     - hold, fast, every mode
+     - run
+   * - ``cinclodes_fec``
+     - +32.4 ps
+     - +228.9 ps
+     - +7.7 ps
+     - handoff_1
+   * - ``fec_decoder``
+     - +12.0 ps
+     - +7,203 ps
+     - +9.4 ps
+     - handoff_1
+
+These figures time each level alone, the top on the partitions' views. Flat
+timing of both netlists together (``make flat-timing``) gave +25.2 ps setup and
++7.3 ps hold over every mode and corner in *signoff_4*.
+
 Resets
 ------
 
@@ -465,79 +557,93 @@ The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
 and 58 ring cycles that followed (*signoff_4*).
 
-Monitor keep-out
-----------------
+Scan
+----
 
-The port's thermal and voltage monitor goes into a keep-out of 30 x 30 um whose lower
-edge lies 8 um above the block's south edge and whose centre lies at 60% of the width,
-at x 243.4 to 273.4 um and y 8 to 38 um. The block has no rows, no cells and no metal
-on M1 to M7 there, and only the M8 and M9 supply mesh crosses it. The abstract leaves
-the box out of its M1 to M7 obstructions, which ``make handoff`` cuts around the
-block's own keep-out obstructions, and keeps M8 and M9 obstructed over it. No signal
-of the block crosses the box below M8.
-
-Port timing budgets
--------------------
-
-Each budget is the delay outside the block, counted from the mean clock arrival at
-the block's registers, and each port also has a minimum delay of 0. In ``shift`` every
-``core_clk`` and ``ring_clk`` port has 2.5 ns.
+The design has full scan with the kit's scan flops, whose output is inverted. The 21
+chains are kept apart by clock domain and stitched by location, and the reset
+synchronizers are left off them. In ``shift`` (``scan_en`` and ``test_mode`` at 1,
+both clocks at 10 ns, both resets released) chain ``k`` shifts from ``scan_in[k]``
+to ``scan_out[k]``. A chain of odd length delivers the complement of what entered,
+and a chain of even length the same value.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - chains
      - clock
-     - budget in ``func`` and ``mbist``
-   * - ``lane_data``, ``lane_valid``
+     - flops per chain
+     - ``scan_out`` against ``scan_in``
+     - run
+   * - ``[3:0]``, ``[7:4]``, ``[11:8]``, ``[15:12]``, those of ``u_decoder0`` to
+       ``u_decoder3``
      - ``core_clk``
-     - input 250 ps
-   * - ``flit_data``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
-       ``flit_uncorrectable``
+     - 785, 785, 785, 786 in each partition
+     - inverted, inverted, inverted, same
+     - signoff_4
+   * - ``[19:16]``, the top's core domain
      - ``core_clk``
-     - output 355 ps
-   * - ``degrade_req``
-     - ``core_clk``
-     - output 320 ps
-   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, ``scan_in[19:0]``
-     - ``core_clk``
-     - input 250 ps
-   * - ``mbist_done``, ``mbist_fail``, ``scan_out[19:0]``
-     - ``core_clk``
-     - output 355 ps
-   * - ``ring_in_data``, ``ring_in_valid``, ``ring_rst_n``, ``scan_in[20]``
+     - 1,708, 1,709, 1,708, 1,709
+     - same, inverted, same, inverted
+     - signoff_4
+   * - ``[20]``, the ring domain
      - ``ring_clk``
-     - input 2.25 ns
-   * - ``ring_out_data``, ``ring_out_valid``, ``scan_out[20]``
-     - ``ring_clk``
-     - output 2.25 ns
+     - 194
+     - same
+     - signoff_4
 
-Outside ``shift`` the setup of ``scan_in`` and ``scan_out`` is not checked, because
-the chains carry data only while shifting. Every output is timed into a load of 5 fF,
-and every input is driven by a ``BUFx2_ASAP7_75t_R``. The partition's ports have
-400 ps on either side against 709 ps (2.5 ns in ``shift``).
+That is 19,398 flops on ``core_clk`` and 194 on ``ring_clk``, 19,592 in all. The
+gate-level check shifted patterns through every chain of the final netlists with no
+mismatch and no unknown bit (*signoff_4*).
 
-On the handed-over parasitics (*handoff_1*) both levels meet every mode and corner.
+The longest chain sets the shift time. At 100 MHz one load of 1,709 bits takes
+17.09 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
+``(N + 1) x 1,709`` shift cycles plus ``N`` capture cycles, about
+``(N + 1) x 17.1`` us. The top's four core chains are about twice as long as the
+partition chains, so shorter top chains would roughly halve this time.
+
+Only shifting is timed and simulated. No sign-off mode holds ``test_mode`` at 1 with
+``scan_en`` at 0, so the capture cycle is not timed, and no test patterns or fault
+coverage have been made for the block.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- at speed on all 16 macros at once, the eight deskew macros
+of the top and the two buffer macros of each partition. It is started in ``mbist``
+mode (see Modes): both resets released, both clocks at their functional periods,
+``scan_en`` and ``test_mode`` at 0, and then ``mbist_en`` raised and held at 1. Lane
+beats are ignored while it runs.
+
+``mbist_done`` rises when every macro is tested and stays high while ``mbist_en`` is
+1, and ``mbist_fail`` is valid with it (1 when any macro failed). Both are read at
+the east-edge ports only, since the register ring holds no BIST status
+(Cinclodes-FEC interface, "Test modes" and "Registers"). Lowering ``mbist_en``
+clears both.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - setup, slow, ``func`` and ``mbist``
-     - setup, slow, ``shift``
-     - hold, fast, every mode
-   * - ``cinclodes_fec``
-     - +32.4 ps
-     - +228.9 ps
-     - +7.7 ps
-   * - ``fec_decoder``
-     - +12.0 ps
-     - +7,203 ps
-     - +9.4 ps
+   * - run on
+     - ``core_clk`` cycles from ``mbist_en`` to ``mbist_done``
+     - at 709 ps
+     - limit
+     - run
+   * - ``cinclodes_fec``, all 16 macros
+     - 1,290
+     - 0.91 us
+     - under 4,000 cycles
+     - signoff_4
+   * - ``fec_decoder`` alone, two macros
+     - 1,285
+     - 0.91 us
+     -
+     - signoff_4
 
-These figures time each level alone, the top on the partitions' views. Flat
-timing of both netlists together (``make flat-timing``) gave +25.2 ps setup and
-+7.3 ps hold over every mode and corner in *signoff_4*.
+The cycle counts come from the gate-level check on the final netlists, which
+simulates without delays. The same check saw ``mbist_fail`` at 1 with a stuck bit in
+every macro, and with the macros of ``u_decoder2`` alone faulty, and at 0 on good
+macros. The ``mbist`` mode is timed like ``func``.
 
 Power
 -----
@@ -591,6 +697,12 @@ Known limits
   the same parasitics, and the corners differ only by their cell views.
 - The register-file macros have a typical view only, which every corner uses with a
   10% derate.
+- Each deskew macro counts 9.5 mW in the top's drop analysis (its Liberty power plus
+  the 1.8 mW that the requirements give it), so the top's drop figure is
+  pessimistic.
+- The keep-out is closed on M1 to M7 by the obstructions around it, and M8 and M9
+  carry the supply mesh over it, so the abstract leaves no way in for the
+  monitor's own wires. How the monitor is wired has not been planned with the block.
 
 Sources of the figures
 ----------------------
@@ -620,6 +732,9 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - the top's insertion and the arrival at the partition clock pins (the
        top's insertion equals handoff_1's)
      - ``handoff/timing/cinclodes_fec/*/figures.txt``
+   * - keepout_1
+     - the keep-out of the final layout
+     - the floorplan check on ``cinclodes_fec/final/final.def``
    * - open
      - offset of the partition supply connection points
      - the top's final DEF (``cinclodes_fec/final/final.def``), M7 stripes of
