@@ -151,8 +151,7 @@ the abstract that ``make handoff`` wrote from the *signoff_4* layouts.
    * - every edge
      - M8, M9
      - ``VDD``, ``VSS``
-     - the M9 straps over the whole height, and the ends of the M8 straps on the
-       east and west edges (see Supply)
+     - see Supply
 
 Each lane's pins lie in its own quarter of the width, next to its align and deskew
 logic. The abstract's obstructions cover the whole outline on M1 to M9 and on the
@@ -268,8 +267,7 @@ on their typical-only models.
      - signoff_4
 
 The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
-at full load (Cinclodes-FEC specification, "Power grid and IR drop"). The figures
-assume the bump array above.
+at full load (Cinclodes-FEC specification, "Power grid and IR drop").
 
 Monitor keep-out
 ----------------
@@ -365,7 +363,7 @@ hold the insertion inside their arcs (clock to output from the ``core_clk`` pin,
 a hold requirement at the inputs of about the insertion less the input's own path),
 so a chip-level run on them needs no latency of its own at the pin.
 
-The sign-off's clock check measures the skew at the port registers: the largest
+The sign-off's clock check measures the skew at the port registers as the largest
 difference between the clock arrival at a register behind a port and the mean
 arrival at the level's registers. Its limit is 5% of the period.
 
@@ -410,9 +408,9 @@ arrival at the level's registers. Its limit is 5% of the period.
      - signoff_4
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
-its ``ring_clk`` and one to the partition, and the figures change by 0.1 ps at most. The flat
-figure is the mean arrival at the partition-side registers less that at the
-top-side registers.
+its ``ring_clk`` and one to the partition, and the figures change by 0.1 ps at most.
+The flat figure is the mean arrival at the partition-side registers less that at
+the top-side registers.
 
 Modes
 -----
@@ -687,8 +685,8 @@ are estimates, because the register files have typical-only models.
      - 60%
      - signoff_4
 
-``power/breakdown.txt`` splits each figure by clock gate, so the chip team can see
-which gates stay shut when idle.
+``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
+stay shut when idle.
 
 Known limits
 ------------
