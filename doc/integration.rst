@@ -10,10 +10,13 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-Figures marked *handoff_1* come from the first hand-off run, and those marked
-*signoff_2* from the second whole sign-off, both recorded under those names in runs/. Every figure
-that involves the register-file macros rests on their typical-only models and is an
-estimate.
+Every figure below names the run that made it, and the runs are recorded under those
+names in runs/: *signoff_4* is the last whole sign-off of both levels, *handoff_1*
+the first run of the hand-off views, and *clock_pins_1* a run of the hand-off timing
+sessions that adds the clock arrival at the partition clock pins. The figures stand
+in tables with the run beside them, and the last section lists where each run's
+figures are read, so that a later run can replace them. Every figure that involves
+the register-file macros rests on their typical-only models and is an estimate.
 
 Views
 -----
@@ -64,15 +67,11 @@ its netlist, and that each SPEF names its own level. It then writes
 
 Each timing report folder holds ``setup.rpt`` and ``hold.rpt`` (the ten worst paths
 of each path group), ``check_setup.rpt`` and ``figures.txt`` (worst and total slack,
-failing endpoints and the clock latency at the registers). The handed-over SDC is the
+failing endpoints, the clock latency at the registers and, at the top, the clock
+arrival at each partition clock pin). The handed-over SDC is the
 constraint set as the timer holds it, with every port budget resolved. The reasons
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
-
-The power reports give standard-cell power at the typical corner from the
-testbench's full-load, idle and two-lane runs. In *handoff_1* they read 159.551 mW at
-full load, 6.220 mW idle (3.9%) and 91.518 mW in two-lane traffic (57.4%), against
-limits of 15% and 60%.
 
 Note that ``make handoff`` fails when ``make power-ratios`` fails. ``make -k handoff``
 then still builds every other view, but writes no manifest.
@@ -82,68 +81,218 @@ Outline and pins
 
 The block is a rectangle of 430.704 x 179.820 um (77,449 um2) with its origin at the
 south-west corner. The four partitions lie in a row along the north, and the top's
-logic and the eight deskew macros along the south. Signal pins sit on M5 on the
-north and south edges and on M4 on the east and west edges. The positions below are
-those of the handoff_1 abstract.
+logic and the eight deskew macros along the south, so that data enters at the south
+edge and leaves at the north. The abstract declares no symmetry, and the block is
+placed in R0 (N) only. A mirrored or rotated block would move the pins to other
+edges, the monitor keep-out to another place and the block against the bump array,
+and the drop analysis below would no longer hold.
+
+Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
+M4 on the east and west edges. Positions are pin centres from the block's origin, in
+the abstract that ``make handoff`` wrote from the *signoff_4* layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
+   * - edge
      - layer
+     - ports
      - position (um)
-   * - ``core_clk``
-     - south
+   * - south
      - M5
-     - x 215.3, the centre
-   * - ``lane_data[319:0]``, ``lane_valid[3:0]``
-     - south
+     - ``core_clk``
+     - x 215.340, the centre
+   * - south
      - M5
-     - each lane in its own quarter of the width, x 70.7 to 358.3 in all
-   * - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
-       ``flit_uncorrectable``, ``degrade_req[3:0]``
-     - north
+     - ``lane_data[79:0]``, ``lane_valid[0]``
+     - x 70.668 to 94.956, ``lane_valid[0]`` at 105.612
+   * - south
      - M5
-     - above the middle two partitions, x 114.4 to 316.0
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
+     - ``lane_data[159:80]``, ``lane_valid[1]``
+     - x 177.516 to 206.988, ``lane_valid[1]`` at 207.948
+   * - south
+     - M5
+     - ``lane_data[239:160]``, ``lane_valid[2]``
+     - x 275.628 to 320.940, ``lane_valid[2]`` at 229.260
+   * - south
+     - M5
+     - ``lane_data[319:240]``, ``lane_valid[3]``
+     - x 333.228 to 358.284, ``lane_valid[3]`` at 325.068
+   * - north
+     - M5
+     - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
+       ``flit_uncorrectable``
+     - x 114.444 to 316.044, above the middle two partitions
+   * - north
+     - M5
+     - ``degrade_req[3:0]``
+     - x 120.876 to 121.356
+   * - west
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-     - west
+     - y 22.092 to 26.316
+   * - east
      - M4
-     - y 22.1 to 26.3
-   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``mbist_en``, ``mbist_done``,
-       ``mbist_fail``, ``scan_in[20:0]``, ``scan_out[20:0]``
-     - east
+     - ``core_rst_n``, ``mbist_en``, ``scan_en``
+     - y 19.116, 23.916 and 25.644
+   * - east
      - M4
-     - y 2.2 to 47.4
+     - ``mbist_done``, ``mbist_fail``, ``test_mode``
+     - y 44.172 to 44.364
+   * - east
+     - M4
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` (partition chains)
+     - y 44.460 to 47.436
+   * - east
+     - M4
+     - ``scan_in[20:16]``, ``scan_out[20:16]`` (top chains)
+     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 34.380 to 34.764
+   * - every edge
+     - M8, M9
+     - ``VDD``, ``VSS``
+     - see Supply
 
-The abstract has a pin for every port and for each supply. Its obstructions cover the
-whole outline on every layer that the block uses, M1 to M9 and the threshold-voltage
-implant layers, except the monitor keep-out below, so the chip routes around the
-block and reaches it only at its pins.
+Each lane's pins lie in its own quarter of the width, next to its align and deskew
+logic. The abstract's obstructions cover the whole outline on M1 to M9 and on the
+threshold-voltage implant layers, except the monitor keep-out on M1 to M7, so the
+chip routes around the block and reaches it only at its pins.
 
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``. The top's mesh on M8 and M9 has 0.48 um
-straps at a 1.08 um pitch over the whole outline, and its M9 straps are the
-abstract's supply pins. The chip feeds them from a 50 um bump array laid over the
-block as a checkerboard, with bump centres at ``25 + 50i`` and ``25 + 50j`` um from the
-block's origin and ``VDD`` where ``i + j`` is even. Every M9
-strap of a bump's rail under its pad is a feed point. The sign-off drop analysis was
-fed this way, from signoff/cinclodes_fec.bumps.toml, which ``make signoff`` writes
-from the routed top.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. The top's mesh on
+M8 (east to west) and M9 (north to south) covers the whole outline with 0.48 um
+straps, one of each rail every 1.08 um, ``VDD`` and ``VSS`` alternating 0.54 um apart.
+The abstract's supply pins are the 396 M9 straps of each rail, over the whole
+height, and the ends of the M8 straps on the east and west edges. M8 and M9 carry
+power alone, because the partitions route on M1 to M6 and the top's signals on M1
+to M7.
 
-Below the mesh, M7 straps every 2.7 um reach the top's M5 and M6 straps in the south
-strip and each partition's M6 straps, through which the partitions draw their
-supply. The partitions themselves route on M1 to M6 and the top's signals on M1 to M7,
-so M8 and M9 carry power alone.
+The chip feeds the M9 straps from its 50 um bump array. The drop analysis assumed
+the array's phase as follows, and a block placed at another phase needs a new
+analysis.
 
-The limit is 3% static drop per rail at 1.25 times full-load power, that is 2.4% at
-full load, split as 0.4% inside a partition and 2.0% at the top. Measured at full
-load (*signoff_2*), the top's share was 1.718% on ``VDD`` and 1.642% on ``VSS``, and a
-partition's 0.263% and 0.269%. These figures assume the bump pattern above; another
-pattern needs a new analysis.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - assumed
+   * - bump pitch
+     - 50 um in x and y
+   * - bump centres
+     - ``(25 + 50i, 25 + 50j)`` um from the block's origin, ``i`` = 0 to 8,
+       ``j`` = 0 to 3 (36 bumps)
+   * - rail
+     - ``VDD`` where ``i + j`` is even, ``VSS`` where it is odd (a checkerboard)
+   * - feed points
+     - every M9 strap of the bump's rail under its 16 um pad, at three points 6 um
+       apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
+
+So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
+The feed point counts are those of the *signoff_4* layout.
+
+Partition connection points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions draw their supply from the top's mesh only. M7 straps of the top run
+north to south over each partition and land on the partition's M6 supply pins, and
+they join the M8 and M9 mesh above. These connections lie inside the block under
+the abstract's obstructions, so the chip neither connects to them nor routes over
+them. The connection points are the same in all four partitions, and the
+partition's own drop analysis is fed at them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - M7 straps
+     - 0.544 um wide, one of each rail every 2.7 um, ``VDD`` and ``VSS`` 1.35 um
+       apart, over the partition's whole height (122.04 um)
+     - signoff_4
+   * - partition M6 supply pins
+     - 0.288 um straps over the partition's whole width (95.472 um), one of each
+       rail every 5.4 um, 23 a rail
+     - signoff_4
+   * - landing points
+     - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail
+     - signoff_4
+   * - partition origins
+     - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
+       326.928 um, y 49.680 um, all R0
+     - signoff_4
+   * - **offset of the first M7 VDD strap centre from each partition's origin**
+     - **open: to be filled from the top's final DEF**
+     - **open**
+
+In *signoff_4* the M7 straps did not yet sit at the same offset in every partition,
+and the partition's drop analysis was fed over the whole length of its M6 pins.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% static drop per rail at 1.25 times full-load power. The drops of the
+partition and of the top add, and a static drop scales with current, so the
+combined figure below is the sum of the two levels' worst drops on each rail at full
+load, scaled by 1.25. The two worst points lie in different places (the partition's
+at its symbol buffer macro, the top's at a deskew macro in the south strip), so the
+sum is an upper bound. The figures are estimates, because the macros' power rests
+on their typical-only models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition, full load
+     - top, full load
+     - sum, full load
+     - combined at 1.25 times full load
+     - limit
+     - run
+   * - ``VDD``
+     - 0.263%
+     - 1.718%
+     - 1.981%
+     - 2.476%
+     - 3%
+     - signoff_4
+   * - ``VSS``
+     - 0.269%
+     - 1.642%
+     - 1.911%
+     - 2.389%
+     - 3%
+     - signoff_4
+
+The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
+at full load (Cinclodes-FEC specification, "Power grid and IR drop").
+
+Monitor keep-out
+----------------
+
+The port's thermal and voltage monitor goes into a keep-out of 30 x 30 um whose lower
+edge lies 8 um above the block's south edge and whose centre lies at 60% of the width
+(Cinclodes-FEC specification, "RTL freeze"). The block leaves the box free of rows,
+cells and metal on M1 to M7, and only its M8 and M9 supply mesh crosses it, so no
+signal of the block crosses the box below M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - box
+     - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
+     - signoff_4
+   * - cells, rows and metal of the block on M1 to M7 inside the box
+     - none, in the floorplan check and a scan of every routed wire
+     - keepout_1
+   * - abstract
+     - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
+     - signoff_4
 
 Clocks
 ------
@@ -152,32 +301,116 @@ Clocks
    :header-rows: 1
 
    * - clock
+     - pin
      - ``func``, ``mbist``
      - ``shift``
-     - latency to the registers, slow / typical / fast (*handoff_1*)
    * - ``core_clk``
+     - south, centre
      - 709 ps
      - 10 ns
-     - 473.1 / 328.3 / 247.2 ps
    * - ``ring_clk``
+     - west
      - 5 ns
      - 10 ns
-     - 154.9 / 110.8 / 85.7 ps
 
 The two clocks are asynchronous to each other, and every crossing between them is
 synchronized inside the block. The uncertainty is 21 ps for setup and 8 ps for hold.
 
-The latency is the mean, over the top's own registers, of the arrival midway between
-early and late, counted from the clock pin. The top's tree drives each partition's
-clock pin early by the partition's own insertion (310.5 ps at slow in *handoff_1*),
+Insertion delay is counted from the clock pin, as the arrival midway between early
+and late. At the registers it is the mean over the level's own registers. The
+top's tree drives each partition's clock pin early by the partition's own insertion,
 so that the partitions' registers are balanced with the top's (Cinclodes-FEC
-specification, "Clocks"). The port budgets below
-count from that mean arrival, so the chip's registers on the other side of a port see
-the budget if their clock arrives when the block's registers get theirs. The
-chip's tree therefore reaches ``core_clk`` about one latency ahead of those registers.
-The timing views hold the latency inside their arcs (clock to output from the
-``core_clk`` pin, and a hold requirement at the inputs of about the latency less the
-input's own path), so a chip-level run on them needs no latency of its own at the pin.
+specification, "Clocks"). The figures are the same in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` to the top's registers
+     - ``ring_clk`` to the ring registers
+     - ``core_clk`` to the partition clock pins (``u_decoder0`` / ``1`` / ``2`` /
+       ``3``)
+     - partition clock pin to the partition's registers
+   * - slow
+     - 473.1 ps
+     - 154.9 ps
+     - 165.1 / 155.7 / 162.0 / 162.2 ps
+     - 310.5 ps
+   * - typical
+     - 328.3 ps
+     - 110.8 ps
+     - 116.7 / 107.0 / 113.2 / 113.8 ps
+     - 219.6 ps
+   * - fast
+     - 247.2 ps
+     - 85.7 ps
+     - 89.0 / 80.1 / 85.7 / 86.4 ps
+     - 167.4 ps
+   * - run
+     - clock_pins_1
+     - clock_pins_1
+     - clock_pins_1
+     - handoff_1
+
+For example, at slow a register in ``u_decoder1`` sees ``core_clk`` about
+155.7 + 310.5 = 466.2 ps after the pin, within 7 ps of the top's mean.
+
+The port budgets below count from the mean arrival at the top's registers, so the
+chip's registers on the other side of a port see the budget if their clock arrives
+when the block's registers get theirs. The chip's tree therefore reaches
+``core_clk`` about one insertion delay ahead of those registers. The timing views
+hold the insertion inside their arcs (clock to output from the ``core_clk`` pin, and
+a hold requirement at the inputs of about the insertion less the input's own path),
+so a chip-level run on them needs no latency of its own at the pin.
+
+The sign-off's clock check measures the skew at the port registers as the largest
+difference between the clock arrival at a register behind a port and the mean
+arrival at the level's registers. Its limit is 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - port registers
+     - slow
+     - typical
+     - fast
+     - limit
+     - run
+   * - ``cinclodes_fec``, ``core_clk``
+     - 664
+     - 18.3 ps
+     - 20.1 ps
+     - 20.7 ps
+     - 35.45 ps, 500 ps in ``shift``
+     - signoff_4
+   * - ``cinclodes_fec``, ``ring_clk``
+     - 20
+     - 1.8 ps
+     - 1.7 ps
+     - 1.7 ps
+     - 250 ps, 500 ps in ``shift``
+     - signoff_4
+   * - ``fec_decoder``, ``core_clk``
+     - 193
+     - 19.1 ps
+     - 12.3 ps
+     - 9.2 ps
+     - 35.45 ps, 500 ps in ``shift``
+     - signoff_4
+   * - between the partitions' and the top's registers at the partition ports, in
+       flat timing
+     - both sides
+     - -0.8 ps
+     - +3.0 ps
+     - +2.8 ps
+     -
+     - signoff_4
+
+In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
+its ``ring_clk`` and one to the partition, and the figures change by 0.1 ps at most.
+The flat figure is the mean arrival at the partition-side registers less that at
+the top-side registers.
 
 Modes
 -----
@@ -212,41 +445,6 @@ constant. The timer leaves out exceptions given with
 ``-through`` or ``-to`` when it writes a view (it warns of this), so the views can be
 tighter than the SDC. The ``scan_out`` outputs, whose setup is timed only in shift,
 are such a case.
-
-Resets
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum assertion
-     - clears
-   * - ``core_rst_n``
-     - 32 ``core_clk`` cycles, and at least 4 ``ring_clk`` cycles
-     - the core domain, partitions included. The core reloads its configuration
-       from the ring domain within 200 ns of the release.
-   * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
-     - the ring domain. The core receives the reset configuration within 200 ns.
-
-Both resets are active low and may be asserted asynchronously, together or alone, in
-any order. Each is released inside the block through its own reset synchronizer, so
-the chip needs no synchronous release. Lane beats and ring frames are ignored while
-their domain is in reset, and the first cycle after the release may already carry one.
-The lengths cover the longest chain of synchronizer and pipeline stages that each
-reset must clear (Cinclodes-FEC specification, "Resets").
-
-Monitor keep-out
-----------------
-
-The port's thermal and voltage monitor goes into a keep-out of 30 x 30 um whose lower
-edge lies 8 um above the block's south edge and whose centre lies at 60% of the width,
-at x 243.4 to 273.4 um and y 8 to 38 um. The block has no rows, no cells and no metal
-on M1 to M7 there, and only the M8 and M9 supply mesh crosses it. The abstract leaves
-the box out of its M1 to M7 obstructions, which ``make handoff`` cuts around the
-block's own keep-out obstructions, and keeps M8 and M9 obstructed over it. No signal
-of the block crosses the box below M8.
 
 Port timing budgets
 -------------------
@@ -289,7 +487,7 @@ the chains carry data only while shifting. Every output is timed into a load of 
 and every input is driven by a ``BUFx2_ASAP7_75t_R``. The partition's ports have
 400 ps on either side against 709 ps (2.5 ns in ``shift``).
 
-On the handed-over parasitics (*handoff_1*) both levels meet every mode and corner.
+On the handed-over parasitics both levels meet every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -298,18 +496,197 @@ On the handed-over parasitics (*handoff_1*) both levels meet every mode and corn
      - setup, slow, ``func`` and ``mbist``
      - setup, slow, ``shift``
      - hold, fast, every mode
+     - run
    * - ``cinclodes_fec``
      - +32.4 ps
      - +228.9 ps
      - +7.7 ps
+     - handoff_1
    * - ``fec_decoder``
      - +12.0 ps
      - +7,203 ps
      - +9.4 ps
+     - handoff_1
 
 These figures time each level alone, the top on the partitions' views. Flat
 timing of both netlists together (``make flat-timing``) gave +25.2 ps setup and
-+7.3 ps hold over every mode and corner in *signoff_2*.
++7.3 ps hold over every mode and corner in *signoff_4*.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously, together or alone, in
+any order. Each is released inside the block through its own reset synchronizer, so
+the chip needs no synchronous release. At power-up both clocks run, both resets are
+asserted for at least their minimum length and released in any order. The lengths
+cover the longest chain of synchronizer and pipeline stages that each reset must
+clear (Cinclodes-FEC specification, "Resets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - while asserted
+     - after a reset of this domain alone
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, and at least 4 ``ring_clk`` cycles
+     - lane beats are dropped, and the flit, degrade and BIST outputs are low.
+       The ring keeps passing frames, and accesses that need the core end with
+       status 2.
+     - every core register is back at its reset value: lanes unlocked, buffers
+       empty, decoders emptied without output, counters at zero. The ring keeps
+       the configuration and sends it again within 200 ns of the release, so the
+       core runs with the written values, not the reset ones.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ring frames are neither executed nor forwarded, and the ring outputs are
+       low. Frames inside the ring stage are lost.
+     - the ring registers are back at their reset values, and the core receives
+       them within 200 ns as after any write. Traffic goes on undisturbed unless
+       ``am_multiplier`` changes, in which case the lanes lose lock and lock again.
+
+The first cycle after the release of ``core_rst_n`` may carry a lane beat, and the
+first ``ring_clk`` cycle after the release of ``ring_rst_n`` may carry the first byte
+of a frame. The interface's reset section gives the full rules (Cinclodes-FEC
+interface, "Resets").
+
+The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
+``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
+and 58 ring cycles that followed (*signoff_4*).
+
+Scan
+----
+
+The design has full scan with the kit's scan flops, whose output is inverted. The 21
+chains are kept apart by clock domain and stitched by location, and the reset
+synchronizers are left off them. In ``shift`` (``scan_en`` and ``test_mode`` at 1,
+both clocks at 10 ns, both resets released) chain ``k`` shifts from ``scan_in[k]``
+to ``scan_out[k]``. A chain of odd length delivers the complement of what entered,
+and a chain of even length the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - ``scan_out`` against ``scan_in``
+     - run
+   * - ``[3:0]``, ``[7:4]``, ``[11:8]``, ``[15:12]``, those of ``u_decoder0`` to
+       ``u_decoder3``
+     - ``core_clk``
+     - 785, 785, 785, 786 in each partition
+     - inverted, inverted, inverted, same
+     - signoff_4
+   * - ``[19:16]``, the top's core domain
+     - ``core_clk``
+     - 1,708, 1,709, 1,708, 1,709
+     - same, inverted, same, inverted
+     - signoff_4
+   * - ``[20]``, the ring domain
+     - ``ring_clk``
+     - 194
+     - same
+     - signoff_4
+
+That is 19,398 flops on ``core_clk`` and 194 on ``ring_clk``, 19,592 in all. The
+gate-level check shifted patterns through every chain of the final netlists with no
+mismatch and no unknown bit (*signoff_4*).
+
+The longest chain sets the shift time. At 100 MHz one load of 1,709 bits takes
+17.09 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
+``(N + 1) x 1,709`` shift cycles plus ``N`` capture cycles, about
+``(N + 1) x 17.1`` us. The top's four core chains are about twice as long as the
+partition chains, so shorter top chains would roughly halve this time.
+
+Only shifting is timed and simulated. No sign-off mode holds ``test_mode`` at 1 with
+``scan_en`` at 0, so the capture cycle is not timed, and no test patterns or fault
+coverage have been made for the block.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- at speed on all 16 macros at once, the eight deskew macros
+of the top and the two buffer macros of each partition. It is started in ``mbist``
+mode (see Modes): both resets released, both clocks at their functional periods,
+``scan_en`` and ``test_mode`` at 0, and then ``mbist_en`` raised and held at 1. Lane
+beats are ignored while it runs.
+
+``mbist_done`` rises when every macro is tested and stays high while ``mbist_en`` is
+1, and ``mbist_fail`` is valid with it (1 when any macro failed). Both are read at
+the east-edge ports only, since the register ring holds no BIST status
+(Cinclodes-FEC interface, "Test modes" and "Registers"). Lowering ``mbist_en``
+clears both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on
+     - ``core_clk`` cycles from ``mbist_en`` to ``mbist_done``
+     - at 709 ps
+     - limit
+     - run
+   * - ``cinclodes_fec``, all 16 macros
+     - 1,290
+     - 0.91 us
+     - under 4,000 cycles
+     - signoff_4
+   * - ``fec_decoder`` alone, two macros
+     - 1,285
+     - 0.91 us
+     -
+     - signoff_4
+
+The cycle counts come from the gate-level check on the final netlists, which
+simulates without delays. The same check saw ``mbist_fail`` at 1 with a stuck bit in
+every macro, and with the macros of ``u_decoder2`` alone faulty, and at 0 on good
+macros. The ``mbist`` mode is timed like ``func``.
+
+Power
+-----
+
+The power reports give standard-cell power at the typical corner (TT, 0.7 V, 25 C)
+from the netlist activity of three testbench runs on the final netlists, macros
+excluded. Full load is four lanes of random payload with 15 symbol errors in every
+codeword, the workload that draws the most. Idle has the lanes down and the ring
+running, and two-lane traffic carries the same error load on two lanes. All three
+are estimates, because the register files have typical-only models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - total (mW)
+     - top's own cells (mW)
+     - four partitions (mW)
+     - share of full load
+     - limit
+     - run
+   * - full load
+     - 159.329
+     - 31.027
+     - 128.302
+     -
+     -
+     - signoff_4
+   * - idle
+     - 6.419
+     - 5.877
+     - 0.542
+     - 4.0%
+     - 15%
+     - signoff_4
+   * - two-lane
+     - 91.467
+     - 21.717
+     - 69.750
+     - 57.4%
+     - 60%
+     - signoff_4
+
+``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
+stay shut when idle.
 
 Known limits
 ------------
@@ -318,5 +695,45 @@ Known limits
   the same parasitics, and the corners differ only by their cell views.
 - The register-file macros have a typical view only, which every corner uses with a
   10% derate.
-- The power reports leave out the macros. Like every power figure of the project
-  they are estimates, because the register files have typical-only models.
+- Each deskew macro counts 9.5 mW in the top's drop analysis (its Liberty power plus
+  the 1.8 mW that the requirements give it), so the top's drop figure is
+  pessimistic.
+- The keep-out is closed on M1 to M7 by the obstructions around it, and M8 and M9
+  carry the supply mesh over it, so the abstract leaves no way in for the
+  monitor's own wires. How the monitor is wired has not been planned with the block.
+
+Sources of the figures
+----------------------
+
+A new run replaces the figures of the run that it repeats. The hand-off figures come
+from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figures
+     - read from
+   * - signoff_4
+     - drop per rail, feed points, port-register skew, flat timing, chain
+       lengths, BIST cycles, power
+     - ``signoff/LEVEL/report.json`` (checks ``ir`` and ``clocks``),
+       ``flat/summary.txt``, ``gate/scan_top.log``, ``gate/bist_*.log``,
+       ``power/summary.txt``
+   * - signoff_4, hand-off views
+     - pin positions, keep-out in the abstract
+     - ``handoff/lef/cinclodes_fec.lef``
+   * - handoff_1
+     - slack of each level alone, the partition's insertion
+     - ``handoff/timing/summary.txt``, ``handoff/timing/fec_decoder/*/figures.txt``
+   * - clock_pins_1
+     - the top's insertion and the arrival at the partition clock pins (the
+       top's insertion equals handoff_1's)
+     - ``handoff/timing/cinclodes_fec/*/figures.txt``
+   * - keepout_1
+     - the keep-out of the final layout
+     - the floorplan check on ``cinclodes_fec/final/final.def``
+   * - open
+     - offset of the partition supply connection points
+     - the top's final DEF (``cinclodes_fec/final/final.def``), M7 stripes of
+       ``VDD`` over each ``u_decoder`` instance
