@@ -27,3 +27,15 @@ The same scan on a box of the same size 30 um further west, where the crossbar
 routes, found 68,558, so it does see wires.
 
 Not checked: the GDS itself, and the partitions, which lie outside the box.
+
+Since then the floorplan check counts routed signal segments below M8 in the box
+itself, and ``make check-final`` runs it on the top's final DEF in CI and in
+``make signoff``, with the utilization item left to the placed layout. On the same
+layout it printed::
+
+    not checked utilization: 0.884 with filler on the final layout
+    pass keep-out: 243.422 8.0 273.422 38.0 is empty and blocked on M1 to M7
+    pass keep-out signal wires: none below M8 in 243.422 8.0 273.422 38.0
+
+and on the bad layout in tests/cases, which has one M3 wire in its keep-out,
+``FAIL keep-out signal wires: 1 segments below M8 in 45.0 8.0 75.0 38.0``.
