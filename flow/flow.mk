@@ -1,4 +1,4 @@
-# Layout flow per level: floorplan to routing, GDS and the partition views
+# Layout flow per level: floorplan to routing, ECO, GDS and the partition views
 
 include tools/layout.mk
 
@@ -42,7 +42,10 @@ $(DECODER_LAYOUT)/repair.odb: $(DECODER_LAYOUT)/groute.odb flow/stages/repair.tc
 $(DECODER_LAYOUT)/route.odb: $(DECODER_LAYOUT)/repair.odb flow/stages/route.tcl
 	$(call run_stage,fec_decoder,flow/stages/route.tcl,route,,$(PNR_ROUTE))
 
-$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/route.odb flow/stages/fill.tcl
+$(DECODER_LAYOUT)/eco.odb: $(DECODER_LAYOUT)/route.odb flow/stages/eco.tcl flow/fec_decoder/eco.tcl
+	$(call run_stage,fec_decoder,flow/stages/eco.tcl,eco,,$(PNR_ROUTE))
+
+$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/eco.odb flow/stages/fill.tcl
 	$(call run_stage,fec_decoder,flow/stages/fill.tcl,fill)
 
 $(DECODER_LAYOUT)/final.odb $(DECODER_LAYOUT)/final/final.def &: $(DECODER_LAYOUT)/fill.odb flow/stages/final.tcl
@@ -107,7 +110,10 @@ $(TOP_LAYOUT)/repair.odb: $(TOP_LAYOUT)/groute.odb flow/stages/repair.tcl
 $(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/repair.odb flow/stages/route.tcl
 	$(call run_stage,cinclodes_fec,flow/stages/route.tcl,route,,$(PNR_ROUTE))
 
-$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/route.odb flow/stages/fill.tcl
+$(TOP_LAYOUT)/eco.odb: $(TOP_LAYOUT)/route.odb flow/stages/eco.tcl flow/cinclodes_fec/eco.tcl
+	$(call run_stage,cinclodes_fec,flow/stages/eco.tcl,eco,,$(PNR_ROUTE))
+
+$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/eco.odb flow/stages/fill.tcl
 	$(call run_stage,cinclodes_fec,flow/stages/fill.tcl,fill)
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final/final.def &: $(TOP_LAYOUT)/fill.odb flow/stages/final.tcl
@@ -140,19 +146,22 @@ floorplan-top: $(TOP_LAYOUT)/floorplan.odb
 place-top: $(TOP_LAYOUT)/place.odb
 place: place-decoder place-top
 
-.PHONY: groute-decoder repair-decoder route-decoder final-decoder gds-decoder
-.PHONY: groute-top repair-top route-top final-top gds-top route gds
+.PHONY: groute-decoder repair-decoder route-decoder eco-decoder final-decoder gds-decoder
+.PHONY: groute-top repair-top route-top eco-top final-top gds-top route eco gds
 groute-decoder: $(DECODER_LAYOUT)/groute.odb
 repair-decoder: $(DECODER_LAYOUT)/repair.odb
 route-decoder: $(DECODER_LAYOUT)/route.odb
+eco-decoder: $(DECODER_LAYOUT)/eco.odb
 final-decoder: $(DECODER_LAYOUT)/final/final.def
 gds-decoder: $(DECODER_LAYOUT)/final/final.gds
 groute-top: $(TOP_LAYOUT)/groute.odb
 repair-top: $(TOP_LAYOUT)/repair.odb
 route-top: $(TOP_LAYOUT)/route.odb
+eco-top: $(TOP_LAYOUT)/eco.odb
 final-top: $(TOP_LAYOUT)/final/final.def
 gds-top: $(TOP_LAYOUT)/final/final.gds
 route: route-decoder route-top
+eco: eco-decoder eco-top
 gds: gds-decoder gds-top
 
 # Pictures of a stage, from its DEF

@@ -1,7 +1,8 @@
-# cinclodes_fec engineering changes on the routed database
+# cinclodes_fec hand edits for the ECO stage
 
-set here [file dirname [info script]]
-source [file join $here .. lib.tcl]
-source [file join $here setup.tcl]
+# flow/stages/eco.tcl sources this file with the routed design open and
+# timed, after the incremental global route has started and ahead of timing
+# repair. Cells and nets changed here are legalized, routed and listed in
+# reports/eco/changes.txt with the repair's own changes.
 
-open_stage route
+# Hand edits

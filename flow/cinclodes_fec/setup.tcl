@@ -76,5 +76,12 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0.15}
 set route_setup_margin 5
 set route_hold_margin 0
 
+# ECO on extracted parasitics
+# The SDC's uncertainty and derates are the sign-off margins, so the ECO
+# keeps none of its own. FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN
+# override these for one run.
+set eco_setup_margin 0
+set eco_hold_margin 0
+
 # Filler
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -4,7 +4,7 @@ set here [file dirname [info script]]
 source [file join $here .. lib.tcl]
 source [file join $flow_root flow $::env(FLOW_LEVEL) setup.tcl]
 
-open_stage route
+open_stage eco
 
 # Plain fillers only: the decap cells carry M1 obstructions that the wires
 # already laid can run into.
