@@ -160,8 +160,8 @@ if {[llength $changes] == 0} {
     global_route -end_incremental
 
     # The router can stop on a pin without an access point, on a net that
-    # the change did not touch (DRT-1231). The nets that its message names
-    # lose their wires too, and the route runs again.
+    # the change did not touch. The nets and pins that its message names
+    # lose their wires too, and the route runs again, twice at most.
     set attempts 0
     while {[catch {detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
             -output_drc [file join $report drc.rpt]} message]} {
