@@ -193,3 +193,39 @@ Runs
      - 0
      - 0
      - 5,353
+   * - eco_stage
+     - ``fec_decoder``
+     - final (GDS), sign-off routing and timing checks
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - eco_stage
+     - ``cinclodes_fec``
+     - final (GDS), sign-off routing and timing checks
+     - +41.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,353
+   * - eco_stage (trial, setup margin 30 ps)
+     - ``fec_decoder``
+     - final (GDS), sign-off routing and timing checks
+     - +26.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - eco_stage (trial, setup margin 45 ps)
+     - ``cinclodes_fec``
+     - final (GDS), sign-off routing and timing checks
+     - +55.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,353
