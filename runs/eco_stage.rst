@@ -46,21 +46,21 @@ date stamps), and the slack check and the layout checks pass.
      - hold before, after (fast)
      - cells changed
      - nets routed
-     - ECO run time
+     - ECO run time (two runs)
    * - ``fec_decoder``
      - +17.1, +17.1 ps
      - +8.1, +8.1 ps
      - 0
      - 0
-     - 3 s
+     - 3 s, 8 s
    * - ``cinclodes_fec``
      - +32.4, +32.4 ps
      - +7.7, +7.7 ps
      - 0
      - 0
-     - 8 s
+     - 8 s, 7 s
 
-The stage adds about 11 s to the layout in CI. The whole ``make final-decoder
+The stage adds 10 to 16 s to the layout in CI. The whole ``make final-decoder
 final-top`` took 2 min 30 s, since the partition views are written again and the top
 is laid out again from its floorplan, and ``make gds`` 1 min 41 s (GDS merge 26 s
 and 75 s).
