@@ -204,11 +204,31 @@ slack-check-bad:
 	  fi; \
 	done
 
+# The partition's feed points must come out of the good case in
+# tests/cases/partition_sources, and the script must fail on each bad one.
+SOURCES_CASES := tests/cases/partition_sources
+
+.PHONY: partition-sources-bad
+partition-sources-bad:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/partition_sources.py --master block $(SOURCES_CASES)/top_good.def \
+	    $(SOURCES_CASES)/partition.def $(BUILD)/partition_sources.good.toml \
+	  || { echo "partition sources: failed the good case"; exit 1; }
+	@for top in $(SOURCES_CASES)/top_bad_*.def $(SOURCES_CASES)/absent.def; do \
+	  if $(PYTHON) scripts/partition_sources.py --master block $$top $(SOURCES_CASES)/partition.def \
+	      $(BUILD)/partition_sources.bad.toml > $(BUILD)/partition_sources.bad.log 2>&1; then \
+	    echo "partition sources: passed $$top"; exit 1; \
+	  else \
+	    grep FAIL $(BUILD)/partition_sources.bad.log; \
+	    echo "partition sources: failed on $$top, as it must"; \
+	  fi; \
+	done
+
 # CI
 # Every step runs, also after a failure, and build/ci/steps.tsv keeps each
 # result and its time.
 CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
-	layout-decoder layout-top check-layout check-layout-bad slack-check slack-check-bad \
+	layout-decoder layout-top check-layout check-layout-bad slack-check slack-check-bad partition-sources-bad \
 	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad
 
 .PHONY: ci test
