@@ -73,6 +73,15 @@ foreach partition $partitions {
 }
 set partition_y [to_microns $placed_y]
 
+# Every partition at the same place in the M7 pattern
+foreach x [lrange $partition_x 1 end] {
+    set distance [expr {$x - [lindex $partition_x 0]}]
+    if {abs($distance - round($distance / $m7_pitch) * $m7_pitch) > 0.0005} {
+        error [format "floorplan: partitions %.3f um apart, no multiple of the M7 pitch of %.3f um" \
+            $distance $m7_pitch]
+    }
+}
+
 # The flit and degrade registers stay in the strip and drive the north pins
 # over the partitions on M7, so the band of the partitions, their channels and
 # the north margin is closed to the placer (repair may still use it).

@@ -47,10 +47,15 @@ set tap_distance 20
 # Bumps feed each rail once per 5,000 um2, so the drop is mostly spread in the
 # mesh: M8 and M9 carry as much metal as their rules allow (0.48 um straps need
 # only 0.06 um between them, where 1 um straps need 1 um), and M7, which the
-# top's signals hardly use, takes a pair every 2.7 um.
+# top's signals hardly use, takes a pair every 2.592 um.
+# The partition's drop analysis is fed at the vias from these M7 straps to its
+# M6 pins, so every partition must see the straps at the same places. The
+# partitions sit on the 0.048 um M5 track grid, so with 2.7 um straps their
+# pitch would have to be a multiple of 10.8 um. 2.592 um goes 41 times into the
+# present partition pitch of 106.272 um.
 set strap_pitch 5.4
 set m5_pitch 2.7
-set m7_pitch 2.7
+set m7_pitch 2.592
 set mesh_width 0.48
 set mesh_spacing 0.06
 set mesh_pitch 1.08
