@@ -256,7 +256,11 @@ SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power
 	slack-check
 
 .PHONY: signoff signoff-decoder signoff-top
+# The partition is fed where the top's M7 straps meet its M6 pins, so its feed
+# points are written afresh from the routed top as well.
 signoff-decoder: gds
+	$(PYTHON) scripts/partition_sources.py $(TOP_LAYOUT)/final/final.def $(DECODER_LAYOUT)/final/final.def \
+		signoff/fec_decoder.sources.toml
 	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder \
 		$(SIGNOFF_RECORD)
 

@@ -1,5 +1,5 @@
 # Decoder partition, hardened once and placed four times
-include = "signoff/fec_decoder.limits.toml"
+include = ["signoff/fec_decoder.limits.toml", "signoff/fec_decoder.sources.toml"]
 design = "designs/fec_decoder.json"
 patience = 3
 
