@@ -204,11 +204,32 @@ slack-check-bad:
 	  fi; \
 	done
 
+# The partition's feed points must come out of the good case in
+# tests/cases/partition_sources, and the script must fail on each bad one.
+SOURCES_CASES := tests/cases/partition_sources
+
+.PHONY: partition-sources-bad
+partition-sources-bad:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/partition_sources.py --master block $(SOURCES_CASES)/top_good.def \
+	    $(SOURCES_CASES)/partition.def $(BUILD)/partition_sources.good.toml \
+	  || { echo "partition sources: failed the good case"; exit 1; }
+	@for top in $(SOURCES_CASES)/top_bad_*.def $(SOURCES_CASES)/absent.def; do \
+	  if $(PYTHON) scripts/partition_sources.py --master block $$top $(SOURCES_CASES)/partition.def \
+	      $(BUILD)/partition_sources.bad.toml > $(BUILD)/partition_sources.bad.log 2>&1; then \
+	    echo "partition sources: passed $$top"; exit 1; \
+	  else \
+	    grep FAIL $(BUILD)/partition_sources.bad.log; \
+	    echo "partition sources: failed on $$top, as it must"; \
+	  fi; \
+	done
+
 # CI
 # Every step runs, also after a failure, and build/ci/steps.tsv keeps each
 # result and its time.
 CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
 	layout-decoder layout-top vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
+	partition-sources-bad \
 	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad
 
 .PHONY: ci test
@@ -245,7 +266,11 @@ SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power
 	slack-check vt-share check-final
 
 .PHONY: signoff signoff-decoder signoff-top
+# The partition is fed where the top's M7 straps meet its M6 pins, so its feed
+# points are written afresh from the routed top as well.
 signoff-decoder: gds
+	$(PYTHON) scripts/partition_sources.py $(TOP_LAYOUT)/final/final.def $(DECODER_LAYOUT)/final/final.def \
+		signoff/fec_decoder.sources.toml
 	$(SIGNOFF) run signoff/fec_decoder.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fec_decoder \
 		$(SIGNOFF_FLAGS)
 
