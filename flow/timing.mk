@@ -48,8 +48,12 @@ $(FLAT)/%/run.txt: flow/flat_timing.tcl $(FLAT_SDC) $(FLAT_SEQ_LIBS) flat-again
 FLAT_COLUMNS := mode corner setup_ps hold_ps top_setup_ps top_hold_ps partition_setup_ps partition_hold_ps \
 	boundary_setup_ps boundary_hold_ps top_port_latency_ps partition_port_latency_ps port_skew_ps
 
+# The runs take minutes each on one thread, so they run side by side.
+FLAT_JOBS ?= 5
+
 .PHONY: flat-timing
-flat-timing: $(FLAT_RUNS)
+flat-timing:
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_RUNS)
 	@{ echo "$(FLAT_COLUMNS) result seconds"; \
 	  for run in $(FLAT_RUNS:/run.txt=); do \
 	    for column in $(FLAT_COLUMNS); do \
