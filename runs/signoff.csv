@@ -7,19 +7,19 @@ cinclodes_fec,bench_idle_to_ns,4235
 cinclodes_fec,bench_latency_cycles,119
 cinclodes_fec,bench_workload_from_ns,482
 cinclodes_fec,bench_workload_to_ns,1645
-cinclodes_fec,cell_area_um2,5352.62
+cinclodes_fec,cell_area_um2,5475.53
 cinclodes_fec,core_area_um2,76135.1
 cinclodes_fec,die_area_um2,77449.2
 cinclodes_fec,excepted_endpoints,588
 cinclodes_fec,exceptions,14
-cinclodes_fec,hold_slack_ns,0.007315
+cinclodes_fec,hold_slack_ns,0.007311
 cinclodes_fec,max_delays_ns,0.709
 cinclodes_fec,period_ns,0.709
-cinclodes_fec,power_mw,231.415
-cinclodes_fec,setup_slack_ns,0.041125
+cinclodes_fec,power_mw,231.754
+cinclodes_fec,setup_slack_ns,0.032073
 cinclodes_fec,synth_cells,28771
 cinclodes_fec,timed_endpoints,46189
-cinclodes_fec,wire_length_um,326139
+cinclodes_fec,wire_length_um,328092
 fec_decoder,bench_codeword_interval_cycles,17
 fec_decoder,bench_degraded_from_ns,816
 fec_decoder,bench_degraded_to_ns,1976
