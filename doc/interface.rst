@@ -305,8 +305,12 @@ Latency and rate
 
 Latency is counted from the cycle in which the first beat of a group has arrived on
 every active lane to the cycle of the group's first flit. At full width it is at most
-130 cycles, valid gaps included. At full width with every ``lane_valid`` high except
-on AM beats, one group leaves every 68 cycles, a codeword interval of 17 cycles.
+130 cycles, valid gaps included. With every ``lane_valid`` high in every cycle it is
+exactly 119 cycles for every group at full width, whatever the skew, unless an abort
+fill has run since the last time that no lane was locked. The lanes keep writing
+during the fill, so the groups after it wait longer in the deskew buffers. At full
+width with every ``lane_valid`` high except on AM beats, one group leaves every 68
+cycles, a codeword interval of 17 cycles.
 
 Degrade requests
 ~~~~~~~~~~~~~~~~
@@ -517,8 +521,11 @@ since the kit's scan flops give an inverted output.
 Memory BIST runs while ``mbist_en`` is 1, with both resets released and the clocks at
 their functional periods. It runs March C- on all 16 macros, eight at the top and two
 in each partition. ``mbist_done`` rises when every macro is tested and stays high
-while ``mbist_en`` is 1; ``mbist_fail`` is valid with it. A run takes under 4,000
-``core_clk`` cycles. Lane beats are ignored in this mode.
+while ``mbist_en`` is 1; ``mbist_fail`` is valid with it. A run started with no lane
+locked takes exactly 1,290 ``core_clk`` cycles: ``mbist_done`` rises on the 1,290th
+rising edge, counting the first edge that samples ``mbist_en`` high as the first. That
+is 1,280 cycles of March C- on the 128 words of the partition buffers and 10 cycles of
+start-up and result registers. Lane beats are ignored in this mode.
 
 Decoder partition ports
 -----------------------

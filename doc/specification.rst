@@ -160,29 +160,40 @@ lane to the cycle of its first flit. With valid in every cycle:
 
    * - stage
      - cycles
-   * - lane input register, deskew write and read
-     - 4
-   * - crossbar remap, gearbox and stream split
+   * - lane input register, alignment and deskew write
      - 3
-   * - flight to the partitions and input register
-     - 2
+   * - deskew buffer, from the write to the read
+     - 4
+   * - deskew read, crossbar remap, gearbox and stream split
+     - 3
+   * - partition input register
+     - 1
    * - rest of the codeword arriving
      - 67
-   * - syndrome final sum and handover
-     - 2
-   * - solver load, 30 iterations, result register
-     - 32
-   * - Chien, Forney and correction of the first beat
+   * - syndrome final sum and solver load
+     - 1
+   * - 30 iterations and the Chien load
+     - 31
+   * - Chien, Forney, buffer read and correction of the first beat into the output
+       register
      - 7
-   * - partition output and flight to the assembler
-     - 2
-   * - assembler and flit output register
+   * - assembler input register and flit output register
      - 2
    * - total
-     - 121
+     - 119
 
-That leaves 9 cycles under the limit of 130. At line rate a codeword takes about 72
-cycles to arrive (16 valid beats in 17 cycles), which costs about 5 of them.
+That leaves 11 cycles under the limit of 130. The stages come from a trace of the
+bench's ``workload`` run, whose every group takes 119 cycles. The first version of
+this table was planned before the RTL and gave 121 cycles, with its counts split
+differently between the stages. Every stage is a fixed count, so the latency is the
+same for every group, and the bench holds it to 119 in every run without valid gaps.
+An abort fill is the exception: it holds the read while the lanes keep writing, so the
+groups after it wait longer in the deskew buffers. Each AM beat, on which nothing is
+written, takes one cycle of that backlog off (126, then 125 cycles in the bench's
+``uncorrectable`` run), and the buffers start empty again once no lane is locked. At
+line rate a codeword takes about 72 cycles to arrive (16 valid beats in 17 cycles),
+and the runs with valid gaps (``three_lanes``, ``line_rate``) measure 121 and 122
+cycles at full width.
 
 Timing budget of the solver loop
 --------------------------------

@@ -15,10 +15,12 @@ localparam int FRAME_SLOTS = 1024;
 
 // Limits from the interface
 localparam int LATENCY_LIMIT = 130;
+localparam int LATENCY_STEADY = 119;
 localparam int CORE_RESET_MINIMUM = 32;
 localparam int RING_RESET_MINIMUM = 4;
 localparam int OUTPUT_RESET_DEPTH = 8;
 localparam int MBIST_LIMIT = 4000;
+localparam int MBIST_CYCLES = 1290;
 localparam real CONFIG_DELAY_NS = 200.0;
 localparam real RING_PERIOD_NS = 5.0;
 localparam real RING_OFFSET_NS = 1.3;
@@ -766,6 +768,7 @@ int abort_index = -1;
 int abort_limit = -1;
 longint resume_after = -1;
 bit latency_check = 1'b1;
+bit read_backlog = 1'b0;
 longint lock_origin = -1;
 bit unc_latency_check = 1'b0;
 int last_clean_latency = -1;
@@ -929,6 +932,15 @@ function automatic int identify_group();
     return -1;
 endfunction
 
+function automatic bit lanes_with_gaps();
+    for (int p = 0; p < 4; p++) begin
+        if (lane_gaps[p] || lane_gaps_anchored[p]) begin
+            return 1'b1;
+        end
+    end
+    return 1'b0;
+endfunction
+
 function automatic void start_group();
     int serial;
     int first_epoch;
@@ -988,6 +1000,10 @@ function automatic void start_group();
         end
         if (latency > max_latency) begin
             max_latency = latency;
+        end
+        if (!read_backlog && !lanes_with_gaps() && latency != LATENCY_STEADY) begin
+            fail($sformatf("group %0d latency %0d cycles with valid in every cycle, %0d expected",
+                           serial, latency, LATENCY_STEADY));
         end
     end
 
@@ -1116,6 +1132,7 @@ function automatic void finish_group();
     if (aborted) begin
         expected_uncorrectable += 4;
         aborted_groups++;
+        read_backlog = 1'b1;
         allow_skip = 1'b1;
         after_abort = 1'b1;
         note($sformatf("group %0d (epoch %0d index %0d) aborted", check_serial, group_epoch[slot], group_index[slot]));
@@ -1185,6 +1202,7 @@ function automatic void check_flits();
                 end else begin
                     note("a group that matches no group sent left flagged uncorrectable");
                     aborted_groups++;
+                    read_backlog = 1'b1;
                 end
             end
         end
@@ -1267,6 +1285,7 @@ function automatic void on_core_reset();
     end
     abort_epoch = -1;
     last_clean_latency = -1;
+    read_backlog = 1'b0;
     core_reset_output_reported = 1'b0;
 endfunction
 
@@ -1871,6 +1890,7 @@ task automatic start_lanes(int lead0, int lead1, int lead2, int lead3, int delay
     gap_origin = cycle + delay;
     lock_origin = cycle;
     synced = 1'b0;
+    read_backlog = 1'b0;
 endtask
 
 function automatic int leading_epoch();
@@ -2686,19 +2706,24 @@ endtask
 bit mbist_fail_held = 1'b0;
 
 task automatic bist_pass(bit faulty, string what);
-    longint start;
-    longint deadline;
+    int count;
 
+    // mbist_en is driven and mbist_done sampled on the falling edge, so the
+    // count is exact
+    @(negedge core_clk);
     mbist_en = 1'b1;
-    start = cycle;
-    deadline = cycle + MBIST_LIMIT;
-    while (mbist_done !== 1'b1 && cycle < deadline) begin
-        @(posedge core_clk);
+    count = 0;
+    while (mbist_done !== 1'b1 && count < MBIST_LIMIT) begin
+        @(negedge core_clk);
+        count++;
     end
     if (mbist_done !== 1'b1) begin
         fail($sformatf("%s: mbist_done not high %0d cycles after mbist_en", what, MBIST_LIMIT));
     end else begin
-        note($sformatf("%s: mbist_done after %0d cycles, mbist_fail %b", what, cycle - start, mbist_fail));
+        note($sformatf("%s: mbist_done after %0d cycles, mbist_fail %b", what, count, mbist_fail));
+        if (count != MBIST_CYCLES) begin
+            fail($sformatf("%s: mbist_done rose %0d cycles after mbist_en, %0d expected", what, count, MBIST_CYCLES));
+        end
         if (mbist_fail !== faulty) begin
             fail($sformatf("%s: mbist_fail %b with %s", what, mbist_fail, faulty ? "a stuck RAM bit" : "fault-free RAMs"));
         end
