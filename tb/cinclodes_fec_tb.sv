@@ -1362,6 +1362,7 @@ int frame_queue [$];
 int ring_frame = -1;
 int ring_byte = 0;
 bit ring_hold = 1'b0;
+bit ring_bytes_in_reset = 1'b0;
 
 bit history_valid [16];
 int history_frame [16];
@@ -1542,7 +1543,8 @@ function automatic void drive_ring();
         end
         ring_byte++;
     end else begin
-        ring_in_valid = 1'b0;
+        // bytes offered in a ring reset must be dropped
+        ring_in_valid = ring_bytes_in_reset && ring_rst_n !== 1'b1;
         ring_in_data = 8'(ring_random(256));
         history_valid[h] = 1'b0;
         history_frame[h] = -1;
@@ -3383,6 +3385,8 @@ endtask
 
 task automatic run_resets();
     int id;
+
+    ring_bytes_in_reset = 1'b1;
 
     // both resets at their minimum length from a random start, and an
     // access in the first cycle after each
