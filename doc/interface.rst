@@ -320,9 +320,11 @@ carried it, using the map of the epoch in which its group arrived. Corrections i
 uncorrectable codewords are not charged. Counting runs over windows of
 ``HEALTH_WINDOW`` codeword groups. At the end of a window, ``degrade_req[p]`` is set
 for each lane ``p`` whose corrections in that window exceed ``HEALTH_THRESHOLD``, and
-the window's counts restart from zero. ``degrade_req[p]`` stays set until cleared
-through ``CLEAR``. When a clear and a new set of the same lane fall in the same
-cycle, the request stays set.
+the window's counts restart from zero. While ``HEALTH_WINDOW`` is 0 nothing is
+counted, so a group charged then counts in no window, and the first window after the
+register leaves 0 holds only groups charged after that. ``degrade_req[p]`` stays set
+until cleared through ``CLEAR``. When a clear and a new set of the same lane fall in
+the same cycle, the request stays set.
 
 Register ring
 -------------

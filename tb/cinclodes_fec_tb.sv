@@ -2868,6 +2868,11 @@ task automatic snapshots_during_traffic();
     end
 endtask
 
+// Cycles from a group's last flit (flit 0 plus 67) to the degrade request
+// that its charge sets with a window of 1 and a threshold of 0
+int degrade_set_offset = 0;
+bit degrade_set_known = 1'b0;
+
 // Aim degrade clears at the cycle in which the same lane's request is set
 // again. The set is timed from the group's last flit, the clear from the
 // ring edge that samples its last byte; both offsets are measured first.
@@ -2971,6 +2976,8 @@ task automatic degrade_clear_against_set();
         fail("degrade set or clear timing is not steady, so a clear cannot be placed on a set");
         return;
     end
+    degrade_set_offset = set_offset;
+    degrade_set_known = 1'b1;
 
     // aimed clears
     hits = 0;
@@ -3032,6 +3039,114 @@ task automatic degrade_clear_against_set();
     end
 endtask
 
+// A configuration write that stops new requests, then a clear of every
+// request; none may rise after it
+task automatic write_and_clear_degrade(int address, bit [31:0] value, string what);
+    expect_write(address, value, 1, what);
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    expect_write(REG_CLEAR, 32'hF0, 1, "degrade clear");
+    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
+    if (degrade_req !== 4'b0) begin
+        fail($sformatf("%s: degrade_req %b 200 ns after CLEAR", what, degrade_req));
+    end
+    degrade_allowed = 0;
+endtask
+
+// Moves every later ring_clk edge by the given time, at most half a period
+// in each cycle. A stretch is set in the high phase, before the falling edge
+// that takes it.
+task automatic delay_ring(realtime amount);
+    realtime left;
+
+    left = amount;
+    while (left > 0.0) begin
+        @(posedge ring_clk);
+        ring_stretch_ns = (left > RING_PERIOD_NS / 2.0) ? RING_PERIOD_NS / 2.0 : left;
+        left = left - ring_stretch_ns;
+    end
+endtask
+
+// A group charged while the window is 0 counts in no window. The window goes
+// from 0 to 1, and each time the write is aimed so that the new window would
+// first be seen in the cycle after one group's charge. Lane 2 takes 40
+// corrections in every group, and a threshold of 60 is exceeded only by two
+// groups in one window, so no request may rise. The crossing's delay is not
+// known here, so the aim covers each of the three ring edges that can take the
+// write up and one core cycle either side, nine attempts in all.
+task automatic window_leaves_zero();
+    int first_biased;
+    int id;
+    int slot;
+    int placed;
+    longint rise;
+    longint pickup;
+    longint start;
+    realtime aim;
+    realtime shift;
+    bit found;
+
+    if (!degrade_set_known) begin
+        fail("bench: the degrade set offset was not measured");
+        return;
+    end
+    bias_lane = 2;
+    bias_errors = 10;
+    first_biased = group_count;
+    write_and_clear_degrade(REG_HEALTH_THRESHOLD, 60, "health threshold 60");
+
+    placed = 0;
+    for (int attempt = 0; attempt < 9; attempt++) begin
+        expect_write(REG_HEALTH_WINDOW, 0, 1, "health window 0");
+
+        // the first group far enough ahead, and the ring edge that takes the write up
+        found = 1'b0;
+        while (!found) begin
+            @(posedge ring_clk);
+            for (int serial = expect_serial; serial < group_count && !found; serial++) begin
+                slot = serial % GROUP_SLOTS;
+                if (serial < first_biased || group_serial[slot] != serial || group_arrival[slot] < 0) begin
+                    continue;
+                end
+                rise = group_arrival[slot] + last_clean_latency + 67 + degrade_set_offset;
+                aim = core_low_ns + (real'(rise - 3 + attempt % 3 - 1) - 1.5) * period_ns;
+                pickup = longint'($floor((aim - RING_OFFSET_NS - ring_shift_ns) / RING_PERIOD_NS));
+                while (pickup % 3 != attempt / 3) begin
+                    pickup--;
+                end
+                start = pickup - 9;
+                if (start >= ring_cycle + 3) begin
+                    found = 1'b1;
+                    shift = aim - ring_sample_time(pickup);
+                end
+            end
+        end
+        id = frame_push(OP_WRITE, 0, REG_HEALTH_WINDOW, 1, 0, start);
+        fork
+            delay_ring(shift);
+        join_none
+        frame_wait(id);
+        if (frame_status[id % FRAME_SLOTS] != 1) begin
+            fail($sformatf("health window 1: write has status %0d", frame_status[id % FRAME_SLOTS]));
+        end
+        if (frame_first_cycle[id % FRAME_SLOTS] == start) begin
+            placed++;
+        end
+
+        // the next group ends the first window
+        while (cycle < rise + 80) begin
+            @(posedge core_clk);
+        end
+    end
+    note($sformatf("window leaves 0: %0d of 9 writes placed, degrade_req %b", placed, degrade_req));
+    if (placed != 9) begin
+        fail("bench: a window write started later than aimed");
+    end
+
+    bias_lane = -1;
+    degrade_allowed = 15;
+    expect_write(REG_HEALTH_THRESHOLD, 0, 1, "health threshold 0");
+endtask
+
 // After a clear in traffic every later group is counted, and the count
 // starts within the clear's crossing
 task automatic clears_during_traffic();
@@ -3073,14 +3188,7 @@ endtask
 // A window of 0 stops degrade requests, although every group has
 // corrections above a threshold of 0
 task automatic window_off();
-    expect_write(REG_HEALTH_WINDOW, 0, 1, "health window 0");
-    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
-    expect_write(REG_CLEAR, 32'hF0, 1, "degrade clear");
-    wait_cycles(int'(CONFIG_DELAY_NS / period_ns));
-    if (degrade_req !== 4'b0) begin
-        fail($sformatf("degrade_req %b 200 ns after CLEAR with a window of 0", degrade_req));
-    end
-    degrade_allowed = 0;
+    write_and_clear_degrade(REG_HEALTH_WINDOW, 0, "health window 0");
     start_lanes(0, 0, 0, 0);
     wait_for_groups(delivered + 1, 1400, "link up with a window of 0");
     wait_for_groups(delivered + 4, 4 * 70 + 100, "traffic with a window of 0");
@@ -3252,6 +3360,7 @@ task automatic run_ring();
 
     snapshots_during_traffic();
     degrade_clear_against_set();
+    window_leaves_zero();
     clears_during_traffic();
     writes_while_busy();
     window_off();
