@@ -11,12 +11,16 @@ specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
 Every figure below names the run that made it, and the runs are recorded under those
-names in runs/: *signoff_4* is the last whole sign-off of both levels, *handoff_1*
-the first run of the hand-off views, and *clock_pins_1* a run of the hand-off timing
-sessions that adds the clock arrival at the partition clock pins. The figures stand
-in tables with the run beside them, and the last section lists where each run's
-figures are read, so that a later run can replace them. Every figure that involves
-the register-file macros rests on their typical-only models and is an estimate.
+names in runs/. *signoff_5* is the last whole sign-off of both levels and *signoff_4*
+the one before it. The hand-off views were last made from the *signoff_4* layouts.
+*handoff_1* is the first run of those views, whose figures they repeat, and
+*clock_pins_1* a run of their timing sessions that adds the clock arrival at the
+partition clock pins. The partition's layout is the same in both sign-offs, but the
+top was laid out again in *signoff_5*, so the top's figures from the hand-off views
+belong to its earlier layout. The figures stand in tables with the run beside them,
+and the last section lists where each run's figures are read, so that a later run
+can replace them. Every figure that involves the register-file macros rests on their
+typical-only models and is an estimate.
 
 Views
 -----
@@ -89,7 +93,9 @@ and the drop analysis below would no longer hold.
 
 Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
 M4 on the east and west edges. Positions are pin centres from the block's origin, in
-the abstract that ``make handoff`` wrote from the *signoff_4* layouts.
+the abstract that ``make handoff`` wrote from the *signoff_4* layouts. The top's final
+layout of *signoff_5* has the same pins at the same places (its DEF's pin section is
+identical).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +196,7 @@ analysis.
        apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
 
 So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
-The feed point counts are those of the *signoff_4* layout.
+The feed point counts are those of the *signoff_5* layout.
 
 Partition connection points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,8 +205,10 @@ The partitions draw their supply from the top's mesh only. M7 straps of the top 
 north to south over each partition and land on the partition's M6 supply pins, and
 they join the M8 and M9 mesh above. These connections lie inside the block under
 the abstract's obstructions, so the chip neither connects to them nor routes over
-them. The connection points are the same in all four partitions, and the
-partition's own drop analysis is fed at them.
+them. The partitions lie 106.272 um apart, exactly 41 strap pitches, so the
+connection points are the same in all four partitions, and the partition's own drop
+analysis is fed at them. Positions in the partition's coordinates are counted from
+its origin.
 
 .. list-table::
    :header-rows: 1
@@ -209,26 +217,42 @@ partition's own drop analysis is fed at them.
      - value
      - run
    * - M7 straps
-     - 0.544 um wide, one of each rail every 2.7 um, ``VDD`` and ``VSS`` 1.35 um
-       apart, over the partition's whole height (122.04 um)
-     - signoff_4
+     - 0.544 um wide, one of each rail every 2.592 um, ``VDD`` and ``VSS``
+       1.296 um apart, across the partition's whole height (122.04 um)
+     - signoff_5
    * - partition M6 supply pins
      - 0.288 um straps over the partition's whole width (95.472 um), one of each
        rail every 5.4 um, 23 a rail
-     - signoff_4
+     - signoff_5
+   * - M6 pin centres, partition coordinates
+     - ``VDD`` at y 1.977 + 5.4n um (1.977 to 120.777), ``VSS`` at
+       y 1.593 + 5.4n um (1.593 to 120.393), n = 0 to 22
+     - signoff_5
    * - landing points
-     - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail
-     - signoff_4
+     - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail,
+       851 a rail in each partition (37 straps by 23 pins)
+     - signoff_5
+   * - ``VDD`` vias, partition coordinates
+     - x 1.448 um, then every 2.592 um up to 94.760 um
+     - signoff_5
+   * - ``VSS`` vias, partition coordinates
+     - x 0.212 um, then 2.744 um and every 2.592 um up to 93.464 um
+     - signoff_5
    * - partition origins
      - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
        326.928 um, y 49.680 um, all R0
-     - signoff_4
-   * - **offset of the first M7 VDD strap centre from each partition's origin**
-     - **open: to be filled from the top's final DEF**
-     - **open**
+     - signoff_5
 
-In *signoff_4* the M7 straps did not yet sit at the same offset in every partition,
-and the partition's drop analysis was fed over the whole length of its M6 pins.
+The first ``VSS`` strap is centred at x 0.152 um and overhangs the partition's west
+edge, so its vias are cut to the 0.424 um over the partition and centred at
+x 0.212 um. The other vias lie on their strap centres. Over ``u_decoder0``, for
+example, the first ``VDD`` strap lies at x 9.560 um from the block's origin.
+
+``make signoff-decoder`` writes these points from the routed top into
+``signoff/fec_decoder.sources.toml`` and stops when the four partitions do not have
+the same points or when an M6 pin has none. In *signoff_4* the M7 straps came every
+2.7 um and did not sit at the same offset in every partition, and the partition's
+drop analysis was fed over the whole length of its M6 pins.
 
 Static drop
 ~~~~~~~~~~~
@@ -238,8 +262,9 @@ partition and of the top add, and a static drop scales with current, so the
 combined figure below is the sum of the two levels' worst drops on each rail at full
 load, scaled by 1.25. The two worst points lie in different places (the partition's
 at its symbol buffer macro, the top's at a deskew macro in the south strip), so the
-sum is an upper bound. The figures are estimates, because the macros' power rests
-on their typical-only models.
+sum is an upper bound. The partition's analysis holds its supply ideal at the 851
+vias of each rail listed above, and the top's at the bump feed points. The figures
+are estimates, because the macros' power rests on their typical-only models.
 
 .. list-table::
    :header-rows: 1
@@ -252,19 +277,19 @@ on their typical-only models.
      - limit
      - run
    * - ``VDD``
-     - 0.263%
-     - 1.718%
-     - 1.981%
-     - 2.476%
+     - 0.286%
+     - 1.722%
+     - 2.008%
+     - 2.51%
      - 3%
-     - signoff_4
+     - signoff_5
    * - ``VSS``
-     - 0.269%
-     - 1.642%
-     - 1.911%
-     - 2.389%
+     - 0.310%
+     - 1.636%
+     - 1.946%
+     - 2.43%
      - 3%
-     - signoff_4
+     - signoff_5
 
 The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
 at full load (Cinclodes-FEC specification, "Power grid and IR drop").
@@ -286,10 +311,11 @@ signal of the block crosses the box below M8.
      - run
    * - box
      - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
-     - signoff_4
+     - signoff_5
    * - cells, rows and metal of the block on M1 to M7 inside the box
-     - none, in the floorplan check and a scan of every routed wire
-     - keepout_1
+     - none, in the check of the final layout (``make check-final``), which also
+       counts the routed signal wires below M8
+     - signoff_5
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
      - signoff_4
@@ -320,7 +346,8 @@ Insertion delay is counted from the clock pin, as the arrival midway between ear
 and late. At the registers it is the mean over the level's own registers. The
 top's tree drives each partition's clock pin early by the partition's own insertion,
 so that the partitions' registers are balanced with the top's (Cinclodes-FEC
-specification, "Clocks"). The figures are the same in every mode.
+specification, "Clocks"). The figures are the same in every mode, and those in the
+first table below were measured on the top's *signoff_4* layout.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +379,45 @@ specification, "Clocks"). The figures are the same in every mode.
      - clock_pins_1
      - handoff_1
 
-For example, at slow a register in ``u_decoder1`` sees ``core_clk`` about
-155.7 + 310.5 = 466.2 ps after the pin, within 7 ps of the top's mean.
+On that layout, for example, a register in ``u_decoder1`` sees ``core_clk`` at slow
+about 155.7 + 310.5 = 466.2 ps after the pin, within 7 ps of the top's mean.
+
+The hand-off timing sessions, which measure the first three columns, have not run on
+the top's *signoff_5* layout. The partition's column holds for both layouts, because
+the partition was not laid out again. The top's clock tree was rebuilt with its
+layout. The sign-off's own mean arrival at the top's registers, which is measured in
+another way and read up to 4 ps above the hand-off figures on the *signoff_4*
+layout, moved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``, signoff_4
+     - ``core_clk``, signoff_5
+     - ``ring_clk``, signoff_4
+     - ``ring_clk``, signoff_5
+   * - slow
+     - 476.8 ps
+     - 476.8 ps
+     - 154.9 ps
+     - 158.5 ps
+   * - typical
+     - 331.0 ps
+     - 338.3 ps
+     - 111.1 ps
+     - 113.2 ps
+   * - fast
+     - 249.6 ps
+     - 258.4 ps
+     - 86.1 ps
+     - 87.2 ps
+
+The top's ``core_clk`` insertion at typical and fast can therefore be expected to lie
+about 7 and 9 ps above the first table's figures on the present layout. The tree
+still balances the two levels. In the flat timing of *signoff_5* the mean arrival at
+the partitions' registers was 476.8, 340.6 and 262.0 ps (slow, typical, fast),
+against 476.8, 338.3 and 258.4 ps at the top's registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
@@ -379,38 +443,41 @@ arrival at the level's registers. Its limit is 5% of the period.
      - run
    * - ``cinclodes_fec``, ``core_clk``
      - 664
-     - 18.3 ps
-     - 20.1 ps
-     - 20.7 ps
+     - 17.6 ps
+     - 12.0 ps
+     - 10.7 ps
      - 35.45 ps, 500 ps in ``shift``
-     - signoff_4
+     - signoff_5
    * - ``cinclodes_fec``, ``ring_clk``
      - 20
-     - 1.8 ps
      - 1.7 ps
-     - 1.7 ps
+     - 1.4 ps
+     - 1.4 ps
      - 250 ps, 500 ps in ``shift``
-     - signoff_4
+     - signoff_5
    * - ``fec_decoder``, ``core_clk``
      - 193
      - 19.1 ps
      - 12.3 ps
      - 9.2 ps
      - 35.45 ps, 500 ps in ``shift``
-     - signoff_4
+     - signoff_5
    * - between the partitions' and the top's registers at the partition ports, in
        flat timing
-     - both sides
-     - -0.8 ps
-     - +3.0 ps
-     - +2.8 ps
+     - 733 and 732
+     - -9.1 ps
+     - -4.8 ps
+     - -3.3 ps
      -
-     - signoff_4
+     - signoff_5
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
-its ``ring_clk`` and one to the partition, and the figures change by 0.1 ps at most.
-The flat figure is the mean arrival at the partition-side registers less that at
-the top-side registers.
+its ``ring_clk`` and one to the partition. Only the top's ``core_clk`` figure at
+typical changes, to 12.3 ps. The flat figure is the mean arrival at the
+partition-side registers less that at the top-side registers, so in *signoff_5* the
+partition side is clocked slightly earlier at every corner. In *signoff_4*, before
+the top's new layout, the top's ``core_clk`` figures were 18.3, 20.1 and 20.7 ps and
+the flat ones -0.8, +3.0 and +2.8 ps.
 
 Modes
 -----
@@ -508,9 +575,19 @@ On the handed-over parasitics both levels meet every mode and corner.
      - +9.4 ps
      - handoff_1
 
-These figures time each level alone, the top on the partitions' views. Flat
-timing of both netlists together (``make flat-timing``) gave +25.2 ps setup and
-+7.3 ps hold over every mode and corner in *signoff_4*.
+These figures time each level alone, the top on the partitions' views, and come
+from the hand-off views of the *signoff_4* layouts. On its *signoff_5* layout the
+top's own sign-off gives +32.1 ps setup and +7.3 ps hold, and the partition's is
+unchanged at +13.9 ps and +9.3 ps.
+
+Flat timing of both netlists together (``make flat-timing``) gave +25.8 ps setup and
++7.3 ps hold over every mode and corner on the layouts of *signoff_5*. The worst
+setup path lies between registers of a partition's Forney numerator, with the same
+slack as in the partition alone. The check now runs in OpenSTA's ``sta``. Within the
+whole run it still used the layout tool's timer and failed at -5.5 ps on an adder
+path of the top's lane aligner, which the top's sign-off meets with +46.4 ps,
+because that timer puts the full adders' arcs up to 10 ps a stage above OpenSTA's.
+The bad-input runs of the check were not repeated with ``sta`` in *signoff_5*.
 
 Resets
 ------
@@ -553,7 +630,7 @@ interface, "Resets").
 
 The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
-and 58 ring cycles that followed (*signoff_4*).
+and 58 ring cycles that followed (*signoff_5*).
 
 Scan
 ----
@@ -578,21 +655,21 @@ and a chain of even length the same value.
      - ``core_clk``
      - 785, 785, 785, 786 in each partition
      - inverted, inverted, inverted, same
-     - signoff_4
+     - signoff_5
    * - ``[19:16]``, the top's core domain
      - ``core_clk``
      - 1,708, 1,709, 1,708, 1,709
      - same, inverted, same, inverted
-     - signoff_4
+     - signoff_5
    * - ``[20]``, the ring domain
      - ``ring_clk``
      - 194
      - same
-     - signoff_4
+     - signoff_5
 
 That is 19,398 flops on ``core_clk`` and 194 on ``ring_clk``, 19,592 in all. The
 gate-level check shifted patterns through every chain of the final netlists with no
-mismatch and no unknown bit (*signoff_4*).
+mismatch and no unknown bit (*signoff_5*).
 
 The longest chain sets the shift time. At 100 MHz one load of 1,709 bits takes
 17.09 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
@@ -631,12 +708,12 @@ clears both.
      - 1,290
      - 0.91 us
      - under 4,000 cycles
-     - signoff_4
+     - signoff_5
    * - ``fec_decoder`` alone, two macros
      - 1,285
      - 0.91 us
      -
-     - signoff_4
+     - signoff_5
 
 The cycle counts come from the gate-level check on the final netlists, which
 simulates without delays. The same check saw ``mbist_fail`` at 1 with a stuck bit in
@@ -664,26 +741,26 @@ are estimates, because the register files have typical-only models.
      - limit
      - run
    * - full load
-     - 159.329
-     - 31.027
+     - 159.866
+     - 31.564
      - 128.302
      -
      -
-     - signoff_4
+     - signoff_5
    * - idle
-     - 6.419
-     - 5.877
+     - 6.258
+     - 5.716
      - 0.542
-     - 4.0%
+     - 3.9%
      - 15%
-     - signoff_4
+     - signoff_5
    * - two-lane
-     - 91.467
-     - 21.717
+     - 91.800
+     - 22.050
      - 69.750
      - 57.4%
      - 60%
-     - signoff_4
+     - signoff_5
 
 ``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
 stay shut when idle.
@@ -714,12 +791,19 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
    * - run
      - figures
      - read from
-   * - signoff_4
-     - drop per rail, feed points, port-register skew, flat timing, chain
-       lengths, BIST cycles, power
+   * - signoff_5
+     - drop per rail, feed points, partition connection points, port-register
+       skew, flat timing, the sign-off's clock arrival, chain lengths, reset and
+       BIST checks, power, keep-out of the final layout
      - ``signoff/LEVEL/report.json`` (checks ``ir`` and ``clocks``),
-       ``flat/summary.txt``, ``gate/scan_top.log``, ``gate/bist_*.log``,
-       ``power/summary.txt``
+       ``cinclodes_fec/final/final.def`` and the repository's
+       ``signoff/fec_decoder.sources.toml``, ``flat/summary.txt``,
+       ``flat/MODE/CORNER/figures.txt``, ``gate/scan_top.log``,
+       ``gate/reset_top.log``, ``gate/bist_*.log``, ``power/summary.txt``, the
+       output of ``make check-final``
+   * - signoff_4
+     - the sign-off's clock arrival and the skew figures that *signoff_5* replaced
+     - the same files of that run
    * - signoff_4, hand-off views
      - pin positions, keep-out in the abstract
      - ``handoff/lef/cinclodes_fec.lef``
@@ -727,13 +811,6 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - slack of each level alone, the partition's insertion
      - ``handoff/timing/summary.txt``, ``handoff/timing/fec_decoder/*/figures.txt``
    * - clock_pins_1
-     - the top's insertion and the arrival at the partition clock pins (the
-       top's insertion equals handoff_1's)
+     - the top's insertion and the arrival at the partition clock pins on the
+       *signoff_4* layout (the top's insertion equals handoff_1's)
      - ``handoff/timing/cinclodes_fec/*/figures.txt``
-   * - keepout_1
-     - the keep-out of the final layout
-     - the floorplan check on ``cinclodes_fec/final/final.def``
-   * - open
-     - offset of the partition supply connection points
-     - the top's final DEF (``cinclodes_fec/final/final.def``), M7 stripes of
-       ``VDD`` over each ``u_decoder`` instance
