@@ -37,7 +37,7 @@ that the top's own sign-off meets with +46.4 ps::
 
 Both read the same netlist and SPEF, and the clock arrivals agreed to 0.1 ps. Every
 cell on the path that is not a full adder, or does not drive one, had the same delay
-in both. The flat check ran in laypnr's timer, whose delays of the full adders' arcs
+in both. The flat check ran in the layout tool's timer (tools/), whose delays of the full adders' arcs
 lie up to 10 ps a stage over OpenSTA's, and the path has four adder stages. The
 same script in OpenSTA's ``sta`` gave +32.1 ps as the top's worst setup, equal to the
 sign-off's. In signoff_4 the two timers agreed within 1 ps because no adder path was
