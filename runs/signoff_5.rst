@@ -58,8 +58,14 @@ corner::
     mbist  fast     185.4     7.3      185.4         7.3          258.0               9.3                -3.3
     mbist  typical  142.1     14.5     142.1         14.5         188.8               17.2               -4.8
 
-The bad-input runs of the flat check (``make flat-timing-bad``) were not repeated
-with ``sta`` in this session.
+The bad-input runs of the flat check (``make flat-timing-bad``) fail in ``sta`` on
+each of the five cases, as they must::
+
+    FLAT FAIL: func slow: setup -174.2 ps, hold 25.4 ps                      (tight SDC)
+    FLAT FAIL: cannot read build/flat/bad/missing_corner/parasitics/SS.spef
+    FLAT FAIL: u_decoder0 is a fec_decoder, not a cinclodes_fec
+    FLAT FAIL: 0 partially and 4 wholly unannotated drivers with loads: ...
+    FLAT FAIL: 4 instances without a timing view: ... (INVx1_ASAP7_75t_MISSING) ...
 
 Figures
 -------
