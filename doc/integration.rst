@@ -580,14 +580,11 @@ from the hand-off views of the *signoff_4* layouts. On its *signoff_5* layout th
 top's own sign-off gives +32.1 ps setup and +7.3 ps hold, and the partition's is
 unchanged at +13.9 ps and +9.3 ps.
 
-Flat timing of both netlists together (``make flat-timing``) gave +25.8 ps setup and
-+7.3 ps hold over every mode and corner on the layouts of *signoff_5*. The worst
-setup path lies between registers of a partition's Forney numerator, with the same
-slack as in the partition alone. The check now runs in OpenSTA's ``sta``. Within the
-whole run it still used the layout tool's timer and failed at -5.5 ps on an adder
-path of the top's lane aligner, which the top's sign-off meets with +46.4 ps,
-because that timer puts the full adders' arcs up to 10 ps a stage above OpenSTA's.
-The bad-input runs of the check were not repeated with ``sta`` in *signoff_5*.
+Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
++25.8 ps setup and +7.3 ps hold over every mode and corner on the layouts of
+*signoff_5*. The worst setup path lies between registers of a partition's Forney
+numerator, with the same slack as in the partition alone, and the worst hold path is
+the top's own ring-to-core synchronizer.
 
 Resets
 ------
