@@ -198,6 +198,20 @@ Second reading
      - The partition outputs all 68 beats with the status on beat 67, and the
        assembler holds the group's last flit for three cycles.
      - Bench runs check the flags' flit; lane health counts in ``retire``.
+   * - S7
+     - medium
+     - The partition's drop analysis fed its M6 straps over their whole length,
+       while the top feeds them only at the vias from its M7 straps, every 2.7 um.
+       The drop along M6 between two vias was counted at neither level, and the
+       two shares (0.4% and 2.0%) already take the whole 3% at 1.25 times full
+       load. The partition pitch of 106.272 um is no multiple of 2.7 um, so the
+       four copies met the straps at four different offsets.
+     - M7 straps every 2.592 um, 41 to the partition pitch, so every copy gets the
+       same 851 vias per rail. The partition's analysis is fed at those vias,
+       which ``make signoff`` writes from the routed top and checks to be equal
+       for all four copies. The floorplan stops on a pitch that breaks this.
+     - ``signoff`` ir of the partition at the vias (run ``partition_feed``,
+       0.286% VDD, 0.310% VSS); ``make partition-sources-bad`` in CI.
 
 Model checking
 --------------

@@ -134,16 +134,17 @@ strap of a bump's rail under its pad is a feed point. The sign-off drop analysis
 fed this way, from signoff/cinclodes_fec.bumps.toml, which ``make signoff`` writes
 from the routed top.
 
-Below the mesh, M7 straps every 2.7 um reach the top's M5 and M6 straps in the south
+Below the mesh, M7 straps every 2.592 um reach the top's M5 and M6 straps in the south
 strip and each partition's M6 straps, through which the partitions draw their
-supply. The partitions themselves route on M1 to M6 and the top's signals on M1 to M7,
-so M8 and M9 carry power alone.
+supply. Each partition meets them at the same 851 vias per rail. The partitions
+themselves route on M1 to M6 and the top's signals on M1 to M7, so M8 and M9 carry
+power alone.
 
 The limit is 3% static drop per rail at 1.25 times full-load power, that is 2.4% at
 full load, split as 0.4% inside a partition and 2.0% at the top. Measured at full
-load (*signoff_2*), the top's share was 1.718% on ``VDD`` and 1.642% on ``VSS``, and a
-partition's 0.263% and 0.269%. These figures assume the bump pattern above; another
-pattern needs a new analysis.
+load (*partition_feed*), the top's share was 1.722% on ``VDD`` and 1.636% on ``VSS``,
+and a partition's, fed at those vias, 0.286% and 0.310%. These figures assume the
+bump pattern above; another pattern needs a new analysis.
 
 Clocks
 ------

@@ -418,17 +418,30 @@ Power grid and IR drop
 
 Partitions route on M1 to M6 and bring VDD and VSS out as M6 pins. The top routes
 signals on M1 to M7 and keeps M8 and M9 for power. The grid is M1 and M2 followpins,
-M5 and M6 straps in the south strip, M7 straps every 2.7 um, and an M8 and M9 mesh
+M5 and M6 straps in the south strip, M7 straps every 2.592 um, and an M8 and M9 mesh
 of 0.48 um straps at a 1.08 um pitch over the whole outline, which is as much metal
 as the layers' spacing rules allow. The top joins each partition from M8 through M7
 to its M6 straps. Over each deskew macro a grid of its own crosses the macro's M4
 rails with M5 every 1.08 um and adds M6 and M7 every 2.7 um.
 
+A partition draws its supply only where the top's M7 straps cross its M6 straps, so
+its drop analysis is fed at exactly those vias and not along the whole straps. The
+drop along M6 between two vias is then counted inside the partition. Every copy
+must meet the M7 straps at the same places, or one set of feed points would not
+hold for all four. The partitions sit on the 0.048 um M5 track grid at a pitch of
+106.272 um, which is 41 M7 pitches of 2.592 um, so each partition gets the same 851
+vias per rail (one every 2.592 um along each of its 23 straps per rail). With the
+2.7 um pitch of the first layouts the four copies met the straps at four different
+offsets. ``make signoff`` writes the vias in partition coordinates into
+signoff/fec_decoder.sources.toml from the routed top before the partition's run,
+and stops when the copies differ.
+
 Supply comes from a 50 um bump array in a checkerboard (bump centres at
 ``25 + 50i`` and ``25 + 50j`` um, VDD where ``i + j`` is even). The limit is 3% per
 rail at 1.25 times full-load power. Drop scales with current, so the budget at
 full-load power is 3% / 1.25 = 2.4%. It is shared as 0.4% inside a partition (fed
-over its M6 straps) and 2.0% at the top, since the drops of the two levels add.
+at the top's M7 vias on its M6 straps) and 2.0% at the top, since the drops of the
+two levels add.
 The checkerboard gives each rail one bump per 5,000 um2 or so, twice the area of a
 per-rail 50 um grid, so the M8 and M9 mesh is dense, every strap under a pad is a
 feed point, and an early IR analysis on the placed top comes before the grid is

@@ -193,3 +193,21 @@ Runs
      - 0
      - 0
      - 5,353
+   * - partition_feed
+     - ``fec_decoder``
+     - sign-off, SIGNOFF PASS, fed at the top's vias
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - partition_feed
+     - ``cinclodes_fec``
+     - final (GDS), power, ir, slack
+     - +19.5 (sign-off +32.1)
+     - 0
+     - +7.5 (sign-off +7.3)
+     - 1 (global route)
+     - 0
+     - 5,476
