@@ -265,3 +265,30 @@ Runs
      - 1 (global route)
      - 0
      - 5,476
+   * - signoff_5
+     - ``fec_decoder``
+     - sign-off, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - signoff_5
+     - ``cinclodes_fec``
+     - sign-off, SIGNOFF PASS; flat timing failed in the layout tool's timer, passes in sta
+     - +32.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,476
+   * - drc_draws_1
+     - both
+     - DRC, seeds 1 to 4
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0
+     - 6,711 and 5,476
