@@ -41,7 +41,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 define handoff_timing
 $(HANDOFF)/timing/$(1)/$(2)_$(3)/figures.txt: $(HANDOFF)/stamps/$(1).timing.sha256 $(HANDOFF)/spef/$(1)_$(3).spef \
 		$(HANDOFF_LIBERTY)/seq.sha256
-	$$(call run_stage,$(1),flow/handoff/timing.tcl,handoff_timing_$(2)_$(3),SIGNOFF_MODE=$(2) FLOW_CORNER=$(3) $$(HANDOFF_ENV),$$(HANDOFF_TIMER))
+	$$(call run_stage,$(1),flow/handoff/timing.tcl,handoff_timing_$(2)_$(3),SIGNOFF_MODE=$(2) FLOW_CORNER=$(3) $$(HANDOFF_ENV),$$(HANDOFF_REPORTER))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
