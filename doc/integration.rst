@@ -11,13 +11,10 @@ specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
 Every figure below names the run that made it, and the runs are recorded under those
-names in runs/. *signoff_5* is the last whole sign-off of both levels and *signoff_4*
-the one before it. The hand-off views were last made from the *signoff_4* layouts.
-*handoff_1* is the first run of those views, whose figures they repeat, and
-*clock_pins_1* a run of their timing sessions that adds the clock arrival at the
-partition clock pins. The partition's layout is the same in both sign-offs, but the
-top was laid out again in *signoff_5*, so the top's figures from the hand-off views
-belong to its earlier layout. The figures stand in tables with the run beside them,
+names in runs/. *release_1_0* is the release run of both levels and the hand-off
+views made from its databases, *signoff_5* the whole sign-off before it, on the same
+layouts, and *signoff_4* the one before that, on the top's earlier layout. The
+figures stand in tables with the run beside them,
 and the last section lists where each run's figures are read, so that a later run
 can replace them. Every figure that involves the register-file macros rests on their
 typical-only models and is an estimate.
@@ -93,9 +90,8 @@ and the drop analysis below would no longer hold.
 
 Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
 M4 on the east and west edges. Positions are pin centres from the block's origin, in
-the abstract that ``make handoff`` wrote from the *signoff_4* layouts. The top's final
-layout of *signoff_5* has the same pins at the same places (its DEF's pin section is
-identical).
+the abstract that ``make handoff`` wrote from the *release_1_0* layouts, whose 721
+signal pins lie where they lay in the *signoff_4* abstract.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +314,7 @@ signal of the block crosses the box below M8.
      - signoff_5
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
-     - signoff_4
+     - release_1_0
 
 Clocks
 ------
@@ -346,8 +342,7 @@ Insertion delay is counted from the clock pin, as the arrival midway between ear
 and late. At the registers it is the mean over the level's own registers. The
 top's tree drives each partition's clock pin early by the partition's own insertion,
 so that the partitions' registers are balanced with the top's (Cinclodes-FEC
-specification, "Clocks"). The figures are the same in every mode, and those in the
-first table below were measured on the top's *signoff_4* layout.
+specification, "Clocks"). The figures are the same in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -359,65 +354,31 @@ first table below were measured on the top's *signoff_4* layout.
        ``3``)
      - partition clock pin to the partition's registers
    * - slow
-     - 473.1 ps
-     - 154.9 ps
-     - 165.1 / 155.7 / 162.0 / 162.2 ps
+     - 476.2 ps
+     - 157.3 ps
+     - 166.8 / 165.1 / 165.2 / 166.5 ps
      - 310.5 ps
    * - typical
-     - 328.3 ps
-     - 110.8 ps
-     - 116.7 / 107.0 / 113.2 / 113.8 ps
+     - 337.3 ps
+     - 112.0 ps
+     - 121.6 / 118.6 / 118.4 / 121.2 ps
      - 219.6 ps
    * - fast
-     - 247.2 ps
-     - 85.7 ps
-     - 89.0 / 80.1 / 85.7 / 86.4 ps
+     - 257.2 ps
+     - 86.2 ps
+     - 95.3 / 91.6 / 91.2 / 94.7 ps
      - 167.4 ps
    * - run
-     - clock_pins_1
-     - clock_pins_1
-     - clock_pins_1
-     - handoff_1
+     - release_1_0
+     - release_1_0
+     - release_1_0
+     - release_1_0
 
-On that layout, for example, a register in ``u_decoder1`` sees ``core_clk`` at slow
-about 155.7 + 310.5 = 466.2 ps after the pin, within 7 ps of the top's mean.
-
-The hand-off timing sessions, which measure the first three columns, have not run on
-the top's *signoff_5* layout. The partition's column holds for both layouts, because
-the partition was not laid out again. The top's clock tree was rebuilt with its
-layout. The sign-off's own mean arrival at the top's registers, which is measured in
-another way and read up to 4 ps above the hand-off figures on the *signoff_4*
-layout, moved as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``core_clk``, signoff_4
-     - ``core_clk``, signoff_5
-     - ``ring_clk``, signoff_4
-     - ``ring_clk``, signoff_5
-   * - slow
-     - 476.8 ps
-     - 476.8 ps
-     - 154.9 ps
-     - 158.5 ps
-   * - typical
-     - 331.0 ps
-     - 338.3 ps
-     - 111.1 ps
-     - 113.2 ps
-   * - fast
-     - 249.6 ps
-     - 258.4 ps
-     - 86.1 ps
-     - 87.2 ps
-
-The top's ``core_clk`` insertion at typical and fast can therefore be expected to lie
-about 7 and 9 ps above the first table's figures on the present layout. The tree
-still balances the two levels. In the flat timing of *signoff_5* the mean arrival at
-the partitions' registers was 476.8, 340.6 and 262.0 ps (slow, typical, fast),
-against 476.8, 338.3 and 258.4 ps at the top's registers.
+For example, a register in ``u_decoder1`` sees ``core_clk`` at slow about
+165.1 + 310.5 = 475.6 ps after the pin, within 1 ps of the top's mean. In the flat
+timing of *signoff_5*, on the same layouts, the mean arrival at the partitions'
+registers was 476.8, 340.6 and 262.0 ps (slow, typical, fast), against 476.8, 338.3
+and 258.4 ps at the top's registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
@@ -565,20 +526,20 @@ On the handed-over parasitics both levels meet every mode and corner.
      - hold, fast, every mode
      - run
    * - ``cinclodes_fec``
-     - +32.4 ps
-     - +228.9 ps
-     - +7.7 ps
-     - handoff_1
+     - +25.2 ps
+     - +241.2 ps
+     - +7.5 ps
+     - release_1_0
    * - ``fec_decoder``
-     - +12.0 ps
-     - +7,203 ps
+     - +11.4 ps
+     - +7,202 ps
      - +9.4 ps
-     - handoff_1
+     - release_1_0
 
-These figures time each level alone, the top on the partitions' views, and come
-from the hand-off views of the *signoff_4* layouts. On its *signoff_5* layout the
-top's own sign-off gives +32.1 ps setup and +7.3 ps hold, and the partition's is
-unchanged at +13.9 ps and +9.3 ps.
+These figures time each level alone, the top on the partitions' views, on the
+hand-off's own extraction. The sign-off, on its own extraction, gives +32.1 ps setup
+and +7.3 ps hold at the top and +13.9 ps and +9.3 ps in the partition
+(*release_1_0*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
 +25.8 ps setup and +7.3 ps hold over every mode and corner on the layouts of
@@ -801,13 +762,7 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
    * - signoff_4
      - the sign-off's clock arrival and the skew figures that *signoff_5* replaced
      - the same files of that run
-   * - signoff_4, hand-off views
-     - pin positions, keep-out in the abstract
-     - ``handoff/lef/cinclodes_fec.lef``
-   * - handoff_1
-     - slack of each level alone, the partition's insertion
-     - ``handoff/timing/summary.txt``, ``handoff/timing/fec_decoder/*/figures.txt``
-   * - clock_pins_1
-     - the top's insertion and the arrival at the partition clock pins on the
-       *signoff_4* layout (the top's insertion equals handoff_1's)
-     - ``handoff/timing/cinclodes_fec/*/figures.txt``
+   * - release_1_0, hand-off views
+     - pin positions, keep-out in the abstract, slack of each level alone, insertion
+       delays and the arrival at the partition clock pins
+     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
