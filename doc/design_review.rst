@@ -101,10 +101,10 @@ First review
      - medium
      - The latency table assumed valid in every cycle. At line rate a codeword takes
        about 72 cycles to arrive, which eats about 5 cycles of margin.
-     - The design aims at 121 cycles at full rate, and the bench checks 130 in every
-       full-width run, gaps included.
-     - Latency assertion in bench run ``line_rate``; ``FIGURE latency_cycles`` in
-       ``workload``.
+     - The design takes 119 cycles at full rate, and the bench checks 130 in every
+       full-width run, gaps included, and exactly 119 in every run without gaps.
+     - Latency assertions in bench runs ``line_rate`` and ``workload``;
+       ``FIGURE latency_cycles`` in ``workload``.
    * - R11
      - medium
      - About 110 cycles of codewords decode after a map switch. Mapped back with the
