@@ -253,21 +253,31 @@ A lane that locks later keeps its beats from its epoch-start marker until the ne
 epoch's read starts.
 
 Skew is measured at every epoch start. Beats of an epoch are numbered from 0 on each
-lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as,
-some lane of the map writes its beat 0 of that epoch is more than 64 beats ahead.
-The lanes that the read or the map is waiting for at that moment (an empty buffer,
-or no AM yet for the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each.
-The read goes on without them, so a lagging or silent lane cannot take the healthy
-lanes down with it. The same holds whenever a beat arrives for a full buffer while
-the read waits on other lanes. A lane whose skew measured this way is 64 at every
-epoch start loses nothing, whatever valid gaps either lane has within the epoch.
-Note that with valid gaps a lane held a fixed number of cycles ahead measures one
-beat more or less from one epoch to the next.
+lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as, some
+lane of the map writes its beat 0 of that epoch is more than 64 beats ahead. The lanes
+that the read or the map is waiting for at that moment (an empty buffer, or no AM yet
+for the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each. The read goes
+on without them, so a lagging or silent lane cannot take the healthy lanes down with
+it (an abort fill aside, below). The same holds whenever a beat arrives for a full
+buffer while the read waits on other lanes. A lane whose skew measured this way is 64
+at every epoch start loses nothing, whatever valid gaps either lane has within the
+epoch. Note that with valid gaps a lane held a fixed number of cycles ahead measures
+one beat more or less from one epoch to the next.
 
 When an active lane loses lock in the middle of an epoch, the read stops. The codeword
 group that was open is completed with zero symbols marked as aborted, and comes out
 with ``flit_uncorrectable`` on its last flit. Reading resumes at the next epoch whose
 map can be read. Groups of the epoch that had not started are not delivered.
+
+The fill takes one cycle for each missing logical beat, and the next epoch's read
+waits until it is done while the lanes keep writing. A lane far ahead of the others
+can therefore fill its buffer in that wait. Its next beat is then lost, and the lane
+returns to search with ``ALIGN_ERRORS`` counting the overflow, as for any lane that
+overflows. This is an exception to the skew rule above. For example, when lane 1
+goes dark 13 beats into the last group of an epoch, the 16-cycle watchdog ends its
+lock about 36 beats before the epoch ends, and the fill of the group's remaining 55
+logical beats then holds the next epoch about 20 cycles, so a lane 52 beats ahead
+overflows (bench run ``uncorrectable``).
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into

@@ -2559,6 +2559,33 @@ task automatic run_skew();
     check_counters("after four AMs missing");
 endtask
 
+// A lane of a full-width epoch goes dark at the given beat, until the epoch
+// after next, so the group open there leaves aborted
+task automatic dark_in_group(int lane, int epoch, int beat);
+    int index;
+
+    index = (beat - 2) / (GROUP_CHUNKS / 4);
+    lane_stop_epoch[lane] = epoch;
+    lane_stop_beat[lane] = beat;
+    lane_stop_state[lane] = LANE_DARK;
+    lane_resume_epoch[lane] = epoch + 2;
+    abort_epoch = epoch;
+    abort_index = index;
+    abort_limit = (4 * (beat - 1) - index * GROUP_CHUNKS) * 8;
+endtask
+
+task automatic wait_for_abort(int limit, string what);
+    longint deadline;
+
+    deadline = cycle + limit;
+    while (aborted_groups == 0 && cycle < deadline) begin
+        @(posedge core_clk);
+    end
+    if (aborted_groups == 0) begin
+        fail($sformatf("%s: no aborted group", what));
+    end
+endtask
+
 // Uncorrectable groups and an abort by a lane stopping mid-group
 task automatic run_uncorrectable();
     int stop_epoch;
@@ -2619,20 +2646,9 @@ task automatic run_uncorrectable();
     // so the group holds 392 - 272 = 120 chunks of received symbols
     stopped = 1;
     stop_epoch = epoch_count + 1;
-    lane_stop_epoch[stopped] = stop_epoch;
-    lane_stop_beat[stopped] = 99;
-    lane_stop_state[stopped] = LANE_DARK;
-    lane_resume_epoch[stopped] = stop_epoch + 2;
-    abort_epoch = stop_epoch;
-    abort_index = 1;
-    abort_limit = (4 * 98 - GROUP_CHUNKS) * 8;
+    dark_in_group(stopped, stop_epoch, 99);
     deadline = cycle + 12 * 205;
-    while (aborted_groups == 0 && cycle < deadline) begin
-        @(posedge core_clk);
-    end
-    if (aborted_groups == 0) begin
-        fail($sformatf("no aborted group after lane %0d stopped", stopped));
-    end
+    wait_for_abort(12 * 205, $sformatf("lane %0d stopped", stopped));
     while (!(synced && group_epoch[(expect_serial - 1) % GROUP_SLOTS] > stop_epoch) && cycle < deadline) begin
         @(posedge core_clk);
     end
@@ -2696,6 +2712,37 @@ task automatic run_uncorrectable();
     wait_for_groups(delivered + 3, 1400 + 3 * 70, "link up after every lane stopped");
     stop_and_drain("after every lane stopped");
     check_counters("traffic after every lane stopped");
+
+    // Lane 3, then lane 2, runs 52 beats ahead while lane 1 goes dark 13 beats
+    // into group 2 of an epoch. The read of the next epoch waits about 20
+    // cycles for the abort fill, and the lane ahead overflows in that wait and
+    // returns to search. Each of the two lanes loses its lock once, every group
+    // that leaves is intact or flagged, and the link comes back at four lanes.
+    abort_any = 1'b1;
+    for (int ahead = 3; ahead >= 2; ahead--) begin
+        string what;
+
+        what = $sformatf("lane %0d 52 beats ahead, lane 1 dark", ahead);
+        reset_core(core_reset_length());
+        aborted_groups = 0;
+        start_lanes(ahead == 0 ? 0 : 52, ahead == 1 ? 0 : 52, ahead == 2 ? 0 : 52, ahead == 3 ? 0 : 52);
+        wait_for_groups(delivered + 1, 3000, {what, ", link up"});
+        stop_epoch = epoch_count + 1;
+        dark_in_group(1, stop_epoch, 150);
+        wait_for_abort(12 * 205, what);
+        allow_skip = 1'b1;
+        wait_for_group_of(stop_epoch + 6, 0, 8 * 205, what);
+        allow_skip = 1'b0;
+        wait_for_groups(delivered + 3, 3 * 70 + 200, {what, ", four lanes again"});
+        take_snapshot(what);
+        check_status_up(4'hF, what);
+        expect_counter(SNAP_LOCK_LOSSES, 2, "LOCK_LOSSES", {what, " (lane 1 dark, the lane ahead overflowed)"});
+        note($sformatf("%s: %0d groups aborted, ALIGN_ERRORS %0d, LOCK_LOSSES %0d",
+                       what, aborted_groups, snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES]));
+        stop_and_drain(what);
+        check_counters(what);
+    end
+    abort_any = 1'b0;
 endtask
 
 // MBIST with and without a stuck bit
@@ -3693,6 +3740,7 @@ initial begin
         "mbist": watchdog_ns = 20000.0;
         "retire": watchdog_ns = 20000.0;
         "skew": watchdog_ns = 20000.0;
+        "uncorrectable": watchdog_ns = 24000.0;
         "resets": watchdog_ns = 60000.0;
         "ring": watchdog_ns = 30000.0;
         default: watchdog_ns = 12000.0;
