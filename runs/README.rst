@@ -292,3 +292,21 @@ Runs
      - not routed here
      - 0
      - 6,711 and 5,476
+   * - release_1_0
+     - ``fec_decoder``
+     - release sign-off, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,711
+   * - release_1_0
+     - ``cinclodes_fec``
+     - release sign-off, SIGNOFF PASS, all project checks, hand-off
+     - +32.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,476
