@@ -2,7 +2,7 @@
 
 BUILD ?= build
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := eco/bench.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
 ECO_TREES := rtl tb model tests/cases
 ECO_FILES = $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' -not -name '*.pyc'))
 
