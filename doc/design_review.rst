@@ -291,3 +291,102 @@ alignment") found a fault in the lane logic itself.
        rest is flushed when the next epoch's read starts without the lane.
      - Bench run ``skew`` (lane 0 dark, lane 1 with four missing AMs); model tests
        of both cases.
+
+Release 1.1 change
+------------------
+
+In release 1.0, a lane far ahead of a lane that went dark late in an epoch could
+overflow its deskew buffer and lose its lock, against the skew rule of the interface.
+The plan for the change was read against the released design by a reader who had
+only the requirements and the plan, and corrected before the work, without easing a
+requirement. D1 is the budget that the change rests on, and E1 to E6 are the
+corrections to the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - A lane 64 beats ahead holds 68 beats, every place of its buffer (64 of skew
+       and 4 of the write-to-read pipeline). When another lane goes dark the read
+       waits up to 11 cycles for it (the 16-cycle watchdog, less the 7 beats the
+       read still takes from the dark lane, plus 2 to act) while the other lanes
+       keep writing. The drop for a full buffer cuts that wait at 68 places, but
+       the next epoch's read then waited 4 cycles more for the abort fill after the
+       last group of an epoch, or 3 for the map decision when the lane went dark
+       before its AM, with no lane left to drop. A lane 50 beats ahead needed
+       50 + 4 + 11 + 4 = 69 places.
+     - An epoch that cannot be read does not wait for the fill, and a map that the
+       loss completes is decided as soon as the votes of the lanes that took its
+       AM are in, three cycles after the newest of those AMs, so nothing holds a
+       start once no lane is left to wait for, and the lane ahead peaks at 68. The epochs not read after the loss are drained lane by lane
+       without storing their beats, which removes the wait's backlog of up to 11
+       beats before the next epoch that is read: its groups take 119 cycles again,
+       and a lane that comes back far ahead finds room.
+     - Bench run ``dark_lane``, 7,728 cases without a lock lost by another lane
+       (run recorded in runs/dark_lane_1.rst), and its default draw in
+       ``uncorrectable``.
+   * - E1
+     - high
+     - A 130-cycle limit on every group at three and two lanes cannot pass: a group
+       of 2,176 symbols takes about 91 and 136 cycles to arrive there, so latency is
+       about 142 and 187 cycles.
+     - The 130-cycle limit holds for full-width groups, as the requirements state,
+       and the bench reports the others.
+     - Bench run ``dark_lane``: every full-width group within 130 cycles, and
+       exactly 119 without valid gaps; 142 to 147 cycles at three lanes and 187 to
+       194 at two reported after an active lane's return (run recorded in
+       runs/dark_lane_1.rst).
+   * - E2
+     - high
+     - "No other lane counts an alignment error" cannot be observed, because
+       ``ALIGN_ERRORS`` is one counter for the port and also counts the epochs that
+       the map rules leave unread while the dark lane is still in the mask.
+     - ``LOCK_LOSSES`` rises by exactly one, and ``ALIGN_ERRORS`` by exactly what
+       the map rules give for the dark lane, so an overflow shows as an extra count.
+     - Bench run ``dark_lane``, both counters in every case (run recorded in
+       runs/dark_lane_1.rst).
+   * - E3
+     - high
+     - Keeping the new RTL in rtl/ with a reversed patch for the 1.0 base breaks
+       the rule for an ECO on a frozen design and repoints every synthesis,
+       equivalence and gate-level step.
+     - The frozen RTL, bench and scripts stay as they are. The RTL, bench and model
+       changes are patches in eco/ that make applies to a copy under build/, and
+       the ECO has its own sign-off configuration with the same limits, a frozen
+       table and its own targets.
+     - ``make -f eco/patch.mk eco-sources`` fails when a patch does not apply
+       exactly; the 1.0 bench still passes unchanged (run recorded in
+       runs/dark_lane_1.rst). The ECO's sign-off run will cover the frozen table.
+   * - E4
+     - high
+     - A miss listed as pending after one attempt, with a release run under the
+       release bars, fails the release, and the requirements let a miss stand only
+       after three recorded attempts.
+     - A miss stands only after three different, well-founded attempts. The release
+       then goes on without the release bars, and the README says that it is not
+       signed off.
+     - The release 1.1 sign-off run and its record will cover it.
+   * - E5
+     - high
+     - Flip-flops that the ECO adds come from plain synthesis and would sit outside
+       every scan chain, while the scan checks count only scan cells.
+     - The flip-flops that the ECO adds (six: two in the map decision, one for
+       each lane's drain) are scan flops stitched into the nearest top chain. The
+       scan check and the gate-level shift fail on any plain flop outside the
+       synchronizers.
+     - The scan chain check and the gate-level shift simulation of the ECO netlist
+       will cover it.
+   * - E6
+     - low
+     - Mutant draws after the release run would land their better tests after the
+       release commit, as happened at release 1.0.
+     - Both draws run before the record run.
+     - Both mutant draws on the ECO configuration, before its record run, will
+       cover it.

@@ -245,12 +245,17 @@ Deskew and lost alignment
 A lane's data beats are buffered from the first data beat after the AM that
 completes its lock, 68 beats deep, so the first epoch delivered after a lane locks
 is the one that its third good AM starts. An epoch's read starts when its map is
-decided, the previous epoch's read and any abort fill are done, and every lane
-counted in the map has the epoch's first data beat at the head of its buffer. The
-lanes counted in the map are read together, one beat each, in every cycle in which
-each of them has a beat. Inactive lanes among them are read and their beats dropped.
-A lane that locks later keeps its beats from its epoch-start marker until the next
-epoch's read starts.
+decided, the previous epoch's read is done, and every lane counted in the map has
+the epoch's first data beat at the head of its buffer. It also waits for an abort
+fill (below) that is still running, unless the epoch cannot be read whichever of
+its lanes stay: its mask was kept, has fewer than two lanes, or has a lane that no
+locked lane of the map carries. The lanes counted in the map of an epoch that is
+read are read together, one beat each, in every cycle in which each of them has a
+beat. Inactive lanes among them are read and their beats dropped. An epoch that is
+not read is drained lane by lane instead. From its start, none of its lanes stores
+another beat of it, and each buffer is emptied on its own up to the next epoch's
+first beat. A lane that locks later keeps its beats from its epoch-start marker
+until the next epoch's read starts.
 
 Skew is measured at every epoch start. Beats of an epoch are numbered from 0 on each
 lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as, some
@@ -258,31 +263,53 @@ lane of the map writes its beat 0 of that epoch is more than 64 beats ahead. The
 that the read or the map is waiting for at that moment (an empty buffer, or no AM yet
 for the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each. The read goes
 on without them, so a lagging or silent lane cannot take the healthy lanes down with
-it (an abort fill aside, below). The same holds whenever a beat arrives for a full
-buffer while the read waits on other lanes. A lane whose skew measured this way is 64
-at every epoch start loses nothing, whatever valid gaps either lane has within the
-epoch. Note that with valid gaps a lane held a fixed number of cycles ahead measures
-one beat more or less from one epoch to the next.
+it. The same holds whenever a beat arrives for a full buffer while the read waits on
+other lanes. A lane whose skew measured this way is 64 at every epoch start loses
+nothing, whatever valid gaps either lane has within the epoch. Note that with valid
+gaps a lane held a fixed number of cycles ahead measures one beat more or less from
+one epoch to the next.
 
 When an active lane loses lock in the middle of an epoch, the read stops. The codeword
 group that was open is completed with zero symbols marked as aborted, and comes out
-with ``flit_uncorrectable`` on its last flit. Reading resumes at the next epoch whose
-map can be read. Groups of the epoch that had not started are not delivered.
+with ``flit_uncorrectable`` on its last flit (``GROUPS`` counts it and
+``UNCORRECTABLE`` its four codewords). The fill takes one cycle for each missing
+logical beat. Reading resumes at the next epoch whose map can be read. Groups of the
+epoch that had not started are not delivered.
 
-The fill takes one cycle for each missing logical beat, and the next epoch's read
-waits until it is done while the lanes keep writing. A lane far ahead of the others
-can therefore fill its buffer in that wait. Its next beat is then lost, and the lane
-returns to search with ``ALIGN_ERRORS`` counting the overflow, as for any lane that
-overflows. This is an exception to the skew rule above. For example, when lane 1
-goes dark 13 beats into the last group of an epoch, the 16-cycle watchdog ends its
-lock about 36 beats before the epoch ends, and the fill of the group's remaining 55
-logical beats then holds the next epoch about 20 cycles, so a lane 52 beats ahead
-overflows (bench run ``uncorrectable``).
+A lane that goes dark is waited for until the watchdog ends its lock, or until a
+beat arrives for another lane's full buffer, which drops it earlier. The other lanes
+keep writing meanwhile, so the read goes on behind them by the length of that wait,
+11 cycles when every ``lane_valid`` is high and the dark lane is the latest. A map
+that still waits for the dark lane's AM is decided as soon as the votes of the lanes
+that took the AM are in, at most three cycles after the newest of those AMs. No
+other lane loses its lock. While the dark lane's number stays
+in the mask, the epochs after its loss are not read, and the drain of the first of
+them takes the backlog out of the buffers, so the groups after the lane's return
+take the usual latency. For example, when lane 1 goes dark 13 beats into the last
+group of an epoch while lane 3 runs 64 beats ahead, lane 3's buffer is full after
+one cycle of waiting and lane 1 is dropped. The open group leaves flagged with 13
+logical beats received and 55 filled, the next epoch starts before the fill ends,
+and lane 3 keeps its lock (bench runs ``uncorrectable`` and ``dark_lane``).
+
+An active lane that goes dark and sends again from the second AM after its last
+data beat locks at the AM after that, so it costs the rest of its epoch and three
+more epochs. ``LOCK_LOSSES`` counts one, and ``ALIGN_ERRORS`` counts four: the epoch
+cut at its loss, or the epoch not read when it goes dark before the epoch's first
+data beat, and the three epochs not read. ``ALIGN_ERRORS`` counts one more when a
+full buffer or the skew rule drops the lane before the watchdog. An inactive lane
+that goes dark costs no group. Release 1.0 also held the next epoch's read for the
+abort fill and for a three-cycle map decision, so a lane about 50 or more beats
+ahead of a lane that went dark late in an epoch could overflow and lose its lock,
+and the groups after such a wait took up to 11 cycles longer.
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
 epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1``
-then has no locked lane for that lane's number and is not read.
+then has no locked lane for that lane's number and is not read. A lane that goes
+dark at its AM, or after its AM and before the epoch's first data beat, may still
+hold beats of epoch ``n`` that the read has not taken. These are lost when the lane
+is dropped before the watchdog, or by the watchdog after its AM, and epoch ``n`` is
+then cut as above, with one more ``ALIGN_ERRORS``.
 
 Flit output
 ~~~~~~~~~~~
@@ -316,11 +343,11 @@ Latency and rate
 Latency is counted from the cycle in which the first beat of a group has arrived on
 every active lane to the cycle of the group's first flit. At full width it is at most
 130 cycles, valid gaps included. With every ``lane_valid`` high in every cycle it is
-exactly 119 cycles for every group at full width, whatever the skew, unless an abort
-fill has run since the last time that no lane was locked. The lanes keep writing
-during the fill, so the groups after it wait longer in the deskew buffers. At full
-width with every ``lane_valid`` high except on AM beats, one group leaves every 68
-cycles, a codeword interval of 17 cycles.
+exactly 119 cycles for every group at full width, whatever the skew, unless the read
+has waited for a lane that was then lost and no epoch has been drained unread since
+(above). The groups after a dark lane's return therefore take 119 cycles, and with
+valid gaps up to 122. At full width with every ``lane_valid`` high except on AM
+beats, one group leaves every 68 cycles, a codeword interval of 17 cycles.
 
 Degrade requests
 ~~~~~~~~~~~~~~~~
@@ -461,7 +488,8 @@ counters and status live in the core domain and are read through a snapshot.
      - ``ALIGN_ERRORS``
      - RO, snapshot
      - 0
-     - skew overflows, unreadable epochs and active lanes lost mid-epoch
+     - skew overflows, unreadable epochs and active lanes lost in the middle of
+       an epoch that is read
    * - 0x19
      - ``MAP_ERRORS``
      - RO, snapshot

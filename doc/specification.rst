@@ -86,7 +86,7 @@ Datapath
      - top
      - joint read control, orders active lanes by rank, two-beat gearbox from ``8A``
        symbols a cycle to 32-symbol logical beats, stream split, group framing,
-       epoch tag, abort fill
+       epoch tag, abort fill, lane-by-lane drain of epochs that are not read
    * - ``flit_assembler``
      - top
      - re-interleaves the four corrected streams, drops parity, emits 65 flits per
@@ -187,13 +187,15 @@ bench's ``workload`` run, whose every group takes 119 cycles. The first version 
 this table was planned before the RTL and gave 121 cycles, with its counts split
 differently between the stages. Every stage is a fixed count, so the latency is the
 same for every group, and the bench holds it to 119 in every run without valid gaps.
-An abort fill is the exception: it holds the read while the lanes keep writing, so the
-groups after it wait longer in the deskew buffers. Each AM beat, on which nothing is
-written, takes one cycle of that backlog off (126, then 125 cycles in the bench's
-``uncorrectable`` run), and the buffers start empty again once no lane is locked. At
-line rate a codeword takes about 72 cycles to arrive (16 valid beats in 17 cycles),
-and the runs with valid gaps (``three_lanes``, ``line_rate``) measure 121 and 122
-cycles at full width.
+A wait for a lane that is then lost is the exception. The other lanes keep writing
+during it, so the groups after it wait longer in the deskew buffers, by up to 11
+cycles. The epochs that the map then leaves unread are drained lane by lane without
+storing their beats, so the groups after the lost lane's return take 119 cycles
+again (bench runs ``uncorrectable`` and ``dark_lane``). Release 1.0 kept that backlog,
+less one cycle for each AM, and its abort fill added to it. At line rate a codeword
+takes about 72 cycles to arrive (16 valid beats in 17 cycles), and the runs with
+valid gaps (``three_lanes``, ``line_rate``) measure 121 and 122 cycles at full
+width.
 
 Timing budget of the solver loop
 --------------------------------
@@ -539,10 +541,13 @@ awaited verifying lanes of the map decision are left to the message model. Neith
 model has the rule that an epoch is not read when the map makes active a lane that
 its own AM retired. The Python model and the bench's ``retire`` run check that rule.
 Physical lane ``p`` always carries logical lane ``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
-counter values are outside them. The epoch tag is not modelled, because tracking it
-took the pipeline model past five minutes; the model checks what the tag relies on
-instead, that the map register changes only at a read start and that no group spans
-two epochs.
+counter values are outside them. The pipeline model keeps release 1.0's read start,
+which waits for any abort fill. The read start of release 1.1, which does not wait
+for the fill when the epoch cannot be read and then drains the epoch lane by lane,
+is checked by the bench and the Python model only. The epoch tag is not modelled,
+because tracking it took the pipeline model past five minutes; the model checks what
+the tag relies on instead, that the map register changes only at a read start and
+that no group spans two epochs.
 
 .. list-table::
    :header-rows: 1
