@@ -1,0 +1,14 @@
+# cinclodes_fec release 1.1 layout settings: the 1.0 top, changed by its ECO file
+
+source [file join $flow_root flow cinclodes_fec setup.tcl]
+
+# The stages read the routed 1.0 database from this level's own folder.
+set build_dir [file join $flow_root build cinclodes_fec_eco]
+
+# ECO file
+# FLOW_ECO_FILE names another file for one run.
+if {[info exists ::env(FLOW_ECO_FILE)]} {
+    set eco_file $::env(FLOW_ECO_FILE)
+} else {
+    set eco_file [file join $flow_root eco cinclodes_fec.eco]
+}
