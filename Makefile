@@ -224,13 +224,17 @@ partition-sources-bad:
 	  fi; \
 	done
 
+# Release 1.1 ECO of the top
+include eco/eco.mk
+
 # CI
 # Every step runs, also after a failure, and build/ci/steps.tsv keeps each
 # result and its time.
-CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
-	layout-decoder layout-top vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
+CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top synth-eco \
+	layout-decoder layout-top layout-eco eco-file-check eco-file-check-bad \
+	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
-	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad
+	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad
 
 .PHONY: ci test
 ci:
@@ -249,8 +253,9 @@ ci:
 test: ci
 
 # Whole sign-off, outside CI
-# Both levels to GDS, the sign-off command on the partition and then the top
-# (one whole run at a time), and the project's own checks on the results.
+# Both levels to GDS and the ECO top, the sign-off command on the partition and
+# then on the ECO top (one whole run at a time), and the project's own checks on
+# the results. signoff-1.0 does the same for the released 1.0 top.
 # SIGNOFF_RECORD=--record writes the figures of each level into runs/signoff.csv.
 # SIGNOFF_RELEASE=1 holds both levels to the release bars, where nothing may be
 # open and only the design's own bench counts. A release run cannot record.
@@ -262,10 +267,11 @@ $(error a release run cannot record: set SIGNOFF_RECORD or SIGNOFF_RELEASE, not 
 endif
 endif
 SIGNOFF_FLAGS := $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
-SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
+SIGNOFF_STEPS := signoff-decoder signoff-eco $(ECO_SIGNOFF_CHECKS)
+SIGNOFF_STEPS_1_0 := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
 	slack-check vt-share check-final
 
-.PHONY: signoff signoff-decoder signoff-top
+.PHONY: signoff signoff-1.0 signoff-decoder signoff-top signoff-top-1.0
 # The partition is fed where the top's M7 straps meet its M6 pins, so its feed
 # points are written afresh from the routed top as well.
 signoff-decoder: gds
@@ -280,13 +286,21 @@ signoff-top: gds
 	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec \
 		$(SIGNOFF_FLAGS)
 
-signoff:
-	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/steps.tsv
-	@for step in $(SIGNOFF_STEPS); do \
+signoff-top-1.0: signoff-top
+
+# Steps $(1) one after the other, every one also after a failure, with the
+# top's sign-off run folder $(2); $(3) keeps each result.
+signoff_steps = mkdir -p $(BUILD)/signoff && rm -f $(3) && \
+	for step in $(1); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step FLAT_TOP_DIR=$(BUILD)/signoff/cinclodes_fec \
+	  if $(MAKE) --no-print-directory $$step FLAT_TOP_DIR=$(2) \
 	      FLAT_PARTITION_DIR=$(BUILD)/signoff/fec_decoder; then result=passed; else result=failed; fi; \
-	  printf '%s\t%s\n' $$step $$result >> $(BUILD)/signoff/steps.tsv; \
-	done
-	@awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(BUILD)/signoff/steps.tsv
+	  printf '%s\t%s\n' $$step $$result >> $(3); \
+	done; \
+	awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(3)
+
+signoff:
+	+@$(call signoff_steps,$(SIGNOFF_STEPS),$(ECO_SIGNOFF_DIR),$(BUILD)/signoff/steps.tsv)
+
+signoff-1.0:
+	+@$(call signoff_steps,$(SIGNOFF_STEPS_1_0),$(BUILD)/signoff/cinclodes_fec,$(BUILD)/signoff/steps_1_0.tsv)
