@@ -129,7 +129,7 @@ bench-eco: eco-sources $(ECO_FROZEN)
 	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/cinclodes_fec_eco.bench
 
-signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH)/synth.v $(ECO_FROZEN)
+signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH)/synth.v $(ECO_FROZEN) $(TOP_LAYOUT)/final/final.def
 	$(PYTHON) scripts/bump_sources.py $(ECO_FINAL_DEF) signoff/cinclodes_fec.bumps.toml
 	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) \
 		$(SIGNOFF_FLAGS)
