@@ -35,10 +35,14 @@ while {[gets $in line] >= 0} {
             error "eco: $eco_file:$number: cannot read the new flop line: $line"
         }
         set flop [stored_name $flop]
+        set clock_net [plain_name $clock_net]
         if {[dict exists $eco_clocks $flop]} {
-            error "eco: $eco_file:$number: second clock for $flop"
+            if {[lindex [dict get $eco_clocks $flop] 0] ne $clock_net} {
+                error "eco: $eco_file:$number: a second clock for $flop"
+            }
+            continue
         }
-        dict set eco_clocks $flop [list [plain_name $clock_net] $number]
+        dict set eco_clocks $flop [list $clock_net $number]
         continue
     }
     if {[string index [lindex $words 0] 0] eq "#"} continue
