@@ -25,26 +25,26 @@ $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256
 synth-eco: $(ECO_SYNTH)/synth.v
 
 # ECO file from the routed 1.0 netlist and the patched synthesis
-# The generator's rules in eco/netlist.mk write ECO_GENERATED from these two.
-ECO_START_NETLIST := $(TOP_LAYOUT)/route.v
-ECO_SYNTH_NETLIST := $(ECO_SYNTH)/synth.v
-ECO_GENERATED := $(BUILD)/eco/cinclodes_fec.eco
+# The generator's rules in eco/netlist.mk write ECO_TOP_FILE from these two.
+ECO_BASE_NETLIST := $(TOP_LAYOUT)/route.v
+ECO_TOP_SYNTH := $(ECO_SYNTH)
+ECO_TOP_FILE := $(BUILD)/eco/cinclodes_fec.eco
 
 include eco/netlist.mk
 
 # The committed ECO file must be the one that the generator writes now.
 .PHONY: eco-file-check eco-file-check-bad
-eco-file-check: $(ECO_GENERATED)
-	@if diff -u $(ECO_FILE) $(ECO_GENERATED) > $(BUILD)/eco/file_check.diff 2>&1; then \
-	  echo "eco file: $(ECO_FILE) equals the file generated from $(ECO_START_NETLIST) and $(ECO_SYNTH_NETLIST)"; \
+eco-file-check: $(ECO_TOP_FILE)
+	@if diff -u $(ECO_FILE) $(ECO_TOP_FILE) > $(BUILD)/eco/file_check.diff 2>&1; then \
+	  echo "eco file: $(ECO_FILE) equals the file generated from $(ECO_BASE_NETLIST) and $(ECO_TOP_SYNTH)/synth.v"; \
 	else \
 	  head -40 $(BUILD)/eco/file_check.diff; \
-	  echo "FAIL eco file: $(ECO_FILE) differs from the generated $(ECO_GENERATED)"; exit 1; \
+	  echo "FAIL eco file: $(ECO_FILE) differs from the generated $(ECO_TOP_FILE)"; exit 1; \
 	fi
 
 # The comparison must fail on a copy without its first connect line, and
 # on a file that is not there.
-eco-file-check-bad: $(ECO_GENERATED)
+eco-file-check-bad: $(ECO_TOP_FILE)
 	@awk '!dropped && /^connect / { dropped = 1; next } { print }' $(ECO_FILE) > $(BUILD)/eco/bad.eco
 	@for file in $(BUILD)/eco/bad.eco $(BUILD)/eco/absent.eco; do \
 	  if $(MAKE) --no-print-directory eco-file-check ECO_FILE=$$file > $(BUILD)/eco/file_check.bad.log 2>&1; then \

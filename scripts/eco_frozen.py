@@ -7,6 +7,11 @@ NEW_FLOP = re.compile(r"^\s*#\s*new\s+flop\s+(\S+)\s+clock\s+\S+\s*$")
 ITEM_WORDS = {"add": 3, "connect": 4, "disconnect": 3, "remove": 2}
 
 
+def plain_name(name):
+    # The sign-off prints names without Verilog's escape and with plain brackets.
+    return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
+
+
 def read_changes(path):
     try:
         lines = open(path).read().splitlines()
@@ -20,13 +25,15 @@ def read_changes(path):
             continue
         match = NEW_FLOP.match(line)
         if match:
-            flops.append(match.group(1).lstrip("\\"))
+            flop = plain_name(match.group(1))
+            if flop not in flops:
+                flops.append(flop)
         elif words[0].startswith("#"):
             continue
         elif ITEM_WORDS.get(words[0]) != len(words):
             sys.exit("eco_frozen.py: %s:%d: cannot read: %s" % (path, number, line))
         elif words[0] == "remove":
-            removed.append(words[1].lstrip("\\"))
+            removed.append(plain_name(words[1]))
     return removed, flops
 
 
