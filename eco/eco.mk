@@ -125,8 +125,10 @@ $(ECO_FROZEN): $(ECO_FILE) scripts/eco_frozen.py FORCE
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FILE) $@
 
 .PHONY: bench-eco signoff-eco
+ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
+
 bench-eco: eco-sources $(ECO_FROZEN)
-	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml --only $(ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/cinclodes_fec_eco.bench
 
 signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH)/synth.v $(ECO_FROZEN) $(TOP_LAYOUT)/final/final.def
