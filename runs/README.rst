@@ -310,3 +310,12 @@ Runs
      - 0
      - 0
      - 5,476
+   * - eco_flow_1 (trial change, not committed)
+     - ``cinclodes_fec`` ECO
+     - final (GDS), sign-off logic, layout and timing checks
+     - +32.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,479
