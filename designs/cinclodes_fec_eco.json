@@ -85,7 +85,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/cinclodes_fec/setup.tcl",
+  "config": "flow/cinclodes_fec_eco/setup.tcl",
   "sdc": [
    "constraints/cinclodes_fec.sdc"
   ]
