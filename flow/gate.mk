@@ -51,7 +51,8 @@ gate-decoder: gate-scan-decoder gate-reset-decoder gate-bist-decoder
 gate-top: gate-scan-top gate-reset-top gate-bist-top
 
 # Scan shift
-# Chain lengths must add up to the scan flops of the netlist, blocks included.
+# Chain lengths must add up to the flops of the netlist, blocks included,
+# less the synchronizer stages, so a plain flop left off the chains fails.
 $(GATE)/fec_decoder.scan_flops: $(GATE_DECODER_NETLIST) scripts/gate_scan_flops.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/gate_scan_flops.py fec_decoder $< > $@.new && mv -f $@.new $@

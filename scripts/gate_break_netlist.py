@@ -52,6 +52,23 @@ def skip_scan_flop(text):
     return set_pin(text, next_span, "SI", pins["SI"])
 
 
+def plain_flop(text):
+    """The skipped flop also becomes the plain flop of the same drive and Vt, as an unstitched ECO flop would be."""
+    (name, pins, _), (next_name, next_pins, next_span) = middle_link(text)
+    text = set_pin(text, next_span, "SI", pins["SI"])
+    for cell, other, _, (start, end) in instances(text):
+        if other == name:
+            break
+    twin = re.match(r"^SDFHx([123])_ASAP7_75t_(R|L|SL)$", cell)
+    if not twin:
+        sys.exit("gate_break_netlist.py: %s is a %s, which has no plain twin" % (name, cell))
+    plain = "DFFHQNx%s_ASAP7_75t_%s" % twin.groups()
+    block = " %s %s (%s);\n" % (plain, name, ",\n    ".join(".%s(%s)" % (pin, pins[pin]) for pin in ("CLK", "D", "QN")))
+    print("%s left out of its chain and swapped from %s to %s: SI of %s moved from %s to %s"
+          % (name, cell, plain, next_name, next_pins["SI"], pins["SI"]))
+    return text[:start] + block + text[end:]
+
+
 def tie_net(text, net, value):
     """Every cell pin on the net is tied to a constant, so the net reaches nothing."""
     pattern = re.compile(r"\.(\w+)\(%s\)" % re.escape(net))
@@ -71,6 +88,8 @@ def main():
                        help="tie the scan input of a flop in the middle of a chain to 0")
     group.add_argument("--skip-scan-flop", action="store_true",
                        help="take a flop out of its chain by joining its neighbours")
+    group.add_argument("--plain-flop", action="store_true",
+                       help="take a flop out of its chain and swap it for a plain flop")
     group.add_argument("--tie-net", metavar="NET=VALUE",
                        help="tie every cell pin on NET to VALUE (0 or 1)")
     arguments = parser.parse_args()
@@ -83,6 +102,8 @@ def main():
         text = tie_scan_input(text)
     elif arguments.skip_scan_flop:
         text = skip_scan_flop(text)
+    elif arguments.plain_flop:
+        text = plain_flop(text)
     else:
         net, _, value = arguments.tie_net.partition("=")
         if value not in ("0", "1"):

@@ -412,6 +412,52 @@ if {$chains != $target(scan_chains) || $off_chain || [llength $broken]} {
     pass "scan: $chains chains hold all $scan_flops scan flops"
 }
 
+# Plain flops: only the two stages of a synchronizer stay off the chains.
+# PATH.u_first must drive the D of PATH.u_second, directly or through the
+# buffers that repair adds.
+proc source_net {net} {
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+proc synchronizer_stage {block inst} {
+    if {![regexp {^(.*)\.u_(first|second)$} [$inst getName] -> path]} {
+        return 0
+    }
+    set first [$block findInst $path.u_first]
+    set second [$block findInst $path.u_second]
+    if {$first eq "NULL" || $second eq "NULL" || ![string match DFF* [[$second getMaster] getName]]} {
+        return 0
+    }
+    set output [[$first findITerm QN] getNet]
+    return [expr {$output ne "NULL" && [source_net [[$second findITerm D] getNet]] eq $output}]
+}
+
+set plain {}
+set stages 0
+foreach inst [$block getInsts] {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    if {[synchronizer_stage $block $inst]} {
+        incr stages
+    } else {
+        lappend plain "[$inst getName] ([[$inst getMaster] getName])"
+    }
+}
+if {[llength $plain]} {
+    fail "plain flops: [llength $plain] outside the synchronizers: [join [lrange $plain 0 9] {, }]"
+} else {
+    pass "plain flops: none but $stages synchronizer stages"
+}
+
 if {$failures} {
     puts "floorplan check: $failures FAILED"
     exit 1

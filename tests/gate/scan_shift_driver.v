@@ -121,12 +121,12 @@ initial begin
         total = total + length[chain];
     end
 
-    // Every scan flop on a chain
+    // Every flop outside the synchronizers on a chain
     if (expected_flops < 0) begin
-        $display("scan flop count not given (+scan_flops=N)");
+        $display("flop count not given (+scan_flops=N)");
         failures = failures + 1;
     end else if (total != expected_flops) begin
-        $display("chains hold %0d flops, the netlist has %0d scan flops", total, expected_flops);
+        $display("chains hold %0d flops, the netlist has %0d flops outside the synchronizers", total, expected_flops);
         failures = failures + 1;
     end
 

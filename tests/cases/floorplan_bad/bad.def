@@ -250,9 +250,10 @@ TRACKS Y 225 DO 222 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 222 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 2778 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 1667 STEP 36 LAYER M1 ;
-COMPONENTS 11 ;
+COMPONENTS 12 ;
     - u_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 20034 1080 ) N ;
     - u_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 20034 1350 ) N ;
+    - u_flop2 DFFHQNx1_ASAP7_75t_R + PLACED ( 20034 1620 ) N ;
     - u_inv0 INVx1_ASAP7_75t_SL + PLACED ( 60012 20010 ) N ;
     - u_inv1 INVx1_ASAP7_75t_SL + PLACED ( 15012 1620 ) N ;
     - u_inv2 INVx1_ASAP7_75t_SL + PLACED ( 15012 1890 ) N ;
@@ -287,7 +288,7 @@ NETS 12 ;
     - b ( u_inv2 A ) ( u_inv1 Y ) + USE SIGNAL
       + ROUTED M3 ( 50000 20000 ) ( 50000 30000 ) ;
     - c ( u_inv3 A ) ( u_inv2 Y ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( u_ram wclk ) ( u_ram rclk ) ( u_flop1 CLK ) ( u_flop0 CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( u_ram wclk ) ( u_ram rclk ) ( u_flop2 CLK ) ( u_flop1 CLK ) ( u_flop0 CLK ) + USE SIGNAL ;
     - d ( u_inv4 A ) ( u_inv3 Y ) + USE SIGNAL ;
     - e ( u_inv5 A ) ( u_inv4 Y ) + USE SIGNAL ;
     - lane_data0 ( PIN lane_data0 ) ( u_flop0 D ) + USE SIGNAL ;
