@@ -190,22 +190,27 @@ check-layout-top: $(TOP_LAYOUT)/place.odb
 
 # The same floorplan targets on the finished top, where the keep-out's signal
 # wires can be seen; utilization is held on the placed layout only.
+# CHECK_FINAL_SETUP names another level's settings.
+CHECK_FINAL_DEF ?= $(TOP_LAYOUT)/final/final.def
+CHECK_FINAL_SETUP ?=
+
 .PHONY: check-final
-check-final: $(TOP_LAYOUT)/final/final.def
-	CHECK_STAGE=final CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(TOP_LAYOUT)/final/final.def \
-		$(CHECK_VIEWER) flow/checks/floorplan.tcl
+check-final: $(CHECK_FINAL_DEF)
+	CHECK_STAGE=final CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(CHECK_FINAL_DEF) \
+		$(if $(CHECK_FINAL_SETUP),CHECK_SETUP=$(CHECK_FINAL_SETUP)) $(CHECK_VIEWER) flow/checks/floorplan.tcl
 
 # SLVT share of the final layouts, per level and over the whole block
 # The partition's run writes its counts, and every partition instance in the
 # top counts them. Both runs report before either failure counts.
 VT_SHARE_FIGURES := $(DECODER_LAYOUT)/reports/final/vt_share.txt
+VT_SHARE_TOP_DEF ?= $(TOP_LAYOUT)/final/final.def
 
 .PHONY: vt-share
-vt-share: $(DECODER_LAYOUT)/final/final.def $(TOP_LAYOUT)/final/final.def
+vt-share: $(DECODER_LAYOUT)/final/final.def $(VT_SHARE_TOP_DEF)
 	rm -f $(VT_SHARE_FIGURES)
 	CHECK_DEF=$(DECODER_LAYOUT)/final/final.def CHECK_FIGURES=$(VT_SHARE_FIGURES) \
 		$(CHECK_VIEWER) flow/checks/vt_share.tcl; decoder=$$?; \
-	CHECK_DEF=$(TOP_LAYOUT)/final/final.def CHECK_PARTITIONS=fec_decoder=$(VT_SHARE_FIGURES) \
+	CHECK_DEF=$(VT_SHARE_TOP_DEF) CHECK_PARTITIONS=fec_decoder=$(VT_SHARE_FIGURES) \
 		$(CHECK_VIEWER) flow/checks/vt_share.tcl && exit $$decoder
 
 # Each check must fail on the small bad layout in tests/cases, on every item

@@ -7,10 +7,15 @@ POWER_DIR := $(BUILD)/power
 POWER_SCRIPTS := scripts/power_ratios.py scripts/power_report.tcl scripts/power_harness.cpp \
 	scripts/power_sequential_cells.v
 
+# Top layout folder and testbench folder of the measurement
+POWER_TOP_LAYOUT ?= $(TOP_LAYOUT)
+POWER_BENCH ?= tb
+
 .PHONY: power-ratios power-ratios-bad
-power-ratios: $(DECODER_LAYOUT)/final/final.def $(TOP_LAYOUT)/final/final.def $(DECODER_VIEWS) \
+power-ratios: $(DECODER_LAYOUT)/final/final.def $(POWER_TOP_LAYOUT)/final/final.def $(DECODER_VIEWS) \
 		$(POWER_SCRIPTS)
-	$(PYTHON) scripts/power_ratios.py --out $(POWER_DIR) --jobs $(POWER_JOBS) --verilate '$(VERILATE)'
+	$(PYTHON) scripts/power_ratios.py --out $(POWER_DIR) --jobs $(POWER_JOBS) --verilate '$(VERILATE)' \
+		--layout cinclodes_fec=$(POWER_TOP_LAYOUT) --bench $(POWER_BENCH)
 
 # The check must fail on each made-up report set in tests/cases/power_*.
 power-ratios-bad:

@@ -20,6 +20,10 @@ LIMITS = {"idle": 0.15, "degraded": 0.60}
 PERIOD_NS = 0.709
 
 LEVELS = ("cinclodes_fec", "fec_decoder")
+# Layout folder of each level (final/final.v and final/final.def) and the
+# testbench folder; --layout and --bench point them at another build.
+LAYOUTS = {level: os.path.join(ROOT, "build", level) for level in LEVELS}
+BENCH = os.path.join(ROOT, "tb")
 BENCH_SCOPE = "cinclodes_fec_tb/cinclodes_fec_tb/dut"
 PARTITIONS = ("u_decoder0", "u_decoder1", "u_decoder2", "u_decoder3")
 SECTIONS = [("cinclodes_fec", BENCH_SCOPE)] + [
@@ -65,11 +69,11 @@ def file_digest(path):
 
 
 def layout_files():
-    return [os.path.join(ROOT, "build", level, "final", "final." + kind) for level in LEVELS for kind in ("v", "def")]
+    return [os.path.join(LAYOUTS[level], "final", "final." + kind) for level in LEVELS for kind in ("v", "def")]
 
 
 def netlists():
-    return [os.path.join(ROOT, "build", level, "final", "final.v") for level in ("cinclodes_fec", "fec_decoder")]
+    return [os.path.join(LAYOUTS[level], "final", "final.v") for level in ("cinclodes_fec", "fec_decoder")]
 
 
 def write_cell_models(model_dir):
@@ -94,7 +98,7 @@ def build_simulator(out_dir, verilate, jobs):
     # A folder for each simulator, since their build files differ
     sim_dir = os.path.join(out_dir, "sim_" + os.path.basename(shlex.split(verilate)[0]))
     models = write_cell_models(os.path.join(out_dir, "models"))
-    sources = [os.path.join(ROOT, "tb", "cinclodes_fec_tb_code.sv"), os.path.join(ROOT, "tb", "cinclodes_fec_tb.sv")]
+    sources = [os.path.join(BENCH, "cinclodes_fec_tb_code.sv"), os.path.join(BENCH, "cinclodes_fec_tb.sv")]
     sources += netlists()
     # Included files are read through the models, not compiled on their own.
     macro_dir = os.path.join(ROOT, "rtl", "macros")
@@ -201,6 +205,20 @@ def measure_activity(binary, out_dir, jobs):
     return windows, vcds
 
 
+def bench_figures(out_dir):
+    """The bench's own figures of each untraced run, such as the workload's latency, into bench_figures.txt."""
+    lines = []
+    for run in RUNS:
+        text = open(os.path.join(out_dir, run, "window.log")).read()
+        for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M):
+            if not name.startswith(run + "_"):
+                lines.append("%s %s %s" % (run, name, value))
+    with open(os.path.join(out_dir, "bench_figures.txt"), "w") as output:
+        output.write("".join(line + "\n" for line in lines))
+    for line in lines:
+        log("bench figure: %s" % line)
+
+
 # ---------------------------------------------------------------------------
 # Power of both levels
 
@@ -220,7 +238,8 @@ def report_power(out_dir, vcds, jobs):
         extractions = {}
         for level in LEVELS:
             stamp = spefs[level] + ".sha256"
-            digest = file_digest(os.path.join(ROOT, "build", level, "final", "final.def"))
+            def_file = os.path.join(LAYOUTS[level], "final", "final.def")
+            digest = file_digest(def_file)
             if os.path.exists(spefs[level]) and os.path.exists(stamp) and open(stamp).read() == digest:
                 continue
             log("%s: extracting parasitics" % level)
@@ -228,7 +247,8 @@ def report_power(out_dir, vcds, jobs):
                 if os.path.exists(path):
                     os.remove(path)
             extractions[level] = (digest, pool.submit(
-                power_session, level, os.path.join(out_dir, "extract_%s.log" % level), POWER_SPEF=spefs[level]))
+                power_session, level, os.path.join(out_dir, "extract_%s.log" % level), POWER_SPEF=spefs[level],
+                POWER_DEF=def_file))
         for level, (digest, job) in extractions.items():
             job.result()
             with open(spefs[level] + ".sha256", "w") as output:
@@ -240,7 +260,8 @@ def report_power(out_dir, vcds, jobs):
                 scopes = " ".join(scope for name, scope in SECTIONS if name == level)
                 reports.append(pool.submit(
                     power_session, level, os.path.join(out_dir, run, "power_%s.log" % level),
-                    POWER_SPEF=spefs[level], POWER_RUN=run, POWER_VCD=vcds[run], POWER_SCOPES=scopes,
+                    POWER_DEF=os.path.join(LAYOUTS[level], "final", "final.def"), POWER_SPEF=spefs[level],
+                    POWER_RUN=run, POWER_VCD=vcds[run], POWER_SCOPES=scopes,
                     POWER_REPORT=os.path.join(out_dir, run, level + ".rpt"),
                     POWER_INSTANCES=os.path.join(out_dir, run, level + ".instances")))
         for job in reports:
@@ -309,7 +330,7 @@ def clock_breakdown(out_dir):
     """Power of the cells under each clock gate, top and one partition, in mW."""
     lines = []
     for level in LEVELS:
-        cells, groups = clock_groups(os.path.join(ROOT, "build", level, "final", "final.v"))
+        cells, groups = clock_groups(os.path.join(LAYOUTS[level], "final", "final.v"))
         table = {}
         for run in RUNS:
             sums = {}
@@ -454,6 +475,7 @@ def check(report_dir, summary_path=None):
 
 
 def main():
+    global BENCH
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "power"), help="output folder")
     parser.add_argument("--check", metavar="DIR", help="only read the reports RUN.rpt in DIR")
@@ -461,7 +483,18 @@ def main():
                         help="Verilator command line that builds the simulation")
     parser.add_argument("--jobs", type=int, default=4, help="threads, at most")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the window VCDs (about 1 GB each)")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DIR",
+                        help="layout folder of a level, instead of build/LEVEL")
+    parser.add_argument("--bench", help="testbench folder, instead of tb")
     arguments = parser.parse_args()
+
+    for entry in arguments.layout:
+        level, _, folder = entry.partition("=")
+        if level not in LEVELS or not folder:
+            parser.error("--layout wants LEVEL=DIR with LEVEL one of %s" % ", ".join(LEVELS))
+        LAYOUTS[level] = os.path.abspath(folder)
+    if arguments.bench:
+        BENCH = os.path.abspath(arguments.bench)
 
     if arguments.check:
         return check(arguments.check)
@@ -477,6 +510,7 @@ def main():
         digests = {path: file_digest(path) for path in layout_files()}
         binary = build_simulator(out_dir, arguments.verilate, arguments.jobs)
         windows, vcds = measure_activity(binary, out_dir, arguments.jobs)
+        bench_figures(out_dir)
         report_power(out_dir, vcds, arguments.jobs)
         changed = [path for path in layout_files() if file_digest(path) != digests[path]]
         if changed:

@@ -2,7 +2,8 @@
 # Environment: POWER_LEVEL (fec_decoder or cinclodes_fec), POWER_SPEF, and
 # for a report POWER_RUN, POWER_VCD, POWER_SCOPES (VCD scopes of the level's
 # instances), POWER_REPORT and POWER_INSTANCES. Without POWER_RUN the
-# parasitics are extracted into POWER_SPEF.
+# parasitics are extracted into POWER_SPEF. POWER_DEF replaces the level's
+# own final DEF.
 
 set level $::env(POWER_LEVEL)
 set spef $::env(POWER_SPEF)
@@ -21,7 +22,11 @@ if {$level eq "cinclodes_fec"} {
 }
 read_kit_lefs $macro_lefs
 read_kit_libraries typical $macro_libs
-read_def [file join $build_dir final final.def]
+if {[info exists ::env(POWER_DEF)]} {
+    read_def $::env(POWER_DEF)
+} else {
+    read_def [file join $build_dir final final.def]
+}
 
 # Parasitics of the final layout
 if {![info exists ::env(POWER_RUN)]} {
