@@ -10,6 +10,7 @@ include flow/gate.mk
 include flow/timing.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/eco_checks.mk
 
 .DEFAULT_GOAL := all
 
