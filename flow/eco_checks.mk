@@ -32,7 +32,8 @@ gate-top-eco:
 	@$(SUBMAKE) gate-top GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
 
 gate-bad-eco:
-	@$(SUBMAKE) gate-bad scan-plain-flop-bad-gate GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
+	@$(SUBMAKE) gate-bad scan-plain-flop-bad-gate GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST) \
+		PLAIN_FLOP_ECO_FILE=$(ECO_FILE)
 
 # Power ratios of the ECO netlist and its own parasitics, on the patched bench
 power-ratios-eco: $(ECO_SOURCES)
@@ -105,22 +106,25 @@ scan-chains-eco-bad: scan-shift-eco $(ECO_FILE) scripts/scan_chain_growth.py
 # Plain flops
 # A copy of the top with one flop taken out of its chain and swapped for the
 # plain flop of the same drive and Vt, as an ECO flop left unstitched would
-# be. Its chains still hold every scan flop, so only the plain-flop rule of
-# each check can fail it.
+# be, and on the ECO top one of the ECO's own flops where one lies between two
+# scan flops. Its chains still hold every scan flop, so only the plain-flop
+# rule of each check can fail it.
 PLAIN_FLOP_BAD := $(GATE)/bad
 PLAIN_FLOP_LAYOUT ?= $(BUILD)/plain_flop
+PLAIN_FLOP_ECO_FILE ?=
 
-$(PLAIN_FLOP_BAD)/top_plain_flop.v: $(GATE_TOP_NETLIST) scripts/gate_break_netlist.py
+$(PLAIN_FLOP_BAD)/top_plain_flop.v: $(GATE_TOP_NETLIST) $(PLAIN_FLOP_ECO_FILE) scripts/gate_break_netlist.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/gate_break_netlist.py $< $@ --plain-flop
+	$(PYTHON) scripts/gate_break_netlist.py $< $@ --plain-flop $(if $(PLAIN_FLOP_ECO_FILE),--eco-file $(PLAIN_FLOP_ECO_FILE))
 
 $(PLAIN_FLOP_BAD)/top_plain_flop.scan_flops: $(PLAIN_FLOP_BAD)/top_plain_flop.v $(GATE_DECODER_NETLIST) \
 		scripts/gate_scan_flops.py
 	$(PYTHON) scripts/gate_scan_flops.py cinclodes_fec $< $(GATE_DECODER_NETLIST) > $@.new && mv -f $@.new $@
 
-$(PLAIN_FLOP_LAYOUT)/top_plain_flop.def: $(CHECK_FINAL_DEF) scripts/layout_plain_flop.tcl
+$(PLAIN_FLOP_LAYOUT)/top_plain_flop.def: $(CHECK_FINAL_DEF) $(PLAIN_FLOP_ECO_FILE) scripts/layout_plain_flop.tcl
 	@mkdir -p $(@D)
-	BREAK_DEF=$< BREAK_OUT=$@ $(CHECK_VIEWER) scripts/layout_plain_flop.tcl > $@.log 2>&1 \
+	BREAK_DEF=$< BREAK_OUT=$@ BREAK_ECO_FILE=$(PLAIN_FLOP_ECO_FILE) $(CHECK_VIEWER) scripts/layout_plain_flop.tcl \
+		> $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
@@ -145,7 +149,8 @@ scan-plain-flop-bad-layout: $(PLAIN_FLOP_LAYOUT)/top_plain_flop.def
 
 scan-plain-flop-bad-eco:
 	@$(SUBMAKE) scan-plain-flop-bad GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST) \
-		CHECK_FINAL_DEF=$(ECO_DEF) CHECK_FINAL_SETUP=$(ECO_SETUP) PLAIN_FLOP_LAYOUT=$(ECO_CHECKS)/plain_flop
+		CHECK_FINAL_DEF=$(ECO_DEF) CHECK_FINAL_SETUP=$(ECO_SETUP) PLAIN_FLOP_LAYOUT=$(ECO_CHECKS)/plain_flop \
+		PLAIN_FLOP_ECO_FILE=$(ECO_FILE)
 
 # Steps for the whole sign-off and for CI
 ECO_SIGNOFF_STEPS := flat-timing-eco gate-top-eco power-ratios-eco slack-check-eco vt-share-eco check-final-eco \

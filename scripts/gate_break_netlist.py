@@ -29,11 +29,13 @@ def scan_flops(text):
     return [(name, pins, span) for cell, name, pins, span in instances(text) if SCAN_CELL.match(cell)]
 
 
-def middle_link(text):
-    """A scan flop in the middle of the file whose output feeds another scan flop's SI directly."""
+def middle_link(text, preferred=()):
+    """A scan flop whose output feeds another scan flop's SI directly: a preferred one, else one
+    from the middle of the file."""
     flops = scan_flops(text)
     by_input = {pins.get("SI"): (name, pins, span) for name, pins, span in flops}
-    for name, pins, span in flops[len(flops) // 2:] + flops[:len(flops) // 2]:
+    order = [flop for flop in flops if flop[0].lstrip("\\") in preferred]
+    for name, pins, span in order + flops[len(flops) // 2:] + flops[:len(flops) // 2]:
         if pins.get("SI") and pins.get("QN") in by_input:
             return (name, pins, span), by_input[pins["QN"]]
     sys.exit("gate_break_netlist.py: no scan flop drives another directly")
@@ -52,9 +54,18 @@ def skip_scan_flop(text):
     return set_pin(text, next_span, "SI", pins["SI"])
 
 
-def plain_flop(text):
+def new_flops(path):
+    """The flops that an ECO file adds, from its new-flop lines."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit("gate_break_netlist.py: cannot read %s (%s)" % (path, error.strerror))
+    return {line.split()[3].lstrip("\\") for line in lines if line.split()[:3] == ["#", "new", "flop"]}
+
+
+def plain_flop(text, preferred):
     """The skipped flop also becomes the plain flop of the same drive and Vt, as an unstitched ECO flop would be."""
-    (name, pins, _), (next_name, next_pins, next_span) = middle_link(text)
+    (name, pins, _), (next_name, next_pins, next_span) = middle_link(text, preferred)
     text = set_pin(text, next_span, "SI", pins["SI"])
     for cell, other, _, (start, end) in instances(text):
         if other == name:
@@ -90,6 +101,7 @@ def main():
                        help="take a flop out of its chain by joining its neighbours")
     group.add_argument("--plain-flop", action="store_true",
                        help="take a flop out of its chain and swap it for a plain flop")
+    parser.add_argument("--eco-file", help="with --plain-flop, take a new flop of this ECO file where one qualifies")
     group.add_argument("--tie-net", metavar="NET=VALUE",
                        help="tie every cell pin on NET to VALUE (0 or 1)")
     arguments = parser.parse_args()
@@ -103,7 +115,7 @@ def main():
     elif arguments.skip_scan_flop:
         text = skip_scan_flop(text)
     elif arguments.plain_flop:
-        text = plain_flop(text)
+        text = plain_flop(text, new_flops(arguments.eco_file) if arguments.eco_file else set())
     else:
         net, _, value = arguments.tie_net.partition("=")
         if value not in ("0", "1"):

@@ -7,12 +7,25 @@ read_kit_lefs [concat [glob [file join $lef_dir fakeregfile_*x64.lef]] \
 read_def $::env(BREAK_DEF)
 set block [ord::get_db_block]
 
-# A scan flop from the middle of the sorted names whose output feeds the
-# scan input of another scan flop directly
+# A scan flop whose output feeds the scan input of another scan flop
+# directly: a new flop of BREAK_ECO_FILE where one qualifies, else one from
+# the middle of the sorted names
 set names [lsort [lmap inst [$block getInsts] {
     expr {[regexp {^SDFHx[123]_} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]]
 set names [concat [lrange $names [expr {[llength $names] / 2}] end] [lrange $names 0 [expr {[llength $names] / 2 - 1}]]]
+if {[info exists ::env(BREAK_ECO_FILE)] && $::env(BREAK_ECO_FILE) ne ""} {
+    set channel [open $::env(BREAK_ECO_FILE)]
+    set new_flops {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^#\s*new flop\s+(\S+)} $line -> name]} {
+            lappend new_flops [string map {\\ {}} $name]
+        }
+    }
+    close $channel
+    set preferred [lmap name $names {expr {[string map {\\ {}} $name] in $new_flops ? $name : [continue]}}]
+    set names [concat $preferred $names]
+}
 set flop ""
 foreach name $names {
     set inst [$block findInst $name]
