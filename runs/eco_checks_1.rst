@@ -115,10 +115,52 @@ The 1.0 targets gave their release results after the change (``check-layout``,
 ``check-layout-bad``, ``check-final``, ``vt-share``, ``gate``, ``gate-bad``,
 ``slack-check``, ``slack-check-bad``, ``power-ratios-bad``).
 
+Trial ECO level
+---------------
+
+The ECO flow was tried with a hand-written ECO file that is not part of the
+repository: a trial change to the partition reset pipeline and to each lane's valid
+register, with 23 cells added, 2 removed and five new flops. The layout run stitched
+all five into chain 18, and a sign-off parasitics run of that layout served the flat
+timing. The -eco targets ran on copies of that level's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``scan-chains-eco``
+     - chain 18 from 1,708 to 1,713 flops, +5 as the ECO file lists, every other chain +0
+     - 16 s
+   * - ``gate-top-eco``
+     - scan 21 chains, 19,597 flops; reset from X; memory BIST, clean and faulty
+     - 10 s
+   * - ``check-final-eco``, ``check-layout-eco``
+     - pass, 5 chains hold all 7,033 scan flops, no plain flop but the 18
+       synchronizer stages
+     - 35 s, 14 s
+   * - ``vt-share-eco``
+     - 8.4% own cells (3,237 of 38,572), 6.9% whole block
+     - 15 s
+   * - ``slack-check-eco``
+     - 18 items, 0 open, 0 failing
+     - 1 s
+   * - ``flat-timing-eco``
+     - 9 of 9, setup +25.8 ps, hold +7.3 ps
+     - 24 min
+   * - ``scan-plain-flop-bad-eco``, ``gate-bad-eco``
+     - the ECO's flop ``g_lane[0].u_align.trial_lane`` made plain failed the shift
+       and the floorplan check; every bad case failed
+     - 61 s, 12 s
+
+The power ratios and the early check were not run on the trial level, which is
+a test of the flow and not the release change.
+
 Not run
 -------
 
-None of these ran on the ECO level itself, whose layout and sign-off run did not
-exist yet. The power ratios, latency and interval of release 1.1 come from
+None of these ran on the release ECO level, whose ECO file, layout and sign-off run
+did not exist yet. The power ratios, latency and interval of release 1.1 come from
 ``power-ratios-eco`` on the ECO netlist with the patched bench, and are still to be
 measured.
