@@ -1,0 +1,1 @@
+../new_register/new.v
