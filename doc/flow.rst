@@ -1,0 +1,52 @@
+Cinclodes-FEC build flow
+========================
+
+Functional ECO
+--------------
+
+Release 1.1 changes the function of the top on its routed 1.0 database. The RTL
+stays frozen, and the patches in eco/ are applied to a copy of it, which the same
+synthesis script synthesizes in full. ``make eco-netlist`` then compares that
+netlist with the routed 1.0 netlist and writes the ECO file,
+``build/eco/cinclodes_fec.eco``, with scripts/eco_netlist.py. Both netlists are
+simulated on the same random patterns in functional mode (``scan_en`` and
+``test_mode`` low), with registers paired by name, so every net carries a
+signature. The targets are the inputs of registers, clock gates, macros and
+partitions and the top's outputs whose signature differs, and the inputs of new
+registers. The script first looks for a net of the 1.0 netlist whose new function
+would fix several targets at once, and takes that function from an existing net or
+from the new netlist. For the targets left, it copies the new netlist's fan-in cone
+and stops wherever a net of the 1.0 netlist carries the same function or its
+complement. Cells that no longer drive anything are removed, apart from clock tree,
+tie, physical and sequential cells. Before it writes the file, the script applies
+the ECO to the 1.0 netlist in memory and compares every sink with the new netlist
+on a fresh pattern set, and it writes the patched netlist beside the ECO file for
+checks before the layout change. That comparison is a simulation and not a proof;
+the sign-off's equivalence check of the patched layout against the changed RTL is.
+
+The ECO file is plain text, one statement a line, grouped by target under a
+comment line that names the sinks. Names are those of the layout database, as in
+DEF (``g_lane\[0\].u_align.valid_1$_DFF_P_``), and a net name that appears for
+the first time is a new net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - meaning
+   * - ``add INSTANCE MASTER``
+     - a new cell; added cells are ``eco_N`` and new registers keep their name from synthesis
+   * - ``connect INSTANCE PIN NET``
+     - an open pin of a new or existing cell onto a net (``eco_net_N`` for new nets)
+   * - ``disconnect INSTANCE PIN``
+     - a pin of an existing cell off its net, before it is connected again
+   * - ``remove INSTANCE``
+     - a cell of the 1.0 netlist that drives nothing after the change
+
+New registers come as the plain flops of synthesis (``DFFHQN*``), and the layout
+step turns them into scan flops of the same drive and threshold voltage and
+stitches them into a chain. A comment line ``# new flop INSTANCE clock NET`` gives
+the clock tree net of the 1.0 netlist that its neighbours on the same clock gate
+use, and the file ends with a summary of targets, cells added and removed and pins
+reconnected. ``make eco-netlist-test`` and ``make eco-netlist-bad`` run the small
+cases in tests/cases/eco_netlist.
