@@ -682,12 +682,20 @@ class Patterns:
         self.mask = (1 << count) - 1
         block = count // len(self.DENSITIES)
         self.blocks = []
+        self.starts = []
         for number in range(len(self.DENSITIES)):
             low = number * block
             high = count if number == len(self.DENSITIES) - 1 else low + block
             self.blocks.append(((1 << high) - (1 << low)))
+            self.starts.append(low)
+        self.words = {}
 
     def word(self, key):
+        if key not in self.words:
+            self.words[key] = self.draw(key)
+        return self.words[key]
+
+    def draw(self, key):
         generator = random.Random("%s:%s" % (self.seed, key))
         draws = [generator.getrandbits(self.count) for _ in range(5)]
         value = 0
@@ -702,19 +710,74 @@ class Patterns:
 class Model:
     """Simulation view of one design: sources, sinks and evaluation order."""
 
+    serial = 0
+
     def __init__(self, design, names, options):
         self.design = design
         self.names = names
         self.options = options
         self.order = self.levelize()
+        Model.serial += 1
+        self.tag = Model.serial
 
     def canonical(self, instance):
         return self.names.get(instance, instance)
 
     def is_scan_pin(self, instance, pin):
-        master = self.design.instances[instance].master
-        return any(fnmatch.fnmatch(master, cell) and fnmatch.fnmatch(pin, name)
-                   for cell, name in self.options.scan_pins)
+        return self.options.is_scan_pin(self.design.instances[instance].master, pin)
+
+    def data_pin(self, name):
+        """The one pin of a flop's next state that is not a scan pin."""
+        cell = self.design.instances[name].cell
+        pins = [variable for variable in function_variables(cell.state[2])
+                if not self.is_scan_pin(name, variable) and variable not in cell.clocks]
+        if len(pins) != 1:
+            fail("%s: cannot tell the data pin of %s" % (self.design.name, cell.name))
+        return pins[0]
+
+    def bdd(self, manager, net):
+        """Decision diagram of a net over the sources, as in simulate()."""
+        design = self.design
+        table = manager.table(self)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in table:
+                stack.pop()
+                continue
+            if current in CONSTANTS:
+                table[current] = CONSTANTS[current]
+                continue
+            driver = design.drivers.get(current)
+            if driver is None:
+                table[current] = manager.variable("undriven:" + current)
+                continue
+            if driver[0] == "port":
+                held = driver[1] in self.options.hold_low
+                table[current] = 0 if held else manager.variable("port:" + driver[1])
+                continue
+            instance = design.instances[driver[0]]
+            cell = instance.cell
+            key = self.canonical(driver[0])
+            if cell.kind == "comb":
+                tree = cell.functions[driver[1]]
+                sources = [instance.pins[variable] for variable in function_variables(tree)]
+                missing = [source for source in sources if source not in table]
+                if missing:
+                    stack += missing
+                    continue
+                table[current] = manager.tree(tree, {variable: table[instance.pins[variable]]
+                                                     for variable in function_variables(tree)})
+            elif cell.kind in ("flop", "latch"):
+                internal, complement, data = cell.state
+                inputs = {variable: 0 for variable in function_variables(data)}
+                inputs[self.data_pin(driver[0])] = manager.variable("state:" + key)
+                stored = manager.tree(data, inputs)
+                table[current] = manager.tree(cell.functions[driver[1]],
+                                              {internal: stored, complement: manager.negate(stored)})
+            else:
+                table[current] = manager.variable("out:%s:%s" % (key, driver[1]))
+        return table[net]
 
     def sink_pins(self, instance):
         cell = instance.cell
@@ -799,11 +862,7 @@ class Model:
                 state = patterns.word("state:" + key)
                 internal, complement, data = cell.state
                 inputs = {variable: 0 for variable in function_variables(data)}
-                data_pins = [variable for variable in inputs
-                             if not self.is_scan_pin(name, variable) and variable not in cell.clocks]
-                if len(data_pins) != 1:
-                    fail("%s: cannot tell the data pin of %s" % (design.name, cell.name))
-                inputs[data_pins[0]] = state
+                inputs[self.data_pin(name)] = state
                 stored = evaluate(data, inputs, mask)
                 nodes = {internal: stored, complement: mask ^ stored}
                 for pin in cell.outputs:
@@ -860,6 +919,13 @@ class Options:
                 fail("--scan-pin takes CELL:PIN, not %s" % ":".join(entry))
         self.sources = {}
         self.functions = {}
+        self.scan = {}
+
+    def is_scan_pin(self, master, pin):
+        if (master, pin) not in self.scan:
+            self.scan[master, pin] = any(fnmatch.fnmatch(master, cell) and fnmatch.fnmatch(pin, name)
+                                         for cell, name in self.scan_pins)
+        return self.scan[master, pin]
 
     def source_index(self, key):
         return self.sources.setdefault(key, len(self.sources))
@@ -869,6 +935,127 @@ class Options:
         if key not in self.functions:
             self.functions[key] = compile_function(cell.functions[pin])
         return self.functions[key]
+
+
+# Exact checks
+class OverBudget(Exception):
+    pass
+
+
+class Diagrams:
+    """Reduced ordered binary decision diagrams over the sources, with a node budget.
+
+    Nets whose signatures agree can still differ on patterns that random
+    simulation rarely draws, such as a counter at one value, so cut points
+    are compared exactly wherever the diagrams stay within the budget.
+    """
+
+    def __init__(self, budget, size):
+        self.budget = budget
+        self.size = size
+        self.order = {}
+        self.reset()
+
+    def reset(self):
+        self.level = [1 << 30, 1 << 30]
+        self.low = [0, 1]
+        self.high = [0, 1]
+        self.unique = {}
+        self.computed = {}
+        self.tables = {}
+
+    def start(self):
+        """Opens one check: it may add at most budget nodes, and the store is emptied when full."""
+        if len(self.level) > self.size:
+            self.reset()
+        self.ceiling = len(self.level) + self.budget
+
+    def table(self, owner):
+        return self.tables.setdefault(owner.tag, {})
+
+    def node(self, level, low, high):
+        if low == high:
+            return low
+        key = (level, low, high)
+        found = self.unique.get(key)
+        if found is None:
+            if len(self.level) >= self.ceiling:
+                raise OverBudget()
+            found = len(self.level)
+            self.level.append(level)
+            self.low.append(low)
+            self.high.append(high)
+            self.unique[key] = found
+        return found
+
+    def variable(self, key):
+        return self.node(self.order.setdefault(key, len(self.order)), 0, 1)
+
+    def negate(self, a):
+        if a < 2:
+            return 1 - a
+        key = ("not", a)
+        if key not in self.computed:
+            self.computed[key] = self.node(self.level[a], self.negate(self.low[a]), self.negate(self.high[a]))
+        return self.computed[key]
+
+    def apply(self, operator, a, b):
+        if operator == "and":
+            if a == 0 or b == 0:
+                return 0
+            if a == 1 or a == b:
+                return b
+            if b == 1:
+                return a
+        elif operator == "or":
+            if a == 1 or b == 1:
+                return 1
+            if a == 0 or a == b:
+                return b
+            if b == 0:
+                return a
+        else:
+            if a == b:
+                return 0
+            if a == 0:
+                return b
+            if b == 0:
+                return a
+            if a == 1:
+                return self.negate(b)
+            if b == 1:
+                return self.negate(a)
+        if a > b:
+            a, b = b, a
+        key = (operator, a, b)
+        if key not in self.computed:
+            top = min(self.level[a], self.level[b])
+            a_low, a_high = (self.low[a], self.high[a]) if self.level[a] == top else (a, a)
+            b_low, b_high = (self.low[b], self.high[b]) if self.level[b] == top else (b, b)
+            self.computed[key] = self.node(top, self.apply(operator, a_low, b_low),
+                                           self.apply(operator, a_high, b_high))
+        return self.computed[key]
+
+    def restrict(self, a, level, value):
+        if a < 2 or self.level[a] > level:
+            return a
+        if self.level[a] == level:
+            return self.high[a] if value else self.low[a]
+        key = ("restrict", a, level, value)
+        if key not in self.computed:
+            self.computed[key] = self.node(self.level[a], self.restrict(self.low[a], level, value),
+                                           self.restrict(self.high[a], level, value))
+        return self.computed[key]
+
+    def tree(self, tree, values):
+        kind = tree[0]
+        if kind == "var":
+            return values[tree[1]]
+        if kind == "const":
+            return tree[1]
+        if kind == "not":
+            return self.negate(self.tree(tree[1], values))
+        return self.apply(kind, self.tree(tree[1], values), self.tree(tree[2], values))
 
 
 # Register pairing
@@ -965,6 +1152,7 @@ class Ledger:
         self.moved = set()
         self.new_flops = []
         self.points = 0
+        self.exact = {"equal": 0, "different": 0, "signatures alone": 0, "fixes on signatures alone": 0}
 
 
 class Context:
@@ -980,7 +1168,11 @@ class Context:
         self.cells = cells
         self.mask = mask
         self.cofactors = {}
+        self.hidden = set()
+        self.compared = self.checked = (0, 0, 0)
         self.position = {name: number for number, name in enumerate(new_model.order)}
+        self.diagrams = Diagrams(arguments.exact_budget, arguments.exact_store) if arguments.exact_budget else None
+        self.blown = set()
         self.glue = {
             "inverter": glue_cell(cells, arguments.inverter, ("A",), lambda a: 1 - a),
             "buffer": glue_cell(cells, arguments.buffer, ("A",), lambda a: a),
@@ -992,6 +1184,8 @@ class Context:
 
     def simulate(self, patterns, second):
         self.values, self.support = self.new_model.simulate(patterns, True)
+        self.starts = patterns.starts
+        self.windows = Windows(self.values, self.starts)
         self.second = second
         self.check_values = self.new_model.simulate(second)[0] if second else None
         self.sinks = self.new_model.sinks()
@@ -1009,6 +1203,11 @@ class Context:
     def canonical(self, name):
         return self.names.get(name, name)
 
+    def fresh_diagrams(self):
+        """A store of its own for comparing whole sinks, whose variable order would not suit the
+        smaller checks of cut points."""
+        return Diagrams(self.arguments.exact_budget, self.arguments.exact_store) if self.diagrams else None
+
     def cofactor(self, source, level):
         """Values of the new netlist with one source net held at 0 or 1."""
         key = (source, level)
@@ -1018,9 +1217,8 @@ class Context:
         return self.cofactors[key]
 
 
-def forced_values(design, values, position, options, net, value, mask, limit=None):
-    """Values of the fan-out cone of a net held at a constant, or None past limit cells."""
-    overlay = {net: value}
+def fanout_cells(design, net, position, limit=None):
+    """Combinational cells fed by a net, in evaluation order, or None past limit cells."""
     cone = set()
     stack = [net]
     while stack:
@@ -1033,8 +1231,17 @@ def forced_values(design, values, position, options, net, value, mask, limit=Non
                 return None
             instance = design.instances[name]
             stack += [instance.pins[pin] for pin in instance.cell.outputs if pin in instance.pins]
+    return sorted(cone, key=position.__getitem__)
+
+
+def forced_values(design, values, position, options, net, value, mask, limit=None):
+    """Values of the fan-out cone of a net held at a value, or None past limit cells."""
+    overlay = {net: value}
+    cells = fanout_cells(design, net, position, limit)
+    if cells is None:
+        return None
     compiled = options.compiled
-    for name in sorted(cone, key=position.__getitem__):
+    for name in cells:
         instance = design.instances[name]
         for pin in instance.cell.outputs:
             output = instance.pins.get(pin)
@@ -1047,6 +1254,31 @@ def forced_values(design, values, position, options, net, value, mask, limit=Non
                 arguments.append(overlay[source] if source in overlay else values[source])
             overlay[output] = function(mask, *arguments)
     return overlay
+
+
+class Windows:
+    """Sixty-four patterns of each density block of every net, to sift nets before a full comparison."""
+
+    SIZE = (1 << 64) - 1
+
+    def __init__(self, values, starts):
+        self.starts = starts
+        self.entries = [(net, tuple((value >> start) & self.SIZE for start in starts))
+                        for net, value in values.items() if net not in CONSTANTS]
+
+    def sift(self, must_high, must_low):
+        """Nets whose value, or complement (second item True), can meet the requirement."""
+        care = must_high | must_low
+        best = max(range(len(self.starts)), key=lambda number: bin((care >> self.starts[number]) & self.SIZE)
+                   .count("1"))
+        high = (must_high >> self.starts[best]) & self.SIZE
+        low = (must_low >> self.starts[best]) & self.SIZE
+        for net, words in self.entries:
+            word = words[best]
+            if not (word & low or high & ~word):
+                yield net, False
+            elif not (high & word or low & ~word):
+                yield net, True
 
 
 class Round:
@@ -1092,12 +1324,23 @@ class Round:
         self.inverters = {}
         self.exclude = set()
         self.split_sources = []
+        self.windows = None
+        self.copy_costs = {}
+        self.origin = {}
+        self.diagrams = context.diagrams
         self.unit = None
         self.names = set(design.instances)
         self.nets = set(design.drivers) | set(design.loads)
 
     def targets(self):
-        return compare(self.sinks, self.context.sinks, self.values, self.context.values)
+        """Sinks that differ from the new netlist by signature, and those that exact comparison found
+        different where signatures agree, while they still differ."""
+        found = set(compare(self.sinks, self.context.sinks, self.values, self.context.values))
+        hidden = [key for key in self.context.hidden if key not in found]
+        verdicts = exact_compare(self.context.fresh_diagrams(), self.model, self.context.new_model, self.sinks,
+                                 self.context.sinks, hidden)
+        found |= {key for key in hidden if verdicts.get(key) is not True}
+        return sorted(found)
 
     # Names and statements
     def fresh(self, prefix, taken):
@@ -1133,7 +1376,7 @@ class Round:
             self.ledger.moved.add((instance, pin))
 
     # Existing nets by value
-    def candidate(self, value, support, near, within=False, name=None):
+    def candidates(self, value, support, near, within=False, name=None):
         nets = []
         for net in self.by_value.get(value, ()):
             if net in self.exclude:
@@ -1141,9 +1384,6 @@ class Round:
             have = self.support.get(net, 0)
             if (not have & ~support) if within else have == support:
                 nets.append(net)
-        if not nets:
-            return None
-
         # Same name first, then the old cone of the target, then its own unit
         def rank(net):
             driver = self.design.drivers.get(net, ("port",))
@@ -1153,19 +1393,102 @@ class Round:
             return (net != name, net not in near, unit != self.unit, buffered, len(self.design.loads.get(net, ())),
                     net)
 
-        return min(nets, key=rank)
+        return sorted(nets, key=rank)
 
-    def lookup(self, value, support, near, within=False, name=None):
-        """An existing net with this value, as (net, inverted), or None."""
+    def lookup(self, value, support, near, within=False, name=None, function=None):
+        """An existing net with this value, as (net, inverted), or None.
+
+        With function, a callable giving the wanted net's diagram, a net
+        whose diagram differs is passed over.
+        """
         if value in (0, self.mask):
-            return ("1'b%d" % (value & 1), False)
-        found = self.candidate(value, support, near, within, name)
-        if found is not None:
-            return (found, False)
-        found = self.candidate(self.mask ^ value, support, near, within, name)
-        if found is not None:
-            return (found, True)
+            choices = [("1'b%d" % (value & 1), False)]
+        else:
+            choices = [(net, False) for net in self.candidates(value, support, near, within, name)]
+            choices += [(net, True) for net in self.candidates(self.mask ^ value, support, near, within, name)]
+        for net, inverted in choices:
+            verdict = None if function is None else self.same(function, net, inverted, name)
+            if function is not None:
+                self.ledger.exact[{True: "equal", False: "different", None: "signatures alone"}[verdict]] += 1
+            # A subset of the support is taken on an exact match alone.
+            if verdict or (verdict is None and not within):
+                return net, inverted
         return None
+
+    # Exact comparison
+    def base_diagram(self, net):
+        origin = self.origin.get(net)
+        if origin is None:
+            return self.model.bdd(self.diagrams, net)
+        if origin[0] == "new":
+            return self.context.new_model.bdd(self.diagrams, origin[1])
+        return self.diagrams.negate(self.base_diagram(origin[1]))
+
+    def same(self, function, net, inverted, new_net):
+        """Whether a net (or its complement) has the wanted function: True, False or None past the budget."""
+        def check():
+            wanted = function()
+            have = self.base_diagram(net)
+            return wanted == (self.diagrams.negate(have) if inverted else have)
+
+        return self.attempt(check, new_net)
+
+    def attempt(self, check, key):
+        """Runs an exact check, or gives None past the budget; a key that went past it once is not tried
+        again."""
+        if self.diagrams is None or key in self.context.blown:
+            return None
+        self.diagrams.start()
+        try:
+            return check()
+        except OverBudget:
+            self.context.blown.add(key)
+            return None
+
+    def exact_fix(self, net, choice):
+        """Whether every sink that the net feeds takes the new netlist's function once the net has the
+        chosen one: True, False or None past the budget."""
+        _, side, source, inverted = choice
+        diagrams = self.diagrams
+        new_model = self.context.new_model
+
+        def check():
+            node = self.base_diagram(source) if side == "base" else new_model.bdd(diagrams, source)
+            overlay = {net: diagrams.negate(node) if inverted else node}
+            for name in fanout_cells(self.design, net, self.position):
+                instance = self.design.instances[name]
+                for pin in instance.cell.outputs:
+                    output = instance.pins.get(pin)
+                    if output is None:
+                        continue
+                    tree = instance.cell.functions[pin]
+                    inputs = {}
+                    for variable in function_variables(tree):
+                        feed = instance.pins[variable]
+                        inputs[variable] = overlay[feed] if feed in overlay else self.base_diagram(feed)
+                    overlay[output] = diagrams.tree(tree, inputs)
+            for sink_net, node in overlay.items():
+                for key in self.sink_by_net.get(sink_net, ()):
+                    new_net = self.context.sinks.get(key)
+                    if new_net is not None and new_model.bdd(diagrams, new_net) != node:
+                        return False
+            return True
+
+        return self.attempt(check, ("fix", net, source, inverted))
+
+    def new_diagram(self, net):
+        return lambda: self.context.new_model.bdd(self.diagrams, net)
+
+    def half_diagram(self, net, source, level):
+        """Diagram of a new net with a source net held at level."""
+        def function():
+            diagrams = self.diagrams
+            literal = self.context.new_model.bdd(diagrams, source)
+            if literal < 2 or {diagrams.low[literal], diagrams.high[literal]} != {0, 1}:
+                raise OverBudget()
+            value = level if diagrams.high[literal] == 1 else 1 - level
+            return diagrams.restrict(self.context.new_model.bdd(diagrams, net), diagrams.level[literal], value)
+        return function
 
     def record(self, net, value, support):
         """Makes an added net a cut point for later nets of the same value."""
@@ -1184,6 +1507,7 @@ class Round:
             self.emit("connect", cell, output, inverted)
             self.inverters[net] = inverted
             self.inverters[inverted] = net
+            self.origin[inverted] = ("invert", net)
             if net in self.values:
                 self.record(inverted, self.mask ^ self.values[net], self.support.get(net, 0))
         return inverted
@@ -1316,12 +1640,13 @@ class Round:
             return self.output_net(name, driver[1]), ()
         value = self.context.values[net]
         if value not in (0, self.mask):
-            found = self.lookup(value, self.context.support[net], near, name=net)
+            found = self.lookup(value, self.context.support[net], near, name=net, function=self.new_diagram(net))
             if found is not None:
                 return (self.invert(found[0]) if found[1] else found[0]), ()
             joined = self.decompose(net, near)
             if joined is not None:
                 self.record(joined, value, self.context.support[net])
+                self.origin.setdefault(joined, ("new", net))
                 return joined, ()
         return None, [source for pin, source in instance.pins.items() if pin not in instance.cell.outputs]
 
@@ -1337,6 +1662,7 @@ class Round:
                     self.emit("connect", copy, input_pin, self.memo[source])
         result = self.output_net(copy, pin)
         self.record(result, self.context.values[net], self.context.support[net])
+        self.origin[result] = ("new", net)
         return result
 
     def decompose(self, net, near):
@@ -1350,7 +1676,8 @@ class Round:
             for level in (0, 1):
                 overlay = self.context.cofactor(source, level)
                 value = overlay.get(net, self.context.values[net])
-                found = self.lookup(value, support & ~bit, near, within=True)
+                found = self.lookup(value, support & ~bit, near, within=True, name=net,
+                                    function=self.half_diagram(net, source, level))
                 if found is None:
                     break
                 halves.append(found)
@@ -1461,33 +1788,27 @@ class Round:
         """Cheapest net, existing or from the new netlist, that meets the requirement."""
         if not must_high | must_low:
             return None
-        window = (1 << 64) - 1
-        high_window, low_window = must_high & window, must_low & window
+        if self.windows is None:
+            self.windows = Windows(self.values, self.context.starts)
 
         def fits(value):
-            small = value & window
-            if small & low_window or high_window & ~small:
-                return False
             return not (value & must_low) and not (must_high & ~value)
 
         choices = []
-        for net, value in self.values.items():
-            if net in fanout or net in CONSTANTS or self.support.get(net, 0) & ~support:
+        for net, inverted in self.windows.sift(must_high, must_low):
+            if net in fanout or self.support.get(net, 0) & ~support:
                 continue
+            value = self.values[net] ^ (self.mask if inverted else 0)
             if fits(value):
-                choices.append((0, "base", net, False))
-            elif fits(self.mask ^ value):
-                choices.append((1, "base", net, True))
+                choices.append((int(inverted), "base", net, inverted))
         if choices:
             return sorted(choices, key=lambda choice: (choice[0], choice[2] not in near, choice[2]))
         found = []
-        for net, value in self.context.values.items():
-            if net in CONSTANTS or self.context.support.get(net, 0) & ~support:
+        for net, inverted in self.context.windows.sift(must_high, must_low):
+            if self.context.support.get(net, 0) & ~support:
                 continue
-            if fits(value):
-                found.append((net, False))
-            elif fits(self.mask ^ value):
-                found.append((net, True))
+            if fits(self.context.values[net] ^ (self.mask if inverted else 0)):
+                found.append((net, inverted))
         limit = self.arguments.estimate_limit
         for net, inverted in found[:16]:
             self.exclude = fanout
@@ -1512,60 +1833,95 @@ class Round:
                     return False
         return True
 
+    def copy_cost(self, keys):
+        """Cells that copying the cones of these targets would add, roughly."""
+        limit = self.arguments.estimate_limit
+        total = 0
+        for key in keys:
+            if key not in self.copy_costs:
+                self.copy_costs[key] = self.estimate(self.context.sinks[key], self.cone(self.sinks[key]), limit)
+            total += self.copy_costs[key]
+        return total
+
     def rectify(self, targets):
-        """Finds the net of the base netlist whose new function fixes the most targets, and gives it that."""
-        present = set(key for key in targets if self.sinks.get(key) is not None and key in self.context.sinks
-                      and self.context.sinks[key] is not None)
-        if not present:
-            return False
-        count = {}
+        """Gives new functions to nets of the base netlist that fix targets, several where they are apart."""
+        # Targets that signatures do not show are left to the copy, whose cut points are compared exactly.
+        shown = set(compare(self.sinks, self.context.sinks, self.values, self.context.values))
+        present = set(key for key in targets if self.sinks.get(key) is not None and key in shown
+                      and self.context.sinks.get(key) is not None)
+        owners = {}
         depth = {}
         for key in present:
             for net, level in self.cone(self.sinks[key]).items():
-                count[net] = count.get(net, 0) + 1
+                owners.setdefault(net, set()).add(key)
                 depth[net] = min(depth.get(net, level), level)
-        candidates = sorted((net for net in count if self.movable(net)), key=lambda net: (-count[net], depth[net], net))
-        best = None
+        candidates = sorted((net for net in owners if self.movable(net)),
+                            key=lambda net: (-len(owners[net]), depth[net], net))
+
+        # Tried nets, cheapest fix first; a net whose targets all have a cheap fix is passed over.
+        found = []
+        settled = set()
         for net in candidates[:self.arguments.rectify_tries]:
-            if best is not None and count[net] < len(best[3]):
-                break
+            if owners[net] <= settled:
+                continue
             result = self.requirement(net, present)
             if result is None:
                 continue
             must_high, must_low, covered, support, fanout = result
             near = self.cone(net)
             choices = self.match(must_high, must_low, support, fanout, near) or []
-            choice = next((choice for choice in choices if self.validate(net, choice)), None)
+            choice = next((choice for choice in choices if choice[1:] != ("base", net, False)
+                           and self.validate(net, choice)), None)
             if choice is None:
                 continue
-            score = (-len(covered), choice[0], depth[net], net)
-            if best is None or score < best[0]:
-                best = (score, net, choice, covered, fanout, near)
-            if len(covered) == len(present) and choice[0] <= 1:
+            found.append(((-len(covered), choice[0], depth[net], net), net, choice, covered, fanout, near))
+            if choice[0] <= 1:
+                settled |= set(covered)
+
+        # The widest fixes, where their fan-out cones and targets do not meet
+        # and each is cheaper than copying the cones of its targets. Narrower
+        # ones wait for the next round, where a wider fix may appear.
+        picked = []
+        taken = set()
+        reach = set()
+        widest = max((len(entry[3]) for entry in found), default=0)
+        for entry in sorted(found):
+            _, net, choice, covered, fanout, _ = entry
+            if len(covered) < widest:
                 break
-        if best is None:
+            if taken & set(covered) or reach & (fanout | {net}) or any(other[1] in fanout for other in picked):
+                continue
+            if choice[0] > self.copy_cost(covered):
+                continue
+            verdict = self.exact_fix(net, choice)
+            if verdict is False:
+                self.ledger.exact["different"] += 1
+                continue
+            self.ledger.exact["equal" if verdict else "fixes on signatures alone"] += 1
+            picked.append(entry)
+            taken |= set(covered)
+            reach |= fanout
+            if len(picked) == self.arguments.rectify_picks:
+                break
+        if not picked:
             return False
 
-        _, net, choice, covered, fanout, near = best
-        self.unit = unit_of(sorted(covered)[0][1])
-        self.ledger.lines.append("")
-        names = sorted(sink_text(key) for key in covered)
-        self.emit("# %s%s, through net %s" % (", ".join(names[:4]),
-                                               " and %d more sinks" % (len(names) - 4) if len(names) > 4 else "",
-                                               net))
-        loads = [load for load in self.design.loads.get(net, ()) if self.feeds_sink(*load)]
-        self.exclude = fanout
+        self.exclude = reach
         self.split_sources = list(self.context.added_sources)
-        if choice[1] == "base":
-            result = choice[2]
-        else:
-            result = self.realize(choice[2], near)
+        for _, net, choice, covered, fanout, near in picked:
+            self.unit = unit_of(sorted(covered)[0][1])
+            self.ledger.lines.append("")
+            names = sorted(sink_text(key) for key in covered)
+            more = " and %d more sinks" % (len(names) - 4) if len(names) > 4 else ""
+            self.emit("# %s%s, through net %s" % (", ".join(names[:4]), more, net))
+            loads = [load for load in self.design.loads.get(net, ()) if self.feeds_sink(*load)]
+            result = choice[2] if choice[1] == "base" else self.realize(choice[2], near)
+            if choice[3]:
+                result = self.invert(result)
+            for name, pin in loads:
+                self.move(name, pin, result)
+            self.ledger.points += 1
         self.exclude = set()
-        if choice[3]:
-            result = self.invert(result)
-        for name, pin in loads:
-            self.move(name, pin, result)
-        self.ledger.points += 1
         return True
 
     # Copy for each remaining target
@@ -1819,14 +2175,19 @@ def main():
     parser.add_argument("--mux-cell", default="AO22x1_ASAP7_75t_R")
     parser.add_argument("--split-limit", type=int, default=4,
                         help="most sources new to a sink's cone that a split is tried on")
-    parser.add_argument("--rectify-rounds", type=int, default=20,
-                        help="most nets given a new function before cones are copied (0: copy only)")
+    parser.add_argument("--rectify-rounds", type=int, default=40,
+                        help="most rounds of new net functions before cones are copied (0: copy only)")
     parser.add_argument("--rectify-tries", type=int, default=200, help="nets tried in each round")
-    parser.add_argument("--fanout-limit", type=int, default=20000, help="largest fan-out cone of a tried net")
+    parser.add_argument("--rectify-picks", type=int, default=1, help="most nets given a new function in each round")
+    parser.add_argument("--fanout-limit", type=int, default=5000, help="largest fan-out cone of a tried net")
     parser.add_argument("--estimate-limit", type=int, default=200, help="most cells copied for a tried net")
+    parser.add_argument("--exact-budget", type=int, default=50000,
+                        help="decision diagram nodes for one exact comparison (0: signatures alone)")
+    parser.add_argument("--exact-store", type=int, default=2000000, help="decision diagram nodes kept at most")
     parser.add_argument("--output", "-o", required=True, help="ECO file to write")
     parser.add_argument("--netlist", help="also write the base netlist with the changes, for checks before layout")
     arguments = parser.parse_args()
+    sys.setrecursionlimit(200000)
     if not arguments.scan_pin:
         arguments.scan_pin = ["SDF*:SE", "SDF*:SI"]
     started = time.time()
@@ -1917,6 +2278,10 @@ def run(arguments):
     lost = [key for key in first.sinks if key not in context.sinks]
     if lost:
         fail("sink %s of the base netlist is not in the new one" % sink_text(lost[0]))
+    verdicts = exact_compare(context.fresh_diagrams(), first.model, new_model, first.sinks, context.sinks,
+                             sorted(first.sinks))
+    context.compared = exact_counts(verdicts)
+    context.hidden = {key for key, verdict in verdicts.items() if verdict is False}
     targets = first.targets()
     lap("simulate")
 
@@ -1963,18 +2328,27 @@ def run(arguments):
     header = [
         "# generated by %s from %s (base) and %s (new); do not edit" % (PROGRAM, arguments.base, arguments.new),
         "# names as the layout database holds them; a net named here for the first time is new",
-        "# self-check: every sink equals the new netlist on %d fresh random patterns after these changes;"
+        "# self-check: every sink equals the new netlist on %d fresh random patterns after these changes,"
         % arguments.check_patterns,
-        "# this is a simulation, not a proof, and the equivalence check of the sign-off is the proof",
+        "# and %d sinks are equal by exact comparison, %d past its node budget; this is no proof, which"
+        % (context.checked[0], context.checked[2]),
+        "# is the equivalence check of the sign-off",
     ]
     for new_name, old_name in renamed:
         header.append("# register %s of the new netlist is %s here" % (new_name, old_name))
     summary = [
         "",
-        "# summary: %d targets, %d cells added (%d registers), %d removed, %d existing pins reconnected, "
-        "%d nets rectified" % (len(targets), ledger.cells_added, len(added), len(dead), len(ledger.moved),
-                               ledger.points),
+        "# summary: %d targets (%d found by exact comparison alone), %d cells added (%d registers), "
+        "%d removed, %d existing pins reconnected, %d nets rectified"
+        % (len(targets), len(context.hidden - set(compare(first.sinks, context.sinks, first.values, context.values))),
+           ledger.cells_added, len(added), len(dead), len(ledger.moved), ledger.points),
+        "# sinks before the change: %d equal by exact comparison, %d different, %d past its node budget"
+        % context.compared,
     ]
+    summary.append("# exact comparisons of cut points and fixes: %d equal, %d different and passed over; "
+                   "past the node budget, %d cut points and %d fixes rest on signatures alone"
+                   % tuple(ledger.exact[key] for key in ("equal", "different", "signatures alone",
+                                                         "fixes on signatures alone")))
     for name, net in ledger.new_flops:
         summary.append("# new flop %s clock %s" % (name, net))
     text = "\n".join(header + lines + summary) + "\n"
@@ -1987,14 +2361,38 @@ def run(arguments):
         write_netlist(checked, arguments.netlist, "%s with the changes of %s, without physical-only cells"
                       % (arguments.base, arguments.output))
     report = ["eco_netlist: %s" % line[2:] for line in summary[1:]]
-    report.append("eco_netlist: self-check passed on %d fresh patterns (simulation, not a proof; the "
-                  "sign-off's equivalence check proves the result)" % arguments.check_patterns)
+    report.append("eco_netlist: self-check passed on %d fresh patterns, with %d sinks equal by exact comparison "
+                  "and %d past its node budget (no proof: the sign-off's equivalence check proves the result)"
+                  % (arguments.check_patterns, context.checked[0], context.checked[2]))
     report.append("eco_netlist: wrote %s; %s" % (arguments.output, ", ".join(timings)))
     return "\n".join(report)
 
 
+def exact_compare(diagrams, base_model, new_model, base_sinks, new_sinks, keys):
+    """True where a sink of both netlists has the same function, False where it differs, None past
+    the node budget; sinks open on either side are left to compare()."""
+    verdicts = {}
+    if diagrams is None:
+        return verdicts
+    for key in keys:
+        old_net, new_net = base_sinks.get(key), new_sinks.get(key)
+        if old_net is None or new_net is None:
+            continue
+        diagrams.start()
+        try:
+            verdicts[key] = base_model.bdd(diagrams, old_net) == new_model.bdd(diagrams, new_net)
+        except OverBudget:
+            verdicts[key] = None
+    return verdicts
+
+
+def exact_counts(verdicts):
+    return tuple(sum(1 for verdict in verdicts.values() if verdict is wanted) for wanted in (True, False, None))
+
+
 def self_check(checked, expected, context, reference_values, patterns, options):
-    """First difference between the patched base netlist and the new one, or None."""
+    """First difference between the patched base netlist and the new one, or None, and the exact
+    comparison's counts."""
     dangling = [(name, pin) for name, instance in checked.instances.items()
                 if instance.cell.kind == "comb" for pin in instance.cell.inputs if pin not in instance.pins]
     if dangling:
@@ -2005,10 +2403,17 @@ def self_check(checked, expected, context, reference_values, patterns, options):
         return "sequential cell %s is unmatched after the ECO" % plain_name(sorted(remaining ^ expected)[0])
     model = Model(checked, {}, options)
     values, _ = model.simulate(patterns)
-    differences = compare(model.sinks(), context.sinks, values, reference_values)
+    sinks = model.sinks()
+    differences = compare(sinks, context.sinks, values, reference_values)
     if differences:
         return "%d sinks differ from the new netlist after the ECO, such as %s" % (len(differences),
                                                                                 sink_text(differences[0]))
+    verdicts = exact_compare(context.fresh_diagrams(), model, context.new_model, sinks, context.sinks, sorted(sinks))
+    differences = sorted(key for key, verdict in verdicts.items() if verdict is False)
+    if differences:
+        return "%d sinks differ exactly from the new netlist after the ECO, such as %s" % (
+            len(differences), sink_text(differences[0]))
+    context.checked = exact_counts(verdicts)
     return None
 
 
