@@ -13,16 +13,21 @@ simulated on the same random patterns in functional mode (``scan_en`` and
 ``test_mode`` low), with registers paired by name, so every net carries a
 signature. The targets are the inputs of registers, clock gates, macros and
 partitions and the top's outputs whose signature differs, and the inputs of new
-registers. The script first looks for a net of the 1.0 netlist whose new function
+registers. Random patterns rarely set a counter to one value, so every sink is
+also compared exactly with binary decision diagrams, and a sink that differs only
+there is a target too. The script first looks for a net of the 1.0 netlist whose new function
 would fix several targets at once, and takes that function from an existing net or
 from the new netlist. For the targets left, it copies the new netlist's fan-in cone
 and stops wherever a net of the 1.0 netlist carries the same function or its
-complement. Cells that no longer drive anything are removed, apart from clock tree,
+complement. Each such cut point and each new net function is compared exactly as
+well, and only where the diagrams pass a node budget does it rest on the
+signatures; the file counts those. Cells that no longer drive anything are removed, apart from clock tree,
 tie, physical and sequential cells. Before it writes the file, the script applies
 the ECO to the 1.0 netlist in memory and compares every sink with the new netlist
-on a fresh pattern set, and it writes the patched netlist beside the ECO file for
-checks before the layout change. That comparison is a simulation and not a proof;
-the sign-off's equivalence check of the patched layout against the changed RTL is.
+on a fresh pattern set and by diagrams, and it writes the patched netlist beside the ECO file for
+checks before the layout change. That comparison is no proof, since it skips the
+sinks past the node budget and pairs registers by name; the sign-off's equivalence
+check of the patched layout against the changed RTL is.
 
 The ECO file is plain text, one statement a line, grouped by target under a
 comment line that names the sinks. Names are those of the layout database, as in

@@ -1,0 +1,1 @@
+../bad_self_check/new.v

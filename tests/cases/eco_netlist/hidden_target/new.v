@@ -1,0 +1,1 @@
+../and_term/new.v
