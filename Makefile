@@ -232,10 +232,12 @@ include eco/eco.mk
 # Every step runs, also after a failure, and build/ci/steps.tsv keeps each
 # result and its time.
 CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top synth-eco \
+	eco-sources-bad eco-netlist-test eco-netlist-bad \
 	layout-decoder layout-top layout-eco eco-file-check eco-file-check-bad \
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
-	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad
+	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
+	$(ECO_CI_STEPS)
 
 .PHONY: ci test
 ci:

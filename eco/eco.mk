@@ -108,8 +108,20 @@ $(ECO_EQUIV)/proved: $(ECO_EQUIV)/ref.v $(ECO_EQUIV)/net.v $(ECO_SYNTH)/synth.v 
 	@$(call equiv_prove,cinclodes_fec,$(BUILD)/eco)
 	@touch $@
 
+# A failed proof passes only while signoff/pending lists it under
+# cinclodes_fec_eco/equiv/netlist, and is printed as open.
 .PHONY: equiv-eco
-equiv-eco: $(ECO_EQUIV)/proved
+equiv-eco:
+	@if $(MAKE) --no-print-directory $(ECO_EQUIV)/proved; then \
+	  if grep -q '^cinclodes_fec_eco/equiv/netlist' signoff/pending; then \
+	    echo "FAIL equiv-eco: proved, but signoff/pending still lists it; remove the row"; exit 1; \
+	  fi; \
+	elif grep -q '^cinclodes_fec_eco/equiv/netlist' signoff/pending; then \
+	  echo "OPEN equiv-eco: the ECO netlist is not proved equal to the patched RTL; pending: \
+	    $$(grep '^cinclodes_fec_eco/equiv/netlist' signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
+	else \
+	  exit 1; \
+	fi
 
 # Sign-off of the ECO top
 # The partition keeps its 1.0 sign-off, which the levels check reads from

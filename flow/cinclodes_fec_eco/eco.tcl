@@ -392,3 +392,6 @@ puts "eco: [dict get $edits add] cells added, [dict get $edits remove] removed,\
     [dict get $edits connect] pins connected, [dict get $edits disconnect] disconnected,\
     $removed_nets nets left without pins removed; [llength $stitched] new scan flops stitched,\
     $plain_flops new synchronizer flops left plain"
+
+# Repair of the changed logic
+source tools/eco_repair_settings.tcl
