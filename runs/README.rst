@@ -319,3 +319,12 @@ Runs
      - 0
      - 0
      - 5,479
+   * - eco_layout_1
+     - ``cinclodes_fec`` ECO
+     - final (GDS), sign-off lock, frozen, equiv and rtl; equiv and rtl fail
+     - +7.8 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     - not read
