@@ -237,7 +237,7 @@ CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
 	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
-	$(ECO_CI_STEPS)
+	slack-check-eco $(ECO_CI_STEPS)
 
 .PHONY: ci test
 ci:

@@ -6,9 +6,16 @@ ECO_TOP_SYNTH ?= $(BUILD)/eco/cinclodes_fec/synth
 ECO_TOP_FILE ?= $(BUILD)/eco/cinclodes_fec.eco
 ECO_LIBERTY := $(EQUIV_LIBS) $(DECODER_ABSTRACT)/fec_decoder_slow.lib
 
+# The map's vote and member registers and the crossbar's blame lie past the
+# generator's exact-comparison budget, and random patterns never show that
+# the release 1.1 change reaches them, so their cones are copied by name. The
+# first ECO file left 17 of them with the 1.0 logic (runs/eco_layout_1.rst).
+ECO_TARGETS := --target 'u_map.late_count*/D' --target 'u_map.members*/D' --target 'u_map.open*/D' \
+	--target 'u_map.voted*/D' --target 'u_crossbar.blame*/D'
+
 # Functional mode holds scan_en and test_mode low; the scan outputs belong to
 # the chains, which the layout restitches, so they are not compared.
-ECO_MODE := --hold-low scan_en test_mode --ignore-port 'scan_out*'
+ECO_MODE := --hold-low scan_en test_mode --ignore-port 'scan_out*' $(ECO_TARGETS)
 
 # The patched netlist beside the ECO file is for checks before the layout change.
 $(ECO_TOP_FILE): $(ECO_BASE_NETLIST) $(ECO_TOP_SYNTH)/synth.v $(ECO_SCRIPT) $(DECODER_ABSTRACT)/fec_decoder_slow.lib

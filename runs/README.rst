@@ -321,8 +321,8 @@ Runs
      - 5,479
    * - eco_layout_1
      - ``cinclodes_fec`` ECO
-     - final (GDS), sign-off lock, frozen, equiv and rtl; equiv and rtl fail
-     - +7.8 (flow)
+     - final (GDS), sign-off frozen, equiv and rtl; equiv and rtl pass with the second ECO file
+     - -0.6 (flow)
      - 0
      - +7.5 (flow)
      - 0

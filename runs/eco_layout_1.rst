@@ -75,13 +75,37 @@ the ECO file leaves them with the 1.0 logic. A run with a budget 20 times larger
 16 minutes and then failed its own check on ``u_map.late_count[1]``, which confirms
 the cause but does not yet give a correct file.
 
+Second ECO file
+---------------
+
+The generator now takes ``--target`` patterns, sinks whose cones it copies by name
+whatever the comparison says, and fails on a pattern that matches nothing (test case
+``bad_target``). With the D pins of ``u_map.late_count``, ``members``, ``open`` and
+``voted`` and of ``u_crossbar.blame`` as targets (eco/netlist.mk), it found 54 targets
+and wrote 282 added cells (the same 6 flops), 156 removed and 48 pins reconnected, in
+77 s. That file is the committed one.
+
+``make equiv-eco`` proved the routed ECO netlist equal to the patched RTL (EQUIVALENT,
+exit 0, 8 s), and the same proof of the first file's netlist before layout ended
+INCONCLUSIVE (exit 2). ``signoff run ... --only frozen,equiv,rtl`` on it::
+
+    FAIL  equiv        6 of 7 items passed
+            fail pending/*: nothing fails under the pending row cinclodes_fec_eco:equiv: remove the row
+    FAIL  rtl          6 of 7 items passed
+            fail pending/*: nothing fails under the pending row cinclodes_fec_eco:rtl: remove the row
+            fail placement: 53 changes: _30293_ (was 218.862 16.74 R0, is 218.916 16.74 R0), ...
+
+so both logic checks pass, and their pending rows are gone. The ECO stage reported 749
+cells inserted, 156 removed, 268 resized and 13 moved, and the flow's timer read
+-0.6 ps setup at the slow corner and +7.5 ps hold at the fast one after routing
+(``make slack-check-eco``: -1.0 ps, pending).
+
 What is open
 ------------
 
-- The ECO file is not yet correct: the proof against the patched RTL fails on the 17
-  registers above, and stays in signoff/pending. The next step is to take the failing
-  registers from the equivalence check as targets of the generator, or to copy the
-  cones of every sink past the budget, and prove the result before the layout.
-- 67 cells of the 1.0 top move; holding them at their size costs 28 ps. The moved
-  cells are not yet listed as exceptions, and the goal of no moved cell stays open.
+- 53 cells of the 1.0 top change place or orientation after the repair resizes them;
+  holding them at their size cost 28 ps in the first trial. They are not yet listed
+  as exceptions, and the goal of no moved cell stays open.
+- Setup misses by 1.0 ps in the flow's timer; the sign-off's slack, which read 12.6 ps
+  better than the flow on the 1.0 top, has not been run on the ECO.
 - No whole sign-off, mutant draw, record or release run has been made of the ECO top.

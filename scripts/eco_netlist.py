@@ -2184,6 +2184,8 @@ def main():
     parser.add_argument("--exact-budget", type=int, default=50000,
                         help="decision diagram nodes for one exact comparison (0: signatures alone)")
     parser.add_argument("--exact-store", type=int, default=2000000, help="decision diagram nodes kept at most")
+    parser.add_argument("--target", action="append", default=[],
+                        help="sink (INSTANCE/PIN, * as wildcard) whose cone is copied whatever the comparison says")
     parser.add_argument("--output", "-o", required=True, help="ECO file to write")
     parser.add_argument("--netlist", help="also write the base netlist with the changes, for checks before layout")
     arguments = parser.parse_args()
@@ -2282,6 +2284,12 @@ def run(arguments):
                              sorted(first.sinks))
     context.compared = exact_counts(verdicts)
     context.hidden = {key for key, verdict in verdicts.items() if verdict is False}
+    forced = {key for key in first.sinks if key in context.sinks
+              and any(fnmatch.fnmatchcase(sink_text(key), pattern) for pattern in arguments.target)}
+    for pattern in arguments.target:
+        if not any(fnmatch.fnmatchcase(sink_text(key), pattern) for key in forced):
+            fail("target %s matches no sink of both netlists" % pattern)
+    context.hidden |= forced
     targets = first.targets()
     lap("simulate")
 
