@@ -106,6 +106,9 @@ What is open
 - 53 cells of the 1.0 top change place or orientation after the repair resizes them;
   holding them at their size cost 28 ps in the first trial. They are not yet listed
   as exceptions, and the goal of no moved cell stays open.
-- Setup misses by 1.0 ps in the flow's timer; the sign-off's slack, which read 12.6 ps
-  better than the flow on the 1.0 top, has not been run on the ECO.
+- Setup misses by 1.0 ps in the flow's timer. The sign-off's own timing of the ECO
+  top (``signoff run signoff/cinclodes_fec_eco.toml --only slack,electrical,clocks``)
+  passed: setup +5.6 ps at the slow corner, hold +7.3 ps at the fast one, clock skew
+  34.8 ps, port-register skew 17.5 ps, against +32.1 and +7.3 ps on the 1.0 top. The
+  flow's pending row stays until the flow itself reads no miss.
 - No whole sign-off, mutant draw, record or release run has been made of the ECO top.
