@@ -115,6 +115,12 @@ def chain_lengths(path):
     return lengths
 
 
+def plain_name(name):
+    # The ECO file spells names as the layout database holds them, with
+    # escaped brackets; the netlists hold them plain.
+    return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
+
+
 def eco_flops(path):
     """Flops that the ECO file adds (its new-flop lines) and every instance it removes."""
     added = set()
@@ -122,10 +128,10 @@ def eco_flops(path):
     for line in read(path).splitlines():
         match = NEW_FLOP.match(line.strip())
         if match:
-            added.add(match.group(1).lstrip("\\"))
+            added.add(plain_name(match.group(1)))
         match = REMOVE.match(line.strip())
         if match:
-            removed.add(match.group(1).lstrip("\\"))
+            removed.add(plain_name(match.group(1)))
     return added, removed
 
 
