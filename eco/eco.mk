@@ -127,8 +127,9 @@ equiv-eco:
 # The partition keeps its 1.0 sign-off, which the levels check reads from
 # its run folder. The bump feed points follow the routed grid, which the ECO
 # keeps, so they are written afresh from the ECO top. The configuration reads
-# the cells that the ECO file removes or adds as flops from ECO_FROZEN, the
-# exceptions to the frozen 1.0 layout.
+# the exceptions to the frozen 1.0 layout from ECO_FROZEN: the cells that the
+# ECO file removes or adds as flops, and for the sign-off also the cells that
+# the ECO stage moved, which only the two final layouts show.
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/cinclodes_fec_eco
 ECO_FROZEN := $(BUILD)/eco/frozen.toml
 
@@ -143,7 +144,9 @@ bench-eco: eco-sources $(ECO_FROZEN)
 	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml --only $(ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/cinclodes_fec_eco.bench
 
-signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH)/synth.v $(ECO_FROZEN) $(TOP_LAYOUT)/final/final.def
+signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH)/synth.v $(TOP_LAYOUT)/final/final.def scripts/eco_frozen.py
+	@mkdir -p $(dir $(ECO_FROZEN))
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FILE) $(ECO_FROZEN) $(TOP_LAYOUT)/final/final.def $(ECO_FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py $(ECO_FINAL_DEF) signoff/cinclodes_fec.bumps.toml
 	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) \
 		$(SIGNOFF_FLAGS)

@@ -12,3 +12,9 @@ if {[info exists ::env(FLOW_ECO_FILE)]} {
 } else {
     set eco_file [file join $flow_root eco cinclodes_fec.eco]
 }
+
+# Setup margin of the ECO's repair
+# The new cones are routed after the repair and lost 4 to 5 ps there, so a
+# repair to 0 ps left the slowest vote path at -0.6 ps in the flow's timer.
+# Repairing to 8 ps leaves +3.9 ps after routing, for 98 more resized cells.
+set eco_setup_margin 8
