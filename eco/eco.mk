@@ -86,6 +86,27 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(DECODER_LAYOUT)/final/final.gds flow/gds.py
 layout-eco: $(ECO_FINAL_DEF)
 gds-eco: $(ECO_FINAL_GDS)
 
+# Pictures of the ECO top
+# Both are drawn from the ECO stage's DEF, because route.def in this folder is
+# the copied 1.0 layout. The second shows the cells that the stage changed.
+ECO_PICTURE_VIEWER ?= openroad -gui -no_splash -exit
+
+# The routed picture is drawn at 0.2 um a pixel, which keeps it under 1 MB.
+$(ECO_LAYOUT)/eco_route.png: $(ECO_LAYOUT)/eco.odb flow/picture.tcl
+	LAYOUT_DEF=$(ECO_LAYOUT)/eco.def LAYOUT_PNG=$@ LAYOUT_HIDDEN_LAYERS= LAYOUT_RESOLUTION=0.2 \
+		$(LAYOUT_PICTURE_ENV) $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO_LAYOUT)/logs/picture_eco_route.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT)/logs/picture_eco_route.log; exit 1; }
+
+$(ECO_LAYOUT)/eco_cells.png: $(ECO_LAYOUT)/eco.odb flow/eco_picture.tcl $(ECO_FILE)
+	LAYOUT_DEF=$(ECO_LAYOUT)/eco.def LAYOUT_CHANGES=$(ECO_LAYOUT)/reports/eco/changes.txt \
+		LAYOUT_ECO_FILE=$(ECO_FILE) LAYOUT_PNG=$@ $(LAYOUT_PICTURE_ENV) $(ECO_PICTURE_VIEWER) \
+		flow/eco_picture.tcl > $(ECO_LAYOUT)/logs/picture_eco_cells.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT)/logs/picture_eco_cells.log; exit 1; }
+	@grep '^highlighted' $(ECO_LAYOUT)/logs/picture_eco_cells.log
+
+.PHONY: pictures-eco
+pictures-eco: $(ECO_LAYOUT)/eco_route.png $(ECO_LAYOUT)/eco_cells.png
+
 # Equivalence of the ECO netlist with the patched RTL
 # The proof runs in $(BUILD)/eco, beside the patched synthesis whose stages
 # give the hints, with the job file of the 1.0 top.

@@ -21,4 +21,8 @@ if {[info exists ::env(LAYOUT_HIDDEN_LAYERS)]} {
 foreach layer $hidden_layers {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$options $::env(LAYOUT_PNG)
+set resolution 0.1
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(LAYOUT_PNG)
