@@ -328,3 +328,27 @@ Runs
      - 0
      - 0
      - not read
+
+Pictures
+--------
+
+The two pictures of the release 1.1 ECO top were made by ``make pictures-eco`` on the
+ECO level of commit ``bc79aee``, and copied from ``build/cinclodes_fec_eco/``
+(``eco_route.png`` and ``eco_cells.png``). Both are drawn from the ECO stage's DEF,
+before filler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - shows
+   * - ``cinclodes_fec_eco_route.png``
+     - the routed ECO top with every signal layer, at 0.2 um a pixel
+   * - ``cinclodes_fec_eco_cells.png``
+     - the cells that the ECO stage changed, over the macros' outlines at 0.06 um a
+       pixel: the 282 cells of the ECO file in green (the 6 new flops among them),
+       the 509 cells that the stage's repair inserted in yellow, the 366 resized
+       cells of the 1.0 top in cyan and the 10 moved ones in red
+
+All but two of the changed cells lie in the south strip, half of them between x 208
+and 234 um, west of the keep-out, among the cells of the lane map and the crossbar.
