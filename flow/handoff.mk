@@ -2,15 +2,27 @@
 
 include tools/handoff.mk
 
-HANDOFF := $(BUILD)/handoff
+# Release handed over
+# Release 1.1 hands over the ECO top under the top's own name, beside the
+# unchanged partition. HANDOFF_TOP_LEVEL names the layout folder and settings
+# of the top, and the power reports come from the measurement of that top.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP_LEVEL ?= cinclodes_fec_eco
+HANDOFF_POWER_TARGET ?= power-ratios-eco
+HANDOFF_POWER_DIR ?= $(ECO_CHECKS)/power
+
 HANDOFF_LEVELS := fec_decoder cinclodes_fec
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift mbist
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_LIB_DIR=$(HANDOFF_LIBERTY)
 
+# Layout folder of each level handed over
+handoff_layout = $(if $(filter cinclodes_fec,$(1)),$(HANDOFF_TOP_LEVEL),$(1))
+
 # Content stamps of each session's inputs
 HANDOFF_LAYOUT_fec_decoder := $(DECODER_LAYOUT)/final/final.def flow/fec_decoder/setup.tcl
-HANDOFF_LAYOUT_cinclodes_fec := $(TOP_LAYOUT)/final/final.def flow/cinclodes_fec/setup.tcl $(DECODER_VIEWS)
+HANDOFF_LAYOUT_cinclodes_fec := $(BUILD)/$(HANDOFF_TOP_LEVEL)/final/final.def \
+	$(sort flow/cinclodes_fec/setup.tcl flow/$(HANDOFF_TOP_LEVEL)/setup.tcl) $(DECODER_VIEWS)
 HANDOFF_COMMON := flow/lib.tcl flow/handoff/open.tcl tools/handoff.mk
 handoff_inputs = $(HANDOFF_LAYOUT_$(1)) $(HANDOFF_COMMON) flow/handoff/$(2).tcl constraints/$(1).sdc \
 	$(if $(filter views,$(2)),constraints/$(1)_view.sdc)
@@ -33,7 +45,7 @@ define handoff_views
 $(HANDOFF)/spef/$(1)_$(2).spef \
 $(if $(filter cinclodes_fec,$(1)),$(HANDOFF)/lib/$(1)_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF)/lef/$(1).lef)) &: \
 		$(HANDOFF)/stamps/$(1).views.sha256
-	$$(call run_stage,$(1),flow/handoff/views.tcl,handoff_views_$(2),FLOW_CORNER=$(2) $$(HANDOFF_ENV),$$(HANDOFF_TIMER))
+	$$(call run_stage,$(call handoff_layout,$(1)),flow/handoff/views.tcl,handoff_views_$(2),FLOW_CORNER=$(2) $$(HANDOFF_ENV),$$(HANDOFF_TIMER))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(level),$(corner)))))
 
@@ -41,7 +53,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 define handoff_timing
 $(HANDOFF)/timing/$(1)/$(2)_$(3)/figures.txt: $(HANDOFF)/stamps/$(1).timing.sha256 $(HANDOFF)/spef/$(1)_$(3).spef \
 		$(HANDOFF_LIBERTY)/seq.sha256
-	$$(call run_stage,$(1),flow/handoff/timing.tcl,handoff_timing_$(2)_$(3),SIGNOFF_MODE=$(2) FLOW_CORNER=$(3) $$(HANDOFF_ENV),$$(HANDOFF_REPORTER))
+	$$(call run_stage,$(call handoff_layout,$(1)),flow/handoff/timing.tcl,handoff_timing_$(2)_$(3),SIGNOFF_MODE=$(2) FLOW_CORNER=$(3) $$(HANDOFF_ENV),$$(HANDOFF_REPORTER))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
@@ -50,7 +62,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 define handoff_constraints
 $(HANDOFF)/sdc/$(1)_$(2).sdc: $(HANDOFF)/stamps/$(1).constraints.sha256 \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)_$(corner).spef) $(HANDOFF_LIBERTY)/seq.sha256
-	$$(call run_stage,$(1),flow/handoff/constraints.tcl,handoff_constraints_$(2),SIGNOFF_MODE=$(2) $$(HANDOFF_ENV),$$(HANDOFF_TIMER))
+	$$(call run_stage,$(call handoff_layout,$(1)),flow/handoff/constraints.tcl,handoff_constraints_$(2),SIGNOFF_MODE=$(2) $$(HANDOFF_ENV),$$(HANDOFF_TIMER))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
@@ -59,11 +71,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # keeps its date.
 handoff_copy = mkdir -p $(@D) && { cmp -s $< $@ || cp $< $@; }
 
-$(HANDOFF)/gds/%.gds: $(BUILD)/%/final/final.gds
-	$(handoff_copy)
+define handoff_layout_copies
+$(HANDOFF)/gds/$(1).gds: $(BUILD)/$(call handoff_layout,$(1))/final/final.gds
+	$$(handoff_copy)
 
-$(HANDOFF)/netlist/%.v: $(BUILD)/%/final/final.v
-	$(handoff_copy)
+$(HANDOFF)/netlist/$(1).v: $(BUILD)/$(call handoff_layout,$(1))/final/final.v
+	$$(handoff_copy)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout_copies,$(level))))
 
 $(HANDOFF)/lef/fec_decoder.lef: $(DECODER_ABSTRACT)/fec_decoder.lef
 	$(handoff_copy)
@@ -74,9 +89,9 @@ $(HANDOFF)/lib/fec_decoder_%.lib: $(DECODER_ABSTRACT)/fec_decoder_%.lib
 # Power reports of idle, two-lane and full load
 HANDOFF_POWER_FILES := workload.rpt idle.rpt degraded.rpt summary.txt breakdown.txt
 
-$(HANDOFF)/power/%: power-ratios
+$(HANDOFF)/power/%: $(HANDOFF_POWER_TARGET)
 	@mkdir -p $(@D)
-	cmp -s $(POWER_DIR)/$* $@ || cp $(POWER_DIR)/$* $@
+	cmp -s $(HANDOFF_POWER_DIR)/$* $@ || cp $(HANDOFF_POWER_DIR)/$* $@
 
 # Every view, and the manifest
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS), \
@@ -89,8 +104,16 @@ HANDOFF_POWER := $(addprefix $(HANDOFF)/power/,$(HANDOFF_POWER_FILES))
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_POWER) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) $(HANDOFF_LEVELS)
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-views handoff-1.0 handoff-bad
 handoff: $(HANDOFF)/MANIFEST
+
+# The views alone, which can be built while a sign-off run measures the power
+handoff-views: $(HANDOFF_VIEWS)
+
+# Release 1.0, from the 1.0 top and its own power measurement
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1.0 HANDOFF_TOP_LEVEL=cinclodes_fec \
+		HANDOFF_POWER_TARGET=power-ratios HANDOFF_POWER_DIR=$(POWER_DIR)
 
 # The check must fail on each bad copy of the views, with the fault named: a
 # top abstract and a fast top view that each lack one port, a partition corner
