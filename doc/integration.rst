@@ -13,22 +13,265 @@ Cinclodes-FEC specification.
 Every figure below names the run that made it, and the runs are recorded under those
 names in runs/. *release_1_0* is the release run of both levels and the hand-off
 views made from its databases, *signoff_5* the whole sign-off before it, on the same
-layouts, and *signoff_4* the one before that, on the top's earlier layout. The
-figures stand in tables with the run beside them,
+layouts, and *signoff_4* the one before that, on the top's earlier layout.
+*handoff_2* is the hand-off of release 1.1 with the figures of that top that need
+no sign-off run. The figures stand in tables with the run beside them,
 and the last section lists where each run's figures are read, so that a later run
 can replace them. Every figure that involves the register-file macros rests on their
 typical-only models and is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's lane logic so that a lane far ahead of a lane that
+goes dark keeps its lock. It was made as an ECO on the routed 1.0 top, so the
+partition, the outline, the ports and their pins, the clock tree and the supply mesh
+are those of release 1.0. ``make handoff`` now hands over this top under the name
+``cinclodes_fec`` (see Views). The sections after this one give release 1.0's
+figures unless a row names a 1.1 run.
+
+Release 1.1 is not yet signed off. The figures of its own sign-off stand as open
+rows in the table at the end of this section, and the release run of 1.1 fills them.
+
+Behaviour at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the epoch after a lane's loss waited for the abort fill of the cut
+group and for a map decision three cycles after the loss. A lane about 50 or more
+beats ahead of a lane that went dark late in an epoch could overflow its 68-beat
+deskew buffer meanwhile and lose its lock as well. Release 1.1 shortens both waits
+and drains what piled up during them:
+
+- the read of an epoch that cannot be read whichever lanes stay (a kept mask, fewer
+  than two lanes, or a lane of the mask that no locked lane carries) starts without
+  waiting for the fill;
+- a map decision that the loss completes ends at most three cycles after the newest
+  AM that it counts;
+- an epoch that is not read is drained lane by lane, and its lanes store none of its
+  beats, so the backlog of the wait leaves the buffers before the next epoch that is
+  read.
+
+So a lane that goes dark takes no other lane's lock with it. ``LOCK_LOSSES`` counts
+one, and ``ALIGN_ERRORS`` four for a lane that sends again from the second AM after
+its last data beat, one more when a full buffer or the skew rule drops it before the
+watchdog. At full width
+with every ``lane_valid`` high, the groups after its return take 119 cycles, where
+1.0 took up to 130. With valid gaps both take up to 122. Ports, modes, port timing
+budgets, registers and resets are unchanged. The Cinclodes-FEC interface, "Deskew
+and lost alignment", gives the rules in full.
+
+The testbench's dark lane sweep of 7,728 cases (a lane dark at every beat of an
+epoch's last group and at eight others, four, three and two lanes, skew profiles up
+to 64 beats) failed 1,117 cases on the 1.0 RTL, 785 of them with a healthy lane's
+lock lost, and none on the 1.1 RTL (*dark_lane_1*).
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The ECO file adds 282 cells and removes 156, and the ECO stage places them, repairs
+the timing of the changed cones, and routes the changed nets. Its report counts the
+following, on the ECO level of commit ``bc79aee`` (*handoff_2*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells or nets
+     - which
+   * - inserted
+     - 791
+     - the ECO file's 282 (276 logic cells and the 6 new flops) and 509 from the
+       repair (478 buffers and 31 inverters)
+   * - removed
+     - 156
+     - 1.0 logic that the ECO file replaces
+   * - resized
+     - 366
+     - 1.0 cells, 264 from synthesis and 102 from the 1.0 layout's repair
+   * - moved
+     - 10
+     - 1.0 cells that the stage placed again
+   * - reconnected
+     - 1,198
+     - 1.0 cells with a pin on another net
+   * - nets routed
+     - 1,878
+     - every net whose pins changed or moved, routed again
+
+All but two of the changed cells lie in the south strip, west of the keep-out, among
+the cells of the lane map and the crossbar, as runs/cinclodes_fec_eco_cells.png
+shows. The sign-off's frozen check compares the two final layouts and counts every
+1.0 cell whose place or orientation differs, also after a resize, so its count of
+moved cells is higher.
+
+New registers and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six flops are new: ``discarding`` in each lane's ``lane_align`` and
+``taken_recently[1:0]`` in ``lane_map``. The ECO stage makes each a scan flop
+(``SDFHx1_ASAP7_75t_R``) and stitches it into a top chain of ``core_clk`` by its
+place. The gate-level shift passed on every chain of the 1.1 netlist, and each chain
+grew by exactly the new flops that the netlist puts on it (*handoff_2*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - chain
+     - after
+   * - ``g_lane[0].u_align.discarding``
+     - 16
+     - ``g_lane[0].u_align.data_1[9]``
+   * - ``g_lane[1].u_align.discarding``
+     - 16
+     - ``g_lane[3].u_align.data_1[25]``
+   * - ``g_lane[2].u_align.discarding``
+     - 18
+     - ``g_lane[2].u_align.data_1[56]``
+   * - ``g_lane[3].u_align.discarding``
+     - 19
+     - ``g_lane[3].u_align.data_1[22]``
+   * - ``u_map.taken_recently[1]``
+     - 18
+     - ``u_memory_bist.partition_fail_seen[1]``
+   * - ``u_map.taken_recently[0]``
+     - 18
+     - ``u_map.taken_recently[1]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops in 1.0
+     - flops in 1.1
+     - ``scan_out`` against ``scan_in`` in 1.1
+   * - 16
+     - 1,708
+     - 1,710
+     - same, as in 1.0
+   * - 17
+     - 1,709
+     - 1,709
+     - inverted, as in 1.0
+   * - 18
+     - 1,708
+     - 1,711
+     - inverted, where 1.0 gave the same value
+   * - 19
+     - 1,709
+     - 1,710
+     - same, where 1.0 gave the complement
+
+Note that chains 18 and 19 change their polarity, so test patterns made for 1.0 do
+not fit 1.1. The partitions' chains and the ring chain are unchanged. The block now
+has 19,598 scan flops, 19,404 of them on ``core_clk``, and the longest chain has
+1,711 flops, so one load takes 17.11 us at 100 MHz.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack is the worst over the modes at the slow corner for setup and at the fast one
+for hold. Power is standard-cell power at the typical corner, macros excluded, and
+like the drop it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run
+     - release 1.1
+     - run
+   * - setup slack of the top, sign-off
+     - +32.1 ps
+     - release_1_0
+     - open
+     - release run of 1.1
+   * - hold slack of the top, sign-off
+     - +7.3 ps
+     - release_1_0
+     - open
+     - release run of 1.1
+   * - setup and hold slack, flat timing of both levels
+     - +25.8 ps, +7.3 ps
+     - release_1_0
+     - open
+     - release run of 1.1
+   * - setup and hold slack of the top alone, hand-off views
+     - +25.2 ps, +7.5 ps
+     - release_1_0
+     - +3.5 ps, +7.5 ps
+     - handoff_2
+   * - setup and hold slack of the top's final layout, the layout flow's timer
+     - +19.5 ps, +7.5 ps
+     - handoff_2
+     - +3.5 ps, +7.5 ps
+     - handoff_2
+   * - power at full load, top and partitions
+     - 159.866 mW (31.564 + 128.302)
+     - release_1_0
+     - 159.920 mW (31.618 + 128.302)
+     - handoff_2
+   * - power idle, share of full load
+     - 6.258 mW, 3.9%
+     - release_1_0
+     - 6.283 mW, 3.9%
+     - handoff_2
+   * - power in two-lane traffic, share of full load
+     - 91.800 mW, 57.4%
+     - release_1_0
+     - 91.841 mW, 57.4%
+     - handoff_2
+   * - static drop of the top at full load, ``VDD`` and ``VSS``
+     - 1.722%, 1.636%
+     - release_1_0
+     - open
+     - release run of 1.1
+   * - static drop of both levels at 1.25 times full load, ``VDD`` and ``VSS``
+     - 2.51%, 2.43%
+     - release_1_0
+     - open
+     - release run of 1.1
+   * - SLVT share, top's own cells
+     - 8.4%
+     - release_1_0
+     - 9.5% (3,729 of 39,184)
+     - handoff_2
+   * - SLVT share, whole block
+     - 6.9% (16,380 of 236,521)
+     - release_1_0
+     - 7.1% (16,873 of 237,156)
+     - handoff_2
+
+The partition is the 1.0 one, so its own figures stay those of *release_1_0*. The
+ECO stage repairs the changed paths to an 8 ps setup margin in the flow's timer, and
+routing the new cones takes 4 to 5 ps of it, so the flow reads +3.9 ps after the
+stage and +3.5 ps on the final layout, where 1.0 read +19.5 ps. The hand-off's
+timing reports read the same +3.5 ps, from ``g_lane[3].u_deskew.allocated[2]`` to
+``u_crossbar.pop[1]``, one of the registers whose logic the ECO changed. The clock
+tree is 1.0's with the new flops on its leaves, and the mean clock arrival at the
+top's registers and at the partition clock pins moved by 0.8 ps at most. The repair
+chose SLVT for 394 of the 791 inserted cells and moved 198 resized cells to SLVT,
+which raised the SLVT share of the top's own cells.
+
 Views
 -----
 
-``make handoff`` fills ``build/handoff/`` from the final layouts of both levels. It
-rebuilds a view only when the content of its inputs changes, and it runs the power
-measurement (``make power-ratios``) each time. At the end it checks that every view
-is there, that the abstract and every timing view of each level carry every port of
-its netlist, and that each SPEF names its own level. It then writes
+``make handoff`` fills ``build/handoff/`` from the final layouts of the partition
+and of the release 1.1 top, whose layout folder is ``build/cinclodes_fec_eco/`` and
+whose views carry the top's own name, ``cinclodes_fec``. It rebuilds a view only
+when the content of its inputs changes, and it runs the power measurement of that top
+(``make power-ratios-eco``) each time. At the end it checks that every view is
+there, that the abstract and every timing view of each level carry every port of its
+netlist, and that each SPEF names its own level. It then writes
 ``build/handoff/MANIFEST``, which ``sha256sum -c MANIFEST`` reads in that folder.
 ``make handoff-bad`` shows the check failing on damaged copies of the views.
+
+``make handoff-views`` builds the views without the power reports, for example while
+a sign-off run measures the power, and ``make handoff -o power-ratios-eco`` then
+copies that run's reports instead of measuring again. ``make handoff-1.0`` writes
+the release 1.0 views the same way into ``build/handoff_1.0/``, from
+``build/cinclodes_fec/`` and ``make power-ratios``.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +303,7 @@ its netlist, and that each SPEF names its own level. It then writes
    * - power reports
      - ``power/``: ``workload.rpt``, ``idle.rpt``, ``degraded.rpt``, ``summary.txt``
        (the ratios), ``breakdown.txt``
-     - ``make power-ratios``, copied
+     - ``make power-ratios-eco`` (``make power-ratios`` for 1.0), copied
 
 ``LEVEL`` is ``cinclodes_fec`` or ``fec_decoder``, ``CORNER`` is ``slow`` (SS,
 0.63 V, 100 C), ``typical`` (TT, 0.7 V, 25 C) or ``fast`` (FF, 0.77 V, 0 C), and
@@ -74,8 +317,8 @@ constraint set as the timer holds it, with every port budget resolved. The reaso
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
 
-Note that ``make handoff`` fails when ``make power-ratios`` fails. ``make -k handoff``
-then still builds every other view, but writes no manifest.
+Note that ``make handoff`` fails when ``make power-ratios-eco`` fails. ``make -k
+handoff`` then still builds every other view, but writes no manifest.
 
 Outline and pins
 ----------------
@@ -766,3 +1009,14 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
        delays and the arrival at the partition clock pins
      - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
+   * - handoff_2
+     - release 1.1: cells and nets changed, the flow's slack, new flops and chains,
+       power, SLVT share, slack of the top alone on the hand-off views
+     - ``cinclodes_fec_eco/reports/eco/changes.txt``, ``reports/final/checks.txt``
+       in ``cinclodes_fec`` and ``cinclodes_fec_eco``, ``eco_checks/scan_chains.txt``,
+       ``eco_checks/gate/scan_top.log``, ``eco_checks/power/summary.txt``, the output
+       of ``make vt-share-eco``, ``handoff/timing/cinclodes_fec/*/figures.txt``
+   * - release run of 1.1, to come
+     - the open rows of release 1.1: sign-off slack, flat timing and drop of the top
+     - ``signoff/cinclodes_fec_eco/report.json`` (checks ``slack`` and ``ir``),
+       ``eco_checks/flat/summary.txt``

@@ -328,6 +328,15 @@ Runs
      - 0
      - 0
      - not read
+   * - handoff_2
+     - ``cinclodes_fec`` ECO
+     - hand-off views, power ratios, SLVT share, scan chains
+     - +3.5 (hand-off and flow)
+     - 0
+     - +7.5
+     - not read
+     - 0 (router)
+     - not read
 
 Pictures
 --------
