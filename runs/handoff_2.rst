@@ -24,6 +24,7 @@ Four threads for each session, one session at a time::
     rm -rf build/handoff
     make handoff HANDOFF_THREADS=4 POWER_JOBS=4     38 min 57 s
     make handoff-bad                                20 s
+    make handoff-1.0 HANDOFF_THREADS=4 POWER_JOBS=4 33 min 42 s
 
 The hand-off built the 30 timer sessions of both levels in about 23 minutes, almost
 all of it in the 18 timing report sessions (56 to 79 s each, in OpenROAD), and then
@@ -39,9 +40,9 @@ Hand-off check
     HANDOFF PASS: 102 files in build/handoff/MANIFEST
 
 ``sha256sum -c MANIFEST`` in the folder passed. The top's GDS and netlist are the
-ECO level's final files byte for byte, its GDS top cell is ``cinclodes_fec``, and its
-abstract has 721 signal pins and the two supply pins on the 430.704 x 179.820 um outline.
-``make handoff-bad`` failed on each of its five damaged copies, naming the fault,
+ECO level's final files byte for byte, its GDS top cell is ``cinclodes_fec``, and
+its abstract has 721 signal pins and the two supply pins on the 430.704 x 179.820 um
+outline. ``make handoff-bad`` failed on each of its five damaged copies, naming the fault,
 for example::
 
     HANDOFF FAIL: build/handoff_bad/lef_pin/lef/cinclodes_fec.lef: 1 ports without a pin: flit_last
@@ -183,5 +184,14 @@ Not run
 -------
 
 No sign-off of the ECO top ran here, so its sign-off slack, flat timing, drop and
-clock skew are not measured. The views were not read back by a chip-level tool, and
-``make handoff-1.0`` was only checked for the files it names (``make -n``), not run.
+clock skew are not measured. The views were not read back by a chip-level tool.
+
+Release 1.0 again
+-----------------
+
+``make handoff-1.0`` wrote the 1.0 views into ``build/handoff_1.0/`` from the same
+build and passed (``HANDOFF PASS: 102 files in build/handoff_1.0/MANIFEST``, and
+``sha256sum -c`` in the folder). It gave the release's figures: the top +25.2 ps
+setup at slow in ``func`` and +241.2 ps in ``shift``, +7.5 ps hold at fast,
+``core_clk`` arriving at 476.2 / 337.3 / 257.2 ps, and 159.866, 6.258 and 91.800 mW
+(ratios 0.039 and 0.574). ``make handoff-bad`` was not run on that folder.
