@@ -20,6 +20,27 @@ cinclodes_fec,setup_slack_ns,0.032073
 cinclodes_fec,synth_cells,28771
 cinclodes_fec,timed_endpoints,46189
 cinclodes_fec,wire_length_um,328092
+cinclodes_fec_eco,bench_codeword_interval_cycles,17
+cinclodes_fec_eco,bench_degraded_from_ns,816
+cinclodes_fec_eco,bench_degraded_to_ns,1976
+cinclodes_fec_eco,bench_idle_from_ns,1082
+cinclodes_fec_eco,bench_idle_to_ns,4235
+cinclodes_fec_eco,bench_latency_cycles,119
+cinclodes_fec_eco,bench_workload_from_ns,482
+cinclodes_fec_eco,bench_workload_to_ns,1645
+cinclodes_fec_eco,cell_area_um2,5537.25
+cinclodes_fec_eco,core_area_um2,76135.1
+cinclodes_fec_eco,die_area_um2,77449.2
+cinclodes_fec_eco,excepted_endpoints,588
+cinclodes_fec_eco,exceptions,14
+cinclodes_fec_eco,hold_slack_ns,0.007311
+cinclodes_fec_eco,max_delays_ns,0.709
+cinclodes_fec_eco,period_ns,0.709
+cinclodes_fec_eco,power_mw,231.795
+cinclodes_fec_eco,setup_slack_ns,0.00876
+cinclodes_fec_eco,synth_cells,27811
+cinclodes_fec_eco,timed_endpoints,46225
+cinclodes_fec_eco,wire_length_um,334270
 fec_decoder,bench_codeword_interval_cycles,17
 fec_decoder,bench_degraded_from_ns,816
 fec_decoder,bench_degraded_to_ns,1976
