@@ -34,15 +34,18 @@
  
  // Lane transmitters
  int lane_state [4] = '{LANE_OFF, LANE_OFF, LANE_OFF, LANE_OFF};
-@@ -291,6 +295,7 @@
+@@ -291,8 +295,10 @@
  int lane_stop_beat [4];
  int lane_stop_state [4];
  int lane_resume_epoch [4];
 +int lane_return_ahead [4] = '{0, 0, 0, 0};
  int lane_dark_cycles [4] = '{0, 0, 0, 0};
  int lane_dark_left [4] = '{0, 0, 0, 0};
++longint lane_pause_until [4] = '{0, 0, 0, 0};
  longint lane_sent [4];
-@@ -472,6 +477,8 @@
+ longint gap_origin = 0;
+ bit lanes_start_on_release = 1'b0;
+@@ -472,6 +478,8 @@
      epoch_beats[slot] = 816 * partner_multiplier / epoch_width[slot];
      epoch_first_marker[slot] = -1;
      epoch_first_group[slot] = group_count;
@@ -51,7 +54,17 @@
  
      // active lanes ranked by logical number
      rank = 0;
-@@ -649,6 +656,13 @@
+@@ -618,6 +626,9 @@
+             gap = 1'b0;
+             lane_skip_gap[p] = 1'b0;
+         end
++        if (cycle < lane_pause_until[p]) begin
++            gap = 1'b1;
++        end
+         if (gap) begin
+             continue;
+         end
+@@ -649,6 +660,13 @@
                  lane_dark_left[p]--;
              end
          end
@@ -65,7 +78,7 @@
          if (lane_state[p] == LANE_DARK && lane_beat[p] == 0 && lane_epoch[p] >= lane_resume_epoch[p]) begin
              lane_state[p] = LANE_RUN;
          end
-@@ -768,6 +782,7 @@
+@@ -768,6 +786,7 @@
  int abort_limit = -1;
  longint resume_after = -1;
  bit latency_check = 1'b1;
@@ -73,7 +86,7 @@
  bit read_backlog = 1'b0;
  longint lock_origin = -1;
  bit unc_latency_check = 1'b0;
-@@ -778,6 +793,7 @@
+@@ -778,6 +797,7 @@
  int last_epoch_delivered = -1;
  int last_index_delivered = -1;
  int aborted_groups = 0;
@@ -81,7 +94,7 @@
  int skipped_groups = 0;
  int mismatch_expected = 0;
  int mismatch_abort = 0;
-@@ -984,6 +1000,11 @@
+@@ -984,6 +1004,11 @@
          lock_origin = -1;
      end
  
@@ -93,7 +106,7 @@
      // latency from the first beat on every active lane
      group_first_flit[slot] = cycle;
      if (group_arrival[slot] < 0) begin
-@@ -994,7 +1015,8 @@
+@@ -994,7 +1019,8 @@
      end
      group_latency[slot] = latency;
      if (group_width[slot] == 4 && latency_check &&
@@ -103,7 +116,7 @@
          if (latency > LATENCY_LIMIT) begin
              fail($sformatf("group %0d latency %0d cycles, limit %0d", serial, latency, LATENCY_LIMIT));
          end
-@@ -1151,6 +1173,12 @@
+@@ -1151,6 +1177,12 @@
              last_clean_latency = group_latency[slot];
          end
      end
@@ -116,7 +129,7 @@
      group_delivered[slot] = 1'b1;
      delivered++;
      last_epoch_delivered = group_epoch[slot];
-@@ -1202,6 +1230,7 @@
+@@ -1202,6 +1234,7 @@
                  end else begin
                      note("a group that matches no group sent left flagged uncorrectable");
                      aborted_groups++;
@@ -124,7 +137,91 @@
                      read_backlog = 1'b1;
                  end
              end
-@@ -2713,36 +2742,542 @@
+@@ -1884,6 +1917,7 @@
+         lane_skip_gap[p] = 1'b0;
+         lane_resume_epoch[p] = 1 << 30;
+         lane_dark_cycles[p] = 0;
++        lane_pause_until[p] = 0;
+         lane_epoch_cycle[p] = -(1 << 20);
+         lane_epoch_data[p] = 0;
+         lane_window[p] = '1;
+@@ -2324,6 +2358,66 @@
+     expect_counter(SNAP_LOCK_LOSSES, drops, "LOCK_LOSSES", what);
+ endtask
+ 
++// Gaps that end at lane 1's AM
++// Lane 1 runs 64 beats ahead. The other lanes have a gap every 17 cycles,
++// three in all, and lane 1 has three after its AM, so the skew is 64 again at
++// the next epoch start. With the last gap of the other lanes two beats before
++// lane 1's AM, lane 1's buffer holds exactly 68 beats when the AM is due while
++// the read waits for them. The AM takes no place in the buffer, and a full
++// buffer drops the lanes waited for only when a data beat arrives for it, so
++// no lane may be dropped. The last gap moves one beat later in each of six
++// epochs. The same gaps ending three or more beats before the AM overflow
++// lane 1's buffer, and are left out while the interface's rule on gaps is open.
++task automatic run_gaps_at_marker();
++    int position;
++    int skipped_before;
++    bit [31:0] lock_before;
++
++    lanes_off();
++    lane_gaps_anchored = '{0, 0, 0, 0};
++    lane_gaps = '{0, 0, 0, 0};
++    next_mask = 4'hF;
++    reset_core(core_reset_length());
++    skipped_before = skipped_groups;
++    start_lanes(70, 6, 70, 70);
++    wait_for_groups(delivered + 1, 2000, "link up with lane 1 64 beats ahead");
++    take_snapshot("lane 1 ahead");
++    lock_before = snap[SNAP_LOCK_LOSSES];
++    latency_check = 1'b0;
++    for (int step = -2; step < 4; step++) begin
++        // lane 1's next beat, counted from its AM
++        for (int gap = 2; gap >= 0; gap--) begin
++            do begin
++                @(posedge core_clk);
++                position = lane_beat[1] > 100 ? lane_beat[1] - epoch_beats[lane_epoch[1] % EPOCH_SLOTS] - 1 : lane_beat[1];
++            end while (position != step - 17 * gap);
++            for (int p = 0; p < 4; p++) begin
++                if (p != 1) begin
++                    lane_pause_until[p] = cycle + 2;
++                end
++            end
++        end
++        for (int gap = 0; gap < 3; gap++) begin
++            while (lane_beat[1] != step + 10 + 17 * gap + (step < 0 ? 0 : step)) begin
++                @(posedge core_clk);
++            end
++            lane_pause_until[1] = cycle + 2;
++        end
++    end
++    wait_for_groups(delivered + 3, 3 * 300, "after the gaps at lane 1's AM");
++    latency_check = 1'b1;
++    take_snapshot("after the gaps at lane 1's AM");
++    check_status_up(4'hF, "after the gaps at lane 1's AM");
++    expect_counter(SNAP_LOCK_LOSSES, lock_before, "LOCK_LOSSES", "after the gaps at lane 1's AM");
++    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "after the gaps at lane 1's AM");
++    if (skipped_groups != skipped_before || aborted_groups != 0) begin
++        fail($sformatf("gaps at lane 1's AM: %0d groups lost, %0d aborted", skipped_groups - skipped_before,
++                       aborted_groups));
++    end
++    stop_and_drain("gaps at lane 1's AM");
++    check_counters("after the gaps at lane 1's AM");
++endtask
++
+ // Skew of 64 beats with opposite gap phases, then 65, then a lane that falls
+ // silent behind the others, one held beyond the skew limit, and lanes that
+ // lose lock after sending an epoch that is still being read
+@@ -2557,6 +2651,8 @@
+     expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", "after four AMs missing");
+     stop_and_drain("four AMs missing");
+     check_counters("after four AMs missing");
++
++    run_gaps_at_marker();
+ endtask
+ 
+ // A lane of a full-width epoch goes dark at the given beat, until the epoch
+@@ -2713,36 +2809,551 @@
      stop_and_drain("after every lane stopped");
      check_counters("traffic after every lane stopped");
  
@@ -159,6 +256,7 @@
 +int dark_beat [$];
 +int dark_events [$];
 +int dark_return [$];
++int dark_flagged [$];
 +int dark_cases_run = 0;
 +localparam int DARK_BLAME_NONE = 67;
 +localparam int DARK_BLAME_SURE = 73;
@@ -174,7 +272,8 @@
 +endfunction
 +
 +function automatic void add_dark_case(int width, int mask, int lane, int offsets, int phases, int beat,
-+                                      int events = 1, int return_ahead = 0);
++                                      int events = 1, int return_ahead = 0, int flagged = -1);
++    dark_flagged.push_back(flagged);
 +    dark_events.push_back(events);
 +    dark_return.push_back(return_ahead);
 +    dark_width.push_back(width);
@@ -217,12 +316,7 @@
 +    end
 +    return most;
 +endfunction
- 
--        what = $sformatf("lane %0d 52 beats ahead, lane 1 dark", ahead);
--        reset_core(core_reset_length());
--        aborted_groups = 0;
--        start_lanes(ahead == 0 ? 0 : 52, ahead == 1 ? 0 : 52, ahead == 2 ? 0 : 52, ahead == 3 ? 0 : 52);
--        wait_for_groups(delivered + 1, 3000, {what, ", link up"});
++
 +function automatic int dark_active(int mask, int pick);
 +    int found;
 +    found = 0;
@@ -373,6 +467,10 @@
 +    add_dark_case(3, 4'b1011, 0, dark_pack(0, 0, 64, 0), -1, 260);
 +    offsets = dark_pack(0, 64, 0, 0);
 +    add_dark_case(2, 4'b1001, 0, offsets, dark_gap_phases(0, offsets), 400);
++    // The lane ahead goes dark while the read is 64 beats behind it, in the
++    // middle of a group. Its beats of the epoch go with its lock, so the read
++    // stops there and that group is flagged.
++    add_dark_case(3, 4'b0111, 2, dark_pack(0, 0, 64, 0), -1, 183, 1, 0, 1);
 +    for (int i = 0; i < extra; i++) begin
 +        width = 2 + test_random(3);
 +        mask = dark_width_mask(width, test_random(6));
@@ -497,7 +595,12 @@
 +    align_wanted = 0;
 +    align_either = 0;
 +    latency = -1;
-+
+ 
+-        what = $sformatf("lane %0d 52 beats ahead, lane 1 dark", ahead);
+-        reset_core(core_reset_length());
+-        aborted_groups = 0;
+-        start_lanes(ahead == 0 ? 0 : 52, ahead == 1 ? 0 : 52, ahead == 2 ? 0 : 52, ahead == 3 ? 0 : 52);
+-        wait_for_groups(delivered + 1, 3000, {what, ", link up"});
 +    for (int outage = 0; outage < events; outage++) begin
 +        dark_latest = 1'b1;
 +        for (int p = 0; p < 4; p++) begin
@@ -613,6 +716,9 @@
 +    if (aborted_groups > (active ? events : 0)) begin
 +        fail($sformatf("%s: %0d groups flagged, at most the one open at each loss", what, aborted_groups));
 +    end
++    if (dark_flagged[index] >= 0 && aborted_groups != dark_flagged[index]) begin
++        fail($sformatf("%s: %0d groups flagged, %0d expected", what, aborted_groups, dark_flagged[index]));
++    end
 +    take_snapshot(what);
 +    check_status_up(mask, what);
 +    expect_counter(SNAP_LOCK_LOSSES, events, "LOCK_LOSSES", {what, " (the dark lane alone)"});
@@ -692,7 +798,7 @@
  endtask
  
  // MBIST with and without a stuck bit
-@@ -3718,6 +4253,7 @@
+@@ -3718,6 +4329,7 @@
      end
  
      void'($value$plusargs("test=%s", test_name));
@@ -700,17 +806,19 @@
      trace_flits = $test$plusargs("trace_flits");
      dump_lanes = $test$plusargs("dump_lanes");
      dump_absolute = dump_lanes;
-@@ -3740,7 +4276,8 @@
+@@ -3739,8 +4351,9 @@
+         "workload": watchdog_ns = 6000.0;
          "mbist": watchdog_ns = 20000.0;
          "retire": watchdog_ns = 20000.0;
-         "skew": watchdog_ns = 20000.0;
+-        "skew": watchdog_ns = 20000.0;
 -        "uncorrectable": watchdog_ns = 24000.0;
-+        "uncorrectable": watchdog_ns = 40000.0;
++        "skew": watchdog_ns = 25000.0;
++        "uncorrectable": watchdog_ns = 50000.0;
 +        "dark_lane": watchdog_ns = $test$plusargs("dark_full") ? 40000000.0 : 60000.0;
          "resets": watchdog_ns = 60000.0;
          "ring": watchdog_ns = 30000.0;
          default: watchdog_ns = 12000.0;
-@@ -3755,6 +4292,7 @@
+@@ -3755,6 +4368,7 @@
          "retire": run_retire();
          "skew": run_skew();
          "uncorrectable": run_uncorrectable();
