@@ -221,7 +221,7 @@
  endtask
  
  // A lane of a full-width epoch goes dark at the given beat, until the epoch
-@@ -2713,36 +2809,551 @@
+@@ -2713,36 +2809,601 @@
      stop_and_drain("after every lane stopped");
      check_counters("traffic after every lane stopped");
  
@@ -230,13 +230,62 @@
 -    // cycles for the abort fill, and the lane ahead overflows in that wait and
 -    // returns to search. Each of the two lanes loses its lock once, every group
 -    // that leaves is intact or flagged, and the link comes back at four lanes.
--    abort_any = 1'b1;
--    for (int ahead = 3; ahead >= 2; ahead--) begin
--        string what;
 +    // One lane dark at a time, with the others up to 64 beats ahead, at the
 +    // points that the dark lane sweep holds to be the worst
 +    dark_default_draw(1);
 +    run_dark_cases(0, 1, -1);
++    run_dark_retired();
++endtask
++
++// Dark lane retired by the next epoch's mask
++// Lane 1 goes dark late in an epoch while lane 3 runs 52 beats ahead, and the
++// next epoch's mask leaves lane 1 out. That epoch can be read, so its read
++// waits for the abort fill, and lane 3 can overflow meanwhile and lose its own
++// lock, as in release 1.0. Only the group open at lane 1's loss may be flagged,
++// so a beat lost without a lock loss shows as more flagged groups.
++task automatic run_dark_retired();
++    int stop_epoch;
++    bit saved_any;
++    string what;
++
++    what = "lane 1 dark and retired by the next mask, lane 3 52 beats ahead";
++    saved_any = abort_any;
+     abort_any = 1'b1;
+-    for (int ahead = 3; ahead >= 2; ahead--) begin
+-        string what;
++    lanes_off();
++    lane_gaps_anchored = '{0, 0, 0, 0};
++    lane_gaps = '{0, 0, 0, 0};
++    next_mask = 4'hF;
++    reset_core(core_reset_length());
++    aborted_groups = 0;
++    allow_skip = 1'b0;
++    start_lanes(70, 70, 70, 18);
++    wait_for_groups(delivered + 1, 2000, {what, ", link up"});
++    stop_epoch = epoch_count + 1;
++    dark_event_epoch = stop_epoch;
++    lane_stop_epoch[1] = stop_epoch;
++    lane_stop_beat[1] = 150;
++    lane_stop_state[1] = LANE_DARK;
++    lane_resume_epoch[1] = stop_epoch + 2;
++    while (!(lane_epoch[3] == stop_epoch && lane_beat[3] > 2)) begin
++        @(posedge core_clk);
++    end
++    next_mask = 4'b1101;
++    allow_skip = 1'b1;
++    wait_for_group_of(stop_epoch + 5, 0, 7 * 300, what);
++    allow_skip = 1'b0;
++    wait_for_groups(delivered + 3, 3 * 300, what);
++    dark_event_epoch = -100;
++    take_snapshot(what);
++    if (aborted_groups != 1) begin
++        fail($sformatf("%s: %0d groups flagged, only the one open at lane 1's loss expected", what, aborted_groups));
++    end
++    expect_counter_range(SNAP_LOCK_LOSSES, 1, 2, "LOCK_LOSSES", {what, " (lane 1, and lane 3 if it overflowed)"});
++    note($sformatf("%s: LOCK_LOSSES %0d, ALIGN_ERRORS %0d", what, snap[SNAP_LOCK_LOSSES], snap[SNAP_ALIGN_ERRORS]));
++    stop_and_drain(what);
++    check_counters({"after ", what});
++    abort_any = saved_any;
 +endtask
 +
 +// Dark lane sweep
@@ -798,7 +847,7 @@
  endtask
  
  // MBIST with and without a stuck bit
-@@ -3718,6 +4329,7 @@
+@@ -3718,6 +4379,7 @@
      end
  
      void'($value$plusargs("test=%s", test_name));
@@ -806,7 +855,7 @@
      trace_flits = $test$plusargs("trace_flits");
      dump_lanes = $test$plusargs("dump_lanes");
      dump_absolute = dump_lanes;
-@@ -3739,8 +4351,9 @@
+@@ -3739,8 +4401,9 @@
          "workload": watchdog_ns = 6000.0;
          "mbist": watchdog_ns = 20000.0;
          "retire": watchdog_ns = 20000.0;
@@ -818,7 +867,7 @@
          "resets": watchdog_ns = 60000.0;
          "ring": watchdog_ns = 30000.0;
          default: watchdog_ns = 12000.0;
-@@ -3755,6 +4368,7 @@
+@@ -3755,6 +4418,7 @@
          "retire": run_retire();
          "skew": run_skew();
          "uncorrectable": run_uncorrectable();
