@@ -92,7 +92,9 @@ dark lane cases that decision belongs to an epoch that is not read, and the full
 sweep (6,222 of 7,728 cases run on the mutant) gave the same counts, flags and
 latency as the clean RTL. A decision completed by a skew drop one cycle after
 another lane's AM, with a lane near its full buffer, is the likely place where the
-longer decision shows; no bench part reaches it yet.
+longer decision shows. A scratch part with lane 0 ahead of lanes 1 and 2 by 56 to 64
+beats and lane 3 one to nine beats behind them (45 patterns, six epochs each) gave
+the same counts, flags and latency on the mutant, so no bench part reaches it yet.
 
 Found on the way
 ----------------
