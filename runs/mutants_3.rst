@@ -127,7 +127,8 @@ retired lane check. The second draw's "after" figures are from the replay on its
 ``mutated.v`` (the twelve runs, stopped at the first failure, for every survivor of
 the first run); a sign-off run of that draw with the final bench was started
 (``-j 3``, in a copy of the tree at ``d873b59``, ``--out build/signoff/eco_seed1_final``)
-and is reported below only if it finished.
+and is reported below only if it finished. Its bench and coverage checks passed on
+the final bench (16 of 16 and 6 of 6 items).
 
 .. list-table::
    :header-rows: 1
