@@ -265,9 +265,16 @@ for the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each. The rea
 on without them, so a lagging or silent lane cannot take the healthy lanes down with
 it. The same holds whenever a beat arrives for a full buffer while the read waits on
 other lanes. A lane whose skew measured this way is 64 at every epoch start loses
-nothing, whatever valid gaps either lane has within the epoch. Note that with valid
-gaps a lane held a fixed number of cycles ahead measures one beat more or less from
-one epoch to the next.
+nothing when the gaps are spread over the epoch, as in the bench's ``skew`` and
+``line_rate`` runs. Note that with valid gaps a lane held a fixed number of cycles
+ahead measures one beat more or less from one epoch to the next.
+
+The rule does not hold for every pattern of gaps, in release 1.1 as in 1.0. When a
+lane runs 64 beats ahead without gaps and the other lanes have their gaps bunched so that the
+last one falls three or more beats before that lane's AM, the lane ahead finds its
+buffer full at its AM and the three other lanes lose their lock, although every lane
+has 16 valid beats in 17 cycles and the skew is 64 at every epoch start. With the
+last gap one or two beats before the AM, nothing is lost (bench run ``skew``).
 
 When an active lane loses lock in the middle of an epoch, the read stops. The codeword
 group that was open is completed with zero symbols marked as aborted, and comes out
@@ -282,7 +289,12 @@ keep writing meanwhile, so the read goes on behind them by the length of that wa
 11 cycles when every ``lane_valid`` is high and the dark lane is the latest. A map
 that still waits for the dark lane's AM is decided as soon as the votes of the lanes
 that took the AM are in, at most three cycles after the newest of those AMs. No
-other lane loses its lock. While the dark lane's number stays
+other lane loses its lock, with one exception: when the next epoch's AMs already
+leave the dark lane out of their mask (a degrade that the far end announces at that
+epoch), that epoch can be read, so its read still waits for the
+abort fill, and a lane about 52 or more beats ahead can overflow and lose its lock,
+as in release 1.0 (bench run ``uncorrectable``, which accepts one or two lock losses
+there). While the dark lane's number stays
 in the mask, the epochs after its loss are not read, and the drain of the first of
 them takes the backlog out of the buffers, so the groups after the lane's return
 take the usual latency. For example, when lane 1 goes dark 13 beats into the last
