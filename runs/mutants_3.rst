@@ -127,8 +127,8 @@ retired lane check. The second draw's "after" figures are from the replay on its
 ``mutated.v`` (the twelve runs, stopped at the first failure, for every survivor of
 the first run); a sign-off run of that draw with the final bench was started
 (``-j 3``, in a copy of the tree at ``d873b59``, ``--out build/signoff/eco_seed1_final``)
-and is reported below only if it finished. Its bench and coverage checks passed on
-the final bench (16 of 16 and 6 of 6 items).
+and it finished: bench and coverage passed (16 of 16 and 6 of 6 items) and the
+mutant check passed with 26 of 30 and 18 of 20, the replay's figures.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ the final bench (16 of 16 and 6 of 6 items).
      - 16; 98, 103, 105
    * - seed 1
      - 25 of 30 / 17 of 20, fails the bar of 85%
-     - 26 of 30 / 18 of 20 (replay)
+     - 26 of 30 / 18 of 20 (replay and sign-off run)
      - 16, 18, 19, 25; 92, 95
 
 In the default run (``87f0d43``) bench passed 16 of 16 items with
@@ -159,7 +159,7 @@ Not run
 -------
 
 - A sign-off run of the default draw with the retired lane check, which only adds
-  a part, and of the second draw unless noted above.
+  a part.
 - Survivor 92 has no test. The full dark lane sweep on the mutants of the second
   draw was stopped after 6,222 to 6,516 of its 7,728 cases to free threads.
 - Gate-level runs, and any check outside lock, design, bench, coverage and mutants.
