@@ -363,7 +363,8 @@ corrections to the plan.
        table and its own targets.
      - ``make -f eco/patch.mk eco-sources`` fails when a patch does not apply
        exactly; the 1.0 bench still passes unchanged (run recorded in
-       runs/dark_lane_1.rst). The ECO's sign-off run will cover the frozen table.
+       runs/dark_lane_1.rst). The frozen table passed in the ECO's release run
+       (runs/release_1_1.rst), with the moved cells listed (runs/eco_layout_2.rst).
    * - E4
      - high
      - A miss listed as pending after one attempt, with a release run under the
@@ -372,7 +373,8 @@ corrections to the plan.
      - A miss stands only after three different, well-founded attempts. The release
        then goes on without the release bars, and the README says that it is not
        signed off.
-     - The release 1.1 sign-off run and its record will cover it.
+     - No miss was left for the release: the record and release runs of 1.1 passed
+       with nothing pending (runs/release_1_1.rst).
    * - E5
      - high
      - Flip-flops that the ECO adds come from plain synthesis and would sit outside
@@ -381,12 +383,30 @@ corrections to the plan.
        each lane's drain) are scan flops stitched into the nearest top chain. The
        scan check and the gate-level shift fail on any plain flop outside the
        synchronizers.
-     - The scan chain check and the gate-level shift simulation of the ECO netlist
-       will cover it.
+     - ``make scan-chains-eco`` and its bad cases, and the gate-level shift of the
+       ECO netlist, in the release run (runs/release_1_1.rst).
    * - E6
      - low
      - Mutant draws after the release run would land their better tests after the
        release commit, as happened at release 1.0.
-     - Both draws run before the record run.
-     - Both mutant draws on the ECO configuration, before its record run, will
-       cover it.
+     - Both draws run before the release run.
+     - Both draws ran on the ECO configuration, and their three new checks landed
+       before the release commit (runs/mutants_3.rst). The record run had the bench
+       before them; the release run had the final bench.
+   * - F1
+     - medium
+     - Found by the mutant work on 1.1: when the next epoch's AMs already leave the
+       dark lane out of the mask, that epoch can be read, so its read still waits
+       for the abort fill, and a lane 52 or more beats ahead loses its lock.
+     - Open, with no fix chosen yet. The interface states the exception.
+     - Bench run ``uncorrectable``, last part, accepts one or two lock losses
+       there and checks the flags (runs/mutants_3.rst).
+   * - F2
+     - medium
+     - Found by the mutant work on 1.1, and present in 1.0: with the other lanes'
+       valid gaps bunched three or more beats before the AM of a lane 64 beats
+       ahead, the lane ahead finds its buffer full at its AM and the three other
+       lanes lose their lock, with a skew of 64 at every epoch start.
+     - Open. The interface states where its gap rule does not hold.
+     - Bench run ``skew`` checks the positions one and two beats before the AM,
+       which pass (runs/mutants_3.rst).

@@ -15,7 +15,8 @@ names in runs/. *release_1_0* is the release run of both levels and the hand-off
 views made from its databases, *signoff_5* the whole sign-off before it, on the same
 layouts, and *signoff_4* the one before that, on the top's earlier layout.
 *handoff_2* is the hand-off of release 1.1 with the figures of that top that need
-no sign-off run. The figures stand in tables with the run beside them,
+no sign-off run, *release_1_1* the release run of 1.1 and the hand-off made from its
+databases, and *mutants_3* the mutant draws on 1.1 with what they found. The figures stand in tables with the run beside them,
 and the last section lists where each run's figures are read, so that a later run
 can replace them. Every figure that involves the register-file macros rests on their
 typical-only models and is an estimate.
@@ -30,8 +31,10 @@ are those of release 1.0. ``make handoff`` now hands over this top under the nam
 ``cinclodes_fec`` (see Views). The sections after this one give release 1.0's
 figures unless a row names a 1.1 run.
 
-Release 1.1 is not yet signed off. The figures of its own sign-off stand as open
-rows in the table at the end of this section, and the release run of 1.1 fills them.
+Release 1.1 is commit ``5875e36`` and is signed off: its release run gave SIGNOFF
+PASS for the partition and for this top with the release bars, and every project
+check passed (*release_1_1*). Two cases where a healthy lane can still lose its lock
+are stated under "Known limits" below.
 
 Behaviour at the ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -64,6 +67,18 @@ The testbench's dark lane sweep of 7,728 cases (a lane dark at every beat of an
 epoch's last group and at eight others, four, three and two lanes, skew profiles up
 to 64 beats) failed 1,117 cases on the 1.0 RTL, 785 of them with a healthy lane's
 lock lost, and none on the 1.1 RTL (*dark_lane_1*).
+
+Known limits
+~~~~~~~~~~~~
+
+Two cases still cost a healthy lane its lock in release 1.1, and both are in the
+bench and in the interface (Cinclodes-FEC interface, "Deskew and lost alignment").
+When the far end leaves a lane that goes dark out of the mask of the very next
+epoch's AMs, that epoch can be read, so its read waits for the abort fill as in 1.0,
+and a lane about 52 or more beats ahead overflows and loses its lock. When a lane
+runs 64 beats ahead without valid gaps and the other lanes bunch their gaps so that
+the last one falls three or more beats before its AM, the three other lanes lose
+their lock, in 1.0 as in 1.1. Neither case has a fix yet (*mutants_3*).
 
 Cells and nets
 ~~~~~~~~~~~~~~
@@ -185,18 +200,18 @@ like the drop it is an estimate.
    * - setup slack of the top, sign-off
      - +32.1 ps
      - release_1_0
-     - open
-     - release run of 1.1
+     - +8.8 ps
+     - release_1_1
    * - hold slack of the top, sign-off
      - +7.3 ps
      - release_1_0
-     - open
-     - release run of 1.1
+     - +7.3 ps
+     - release_1_1
    * - setup and hold slack, flat timing of both levels
      - +25.8 ps, +7.3 ps
      - release_1_0
-     - open
-     - release run of 1.1
+     - +8.8 ps, +7.3 ps
+     - release_1_1
    * - setup and hold slack of the top alone, hand-off views
      - +25.2 ps, +7.5 ps
      - release_1_0
@@ -225,13 +240,13 @@ like the drop it is an estimate.
    * - static drop of the top at full load, ``VDD`` and ``VSS``
      - 1.722%, 1.636%
      - release_1_0
-     - open
-     - release run of 1.1
+     - 1.722%, 1.636%
+     - release_1_1
    * - static drop of both levels at 1.25 times full load, ``VDD`` and ``VSS``
      - 2.51%, 2.43%
      - release_1_0
-     - open
-     - release run of 1.1
+     - 2.51%, 2.43%
+     - release_1_1
    * - SLVT share, top's own cells
      - 8.4%
      - release_1_0
@@ -1016,7 +1031,7 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
        in ``cinclodes_fec`` and ``cinclodes_fec_eco``, ``eco_checks/scan_chains.txt``,
        ``eco_checks/gate/scan_top.log``, ``eco_checks/power/summary.txt``, the output
        of ``make vt-share-eco``, ``handoff/timing/cinclodes_fec/*/figures.txt``
-   * - release run of 1.1, to come
-     - the open rows of release 1.1: sign-off slack, flat timing and drop of the top
+   * - release_1_1
+     - release 1.1: sign-off slack, flat timing and drop of the top
      - ``signoff/cinclodes_fec_eco/report.json`` (checks ``slack`` and ``ir``),
        ``eco_checks/flat/summary.txt``

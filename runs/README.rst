@@ -337,6 +337,24 @@ Runs
      - not read
      - 0 (router)
      - not read
+   * - eco_layout_2
+     - ``cinclodes_fec`` ECO
+     - final (GDS), sign-off frozen, electrical, slack and clocks, with an 8 ps repair margin
+     - +8.8 (sign-off), +3.9 (flow)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - not read
+   * - release_1_1
+     - both, partition and ECO top
+     - release run of 1.1, project checks, hand-off
+     - +13.9 / +8.8
+     - 0
+     - +9.3 / +7.3
+     - 0
+     - 0
+     - 6,711 / 5,537
 
 Pictures
 --------
