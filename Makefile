@@ -10,7 +10,6 @@ include flow/gate.mk
 include flow/timing.mk
 include flow/power.mk
 include flow/handoff.mk
-include flow/eco_checks.mk
 
 .DEFAULT_GOAL := all
 
@@ -225,8 +224,9 @@ partition-sources-bad:
 	  fi; \
 	done
 
-# Release 1.1 ECO of the top
+# ECOs of the top, releases 1.1 and 1.2, and the project's checks on them
 include eco/eco.mk
+include flow/eco_checks.mk
 
 # CI
 # Every step runs, also after a failure, and build/ci/steps.tsv keeps each
@@ -237,7 +237,7 @@ CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
 	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
-	slack-check-eco $(ECO_CI_STEPS)
+	slack-check-eco scan-plain-flop-bad $(ECO_CI_STEPS)
 
 .PHONY: ci test
 ci:

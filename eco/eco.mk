@@ -1,145 +1,178 @@
-# Release 1.1: the ECO of the top on the released routed database
-# The 1.0 sources and layout rules stay as they are. The patched copy of the
-# sources is synthesized apart, and the ECO file is applied to a copy of the
-# routed 1.0 top in a level folder of its own.
+# ECOs of the top on the released routed databases
+# The 1.0 sources and layout rules stay as they are. Release 1.1 changes the
+# routed 1.0 top, and release 1.2 the routed 1.1 top. Each release's patched
+# copy of the sources is synthesized apart, and its ECO file is applied to a
+# copy of the routed top that it changes, in a level folder of its own.
 
 include eco/patch.mk
+include eco/netlist.mk
 
-ECO_SRC ?= $(BUILD)/eco/src
+# Release 1.1
 ECO_FILE ?= eco/cinclodes_fec.eco
+ECO_SYNTH := $(BUILD)/eco/synth
+ECO_BASE_NETLIST := $(TOP_LAYOUT)/route.v
+ECO_TOP_FILE := $(BUILD)/eco/cinclodes_fec.eco
+ECO_LAYOUT := $(BUILD)/cinclodes_fec_eco
+ECO_START := $(TOP_LAYOUT)/route
+ECO_FROZEN_START := $(TOP_LAYOUT)/final/final.def
+ECO_SIGNOFF_CONFIG := signoff/cinclodes_fec_eco.toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/cinclodes_fec_eco
+ECO_LEVEL_FLOW := flow/cinclodes_fec/eco.tcl flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco/eco.tcl
+
+# The map's vote and member registers and the crossbar's blame lie past the
+# generator's exact-comparison budget, and random patterns never show that
+# the release 1.1 change reaches them, so their cones are copied by name. The
+# first ECO file left 17 of them with the 1.0 logic (runs/eco_layout_1.rst).
+ECO_TARGETS := --target 'u_map.late_count*/D' --target 'u_map.members*/D' --target 'u_map.open*/D' \
+	--target 'u_map.voted*/D' --target 'u_crossbar.blame*/D'
+
+# Release 1.2
+# It starts from the 1.1 ECO stage's database, before filler, whose netlist
+# the 1.2 ECO file is written against.
+ECO2_FILE ?= eco/1.2/cinclodes_fec.eco
+ECO2_SYNTH := $(BUILD)/eco2/synth
+ECO2_BASE_NETLIST := $(ECO_LAYOUT)/eco.v
+ECO2_TOP_FILE := $(BUILD)/eco2/cinclodes_fec.eco
+ECO2_LAYOUT := $(BUILD)/cinclodes_fec_eco2
+ECO2_START := $(ECO_LAYOUT)/eco
+ECO2_FROZEN_START := $(ECO_LAYOUT)/final/final.def
+ECO2_SIGNOFF_CONFIG := signoff/cinclodes_fec_eco2.toml
+ECO2_SIGNOFF_DIR := $(BUILD)/signoff/cinclodes_fec_eco2
+ECO2_LEVEL_FLOW := flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco2/setup.tcl flow/cinclodes_fec_eco2/eco.tcl
+ECO2_TARGETS :=
+
+# Rules of one release: $(1) variable prefix (ECO), $(2) target suffix (eco),
+# $(3) target that writes its patched sources. The variables above name its
+# files and folders.
+define eco_release
 
 # Full synthesis of the patched top, with the settings of the 1.0 top
 # Only the top's own RTL is patched. The partition and the common wrappers
 # are the frozen files, which the partition's sign-off read.
-ECO_SYNTH := $(BUILD)/eco/synth
-ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(TOP_RTL)) rtl/partition/fec_decoder.v $(COMMON_RTL)
-ECO_TOP_INPUTS := $(ECO_TOP_SOURCES) $(TOP_SDC) $(DECODER_LIB) tools/synth.tcl tools/tools.mk
+$(1)_TOP_SOURCES := $$(addprefix $$($(1)_SRC)/,$$(TOP_RTL)) rtl/partition/fec_decoder.v $$(COMMON_RTL)
+$(1)_TOP_INPUTS := $$($(1)_TOP_SOURCES) $$(TOP_SDC) $$(DECODER_LIB) tools/synth.tcl tools/tools.mk
 
-$(ECO_SYNTH)/inputs.sha256: $(TOP_SDC) eco-sources FORCE
-	$(call update_stamp,$(ECO_TOP_INPUTS),DECODER_LIB=$(DECODER_LIB))
+$$($(1)_SYNTH)/inputs.sha256: $$(TOP_SDC) $(3) FORCE
+	$$(call update_stamp,$$($(1)_TOP_INPUTS),DECODER_LIB=$$(DECODER_LIB))
 
-$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256
-	$(call synthesize,cinclodes_fec,$(@D),$(ECO_TOP_SOURCES),$(TOP_SDC),,fec_decoder,$(DECODER_LIB))
+$$($(1)_SYNTH)/synth.v: $$($(1)_SYNTH)/inputs.sha256
+	$$(call synthesize,cinclodes_fec,$$(@D),$$($(1)_TOP_SOURCES),$$(TOP_SDC),,fec_decoder,$$(DECODER_LIB))
 
-.PHONY: synth-eco
-synth-eco: $(ECO_SYNTH)/synth.v
+.PHONY: synth-$(2)
+synth-$(2): $$($(1)_SYNTH)/synth.v
 
-# ECO file from the routed 1.0 netlist and the patched synthesis
-# The generator's rules in eco/netlist.mk write ECO_TOP_FILE from these two.
-ECO_BASE_NETLIST := $(TOP_LAYOUT)/route.v
-ECO_TOP_SYNTH := $(ECO_SYNTH)
-ECO_TOP_FILE := $(BUILD)/eco/cinclodes_fec.eco
-
-include eco/netlist.mk
+# ECO file from the routed netlist that the release changes and the patched synthesis
+$$(eval $$(call eco_netlist_file,$(2)-netlist,$$($(1)_TOP_FILE),$$($(1)_BASE_NETLIST),$$($(1)_SYNTH),$$($(1)_TARGETS)))
 
 # The committed ECO file must be the one that the generator writes now.
-.PHONY: eco-file-check eco-file-check-bad
-eco-file-check: $(ECO_TOP_FILE)
-	@if diff -u $(ECO_FILE) $(ECO_TOP_FILE) > $(BUILD)/eco/file_check.diff 2>&1; then \
-	  echo "eco file: $(ECO_FILE) equals the file generated from $(ECO_BASE_NETLIST) and $(ECO_TOP_SYNTH)/synth.v"; \
+.PHONY: $(2)-file-check $(2)-file-check-bad
+$(2)-file-check: $$($(1)_TOP_FILE)
+	@if diff -u $$($(1)_FILE) $$($(1)_TOP_FILE) > $$(dir $$($(1)_TOP_FILE))file_check.diff 2>&1; then \
+	  echo "eco file: $$($(1)_FILE) equals the file generated from $$($(1)_BASE_NETLIST) and $$($(1)_SYNTH)/synth.v"; \
 	else \
-	  head -40 $(BUILD)/eco/file_check.diff; \
-	  echo "FAIL eco file: $(ECO_FILE) differs from the generated $(ECO_TOP_FILE)"; exit 1; \
+	  head -40 $$(dir $$($(1)_TOP_FILE))file_check.diff; \
+	  echo "FAIL eco file: $$($(1)_FILE) differs from the generated $$($(1)_TOP_FILE)"; exit 1; \
 	fi
 
 # The comparison must fail on a copy without its first connect line, and
 # on a file that is not there.
-eco-file-check-bad: $(ECO_TOP_FILE)
-	@awk '!dropped && /^connect / { dropped = 1; next } { print }' $(ECO_FILE) > $(BUILD)/eco/bad.eco
-	@for file in $(BUILD)/eco/bad.eco $(BUILD)/eco/absent.eco; do \
-	  if $(MAKE) --no-print-directory eco-file-check ECO_FILE=$$file > $(BUILD)/eco/file_check.bad.log 2>&1; then \
-	    cat $(BUILD)/eco/file_check.bad.log; echo "eco file check: passed $$file"; exit 1; \
+$(2)-file-check-bad: $$($(1)_TOP_FILE)
+	@awk '!dropped && /^connect / { dropped = 1; next } { print }' $$($(1)_FILE) > $$(dir $$($(1)_TOP_FILE))bad.eco
+	@for file in $$(dir $$($(1)_TOP_FILE))bad.eco $$(dir $$($(1)_TOP_FILE))absent.eco; do \
+	  if $$(MAKE) --no-print-directory $(2)-file-check $(1)_FILE=$$$$file > $$(dir $$($(1)_TOP_FILE))file_check.bad.log 2>&1; then \
+	    cat $$(dir $$($(1)_TOP_FILE))file_check.bad.log; echo "eco file check: passed $$$$file"; exit 1; \
 	  fi; \
-	  grep FAIL $(BUILD)/eco/file_check.bad.log; \
-	  echo "eco file check: failed on $$file, as it must"; \
+	  grep FAIL $$(dir $$($(1)_TOP_FILE))file_check.bad.log; \
+	  echo "eco file check: failed on $$$$file, as it must"; \
 	done
 
 # ECO layout level
-# It starts from the routed 1.0 top, the input of that level's own ECO stage,
-# and flow/cinclodes_fec_eco/eco.tcl applies the ECO file in the same stage.
-ECO_LAYOUT := $(BUILD)/cinclodes_fec_eco
-ECO_FINAL_DEF := $(ECO_LAYOUT)/final/final.def
-ECO_FINAL_NETLIST := $(ECO_LAYOUT)/final/final.v
-ECO_FINAL_GDS := $(ECO_LAYOUT)/final/final.gds
-ECO_LEVEL_FLOW := $(FLOW_COMMON) flow/cinclodes_fec/setup.tcl flow/cinclodes_fec/eco.tcl \
-	flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco/eco.tcl constraints/cinclodes_fec.sdc
+# It starts from a copy of the routed top that the release changes, and
+# flow/stages/eco.tcl applies the ECO file with the level's own hand edits.
+$(1)_FINAL_DEF := $$($(1)_LAYOUT)/final/final.def
+$(1)_FINAL_NETLIST := $$($(1)_LAYOUT)/final/final.v
+$(1)_FINAL_GDS := $$($(1)_LAYOUT)/final/final.gds
+$(1)_LEVEL := $$(notdir $$($(1)_LAYOUT))
+$(1)_STAGE_FLOW := $$(FLOW_COMMON) flow/cinclodes_fec/setup.tcl $$($(1)_LEVEL_FLOW) flow/eco_file.tcl \
+	tools/eco_repair_settings.tcl constraints/cinclodes_fec.sdc
 
-$(ECO_LAYOUT)/route.odb: $(TOP_LAYOUT)/route.odb
-	@mkdir -p $(@D)
-	cp $(TOP_LAYOUT)/route.odb $(TOP_LAYOUT)/route.def $(TOP_LAYOUT)/route.v $(@D)/
+$$($(1)_LAYOUT)/route.odb: $$($(1)_START).odb
+	@mkdir -p $$(@D)
+	for extension in odb def v; do cp $$($(1)_START).$$$$extension $$(@D)/route.$$$$extension; done
 
-$(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/route.odb flow/stages/eco.tcl $(ECO_LEVEL_FLOW) $(ECO_FILE)
-	$(call run_stage,cinclodes_fec_eco,flow/stages/eco.tcl,eco,FLOW_ECO_FILE=$(ECO_FILE),$(PNR_ROUTE))
+$$($(1)_LAYOUT)/eco.odb: $$($(1)_LAYOUT)/route.odb flow/stages/eco.tcl $$($(1)_STAGE_FLOW) $$($(1)_FILE)
+	$$(call run_stage,$$($(1)_LEVEL),flow/stages/eco.tcl,eco,FLOW_ECO_FILE=$$($(1)_FILE),$$(PNR_ROUTE))
 
-$(ECO_LAYOUT)/fill.odb: $(ECO_LAYOUT)/eco.odb flow/stages/fill.tcl
-	$(call run_stage,cinclodes_fec_eco,flow/stages/fill.tcl,fill)
+$$($(1)_LAYOUT)/eco.def $$($(1)_LAYOUT)/eco.v: $$($(1)_LAYOUT)/eco.odb
 
-$(ECO_LAYOUT)/final.odb $(ECO_FINAL_DEF) &: $(ECO_LAYOUT)/fill.odb flow/stages/final.tcl
-	$(call run_stage,cinclodes_fec_eco,flow/stages/final.tcl,final)
+$$($(1)_LAYOUT)/fill.odb: $$($(1)_LAYOUT)/eco.odb flow/stages/fill.tcl
+	$$(call run_stage,$$($(1)_LEVEL),flow/stages/fill.tcl,fill)
 
-$(ECO_FINAL_NETLIST): $(ECO_FINAL_DEF)
+$$($(1)_LAYOUT)/final.odb $$($(1)_FINAL_DEF) &: $$($(1)_LAYOUT)/fill.odb flow/stages/final.tcl
+	$$(call run_stage,$$($(1)_LEVEL),flow/stages/final.tcl,final)
 
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(DECODER_LAYOUT)/final/final.gds flow/gds.py
-	$(call merge_gds,cinclodes_fec_eco,$(TOP_GDS_LEFS),$(DECODER_LAYOUT)/final/final.gds)
+$$($(1)_FINAL_NETLIST): $$($(1)_FINAL_DEF)
 
-.PHONY: layout-eco gds-eco
-layout-eco: $(ECO_FINAL_DEF)
-gds-eco: $(ECO_FINAL_GDS)
+$$($(1)_FINAL_GDS): $$($(1)_FINAL_DEF) $$(DECODER_LAYOUT)/final/final.gds flow/gds.py
+	$$(call merge_gds,$$($(1)_LEVEL),$$(TOP_GDS_LEFS),$$(DECODER_LAYOUT)/final/final.gds)
+
+.PHONY: layout-$(2) gds-$(2)
+layout-$(2): $$($(1)_FINAL_DEF)
+gds-$(2): $$($(1)_FINAL_GDS)
 
 # Pictures of the ECO top
-# Both are drawn from the ECO stage's DEF, because route.def in this folder is
-# the copied 1.0 layout. The second shows the cells that the stage changed.
-ECO_PICTURE_VIEWER ?= openroad -gui -no_splash -exit
+# Both are drawn from the ECO stage's DEF, because route.def in the level
+# folder is the copied start. The second shows the cells that the stage
+# changed. The routed picture is drawn at 0.2 um a pixel, which keeps it
+# under 1 MB.
+$$($(1)_LAYOUT)/eco_route.png: $$($(1)_LAYOUT)/eco.odb flow/picture.tcl
+	LAYOUT_DEF=$$($(1)_LAYOUT)/eco.def LAYOUT_PNG=$$@ LAYOUT_HIDDEN_LAYERS= LAYOUT_RESOLUTION=0.2 \
+		$$(LAYOUT_PICTURE_ENV) $$(LAYOUT_VIEWER) flow/picture.tcl > $$($(1)_LAYOUT)/logs/picture_eco_route.log 2>&1 \
+		|| { tail -20 $$($(1)_LAYOUT)/logs/picture_eco_route.log; exit 1; }
 
-# The routed picture is drawn at 0.2 um a pixel, which keeps it under 1 MB.
-$(ECO_LAYOUT)/eco_route.png: $(ECO_LAYOUT)/eco.odb flow/picture.tcl
-	LAYOUT_DEF=$(ECO_LAYOUT)/eco.def LAYOUT_PNG=$@ LAYOUT_HIDDEN_LAYERS= LAYOUT_RESOLUTION=0.2 \
-		$(LAYOUT_PICTURE_ENV) $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO_LAYOUT)/logs/picture_eco_route.log 2>&1 \
-		|| { tail -20 $(ECO_LAYOUT)/logs/picture_eco_route.log; exit 1; }
+$$($(1)_LAYOUT)/eco_cells.png: $$($(1)_LAYOUT)/eco.odb flow/eco_picture.tcl $$($(1)_FILE)
+	LAYOUT_DEF=$$($(1)_LAYOUT)/eco.def LAYOUT_CHANGES=$$($(1)_LAYOUT)/reports/eco/changes.txt \
+		LAYOUT_ECO_FILE=$$($(1)_FILE) LAYOUT_PNG=$$@ $$(LAYOUT_PICTURE_ENV) $$(ECO_PICTURE_VIEWER) \
+		flow/eco_picture.tcl > $$($(1)_LAYOUT)/logs/picture_eco_cells.log 2>&1 \
+		|| { tail -20 $$($(1)_LAYOUT)/logs/picture_eco_cells.log; exit 1; }
+	@grep '^highlighted' $$($(1)_LAYOUT)/logs/picture_eco_cells.log
 
-$(ECO_LAYOUT)/eco_cells.png: $(ECO_LAYOUT)/eco.odb flow/eco_picture.tcl $(ECO_FILE)
-	LAYOUT_DEF=$(ECO_LAYOUT)/eco.def LAYOUT_CHANGES=$(ECO_LAYOUT)/reports/eco/changes.txt \
-		LAYOUT_ECO_FILE=$(ECO_FILE) LAYOUT_PNG=$@ $(LAYOUT_PICTURE_ENV) $(ECO_PICTURE_VIEWER) \
-		flow/eco_picture.tcl > $(ECO_LAYOUT)/logs/picture_eco_cells.log 2>&1 \
-		|| { tail -20 $(ECO_LAYOUT)/logs/picture_eco_cells.log; exit 1; }
-	@grep '^highlighted' $(ECO_LAYOUT)/logs/picture_eco_cells.log
-
-.PHONY: pictures-eco
-pictures-eco: $(ECO_LAYOUT)/eco_route.png $(ECO_LAYOUT)/eco_cells.png
+.PHONY: pictures-$(2)
+pictures-$(2): $$($(1)_LAYOUT)/eco_route.png $$($(1)_LAYOUT)/eco_cells.png
 
 # Equivalence of the ECO netlist with the patched RTL
-# The proof runs in $(BUILD)/eco, beside the patched synthesis whose stages
-# give the hints, with the job file of the 1.0 top.
-ECO_EQUIV := $(BUILD)/eco/equiv
+# The proof runs beside the patched synthesis, whose stages give the hints,
+# with the job file of the 1.0 top.
+$(1)_EQUIV := $$(dir $$($(1)_SYNTH))equiv
 
-$(ECO_EQUIV)/ref.sha256: eco-sources FORCE
-	$(call update_stamp,$(ECO_TOP_SOURCES) tools/equiv.mk,)
+$$($(1)_EQUIV)/ref.sha256: $(3) FORCE
+	$$(call update_stamp,$$($(1)_TOP_SOURCES) tools/equiv.mk,)
 
-$(ECO_EQUIV)/ref.v: $(ECO_EQUIV)/ref.sha256
-	@echo "reference of the patched cinclodes_fec: $@"
-	@$(call equiv_reference,cinclodes_fec,$@,$(ECO_TOP_SOURCES),fec_decoder,scan_out)
+$$($(1)_EQUIV)/ref.v: $$($(1)_EQUIV)/ref.sha256
+	@echo "reference of the patched cinclodes_fec: $$@"
+	@$$(call equiv_reference,cinclodes_fec,$$@,$$($(1)_TOP_SOURCES),fec_decoder,scan_out)
 
-$(ECO_EQUIV)/net.v: $(ECO_FINAL_NETLIST) scripts/remove_output_ports.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/remove_output_ports.py $(ECO_FINAL_NETLIST) $@ cinclodes_fec scan_out
+$$($(1)_EQUIV)/net.v: $$($(1)_FINAL_NETLIST) scripts/remove_output_ports.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/remove_output_ports.py $$($(1)_FINAL_NETLIST) $$@ cinclodes_fec scan_out
 
-$(ECO_EQUIV)/proved: $(ECO_EQUIV)/ref.v $(ECO_EQUIV)/net.v $(ECO_SYNTH)/synth.v \
+$$($(1)_EQUIV)/proved: $$($(1)_EQUIV)/ref.v $$($(1)_EQUIV)/net.v $$($(1)_SYNTH)/synth.v \
 		tools/equiv/cinclodes_fec.yaml
-	@rm -f $@
-	@$(call equiv_prove,cinclodes_fec,$(BUILD)/eco)
-	@touch $@
+	@rm -f $$@
+	@$$(call equiv_prove,cinclodes_fec,$$(dir $$($(1)_SYNTH)))
+	@touch $$@
 
 # A failed proof passes only while signoff/pending lists it under
-# cinclodes_fec_eco/equiv/netlist, and is printed as open.
-.PHONY: equiv-eco
-equiv-eco:
-	@if $(MAKE) --no-print-directory $(ECO_EQUIV)/proved; then \
-	  if grep -q '^cinclodes_fec_eco/equiv/netlist' signoff/pending; then \
-	    echo "FAIL equiv-eco: proved, but signoff/pending still lists it; remove the row"; exit 1; \
+# LEVEL/equiv/netlist, and is printed as open.
+.PHONY: equiv-$(2)
+equiv-$(2):
+	@if $$(MAKE) --no-print-directory $$($(1)_EQUIV)/proved; then \
+	  if grep -q '^$$($(1)_LEVEL)/equiv/netlist' signoff/pending; then \
+	    echo "FAIL equiv-$(2): proved, but signoff/pending still lists it; remove the row"; exit 1; \
 	  fi; \
-	elif grep -q '^cinclodes_fec_eco/equiv/netlist' signoff/pending; then \
-	  echo "OPEN equiv-eco: the ECO netlist is not proved equal to the patched RTL; pending: \
-	    $$(grep '^cinclodes_fec_eco/equiv/netlist' signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
+	elif grep -q '^$$($(1)_LEVEL)/equiv/netlist' signoff/pending; then \
+	  echo "OPEN equiv-$(2): the ECO netlist is not proved equal to the patched RTL; pending: \
+	    $$$$(grep '^$$($(1)_LEVEL)/equiv/netlist' signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
 	else \
 	  exit 1; \
 	fi
@@ -148,30 +181,33 @@ equiv-eco:
 # The partition keeps its 1.0 sign-off, which the levels check reads from
 # its run folder. The bump feed points follow the routed grid, which the ECO
 # keeps, so they are written afresh from the ECO top. The configuration reads
-# the exceptions to the frozen 1.0 layout from ECO_FROZEN: the cells that the
-# ECO file removes or adds as flops, and for the sign-off also the cells that
-# the ECO stage moved, which only the two final layouts show.
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/cinclodes_fec_eco
-ECO_FROZEN := $(BUILD)/eco/frozen.toml
+# the exceptions to the frozen start layout from $(1)_FROZEN: the cells that
+# the ECO file removes or adds as flops, and for the sign-off also the cells
+# that the ECO stage moved, which only the two final layouts show.
+$(1)_FROZEN := $$(dir $$($(1)_SYNTH))frozen.toml
 
-$(ECO_FROZEN): $(ECO_FILE) scripts/eco_frozen.py FORCE
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FILE) $@
+$$($(1)_FROZEN): $$($(1)_FILE) scripts/eco_frozen.py FORCE
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/eco_frozen.py $$($(1)_FILE) $$@
 
-.PHONY: bench-eco signoff-eco
+# frozen-$(2) writes the full list, for the sign-off or a run of its frozen check.
+.PHONY: bench-$(2) frozen-$(2) signoff-$(2)
+bench-$(2): $(3) $$($(1)_FROZEN)
+	$$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) --only $$(ECO_BENCH_CHECKS) -j $$(SIGNOFF_JOBS) \
+		--out $$($(1)_SIGNOFF_DIR).bench
+
+frozen-$(2): $$($(1)_FINAL_DEF) $$($(1)_FROZEN_START) scripts/eco_frozen.py
+	@mkdir -p $$(dir $$($(1)_FROZEN))
+	$$(PYTHON) scripts/eco_frozen.py $$($(1)_FILE) $$($(1)_FROZEN) $$($(1)_FROZEN_START) $$($(1)_FINAL_DEF)
+
+signoff-$(2): $$($(1)_FINAL_GDS) $$($(1)_SYNTH)/synth.v frozen-$(2)
+	$$(PYTHON) scripts/bump_sources.py $$($(1)_FINAL_DEF) signoff/cinclodes_fec.bumps.toml
+	$$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) -j $$(SIGNOFF_JOBS) --out $$($(1)_SIGNOFF_DIR) \
+		$$(SIGNOFF_FLAGS)
+endef
+
+ECO_PICTURE_VIEWER ?= openroad -gui -no_splash -exit
 ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
 
-bench-eco: eco-sources $(ECO_FROZEN)
-	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml --only $(ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/cinclodes_fec_eco.bench
-
-signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH)/synth.v $(TOP_LAYOUT)/final/final.def scripts/eco_frozen.py
-	@mkdir -p $(dir $(ECO_FROZEN))
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FILE) $(ECO_FROZEN) $(TOP_LAYOUT)/final/final.def $(ECO_FINAL_DEF)
-	$(PYTHON) scripts/bump_sources.py $(ECO_FINAL_DEF) signoff/cinclodes_fec.bumps.toml
-	$(SIGNOFF) run signoff/cinclodes_fec_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) \
-		$(SIGNOFF_FLAGS)
-
-# The project's own checks on the ECO top, for make signoff
-ECO_SIGNOFF_CHECKS ?= flat-timing-eco gate-decoder gate-top-eco power-ratios-eco power-ratios-bad \
-	scan-chains-eco slack-check-eco vt-share-eco check-final-eco
+$(eval $(call eco_release,ECO,eco,eco-sources))
+$(eval $(call eco_release,ECO2,eco2,eco2-sources))

@@ -1,32 +1,29 @@
-# ECO file of the top from the 1.0 routed netlist and the synthesis of the changed RTL
+# ECO file of the top from a routed netlist and the synthesis of the changed RTL
 
 ECO_SCRIPT := scripts/eco_netlist.py
-ECO_BASE_NETLIST ?= $(TOP_LAYOUT)/route.v
-ECO_TOP_SYNTH ?= $(BUILD)/eco/cinclodes_fec/synth
-ECO_TOP_FILE ?= $(BUILD)/eco/cinclodes_fec.eco
 ECO_LIBERTY := $(EQUIV_LIBS) $(DECODER_ABSTRACT)/fec_decoder_slow.lib
-
-# The map's vote and member registers and the crossbar's blame lie past the
-# generator's exact-comparison budget, and random patterns never show that
-# the release 1.1 change reaches them, so their cones are copied by name. The
-# first ECO file left 17 of them with the 1.0 logic (runs/eco_layout_1.rst).
-ECO_TARGETS := --target 'u_map.late_count*/D' --target 'u_map.members*/D' --target 'u_map.open*/D' \
-	--target 'u_map.voted*/D' --target 'u_crossbar.blame*/D'
 
 # Functional mode holds scan_en and test_mode low; the scan outputs belong to
 # the chains, which the layout restitches, so they are not compared.
-ECO_MODE := --hold-low scan_en test_mode --ignore-port 'scan_out*' $(ECO_TARGETS)
+ECO_MODE := --hold-low scan_en test_mode --ignore-port 'scan_out*'
 
+# Rules of one release's ECO file: $(1) target that writes it, $(2) the file,
+# $(3) routed netlist of the top that the ECO changes, $(4) synthesis folder
+# of the changed RTL, $(5) cones copied by name (--target options).
 # The patched netlist beside the ECO file is for checks before the layout change.
-$(ECO_TOP_FILE): $(ECO_BASE_NETLIST) $(ECO_TOP_SYNTH)/synth.v $(ECO_SCRIPT) $(DECODER_ABSTRACT)/fec_decoder_slow.lib
-	@mkdir -p $(@D)
-	$(PYTHON) $(ECO_SCRIPT) --base $(ECO_BASE_NETLIST) --new $(ECO_TOP_SYNTH)/synth.v \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_MODE) --netlist $(@:.eco=.v) -o $@ \
-		> $(@:.eco=.log) 2>&1 || { cat $(@:.eco=.log); exit 1; }
-	@cat $(@:.eco=.log)
+define eco_netlist_file
+$(2): $(3) $(4)/synth.v $$(ECO_SCRIPT) $$(DECODER_ABSTRACT)/fec_decoder_slow.lib
+	@mkdir -p $$(@D)
+	$$(PYTHON) $$(ECO_SCRIPT) --base $(3) --new $(4)/synth.v \
+		$$(addprefix --liberty ,$$(ECO_LIBERTY)) $$(ECO_MODE) $(5) --netlist $$(@:.eco=.v) -o $$@ \
+		> $$(@:.eco=.log) 2>&1 || { cat $$(@:.eco=.log); exit 1; }
+	@cat $$(@:.eco=.log)
 
-.PHONY: eco-netlist eco-netlist-test eco-netlist-bad
-eco-netlist: $(ECO_TOP_FILE)
+.PHONY: $(1)
+$(1): $(2)
+endef
+
+.PHONY: eco-netlist-test eco-netlist-bad
 
 # Small cases in tests/cases/eco_netlist: each good case must give its
 # expected.eco exactly, and each bad_* case must fail with the text in its

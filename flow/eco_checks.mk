@@ -1,101 +1,137 @@
-# The project's own checks on the ECO top
+# The project's own checks on the ECO tops
 # Each ECO target runs the release-1.0 rule again on the ECO level's layout,
-# netlist and sign-off run, and writes into folders of its own under
-# ECO_CHECKS. The partition is the release-1.0 one. This file reads the
-# variables of flow/flow.mk and flow/gate.mk, so it is included after them.
+# netlist and sign-off run, and writes into folders of its own under the
+# release's check folder. The partition is the release-1.0 one. This file
+# reads the variables of flow/flow.mk, flow/gate.mk and eco/eco.mk, so it is
+# included after them.
 
-ECO_LAYOUT ?= $(BUILD)/cinclodes_fec_eco
-ECO_STAGE ?= eco
-ECO_SETUP ?= flow/cinclodes_fec_eco/setup.tcl
-ECO_FILE ?= eco/cinclodes_fec.eco
-ECO_SIGNOFF_CONFIG ?= signoff/cinclodes_fec_eco.toml
-ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/cinclodes_fec_eco
-ECO_SOURCES ?= eco-sources
-ECO_BENCH ?= $(BUILD)/eco/src/tb
-ECO_CHECKS ?= $(BUILD)/eco_checks
-
-ECO_NETLIST := $(ECO_LAYOUT)/final/final.v
-ECO_DEF := $(ECO_LAYOUT)/final/final.def
-ECO_GATE := $(ECO_CHECKS)/gate
 SUBMAKE := $(MAKE) --no-print-directory
 
-.PHONY: flat-timing-eco gate-top-eco gate-bad-eco power-ratios-eco slack-check-eco vt-share-eco \
-	check-final-eco check-layout-eco early-eco scan-chains-eco scan-chains-eco-bad \
-	scan-plain-flop-bad scan-plain-flop-bad-eco
+# Release 1.1 against the 1.0 top, release 1.2 against the 1.1 top
+ECO_CHECKS := $(BUILD)/eco_checks
+ECO_BASE_NAME := 1.0
+ECO_BASE_FINAL := $(TOP_LAYOUT)/final
+
+ECO2_CHECKS := $(BUILD)/eco2_checks
+ECO2_BASE_NAME := 1.1
+ECO2_BASE_FINAL := $(ECO_LAYOUT)/final
+
+# Rules of one release: $(1) variable prefix (ECO), $(2) target suffix (eco),
+# $(3) target that writes its patched sources.
+define eco_checks
+$(1)_SETUP := flow/$$($(1)_LEVEL)/setup.tcl
+$(1)_GATE := $$($(1)_CHECKS)/gate
+$(1)_BASE_GATE := $$($(1)_CHECKS)/gate_$$($(1)_BASE_NAME)
+
+.PHONY: flat-timing-$(2) gate-top-$(2) gate-bad-$(2) power-ratios-$(2) slack-check-$(2) vt-share-$(2) \
+	check-final-$(2) check-layout-$(2) early-$(2) scan-shift-$(2) scan-chains-$(2) scan-chains-$(2)-bad \
+	scan-plain-flop-bad-$(2)
 
 # Flat timing on the ECO's sign-off run and the partition's
-flat-timing-eco:
-	@$(SUBMAKE) flat-timing FLAT=$(ECO_CHECKS)/flat FLAT_TOP_DIR=$(ECO_SIGNOFF_DIR)
+flat-timing-$(2):
+	@$$(SUBMAKE) flat-timing FLAT=$$($(1)_CHECKS)/flat FLAT_TOP_DIR=$$($(1)_SIGNOFF_DIR)
 
 # Scan shift, reset from X and memory BIST on the ECO netlist
-gate-top-eco:
-	@$(SUBMAKE) gate-top GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
+gate-top-$(2):
+	@$$(SUBMAKE) gate-top GATE=$$($(1)_GATE) GATE_TOP_NETLIST=$$($(1)_FINAL_NETLIST)
 
-gate-bad-eco:
-	@$(SUBMAKE) gate-bad scan-plain-flop-bad-gate GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST) \
-		PLAIN_FLOP_ECO_FILE=$(ECO_FILE)
+gate-bad-$(2):
+	@$$(SUBMAKE) gate-bad scan-plain-flop-bad-gate GATE=$$($(1)_GATE) GATE_TOP_NETLIST=$$($(1)_FINAL_NETLIST) \
+		PLAIN_FLOP_ECO_FILE=$$($(1)_FILE)
 
 # Power ratios of the ECO netlist and its own parasitics, on the patched bench
-power-ratios-eco: $(ECO_SOURCES)
-	@$(SUBMAKE) power-ratios POWER_DIR=$(ECO_CHECKS)/power POWER_TOP_LAYOUT=$(ECO_LAYOUT) POWER_BENCH=$(ECO_BENCH)
+power-ratios-$(2): $(3)
+	@$$(SUBMAKE) power-ratios POWER_DIR=$$($(1)_CHECKS)/power POWER_TOP_LAYOUT=$$($(1)_LAYOUT) \
+		POWER_BENCH=$$($(1)_SRC)/tb
 
 # Slack and layout figures of the ECO level's last stage, with the partition's
-slack-check-eco: $(DECODER_LAYOUT)/final/final.def $(ECO_DEF)
-	$(PYTHON) scripts/check_slack.py --pending signoff/pending \
-		fec_decoder=$(DECODER_LAYOUT)/reports/$(DECODER_LAST_STAGE)/checks.txt \
-		cinclodes_fec_eco=$(ECO_LAYOUT)/reports/final/checks.txt
+slack-check-$(2): $$(DECODER_LAYOUT)/final/final.def $$($(1)_FINAL_DEF)
+	$$(PYTHON) scripts/check_slack.py --pending signoff/pending \
+		fec_decoder=$$(DECODER_LAYOUT)/reports/$$(DECODER_LAST_STAGE)/checks.txt \
+		$$($(1)_LEVEL)=$$($(1)_LAYOUT)/reports/final/checks.txt
 
-vt-share-eco:
-	@mkdir -p $(ECO_CHECKS)
-	@$(SUBMAKE) vt-share VT_SHARE_TOP_DEF=$(ECO_DEF) VT_SHARE_FIGURES=$(ECO_CHECKS)/fec_decoder_vt_share.txt
+vt-share-$(2):
+	@mkdir -p $$($(1)_CHECKS)
+	@$$(SUBMAKE) vt-share VT_SHARE_TOP_DEF=$$($(1)_FINAL_DEF) VT_SHARE_FIGURES=$$($(1)_CHECKS)/fec_decoder_vt_share.txt
 
-check-final-eco:
-	@$(SUBMAKE) check-final CHECK_FINAL_DEF=$(ECO_DEF) CHECK_FINAL_SETUP=$(ECO_SETUP)
+check-final-$(2):
+	@$$(SUBMAKE) check-final CHECK_FINAL_DEF=$$($(1)_FINAL_DEF) CHECK_FINAL_SETUP=$$($(1)_SETUP)
 
 # Floorplan, scan and SLVT targets on the ECO stage's layout, before filler
-check-layout-eco: $(ECO_LAYOUT)/$(ECO_STAGE).odb
-	CHECK_LEVEL=cinclodes_fec CHECK_SETUP=$(ECO_SETUP) CHECK_DEF=$(ECO_LAYOUT)/$(ECO_STAGE).def \
-		$(CHECK_VIEWER) flow/checks/floorplan.tcl
-	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(ECO_LAYOUT)/$(ECO_STAGE).def $(CHECK_VIEWER) flow/checks/vt_share.tcl
+check-layout-$(2): $$($(1)_LAYOUT)/eco.odb
+	CHECK_LEVEL=cinclodes_fec CHECK_SETUP=$$($(1)_SETUP) CHECK_DEF=$$($(1)_LAYOUT)/eco.def \
+		$$(CHECK_VIEWER) flow/checks/floorplan.tcl
+	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$$($(1)_LAYOUT)/eco.def $$(CHECK_VIEWER) flow/checks/vt_share.tcl
 
-early-eco: $(ECO_LAYOUT)/$(ECO_STAGE).odb
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_LAYOUT)/$(ECO_STAGE).def -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/cinclodes_fec_eco.early
+early-$(2): $$($(1)_LAYOUT)/eco.odb
+	$$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) --early $$($(1)_LAYOUT)/eco.def -j $$(SIGNOFF_JOBS) \
+		--out $$($(1)_SIGNOFF_DIR).early
 
-# Scan chains of the ECO top against the release-1.0 top
+# Scan chains of the ECO top against the top that it changed
 # Both tops are shifted, and every chain must have grown by exactly the ECO
 # flops that the netlist walk puts on it, less those the ECO removed.
-ECO_BASE_GATE := $(ECO_CHECKS)/gate_1.0
-SCAN_GROWTH = $(PYTHON) scripts/scan_chain_growth.py --base-netlist $(TOP_LAYOUT)/final/final.v \
-	--eco-netlist $(ECO_NETLIST)
+$(1)_SCAN_CHAINS := SCAN_BASE_NAME=$$($(1)_BASE_NAME) SCAN_BASE_NETLIST=$$($(1)_BASE_FINAL)/final.v \
+	SCAN_BASE_GATE=$$($(1)_BASE_GATE) SCAN_ECO_NETLIST=$$($(1)_FINAL_NETLIST) SCAN_ECO_GATE=$$($(1)_GATE) \
+	SCAN_ECO_FILE=$$($(1)_FILE) SCAN_CHECKS=$$($(1)_CHECKS)
 
-.PHONY: scan-shift-eco
-scan-shift-eco:
-	@$(SUBMAKE) gate-scan-top GATE=$(ECO_BASE_GATE) GATE_TOP_NETLIST=$(TOP_LAYOUT)/final/final.v
-	@$(SUBMAKE) gate-scan-top GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
+scan-shift-$(2):
+	@$$(SUBMAKE) scan-shift-both $$($(1)_SCAN_CHAINS)
 
-scan-chains-eco: scan-shift-eco $(ECO_FILE) scripts/scan_chain_growth.py
-	@$(SCAN_GROWTH) --base-log $(ECO_BASE_GATE)/scan_top.log --eco-log $(ECO_GATE)/scan_top.log \
-		--eco-file $(ECO_FILE) > $(ECO_CHECKS)/scan_chains.txt; result=$$?; \
-	cat $(ECO_CHECKS)/scan_chains.txt; exit $$result
+scan-chains-$(2):
+	@$$(SUBMAKE) scan-chains $$($(1)_SCAN_CHAINS)
+
+scan-chains-$(2)-bad:
+	@$$(SUBMAKE) scan-chains-bad $$($(1)_SCAN_CHAINS)
+
+scan-plain-flop-bad-$(2):
+	@$$(SUBMAKE) scan-plain-flop-bad GATE=$$($(1)_GATE) GATE_TOP_NETLIST=$$($(1)_FINAL_NETLIST) \
+		CHECK_FINAL_DEF=$$($(1)_FINAL_DEF) CHECK_FINAL_SETUP=$$($(1)_SETUP) \
+		PLAIN_FLOP_LAYOUT=$$($(1)_CHECKS)/plain_flop PLAIN_FLOP_ECO_FILE=$$($(1)_FILE)
+
+# Steps for the whole sign-off and for CI
+$(1)_SIGNOFF_CHECKS := flat-timing-$(2) gate-decoder gate-top-$(2) power-ratios-$(2) power-ratios-bad \
+	scan-chains-$(2) slack-check-$(2) vt-share-$(2) check-final-$(2)
+$(1)_CI_STEPS := check-layout-$(2) early-$(2) scan-plain-flop-bad-$(2) gate-bad-$(2) scan-chains-$(2) \
+	scan-chains-$(2)-bad
+endef
+
+$(eval $(call eco_checks,ECO,eco,eco-sources))
+$(eval $(call eco_checks,ECO2,eco2,eco2-sources))
+
+# Scan chain growth
+# SCAN_BASE_NETLIST and SCAN_BASE_GATE are the final netlist and shift folder
+# of the top that the ECO changed (release SCAN_BASE_NAME), SCAN_ECO_* those of
+# the ECO top and its ECO file.
+SCAN_GROWTH = $(PYTHON) scripts/scan_chain_growth.py --base-name $(SCAN_BASE_NAME) \
+	--base-netlist $(SCAN_BASE_NETLIST) --eco-netlist $(SCAN_ECO_NETLIST)
+
+.PHONY: scan-shift-both scan-chains scan-chains-bad
+scan-shift-both:
+	@$(SUBMAKE) gate-scan-top GATE=$(SCAN_BASE_GATE) GATE_TOP_NETLIST=$(SCAN_BASE_NETLIST)
+	@$(SUBMAKE) gate-scan-top GATE=$(SCAN_ECO_GATE) GATE_TOP_NETLIST=$(SCAN_ECO_NETLIST)
+
+scan-chains: scan-shift-both $(SCAN_ECO_FILE) scripts/scan_chain_growth.py
+	@$(SCAN_GROWTH) --base-log $(SCAN_BASE_GATE)/scan_top.log --eco-log $(SCAN_ECO_GATE)/scan_top.log \
+		--eco-file $(SCAN_ECO_FILE) > $(SCAN_CHECKS)/scan_chains.txt; result=$$?; \
+	cat $(SCAN_CHECKS)/scan_chains.txt; exit $$result
 
 # The growth check must fail on an ECO file with one new flop too many, on a
-# 1.0 log whose last chain is one flop shorter, and on a missing log.
-SCAN_GROWTH_BAD := $(ECO_CHECKS)/bad/scan_chains
+# base log whose last chain is one flop shorter, and on a missing log.
+SCAN_GROWTH_BAD = $(SCAN_CHECKS)/bad/scan_chains
 
-scan-chains-eco-bad: scan-shift-eco $(ECO_FILE) scripts/scan_chain_growth.py
+scan-chains-bad: scan-shift-both $(SCAN_ECO_FILE) scripts/scan_chain_growth.py
 	@mkdir -p $(SCAN_GROWTH_BAD)
-	@{ cat $(ECO_FILE); echo "# new flop eco_unplaced_flop clock core_clk"; } > $(SCAN_GROWTH_BAD)/extra_flop.eco
-	@awk '$$1 == "chain" && $$2 == "20:" { $$3 = $$3 - 1 } { print }' $(ECO_BASE_GATE)/scan_top.log \
+	@{ cat $(SCAN_ECO_FILE); echo "# new flop eco_unplaced_flop clock core_clk"; } > $(SCAN_GROWTH_BAD)/extra_flop.eco
+	@awk '$$1 == "chain" && $$2 == "20:" { $$3 = $$3 - 1 } { print }' $(SCAN_BASE_GATE)/scan_top.log \
 		> $(SCAN_GROWTH_BAD)/short_chain.log
 	@for case in extra_flop short_chain absent_log; do \
-	  base=$(ECO_BASE_GATE)/scan_top.log; eco=$(ECO_FILE); \
+	  base=$(SCAN_BASE_GATE)/scan_top.log; eco=$(SCAN_ECO_FILE); \
 	  case $$case in \
 	    extra_flop) eco=$(SCAN_GROWTH_BAD)/extra_flop.eco ;; \
 	    short_chain) base=$(SCAN_GROWTH_BAD)/short_chain.log ;; \
 	    absent_log) base=$(SCAN_GROWTH_BAD)/absent.log ;; \
 	  esac; \
-	  if $(SCAN_GROWTH) --base-log $$base --eco-log $(ECO_GATE)/scan_top.log --eco-file $$eco \
+	  if $(SCAN_GROWTH) --base-log $$base --eco-log $(SCAN_ECO_GATE)/scan_top.log --eco-file $$eco \
 	      > $(SCAN_GROWTH_BAD)/$$case.out 2>&1; then \
 	    cat $(SCAN_GROWTH_BAD)/$$case.out; echo "scan chains: passed $$case"; exit 1; \
 	  else \
@@ -106,7 +142,7 @@ scan-chains-eco-bad: scan-shift-eco $(ECO_FILE) scripts/scan_chain_growth.py
 # Plain flops
 # A copy of the top with one flop taken out of its chain and swapped for the
 # plain flop of the same drive and Vt, as an ECO flop left unstitched would
-# be, and on the ECO top one of the ECO's own flops where one lies between two
+# be, and on an ECO top one of the ECO's own flops where one lies between two
 # scan flops. Its chains still hold every scan flop, so only the plain-flop
 # rule of each check can fail it.
 PLAIN_FLOP_BAD := $(GATE)/bad
@@ -128,7 +164,7 @@ $(PLAIN_FLOP_LAYOUT)/top_plain_flop.def: $(CHECK_FINAL_DEF) $(PLAIN_FLOP_ECO_FIL
 		|| { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
-.PHONY: scan-plain-flop-bad-gate scan-plain-flop-bad-layout
+.PHONY: scan-plain-flop-bad scan-plain-flop-bad-gate scan-plain-flop-bad-layout
 scan-plain-flop-bad: scan-plain-flop-bad-gate scan-plain-flop-bad-layout
 
 scan-plain-flop-bad-gate: $(GATE_SCAN_TOP) $(GATE_TOP_MODELS) $(PLAIN_FLOP_BAD)/top_plain_flop.scan_flops
@@ -146,14 +182,3 @@ scan-plain-flop-bad-layout: $(PLAIN_FLOP_LAYOUT)/top_plain_flop.def
 	grep '^FAIL\|^pass scan:' $$log; \
 	grep -q '^FAIL plain flops' $$log || { echo "floorplan check: did not fail on the plain flop"; exit 1; }; \
 	echo "floorplan check: failed on the plain flop, as it must"
-
-scan-plain-flop-bad-eco:
-	@$(SUBMAKE) scan-plain-flop-bad GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST) \
-		CHECK_FINAL_DEF=$(ECO_DEF) CHECK_FINAL_SETUP=$(ECO_SETUP) PLAIN_FLOP_LAYOUT=$(ECO_CHECKS)/plain_flop \
-		PLAIN_FLOP_ECO_FILE=$(ECO_FILE)
-
-# Steps for the whole sign-off and for CI
-ECO_SIGNOFF_STEPS := flat-timing-eco gate-top-eco power-ratios-eco slack-check-eco vt-share-eco check-final-eco \
-	scan-chains-eco
-ECO_CI_STEPS := check-layout-eco early-eco scan-plain-flop-bad scan-plain-flop-bad-eco gate-bad-eco \
-	scan-chains-eco scan-chains-eco-bad

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold each scan chain of the ECO top to the 1.0 chain plus the flops that the ECO put on it."""
+"""Hold each scan chain of the ECO top to the chain of the top it changed plus the flops that the ECO put on it."""
 import argparse
 import re
 import sys
@@ -139,7 +139,8 @@ def check(arguments):
     base_lengths = chain_lengths(arguments.base_log)
     eco_lengths = chain_lengths(arguments.eco_log)
     if sorted(base_lengths) != sorted(eco_lengths):
-        raise CheckError("the 1.0 shift has chains %s, the ECO shift %s" % (sorted(base_lengths), sorted(eco_lengths)))
+        raise CheckError("the %s shift has chains %s, the ECO shift %s"
+                         % (arguments.base_name, sorted(base_lengths), sorted(eco_lengths)))
     base = Netlist(arguments.base_netlist)
     eco = Netlist(arguments.eco_netlist)
     base_flops = base.flops()
@@ -172,7 +173,7 @@ def check(arguments):
         growth[chain] = growth.get(chain, 0) - 1
         print("removed flop %s (%s) from chain %d" % (name, base.master(name), chain))
 
-    print("%-6s %8s %8s %8s %s" % ("chain", "1.0", "ECO", "change", "result"))
+    print("%-6s %8s %8s %8s %s" % ("chain", arguments.base_name, "ECO", "change", "result"))
     for chain in sorted(base_lengths):
         change = eco_lengths[chain] - base_lengths[chain]
         verdict = "pass" if change == growth.get(chain, 0) else "FAIL, %+d expected" % growth.get(chain, 0)
@@ -182,16 +183,17 @@ def check(arguments):
     unknown = set(growth) - set(base_lengths)
     if unknown:
         failures.append("ECO flops on chains %s, which the shift did not run" % sorted(unknown))
-    print("%d flops added, %d removed; %d flops on the chains of the 1.0 top, %d on those of the ECO top"
-          % (len(added), len(removed), sum(base_lengths.values()), sum(eco_lengths.values())))
+    print("%d flops added, %d removed; %d flops on the chains of the %s top, %d on those of the ECO top"
+          % (len(added), len(removed), sum(base_lengths.values()), arguments.base_name, sum(eco_lengths.values())))
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base-log", required=True, help="scan shift log of the 1.0 top")
+    parser.add_argument("--base-name", default="1.0", help="release of the top that the ECO changed")
+    parser.add_argument("--base-log", required=True, help="scan shift log of the top that the ECO changed")
     parser.add_argument("--eco-log", required=True, help="scan shift log of the ECO top")
-    parser.add_argument("--base-netlist", required=True, help="final netlist of the 1.0 top")
+    parser.add_argument("--base-netlist", required=True, help="final netlist of the top that the ECO changed")
     parser.add_argument("--eco-netlist", required=True, help="final netlist of the ECO top")
     parser.add_argument("--eco-file", required=True, help="the ECO file, with its new-flop and remove lines")
     arguments = parser.parse_args()
