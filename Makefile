@@ -237,7 +237,9 @@ CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
 	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
-	slack-check-eco scan-plain-flop-bad $(ECO_CI_STEPS)
+	slack-check-eco scan-plain-flop-bad $(ECO_CI_STEPS) \
+	bench-eco2 synth-eco2 eco2-sources-bad layout-eco2 eco2-file-check eco2-file-check-bad equiv-eco2 \
+	slack-check-eco2 $(ECO2_CI_STEPS)
 
 .PHONY: ci test
 ci:
@@ -256,9 +258,10 @@ ci:
 test: ci
 
 # Whole sign-off, outside CI
-# Both levels to GDS and the ECO top, the sign-off command on the partition and
-# then on the ECO top (one whole run at a time), and the project's own checks on
-# the results. signoff-1.0 does the same for the released 1.0 top.
+# Both levels to GDS and the release 1.2 top, the sign-off command on the
+# partition and then on that top (one whole run at a time), and the project's
+# own checks on the results. signoff-1.1 and signoff-1.0 do the same for the
+# released 1.1 and 1.0 tops.
 # SIGNOFF_RECORD=--record writes the figures of each level into runs/signoff.csv.
 # SIGNOFF_RELEASE=1 holds both levels to the release bars, where nothing may be
 # open and only the design's own bench counts. A release run cannot record.
@@ -270,11 +273,12 @@ $(error a release run cannot record: set SIGNOFF_RECORD or SIGNOFF_RELEASE, not 
 endif
 endif
 SIGNOFF_FLAGS := $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
-SIGNOFF_STEPS := signoff-decoder signoff-eco $(ECO_SIGNOFF_CHECKS)
+SIGNOFF_STEPS := signoff-decoder signoff-eco2 $(ECO2_SIGNOFF_CHECKS)
+SIGNOFF_STEPS_1_1 := signoff-decoder signoff-eco $(ECO_SIGNOFF_CHECKS)
 SIGNOFF_STEPS_1_0 := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
 	slack-check vt-share check-final
 
-.PHONY: signoff signoff-1.0 signoff-decoder signoff-top signoff-top-1.0
+.PHONY: signoff signoff-1.1 signoff-1.0 signoff-decoder signoff-top signoff-top-1.1 signoff-top-1.0
 # The partition is fed where the top's M7 straps meet its M6 pins, so its feed
 # points are written afresh from the routed top as well.
 signoff-decoder: gds
@@ -290,6 +294,7 @@ signoff-top: gds
 		$(SIGNOFF_FLAGS)
 
 signoff-top-1.0: signoff-top
+signoff-top-1.1: signoff-eco
 
 # Steps $(1) one after the other, every one also after a failure, with the
 # top's sign-off run folder $(2); $(3) keeps each result.
@@ -303,7 +308,10 @@ signoff_steps = mkdir -p $(BUILD)/signoff && rm -f $(3) && \
 	awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(3)
 
 signoff:
-	+@$(call signoff_steps,$(SIGNOFF_STEPS),$(ECO_SIGNOFF_DIR),$(BUILD)/signoff/steps.tsv)
+	+@$(call signoff_steps,$(SIGNOFF_STEPS),$(ECO2_SIGNOFF_DIR),$(BUILD)/signoff/steps.tsv)
+
+signoff-1.1:
+	+@$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(ECO_SIGNOFF_DIR),$(BUILD)/signoff/steps_1_1.tsv)
 
 signoff-1.0:
 	+@$(call signoff_steps,$(SIGNOFF_STEPS_1_0),$(BUILD)/signoff/cinclodes_fec,$(BUILD)/signoff/steps_1_0.tsv)
