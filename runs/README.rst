@@ -355,6 +355,15 @@ Runs
      - 0
      - 0
      - 6,711 / 5,537
+   * - eco2_flow_1 (trial change, not committed)
+     - ``cinclodes_fec`` release 1.2 ECO
+     - final (GDS), sign-off lock, design, frozen, equiv, rtl and levels, early, gate-level and scan chain checks
+     - +3.5 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     - 5,538
 
 Pictures
 --------

@@ -1,0 +1,110 @@
+Release 1.2 ECO flow on a trial change
+======================================
+
+The release 1.2 rules (eco/eco.mk and flow/eco_checks.mk, now templates that serve
+both ECO releases, the level flow/cinclodes_fec_eco2/ and
+signoff/cinclodes_fec_eco2.toml) were run end to end before the 1.2 patches existed,
+on a trial RTL patch of our own that was never committed. It adds one register to
+the map decision in ``lane_map.v``, ``taken_earlier``, which holds
+``taken_recently[1]`` for one more cycle, and makes ``settled`` wait for it as well.
+The trial patch was given to make as ``ECO2_RTL_PATCH``, with empty bench and model
+patches, and its generated ECO file as ``ECO2_FILE``.
+
+The 1.0 and 1.1 databases were those of the release 1.1 run (runs/release_1_1.rst),
+copied and then dated so that make took them as current. All ran with
+``PNR_THREADS=4``, ``SYNTH_THREADS=4`` and ``SIGNOFF_JOBS=4``, and the routing of the
+ECO stages on four threads as well.
+
+Release 1.1 through the new rules
+---------------------------------
+
+The ECO file's application moved from the 1.1 level's hand edits into
+flow/eco_file.tcl, which both ECO levels source, so make ran the 1.1 ECO stage,
+filler and final again. The rebuilt ``eco.v``, ``eco.def`` and final netlist equal
+those of the release run byte for byte, on four routing threads where the release
+used eight. ``make eco-file-check`` regenerated eco/cinclodes_fec.eco unchanged, and
+``eco-sources-bad``, ``equiv-eco``, ``slack-check-eco``, ``check-layout-eco``,
+``check-final-eco``, ``scan-chains-eco`` and ``scan-chains-eco-bad`` passed.
+
+Release 1.2
+-----------
+
+``make eco2-sources`` applied the three 1.1 patches and the trial patch to a copy in
+``build/eco2/src``, and ``make eco2-sources-bad`` refused a copy of the trial patch
+with changed context and one shifted by two lines. The 1.2 copy synthesized in 7 s.
+The generator wrote the ECO file from the 1.1 ECO stage's netlist in 40 s without
+any ``--target`` cone::
+
+    eco_netlist: summary: 4 targets (0 found by exact comparison alone), 4 cells added (1 registers), 0 removed, 2 existing pins reconnected, 1 nets rectified
+    eco_netlist: new flop u_map.taken_earlier$_SDFF_PP0_ clock clknet_leaf_109_core_clk
+
+The ECO stage on the copy of the 1.1 ECO database took the new flop into chain 18::
+
+    eco: before the change, setup 3.5 ps at slow, hold 7.5 ps at fast; repair margins 8 ps setup, 0 ps hold
+    eco: scan flop u_map.taken_earlier$_SDFF_PP0_ between u_map.taken_recently\[0\]$_SDFF_PP0_ and g_lane\[1\].u_align.data_2\[20\]$_DFF_P_ (core_clk)
+    eco: cells 4 inserted, 0 removed, 0 resized, 0 moved, 2 reconnected; 10 nets to route
+
+The repair to the 8 ps margin of the 1.1 level ran, since the 1.1 top starts at
++3.5 ps in the flow's timer, and changed no cell. The router ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout (flow's timer)
+     - setup ps, slow
+     - hold ps, fast
+     - worst setup path
+   * - 1.1 ECO stage (start)
+     - +3.5
+     - +7.5
+     - ``g_lane[3].u_deskew.allocated[2]`` to ``u_crossbar.pop[1]``
+   * - 1.2 ECO stage
+     - +3.5
+     - +7.5
+     - the same
+   * - 1.2 final
+     - +3.5
+     - +7.5
+     - the same
+
+The stage took 12 s, filler and final 6 s each, and the GDS merge 79 s
+(``make layout-eco2 gds-eco2``, 1 min 43 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``eco2-file-check``, ``eco2-file-check-bad``
+     - pass; fails on a copy without its first connect line and on an absent file
+   * - ``equiv-eco2``
+     - proved equal to the 1.2 copy of the RTL in 7 s; the 1.1 final netlist against
+       the same RTL ended with exit 2 and failed
+   * - ``signoff run ... --only lock,design,frozen,equiv,rtl,levels``
+     - all six PASS; frozen allowed the new flop in the clock tree and counted
+       4 cells added, 0 removed, 0 resized, 0 moved and 83 nets rerouted
+   * - ``early-eco2`` (``--early`` on the ECO stage's DEF)
+     - PASS, 5 checks
+   * - ``gate-top-eco2``
+     - scan shift through 21 chains and 19,599 flops, reset from X and the three BIST
+       runs pass
+   * - ``scan-chains-eco2``
+     - chain 18 grows from 1,711 to 1,712 flops, the others stay
+   * - ``scan-chains-eco2-bad``, ``gate-bad-eco2``, ``scan-plain-flop-bad-eco2``
+     - each fails on every bad case; the plain-flop cases picked the new flop
+   * - ``check-layout-eco2``, ``check-final-eco2``, ``vt-share-eco2``,
+       ``slack-check-eco2``
+     - pass (SLVT 9.5% of the top's own cells, 7.1% of the block)
+   * - ``power-ratios-eco2`` (the 1.1 bench, as the bench patch was empty)
+     - PASS, idle 3.9% and two lanes 57.4% of full load (estimates), 12 min
+   * - ``pictures-eco2``
+     - both pictures drawn, 4 added cells highlighted
+
+Not run
+-------
+
+- The bench, coverage and mutants on the 1.2 copy (``bench-eco2``), since the trial
+  patch changes the map's timing and was never meant to pass the bench.
+- A whole sign-off of the 1.2 top, and so ``flat-timing-eco2``, which reads its run
+  folder, and ``make signoff`` and ``make handoff`` as a whole.
+- The real release 1.2 patches, which did not exist yet.
