@@ -39,7 +39,14 @@ ECO2_FROZEN_START := $(ECO_LAYOUT)/final/final.def
 ECO2_SIGNOFF_CONFIG := signoff/cinclodes_fec_eco2.toml
 ECO2_SIGNOFF_DIR := $(BUILD)/signoff/cinclodes_fec_eco2
 ECO2_LEVEL_FLOW := flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco2/setup.tcl flow/cinclodes_fec_eco2/eco.tcl
-ECO2_TARGETS :=
+
+# The crossbar's start of an epoch no longer waits for the abort fill. Its
+# registers lie past the generator's exact-comparison budget, and random
+# patterns never show the change, so the first 1.2 ECO file left them with
+# the 1.1 logic and the sign-off's equivalence failed on all ten. Their cones
+# are copied by name ([[] is a literal bracket, which keeps popped out).
+ECO2_TARGETS := --target 'u_crossbar.epoch_start*/D' --target 'u_crossbar.in_epoch*/D' \
+	--target 'u_crossbar.participants*/D' --target 'u_crossbar.pop[[]*/D'
 
 # Rules of one release: $(1) variable prefix (ECO), $(2) target suffix (eco),
 # $(3) target that writes its patched sources. The variables above name its

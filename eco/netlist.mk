@@ -9,10 +9,11 @@ ECO_MODE := --hold-low scan_en test_mode --ignore-port 'scan_out*'
 
 # Rules of one release's ECO file: $(1) target that writes it, $(2) the file,
 # $(3) routed netlist of the top that the ECO changes, $(4) synthesis folder
-# of the changed RTL, $(5) cones copied by name (--target options).
-# The patched netlist beside the ECO file is for checks before the layout change.
+# of the changed RTL, $(5) cones copied by name (--target options), which
+# the make files hold. The patched netlist beside the ECO file is for checks
+# before the layout change.
 define eco_netlist_file
-$(2): $(3) $(4)/synth.v $$(ECO_SCRIPT) $$(DECODER_ABSTRACT)/fec_decoder_slow.lib
+$(2): $(3) $(4)/synth.v $$(ECO_SCRIPT) $$(DECODER_ABSTRACT)/fec_decoder_slow.lib eco/netlist.mk eco/eco.mk
 	@mkdir -p $$(@D)
 	$$(PYTHON) $$(ECO_SCRIPT) --base $(3) --new $(4)/synth.v \
 		$$(addprefix --liberty ,$$(ECO_LIBERTY)) $$(ECO_MODE) $(5) --netlist $$(@:.eco=.v) -o $$@ \
