@@ -364,6 +364,15 @@ Runs
      - 0
      - 0
      - 5,538
+   * - eco2_flow_1 (first 1.2 RTL and model patches)
+     - ``cinclodes_fec`` release 1.2 ECO
+     - final (GDS), the same checks
+     - +5.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     - 5,549
 
 Pictures
 --------

@@ -1,5 +1,5 @@
-Release 1.2 ECO flow on a trial change
-======================================
+Release 1.2 ECO flow on a trial change and the first 1.2 patches
+================================================================
 
 The release 1.2 rules (eco/eco.mk and flow/eco_checks.mk, now templates that serve
 both ECO releases, the level flow/cinclodes_fec_eco2/ and
@@ -100,11 +100,89 @@ The stage took 12 s, filler and final 6 s each, and the GDS merge 79 s
    * - ``pictures-eco2``
      - both pictures drawn, 4 added cells highlighted
 
+First release 1.2 patches
+-------------------------
+
+The same rules then ran on the first part of the release 1.2 RTL and model patches
+(eco/1.2/rtl.patch and eco/1.2/model.patch), where the abort fill starts a cycle
+earlier and the next epoch's start no longer waits for it. It removes the map's
+``unreadable`` output and adds no register. The bench patch did not exist yet, so
+make ran with an empty ``ECO2_BENCH_PATCH``.
+
+The first ECO file added 2 cells and removed 1, and the sign-off's equivalence
+failed on ten registers of the crossbar whose next state still followed the 1.1
+logic::
+
+    FAIL  equiv        5 of 6 items passed, 44 s
+            fail registers: 10 of 7052 registers' next states differ from the synthesised netlist: u_crossbar.epoch_start, u_crossbar.in_epoch, u_crossbar.participants[0], u_crossbar.participants[1], u_crossbar.participants[2] and 5 more
+
+These are among the 41 sinks past the generator's exact-comparison budget, and
+its random patterns never reach a start that the old fill wait would have held, as
+with the map's registers in release 1.1 (runs/eco_layout_1.rst). Their cones are now
+copied by name (``ECO2_TARGETS`` in eco/eco.mk). The committed ECO file adds 62
+cells and removes 86, the old ``unreadable`` cone among them, and reconnects 13
+pins. The stage's repair to the 8 ps margin resized 239 cells of the 1.1 top and
+inserted 146, and the router ended with no violation::
+
+    eco: cells 208 inserted, 86 removed, 239 resized, 8 moved, 222 reconnected; 879 nets to route
+    eco: after the change, setup 5.3 ps at slow, hold 7.5 ps at fast
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout (flow's timer)
+     - setup ps, slow
+     - hold ps, fast
+   * - 1.1 ECO stage (start)
+     - +3.5
+     - +7.5
+   * - 1.2 ECO stage
+     - +5.3
+     - +7.5
+   * - 1.2 final
+     - +5.0
+     - +7.5
+
+The three worst setup paths of the final layout end at the crossbar's pop, whose cone
+the file copies: ``g_lane[3].u_deskew.allocated[2]`` to ``u_crossbar.pop[1]`` at
++5.0 ps (the 1.1 top's worst path, +3.5 ps there), then ``g_lane[0].u_align.state[1]``
+to ``u_crossbar.pop[3]`` and ``pop[2]`` at +13.6 and +15.8 ps. Hold is set by the
+ring's synchronizers at +7.5 ps, as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``eco2-file-check``, ``eco-file-check``
+     - pass; the 1.1 file is still generated unchanged
+   * - ``equiv-eco2``
+     - proved equal to the 1.2 copy of the RTL
+   * - ``signoff run ... --only lock,design,frozen,equiv,rtl,levels``
+     - all six PASS; frozen allowed the 86 removed cells and 50 moved 1.1 cells that
+       ``make frozen-eco2`` listed, and counted 208 cells added, 86 removed,
+       239 resized, 50 moved and 960 nets rerouted
+   * - ``early-eco2``
+     - PASS, lock, placement, constrained, exceptions and sdc
+   * - ``gate-top-eco2``
+     - scan shift through 21 chains and 19,598 flops, reset from X and the three BIST
+       runs pass
+   * - ``scan-chains-eco2``
+     - every chain as long as in 1.1, since the patch adds no flop
+   * - ``scan-chains-eco2-bad``, ``gate-bad-eco2``, ``scan-plain-flop-bad-eco2``
+     - each fails on every bad case; with no ECO flop the plain-flop cases take a
+       flop of the assembler
+   * - ``check-layout-eco2``, ``check-final-eco2``, ``vt-share-eco2``,
+       ``slack-check-eco2``
+     - pass (SLVT 9.8% of the top's own cells, 7.2% of the block)
+   * - ``pictures-eco2``
+     - 62 added, 146 inserted, 239 resized and 8 moved cells highlighted
+
 Not run
 -------
 
-- The bench, coverage and mutants on the 1.2 copy (``bench-eco2``), since the trial
-  patch changes the map's timing and was never meant to pass the bench.
+- The bench, coverage and mutants on the 1.2 copy (``bench-eco2``): the trial
+  patch was never meant to pass the bench, and the 1.2 bench patch did not exist.
+- ``power-ratios-eco2`` on the release patches.
 - A whole sign-off of the 1.2 top, and so ``flat-timing-eco2``, which reads its run
   folder, and ``make signoff`` and ``make handoff`` as a whole.
-- The real release 1.2 patches, which did not exist yet.
