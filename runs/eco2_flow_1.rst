@@ -177,12 +177,14 @@ ring's synchronizers at +7.5 ps, as in 1.1.
      - pass (SLVT 9.8% of the top's own cells, 7.2% of the block)
    * - ``pictures-eco2``
      - 62 added, 146 inserted, 239 resized and 8 moved cells highlighted
+   * - ``bench-eco2`` with lock, design, bench and coverage, on the 1.1 bench
+     - all four PASS in 20 min at ``-j 4``, latency 119 and interval 17
 
 Not run
 -------
 
-- The bench, coverage and mutants on the 1.2 copy (``bench-eco2``): the trial
-  patch was never meant to pass the bench, and the 1.2 bench patch did not exist.
+- The bench on the trial patch, which was never meant to pass it, and the 1.2 bench
+  patch, which did not exist yet. The mutant draw of ``bench-eco2``.
 - ``power-ratios-eco2`` on the release patches.
 - A whole sign-off of the 1.2 top, and so ``flat-timing-eco2``, which reads its run
   folder, and ``make signoff`` and ``make handoff`` as a whole.
