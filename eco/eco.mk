@@ -44,7 +44,8 @@ ECO2_LEVEL_FLOW := flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco2/setu
 # registers lie past the generator's exact-comparison budget, and random
 # patterns never show the change, so the first 1.2 ECO file left them with
 # the 1.1 logic and the sign-off's equivalence failed on all ten. Their cones
-# are copied by name ([[] is a literal bracket, which keeps popped out).
+# are copied by name (runs/eco2_flow_1.rst). [[] is a literal bracket, which
+# keeps popped out.
 ECO2_TARGETS := --target 'u_crossbar.epoch_start*/D' --target 'u_crossbar.in_epoch*/D' \
 	--target 'u_crossbar.participants*/D' --target 'u_crossbar.pop[[]*/D'
 
