@@ -398,9 +398,10 @@ corrections to the plan.
      - Found by the mutant work on 1.1: when the next epoch's AMs already leave the
        dark lane out of the mask, that epoch can be read, so its read still waits
        for the abort fill, and a lane 52 or more beats ahead loses its lock.
-     - Open, with no fix chosen yet. The interface states the exception.
-     - Bench run ``uncorrectable``, last part, accepts one or two lock losses
-       there and checks the flags (runs/mutants_3.rst).
+     - Closed in release 1.2 (G2 to G4 below): the next epoch no longer waits for
+       the fill, and a dark lane that the read waits for is dropped at once.
+     - Bench run ``uncorrectable``, last part, checks the flags
+       (runs/mutants_3.rst), and the retire sweep of runs/dark_lane_2.rst.
    * - F2
      - medium
      - Found by the mutant work on 1.1, and present in 1.0: with the other lanes'
@@ -410,3 +411,62 @@ corrections to the plan.
      - Open. The interface states where its gap rule does not hold.
      - Bench run ``skew`` checks the positions one and two beats before the AM,
        which pass (runs/mutants_3.rst).
+
+Second ECO
+----------
+
+Release 1.2 is a second ECO on the released 1.1 top that ends the cases in which a
+lane inside the skew rule still lost its lock. Its plan was read against the 1.1
+design by a reader who had the requirements, the 1.1 documents and the RTL, and
+corrected before the work. The rows below are the parts of that reading that the RTL
+change answers. The budgets are measured with cycle traces in runs/dark_lane_2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G2
+     - high
+     - The budget of D1 counted the whole abort fill, but the fill runs while the
+       rest of the epoch is popped and only its tail delays the next read. Traced on
+       1.1 with the next mask retiring the dark lane: the tail is 4 cycles (last pop
+       at 1426, the fill's last beat at 1429, the next pop at 1431), and 52 of skew,
+       11 of wait, 4 of tail and 4 of pipeline need 71 of the 68 places. Draining the
+       next epoch instead would drop groups that 1.1 delivers and break the rule that
+       the map switches at a codeword boundary without draining.
+     - The fill starts a cycle earlier, in the slot of the first beat popped after
+       the loss, so it ends no later than the epoch's remaining beats, and the next
+       epoch starts without waiting for it (tail 0). A dark lane that the read waits
+       for is dropped after two empty cycles (wait 0). The lane 52 ahead peaks at
+       56 places, one 64 ahead at 68. No epoch is drained at a retire.
+     - Bench run ``uncorrectable``, last part, and the scratch sweep with the next
+       mask retiring the dark lane (runs/dark_lane_2.rst).
+   * - G3
+     - high
+     - The wait leaves the read behind the lanes by up to 11 beats, which only the
+       AMs (one an epoch) and the latest lane's valid gaps win back. With the
+       retire epochs read, the groups after the lane's return took 126 cycles
+       without gaps, 7 beats of backlog after four AMs, and a lane returning 60
+       beats ahead needed 60 + 4 + 7 = 71 places and overflowed.
+     - The dark drop ends the wait before the lanes gain a backlog, so the groups
+       after the return take 119 cycles and a lane returning 60 beats ahead holds
+       64. The drop is counted in ``ALIGN_ERRORS`` only while another buffer holds
+       60 or more beats, which keeps the counts of 1.1.
+     - The retire sweep with the return in line and 60 beats ahead, and the 1.1
+       bench's dark lane sweep, whose full-width groups after the event take 119
+       cycles (runs/dark_lane_2.rst).
+   * - G4
+     - medium
+     - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its
+       beat 200, no lane is waited for, the next epoch waited for the fill tail,
+       and lane 3 overflowed.
+     - The next epoch no longer waits for the fill, so no lane is held once the
+       dark lane ahead is lost by the watchdog.
+     - The retire sweep puts the dark lane latest, ahead and in the middle with
+       another lane up to 64 beats ahead; the case of the row passes with lane 3
+       at 68 (runs/dark_lane_2.rst).

@@ -246,10 +246,8 @@ A lane's data beats are buffered from the first data beat after the AM that
 completes its lock, 68 beats deep, so the first epoch delivered after a lane locks
 is the one that its third good AM starts. An epoch's read starts when its map is
 decided, the previous epoch's read is done, and every lane counted in the map has
-the epoch's first data beat at the head of its buffer. It also waits for an abort
-fill (below) that is still running, unless the epoch cannot be read whichever of
-its lanes stay: its mask was kept, has fewer than two lanes, or has a lane that no
-locked lane of the map carries. The lanes counted in the map of an epoch that is
+the epoch's first data beat at the head of its buffer. It never waits for the abort
+fill (below) of the epoch before. The lanes counted in the map of an epoch that is
 read are read together, one beat each, in every cycle in which each of them has a
 beat. Inactive lanes among them are read and their beats dropped. An epoch that is
 not read is drained lane by lane instead. From its start, none of its lanes stores
@@ -280,39 +278,43 @@ When an active lane loses lock in the middle of an epoch, the read stops. The co
 group that was open is completed with zero symbols marked as aborted, and comes out
 with ``flit_uncorrectable`` on its last flit (``GROUPS`` counts it and
 ``UNCORRECTABLE`` its four codewords). The fill takes one cycle for each missing
-logical beat. Reading resumes at the next epoch whose map can be read. Groups of the
-epoch that had not started are not delivered.
+logical beat and runs while the rest of the epoch is read and dropped, so it ends
+before the next epoch's first beat could follow. Reading resumes at the next epoch
+whose map can be read. Groups of the epoch that had not started are not delivered.
 
-A lane that goes dark is waited for until the watchdog ends its lock, or until a
-beat arrives for another lane's full buffer, which drops it earlier. The other lanes
-keep writing meanwhile, so the read goes on behind them by the length of that wait,
-11 cycles when every ``lane_valid`` is high and the dark lane is the latest. A map
-that still waits for the dark lane's AM is decided as soon as the votes of the lanes
-that took the AM are in, at most three cycles after the newest of those AMs. No
-other lane loses its lock, with one exception: when the next epoch's AMs already
-leave the dark lane out of their mask (a degrade that the far end announces at that
-epoch), that epoch can be read, so its read still waits for the
-abort fill, and a lane about 52 or more beats ahead can overflow and lose its lock,
-as in release 1.0 (bench run ``uncorrectable``, which accepts one or two lock losses
-there). While the dark lane's number stays
-in the mask, the epochs after its loss are not read, and the drain of the first of
-them takes the backlog out of the buffers, so the groups after the lane's return
-take the usual latency. For example, when lane 1 goes dark 13 beats into the last
-group of an epoch while lane 3 runs 64 beats ahead, lane 3's buffer is full after
-one cycle of waiting and lane 1 is dropped. The open group leaves flagged with 13
-logical beats received and 55 filled, the next epoch starts before the fill ends,
-and lane 3 keeps its lock (bench runs ``uncorrectable`` and ``dark_lane``).
+A lane that the read or the map waits for is dropped as soon as it has had no valid
+beat for two cycles in a row, which the gap rule never allows a lane that is sending.
+A dark lane that nothing waits for yet, one ahead of the others whose buffer still
+holds beats, is dropped by the watchdog or once the read reaches its last beat. The
+read therefore does not fall behind the other lanes, and no other lane loses its
+lock, whether the next epoch's AMs keep the dark lane in their mask or leave it out
+(a degrade that the far end announces at that epoch). In the second case that epoch
+is read at the narrower width right after the rest of the epoch in which the lane
+was lost. In either case the groups after the lane's return take the usual latency,
+and a lane that comes back up to 64 beats ahead of the others finds room. For
+example, when lane 1 goes dark 13 beats into the last group of an epoch while lane 3
+runs 64 beats ahead, the read drops lane 1 five cycles later, when its buffer runs
+empty, and pops on without a cycle of waiting. The open group leaves flagged with 13
+logical beats received and 55 filled, the next epoch starts right behind the last
+beat of this one, and lane 3 keeps its lock (bench runs ``uncorrectable`` and
+``dark_lane``).
 
 An active lane that goes dark and sends again from the second AM after its last
 data beat locks at the AM after that, so it costs the rest of its epoch and three
 more epochs. ``LOCK_LOSSES`` counts one, and ``ALIGN_ERRORS`` counts four: the epoch
 cut at its loss, or the epoch not read when it goes dark before the epoch's first
-data beat, and the three epochs not read. ``ALIGN_ERRORS`` counts one more when a
-full buffer or the skew rule drops the lane before the watchdog. An inactive lane
-that goes dark costs no group. Release 1.0 also held the next epoch's read for the
-abort fill and for a three-cycle map decision, so a lane about 50 or more beats
-ahead of a lane that went dark late in an epoch could overflow and lose its lock,
-and the groups after such a wait took up to 11 cycles longer.
+data beat, and the three epochs not read. When the next epoch's AMs leave the lane
+out of their mask, those epochs are read, and only the epoch cut at its loss counts.
+``ALIGN_ERRORS`` counts one more when the lane is dropped before the watchdog while
+another lane's buffer holds 60 or more beats, which is where the full buffer dropped
+it in release 1.1 (another lane about 56 or more beats ahead of it). An inactive lane
+that goes dark costs no group. Release 1.1 waited for a dark lane until the
+watchdog, 11 cycles when every ``lane_valid`` is high, and held a next epoch that
+could be read for the abort fill, so a lane about 52 or more beats ahead of a dark
+lane that the next mask left out could overflow and lose its lock, and the groups
+after such a wait took up to 11 cycles longer. Release 1.0 held every next epoch for
+the fill and for a three-cycle map decision, so a lane about 50 or more beats ahead
+could overflow whatever the next mask.
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
@@ -355,10 +357,8 @@ Latency and rate
 Latency is counted from the cycle in which the first beat of a group has arrived on
 every active lane to the cycle of the group's first flit. At full width it is at most
 130 cycles, valid gaps included. With every ``lane_valid`` high in every cycle it is
-exactly 119 cycles for every group at full width, whatever the skew, unless the read
-has waited for a lane that was then lost and no epoch has been drained unread since
-(above). The groups after a dark lane's return therefore take 119 cycles, and with
-valid gaps up to 122. At full width with every ``lane_valid`` high except on AM
+exactly 119 cycles for every group at full width, whatever the skew. The groups
+after a dark lane's return therefore take 119 cycles, and with valid gaps up to 122. At full width with every ``lane_valid`` high except on AM
 beats, one group leaves every 68 cycles, a codeword interval of 17 cycles.
 
 Degrade requests

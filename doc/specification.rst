@@ -187,12 +187,14 @@ bench's ``workload`` run, whose every group takes 119 cycles. The first version 
 this table was planned before the RTL and gave 121 cycles, with its counts split
 differently between the stages. Every stage is a fixed count, so the latency is the
 same for every group, and the bench holds it to 119 in every run without valid gaps.
-A wait for a lane that is then lost is the exception. The other lanes keep writing
-during it, so the groups after it wait longer in the deskew buffers, by up to 11
-cycles. The epochs that the map then leaves unread are drained lane by lane without
-storing their beats, so the groups after the lost lane's return take 119 cycles
-again (bench runs ``uncorrectable`` and ``dark_lane``). Release 1.0 kept that backlog,
-less one cycle for each AM, and its abort fill added to it. At line rate a codeword
+That includes the groups after a lane went dark. The read drops a lane that it or the
+map waits for once the lane has sent nothing for two cycles, so the other lanes gain
+no backlog while it waits, and the abort fill of the open group runs beside the read
+of the rest of that epoch, so the next epoch starts right behind it (bench runs
+``uncorrectable`` and ``dark_lane``). Release 1.1 waited up to 11 cycles for the
+dark lane and took that backlog out only by draining the epochs that the map left
+unread, so an epoch read at once at a narrower width kept it. Release 1.0 kept the
+backlog, less one cycle for each AM, and its abort fill added to it. At line rate a codeword
 takes about 72 cycles to arrive (16 valid beats in 17 cycles), and the runs with
 valid gaps (``three_lanes``, ``line_rate``) measure 121 and 122 cycles at full
 width.
@@ -542,9 +544,9 @@ model has the rule that an epoch is not read when the map makes active a lane th
 its own AM retired. The Python model and the bench's ``retire`` run check that rule.
 Physical lane ``p`` always carries logical lane ``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
 counter values are outside them. The pipeline model keeps release 1.0's read start,
-which waits for any abort fill. The read start of release 1.1, which does not wait
-for the fill when the epoch cannot be read and then drains the epoch lane by lane,
-is checked by the bench and the Python model only. The epoch tag is not modelled,
+which waits for any abort fill. The read start of release 1.2, which never waits for
+the fill, the drain of an unread epoch lane by lane and the drop of a dark lane that
+the read waits for are checked by the bench and the Python model only. The epoch tag is not modelled,
 because tracking it took the pipeline model past five minutes; the model checks what
 the tag relies on instead, that the map register changes only at a read start and
 that no group spans two epochs.

@@ -1,0 +1,234 @@
+Dark lane retired by the next mask, and the release 1.2 change
+===============================================================
+
+Release 1.1 still lost a healthy lane's lock when a lane went dark late in an epoch
+and the next epoch's AMs already left it out of the mask (design review F1). That
+epoch can be read, so its read waited for the abort fill of the cut group, and a lane
+about 52 or more beats ahead overflowed. This record gives the budget behind that
+loss, measured on the 1.1 RTL with cycle traces, the change in eco/1.2/rtl.patch and
+eco/1.2/model.patch, and the figures before and after. The patches apply after the
+patches of release 1.1 to a copy of the sources, with the same exact rule.
+
+The budget
+----------
+
+A lane ``S`` beats ahead of the latest lane holds ``S + 4`` beats, 4 being the
+write-to-read pipeline of the buffer. When the latest lane goes dark, every place
+that the read loses before the next epoch's first pop adds one beat to that lane, so
+the budget row is
+
+    skew + dark-lane wait + abort fill tail + read pipeline <= 68 places.
+
+The trace below is the 1.1 RTL with lane 1 dark at beat 150 of an epoch, lane 3
+52 beats ahead and the next mask ``1101`` (a scratch copy of the 1.1 bench's dark
+lane case with the mask changed at the next epoch). ``occ`` is the occupancy of each
+buffer, ``gb`` the gearbox's logical beat in the group::
+
+    TR 1355 occ=4,4,4,56 pop=1111 fill=0 gb=5  ... lock=1111 val=1101
+    TR 1361 occ=4,0,4,55 pop=0000 fill=0 gb=11 ... lock=1111 val=1101
+    TR 1371 occ=14,0,14,65 pop=0000 fill=0 gb=13 ... lock=1101 val=1101
+    TR 1372 occ=15,0,15,66 pop=1101 fill=0 gb=13 ... lost=0010 part=1101
+    TR 1375 occ=15,0,15,66 pop=1101 fill=1 gb=13
+    TR 1427 occ=14,0,14,66 pop=0000 fill=1 gb=65 st=0 dec=1
+    TR 1429 occ=16,0,16,68 pop=0000 fill=1 gb=67 st=0 dec=1 full=1000
+    TR 1431 occ=18,0,18,68 pop=1101 fill=0 gb=0  st=1 dec=1 lock=0101
+    TR 1432 occ=18,0,18,0  pop=0101 ... lost=1000
+
+Lane 1's last beat enters at 1354. The read takes the beats still in its pipeline and
+buffer and finds it empty at 1361, and then waits 11 cycles until the watchdog drops
+it at 1371. The rest of the epoch is popped from 1372 to 1426 while the fill runs
+from 1375, one cycle per missing logical beat, to its last beat at 1429. The next
+epoch's map is decided, but its start waited for the fill, so no beat was popped
+from 1427 to 1430, a tail of 4 cycles. Lane 3 went over at 1431:
+52 + 4 + 11 + 4 = 71 places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.1
+     - release 1.2
+   * - skew (lead of the lane ahead)
+     - up to 64
+     - up to 64
+   * - read pipeline
+     - 4
+     - 4
+   * - dark-lane wait
+     - 11 (watchdog), cut to 68 - 4 - S by the full-buffer drop
+     - 0
+   * - abort fill tail (retired lane, last group)
+     - 4
+     - 0
+   * - places needed at S = 52 / 64
+     - 71 / 68 plus tail
+     - 56 / 68
+
+The wait also leaves a backlog: the lanes still in step with the dark lane hold
+``4 + wait`` beats, so the read is behind them by the wait, 11 beats after a watchdog
+drop. The read gains it back only in the cycles in which a lane writes nothing while
+the read still pops, one at each AM (one beat an epoch) and one at each valid gap of
+the latest lane (one in 17 cycles). With the fill wait removed alone (below), the
+groups of the narrower epochs after the retire took 152 to 149 cycles at three
+lanes, and the full-width groups after the lane's return 126, 125, 124 down to 122,
+one cycle less per epoch, for 7 beats of backlog left after four AMs. A lane coming
+back 60 beats ahead then needs 60 + 4 + 7 = 71 places, and overflowed (LOCK_LOSSES 2).
+In the epochs that the map leaves unread, release 1.1 took the backlog out by
+draining them lane by lane. An epoch that is read at once, as after a retire, cannot
+be drained, because the map must switch at a codeword boundary without draining.
+
+Change
+------
+
+Two parts, in the top's lane logic. No flip-flop is added, and the deskew macros,
+the slot registers and the partition are untouched.
+
+- The abort fill starts one cycle earlier, in the gearbox slot of the first beat
+  popped after the loss, so it never falls behind the beats of the epoch that are
+  popped and dropped after the loss: the fill's last beat goes out in the slot that
+  the epoch's last beat would have taken, or earlier at widths 3 and 2. The next
+  epoch's start therefore no longer waits for the fill, and the map's ``unreadable``
+  flag, which let an unreadable epoch skip that wait in release 1.1, is removed.
+- A lane that the read or the map waits for and that has had no valid beat for two
+  cycles in a row is dropped at once, through the same blame path as the full-buffer
+  drop. The gap rule (16 valid beats in any 17 cycles) never allows a sending lane two
+  empty cycles in a row, so no lane that sends is dropped. The read then does not
+  wait, and the lanes ahead gain no backlog.
+- ``ALIGN_ERRORS`` keeps the counts of release 1.1. There the wait ended with a
+  counted full-buffer drop whenever another lane was about 53 or more beats ahead,
+  and with an uncounted watchdog drop otherwise, and the 1.1 bench checks both. The
+  early drop is counted only while another lane's buffer holds 60 or more beats, a
+  register compare on the occupancy. The bench's band for the two counts is 52 to 56
+  beats ahead, and the threshold falls at 56.
+
+The trace of the same case on the change: the read drops lane 1 at 1360, as its
+buffer runs empty, and pops on without it from 1361. The fill starts at 1363, the map
+of the next epoch is decided in the usual boundary cycle at 1416, the next epoch's
+pops start at 1417 beside the fill's last beat, and its first beat reaches the
+gearbox at 1419. Lane 3 holds 55 or 56 beats throughout::
+
+    TR 1355 occ=4,4,4,56 pop=1111 fill=0 gb=5  st=0 dec=0 blame=0000 lost=0000 lock=1111 val=1101 rf=0
+    TR 1360 occ=4,1,4,56 pop=1111 fill=0 gb=10 st=0 dec=0 blame=0010 lost=0000 lock=1111 val=1101 rf=0
+    TR 1361 occ=4,0,4,55 pop=1101 fill=0 gb=11 st=0 dec=0 blame=0000 lost=0010 lock=1111 val=1101 rf=0
+    TR 1363 occ=4,0,4,55 pop=1101 fill=1 gb=13 st=0 dec=0 blame=0000 lost=0000 lock=1101 val=1101 rf=0
+    TR 1416 occ=3,0,3,55 pop=0000 fill=1 gb=66 st=0 dec=1 blame=0000 lost=0000 lock=1101 val=1101 rf=0
+    TR 1417 occ=4,0,4,56 pop=1101 fill=1 gb=67 st=1 dec=1 blame=0000 lost=0000 lock=1101 val=1101 rf=0
+    TR 1418 occ=4,0,4,56 pop=1101 fill=0 gb=0  st=0 dec=0 blame=0000 lost=0000 lock=1101 val=1101 rf=0
+    TR 1419 occ=4,0,4,56 pop=1101 fill=0 gb=0  st=0 dec=0 blame=0000 lost=0000 lock=1101 val=1101 rf=1
+
+Registers with new next-state logic, all in the top: in ``lane_crossbar``,
+``filling`` (from ``abort_now`` and the open group, a cycle earlier), ``pop``,
+``participants``, ``epoch_start`` and ``in_epoch`` (no fill wait, and the dark drop
+through ``blame_now``), ``blame`` and ``lost``, and the gates ``stream_enable`` and
+``held_enable``, which follow ``filling_next``; in ``lane_map``, the decision
+registers that take ``blame`` (``open``, ``voted``, ``awaited``, ``members``,
+``deciding``, ``quick``, ``decided``); in each ``lane_align``, the lock state through
+its ``blame`` input; in ``register_ring``, the ``ALIGN_ERRORS`` increment. New
+outputs, from existing registers: ``lane_align.silent`` (the watchdog count at two
+or more) and ``lane_deskew.crowded`` (occupancy of 60 or more). The map's
+``unreadable`` logic (the carried lanes and the look-ahead of a quick decision's
+mask) is removed. The reference model starts the next epoch's read without the fill
+wait and drops a dark lane that the read or the map waits for after two empty
+cycles, counted when another buffer holds 56 beats (60 less the design's pipeline).
+Its tests pass (89), with a new one for a lane 64 beats ahead of a dark lane that
+the next mask retires, and the committed vectors are unchanged.
+
+Figures
+-------
+
+The "retire" cases are a quarter of the 1.1 sweep (every fourth of its 7,728
+cases, ``+dark_shard=0 +dark_shards=4``) run in a scratch copy of the 1.1 bench in
+which the next epoch's mask leaves the dark lane out and the following AMs bring it
+back when it relocks. The return cases are 40 scratch cases: lane 1 dark at beats 0,
+1 and 140 to 204, lane 3 0, 20, 40 or 56 beats ahead, the next mask retiring lane 1,
+and lane 1 coming back 60 beats ahead. The column "fill only" is the first part of
+the change alone (commit ``98e139f``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - release 1.1
+     - fill only
+     - release 1.2
+   * - retire, another lane's lock lost
+     - 69 of 1,932 (65 at four lanes, 4 at three)
+     - 0
+     - 0
+   * - retire, full-width latency after the return, no gaps
+     - 119 to 130
+     - 119 to 126
+     - 119
+   * - retire, three-lane latency after the return, no gaps
+     - 142 to 152
+     - 142 to 149
+     - 142
+   * - retire and back 60 ahead, every other lock kept
+     - 9 of 40
+     - 9 of 40
+     - 40 of 40, the returning lane at 64 places
+   * - G4: lanes 1 and 3 64 ahead, lane 1 dark at 200, retired
+     - ``LOCK_LOSSES`` 2
+     - 1
+     - 1
+   * - 1.1 bench dark lane sweep, 7,728 cases
+     - pass
+     - pass
+     - pass
+   * - full-width latency after the event in that sweep
+     - 119, 122 with gaps
+     - 119, 122 with gaps
+     - 119, 122 with gaps
+
+With valid gaps every full-width group after the return took 122 cycles in all three.
+The three- and two-lane figures of the 1.1 sweep (up to 203 and 257 cycles) come from
+inactive dark lanes that were the latest by 64 beats, whose loss leaves the read that
+far behind the lanes that stay. They are the same on the 1.1 RTL.
+
+Runs
+----
+
+All on the patched copy (1.1 patches, then eco/1.2/rtl.patch and
+eco/1.2/model.patch), with the bench built by Verilator at ``-O1`` as the sign-off
+builds it:
+
+- The 1.1 bench's twelve runs pass on the change, and so does its full dark lane
+  sweep on two shards (``+test=dark_lane +dark_full +dark_shard=N +dark_shards=2``,
+  3,864 cases each, about 250 s each)::
+
+      NOTE dark lane: 3864 cases; latency of the groups after the event at four lanes 119 to 119 cycles, 122 with gaps; ...
+      BENCH PASS
+
+- ``signoff run`` with a scratch configuration of the patched copy, ``--only
+  lock,design,bench``: lock, design and bench pass (16 of 16 items,
+  ``bench_latency_cycles=119``, ``bench_codeword_interval_cycles=17``) on the first
+  part; lock and design pass on the final change, whose twelve runs were run by hand
+  with the same build. Verilator's ``--lint-only -Wall`` gives the same 20 warnings
+  on the 1.1 and the 1.2 top, none in the changed lines.
+- The model's tests pass in the patched copy (89, ``python3 -m pytest -q -p
+  no:cacheprovider model``). The new test fails on a copy of the model whose next
+  read waits 4 cycles more for the fill, and the three dark-drop tests fail with the
+  drop held to the 16-cycle watchdog.
+
+The first version of the dark drop also dropped a dark lane whose AM the map awaited
+while the read was still in the epoch before. That dropped a dark lane in the middle
+of the skew earlier than the watchdog and counted it while the lane ahead was
+crowded, which the 1.1 sweep refused in 267 cases (``ALIGN_ERRORS`` 5, 4 expected).
+The map's wait now drops the lane only when the read has reached the epoch boundary.
+
+Left open
+---------
+
+- The bench of release 1.2 (G1, its sweep of the retire cases with the return, and
+  a check for mutant survivor 92) was not there yet. The retire figures above come
+  from scratch cases in a local copy of the 1.1 bench, which is not committed.
+- A full synthesis and layout of the change were not run, so the depth of the new
+  terms on the thin paths from ``g_lane[3].u_deskew.allocated[2]`` to
+  ``u_map.decided`` and ``u_crossbar.pop[1]`` is not measured. The change adds the dark
+  drop as a third input to the last OR of ``blame_now``, from register decodes, and
+  removes the fill term from the start, so the pop cone loses one input.
+- The count threshold of 60 places imitates where release 1.1's full buffer dropped
+  the lane. With valid gaps the two can differ by a beat near 56 beats of lead, inside
+  the band that the 1.1 bench accepts either count.
+- The pipeline Murphi model still has release 1.0's read start and no dark drop.
+- Coverage, mutants and the gate-level runs were not run on the change.
