@@ -49,6 +49,12 @@ ECO2_LEVEL_FLOW := flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco2/setu
 ECO2_TARGETS := --target 'u_crossbar.epoch_start*/D' --target 'u_crossbar.in_epoch*/D' \
 	--target 'u_crossbar.participants*/D' --target 'u_crossbar.pop[[]*/D'
 
+# The early drop of a dark lane reaches the map's decision on so few of the
+# default 16,384 random patterns that a copied cone stopped at a net that only
+# looked equal, and the self-check failed on u_map.decided. With four times the
+# patterns the cut points hold.
+ECO2_PATTERNS := --patterns 65536
+
 # Rules of one release: $(1) variable prefix (ECO), $(2) target suffix (eco),
 # $(3) target that writes its patched sources. The variables above name its
 # files and folders.
@@ -70,7 +76,7 @@ $$($(1)_SYNTH)/synth.v: $$($(1)_SYNTH)/inputs.sha256
 synth-$(2): $$($(1)_SYNTH)/synth.v
 
 # ECO file from the routed netlist that the release changes and the patched synthesis
-$$(eval $$(call eco_netlist_file,$(2)-netlist,$$($(1)_TOP_FILE),$$($(1)_BASE_NETLIST),$$($(1)_SYNTH),$$($(1)_TARGETS)))
+$$(eval $$(call eco_netlist_file,$(2)-netlist,$$($(1)_TOP_FILE),$$($(1)_BASE_NETLIST),$$($(1)_SYNTH),$$($(1)_TARGETS) $$($(1)_PATTERNS)))
 
 # The committed ECO file must be the one that the generator writes now.
 .PHONY: $(2)-file-check $(2)-file-check-bad

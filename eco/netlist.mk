@@ -9,8 +9,8 @@ ECO_MODE := --hold-low scan_en test_mode --ignore-port 'scan_out*'
 
 # Rules of one release's ECO file: $(1) target that writes it, $(2) the file,
 # $(3) routed netlist of the top that the ECO changes, $(4) synthesis folder
-# of the changed RTL, $(5) cones copied by name (--target options), which
-# the make files hold. The patched netlist beside the ECO file is for checks
+# of the changed RTL, $(5) the release's own options, such as cones copied by
+# name (--target), which the make files hold. The patched netlist beside the ECO file is for checks
 # before the layout change.
 define eco_netlist_file
 $(2): $(3) $(4)/synth.v $$(ECO_SCRIPT) $$(DECODER_ABSTRACT)/fec_decoder_slow.lib eco/netlist.mk eco/eco.mk
