@@ -373,6 +373,15 @@ Runs
      - 0
      - 0
      - 5,549
+   * - eco2_flow_1 (both parts of the 1.2 RTL and model patches)
+     - ``cinclodes_fec`` release 1.2 ECO
+     - final (GDS), the same checks, sign-off parasitics and slack, flat timing
+     - +0.2 (flow) / +3.4 (sign-off)
+     - 0
+     - +7.5 (flow) / +7.3 (sign-off)
+     - 0
+     - 0
+     - 5,563
 
 Pictures
 --------

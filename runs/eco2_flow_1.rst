@@ -180,11 +180,94 @@ ring's synchronizers at +7.5 ps, as in 1.1.
    * - ``bench-eco2`` with lock, design, bench and coverage, on the 1.1 bench
      - all four PASS in 20 min at ``-j 4``, latency 119 and interval 17
 
+Both parts of the 1.2 patches
+-----------------------------
+
+The second part of the RTL and model patches drops a dark lane once the read or
+the map waits for it and it has had no valid beat for two cycles, through the
+crossbar's blame, and adds no register either. With the options above the
+generator failed its own self-check and wrote no file::
+
+    eco_netlist: FAIL self-check: 2 sinks differ from the new netlist after the ECO, such as u_map.decided$_SDFFE_PP0P_/D
+
+The new drop reaches the map's decision on so few of the 16,384 random patterns
+that a copied cone stopped at a net that only matched on them. Naming
+``u_map.decided`` as a target did not help, while 65,536 patterns did, with or
+without it, and gave the same file. Release 1.2 now runs the generator with
+65,536 patterns (``ECO2_PATTERNS``), which takes 38 s. The committed ECO file adds
+252 cells, removes 281 and reconnects 49 pins::
+
+    eco: cells 528 inserted, 281 removed, 194 resized, 18 moved, 302 reconnected; 1226 nets to route
+    eco: after the change, setup 0.3 ps at slow, hold 7.5 ps at fast
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup ps, slow
+     - hold ps, fast
+   * - 1.1 ECO stage (flow's timer, start)
+     - +3.5
+     - +7.5
+   * - 1.2 ECO stage (flow's timer)
+     - +0.3
+     - +7.5
+   * - 1.2 final (flow's timer)
+     - +0.2
+     - +7.5
+   * - 1.2 final, sign-off ``--only lock,parasitics,slack``
+     - +3.4
+     - +7.3
+   * - 1.1 release sign-off, for comparison
+     - +8.8
+     - +7.3
+
+The repair did not reach its 8 ps margin. The worst paths all start at
+``g_lane[3].u_deskew.allocated[2]``, the 1.1 top's worst start point, and end at
+the crossbar's pop and the map's decision, whose logic the second part changes
+through the crossbar's blame: to ``u_crossbar.pop[1]`` at +3.4 ps in the sign-off's
+timer (+0.2 ps in the flow's), then to ``u_map.deciding[2]``, ``deciding[0]`` and
+``decided`` at +10.5, +16.0 and +17.3 ps. Hold is set by the ring's synchronizers,
+as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``eco2-file-check``
+     - pass
+   * - ``signoff run ... --only lock,design,frozen,equiv,rtl,levels``
+     - all six PASS; frozen allowed the 281 removed cells and 80 moved 1.1 cells,
+       and counted 528 cells added, 281 removed, 194 resized, 80 moved and
+       1,535 nets rerouted
+   * - ``equiv-eco2``
+     - proved equal to the 1.2 copy of the RTL in 7 s
+   * - ``early-eco2``
+     - PASS, lock, placement, constrained, exceptions and sdc
+   * - ``gate-top-eco2``, ``scan-chains-eco2``
+     - pass; 21 chains and 19,598 flops, each chain as in 1.1
+   * - ``scan-chains-eco2-bad``, ``gate-bad-eco2``, ``scan-plain-flop-bad-eco2``
+     - each fails on every bad case
+   * - ``check-layout-eco2``, ``check-final-eco2``, ``vt-share-eco2``,
+       ``slack-check-eco2``
+     - pass (SLVT 10.1% of the top's own cells, 7.2% of the block)
+   * - ``flat-timing-eco2`` on the run folder of the slack check
+     - all nine modes and corners pass, +3.4 ps setup and +7.3 ps hold over both
+       levels, 17 min
+   * - ``pictures-eco2``
+     - 252 added, 276 inserted, 194 resized and 18 moved cells highlighted
+
 Not run
 -------
 
-- The bench on the trial patch, which was never meant to pass it, and the 1.2 bench
-  patch, which did not exist yet. The mutant draw of ``bench-eco2``.
+- The bench on the trial patch, which was never meant to pass it, the 1.2 bench
+  patch, which did not exist yet, and the bench on the second part of the RTL
+  patch. The mutant draw of ``bench-eco2``.
 - ``power-ratios-eco2`` on the release patches.
-- A whole sign-off of the 1.2 top, and so ``flat-timing-eco2``, which reads its run
-  folder, and ``make signoff`` and ``make handoff`` as a whole.
+- A whole sign-off of the 1.2 top, ``make signoff`` and ``make handoff`` as a whole.
+  ``flat-timing-eco2`` ran only on the second part, on the run folder of the
+  sign-off's parasitics and slack checks.
+- The layout, equivalence and sign-off checks with the 1.2 bench patch, which came
+  last. Only ``eco2-sources``, ``eco2-sources-bad`` and ``eco2-file-check`` ran with
+  all three 1.2 patches; the bench patch changes neither the RTL nor the synthesis.
