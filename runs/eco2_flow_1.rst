@@ -271,3 +271,5 @@ Not run
 - The layout, equivalence and sign-off checks with the 1.2 bench patch, which came
   last. Only ``eco2-sources``, ``eco2-sources-bad`` and ``eco2-file-check`` ran with
   all three 1.2 patches; the bench patch changes neither the RTL nor the synthesis.
+  ``bench-eco2`` with lock, design, bench and coverage on all three passed lock and
+  design and was stopped after 32 min with its bench runs unfinished.
