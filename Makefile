@@ -25,10 +25,12 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 # Content stamps
 # A stage depends on a stamp that changes only when the content of its inputs
 # or its settings change, not their dates.
+# Makes started by recipes hash the same inputs again at the same time, so
+# each writes its own new stamp and only a changed one replaces the old.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE

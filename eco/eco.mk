@@ -30,6 +30,8 @@ ECO_BASE_NETLIST := $(TOP_LAYOUT)/route.v
 ECO_TOP_SYNTH := $(ECO_SYNTH)
 ECO_TOP_FILE := $(BUILD)/eco/cinclodes_fec.eco
 
+$(TOP_LAYOUT)/route.v: $(TOP_LAYOUT)/route.odb
+
 include eco/netlist.mk
 
 # The committed ECO file must be the one that the generator writes now.
@@ -132,7 +134,7 @@ $(ECO_EQUIV)/proved: $(ECO_EQUIV)/ref.v $(ECO_EQUIV)/net.v $(ECO_SYNTH)/synth.v 
 # A failed proof passes only while signoff/pending lists it under
 # cinclodes_fec_eco/equiv/netlist, and is printed as open.
 .PHONY: equiv-eco
-equiv-eco:
+equiv-eco: $(ECO_EQUIV)/ref.v $(ECO_EQUIV)/net.v $(ECO_SYNTH)/synth.v
 	@if $(MAKE) --no-print-directory $(ECO_EQUIV)/proved; then \
 	  if grep -q '^cinclodes_fec_eco/equiv/netlist' signoff/pending; then \
 	    echo "FAIL equiv-eco: proved, but signoff/pending still lists it; remove the row"; exit 1; \

@@ -9,10 +9,12 @@ ECO_FILES = $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*
 .PHONY: eco-sources eco-sources-force
 eco-sources: $(ECO_SRC)/applied
 
+# Makes started by recipes hash the files again at the same time, so each
+# writes its own new stamp.
 $(ECO_SRC)/inputs.sha256: eco-sources-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_PATCHES) eco/patch.mk $(ECO_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(ECO_PATCHES) eco/patch.mk $(ECO_FILES); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # A patch must apply exactly, with neither fuzz nor offset.
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256

@@ -16,8 +16,13 @@ ECO_CHECKS ?= $(BUILD)/eco_checks
 
 ECO_NETLIST := $(ECO_LAYOUT)/final/final.v
 ECO_DEF := $(ECO_LAYOUT)/final/final.def
-ECO_GATE := $(ECO_CHECKS)/gate
 SUBMAKE := $(MAKE) --no-print-directory
+
+# Each target below that starts a make names the layouts and netlists that
+# it reads, so they are built here, and gives it a gate folder of its own,
+# since such makes run side by side in CI.
+ECO_GATE := $(ECO_CHECKS)/gate
+ECO_GATE_INPUTS := $(ECO_NETLIST) $(GATE_DECODER_NETLIST)
 
 .PHONY: flat-timing-eco gate-top-eco gate-bad-eco power-ratios-eco slack-check-eco vt-share-eco \
 	check-final-eco check-layout-eco early-eco scan-chains-eco scan-chains-eco-bad \
@@ -28,11 +33,11 @@ flat-timing-eco:
 	@$(SUBMAKE) flat-timing FLAT=$(ECO_CHECKS)/flat FLAT_TOP_DIR=$(ECO_SIGNOFF_DIR)
 
 # Scan shift, reset from X and memory BIST on the ECO netlist
-gate-top-eco:
+gate-top-eco: $(ECO_GATE_INPUTS)
 	@$(SUBMAKE) gate-top GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
 
-gate-bad-eco:
-	@$(SUBMAKE) gate-bad scan-plain-flop-bad-gate GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST) \
+gate-bad-eco: $(ECO_GATE_INPUTS) $(ECO_FILE)
+	@$(SUBMAKE) gate-bad scan-plain-flop-bad-gate GATE=$(ECO_CHECKS)/gate_bad GATE_TOP_NETLIST=$(ECO_NETLIST) \
 		PLAIN_FLOP_ECO_FILE=$(ECO_FILE)
 
 # Power ratios of the ECO netlist and its own parasitics, on the patched bench
@@ -45,11 +50,11 @@ slack-check-eco: $(DECODER_LAYOUT)/final/final.def $(ECO_DEF)
 		fec_decoder=$(DECODER_LAYOUT)/reports/$(DECODER_LAST_STAGE)/checks.txt \
 		cinclodes_fec_eco=$(ECO_LAYOUT)/reports/final/checks.txt
 
-vt-share-eco:
+vt-share-eco: $(DECODER_LAYOUT)/final/final.def $(ECO_DEF)
 	@mkdir -p $(ECO_CHECKS)
 	@$(SUBMAKE) vt-share VT_SHARE_TOP_DEF=$(ECO_DEF) VT_SHARE_FIGURES=$(ECO_CHECKS)/fec_decoder_vt_share.txt
 
-check-final-eco:
+check-final-eco: $(ECO_DEF)
 	@$(SUBMAKE) check-final CHECK_FINAL_DEF=$(ECO_DEF) CHECK_FINAL_SETUP=$(ECO_SETUP)
 
 # Floorplan, scan and SLVT targets on the ECO stage's layout, before filler
@@ -66,16 +71,17 @@ early-eco: $(ECO_LAYOUT)/$(ECO_STAGE).odb
 # Both tops are shifted, and every chain must have grown by exactly the ECO
 # flops that the netlist walk puts on it, less those the ECO removed.
 ECO_BASE_GATE := $(ECO_CHECKS)/gate_1.0
+ECO_CHAINS_GATE := $(ECO_CHECKS)/gate_chains
 SCAN_GROWTH = $(PYTHON) scripts/scan_chain_growth.py --base-netlist $(TOP_LAYOUT)/final/final.v \
 	--eco-netlist $(ECO_NETLIST)
 
 .PHONY: scan-shift-eco
-scan-shift-eco:
+scan-shift-eco: $(TOP_LAYOUT)/final/final.v $(ECO_GATE_INPUTS)
 	@$(SUBMAKE) gate-scan-top GATE=$(ECO_BASE_GATE) GATE_TOP_NETLIST=$(TOP_LAYOUT)/final/final.v
-	@$(SUBMAKE) gate-scan-top GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
+	@$(SUBMAKE) gate-scan-top GATE=$(ECO_CHAINS_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST)
 
 scan-chains-eco: scan-shift-eco $(ECO_FILE) scripts/scan_chain_growth.py
-	@$(SCAN_GROWTH) --base-log $(ECO_BASE_GATE)/scan_top.log --eco-log $(ECO_GATE)/scan_top.log \
+	@$(SCAN_GROWTH) --base-log $(ECO_BASE_GATE)/scan_top.log --eco-log $(ECO_CHAINS_GATE)/scan_top.log \
 		--eco-file $(ECO_FILE) > $(ECO_CHECKS)/scan_chains.txt; result=$$?; \
 	cat $(ECO_CHECKS)/scan_chains.txt; exit $$result
 
@@ -95,7 +101,7 @@ scan-chains-eco-bad: scan-shift-eco $(ECO_FILE) scripts/scan_chain_growth.py
 	    short_chain) base=$(SCAN_GROWTH_BAD)/short_chain.log ;; \
 	    absent_log) base=$(SCAN_GROWTH_BAD)/absent.log ;; \
 	  esac; \
-	  if $(SCAN_GROWTH) --base-log $$base --eco-log $(ECO_GATE)/scan_top.log --eco-file $$eco \
+	  if $(SCAN_GROWTH) --base-log $$base --eco-log $(ECO_CHAINS_GATE)/scan_top.log --eco-file $$eco \
 	      > $(SCAN_GROWTH_BAD)/$$case.out 2>&1; then \
 	    cat $(SCAN_GROWTH_BAD)/$$case.out; echo "scan chains: passed $$case"; exit 1; \
 	  else \
@@ -147,8 +153,8 @@ scan-plain-flop-bad-layout: $(PLAIN_FLOP_LAYOUT)/top_plain_flop.def
 	grep -q '^FAIL plain flops' $$log || { echo "floorplan check: did not fail on the plain flop"; exit 1; }; \
 	echo "floorplan check: failed on the plain flop, as it must"
 
-scan-plain-flop-bad-eco:
-	@$(SUBMAKE) scan-plain-flop-bad GATE=$(ECO_GATE) GATE_TOP_NETLIST=$(ECO_NETLIST) \
+scan-plain-flop-bad-eco: $(ECO_GATE_INPUTS) $(ECO_DEF) $(ECO_FILE)
+	@$(SUBMAKE) scan-plain-flop-bad GATE=$(ECO_CHECKS)/gate_plain_flop GATE_TOP_NETLIST=$(ECO_NETLIST) \
 		CHECK_FINAL_DEF=$(ECO_DEF) CHECK_FINAL_SETUP=$(ECO_SETUP) PLAIN_FLOP_LAYOUT=$(ECO_CHECKS)/plain_flop \
 		PLAIN_FLOP_ECO_FILE=$(ECO_FILE)
 
