@@ -3,6 +3,9 @@
 BUILD := build
 DECODER_PARALLELISM ?= 8
 
+# Commands on several threads take them from make's job server.
+JOB_THREADS := $(CURDIR)/scripts/job_threads
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
@@ -106,8 +109,8 @@ model:
 	$(MAKE) -C model/murphi
 
 # Sign-off command
-SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF ?= $(JOB_THREADS) $(SIGNOFF_JOBS) signoff
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-decoder bench-top
