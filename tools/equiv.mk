@@ -1,6 +1,8 @@
 # Equivalence checker commands for the Makefile
 
 EQCHECK ?= eqcheck
+# as the job files in tools/equiv/ set them
+EQUIV_THREADS := 4
 
 # Slow-corner cell views in every Vt, since layout repair may choose SLVT,
 # and the register file macros, which are compared at their pins
@@ -26,7 +28,7 @@ equiv_reference = mkdir -p $(dir $(2)) && \
 # folder, so it runs in the level's real folder and reads equiv/ and synth/.
 # $(1) level, $(2) level folder
 equiv_prove = job=$$(realpath tools/equiv/$(1).yaml) && cd "$$(realpath $(2))" && \
-	$(EQCHECK) --config "$$job" > equiv/run.log 2>&1; \
+	$(JOB_THREADS) $(EQUIV_THREADS) $(EQCHECK) --config "$$job" > equiv/run.log 2>&1; \
 	status=$$?; grep -h "Verdict" equiv/run.log | tail -1; \
 	if [ $$status -ne 0 ]; then grep -h "diagnosis\|Found difference\|why" equiv/run.log | head -12; \
 	echo "$(1): not proved equal to the RTL (exit $$status)"; exit 1; fi

@@ -16,7 +16,7 @@ SYNTH_THREADS ?= 8
 synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_BLOCK_LIBS='$(7)' SYNTH_INCLUDES='$(8)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
-	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	$(JOB_THREADS) $(SYNTH_THREADS) $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # Cell counts of finished syntheses
