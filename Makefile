@@ -234,9 +234,10 @@ partition-sources-bad:
 include eco/eco.mk
 
 # CI
-# Every step runs, also after a failure, and build/ci/steps.tsv keeps each
-# result and its time.
-CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top synth-eco \
+# A step is a target with its real prerequisites, and CI_STEPS += NAME adds
+# one. The benches of the released 1.0 and 1.1 tops run in their whole
+# sign-off runs only.
+CI_STEPS := model-test bench-decoder synth-decoder synth-top synth-eco \
 	eco-sources-bad eco-netlist-test eco-netlist-bad \
 	layout-decoder layout-top layout-eco eco-file-check eco-file-check-bad \
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
@@ -244,21 +245,7 @@ CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top
 	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
 	slack-check-eco $(ECO_CI_STEPS)
 
-.PHONY: ci test
-ci:
-	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/steps.tsv
-	@for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
-	  printf '%s\t%s\t%d\n' $$step $$result $$(( $$(date +%s) - start )) >> $(BUILD)/ci/steps.tsv; \
-	done
-	@echo "=== steps"
-	@awk -F '\t' '{ printf "%-18s %-7s %6d s\n", $$1, $$2, $$3 } $$2 != "passed" { failed++ } \
-		END { exit failed > 0 }' $(BUILD)/ci/steps.tsv
-
-test: ci
+include flow/ci.mk
 
 # Whole sign-off, outside CI
 # Both levels to GDS and the ECO top, the sign-off command on the partition and
