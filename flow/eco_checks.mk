@@ -11,6 +11,7 @@ ECO_FILE ?= eco/cinclodes_fec.eco
 ECO_SIGNOFF_CONFIG ?= signoff/cinclodes_fec_eco.toml
 ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/cinclodes_fec_eco
 ECO_SOURCES ?= eco-sources
+ECO_FROZEN ?= $(BUILD)/eco/frozen.toml
 ECO_BENCH ?= $(BUILD)/eco/src/tb
 ECO_CHECKS ?= $(BUILD)/eco_checks
 
@@ -63,7 +64,8 @@ check-layout-eco: $(ECO_LAYOUT)/$(ECO_STAGE).odb
 		$(CHECK_VIEWER) flow/checks/floorplan.tcl
 	CHECK_LEVEL=cinclodes_fec CHECK_DEF=$(ECO_LAYOUT)/$(ECO_STAGE).def $(CHECK_VIEWER) flow/checks/vt_share.tcl
 
-early-eco: $(ECO_LAYOUT)/$(ECO_STAGE).odb
+# The configuration reads the patched sources and the frozen table.
+early-eco: $(ECO_LAYOUT)/$(ECO_STAGE).odb $(ECO_SOURCES) $(ECO_FROZEN)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_LAYOUT)/$(ECO_STAGE).def -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/cinclodes_fec_eco.early
 
