@@ -45,8 +45,8 @@ def main():
             end = float(marker.read_text())
         else:
             result = "failed"
-            note = "own recipe failed" if any(line["status"] for line in own if line["depth"] == 0) \
-                else "not run: a prerequisite failed, or no rule"
+            broken = [line["target"] for line in own if line["status"] and line["depth"] == 0]
+            note = f"failed at {broken[0]}" if broken else "not run: a prerequisite failed, or no rule"
             end = max([line["end"] for line in own], default=begin)
         start = min([line["start"] for line in own], default=end)
         cpu = sum(line["ticks"] for line in own if line["depth"] == 0) / tick
