@@ -41,8 +41,10 @@ def main():
         own = [line for line in lines if line["step"] == step]
         marker = folder / "passed" / step
         if marker.exists():
+            # The marker can wait for a free slot, so the step ends with its
+            # last line where it has one.
             result, note = "passed", ""
-            end = float(marker.read_text())
+            end = max([line["end"] for line in own], default=float(marker.read_text()))
         else:
             result = "failed"
             broken = [line["target"] for line in own if line["status"] and line["depth"] == 0]
