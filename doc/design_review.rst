@@ -410,3 +410,34 @@ corrections to the plan.
      - Open. The interface states where its gap rule does not hold.
      - Bench run ``skew`` checks the positions one and two beats before the AM,
        which pass (runs/mutants_3.rst).
+
+Release 1.2 change
+------------------
+
+Release 1.2 is a second ECO on the released 1.1 top. The plan for it was read
+against the released design before the work, like the plan of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G5
+     - medium
+     - CI's steps ran as one make call each, 83 minutes in a clean clone, 61 of
+       them in the three benches. Run side by side, those calls would race on the
+       patched copy of the sources, which each ECO step rebuilds and deletes, and
+       on the partition's layout.
+     - CI runs as one make over its steps with their real prerequisites, so each
+       configuration's patched sources and each layout are built once, within one
+       thread budget. The benches of the frozen 1.0 and 1.1 tops run only in their
+       sign-off runs.
+     - Clean-clone trials of ``make test`` on eight threads (runs/ci_time_1.rst):
+       36 of 36 steps passed in 19.7 and 27.5 minutes, with the partition's bench
+       the whole critical path. With the 1.1 top's bench added as a stand-in for
+       the 1.2 top's, 37 of 37 passed in 45 minutes. The benches' builds keep CI
+       above the 30-minute aim.
