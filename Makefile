@@ -3,6 +3,9 @@
 BUILD := build
 DECODER_PARALLELISM ?= 8
 
+# Commands on several threads take them from make's job server.
+JOB_THREADS := $(CURDIR)/scripts/job_threads
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
@@ -24,10 +27,12 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 # Content stamps
 # A stage depends on a stamp that changes only when the content of its inputs
 # or its settings change, not their dates.
+# Makes started by recipes hash the same inputs again at the same time, so
+# each writes its own new stamp and only a changed one replaces the old.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -103,8 +108,8 @@ model:
 	$(MAKE) -C model/murphi
 
 # Sign-off command
-SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF ?= $(JOB_THREADS) $(SIGNOFF_JOBS) signoff
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-decoder bench-top
@@ -229,33 +234,22 @@ include eco/eco.mk
 include flow/eco_checks.mk
 
 # CI
-# Every step runs, also after a failure, and build/ci/steps.tsv keeps each
-# result and its time.
-CI_STEPS := model-test bench-decoder bench-top bench-eco synth-decoder synth-top synth-eco \
+# A step is a target with its real prerequisites, and CI_STEPS += NAME adds
+# one. The benches of the released 1.0 and 1.1 tops run in their whole
+# sign-off runs only.
+CI_STEPS := model-test bench-decoder synth-decoder synth-top synth-eco \
 	eco-sources-bad eco-netlist-test eco-netlist-bad \
 	layout-decoder layout-top layout-eco eco-file-check eco-file-check-bad \
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
 	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
-	slack-check-eco scan-plain-flop-bad $(ECO_CI_STEPS) \
-	bench-eco2 synth-eco2 eco2-sources-bad layout-eco2 eco2-file-check eco2-file-check-bad equiv-eco2 \
-	slack-check-eco2 $(ECO2_CI_STEPS)
+	slack-check-eco scan-plain-flop-bad $(ECO_CI_STEPS)
 
-.PHONY: ci test
-ci:
-	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/steps.tsv
-	@for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
-	  printf '%s\t%s\t%d\n' $$step $$result $$(( $$(date +%s) - start )) >> $(BUILD)/ci/steps.tsv; \
-	done
-	@echo "=== steps"
-	@awk -F '\t' '{ printf "%-18s %-7s %6d s\n", $$1, $$2, $$3 } $$2 != "passed" { failed++ } \
-		END { exit failed > 0 }' $(BUILD)/ci/steps.tsv
+# Release 1.2
+CI_STEPS += bench-eco2 synth-eco2 eco2-sources-bad layout-eco2 eco2-file-check eco2-file-check-bad \
+	equiv-eco2 slack-check-eco2 $(ECO2_CI_STEPS)
 
-test: ci
+include flow/ci.mk
 
 # Whole sign-off, outside CI
 # Both levels to GDS and the release 1.2 top, the sign-off command on the

@@ -416,10 +416,10 @@ Second ECO
 ----------
 
 Release 1.2 is a second ECO on the released 1.1 top that ends the cases in which a
-lane inside the skew rule still lost its lock. Its plan was read against the 1.1
-design by a reader who had the requirements, the 1.1 documents and the RTL, and
-corrected before the work. The rows below are the parts of that reading that the RTL
-change answers. The budgets are measured with cycle traces in runs/dark_lane_2.rst.
+lane inside the skew rule still lost its lock. Its plan was read against the released
+design before the work, like the plan of 1.1. The rows below are the parts of that
+reading that the RTL change and the CI change answer. The budgets are measured with
+cycle traces in runs/dark_lane_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -470,3 +470,18 @@ change answers. The budgets are measured with cycle traces in runs/dark_lane_2.r
      - The retire sweep puts the dark lane latest, ahead and in the middle with
        another lane up to 64 beats ahead; the case of the row passes with lane 3
        at 68 (runs/dark_lane_2.rst).
+   * - G5
+     - medium
+     - CI's steps ran as one make call each, 83 minutes in a clean clone, 61 of
+       them in the three benches. Run side by side, those calls would race on the
+       patched copy of the sources, which each ECO step rebuilds and deletes, and
+       on the partition's layout.
+     - CI runs as one make over its steps with their real prerequisites, so each
+       configuration's patched sources and each layout are built once, within one
+       thread budget. The benches of the frozen 1.0 and 1.1 tops run only in their
+       sign-off runs.
+     - Clean-clone trials of ``make test`` on eight threads (runs/ci_time_1.rst):
+       36 of 36 steps passed in 19.7 and 27.5 minutes, with the partition's bench
+       the whole critical path. With the 1.1 top's bench added as a stand-in for
+       the 1.2 top's, 37 of 37 passed in 45 minutes. The benches' builds keep CI
+       above the 30-minute aim.

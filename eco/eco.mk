@@ -19,6 +19,9 @@ ECO_SIGNOFF_CONFIG := signoff/cinclodes_fec_eco.toml
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/cinclodes_fec_eco
 ECO_LEVEL_FLOW := flow/cinclodes_fec/eco.tcl flow/cinclodes_fec_eco/setup.tcl flow/cinclodes_fec_eco/eco.tcl
 
+# The routing stage writes the netlist that the ECO file is written against.
+$(TOP_LAYOUT)/route.v: $(TOP_LAYOUT)/route.odb
+
 # The map's vote and member registers and the crossbar's blame lie past the
 # generator's exact-comparison budget, and random patterns never show that
 # the release 1.1 change reaches them, so their cones are copied by name. The
@@ -179,7 +182,7 @@ $$($(1)_EQUIV)/proved: $$($(1)_EQUIV)/ref.v $$($(1)_EQUIV)/net.v $$($(1)_SYNTH)/
 # A failed proof passes only while signoff/pending lists it under
 # LEVEL/equiv/netlist, and is printed as open.
 .PHONY: equiv-$(2)
-equiv-$(2):
+equiv-$(2): $$($(1)_EQUIV)/ref.v $$($(1)_EQUIV)/net.v $$($(1)_SYNTH)/synth.v
 	@if $$(MAKE) --no-print-directory $$($(1)_EQUIV)/proved; then \
 	  if grep -q '^$$($(1)_LEVEL)/equiv/netlist' signoff/pending; then \
 	    echo "FAIL equiv-$(2): proved, but signoff/pending still lists it; remove the row"; exit 1; \

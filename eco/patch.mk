@@ -26,10 +26,12 @@ define patched_sources
 .PHONY: $(1)
 $(1): $(2)/applied
 
+# Makes started by recipes hash the files again at the same time, so each
+# writes its own new stamp.
 $(2)/inputs.sha256: eco-sources-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $$($(3)) eco/patch.mk $$(ECO_FILES); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $$($(3)) eco/patch.mk $$(ECO_FILES); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 
 $(2)/applied: $(2)/inputs.sha256
 	@rm -rf $(2)/tree
