@@ -483,5 +483,6 @@ cycle traces in runs/dark_lane_2.rst.
      - Clean-clone trials of ``make test`` on eight threads (runs/ci_time_1.rst):
        36 of 36 steps passed in 19.7 and 27.5 minutes, with the partition's bench
        the whole critical path. With the 1.1 top's bench added as a stand-in for
-       the 1.2 top's, 37 of 37 passed in 45 minutes. The benches' builds keep CI
-       above the 30-minute aim.
+       the 1.2 top's, 37 of 37 passed in 45 minutes. With the 1.2 steps, 49 of 50
+       passed within 29 minutes, and the 1.2 top's bench, whose build alone took 36
+       minutes, did not finish. The benches' builds keep CI above the 30-minute aim.

@@ -88,6 +88,12 @@ average 3 to 10), so the times are longer than on an idle machine.
      - 36 passed
      - 1,179 s (19.7 min)
      - 3,162 s
+   * - fifth, with the 1.2 steps
+     - ``998adeb``
+     - 50
+     - 49 passed, ``bench-eco2`` not finished
+     - 1,745 s (29.1 min) for the 49
+     - 4,659 s for the 49
 
 In the first trial ``early-eco`` failed on the missing frozen table
 (``SIGNOFF ERROR: build/eco/frozen.toml: [Errno 2] No such file or directory``),
@@ -296,6 +302,92 @@ the four-thread claims (the gate-level checks started only at 315 s and later, a
 ``synth-eco`` waited 518 s for a synthesis of 8 s of CPU time). None of them is on
 the critical path, which is the bench from the end of the layouts to the end.
 
+With the release 1.2 steps
+--------------------------
+
+The fifth trial ran ``998adeb``, where the ECO rules of releases 1.1 and 1.2 are
+templates and carry every change above for both releases: the stamps of each patched
+copy, the prerequisites of the early, equivalence, gate and scan checks, and their own
+gate folders. The scan shift of the two tops runs once in the outer make, and both
+chain checks read its logs. ``CI_STEPS`` adds the 1.2 top's bench, synthesis, patch
+check, layout, ECO file checks, equivalence, slack and its project checks, 50 steps
+in all.
+
+49 of the 50 steps passed within 1,745 s (29.1 min). The layouts of all four levels
+were done at 210 s. From 866 s the two benches held all eight threads, so the commands
+that still waited for threads then (in ``synth-eco``, ``synth-eco2``, ``equiv-eco``,
+``equiv-eco2``, ``early-eco2``, ``gate-bad``, ``gate-bad-eco2`` and both ECO file
+checks) ran only after the partition's bench ended at 1,481 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start s
+     - end s
+     - time s
+     - CPU s
+   * - layout-decoder, -top, -eco, -eco2
+     - 0
+     - 210
+     - 102, 198, 41, 36
+     - 335, 222, 69, 67
+   * - bench-decoder
+     - 210
+     - 1,481
+     - 1,270
+     - 1,858
+   * - bench-eco2
+     - 597
+     - 
+     - not finished
+     - 
+   * - early-decoder, -top, -eco, -eco2
+     - 217
+     - 1,649
+     - 198, 351, 282, 978
+     - 415, 333, 325, 368
+   * - equiv-decoder, -top, -eco, -eco2
+     - 218
+     - 1,745
+     - 490, 299, 1,323, 1,140
+     - 30, 20, 20, 20
+   * - eco-file-check, eco2-file-check
+     - 1,662
+     - 1,738
+     - 77, 49
+     - 70, 47
+   * - gate and scan checks (12 steps)
+     - 416
+     - 1,714
+     - 5 to 1,145
+     - 5 to 59
+   * - the other 22 steps
+     - 210
+     - 1,739
+     - 0 to 1,446
+     - 0 to 27
+   * - 49 steps
+     - 0
+     - 1,745
+     - 1,745
+     - 4,659
+
+The partition's bench passed as before (bench 1,141 s, coverage 1,143 s, mutants
+1,264 s). The 1.2 top's bench did not finish in the trial. Its sign-off run took its
+threads at 866 s and passed lock and design. The C++ compile of its bench build ran
+from 908 s to 3,060 s, 36 minutes on one core for ``Vbench_cinclodes_fec_tb__2.cpp``
+(24 MB), and only then did the coverage build start on the same bench. The 1.1
+top's bench, whose largest file is 14.7 MB, compiled in about 13 minutes in the third
+trial.
+
+The same six steps also ran side by side in the working build, as
+``make -j4 -k eco2-sources synth-eco2 eco2-file-check equiv-eco2 gate-bad-eco2
+scan-chains-eco2`` on four cores, after the thread changes of the tool rules had made
+every synthesis and layout stale. All six passed in 369 s, with the layouts of the
+four levels rebuilt, the 1.2 ECO file equal to the committed one, the proof
+equivalent and the chain check at 19,598 flops on both tops.
+
 What keeps CI above 30 minutes
 ------------------------------
 
@@ -315,15 +407,22 @@ mutants took the last 8 minutes. The ECO top's bench has the same shape at 1.4
 threads on average. More threads let the three builds run at once and shorten the
 runs at the end, but not the compile of the largest file, so the longest bench sets
 CI's time whatever ``CI_THREADS`` is. Without the 1.0 and 1.1 benches CI came in at
-20 and 27.5 minutes, and the 1.2 top's bench will take it to about 45 on eight
-threads, as its stand-in did in the third trial. On its own with eight threads the
-ECO top's bench took 1,651 s in the run of ``aa3a140``, so even with threads to
-spare CI stays near 30 minutes.
+20 and 27.5 minutes, and with the 1.1 top's bench as a stand-in for the 1.2 top's at
+45. On its own with eight threads the 1.1 top's bench took 1,651 s in the run of
+``aa3a140``, so even with threads to spare CI stays near 30 minutes.
+
+The 1.2 top's bench is far slower to build than its stand-in. In the fifth trial the
+compile of its largest generated file alone took 36 minutes, and the coverage and
+mutant builds compile the same bench again, so the bench is well over an hour and
+sets CI's time. All other steps were done within 29 minutes. The compile time
+follows the size of the bench's generated code, which grew by the skew rule and
+retired lane sweeps, and the sign-off command sets the build's flags.
 
 Not checked
 -----------
 
-No trial ran with ``CI_THREADS`` above 8, and none with the 1.2 steps themselves.
+No trial ran with ``CI_THREADS`` above 8. The 1.2 top's bench, coverage and mutant
+checks did not finish in the fifth trial.
 The sign-off command schedules its own runs within its ``-j``, and lets a four-core
 compile start when one of its cores is free, so a bench can briefly run more threads
 than it took from make. The first trial's mutant check was not repeated on its
