@@ -136,18 +136,23 @@
      input  wire [19:0]  epoch_length,
      output reg  [3:0]   pop,
      output wire [3:0]   discard,
-@@ -103,13 +103,18 @@
+@@ -101,15 +101,22 @@
+ wire       reading = (current & ~(available & marked)) != 4'd0;
+ wire [3:0] waited = reading ? (current & ~available) : (candidates & ~available);
  wire       full_due = (full_next & locked & ~blame) != 4'd0;
- wire [3:0] full_blame = full_due ? waited : 4'd0;
- 
+-wire [3:0] full_blame = full_due ? waited : 4'd0;
++
 +// A lane that has gone dark is dropped at once rather than at the watchdog once
 +// the read waits for its beat or, at an epoch boundary, the map for its AM, so
 +// the other lanes gain no backlog.
 +wire [3:0] dark_blame = silent & locked & ~blame & (waited | (reading ? 4'd0 : no_marker));
 +
++// The full-buffer select comes last, so full_due passes a single gate
++wire [3:0] early_blame = skew_blame | dark_blame;
+ 
  assign timeout = map_open & ((beat_limit & map_voted) != 4'd0);
 -assign blame_now = skew_blame | full_blame;
-+assign blame_now = skew_blame | full_blame | dark_blame;
++assign blame_now = full_due ? (early_blame | waited) : early_blame;
  
  wire [3:0] current_kept = current & ~blame_now;
  wire [3:0] members_kept = candidates & ~blame_now;
@@ -157,7 +162,7 @@
  
  // An epoch that is not read is drained lane by lane, each lane to its next
  // epoch marker, while its lanes no longer store the epoch's beats. Any backlog
-@@ -281,7 +286,13 @@
+@@ -281,7 +288,13 @@
  wire        emit = ranked_valid & ~filling & (gathered >= 3'd4);
  wire        fill_beat = filling;
  wire        beat_out = emit | fill_beat;
@@ -182,16 +187,26 @@
      output reg  [79:0] read_data,
      input  wire        bist_select,
      input  wire        bist_read_enable,
-@@ -91,6 +92,9 @@
- // A beat due next cycle for a full buffer, which only a pop in that cycle saves
- assign full_next = ~flush & write_next & (occupancy_next == DEPTH);
+@@ -88,8 +89,17 @@
+ wire [6:0] loaded_next = loaded + {6'd0, (ram_write | bypass) & ~write_blank} - {6'd0, pop_loaded};
+ reg  overflow_seen;
  
+-// A beat due next cycle for a full buffer, which only a pop in that cycle saves
+-assign full_next = ~flush & write_next & (occupancy_next == DEPTH);
++// A beat due next cycle for a full buffer, which only a pop in that cycle saves.
++// It is taken from the occupancy rather than from the slot allocation to keep
++// it off the allocation's long path. Occupancy always equals ram_count plus
++// allocated, so a beat is lost exactly when the buffer holds DEPTH beats and
++// none is popped.
++wire at_depth = occupancy == DEPTH;
++wire below_depth = occupancy == DEPTH - 7'd1;
++assign full_next = ~flush & write_next & ((at_depth & (write_valid | ~pop_now)) | (below_depth & write_valid & ~pop_now));
++
 +// Within eight beats of full
 +assign crowded = occupancy >= 7'd60;
-+
+ 
  reg [3:0] filled_next;
  reg [3:0] marker_next;
- reg [3:0] blank_next;
 --- a/rtl/top/lane_map.v
 +++ b/rtl/top/lane_map.v
 @@ -41,8 +41,7 @@
