@@ -138,8 +138,9 @@ every lane, followed by ``L = 816 M / A`` data beats on every lane, where ``M`` 
 groups, and every epoch starts a group on every lane.
 
 ``lane_valid[p]`` may be low in any cycle. The SerDes gearbox gives at least 16
-valid beats in any 17 cycles. Beats are counted only when valid. Lanes may be
-skewed by up to 64 beats against each other.
+valid beats in any 17 cycles on every lane. Beats are counted only when valid. In
+every cycle, no lane may lead another by more than 64 beats, counted as in "Deskew
+and lost alignment" below.
 
 Alignment marker
 ~~~~~~~~~~~~~~~~
@@ -257,24 +258,63 @@ another beat of it, and each buffer is emptied on its own up to the next epoch's
 first beat. A lane that locks later keeps its beats from its epoch-start marker
 until the next epoch's read starts.
 
-Skew is measured at every epoch start. Beats of an epoch are numbered from 0 on each
-lane. A lane that writes its beat 65 of an epoch before, or in the same cycle as, some
-lane of the map writes its beat 0 of that epoch is more than 64 beats ahead. The lanes
-that the read or the map is waiting for at that moment (an empty buffer, or no AM yet
-for the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each. The read goes
-on without them, so a lagging or silent lane cannot take the healthy lanes down with
-it. The same holds whenever a beat arrives for a full buffer while the read waits on
-other lanes. A lane whose skew measured this way is 64 at every epoch start loses
-nothing when the gaps are spread over the epoch, as in the bench's ``skew`` and
-``line_rate`` runs. Note that with valid gaps a lane held a fixed number of cycles
-ahead measures one beat more or less from one epoch to the next.
+Skew is the lead of one lane over another, in beats, in every cycle. A lane's place
+is the number of beats of the stream it has passed since the first AM it sent, AM
+beats included. A lane that goes dark keeps moving on in the stream, so it comes back
+at its old place unless the far end moves it. The lead of lane ``p`` over lane
+``q`` is ``p``'s place less ``q``'s at the end of the cycle. A cycle with
+``lane_valid[p]`` low holds lane ``p``'s place, so each gap on one lane moves its lead
+over the others by one beat. The skew rule is that no sending lane leads another by
+more than 64 beats in any cycle, while every lane keeps at least 16 valid beats in any
+17 cycles. Gaps may fall anywhere within these two rules, spread or bunched. The 68
+places of a lane's buffer are the 64 beats of lead and the 4 of the write-to-read
+pipeline.
 
-The rule does not hold for every pattern of gaps, in release 1.1 as in 1.0. When a
-lane runs 64 beats ahead without gaps and the other lanes have their gaps bunched so that the
-last one falls three or more beats before that lane's AM, the lane ahead finds its
-buffer full at its AM and the three other lanes lose their lock, although every lane
-has 16 valid beats in 17 cycles and the skew is 64 at every epoch start. With the
-last gap one or two beats before the AM, nothing is lost (bench run ``skew``).
+Every pattern inside the rule loses nothing. No lane loses its lock, ``ALIGN_ERRORS``
+stays unchanged, every group arrives intact, and full-width groups keep the latency
+limit below. This holds at four, three and two lanes, also where the lead is exactly
+64 in the cycle of the leading lane's AM, in the cycles while the map is decided after
+the latest lane's AM, and at every phase of the other lanes' gaps (bench run
+``skew``, and ``skew_rule`` for the whole sweep). For example, a lane 61 beats ahead
+while no lane has a gap may see three gaps on the other lanes 17 cycles apart just
+before its AM and take three of its own after it. Its lead is 64 at its AM and 61 at
+the epoch starts. Note that the lead at an epoch start can therefore be lower than
+between them, and a lane held a fixed number of cycles ahead with spread gaps
+measures one beat more or less from one epoch to the next.
+
+A lane that writes its beat 65 of an epoch before, or in the same cycle as, some lane
+of the map writes its beat 0 of that epoch is more than 64 beats ahead. The lanes that
+the read or the map is waiting for at that moment (an empty buffer, or no AM yet for
+the epoch) then lose lock, and ``ALIGN_ERRORS`` counts one for each. The read goes on
+without them, so a lagging or silent lane cannot take the healthy lanes down with it.
+The same holds whenever a beat arrives for a full buffer while the read waits on other
+lanes.
+
+Gap patterns that give a lead of 64 at every epoch start can lead by more between
+them, and these are outside the rule. The patterns below have lane 1 64 beats ahead at
+the epoch starts without gaps of its own before its AM. The other lanes have three
+gaps 17 cycles apart, the last one the given number of beats before lane 1's AM, and
+lane 1 has three gaps after its AM. Release 1.1 gave these results (bench run
+``skew_rule`` with ``+rule_f2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - last gap before lane 1's AM
+     - largest lead
+     - lead at lane 1's AM
+     - lock losses
+   * - 1 or 2 beats
+     - 67
+     - 67
+     - none
+   * - 3 to 9 beats
+     - 67
+     - 67
+     - the three other lanes (``ALIGN_ERRORS`` 8)
+
+The patterns whose last gap falls one or two beats before the AM are also checked in
+the bench run ``skew``, where nothing may be lost.
 
 When an active lane loses lock in the middle of an epoch, the read stops. The codeword
 group that was open is completed with zero symbols marked as aborted, and comes out
