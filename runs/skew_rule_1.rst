@@ -215,6 +215,16 @@ to 122 with them, within the limit. Of the twelve runs, eleven pass and
 ``uncorrectable`` fails on its fourth retired case (three lanes, the dark lane back
 60 beats ahead).
 
+The second part of the 1.2 change (a lane that the read waits for dropped after two
+cycles without a valid beat) came late and had one run with this bench. The twelve
+runs gave the same result as the first part (``uncorrectable`` fails on its fourth
+retired case) and the skew rule sweep passed 435 of 435. The retired lane sweep, read
+after 2,283 of its 2,380 cases, failed 118: 110 with the dark lane the latest and back
+60 beats ahead, where a second lock is still lost, and 8 with the dark lane in the
+middle and back in line, where only ``ALIGN_ERRORS`` differs from the band that the
+bench takes for a drop before the watchdog. The part's own rule for that count is not
+yet in the bench.
+
 Mutant survivor 92
 ------------------
 
@@ -264,5 +274,5 @@ Not run
   by 67. Inside the rule lane 1's buffer is not full at its AM: the part that leads by
   64 passed on that mutant, planted by hand in lane 1, and so did every case of an
   earlier build of the skew rule sweep.
-- Coverage of the new bench, gate-level runs, and the second part of the 1.2 change,
-  which was not yet there.
+- Coverage of the new bench, gate-level runs, and the rest of the retired lane sweep
+  on the second part of the 1.2 change.
