@@ -459,7 +459,8 @@ change answers. The budgets are measured with cycle traces in runs/dark_lane_2.r
        60 or more beats, which keeps the counts of 1.1.
      - The retire sweep with the return in line and 60 beats ahead, and the 1.1
        bench's dark lane sweep, whose full-width groups after the event take 119
-       cycles (runs/dark_lane_2.rst).
+       cycles (runs/dark_lane_2.rst). Still open: the retired lane sweep of the
+       1.2 bench fails 110 returns 60 beats ahead, and ``uncorrectable`` one.
    * - G4
      - medium
      - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its

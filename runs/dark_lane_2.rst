@@ -6,8 +6,9 @@ and the next epoch's AMs already left it out of the mask (design review F1). Tha
 epoch can be read, so its read waited for the abort fill of the cut group, and a lane
 about 52 or more beats ahead overflowed. This record gives the budget behind that
 loss, measured on the 1.1 RTL with cycle traces, the change in eco/1.2/rtl.patch and
-eco/1.2/model.patch, and the figures before and after. The patches apply after the
-patches of release 1.1 to a copy of the sources, with the same exact rule.
+eco/1.2/model.patch, the figures before and after, and the retime of the full-buffer
+prediction that the change's layout called for. The patches apply after the patches
+of release 1.1 to a copy of the sources, with the same exact rule.
 
 The budget
 ----------
@@ -216,17 +217,182 @@ of the skew earlier than the watchdog and counted it while the lane ahead was
 crowded, which the 1.1 sweep refused in 267 cases (``ALIGN_ERRORS`` 5, 4 expected).
 The map's wait now drops the lane only when the read has reached the epoch boundary.
 
+Retime of the full-buffer prediction
+------------------------------------
+
+The ECO layout of the two parts met setup by +3.4 ps at sign-off and +0.2 ps in the
+layout timer (release 1.1: +8.8 and +3.5 ps), and the ECO stage's repair did not
+reach its 8 ps margin. The worst paths start at ``g_lane[3].u_deskew.allocated[2]``
+and end at ``u_crossbar.pop[1]`` and at the map's ``deciding`` and ``decided``. The
+cone behind them runs through the whole slot allocation of a buffer before it reaches
+the read::
+
+    allocated -> slot_free -> issue -> ram_room -> ram_write -> occupancy_next
+      -> full_next -> full_due -> full_blame -> blame_now -> pop, deciding, decided
+
+The second part put the dark drop on the last OR of that cone, which took the little
+slack that was left. We moved ``full_next`` off the allocation instead of asking the
+repair for more.
+
+``full_next`` does not need the allocation. ``occupancy`` and ``ram_count +
+allocated`` both count the beats written (``ram_write | bypass``) less the beats
+popped, and both clear at reset and at a flush, so they are always equal.
+``ram_count`` never exceeds 64 and ``allocated`` never exceeds 4, so the buffer holds
+68 beats exactly when the macros and the four slots are all full. A valid beat is
+then lost only when the buffer holds 68 and nothing is popped, and it is written in
+every other case, through a slot or through the macros. The refill pipeline does not
+change this, because ``allocated`` counts a slot from the macro read that refills it,
+and a blank beat counts in both like any other beat. With ``w`` the valid beat of
+this cycle and ``p`` its pop, the next occupancy is 68 in three cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - occupancy
+     - pop
+     - valid beat
+     - next occupancy
+   * - 68
+     - yes
+     - yes
+     - 68
+   * - 68
+     - no
+     - any (a beat is lost)
+     - 68
+   * - 67
+     - no
+     - yes
+     - 68
+
+So ``full_next = ~flush & write_next & ((occupancy == 68 & (w | ~p)) | (occupancy
+== 67 & w & ~p))``, which reads registers only: the two occupancy compares, the pop,
+``write_valid`` and ``write_next`` from the alignment and the flush terms. The other
+users of the written beat (``occupancy``, ``occupied``, ``draining``, ``loaded`` and
+the marker position) end at the buffer's own registers and were left alone. In the
+crossbar the full-buffer select now comes last, ``blame_now = full_due ? (early_blame |
+waited) : early_blame`` with ``early_blame`` the skew and dark-lane drops, the same
+function as the OR of the three terms.
+
+Checks
+~~~~~~
+
+- A k-induction proof (SymbiYosys with Yices, depth 4, under a second) of
+  ``lane_deskew`` with the old ``full_next`` beside the new one, the macros' read
+  data left free and the one assumption that the read pops only a lane with a filled
+  slot. It proves ``occupancy == ram_count + allocated``, ``ram_count <= 64``,
+  ``allocated <= 4``, ``allocated == filled_count + refill_valid`` and the two
+  ``full_next`` equal in every reachable state. The same proof fails on a rewrite
+  without the 67-beat term, and bounded model checking from reset finds that
+  failure at step 68.
+- The old and new crossbar were proved equal by Yosys's structural equivalence
+  (1,477 points). It fails on a copy that drops the skew and dark terms whenever
+  ``full_due`` is set.
+- A scratch copy of the new RTL with a monitor in every buffer, which stops the
+  simulation when the old and new ``full_next`` differ or the invariant breaks in
+  any cycle out of reset, ran with the 1.2 bench: its twelve runs and its full skew
+  rule, retired lane and dark lane sweeps. In 164,193,456 lane-cycles there was no
+  difference and no broken invariant. The prediction was set in 3,208,281 of them,
+  216 beats were lost to a full buffer, and 24,035 cycles had 67 beats, a
+  valid beat and no pop. Every run printed the same lines as the clean build of the
+  retimed RTL, the failures below included. With ``+fullnext_fault`` the monitor
+  compares against the rewrite without the 67-beat term instead, and the
+  ``uncorrectable`` run stopped at the first such cycle (``new`` is the committed
+  rewrite, which agrees with ``old``)::
+
+      FULLNEXT MISMATCH cinclodes_fec_tb.dut.g_lane[3].u_deskew t=7994000 old=1 new=1 occ=67 ram=63 alloc=4 pop=0 wv=1 wn=1 flush=0
+
+- The 1.1 bench's twelve runs print the same lines, counters, latencies and figures
+  on the retimed RTL as on a scratch build of the RTL before the retime, apart from
+  that build's own trace notes.
+
+Synthesis of the 1.2 top before and after, with the settings of the sign-off's
+synthesis in a scratch folder. The slacks are the synthesis's own estimate, with
+ideal clocks and wires by fan-out before any repair, so only the differences mean
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis of the 1.2 top
+     - before the retime
+     - after
+   * - ``g_lane[3].u_deskew.allocated[2]`` to ``u_crossbar.pop[1]``
+     - 16 cells, -5.1 ps
+     - no path
+   * - worst path to the crossbar's pop
+     - -5.1 ps, from ``allocated[2]``
+     - +28.1 ps, ``g_lane[0].u_align.state[0]`` to ``pop[3]``
+   * - worst path to the map's decision
+     - -7.2 ps, ``allocated[2]`` to ``deciding[0]``
+     - +9.3 ps, ``g_lane[0].u_align.state[0]`` to ``deciding[2]``
+   * - worst path from any ``allocated``
+     - -7.2 ps, to ``u_map.deciding[0]``
+     - +20.4 ps, to the buffer's own ``loaded[6]``
+   * - cells, area
+     - 27,838, 5,927.7 um2
+     - 27,687, 5,916.9 um2
+
+The worst paths of the whole top in these estimates lie elsewhere, at -15.9 ps before
+and -16.3 ps after (``u_align.lane_length`` and ``u_health.window_sum``), in logic
+that the retime does not touch.
+
+Bench runs on the retimed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 bench (eco/1.2/bench.patch) ran here for the first time on both parts of the
+change. It fails the returns 60 beats ahead that the scratch
+cases above did not reach. The monitored build shows the same failures line for line,
+so they come from the two parts and not from the retime.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the retimed RTL
+     - result
+   * - 1.1 bench, twelve runs
+     - pass, the same output as before the retime
+   * - 1.1 bench, dark lane sweep, 7,728 cases on two shards
+     - pass, 119 cycles at four lanes after the event, 122 with gaps
+   * - 1.2 bench, twelve runs
+     - eleven pass, ``uncorrectable`` fails (below)
+   * - 1.2 bench, skew rule sweep, 435 cases on four shards
+     - pass, full-width latency up to 119 cycles, 122 with gaps
+   * - 1.2 bench, retired lane sweep, 2,380 cases on four shards
+     - 118 cases fail, 110 of them with the return 60 beats ahead
+   * - 1.2 bench, dark lane sweep, 7,728 cases on two shards
+     - pass
+   * - model tests
+     - 89 pass
+
+In 110 cases the dark lane comes back 60 beats ahead of the latest other lane and
+loses its lock again, and the groups of its first epoch back are not delivered. The
+first part alone failed 124 such cases, so the dark drop of the second part mends
+only 14 of them. ``uncorrectable`` fails on the same kind of case::
+
+    ERROR at 48558.346 ns, cycle 68488: retired case 3: width 3 mask 0111, lane 0 dark at beat 260, retired      by the next mask, back 60 beats ahead, ahead 0 20 62 40: group 0 of epoch 267 not delivered, last was epoch 266 index 2
+    ERROR at 49314.140 ns, cycle 69554: retired case 3: width 3 mask 0111, lane 0 dark at beat 260, retired      by the next mask, back 60 beats ahead, ahead 0 20 62 40 (the dark lane alone): LOCK_LOSSES 2, expected 1
+
+In the other 8 cases the dark lane comes back in line and every other lock is kept,
+but ``ALIGN_ERRORS`` is one above the count that the bench expects for lanes 66 or 67
+beats past the dark lane at the watchdog. Another lane is 60 to 62 beats ahead in
+each of them, at the threshold of the dark drop's count, which we take to be the
+cause. It was not traced::
+
+    ERROR at 559124.135 ns, cycle 788609: retired case 904: width 4 mask 1111, lane 0 dark at beat 1, retired      by the next mask, back in line, ahead 9 60 0 0: ALIGN_ERRORS 2, 1 to 1 expected (lanes 67 beats past the dark lane at the watchdog)
+
 Left open
 ---------
 
 - The bench of release 1.2 (G1, its sweep of the retire cases with the return, and
   a check for mutant survivor 92) was not there yet. The retire figures above come
   from scratch cases in a local copy of the 1.1 bench, which is not committed.
-- A full synthesis and layout of the change were not run, so the depth of the new
-  terms on the thin paths from ``g_lane[3].u_deskew.allocated[2]`` to
-  ``u_map.decided`` and ``u_crossbar.pop[1]`` is not measured. The change adds the dark
-  drop as a third input to the last OR of ``blame_now``, from register decodes, and
-  removes the fill term from the start, so the pop cone loses one input.
+- The ECO file and the ECO layout were not made again on the retimed RTL, so its
+  layout slack is not known yet. Only the scratch synthesis above measured it.
+- The 118 retired lane cases and ``uncorrectable`` of the 1.2 bench fail on both
+  parts of the change, with or without the retime. The backlog of the returning lane
+  (design review, row G3) and the count threshold of the dark drop are not yet right
+  for them.
 - The count threshold of 60 places imitates where release 1.1's full buffer dropped
   the lane. With valid gaps the two can differ by a beat near 56 beats of lead, inside
   the band that the 1.1 bench accepts either count.
