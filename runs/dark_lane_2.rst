@@ -343,7 +343,9 @@ Bench runs on the retimed RTL
 The 1.2 bench (eco/1.2/bench.patch) ran here for the first time on both parts of the
 change. It fails the returns 60 beats ahead that the scratch
 cases above did not reach. The monitored build shows the same failures line for line,
-so they come from the two parts and not from the retime.
+and so does a build of the RTL before the retime with the same bench, in its twelve
+runs and its retired lane sweep, so they come from the two parts and not from the
+retime.
 
 .. list-table::
    :header-rows: 1
