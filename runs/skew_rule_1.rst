@@ -5,7 +5,7 @@ Release 1.2 states skew as the lead of one lane over another in every cycle, at 
 64 beats (interface, "Deskew and lost alignment"), and must end the loss of a healthy
 lane's lock when a dark lane is already retired by the next epoch's mask (design
 review, row F1). The bench now sweeps both, and this record gives what the sweeps
-found on the release 1.1 RTL and on the first part of the 1.2 RTL change. The bench
+found on the release 1.1 RTL and on each part of the 1.2 RTL change. The bench
 changes are eco/1.2/bench.patch, applied after release 1.1's patches to a copy of the
 1.1 sources.
 
@@ -71,8 +71,28 @@ complete with that beat end a group (at three lanes, beat 183 of the last group 
 two chunks of the next group, which form no logical beat, and no group is flagged).
 When the dark lane is ahead, the watchdog drops it while the read is behind it by its
 lead less the watchdog's 16 cycles, give or take the pipeline that the interface
-leaves open, so a group boundary within 8 beats of that point allows zero or one. The
-``ALIGN_ERRORS`` band for a drop before the watchdog is the dark lane sweep's.
+leaves open, so a group boundary within 8 beats of that point allows zero or one.
+
+``ALIGN_ERRORS`` follows the interface's rule for a dark lane dropped before the
+watchdog, in the retired lane sweep and in the dark lane sweep alike. The bench takes
+the drop six cycles after the last lane has sent the place of the dark lane's last
+data beat, because the read has then popped that beat and waits for the next one,
+unless the watchdog's 16 cycles end first. In that cycle it counts the beats that
+each other lane has sent past the read, less its AMs and the two beats still on their
+way into the buffer, and the drop counts once more when the fullest buffer holds 60
+or more. For the dark lane the latest, a lane ``S`` beats ahead then holds ``S`` + 4
+beats, or ``S`` + 3 when it has passed its AM, so the count starts at a lead of 56 or
+57. The ports do not fix the write and read pipelines to the cycle, so the bench
+accepts either count where a cycle earlier or later changes it. That band covers a
+lane about 56 beats ahead and a drop due 15 or 16 cycles after the dark lane's last
+beat, which happens at the boundary when the dark lane is 10 or 11 beats ahead of the
+latest lanes. The figures were checked in a scratch build with a passive probe on the
+buffers, which is not part of the bench. In both sweeps on the second part of the 1.2
+change, every latest dark lane without gaps was dropped with the lane ahead holding
+its lead plus 4, or plus 3 past its AM, and the count followed 60 beats exactly (a
+lane 56 ahead counted unless it had passed its AM, 52 never, 60 always). At the boundary the drop came before the watchdog up to 10
+beats of lead at beat 0 and 11 at beat 1, which is a drop due 15 cycles after the
+last beat.
 
 Small draws go into the existing runs, since the sign-off allows twelve runs and the
 design has twelve. ``skew`` ends with eight cases of the skew rule sweep, one at each
@@ -215,15 +235,87 @@ to 122 with them, within the limit. Of the twelve runs, eleven pass and
 ``uncorrectable`` fails on its fourth retired case (three lanes, the dark lane back
 60 beats ahead).
 
-The second part of the 1.2 change (a lane that the read waits for dropped after two
-cycles without a valid beat) came late and had one run with this bench. The twelve
-runs gave the same result as the first part (``uncorrectable`` fails on its fourth
-retired case) and the skew rule sweep passed 435 of 435. The retired lane sweep, read
-after 2,283 of its 2,380 cases, failed 118: 110 with the dark lane the latest and back
-60 beats ahead, where a second lock is still lost, and 8 with the dark lane in the
-middle and back in line, where only ``ALIGN_ERRORS`` differs from the band that the
-bench takes for a drop before the watchdog. The part's own rule for that count is not
-yet in the bench.
+Results on the second part and the retime
+-----------------------------------------
+
+The second part of the 1.2 change drops a lane that the read waits for after two
+cycles without a valid beat, and the retime takes the full-buffer prediction from the
+occupancy register without changing behaviour. With the bench before the new
+``ALIGN_ERRORS`` rule, the second part passed the skew rule sweep (435 of 435) and
+failed 118 of the 2,380 retired lane cases, run to the end on three shards. 110 had
+the dark lane the latest and back 60 beats ahead, where a second lock is lost, and 8
+had the dark lane 9 to 11 beats ahead of the latest lanes at the boundary with a
+lane 60 to 62 ahead, where only ``ALIGN_ERRORS`` was one above the band of release
+1.1. The read reaches the dark lane's last beat within 16 cycles in those cases, so the
+part drops it early next to a buffer of 63 to 65 beats, and the interface counts that
+drop.
+
+The bench with the new rule was run on the retimed RTL (the part's patch as of the
+retime, applied after release 1.1's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - retimed 1.2 RTL, new bench
+   * - skew rule sweep
+     - 435 of 435 pass, lead 64 at each point, latency 119 without gaps, 122 with
+   * - F2 patterns
+     - as on release 1.1 (table above)
+   * - retired lane sweep
+     - 2,270 of 2,380 pass, 110 fail (all back 60 beats ahead, a second lock lost)
+   * - dark lane sweep
+     - 7,728 of 7,728 pass, full-width groups after the event 119 cycles, 122 with gaps
+   * - twelve runs
+     - eleven pass, ``uncorrectable`` fails on its fourth retired case
+
+The 8 cases above pass. One has the drop due 13 cycles after the last beat and
+counts exactly, the other seven fall in the band at the watchdog. Over the whole
+retired lane sweep, 688 drops are due 14 cycles or less after the last beat and count
+exactly, 84 fall in that band, and the rest are the watchdog's. The failing cases
+show the check at work. There the returning lane's loss adds to ``ALIGN_ERRORS`` and
+the bench reports the count as wrong, as well as the second lock loss.
+
+Returns 60 beats ahead
+~~~~~~~~~~~~~~~~~~~~~~
+
+All 110 failing cases are inside the skew rule. The bench measures the lead in every
+cycle of each case, and the largest was 60 to 64 beats, the planned lead of the lane
+ahead. 109 of them have no gaps and one has. In each, the dark lane was the latest
+before it went dark, comes back 60 beats ahead of the latest other lane and then leads
+every other lane. The lanes keep their places after the return, so the leads at the
+first AM after the return are those at the AM where the lane locks again. The probe
+build shows that the returning lane itself overflows, 70 cycles after the AM that
+completes its lock (74 in one case), while the other lanes keep their locks. Its
+buffer holds 64 beats when the read is 60 beats behind, so the read of the epoch that
+takes the lane back starts about 10 cycles after the latest lane's AM. The lane 64
+beats ahead in the skew rule sweep, also at the map decision, loses nothing, so the
+delay is in taking back a retired lane.
+
+These lines reproduce three of them (the cycles are those of a run of one case, the
+same before and after the retime):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - back (cycle), lead at its first AM
+     - locked again, overflow
+   * - ``+test=dark_retired +retired_custom=4,15,1,42,0,49,61,137,1,1``
+     - 1581, lane 0 by 60, lane 2 by 53, lane 3 by 41
+     - 2130, 2200
+   * - ``+test=dark_retired +retired_custom=3,11,0,0,64,29,31,182,1,1``
+     - 2138, lane 1 by 25, lane 2 by 60, lane 3 by 58
+     - 2959, 3029
+   * - ``+test=dark_retired +retired_custom=4,15,3,27,60,37,0,1,0,1``
+     - 1391, lane 0 by 60, lane 1 by 27, lane 2 by 50
+     - 1940, 2010
+
+The first is four lanes with lane 1 dark 137 beats into the epoch, the second three
+lanes (lane 2 inactive and the latest) with lane 0 dark at beat 182, and the third
+lane 3 dark after its AM, which already retires it. The bench then reports the first
+group of the epoch that takes the lane back as not delivered (cycles 2854, 3703 and
+2664) and ``LOCK_LOSSES`` 2.
 
 Mutant survivor 92
 ------------------
@@ -250,16 +342,24 @@ The bench was built with Verilator as the sign-off builds it (``--timing``, the
 sign-off's flags, ``-O1``), once for each RTL copy. A build took 13 minutes on four
 compile threads and about 34 minutes on one while the machine was shared. The bench's
 largest generated C++ file grew from 14.7 to 24 MB against the 1.1 bench, and the
-sign-off's bench stage builds it the same way. The sweeps ran on four shards of one
-thread each::
+sign-off's bench stage builds it the same way. Most of the growth came from the loops
+of the three sweep tables, which Verilator unrolled with the helper functions inlined
+into every copy. The loops now carry Verilator's ``unroll_disable`` comment, which
+changes no case and no check and takes the file to 16.4 MB. On two compile threads of
+the shared machine, the bench with the probe built in 37 minutes before the change and
+15 minutes after, and the final bench in 17. The sweeps ran on four shards of one
+thread each, and on the retimed RTL on two::
 
     +test=skew_rule +rule_full +rule_shard=N +rule_shards=4
     +test=skew_rule +rule_f2
     +test=dark_retired +retired_full +retired_shard=N +retired_shards=4
     +test=dark_retired +retired_custom=3,11,1,0,13,64,0,0,0,0
+    +test=dark_lane +dark_full +dark_shard=N +dark_shards=2
 
 The skew rule sweep took 5 s on each shard (20 s of CPU), the retired lane sweep 45
-to 50 s on each (185 s of CPU), the F2 patterns under a second. The twelve runs took
+to 50 s on each (185 s of CPU), the F2 patterns under a second. On the retimed RTL,
+the retired lane sweep took 163 and 167 s on its two shards and the skew rule sweep
+13 and 11 s. The twelve runs took
 4.0 s together on the 1.1 RTL and 4.6 s on the 1.2 first part, ``skew`` 1.0 s for
 37 us of simulated time and ``uncorrectable`` 1.6 s for 62 us, and their watchdogs
 are now 50 and 80 us. ``+retired_custom`` runs one
@@ -274,5 +374,9 @@ Not run
   by 67. Inside the rule lane 1's buffer is not full at its AM: the part that leads by
   64 passed on that mutant, planted by hand in lane 1, and so did every case of an
   earlier build of the skew rule sweep.
-- Coverage of the new bench, gate-level runs, and the rest of the retired lane sweep
-  on the second part of the 1.2 change.
+- Coverage of the new bench and gate-level runs.
+- The new ``ALIGN_ERRORS`` rule on release 1.1 and on the first part of the 1.2
+  change. Their figures above come from the bench before it, whose band for a drop
+  before the watchdog was taken at the watchdog, as release 1.1 counted it.
+- A planted fault in the count itself. The rule was seen to fail where the RTL's count
+  differs, in the 110 cases whose returning lane overflows.
