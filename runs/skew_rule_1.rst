@@ -359,7 +359,7 @@ thread each, and on the retimed RTL on two::
 The skew rule sweep took 5 s on each shard (20 s of CPU), the retired lane sweep 45
 to 50 s on each (185 s of CPU), the F2 patterns under a second. On the retimed RTL,
 the retired lane sweep took 163 and 167 s on its two shards and the skew rule sweep
-13 and 11 s. The twelve runs took
+13 and 11 s, the dark lane sweep 351 and 330 s, and the twelve runs 4.3 s. The twelve runs took
 4.0 s together on the 1.1 RTL and 4.6 s on the 1.2 first part, ``skew`` 1.0 s for
 37 us of simulated time and ``uncorrectable`` 1.6 s for 62 us, and their watchdogs
 are now 50 and 80 us. ``+retired_custom`` runs one
