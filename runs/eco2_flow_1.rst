@@ -273,3 +273,47 @@ Not run
   all three 1.2 patches; the bench patch changes neither the RTL nor the synthesis.
   ``bench-eco2`` with lock, design, bench and coverage on all three passed lock and
   design and was stopped after 32 min with its bench runs unfinished.
+
+The retimed RTL patch
+---------------------
+
+The third part of the RTL patch takes the buffer's full-beat prediction from its
+occupancy register instead of the slot allocation (runs/dark_lane_2.rst), which was the
+start of the worst paths above. The ECO file was generated again from the rebuilt 1.1
+ECO netlist and the 1.2 synthesis (``make eco2-netlist``, committed in ``3ef1d43``) and
+applied to the rebuilt 1.1 ECO stage's database::
+
+    eco: before the change, setup 3.5 ps at slow, hold 7.5 ps at fast; repair margins 8 ps setup, 0 ps hold
+    eco: 234 cells added, 308 removed, 1020 pins connected, 49 disconnected, 313 nets left without pins removed; 0 new scan flops stitched, 0 new synchronizer flops left plain
+    eco: cells 491 inserted, 308 removed, 215 resized, 15 moved, 334 reconnected; 1279 nets to route
+    eco: after the change, setup 8.4 ps at slow, hold 7.5 ps at fast
+
+The final layout has +8.3 ps setup and +7.5 ps hold in the layout flow's timer, on
+``u_map.late_count[2]`` to ``u_crossbar.pop[1]``; no path from
+``g_lane[3].u_deskew.allocated[2]`` is among the worst. ``make equiv-eco2`` proved the
+ECO netlist equal to the 1.2 copy. ``signoff run signoff/cinclodes_fec_eco2.toml --only
+lock,design,frozen,equiv,rtl,levels,parasitics,slack -j 4`` passed all but levels,
+which failed only because that build folder held no run of the partition's own::
+
+    PASS  slack        72 of 72 items passed, 351 s
+    figures: period_ns=0.709 setup_slack_ns=0.012615 hold_slack_ns=0.007311
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup ps, flow / sign-off
+     - hold ps, flow / sign-off
+   * - 1.1 release
+     - +3.5 / +8.8
+     - +7.5 / +7.3
+   * - 1.2 before the retime
+     - +0.2 / +3.4
+     - +7.5 / +7.3
+   * - 1.2 retimed (``3ef1d43``)
+     - +8.3 / +12.6
+     - +7.5 / +7.3
+
+Flat timing, the gate-level checks, the power ratios and the bench were not run on this
+layout here; the CI trial of the merged main runs the layout, equivalence, gate-level
+and scan checks again.
