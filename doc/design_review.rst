@@ -460,7 +460,11 @@ change answers. The budgets are measured with cycle traces in runs/dark_lane_2.r
      - The retire sweep with the return in line and 60 beats ahead, and the 1.1
        bench's dark lane sweep, whose full-width groups after the event take 119
        cycles (runs/dark_lane_2.rst). Still open: the retired lane sweep of the
-       1.2 bench fails 110 returns 60 beats ahead, and ``uncorrectable`` one.
+       1.2 bench fails 110 returns 60 beats ahead, and ``uncorrectable`` one. In
+       each the dark lane was the latest, so the read still lags the latest lane
+       left by up to its lead over the dark lane, less a beat per AM and gap, and
+       the returning lane needs 60 + 4 + lag places. That lag is in read epochs
+       and cannot be won back faster, so the return rule needs restating.
    * - G4
      - medium
      - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its

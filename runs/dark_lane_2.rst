@@ -383,6 +383,100 @@ cause. It was not traced::
 
     ERROR at 559124.135 ns, cycle 788609: retired case 904: width 4 mask 1111, lane 0 dark at beat 1, retired      by the next mask, back in line, ahead 9 60 0 0: ALIGN_ERRORS 2, 1 to 1 expected (lanes 67 beats past the dark lane at the watchdog)
 
+The return 60 beats ahead, traced
+---------------------------------
+
+We traced ``uncorrectable``'s retired case 3 on the retimed RTL with the 1.2 bench
+alone (``+test=dark_retired +retired_case=3``). Lanes 0, 1 and 2 are active at width 3,
+lane 0 is the latest and lanes 1, 2 and 3 run 20, 62 and 40 beats ahead of it. Lane
+0 goes dark at beat 260 of 272, the next mask leaves it out, and it comes back 60
+beats ahead of lane 1, the latest lane that is left::
+
+    TR 1532 occ=4,23,65,43 pop=1111 lock=1111 val=1110 mem=1111 act=0111
+    TR 1538 occ=0,23,65,43 pop=1110 lock=1111 blame=0000 lost=0001
+    TR 1551 occ=0,23,65,43 pop=1110 st=1 act=0111
+    TR 1959 occ=0,22,64,42 pop=1110 st=1 act=0110
+    TR 2367 occ=0,21,63,41 pop=1110 st=1 act=0110
+    TR 2694 occ=0,21,63,41 pop=1110 lock=1111
+    TR 2755 occ=60,20,62,40 pop=1110 lock=1111 mem=1111
+    TR 2764 occ=68,20,62,40 pop=1110 lock=1111 mem=1111
+    TR 2765 occ=68,20,62,40 pop=1110 lock=1110
+    TR 2775 occ=0,20,62,40 pop=1110 st=1
+    TR 2776 occ=0,20,62,40 pop=1110 rdbl=0 disc=1110
+
+The dark drop works as intended: lane 0 is dropped at 1537, 5 cycles after its last
+beat, and the next epoch starts at 1551 right behind the rest of the cut one. No wait
+and no fill tail are left. The overflow comes from the lane that was dark. Lane 0
+was the latest lane, so the read ran 20 beats behind lane 1, whose buffer held
+``4 + 20`` beats. Once lane 0 is gone the read still pops one beat a cycle and lane 1
+still writes one, so lane 1's buffer stays at 23 beats, and the read wins back only
+one beat at each of lane 1's AMs (23, 22, 21 and 20 at the next three starts). Lane
+0 locks at its AM at 2694 and keeps its beats from that marker until the read starts
+the epoch at 2775, which first has to take lane 1's 20 beats of the epoch before.
+Lane 0 filled all 68 places at 2764 and lost its lock, and the epoch it came back
+in was not read.
+
+The budget of the returning lane is therefore
+
+    lead over the latest lane + read pipeline + lag of the read behind that lane <= 68,
+
+here 60 + 4 + 16 = 80. The lag is the latest lane's lead over the dark lane when
+the dark lane was the latest, less one beat per AM and per valid gap of the latest
+lane since then. Neither the wait nor the fill tail is in it, because part two took
+both out. Every one of the 110 failures has such a lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - returns 60 beats ahead, retired lane sweep on the retimed RTL
+     - pass
+     - fail
+   * - lead of the latest other lane over the dark lane 4 or less
+     - 730
+     - 0
+   * - more than 4, without valid gaps
+     - 26
+     - 109
+   * - more than 4, with valid gaps
+     - 136
+     - 1
+
+Every beat in that lag belongs to an epoch that is read, and the bench expects those
+epochs intact, so the read can only pop it one beat a cycle. Only the undelivered
+rest of the epoch cut at the loss (``L - b`` beats, ``L`` the epoch length and
+``b`` the loss beat) could be skipped faster, and only with a jump of the buffer's
+read address to the next marker. The deskew has no such jump, and it would sit on
+the slot allocation that the retime just took off the critical path. Even with an
+ideal jump, 34 of the 110 cases keep more lag than the 4 beats there is room for,
+because the dark lane's lag is larger than the rest of its epoch. Case 3 is one of
+them: 20 beats of lag and 12 beats left in the epoch leave 60 + 4 + 8 - 3 = 69
+places. We found no change in the top's lane logic without added memory that
+passes these cases, so ``eco/1.2/rtl.patch`` is unchanged.
+
+The interface states the return as "up to 64 beats ahead of the others", and the
+bench places it 60 beats ahead of the latest other lane. Both leave out the read's
+lag. What the 68 places do hold is a return at most 64 beats ahead of the read, that
+is 64 less the remaining lag ahead of the latest lane. Which of the two is stated
+(the interface's return rule or the bench's return point) is still open.
+
+The ALIGN_ERRORS count of the dark drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8 cases in which a lane comes back in line with ``ALIGN_ERRORS`` one too high
+come from the count threshold. We traced case 904 (``+retired_custom=4,15,0,9,60,0,0,1,1,0``):
+lane 0 goes dark at 1197 while lanes 2 and 3 run 9 beats behind it, so the read takes
+its 13 buffered beats first and drops it at 1210, 13 cycles later. Lane 1 holds 63
+beats then, so the drop is counted. The interface states exactly this rule (another
+buffer at 60 or more beats when the lane is dropped before the watchdog), and the
+RTL follows it. Release 1.1 would have waited 3 more cycles to the watchdog, with
+lane 1 at 66 beats and no full-buffer drop, so it counted nothing, and the bench's
+band (none at 67 beats past the dark lane at the watchdog, one at 73 or more) follows
+release 1.1. The threshold of 60 matches release 1.1 only when the drop comes about
+8 cycles before the watchdog, as for a dark lane that is the latest. RTL and
+interface agree, and the bench does not. Matching release 1.1 in the RTL would mean
+comparing each buffer's occupancy with 68 less the dark lane's remaining watchdog
+cycles, and the interface would change with it. Neither was done.
+
 Left open
 ---------
 
@@ -392,9 +486,11 @@ Left open
 - The ECO file and the ECO layout were not made again on the retimed RTL, so its
   layout slack is not known yet. Only the scratch synthesis above measured it.
 - The 118 retired lane cases and ``uncorrectable`` of the 1.2 bench fail on both
-  parts of the change, with or without the retime. The backlog of the returning lane
-  (design review, row G3) and the count threshold of the dark drop are not yet right
-  for them.
+  parts of the change, with or without the retime. 110 are returns 60 beats ahead
+  of a lane that the read still lags (above), which 68 places cannot hold, and the
+  return rule of the interface and the bench needs restating. The other 8 are the
+  count threshold of the dark drop, where RTL and interface agree and the bench
+  follows release 1.1.
 - The count threshold of 60 places imitates where release 1.1's full buffer dropped
   the lane. With valid gaps the two can differ by a beat near 56 beats of lead, inside
   the band that the 1.1 bench accepts either count.
