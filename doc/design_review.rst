@@ -464,7 +464,11 @@ cycle traces in runs/dark_lane_2.rst.
        each the dark lane was the latest, so the read still lags the latest lane
        left by up to its lead over the dark lane, less a beat per AM and gap, and
        the returning lane needs 60 + 4 + lag places. That lag is in read epochs
-       and cannot be won back faster, so the return rule needs restating.
+       and cannot be won back faster without losing groups. The case is inside
+       the skew rule, so it is a missed target: signoff/pending lists it with its
+       figure, and the change that holds it (the read taking only the cut epoch's
+       undelivered rest at once, which still leaves 34 of the 110 over, or another)
+       is still to be found.
    * - G4
      - medium
      - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its

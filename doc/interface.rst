@@ -330,8 +330,14 @@ read therefore does not fall behind the other lanes, and no other lane loses its
 lock, whether the next epoch's AMs keep the dark lane in their mask or leave it out
 (a degrade that the far end announces at that epoch). In the second case that epoch
 is read at the narrower width right after the rest of the epoch in which the lane
-was lost. In either case the groups after the lane's return take the usual latency,
-and a lane that comes back up to 64 beats ahead of the others finds room. For
+was lost. In either case the groups after the lane's return take at most 123 cycles.
+When the lane that went dark was the latest, the read stays behind the lanes left by
+their lead over it, and wins that back only one beat at each AM and valid gap of the
+latest of them. A lane that then comes back more than 64 beats ahead of the read
+overflows its own buffer about 70 cycles after it locks again and loses its lock once
+more, although it may be inside the skew rule (60 beats ahead of the latest lane left,
+which was 20 ahead of it before, say). Release 1.2 does not hold this case yet (the
+design review's row G3). For
 example, when lane 1 goes dark 13 beats into the last group of an epoch while lane 3
 runs 64 beats ahead, the read drops lane 1 five cycles later, when its buffer runs
 empty, and pops on without a cycle of waiting. The open group leaves flagged with 13
