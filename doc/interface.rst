@@ -403,9 +403,11 @@ Latency and rate
 Latency is counted from the cycle in which the first beat of a group has arrived on
 every active lane to the cycle of the group's first flit. At full width it is at most
 130 cycles, valid gaps included. With every ``lane_valid`` high in every cycle it is
-exactly 119 cycles for every group at full width, whatever the skew. The groups
-after a dark lane's return therefore take 119 cycles, and with valid gaps up to 122. At full width with every ``lane_valid`` high except on AM
-beats, one group leaves every 68 cycles, a codeword interval of 17 cycles.
+exactly 119 cycles for every group at full width, whatever the skew, unless the read
+still lags the lanes after the loss of the latest lane (above). The groups after a
+dark lane's return take 119 to 123 cycles, and with valid gaps up to 122 in the
+bench's sweeps. At full width with every ``lane_valid`` high except on AM beats, one
+group leaves every 68 cycles, a codeword interval of 17 cycles.
 
 Degrade requests
 ~~~~~~~~~~~~~~~~
