@@ -430,6 +430,21 @@ cycle traces in runs/dark_lane_2.rst.
      - failing case
      - fix
      - covered by
+   * - G1
+     - high
+     - Skew was measured only at epoch starts. With each lane's gaps placed in
+       opposite halves of an epoch on the latest and the leading lane, the skew is
+       64 at both epoch starts and 71 beats in between (77 at two lanes), which no
+       68-place buffer holds, so the rule admitted patterns that the buffer cannot.
+     - Skew is the lead of one lane over another in every cycle, at most 64, with
+       at least 16 valid beats in any 17 cycles (interface, "Deskew and lost
+       alignment"). The 68 places are the 64 beats of lead and the 4 of the
+       write-to-read pipeline. The bunched gaps of F2 lead by 67 and are stated as
+       outside the rule.
+     - The skew rule sweep, with the lead exactly 64 at the leading lane's AM, in the
+       map decision and at every gap phase of every other lane, at four, three and
+       two lanes: 435 of 435 pass on 1.1 and 1.2; the bench fails a case whose own
+       pattern leads by more than 64 (runs/skew_rule_1.rst).
    * - G2
      - high
      - The budget of D1 counted the whole abort fill, but the fill runs while the
