@@ -91,7 +91,7 @@ average 3 to 10), so the times are longer than on an idle machine.
    * - fifth, with the 1.2 steps
      - ``998adeb``
      - 50
-     - 49 passed, ``bench-eco2`` not finished
+     - 49 passed, ``bench-eco2`` stopped unfinished at 5,540 s
      - 1,745 s (29.1 min) for the 49
      - 4,659 s for the 49
 
@@ -339,8 +339,8 @@ checks) ran only after the partition's bench ended at 1,481 s.
      - 1,858
    * - bench-eco2
      - 597
-     - 
-     - not finished
+     - 5,540
+     - stopped unfinished
      - 
    * - early-decoder, -top, -eco, -eco2
      - 217
@@ -377,7 +377,10 @@ The partition's bench passed as before (bench 1,141 s, coverage 1,143 s, mutants
 1,264 s). The 1.2 top's bench did not finish in the trial. Its sign-off run took its
 threads at 866 s and passed lock and design. The C++ compile of its bench build ran
 from 908 s to 3,060 s, 36 minutes on one core for ``Vbench_cinclodes_fec_tb__2.cpp``
-(24 MB), and only then did the coverage build start on the same bench. The 1.1
+(24 MB), and only then did the coverage build start on the same bench. Its compile
+was still running after 41 minutes when the trial was stopped at 5,540 s (92 min),
+before any bench run or the mutant build had begun, so the 1.2 bench's results are
+not known from this trial. The 1.1
 top's bench, whose largest file is 14.7 MB, compiled in about 13 minutes in the third
 trial.
 
@@ -422,7 +425,8 @@ Not checked
 -----------
 
 No trial ran with ``CI_THREADS`` above 8. The 1.2 top's bench, coverage and mutant
-checks did not finish in the fifth trial.
+checks did not finish in the fifth trial, which was stopped during the coverage
+build, so no run of the 1.2 bench has been seen through the sign-off command yet.
 The sign-off command schedules its own runs within its ``-j``, and lets a four-core
 compile start when one of its cores is free, so a bench can briefly run more threads
 than it took from make. The first trial's mutant check was not repeated on its
