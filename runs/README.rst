@@ -382,6 +382,15 @@ Runs
      - 0
      - 0
      - 5,563
+   * - eco2_flow_1 (retimed 1.2 RTL patch, ``3ef1d43``)
+     - ``cinclodes_fec`` release 1.2 ECO
+     - final (GDS), equivalence, sign-off lock, design, frozen, equiv, rtl, parasitics and slack
+     - +8.3 (flow) / +12.6 (sign-off)
+     - 0
+     - +7.5 (flow) / +7.3 (sign-off)
+     - 0
+     - 0
+     - 5,557
 
 Pictures
 --------
