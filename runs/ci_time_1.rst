@@ -431,3 +431,16 @@ The sign-off command schedules its own runs within its ``-j``, and lets a four-c
 compile start when one of its cores is free, so a bench can briefly run more threads
 than it took from make. The first trial's mutant check was not repeated on its
 commit, but it passed in the three trials after it.
+
+Trial of the merged main
+------------------------
+
+A clean clone of ``bc85f6d`` (the merged 1.2 rules, the retimed RTL patch, its ECO
+file, the bench with the reduced sweep tables, and the pending rows of the 1.2 top's
+``uncorrectable`` run and mutant check) ran on eight threads from 10:55. 49 of the 50
+steps passed by 11:29 (34 minutes), the 1.2 layouts, ECO file check and equivalence
+among them. The 1.2 top's bench step was still running at 11:54, in the build of the
+mutant bench: its bench build compiled from 11:13 to 11:31, about 18 minutes against
+36 before the sweep tables were reduced, and the coverage build ran beside it. Its
+verdict was not seen before this record was written, so the time of a whole CI run
+with it is not known; from the build times it is over an hour.
