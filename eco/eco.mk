@@ -210,7 +210,7 @@ $$($(1)_FROZEN): $$($(1)_FILE) scripts/eco_frozen.py FORCE
 # frozen-$(2) writes the full list, for the sign-off or a run of its frozen check.
 .PHONY: bench-$(2) frozen-$(2) signoff-$(2)
 bench-$(2): $(3) $$($(1)_FROZEN)
-	$$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) --only $$(ECO_BENCH_CHECKS) -j $$(SIGNOFF_JOBS) \
+	$$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) --only $$($(1)_BENCH_CHECKS) -j $$(SIGNOFF_JOBS) \
 		--out $$($(1)_SIGNOFF_DIR).bench
 
 frozen-$(2): $$($(1)_FINAL_DEF) $$($(1)_FROZEN_START) scripts/eco_frozen.py
@@ -225,6 +225,11 @@ endef
 
 ECO_PICTURE_VIEWER ?= openroad -gui -no_splash -exit
 ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
+
+# Coverage and mutants count only when every run passes on the clean RTL. The
+# 1.2 top's uncorrectable run does not yet (signoff/pending), so its bench step
+# leaves both out, which saves CI about half an hour; make signoff-eco2 runs them.
+ECO2_BENCH_CHECKS ?= lock,design,bench
 
 $(eval $(call eco_release,ECO,eco,eco-sources))
 $(eval $(call eco_release,ECO2,eco2,eco2-sources))
