@@ -478,12 +478,18 @@ cycle traces in runs/dark_lane_2.rst.
        1.2 bench fails 110 returns 60 beats ahead, and ``uncorrectable`` one. In
        each the dark lane was the latest, so the read still lags the latest lane
        left by up to its lead over the dark lane, less a beat per AM and gap, and
-       the returning lane needs 60 + 4 + lag places. That lag is in read epochs
-       and cannot be won back faster without losing groups. The case is inside
-       the skew rule, so it is a missed target: signoff/pending lists it with its
-       figure, and the change that holds it (the read taking only the cut epoch's
-       undelivered rest at once, which still leaves 34 of the 110 over, or another)
-       is still to be found.
+       the returning lane needs 60 + 4 + lag - 1 places, 69 to 118 in those
+       cases (lag 6 to 55). With unlimited places, 30 of them, all at four lanes,
+       still break the 130-cycle limit, at 118 + lag cycles. A trial read jump
+       over the cut epoch's rest (eco/1.2/trial/read_jump.patch, not in the
+       release) passes 27 of the 110, 26 at three lanes, with no new failure,
+       because the next epoch still waits for the abort fill, which at four lanes
+       lasts as long as the rest did. All 8,192 bits of a lane's macros (103
+       places) would hold 71 of the 110 within the latency limit. The other 39
+       need a read faster than a beat a cycle while the link is narrower, a new
+       read path rather than an ECO (runs/dark_lane_3.rst). The case is inside
+       the skew rule, so it is a missed target, listed with its figure in
+       signoff/pending.
    * - G4
      - medium
      - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its
