@@ -112,13 +112,15 @@ whole queue and every beat written until its marker arrives. The read holds for 
 cycle while the buffers settle, and starts the next epoch only once the abort fill is
 within two beats of its end, since the next epoch's beats must not reach the gearbox
 under the fill. The sweeps below found no group that the 1.2 RTL delivers and the
-trial drops. The trial adds 12
-flip-flops (a skip per lane in the crossbar, and a marker-held and a seeking flag in
-each buffer).
+trial drops. The trial adds 12 flip-flops (a skip per lane in the crossbar, and a
+marker-held and a seeking flag in each buffer).
 
 The reproduction is
 ``make -f eco/patch.mk eco2-sources BUILD=<folder> ECO2_RTL_PATCH="eco/1.2/rtl.patch
-eco/1.2/trial/read_jump.patch"``, which applies every patch with the exact rule.
+eco/1.2/trial/read_jump.patch"``, which applies every patch with the exact rule. In
+the table below, the release 1.2 figures of the retired lane sweep and of
+``uncorrectable`` were run again with the probe and match runs/dark_lane_2.rst. The
+other 1.2 figures are from that record.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +204,9 @@ already sends one logical beat a cycle, the decoder streams' full rate. Every lo
 in the sweep falls in the epoch's last group or at its boundary. At four lanes a lane
 beat is one logical beat, so the fill of the rest of that group lasts as long as
 popping the rest of the epoch did. The lag is unchanged in 41 of the 43 four-lane
-cases and one beat larger in one. The one four-lane pass lost its lane at beat 137, with no group
-open, where the whole last group was skipped and the lag fell from 39 to 0. At three
+cases and one beat larger in one. The one four-lane pass lost its lane at beat 137,
+with no group open, so the whole last group was skipped and the lag fell from 39 to
+0. At three
 lanes a lane beat is three quarters of a logical beat, so the fill ends after three
 quarters of the rest, and the jump wins about a quarter of the rest, 0 to 26 beats.
 ``uncorrectable``'s retired case 3 (three lanes, lane 0 dark at beat 260 of 272)
@@ -294,7 +297,7 @@ each lane:
 
 - separate read and write addresses for the low and high macro, since a record
   spans both at different words, and write masks on both (tied high in the wrapper
-  today), which means new nets to 2 x 64 mask pins and the address pins of each
+  today), which means new nets to 128 mask pins and to the address pins of each
   macro;
 - a three-phase alignment: 128 write-data bits and the 82 refill bits through 3:1
   muxes, with phase counters on both ends. The refill mux sits between the macro
