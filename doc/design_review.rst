@@ -515,4 +515,6 @@ cycle traces in runs/dark_lane_2.rst.
        the whole critical path. With the 1.1 top's bench added as a stand-in for
        the 1.2 top's, 37 of 37 passed in 45 minutes. With the 1.2 steps, 49 of 50
        passed within 29 minutes, and the 1.2 top's bench, whose build alone took 36
-       minutes, did not finish. The benches' builds keep CI above the 30-minute aim.
+       minutes, did not finish. With that top's coverage and mutant checks left to
+       ``make signoff`` while they stand in the pending list, 50 of 50 passed in
+       32.7 minutes, the 1.2 top's bench last.
