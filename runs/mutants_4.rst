@@ -175,6 +175,37 @@ should fill a buffer, and the bench has no other way to reach the overflow. The
 seed-1 draw would then stay one short of the 85% bar, with 16, 18, 19 and 25 as
 runs/mutants_2.rst gives them and 23 open.
 
+Sweeps on survivors 23 and 90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To look for a case that the twelve runs could take over, the dark lane and retired
+lane sweeps ran in full on both mutants, each on two shards of its draw's mutated
+build with ``+signoff_mutant=N``, the skew rule sweep on mutant 23 in one piece, and
+the retired lane sweep's second shard also without a mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - mutant 23
+     - mutant 90
+   * - skew rule (``+rule_full``)
+     - 435 of 435 pass
+     - not run
+   * - dark lane (``+dark_full``)
+     - 7,728 of 7,728 pass
+     - 7,728 of 7,728 pass
+   * - retired lane (``+retired_full``)
+     - the same 110 cases fail as on the clean RTL, 19 of them with lane 3 dark
+     - the second shard's output equal to the clean build's line for line, the first
+       shard passes
+
+All 110 failing cases fall in the second shard. Mutant 23 shows only inside them,
+with 675 errors against the clean build's 660, so the sweeps hold no case that
+catches it. Mutant 90 changes nothing that they print. The sweeps took 49 s (skew
+rule), 536 to 591 s (dark lane shards) and 206 to 241 s (retired lane shards) of one
+thread each.
+
 Bench changes
 -------------
 
@@ -189,7 +220,7 @@ Not run
 - The sign-off's mutant check on the full twelve runs, which cannot count while
   ``uncorrectable`` fails on the clean RTL. The third column above comes from replays
   of the survivors alone. The mutants caught in the eleven runs were not replayed.
-- The skew rule, dark lane and retired lane sweeps on any survivor.
+- The sweeps on any survivor but 23 and 90, and the skew rule sweep on 90.
 - A search outside the skew rule for an input that fills lane 3's buffer, and a
   check of ``busy`` itself for survivor 90. The traces compare flits only. The other
   ports are checked by the bench's own runs.
