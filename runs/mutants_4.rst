@@ -40,8 +40,9 @@ build/signoff/mut12_default::
     build/signoff/mut12_seed1/mutants/bench0/obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=uncorrectable +period_ns=0.709 +message_limit=1000 +signoff_mutant=N
 
 A mutant counts as caught there when the run prints an error that the clean build
-does not. For the survivors that no replay caught, all twelve runs were repeated with
-``+trace_flits`` and their output compared line by line with the clean build's.
+does not. For survivors 90 and 94, which no replay caught and no earlier record
+covers, all twelve runs were repeated with ``+trace_flits`` and their output compared
+line by line with the clean build's.
 
 Results
 -------
