@@ -16,10 +16,217 @@ views made from its databases, *signoff_5* the whole sign-off before it, on the 
 layouts, and *signoff_4* the one before that, on the top's earlier layout.
 *handoff_2* is the hand-off of release 1.1 with the figures of that top that need
 no sign-off run, *release_1_1* the release run of 1.1 and the hand-off made from its
-databases, and *mutants_3* the mutant draws on 1.1 with what they found. The figures stand in tables with the run beside them,
+databases, and *mutants_3* the mutant draws on 1.1 with what they found.
+*release_1_2* is the whole sign-off run of release 1.2 from a fresh clone and the
+hand-off made from its databases, *skew_rule_1*, *dark_lane_2* and *dark_lane_3*
+the bench sweeps and traces behind the 1.2 change. The figures stand in tables with the run beside them,
 and the last section lists where each run's figures are read, so that a later run
 can replace them. Every figure that involves the register-file macros rests on their
 typical-only models and is an estimate.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top's lane logic a second time, as an ECO on the routed 1.1
+top, so that a lane far ahead of a lane that goes dark keeps its lock also when the
+next epoch's mask already leaves the dark lane out. The partition, the outline, the
+ports and their pins, the clock tree and the supply mesh are those of release 1.0,
+and no flop is added. ``make handoff`` hands over this top under the name
+``cinclodes_fec`` (see Views), and ``make handoff-1.1`` the released 1.1 top.
+
+Release 1.2 is not signed off, and release 1.1 stays the signed-off release. The
+whole sign-off run of 1.2 from a fresh clone (*release_1_2*) passed every check of the
+partition and of the 1.2 top except four, and every project check. The four stand in
+the pending list and come from one case, stated under "Known limits" below: the
+bench's ``uncorrectable`` run fails on it at RTL and on both gate-level netlists, and
+the coverage and mutant checks, which count only when every run passes, give no
+figure.
+
+Behaviour at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Skew is now stated as the lead of one lane over another in every cycle, at most 64
+beats, while every lane keeps at least 16 valid beats in any 17 cycles. Release 1.1
+stated it at epoch starts only, which admitted leads of up to 71 beats between them
+(77 at two lanes) that no 68-place buffer holds. Every pattern inside the rule passes
+on 1.1 and 1.2 at four, three and two lanes (435 of 435 cases of the bench's skew rule
+sweep, *skew_rule_1*). Bunched gaps that put a lane 67 beats ahead are outside the
+rule and cost the three other lanes their lock in every release.
+
+When a lane goes dark, release 1.2 changes three things:
+
+- the abort fill of the cut group runs in step with the rest of its epoch, so the next
+  epoch's read never waits for it;
+- a lane that the read or the map waits for is dropped once it has had no valid beat
+  for two cycles, where 1.1 waited up to the 11 cycles of the watchdog;
+- no epoch is drained at a retire, so an epoch whose mask leaves the dark lane out is
+  read at the narrower width right after the rest of the cut one.
+
+So a lane about 52 or more beats ahead of a lane that goes dark keeps its lock when
+the next mask retires the dark lane, where 1.1 lost it. ``LOCK_LOSSES`` and
+``ALIGN_ERRORS`` count as in 1.1: the earlier drop counts in ``ALIGN_ERRORS`` only
+while another buffer holds 60 or more beats, which is where 1.1's full buffer dropped
+the lane. The full-width groups after the dark lane's return take 119 to 123 cycles
+while the read still lags the lanes left, and 119 once it has caught up. Port
+budgets, registers, resets and the register map are unchanged.
+
+The bench's retired lane sweep of 2,380 cases (a lane dark at every beat of an
+epoch's last group and at the boundary, retired by the next mask, latest, ahead or in
+the middle with another lane 60 to 64 beats ahead, four and three lanes, with and
+without gaps, back in line or 60 beats ahead) fails 447 cases on the 1.1 RTL and 110
+on 1.2. The 1.1 bench's dark lane sweep of 7,728 cases passes on 1.2
+(*dark_lane_2*).
+
+Known limits
+~~~~~~~~~~~~
+
+One case inside the skew rule still costs a lane its lock in release 1.2. When the
+lane that goes dark was the latest and the next mask retires it, the read stays
+behind the lanes left by their old lead over it and wins that back only one beat at
+each AM and valid gap of the latest of them. A lane that then comes back 60 beats
+ahead of the latest lane left needs 60 + 4 + lag - 1 places, 69 to 118 in the 110
+failing cases of the sweep (lag 6 to 55 beats), and overflows its own 68 about 70
+cycles after it locks again. With valid gaps on the lanes left, only one such case
+fails. A trial change that skips the rest of the cut epoch at once holds 27 of the
+110, and the whole capacity of a lane's two macros would hold 71 of them within the
+130-cycle latency limit. The other 39 need a read faster than one beat a cycle, a
+new read path rather than an ECO (*dark_lane_3*, design review G3). Bunched valid
+gaps outside the skew rule cost the three other lanes their lock as in 1.0 and 1.1.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The 1.2 ECO file adds 234 cells and removes 308, and the ECO stage places them,
+repairs the changed cones to its 8 ps setup margin and routes the changed nets. Its
+report on the 1.2 ECO level counts the following (*release_1_2*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells or nets
+     - which
+   * - inserted
+     - 491
+     - the ECO file's 234 logic cells and 257 from the repair (248 buffers and 9
+       inverters)
+   * - removed
+     - 308
+     - 1.1 logic that the ECO file replaces
+   * - resized
+     - 215
+     - 1.1 cells resized by the repair
+   * - moved
+     - 15
+     - 1.1 cells that the stage placed again
+   * - reconnected
+     - 334
+     - 1.1 cells with a pin on another net
+   * - nets routed
+     - 1,279
+     - every net whose pins changed or moved, routed again
+
+The changed cells lie in the south strip among the cells of the lane map, the
+crossbar and the deskew control, most of them west of the keep-out, as
+runs/cinclodes_fec_eco2_cells.png shows. The sign-off's frozen check compares the
+final 1.2 layout with the final 1.1 layout and counts 491 cells added, 308 removed,
+215 resized, 70 moved (place or orientation changed, also after a resize) and 1,603
+nets rerouted. Ports, pins, outline, the clock tree and the mesh above M7 are
+unchanged.
+
+Scan chains
+~~~~~~~~~~~
+
+Release 1.2 adds no flop and removes none. The top's 21 chains hold the same 19,598
+flops as in 1.1, each chain the same number, and the gate-level shift passed on every
+chain of the 1.2 netlist (*release_1_2*). Test patterns made for 1.1 keep their chain
+lengths and polarities, but the logic between the flops changed, so they must be
+generated again for the 1.2 netlist.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack is the worst over the modes at the slow corner for setup and at the fast one
+for hold. Power is standard-cell power at the typical corner, macros excluded, and
+like the drop it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run
+     - release 1.2
+     - run
+   * - setup slack of the top, sign-off
+     - +8.8 ps
+     - release_1_1
+     - +12.6 ps
+     - release_1_2
+   * - hold slack of the top, sign-off
+     - +7.3 ps
+     - release_1_1
+     - +7.3 ps
+     - release_1_2
+   * - setup and hold slack, flat timing of both levels
+     - +8.8 ps, +7.3 ps
+     - release_1_1
+     - +12.6 ps, +7.3 ps
+     - release_1_2
+   * - setup and hold slack of the top alone, hand-off views
+     - +3.5 ps, +7.5 ps
+     - handoff_2
+     - +8.5 ps, +7.5 ps
+     - release_1_2
+   * - setup and hold slack of the top's final layout, the layout flow's timer
+     - +3.5 ps, +7.5 ps
+     - handoff_2
+     - +8.3 ps, +7.5 ps
+     - release_1_2
+   * - power at full load, top and partitions
+     - 159.920 mW (31.618 + 128.302)
+     - handoff_2
+     - 159.928 mW (31.626 + 128.302)
+     - release_1_2
+   * - power idle, share of full load
+     - 6.283 mW, 3.9%
+     - handoff_2
+     - 6.289 mW, 3.9%
+     - release_1_2
+   * - power in two-lane traffic, share of full load
+     - 91.841 mW, 57.4%
+     - handoff_2
+     - 91.849 mW, 57.4%
+     - release_1_2
+   * - static drop of the top at full load, ``VDD`` and ``VSS``
+     - 1.722%, 1.636%
+     - release_1_1
+     - 1.722%, 1.637%
+     - release_1_2
+   * - SLVT share, top's own cells
+     - 9.5% (3,729 of 39,184)
+     - handoff_2
+     - 9.9% (3,902 of 39,367)
+     - release_1_2
+   * - SLVT share, whole block
+     - 7.1% (16,873 of 237,156)
+     - handoff_2
+     - 7.2% (17,046 of 237,339)
+     - release_1_2
+   * - port-register skew, worst corner
+     - 17.1 ps
+     - release_1_1
+     - 17.0 ps
+     - release_1_2
+
+The 1.1 top's worst path, from ``g_lane[3].u_deskew.allocated[2]`` to
+``u_crossbar.pop[1]``, no longer limits: the 1.2 change takes the buffer's full-beat
+prediction from its occupancy register, off that cone. The worst path of the 1.2 top
+runs from ``u_map.late_count[2]`` to ``u_crossbar.pop[1]``. The repair chose SLVT for
+328 of the 491 inserted cells and moved 69 resized cells to SLVT. The clock tree is
+1.1's, and the mean clock arrival at the top's registers moved by 0.3 ps at most
+(``core_clk`` 477.3 / 338.1 / 257.8 ps at slow, typical and fast, on the hand-off
+views).
 
 Release 1.1
 -----------
@@ -27,9 +234,9 @@ Release 1.1
 Release 1.1 changes the top's lane logic so that a lane far ahead of a lane that
 goes dark keeps its lock. It was made as an ECO on the routed 1.0 top, so the
 partition, the outline, the ports and their pins, the clock tree and the supply mesh
-are those of release 1.0. ``make handoff`` now hands over this top under the name
-``cinclodes_fec`` (see Views). The sections after this one give release 1.0's
-figures unless a row names a 1.1 run.
+are those of release 1.0. ``make handoff-1.1`` hands over this top under the name
+``cinclodes_fec``. The sections after this one give release 1.0's figures unless a
+row names a later run.
 
 Release 1.1 is commit ``5875e36`` and is signed off: its release run gave SIGNOFF
 PASS for the partition and for this top with the release bars, and every project
@@ -78,7 +285,8 @@ epoch's AMs, that epoch can be read, so its read waits for the abort fill as in 
 and a lane about 52 or more beats ahead overflows and loses its lock. When a lane
 runs 64 beats ahead without valid gaps and the other lanes bunch their gaps so that
 the last one falls three or more beats before its AM, the three other lanes lose
-their lock, in 1.0 as in 1.1. Neither case has a fix yet (*mutants_3*).
+their lock, in 1.0 as in 1.1 (*mutants_3*). Release 1.2 ends the first case, and
+states the second as outside its skew rule (see Release 1.2).
 
 Cells and nets
 ~~~~~~~~~~~~~~
@@ -273,19 +481,21 @@ Views
 -----
 
 ``make handoff`` fills ``build/handoff/`` from the final layouts of the partition
-and of the release 1.1 top, whose layout folder is ``build/cinclodes_fec_eco/`` and
+and of the release 1.2 top, whose layout folder is ``build/cinclodes_fec_eco2/`` and
 whose views carry the top's own name, ``cinclodes_fec``. It rebuilds a view only
 when the content of its inputs changes, and it runs the power measurement of that top
-(``make power-ratios-eco``) each time. At the end it checks that every view is
+(``make power-ratios-eco2``) each time. At the end it checks that every view is
 there, that the abstract and every timing view of each level carry every port of its
 netlist, and that each SPEF names its own level. It then writes
 ``build/handoff/MANIFEST``, which ``sha256sum -c MANIFEST`` reads in that folder.
 ``make handoff-bad`` shows the check failing on damaged copies of the views.
 
 ``make handoff-views`` builds the views without the power reports, for example while
-a sign-off run measures the power, and ``make handoff -o power-ratios-eco`` then
-copies that run's reports instead of measuring again. ``make handoff-1.0`` writes
-the release 1.0 views the same way into ``build/handoff_1.0/``, from
+a sign-off run measures the power, and ``make handoff -o power-ratios-eco2`` then
+copies that run's reports instead of measuring again. ``make handoff-1.1`` and
+``make handoff-1.0`` write the views of the released 1.1 and 1.0 tops the same way
+into ``build/handoff_1.1/`` and ``build/handoff_1.0/``, from
+``build/cinclodes_fec_eco/`` and ``make power-ratios-eco``, and from
 ``build/cinclodes_fec/`` and ``make power-ratios``.
 
 .. list-table::
@@ -318,7 +528,7 @@ the release 1.0 views the same way into ``build/handoff_1.0/``, from
    * - power reports
      - ``power/``: ``workload.rpt``, ``idle.rpt``, ``degraded.rpt``, ``summary.txt``
        (the ratios), ``breakdown.txt``
-     - ``make power-ratios-eco`` (``make power-ratios`` for 1.0), copied
+     - ``make power-ratios-eco2`` (``-eco`` for 1.1, none for 1.0), copied
 
 ``LEVEL`` is ``cinclodes_fec`` or ``fec_decoder``, ``CORNER`` is ``slow`` (SS,
 0.63 V, 100 C), ``typical`` (TT, 0.7 V, 25 C) or ``fast`` (FF, 0.77 V, 0 C), and
@@ -332,7 +542,7 @@ constraint set as the timer holds it, with every port budget resolved. The reaso
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
 
-Note that ``make handoff`` fails when ``make power-ratios-eco`` fails. ``make -k
+Note that ``make handoff`` fails when ``make power-ratios-eco2`` fails. ``make -k
 handoff`` then still builds every other view, but writes no manifest.
 
 Outline and pins
@@ -1035,3 +1245,13 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - release 1.1: sign-off slack, flat timing and drop of the top
      - ``signoff/cinclodes_fec_eco/report.json`` (checks ``slack`` and ``ir``),
        ``eco_checks/flat/summary.txt``
+   * - release_1_2
+     - release 1.2: sign-off slack, flat timing, drop, frozen counts, cells and nets
+       changed, the flow's slack, chains, power, SLVT share, slack and clock arrival
+       of the top alone on the hand-off views
+     - ``signoff/cinclodes_fec_eco2/report.json`` (checks ``slack``, ``ir``,
+       ``clocks`` and ``frozen``), ``eco2_checks/flat/summary.txt``,
+       ``cinclodes_fec_eco2/reports/eco/changes.txt`` and
+       ``reports/final/checks.txt``, ``eco2_checks/scan_chains.txt``,
+       ``eco2_checks/power/summary.txt``, the output of ``make vt-share-eco2``,
+       ``handoff/timing/cinclodes_fec/*/figures.txt``
