@@ -201,7 +201,7 @@ like the drop it is an estimate.
    * - static drop of the top at full load, ``VDD`` and ``VSS``
      - 1.722%, 1.636%
      - release_1_1
-     - 1.722%, 1.637%
+     - 1.722%, 1.636%
      - release_1_2
    * - SLVT share, top's own cells
      - 9.5% (3,729 of 39,184)
