@@ -126,9 +126,9 @@ report on the 1.2 ECO level counts the following (*release_1_2*).
      - 1,279
      - every net whose pins changed or moved, routed again
 
-The changed cells lie in the south strip among the cells of the lane map, the
-crossbar and the deskew control, most of them west of the keep-out, as
-runs/cinclodes_fec_eco2_cells.png shows. The sign-off's frozen check compares the
+All 721 inserted, resized and moved cells lie in the south strip, 654 of them west
+of the keep-out among the cells of the lane map, the crossbar and the deskew control,
+as runs/cinclodes_fec_eco2_cells.png shows. The sign-off's frozen check compares the
 final 1.2 layout with the final 1.1 layout and counts 491 cells added, 308 removed,
 215 resized, 70 moved (place or orientation changed, also after a resize) and 1,603
 nets rerouted. Ports, pins, outline, the clock tree and the mesh above M7 are

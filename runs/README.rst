@@ -391,6 +391,15 @@ Runs
      - 0
      - 0
      - 5,557
+   * - release_1_2 (whole sign-off of ``75c1053``, not signed off)
+     - ``cinclodes_fec`` release 1.2 ECO
+     - sign-off, project checks, hand-off
+     - +8.3 (flow) / +12.6 (sign-off)
+     - 0
+     - +7.5 (flow) / +7.3 (sign-off)
+     - 0
+     - 0
+     - 5,557
 
 Pictures
 --------
@@ -415,3 +424,23 @@ before filler.
 
 All but two of the changed cells lie in the south strip, half of them between x 208
 and 234 um, west of the keep-out, among the cells of the lane map and the crossbar.
+
+The two pictures of the release 1.2 ECO top were made the same way by
+``make pictures-eco2`` on the ECO level of the *release_1_2* run, from
+``build/cinclodes_fec_eco2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - shows
+   * - ``cinclodes_fec_eco2_route.png``
+     - the routed 1.2 ECO top with every signal layer, at 0.2 um a pixel
+   * - ``cinclodes_fec_eco2_cells.png``
+     - the cells that the 1.2 ECO stage changed: the 234 cells of the ECO file in
+       green, the 257 that the repair inserted in yellow, the 215 resized cells of
+       the 1.1 top in cyan and the 15 moved ones in red
+
+All 721 changed cells lie in the south strip, 654 of them west of the keep-out (617
+between x 190 and 243 um, among the cells of the lane map, the crossbar and the
+deskew control) and 63 east of it.
