@@ -210,10 +210,107 @@ thread each.
 Bench changes
 -------------
 
-None. Every survivor that a short case could reach is already caught by a run of the
-full bench (15, 93, 92, 99 and 107), all in ``uncorrectable``. Survivors 90 and 94
-show at no port that we traced, and survivor 23 is reached only by the open G3
-overflow. eco/1.2/bench.patch and release 1.1's bench are unchanged.
+None in the draws above. Every survivor that a short case could reach is already
+caught by a run of the full bench (15, 93, 92, 99 and 107), all in
+``uncorrectable``. Survivors 90 and 94 show at no port that we traced, and inside the
+skew rule survivor 23 is reached only by the open G3 overflow. The case for survivor
+23 in the next section came later, outside the gap rule.
+
+A case for survivor 23
+----------------------
+
+On the 1.2 RTL a full buffer loses a beat only when nothing pops it in the next cycle.
+The read sees a beat coming for a full buffer one cycle ahead. If it is waiting on
+other lanes at that point, it drops them and pops the full lane in the next cycle, as
+the interface states ("Deskew and lost alignment"). So lane 3, while it takes part in
+the read, keeps every beat however full it gets, and the overflow that mutant 23 holds
+at 0 is never raised. The flag rises only for a lane that is locked but not read yet,
+when a beat arrives while it holds 68. A scratch variant of the case below shows the
+first point. With lane 3 taking part in the read from the start (four lanes, the same
+12 gaps on lane 0 from beat 180), lane 3 reaches 68 beats while the read waits on lane
+0, and lane 0 alone loses its lock (``LOCK_LOSSES`` 1, ``ALIGN_ERRORS`` 4). The clean
+RTL and mutant 23 gave the same output line for line.
+
+The new case at the end of the skew part of ``skew`` (before the gaps at lane 1's AM)
+sets that up at three lanes. Lane 3 runs 60 beats ahead and misses its AM of epoch
+``b`` + 1, so it locks at ``b`` + 4, where the far end puts it back into the mask.
+Meanwhile lanes 0 to 2 read ``b`` + 3. Near the end of ``b`` + 3, lane 0 takes a gap
+before each of its beats 250 to 261, 12 gaps in 24 cycles, which breaks the gap rule
+without the two quiet cycles that drop a dark lane. Lane 3 then writes its beat 65 of
+``b`` + 4 while the read and the map wait for lane 0, so lane 0 loses lock by the
+interface's rule. The rest of ``b`` + 3 comes out of lanes 1 and 2, 12 beats ahead of
+the read, and nothing reads lane 3 until ``b`` + 4 starts, so its buffer overflows and
+lane 3 loses lock too. Lanes 1 and 2 hold at most 13 beats. Lane 3 then takes 12
+spread gaps to fall back to 60 ahead, and both lanes lock again three AMs later. The
+case checks ``STATUS`` in ``b`` + 5 (lanes 1 and 2 locked, the link down),
+``LOCK_LOSSES`` 2 there and at the end, ``ALIGN_ERRORS`` 6 (each loss, the cut of
+``b`` + 3 and the epochs ``b`` + 4 to 6 not read), ``MAP_ERRORS`` 0, two groups of
+``b`` + 3 intact and the open one flagged, nothing of ``b`` + 4 to 6, and the three
+groups of ``b`` + 7 intact.
+
+A passive probe on the buffers in a scratch build (not part of the bench) shows the
+order. Lane 0 loses lock with lane 3 holding 67 beats, lane 3's overflow flag rises
+two cycles later, and lane 3 loses lock in the next cycle with 68.
+
+The interface fixes lane 0's loss. It gives lane 3's own loss only for a lane that
+returns ahead of a lagging read (row G3), not for one that locks late, so the count
+for lane 3 is what the RTL does and the case pins it down. The cycle of the overflow
+is not checked. ``+late_full=LEAD,BEAT,COUNT`` runs the case with another lead, first
+gap beat and gap count.
+
+The mutant was planted by hand in a scratch copy of the 1.2 sources. Lane 3's bit of
+the buffer overflows was masked where the top takes it (the lane's lock drop and
+``ALIGN_ERRORS``), which is all that the flag drives. The bench was built as the
+sign-off builds it, once for each RTL, and the twelve runs were run one by one. The
+seed-1 draw's own mutated build, rebuilt with the new bench, gave the same five errors
+in ``skew`` with ``+signoff_mutant=23`` and passed ``skew`` without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - clean 1.2 RTL
+     - mutant 23
+     - release 1.1 RTL
+   * - ``STATUS`` in ``b`` + 5
+     - lanes 1 and 2 locked
+     - lanes 1 to 3 locked
+     - lanes 1 and 2 locked
+   * - ``LOCK_LOSSES``, ``ALIGN_ERRORS``
+     - 2, 6
+     - 1, 4
+     - 2, 6
+   * - epoch ``b`` + 6
+     - not read
+     - read intact at four lanes
+     - not read
+   * - ``skew``
+     - pass
+     - fail, 5 errors
+     - pass
+   * - the other eleven runs
+     - pass but ``uncorrectable`` (the six errors of retired case 3, row G3)
+     - as on the clean RTL, ``uncorrectable`` line for line
+     - pass but ``uncorrectable`` (30 errors, the first the F1 case with lane 3 52
+       beats ahead)
+
+The mutant's first error::
+
+    lane 3 locked late 60 beats ahead, 12 gaps on lane 0 from beat 250: STATUS 00e4000e, expected 00240006 in the bits 0f3c001f
+
+The release 1.1 RTL gives the same counts, so release 1.1 holds the case. It fails
+``uncorrectable`` as the record "Skew rule and retired lane sweeps" gives it.
+
+The skew rule sweep (``+test=skew_rule +rule_full``) passed 435 of 435 on the clean
+1.2 RTL in 26.9 s of one thread. ``skew`` now ends at 39 us of simulated time instead
+of 37, against its watchdog of 50, and took 1.1 to 1.9 s on the shared machine. The
+twelve runs took 5.8 s together, ``uncorrectable`` 2.0 s of it. A build took 17 to 20
+minutes on two compile threads.
+
+The case rests on the read's lag after the latest lane's loss, the same lag as in
+row G3. With eco/1.2/trial/read_jump.patch applied after the 1.2 RTL patch, ``skew``
+passes with the same counts, so the trial jump does not change it. Any other G3 fix
+must run the case again, because it may keep lane 3's lock.
 
 Not run
 -------
@@ -222,8 +319,11 @@ Not run
   ``uncorrectable`` fails on the clean RTL. The third column above comes from replays
   of the survivors alone. The mutants caught in the eleven runs were not replayed.
 - The sweeps on any survivor but 23 and 90, and the skew rule sweep on 90.
-- A search outside the skew rule for an input that fills lane 3's buffer, and a
-  check of ``busy`` itself for survivor 90. The traces compare flits only. The other
-  ports are checked by the bench's own runs.
+- A search outside the skew rule for other inputs that fill lane 3's buffer than
+  the case above, and a check of ``busy`` itself for survivor 90. The traces compare
+  flits only. The other ports are checked by the bench's own runs.
+- For the new case, the sign-off's bench, coverage and mutant checks, the draws again,
+  the dark lane and retired lane sweeps and gate-level runs. The draws' figures above
+  are those of the bench before the case.
 - Gate-level runs, and every check outside lock, design, bench, coverage and
   mutants.
