@@ -41,6 +41,27 @@ cinclodes_fec_eco,setup_slack_ns,0.00876
 cinclodes_fec_eco,synth_cells,27811
 cinclodes_fec_eco,timed_endpoints,46225
 cinclodes_fec_eco,wire_length_um,334270
+cinclodes_fec_eco2,bench_codeword_interval_cycles,17
+cinclodes_fec_eco2,bench_degraded_from_ns,816
+cinclodes_fec_eco2,bench_degraded_to_ns,1976
+cinclodes_fec_eco2,bench_idle_from_ns,1082
+cinclodes_fec_eco2,bench_idle_to_ns,4235
+cinclodes_fec_eco2,bench_latency_cycles,119
+cinclodes_fec_eco2,bench_workload_from_ns,482
+cinclodes_fec_eco2,bench_workload_to_ns,1645
+cinclodes_fec_eco2,cell_area_um2,5557.12
+cinclodes_fec_eco2,core_area_um2,76135.1
+cinclodes_fec_eco2,die_area_um2,77449.2
+cinclodes_fec_eco2,excepted_endpoints,588
+cinclodes_fec_eco2,exceptions,14
+cinclodes_fec_eco2,hold_slack_ns,0.007311
+cinclodes_fec_eco2,max_delays_ns,0.709
+cinclodes_fec_eco2,period_ns,0.709
+cinclodes_fec_eco2,power_mw,231.802
+cinclodes_fec_eco2,setup_slack_ns,0.012615
+cinclodes_fec_eco2,synth_cells,27675
+cinclodes_fec_eco2,timed_endpoints,46225
+cinclodes_fec_eco2,wire_length_um,335557
 fec_decoder,bench_codeword_interval_cycles,17
 fec_decoder,bench_degraded_from_ns,816
 fec_decoder,bench_degraded_to_ns,1976
