@@ -473,3 +473,12 @@ passed in 1,962 s (32.7 minutes, 5,310 s of CPU). The 1.2 top's bench step ran f
 
 It is still the last step to end. The partition's bench took 1,239 s, and the 1.1
 top's synthesis, equivalence and gate-level steps end between 1,480 and 1,560 s.
+
+A clean clone of ``c7fac1c``, whose code (RTL, bench patch with the case for survivor
+23, scripts and ECO files) is that of the final main, ran ``.ci/run`` on eight threads
+from 17:01 UTC, beside the end of a sign-off run. All 50 steps passed in 1,904 s
+(31.7 minutes, 5,548 s of CPU). The 1.2 top's bench step ran from 625 to 1,904 s and
+was again the last to end; its bench check was open on ``uncorrectable`` alone, so
+the new ``skew`` case passed there::
+
+    OPEN  bench        15 of 16 items passed, 974 s
