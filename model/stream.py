@@ -32,6 +32,13 @@ SIGNAL_LOSS_CYCLES = 16
 SKEW_LIMIT = 64
 DESKEW_DEPTH = 68
 
+# A lane that the read or the map waits for is dark after this many cycles
+# without a valid beat, which the gap rule never allows a lane that sends. Its
+# drop counts as an alignment error while another buffer holds this many beats,
+# 60 of the design's, which also holds its 4-beat write-to-read pipeline.
+DARK_CYCLES = 2
+CROWDED_BEATS = 56
+
 # A verifying lane with two good AMs whose third AM is due within this many
 # beats of an epoch's first AM is awaited by that epoch's map.
 AWAIT_BEATS = 72
@@ -331,6 +338,7 @@ class EpochRecord:
     symbols: list = field(default_factory=list)
     groups_done: int = 0
     read_count: int = 0
+    drained: bool = False
     skew: int = None
 
 
@@ -378,7 +386,6 @@ class Receiver:
         self.lanes = [LaneState(p) for p in range(LANES)]
         self.epochs = []
         self.read_epoch = 0
-        self.fill_until = 0
         self.previous_mask = 0
         self.flits = []
         self.groups = []
@@ -479,7 +486,9 @@ class Receiver:
         if lane.epoch_beats == 0:
             lane.first_write = cycle
         lane.epoch_beats += 1
-        lane.fifo.append((epoch.number, beat, cycle))
+        # From the start of an epoch that is not read, its beats are not stored.
+        if not (epoch.started and not epoch.readable):
+            lane.fifo.append((epoch.number, beat, cycle))
         if epoch.decided and lane.epoch_beats >= epoch.length:
             lane.complete.add(epoch.number)
 
@@ -599,7 +608,7 @@ class Receiver:
         if not epoch.started or lane.index not in epoch.participants:
             return
         epoch.participants.remove(lane.index)
-        if epoch.read_count >= epoch.length or lane.index not in epoch.ranked:
+        if epoch.read_count >= epoch.length or epoch.drained or lane.index not in epoch.ranked:
             return
         self.counters["align_errors"] += 1
         if epoch.readable and not epoch.dead:
@@ -640,6 +649,16 @@ class Receiver:
     def _read(self, cycle):
         waited = self._read_row(cycle)
 
+        # A dark lane that the read or the map waits for is dropped at once.
+        dark = [p for p in waited or [] if self.lanes[p].state == LOCKED and self.lanes[p].invalid_run >= DARK_CYCLES]
+        if dark:
+            crowded = any(len(lane.fifo) >= CROWDED_BEATS for lane in self.lanes)
+            for p in dark:
+                if crowded:
+                    self.counters["align_errors"] += 1
+                self._lose_lock(self.lanes[p], "dark")
+            waited = self._read_row(cycle)
+
         # A beat for a full buffer costs the lanes that the read waits for
         # their lock, and the read goes on without them.
         full = [lane for lane in self.lanes if len(lane.fifo) > DESKEW_DEPTH]
@@ -667,8 +686,6 @@ class Receiver:
                 return self._map_waits(epoch)
 
             if not epoch.started:
-                if cycle < self.fill_until:
-                    return []
                 counted = self._counted(epoch)
                 if not counted:
                     self.read_epoch += 1
@@ -678,7 +695,7 @@ class Receiver:
                     return waiting
                 self._start(epoch, counted)
 
-            if not epoch.participants or epoch.read_count >= epoch.length:
+            if not epoch.participants or epoch.read_count >= epoch.length or epoch.drained:
                 self.read_epoch += 1
                 continue
             waiting = [p for p in epoch.participants if not self._has_head(p, epoch)]
@@ -724,6 +741,14 @@ class Receiver:
         epoch.readable = readable
         if not readable and not epoch.kept:
             self.counters["align_errors"] += 1
+
+        # An epoch that is not read is drained lane by lane at once.
+        if not readable:
+            for p in counted:
+                fifo = self.lanes[p].fifo
+                while fifo and fifo[0][0] == epoch.number:
+                    fifo.popleft()
+            epoch.drained = True
         self.events.append((self.cycle, None, f"epoch {epoch.number} read readable {readable}"))
 
     def _process(self, epoch):
@@ -744,12 +769,9 @@ class Receiver:
         partial = epoch.symbols[start:]
         if partial:
             filled = partial + [0] * (GROUP_SYMBOLS - len(partial))
+            # The fill keeps pace with the rest of the epoch, which is drained,
+            # so the next epoch's read does not wait for it.
             self._deliver(epoch, filled, aborted=True)
-
-            # The fill takes a cycle per missing logical beat, and the next
-            # epoch's read waits for it.
-            missing = -(-(GROUP_SYMBOLS - len(partial)) // LOGICAL_BEAT_SYMBOLS)
-            self.fill_until = self.cycle + missing
         epoch.dead = True
         self.events.append((self.cycle, None, f"epoch {epoch.number} cut"))
 

@@ -259,12 +259,12 @@ def test_awaited_lane_too_far_behind_returns_to_search():
     assert result.counters["lock_losses"] == 3
 
 
-def test_silent_lane_loses_lock_when_a_buffer_fills():
+def test_silent_lane_that_the_read_waits_for_loses_lock():
     # Lane 3, inactive and 60 beats behind, loses its signal for 20 cycles in
-    # epoch 4. The read waits for it and lane 0's buffer is full 8 cycles
-    # later, so lane 3 loses lock there, before the watchdog, and the read
-    # goes on without it. Nothing is lost or aborted. Lane 3 is back at
-    # epoch 7.
+    # epoch 4. The read waits for it, and after two cycles without a beat lane
+    # 3 loses lock, long before the watchdog, and the read goes on without it.
+    # The other buffers hold 60 beats, so the drop counts as an alignment
+    # error. Nothing is lost or aborted. Lane 3 is back at epoch 7.
     link = Link(27)
     for _ in range(10):
         link.epoch(0x7)
@@ -272,7 +272,7 @@ def test_silent_lane_loses_lock_when_a_buffer_fills():
     result = receive(schedule(link.lanes(lead_in=(0, 0, 0, 60)), outages=[(3, silent, 20)]) + IDLE)
 
     lost = [event for event in result.events if event[2].startswith("lost")]
-    assert lost[0] == (silent + 8, 3, "lost full")
+    assert lost[0] == (silent + 1, 3, "lost dark")
     everyone = [0, 1, 2, 3]
     assert [epoch.participants for epoch in result.epochs[1:6]] == [everyone] + [[0, 1, 2]] * 3 + [everyone]
     assert [g.data for g in result.groups] == [e[3] for e in link.sent[6:]]
@@ -281,14 +281,33 @@ def test_silent_lane_loses_lock_when_a_buffer_fills():
 
 
 def test_each_active_lane_lost_mid_epoch_is_counted():
-    # Lanes 1 and 2 go dark together in epoch 3. The open group is aborted,
-    # both losses count, and epochs 4 and 5 lack the two lanes.
+    # Lanes 1 and 2 go dark together in epoch 3 and are dropped once the read
+    # waits for them. The open group is aborted, both losses count, and epochs
+    # 4 and 5 lack the two lanes.
     link = Link(28)
     for _ in range(6):
         link.epoch(0xF)
     result = receive(schedule(link.lanes(), outages=[(1, 800, 20), (2, 800, 20)]))
 
-    assert losses(result) == [(1, "signal"), (2, "signal")]
+    assert losses(result) == [(1, "dark"), (2, "dark")]
     assert [g.aborted for g in result.groups] == [False] * 5 + [True]
     assert result.counters["align_errors"] == 4
     assert result.counters["uncorrectable"] == 4
+
+
+def test_lane_ahead_keeps_its_lock_when_the_next_mask_retires_a_dark_lane():
+    # Lane 1 goes dark in the last group of epoch 3 while lane 3 runs 64 beats
+    # ahead, and from epoch 4 the partner leaves lane 1 out of the mask. The
+    # open group is aborted, and epoch 4 is read on lanes 0, 2 and 3 right
+    # after the rest of epoch 3, without waiting for the abort fill, so lane
+    # 3's full buffer does not overflow.
+    link = Link(40)
+    for epoch in range(9):
+        link.epoch(0xD if epoch >= 4 else 0xF)
+    dark = 64 + 3 * 205 + 200
+    result = receive(schedule(link.lanes(lead_in=(64, 64, 64, 0)), outages=[(1, dark, 3 * 205)]))
+
+    assert losses(result)[0] == (1, "dark")
+    assert (3, "overflow") not in losses(result)
+    assert [g.aborted for g in result.groups] == [False] * 5 + [True] + [False] * 15
+    assert [g.data for g in result.groups[6:]] == [e[3] for e in link.sent if e[0] >= 4]

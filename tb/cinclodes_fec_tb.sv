@@ -127,6 +127,7 @@ string test_name = "";
 int unsigned seed = 1;
 int error_count = 0;
 string first_error = "";
+int message_limit = MESSAGE_LIMIT;
 longint cycle = 0;
 longint ring_cycle = 0;
 real period_ns = 0.709;
@@ -138,7 +139,7 @@ function automatic void fail(string message);
     if (error_count == 1) begin
         first_error = message;
     end
-    if (error_count <= MESSAGE_LIMIT) begin
+    if (error_count <= message_limit) begin
         $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
     end
 endfunction
@@ -255,6 +256,8 @@ int epoch_first_group [EPOCH_SLOTS];
 int epoch_rank [EPOCH_SLOTS * 4];
 int epoch_physical [EPOCH_SLOTS * 4];
 longint epoch_first_marker [EPOCH_SLOTS];
+int epoch_intact [EPOCH_SLOTS];
+int epoch_flagged [EPOCH_SLOTS];
 
 // Codeword groups
 int group_count = 0;
@@ -271,6 +274,7 @@ longint group_arrival [GROUP_SLOTS];
 longint group_first_flit [GROUP_SLOTS];
 int group_latency [GROUP_SLOTS];
 bit group_delivered [GROUP_SLOTS];
+bit group_aborted [GROUP_SLOTS];
 
 // Lane transmitters
 int lane_state [4] = '{LANE_OFF, LANE_OFF, LANE_OFF, LANE_OFF};
@@ -291,8 +295,11 @@ int lane_stop_epoch [4] = '{-1, -1, -1, -1};
 int lane_stop_beat [4];
 int lane_stop_state [4];
 int lane_resume_epoch [4];
+int lane_return_ahead [4] = '{0, 0, 0, 0};
 int lane_dark_cycles [4] = '{0, 0, 0, 0};
 int lane_dark_left [4] = '{0, 0, 0, 0};
+longint lane_pause_until [4] = '{0, 0, 0, 0};
+bit lane_breaks_gap_rule [4] = '{0, 0, 0, 0};
 longint lane_sent [4];
 longint gap_origin = 0;
 bit lanes_start_on_release = 1'b0;
@@ -306,6 +313,35 @@ int skew_floor = 1000;
 int start_skew_peak = 0;
 int start_skew_floor = 1000;
 int epoch_zero_lanes [EPOCH_SLOTS];
+
+// Lead in every cycle. A lane's place is the number of stream beats it has
+// passed since its first AM, AMs included, and a dark lane keeps moving on.
+// The lead of one lane over another is the difference of their places, taken
+// over the running lanes at the end of every cycle. Besides the largest lead,
+// the sweeps look at the lead where it hurts most: in the cycle in which the
+// lane ahead sends its AM, from the latest lane's AM to three cycles after it
+// (while the map is decided), and in the cycles in which a lane behind the
+// leader has a gap.
+localparam int SKEW_RULE = 64;
+localparam int GAP_BEATS = 1024;
+
+typedef struct {
+    longint cycle;
+    int peak;
+    int at_marker;
+    int at_decision;
+    int at_gap;
+    longint decision_until;
+    int lane_peak [4];
+} lead_record_t;
+
+longint lane_place [4];
+bit lane_gap_at [4][GAP_BEATS];
+bit lane_gap_beats [4] = '{0, 0, 0, 0};
+longint lane_gap_done [4];
+int lane_return_behind [4] = '{0, 0, 0, 0};
+bit lead_watch = 1'b0;
+lead_record_t lead_seen;
 
 // Chosen AM damage: an undecodable field (three bad copies) or a beat that
 // is no AM candidate (two bad pattern symbols), on one lane or all (-1)
@@ -472,6 +508,8 @@ function automatic void make_epoch(int epoch);
     epoch_beats[slot] = 816 * partner_multiplier / epoch_width[slot];
     epoch_first_marker[slot] = -1;
     epoch_first_group[slot] = group_count;
+    epoch_intact[slot] = 0;
+    epoch_flagged[slot] = 0;
 
     // active lanes ranked by logical number
     rank = 0;
@@ -492,6 +530,63 @@ function automatic void make_epoch(int epoch);
 
     for (int index = 0; index < 3 * partner_multiplier; index++) begin
         make_group(epoch, slot, index);
+    end
+endfunction
+
+function automatic void lead_clear(ref lead_record_t record);
+    record.cycle = 0;
+    record.peak = -1;
+    record.at_marker = -1;
+    record.at_decision = -1;
+    record.at_gap = -1;
+    record.decision_until = -1;
+    for (int p = 0; p < 4; p++) begin
+        record.lane_peak[p] = -1;
+    end
+endfunction
+
+function automatic void lead_update(ref lead_record_t record, input longint place [4], input bit running [4],
+                                    input bit gap [4], input bit marker [4]);
+    longint high;
+    longint low;
+    int lead;
+    int count;
+
+    high = -(longint'(1) << 40);
+    low = longint'(1) << 40;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+        if (running[p]) begin
+            high = place[p] > high ? place[p] : high;
+            low = place[p] < low ? place[p] : low;
+            count++;
+        end
+    end
+    record.cycle++;
+    if (count < 2) begin
+        return;
+    end
+    lead = int'(high - low);
+    record.peak = lead > record.peak ? lead : record.peak;
+    for (int p = 0; p < 4; p++) begin
+        if (!running[p]) begin
+            continue;
+        end
+        if (int'(place[p] - low) > record.lane_peak[p]) begin
+            record.lane_peak[p] = int'(place[p] - low);
+        end
+        if (marker[p] && place[p] == high && lead > record.at_marker) begin
+            record.at_marker = lead;
+        end
+        if (marker[p] && place[p] == low) begin
+            record.decision_until = record.cycle + 3;
+        end
+        if (gap[p] && place[p] != high && lead > record.at_gap) begin
+            record.at_gap = lead;
+        end
+    end
+    if (record.cycle <= record.decision_until && lead > record.at_decision) begin
+        record.at_decision = lead;
     end
 endfunction
 
@@ -599,9 +694,17 @@ function automatic void drive_lanes();
     int low;
     int high;
     longint position;
+    bit lead_gap [4];
+    bit lead_marker [4];
+    bit lead_running [4];
 
     data = '0;
     valid = '0;
+    for (int p = 0; p < 4; p++) begin
+        lead_gap[p] = 1'b0;
+        lead_marker[p] = 1'b0;
+        lead_running[p] = lane_state[p] == LANE_RUN && cycle >= lane_start[p];
+    end
     for (int p = 0; p < 4; p++) begin
         if (lane_state[p] == LANE_OFF || cycle < lane_start[p]) begin
             continue;
@@ -618,7 +721,16 @@ function automatic void drive_lanes();
             gap = 1'b0;
             lane_skip_gap[p] = 1'b0;
         end
+        if (cycle < lane_pause_until[p]) begin
+            gap = 1'b1;
+        end
+        if (!gap && lane_gap_beats[p] && lane_lead[p] == 0 && lane_beat[p] < GAP_BEATS &&
+            lane_gap_at[p][lane_beat[p]] && lane_gap_done[p] != lane_place[p]) begin
+            gap = 1'b1;
+            lane_gap_done[p] = lane_place[p];
+        end
         if (gap) begin
+            lead_gap[p] = lane_lead[p] == 0;
             continue;
         end
 
@@ -640,6 +752,14 @@ function automatic void drive_lanes();
             end
         end
 
+        // a dark lane may come back a set number of beats behind its place
+        if (lane_state[p] == LANE_DARK && lane_return_behind[p] > 0 && lane_beat[p] == 0 &&
+            lane_epoch[p] >= lane_resume_epoch[p]) begin
+            lane_pause_until[p] = cycle + lane_return_behind[p];
+            lane_return_behind[p] = 0;
+            continue;
+        end
+
         // a loss of signal for a set number of cycles drops that many beats
         if (lane_state[p] == LANE_DARK && lane_dark_cycles[p] > 0) begin
             if (lane_dark_left[p] == 0) begin
@@ -648,6 +768,14 @@ function automatic void drive_lanes();
             end else begin
                 lane_dark_left[p]--;
             end
+        end
+        // a dark lane may come back a set number of beats ahead of its place
+        if (lane_state[p] == LANE_DARK && lane_return_ahead[p] > 0 && lane_epoch[p] == lane_resume_epoch[p] - 1 &&
+            lane_beat[p] == epoch_beats[lane_epoch[p] % EPOCH_SLOTS] + 1 - lane_return_ahead[p]) begin
+            lane_beat[p] = 0;
+            lane_epoch[p]++;
+            lane_place[p] += lane_return_ahead[p];
+            lane_return_ahead[p] = 0;
         end
         if (lane_state[p] == LANE_DARK && lane_beat[p] == 0 && lane_epoch[p] >= lane_resume_epoch[p]) begin
             lane_state[p] = LANE_RUN;
@@ -660,6 +788,7 @@ function automatic void drive_lanes();
         if (lane_state[p] == LANE_RUN) begin
             if (lane_beat[p] == 0) begin
                 data[80 * p +: 80] = marker_beat(p, slot);
+                lead_marker[p] = 1'b1;
                 if (epoch_first_marker[slot] < 0) begin
                     epoch_first_marker[slot] = cycle;
                     epoch_zero_lanes[slot] = 0;
@@ -679,6 +808,7 @@ function automatic void drive_lanes();
 
         // a dark lane keeps its place in the stream
         lane_beat[p]++;
+        lane_place[p]++;
         if (lane_beat[p] > epoch_beats[slot]) begin
             lane_beat[p] = 0;
             lane_epoch[p]++;
@@ -708,7 +838,7 @@ function automatic void drive_lanes();
 
     // the SerDes gives at least 16 valid beats in any 17 cycles
     for (int p = 0; p < 4; p++) begin
-        if (lane_state[p] == LANE_RUN && cycle >= lane_start[p]) begin
+        if (lane_state[p] == LANE_RUN && cycle >= lane_start[p] && !lane_breaks_gap_rule[p]) begin
             lane_window[p] = {lane_window[p][15:0], valid[p]};
             lane_window_cycles[p]++;
             if (lane_window_cycles[p] >= 17 && $countones(lane_window[p]) < 16) begin
@@ -742,6 +872,10 @@ function automatic void drive_lanes();
         end
     end
 
+    if (lead_watch) begin
+        lead_update(lead_seen, lane_place, lead_running, lead_gap, lead_marker);
+    end
+
     lane_data = data;
     lane_valid = valid;
     if (dump_lanes && valid != 0) begin
@@ -768,6 +902,7 @@ int abort_index = -1;
 int abort_limit = -1;
 longint resume_after = -1;
 bit latency_check = 1'b1;
+int dark_event_epoch = -100;
 bit read_backlog = 1'b0;
 longint lock_origin = -1;
 bit unc_latency_check = 1'b0;
@@ -778,6 +913,7 @@ int delivered = 0;
 int last_epoch_delivered = -1;
 int last_index_delivered = -1;
 int aborted_groups = 0;
+int unmatched_flagged = 0;
 int skipped_groups = 0;
 int mismatch_expected = 0;
 int mismatch_abort = 0;
@@ -934,7 +1070,7 @@ endfunction
 
 function automatic bit lanes_with_gaps();
     for (int p = 0; p < 4; p++) begin
-        if (lane_gaps[p] || lane_gaps_anchored[p]) begin
+        if (lane_gaps[p] || lane_gaps_anchored[p] || lane_gap_beats[p]) begin
             return 1'b1;
         end
     end
@@ -984,6 +1120,11 @@ function automatic void start_group();
         lock_origin = -1;
     end
 
+    // An epoch that is not read drains any backlog from the buffers.
+    if (group_index[slot] == 0 && last_epoch_delivered >= 0 && group_epoch[slot] > last_epoch_delivered + 1) begin
+        read_backlog = 1'b0;
+    end
+
     // latency from the first beat on every active lane
     group_first_flit[slot] = cycle;
     if (group_arrival[slot] < 0) begin
@@ -994,7 +1135,8 @@ function automatic void start_group();
     end
     group_latency[slot] = latency;
     if (group_width[slot] == 4 && latency_check &&
-        !(group_epoch[slot] == abort_epoch && group_index[slot] == abort_index)) begin
+        !(group_epoch[slot] == abort_epoch && group_index[slot] == abort_index) &&
+        !(group_epoch[slot] >= dark_event_epoch - 1 && group_epoch[slot] <= dark_event_epoch)) begin
         if (latency > LATENCY_LIMIT) begin
             fail($sformatf("group %0d latency %0d cycles, limit %0d", serial, latency, LATENCY_LIMIT));
         end
@@ -1151,6 +1293,12 @@ function automatic void finish_group();
             last_clean_latency = group_latency[slot];
         end
     end
+    group_aborted[slot] = aborted;
+    if (aborted) begin
+        epoch_flagged[group_epoch[slot] % EPOCH_SLOTS]++;
+    end else begin
+        epoch_intact[group_epoch[slot] % EPOCH_SLOTS]++;
+    end
     group_delivered[slot] = 1'b1;
     delivered++;
     last_epoch_delivered = group_epoch[slot];
@@ -1202,6 +1350,7 @@ function automatic void check_flits();
                 end else begin
                     note("a group that matches no group sent left flagged uncorrectable");
                     aborted_groups++;
+                    unmatched_flagged++;
                     read_backlog = 1'b1;
                 end
             end
@@ -1880,10 +2029,14 @@ task automatic start_lanes(int lead0, int lead1, int lead2, int lead3, int delay
         lane_epoch[p] = epoch_count;
         lane_beat[p] = 0;
         lane_sent[p] = 0;
+        lane_place[p] = 0;
+        lane_gap_done[p] = -1;
+        lane_return_behind[p] = 0;
         lane_stop_epoch[p] = -1;
         lane_skip_gap[p] = 1'b0;
         lane_resume_epoch[p] = 1 << 30;
         lane_dark_cycles[p] = 0;
+        lane_pause_until[p] = 0;
         lane_epoch_cycle[p] = -(1 << 20);
         lane_epoch_data[p] = 0;
         lane_window[p] = '1;
@@ -1893,6 +2046,7 @@ task automatic start_lanes(int lead0, int lead1, int lead2, int lead3, int delay
     lock_origin = cycle;
     synced = 1'b0;
     read_backlog = 1'b0;
+    lead_clear(lead_seen);
 endtask
 
 function automatic int leading_epoch();
@@ -2324,6 +2478,169 @@ task automatic late_lock_check(int epoch, int drops, string what);
     expect_counter(SNAP_LOCK_LOSSES, drops, "LOCK_LOSSES", what);
 endtask
 
+// Gaps that end at lane 1's AM
+// Lane 1 runs 61 beats ahead. The other lanes have a gap every 17 cycles,
+// three in all, so lane 1 leads by 64 at its AM, and lane 1 has three after
+// its AM. The last gap moves one beat later in each of six epochs, from two
+// beats before the AM to three after it. The same gaps with lane 1 64 beats
+// ahead lead by 67, outside the skew rule, and the interface states that
+// these lose nothing either: lane 1's buffer then holds exactly 68 beats when
+// the AM is due while the read waits for the other lanes. The AM takes no
+// place in the buffer, and a full buffer drops the lanes waited for only when
+// a data beat arrives for it, so no lane may be dropped.
+task automatic gaps_at_marker_start(int filler);
+    lanes_off();
+    rule_gaps_clear();
+    next_mask = 4'hF;
+    reset_core(core_reset_length());
+    start_lanes(70, filler, 70, 70);
+    lead_watch = 1'b1;
+    wait_for_groups(delivered + 1, 2000, "link up with lane 1 ahead");
+    latency_check = 1'b0;
+endtask
+
+// The last gap of the other lanes at the given beat of lane 1 from its AM
+task automatic gaps_before_marker(int step);
+    int position;
+    for (int gap = 2; gap >= 0; gap--) begin
+        do begin
+            @(posedge core_clk);
+            position = lane_beat[1] > 100 ? lane_beat[1] - epoch_beats[lane_epoch[1] % EPOCH_SLOTS] - 1 : lane_beat[1];
+        end while (position != step - 17 * gap);
+        for (int p = 0; p < 4; p++) begin
+            if (p != 1) begin
+                lane_pause_until[p] = cycle + 2;
+            end
+        end
+    end
+    for (int gap = 0; gap < 3; gap++) begin
+        while (lane_beat[1] != step + 10 + 17 * gap + (step < 0 ? 0 : step)) begin
+            @(posedge core_clk);
+        end
+        lane_pause_until[1] = cycle + 2;
+    end
+endtask
+
+task automatic run_gaps_at_marker(int lead);
+    int skipped_before;
+    bit [31:0] lock_before;
+
+    skipped_before = skipped_groups;
+    aborted_groups = 0;
+    gaps_at_marker_start(70 - lead + 3);
+    take_snapshot("lane 1 ahead");
+    lock_before = snap[SNAP_LOCK_LOSSES];
+    for (int step = -2; step < 4; step++) begin
+        gaps_before_marker(step);
+    end
+    wait_for_groups(delivered + 3, 3 * 300, "after the gaps at lane 1's AM");
+    lead_watch = 1'b0;
+    latency_check = 1'b1;
+    if (lead_seen.peak != lead || lead_seen.at_marker != lead) begin
+        fail($sformatf("bench: gaps at lane 1's AM: lead %0d at most and %0d at its AM, %0d planned", lead_seen.peak,
+                       lead_seen.at_marker, lead));
+    end
+    take_snapshot("after the gaps at lane 1's AM");
+    check_status_up(4'hF, "after the gaps at lane 1's AM");
+    expect_counter(SNAP_LOCK_LOSSES, lock_before, "LOCK_LOSSES", "after the gaps at lane 1's AM");
+    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", "after the gaps at lane 1's AM");
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("gaps at lane 1's AM: %0d groups lost, %0d aborted", skipped_groups - skipped_before,
+                       aborted_groups));
+    end
+    stop_and_drain("gaps at lane 1's AM");
+    check_counters("after the gaps at lane 1's AM");
+endtask
+
+// Lane 3 full while the read lags
+// Lane 3 runs 60 beats ahead and misses its AM of epoch base + 1, so it locks
+// at base + 4, where the far end puts it back into the mask, while lanes 0 to
+// 2 read base + 3 at three lanes. Near the end of base + 3, lane 0 has a gap
+// before each of 12 beats, so lane 3 writes its beat 65 of base + 4 while the
+// read and the map wait for lane 0, and lane 0 loses lock. The rest of
+// base + 3 then comes out of lanes 1 and 2, which are 12 beats ahead of the
+// read. Nothing reads lane 3 until base + 4 starts, so its buffer overflows
+// and it loses lock as well. Lanes 1 and 2 never hold more than about 20
+// beats. Both lanes lock again three AMs later, lane 0 at base + 6 and lane 3
+// at base + 7, so base + 4 to 6 are not read. Lane 3 takes 12 gaps of its own
+// before lane 0 locks again, so that the lead is 60 once more.
+task automatic run_late_lane_full();
+    int base;
+    int lead;
+    int first;
+    int count;
+    bit saved_any;
+    string text;
+    string what;
+
+    lead = 60;
+    first = 250;
+    count = 12;
+    if ($value$plusargs("late_full=%s", text) && $sscanf(text, "%d,%d,%d", lead, first, count) != 3) begin
+        fail($sformatf("bench: +late_full=%s needs three numbers", text));
+    end
+    what = $sformatf("lane 3 locked late %0d beats ahead, %0d gaps on lane 0 from beat %0d", lead, count, first);
+    saved_any = abort_any;
+    abort_any = 1'b1;
+    lanes_off();
+    rule_gaps_clear();
+    next_mask = 4'b0111;
+    reset_core(core_reset_length());
+    base = epoch_count;
+    damage(base + 1, 3, 1'b1);
+    mask_from(base + 4, 4'hF);
+    aborted_groups = 0;
+    allow_skip = 1'b0;
+    start_lanes(lead, lead, lead, 0);
+    wait_for_group_of(base + 2, 2, 4 * 300, {what, ", three lanes up"});
+
+    wait_for_lane_beat(0, base + 3, 1, 300, what);
+    lane_breaks_gap_rule[0] = 1'b1;
+    lane_gap_beats[0] = 1'b1;
+    for (int b = first; b < first + count; b++) begin
+        lane_gap_at[0][b] = 1'b1;
+    end
+    allow_skip = 1'b1;
+    wait_for_lane_beat(0, base + 4, 1, 300, what);
+    rule_gaps_clear();
+    lane_breaks_gap_rule[0] = 1'b0;
+
+    // lane 3 back to its old lead, with a gap every 17 cycles
+    lane_gaps[3] = 1'b1;
+    wait_cycles(17 * count);
+    lane_gaps[3] = 1'b0;
+
+    // only lanes 1 and 2 locked while base + 5 is not read
+    wait_for_lane_beat(1, base + 5, 20, 2 * 300, what);
+    take_snapshot(what);
+    check_status(4'b0110, 1'b0, -1, what);
+    expect_counter(SNAP_LOCK_LOSSES, 2, "LOCK_LOSSES", {what, " (lanes 0 and 3)"});
+
+    wait_for_group_of(base + 7, 0, 3 * 300, what);
+    allow_skip = 1'b0;
+    wait_for_group_of(base + 7, 2, 300, what);
+    dark_expect_epoch(what, "before the gaps", base + 2, 3);
+    if (epoch_intact[(base + 3) % EPOCH_SLOTS] != 2 || epoch_flagged[(base + 3) % EPOCH_SLOTS] != 1) begin
+        fail($sformatf("%s: epoch %0d of lane 0's loss: %0d groups intact, %0d flagged, 2 and 1 expected", what, base + 3,
+                       epoch_intact[(base + 3) % EPOCH_SLOTS], epoch_flagged[(base + 3) % EPOCH_SLOTS]));
+    end
+    for (int e = base + 4; e < base + 7; e++) begin
+        dark_expect_epoch(what, "without lane 0 or 3", e, 0);
+    end
+    dark_expect_epoch(what, "with all four lanes", base + 7, 3);
+
+    // each loss, the cut of base + 3 and the three epochs not read
+    take_snapshot(what);
+    check_status_up(4'hF, what);
+    expect_counter(SNAP_LOCK_LOSSES, 2, "LOCK_LOSSES", what);
+    expect_counter(SNAP_ALIGN_ERRORS, 6, "ALIGN_ERRORS", what);
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
+    note($sformatf("%s: %0d groups flagged", what, aborted_groups));
+    stop_and_drain(what);
+    check_counters({"after ", what});
+    abort_any = saved_any;
+endtask
+
 // Skew of 64 beats with opposite gap phases, then 65, then a lane that falls
 // silent behind the others, one held beyond the skew limit, and lanes that
 // lose lock after sending an epoch that is still being read
@@ -2337,21 +2654,23 @@ task automatic run_skew();
 
     // Gaps sit at fixed cycles after each lane's own AM, 8 cycles later on
     // the earliest lane than on the latest, and none before the first AM. The
-    // skew measured at every epoch start is then exactly 64 while the position
-    // difference reaches 65 inside the epoch.
+    // lead is then 64 in the worst cycles of every epoch and 63 at the epoch
+    // starts.
     earliest = 2;
     lane_gaps_anchored = '{1, 1, 1, 1};
     lane_gap_phase = '{1, 0, 9, 8};
     power_on(40, 8);
-    start_lanes(67, 20, 0, 40);
+    start_lanes(67, 20, 1, 40);
+    lead_watch = 1'b1;
     wait_for_groups(1, 1800, "link up");
     skew_watch = 1'b1;
     wait_for_groups(delivered + 9, 9 * 75 + 200, "skew 64");
     skew_watch = 1'b0;
-    note($sformatf("skew 64: %0d to %0d at epoch starts, position difference %0d to %0d",
-                   start_skew_floor, start_skew_peak, skew_floor, skew_peak));
-    if (start_skew_peak != 64 || start_skew_floor != 64 || skew_peak != 65) begin
-        fail("bench: skew not 64 at every epoch start with 65 inside the epochs");
+    lead_watch = 1'b0;
+    note($sformatf("skew 64: %0d to %0d at epoch starts, lead %0d to %0d, %0d at most since the start",
+                   start_skew_floor, start_skew_peak, skew_floor, skew_peak, lead_seen.peak));
+    if (start_skew_peak != 63 || start_skew_floor != 63 || skew_peak != 64 || lead_seen.peak != 64) begin
+        fail("bench: lead not 64 at most with 63 at every epoch start");
     end
     if (skipped_groups != 0) begin
         fail($sformatf("%0d groups lost at skew 64", skipped_groups));
@@ -2362,16 +2681,20 @@ task automatic run_skew();
     align_before = snap[SNAP_ALIGN_ERRORS];
     lock_before = snap[SNAP_LOCK_LOSSES];
 
-    // One more beat on the earliest lane gives 65 at every epoch start. Lane
+    // Two more beats on the earliest lane give 65 at every epoch start. Lane
     // 0, whose AM the map then waits for, loses lock and the epoch is not
     // read. The leading lane and the others keep their lock, and every epoch
     // that lane 0 delivered in full is still read.
     allow_skip = 1'b1;
     latency_check = 1'b0;
+    lane_skip_gap[earliest] = 1'b1;
+    while (lane_skip_gap[earliest]) begin
+        @(posedge core_clk);
+    end
+    lane_skip_gap[earliest] = 1'b1;
     start_skew_peak = 0;
     start_skew_floor = 1000;
     skew_watch = 1'b1;
-    lane_skip_gap[earliest] = 1'b1;
     delivered_before = delivered;
     for (int i = 0; i < 2; i++) begin
         wait_cycles(2 * 218);
@@ -2557,6 +2880,14 @@ task automatic run_skew();
     expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", "after four AMs missing");
     stop_and_drain("four AMs missing");
     check_counters("after four AMs missing");
+
+    run_late_lane_full();
+    run_gaps_at_marker(SKEW_RULE);
+    run_gaps_at_marker(SKEW_RULE + 3);
+
+    // A lead of exactly 64 at each point of the skew rule sweep
+    rule_default_draw(1);
+    run_rule_cases(0, 1, -1);
 endtask
 
 // A lane of a full-width epoch goes dark at the given beat, until the epoch
@@ -2713,36 +3044,1622 @@ task automatic run_uncorrectable();
     stop_and_drain("after every lane stopped");
     check_counters("traffic after every lane stopped");
 
-    // Lane 3, then lane 2, runs 52 beats ahead while lane 1 goes dark 13 beats
-    // into group 2 of an epoch. The read of the next epoch waits about 20
-    // cycles for the abort fill, and the lane ahead overflows in that wait and
-    // returns to search. Each of the two lanes loses its lock once, every group
-    // that leaves is intact or flagged, and the link comes back at four lanes.
-    abort_any = 1'b1;
-    for (int ahead = 3; ahead >= 2; ahead--) begin
-        string what;
+    // One lane dark at a time, with the others up to 64 beats ahead, at the
+    // points that the dark lane sweep holds to be the worst
+    dark_default_draw(1);
+    run_dark_cases(0, 1, -1);
+    run_dark_retired();
+    retired_default_draw(1);
+    run_retired_cases(0, 1, -1);
+endtask
 
-        what = $sformatf("lane %0d 52 beats ahead, lane 1 dark", ahead);
-        reset_core(core_reset_length());
-        aborted_groups = 0;
-        start_lanes(ahead == 0 ? 0 : 52, ahead == 1 ? 0 : 52, ahead == 2 ? 0 : 52, ahead == 3 ? 0 : 52);
-        wait_for_groups(delivered + 1, 3000, {what, ", link up"});
-        stop_epoch = epoch_count + 1;
-        dark_in_group(1, stop_epoch, 150);
-        wait_for_abort(12 * 205, what);
-        allow_skip = 1'b1;
-        wait_for_group_of(stop_epoch + 6, 0, 8 * 205, what);
-        allow_skip = 1'b0;
-        wait_for_groups(delivered + 3, 3 * 70 + 200, {what, ", four lanes again"});
-        take_snapshot(what);
-        check_status_up(4'hF, what);
-        expect_counter(SNAP_LOCK_LOSSES, 2, "LOCK_LOSSES", {what, " (lane 1 dark, the lane ahead overflowed)"});
-        note($sformatf("%s: %0d groups aborted, ALIGN_ERRORS %0d, LOCK_LOSSES %0d",
-                       what, aborted_groups, snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES]));
-        stop_and_drain(what);
-        check_counters(what);
+// Dark lane retired by the next epoch's mask
+// Lane 1 goes dark late in an epoch while lane 3 runs 52 beats ahead, and the
+// next epoch's mask leaves lane 1 out. That epoch is read without lane 1, and
+// lane 3 keeps its lock. Only the group open at lane 1's loss may be flagged,
+// so a beat lost without a lock loss shows as more flagged groups.
+task automatic run_dark_retired();
+    int stop_epoch;
+    bit saved_any;
+    string what;
+
+    what = "lane 1 dark and retired by the next mask, lane 3 52 beats ahead";
+    saved_any = abort_any;
+    abort_any = 1'b1;
+    lanes_off();
+    lane_gaps_anchored = '{0, 0, 0, 0};
+    lane_gaps = '{0, 0, 0, 0};
+    next_mask = 4'hF;
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    allow_skip = 1'b0;
+    start_lanes(70, 70, 70, 18);
+    wait_for_groups(delivered + 1, 2000, {what, ", link up"});
+    stop_epoch = epoch_count + 1;
+    dark_event_epoch = stop_epoch;
+    lane_stop_epoch[1] = stop_epoch;
+    lane_stop_beat[1] = 150;
+    lane_stop_state[1] = LANE_DARK;
+    lane_resume_epoch[1] = stop_epoch + 2;
+    while (!(lane_epoch[3] == stop_epoch && lane_beat[3] > 2)) begin
+        @(posedge core_clk);
     end
+    next_mask = 4'b1101;
+    allow_skip = 1'b1;
+    wait_for_group_of(stop_epoch + 5, 0, 7 * 300, what);
+    allow_skip = 1'b0;
+    wait_for_groups(delivered + 3, 3 * 300, what);
+    dark_event_epoch = -100;
+    take_snapshot(what);
+    if (aborted_groups != 1) begin
+        fail($sformatf("%s: %0d groups flagged, only the one open at lane 1's loss expected", what, aborted_groups));
+    end
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", {what, " (lane 1 alone)"});
+    note($sformatf("%s: LOCK_LOSSES %0d, ALIGN_ERRORS %0d", what, snap[SNAP_LOCK_LOSSES], snap[SNAP_ALIGN_ERRORS]));
+    stop_and_drain(what);
+    check_counters({"after ", what});
+    abort_any = saved_any;
+endtask
+
+// Dark lane sweep
+// When an active lane goes dark, the read waits for it until the watchdog or a
+// full buffer drops it, while the other lanes keep writing, so a lane 64 beats
+// ahead of the dark one has the least room left. The next epoch could then also
+// wait for the abort fill, which outlasts the read of the epoch's remaining
+// beats only in the last group, and for its map, when the lane went dark before
+// that epoch's AM. So every beat of the last group is swept, with the epoch
+// boundary and a spread over the other groups. Lanes in step with the dark lane
+// wait longest, which the latency of the groups after the event shows.
+int dark_width [$];
+int dark_mask [$];
+int dark_lane [$];
+int dark_offsets [$];
+int dark_phases [$];
+int dark_beat [$];
+int dark_events [$];
+int dark_return [$];
+int dark_flagged [$];
+int dark_cases_run = 0;
+int dark_latency_most [2][5] = '{'{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1}};
+int dark_latency_least = 1000;
+
+// A dark lane is dropped DROP_DELAY cycles after the last of the lanes has sent
+// the place of its last data beat, once the read has popped that beat and waits
+// for the next, or by the watchdog DROP_WATCHDOG cycles after its last beat,
+// whichever comes first. The drop before the watchdog counts in ALIGN_ERRORS
+// while another buffer holds CROWDED or more beats. A buffer holds the beats
+// its lane has sent past the read, less AMs and the WRITE_LAG beats still on
+// their way in. The ports do not fix the pipeline to the cycle, so where a
+// cycle earlier or later changes the count, both counts are taken.
+localparam int DROP_DELAY = 6;
+localparam int DROP_WATCHDOG = 16;
+localparam int CROWDED = 60;
+localparam int WRITE_LAG = 2;
+localparam int NOT_YET = -1000;
+
+typedef struct {
+    int counted;
+    int open;
+    int reach;
+    int drop;
+    int fullest;
+} drop_record_t;
+
+task automatic watch_drop(int lane, int stop_epoch, int beat, output drop_record_t record);
+    longint last_data;
+    int fullest [DROP_WATCHDOG + 3];
+    int first_marker;
+    int markers;
+    int held;
+    int reach;
+    bit running;
+    bit sure;
+    bit possible;
+
+    // Called in the first cycle without the lane's beat. The cycles are
+    // counted from there, and the lane sent its last data beat one cycle
+    // before, or two when its AM followed.
+    last_data = lane_place[lane] - (beat == 1 ? 3 : 2);
+    first_marker = stop_epoch + (beat > 1 ? 1 : 0);
+    record.reach = NOT_YET;
+    for (int c = 0; c < DROP_WATCHDOG + 3; c++) begin
+        fullest[c] = 0;
+        reach = beat == 1 ? -2 : -1;
+        for (int p = 0; p < 4; p++) begin
+            running = p != lane && lane_state[p] == LANE_RUN && cycle >= lane_start[p];
+            if (!running) begin
+                continue;
+            end
+            if (lane_place[p] <= last_data) begin
+                reach = NOT_YET;
+            end else if (reach != NOT_YET && c == 0 && int'(last_data + 1 - lane_place[p]) > reach) begin
+                reach = int'(last_data + 1 - lane_place[p]);
+            end else if (reach != NOT_YET && c > 0) begin
+                reach = c;
+            end
+            markers = lane_epoch[p] - first_marker + (lane_beat[p] > 0 ? 1 : 0);
+            held = int'(lane_place[p] - last_data - 1) - (markers > 0 ? markers : 0) - WRITE_LAG;
+            fullest[c] = held > fullest[c] ? held : fullest[c];
+        end
+        if (record.reach == NOT_YET) begin
+            record.reach = reach;
+        end
+        @(posedge core_clk);
+    end
+
+    // drop cycle and count, each open by a cycle either way
+    record.counted = 0;
+    record.open = 0;
+    record.drop = record.reach == NOT_YET ? DROP_WATCHDOG + 3 : record.reach + DROP_DELAY;
+    record.fullest = record.drop < DROP_WATCHDOG + 3 ? fullest[record.drop] : -1;
+    sure = record.drop + 1 < DROP_WATCHDOG && fullest[record.drop - 1] >= CROWDED &&
+            fullest[record.drop + 1] >= CROWDED;
+    possible = record.drop - 1 < DROP_WATCHDOG && (fullest[record.drop - 1] >= CROWDED ||
+                                                    fullest[record.drop + 1] >= CROWDED);
+    if (sure) begin
+        record.counted = 1;
+    end else if (possible) begin
+        record.open = 1;
+    end
+endtask
+
+function automatic int dark_pack(int v0, int v1, int v2, int v3);
+    return (v0 & 255) | ((v1 & 255) << 8) | ((v2 & 255) << 16) | ((v3 & 255) << 24);
+endfunction
+
+function automatic int dark_field(int packed_value, int p);
+    return (packed_value >> (8 * p)) & 255;
+endfunction
+
+function automatic void add_dark_case(int width, int mask, int lane, int offsets, int phases, int beat,
+                                      int events = 1, int return_ahead = 0, int flagged = -1);
+    dark_flagged.push_back(flagged);
+    dark_events.push_back(events);
+    dark_return.push_back(return_ahead);
+    dark_width.push_back(width);
+    dark_mask.push_back(mask);
+    dark_lane.push_back(lane);
+    dark_offsets.push_back(offsets);
+    dark_phases.push_back(phases);
+    dark_beat.push_back(beat);
+endfunction
+
+// Stream position n of a lane leaves in this cycle after the lane's start,
+// with an empty cycle every 17 at the lane's phase (255: no gaps)
+function automatic longint dark_cycle_of(int phase, longint position);
+    int gap;
+    int step;
+    if (phase == 255) begin
+        return position;
+    end
+    gap = (17 - phase % 17) % 17;
+    step = int'(position % 16);
+    return 17 * (position / 16) + step + (step >= gap ? 1 : 0);
+endfunction
+
+// The interface's skew measure of lane p against the latest lane q, the most
+// over 16 epochs, after which the gaps fall alike again
+function automatic int dark_measure(int lead_p, int phase_p, int lead_q, int phase_q, int length);
+    longint limit;
+    longint marker;
+    int count;
+    int most;
+    most = -1000;
+    for (int epoch = 0; epoch < 16; epoch++) begin
+        limit = dark_cycle_of(phase_q, lead_q + epoch * (length + 1) + 1);
+        marker = lead_p + epoch * (length + 1);
+        count = 0;
+        while (count < length && dark_cycle_of(phase_p, marker + count + 1) <= limit) begin
+            count++;
+        end
+        most = (count - 1 > most) ? count - 1 : most;
+    end
+    return most;
+endfunction
+
+function automatic int dark_active(int mask, int pick);
+    int found;
+    found = 0;
+    for (int p = 0; p < 4; p++) begin
+        if (((mask >> p) & 1) != 0) begin
+            if (found == pick) begin
+                return p;
+            end
+            found++;
+        end
+    end
+    return -1;
+endfunction
+
+// Offsets ahead of the latest lane: the dark lane latest, leading or in the middle
+function automatic int dark_profile(int kind, int lane, int skew, int pick);
+    int offsets [4];
+    int leader;
+    leader = (lane + 1 + pick % 3) % 4;
+    for (int p = 0; p < 4; p++) begin
+        offsets[p] = 0;
+    end
+    case (kind)
+        0: begin
+            offsets[leader] = skew;
+            for (int p = 0; p < 4; p++) begin
+                if (p != lane && p != leader) begin
+                    offsets[p] = test_random(skew + 1);
+                end
+            end
+        end
+        1: begin
+            offsets[lane] = skew;
+        end
+        default: begin
+            offsets[lane] = skew / 2;
+            offsets[leader] = skew;
+        end
+    endcase
+    return dark_pack(offsets[0], offsets[1], offsets[2], offsets[3]);
+endfunction
+
+// Gaps every 17 cycles on every lane, as the SerDes gearbox gives them, at a
+// drawn phase for each lane. The latest lanes share one phase, so that the
+// skew against them is one figure.
+function automatic int dark_gap_phases(int lane, int offsets);
+    int phases [4];
+    int latest;
+    latest = 1 + test_random(16);
+    for (int p = 0; p < 4; p++) begin
+        phases[p] = dark_field(offsets, p) == 0 ? latest : test_random(17);
+    end
+    return dark_pack(phases[0], phases[1], phases[2], phases[3]);
+endfunction
+
+function automatic int dark_width_mask(int width, int pick);
+    int masks3 [4];
+    int masks2 [6];
+    masks3 = '{4'b0111, 4'b1011, 4'b1101, 4'b1110};
+    masks2 = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100};
+    case (width)
+        3: return masks3[pick % 4];
+        2: return masks2[pick % 6];
+        default: return 4'hF;
+    endcase
+endfunction
+
+// Lane beats that stop the dark lane: every beat of the last group, the epoch
+// boundary (0, the AM, and 1, the AM without a data beat) and a spread over the
+// other groups
+function automatic void dark_beats(int width, ref int beats [$]);
+    int group_beats;
+    int last;
+    int length;
+    length = 816 / width;
+    group_beats = GROUP_CHUNKS / width;
+    last = 2 * GROUP_CHUNKS / width + 1;
+    beats = {};
+    for (int b = last; b <= length; b++) begin
+        beats.push_back(b);
+    end
+    beats.push_back(0);
+    beats.push_back(1);
+    beats.push_back(2);
+    beats.push_back(group_beats / 2);
+    beats.push_back(group_beats);
+    beats.push_back(group_beats + 1);
+    beats.push_back(group_beats + 2);
+    beats.push_back(group_beats + group_beats / 2);
+    beats.push_back(2 * group_beats);
+endfunction
+
+function automatic void dark_full_sweep();
+    int beats [$];
+    int skews [8];
+    int lane;
+    int mask;
+    int offsets;
+    int pick;
+    skews = '{0, 16, 32, 48, 52, 56, 60, 64};
+    pick = 0;
+    for (int width = 4; width >= 2; width--) begin
+        /*verilator unroll_disable*/
+        dark_beats(width, beats);
+        for (int gaps = 0; gaps < 2; gaps++) begin
+            /*verilator unroll_disable*/
+            foreach (beats[i]) begin
+                // kinds 0 to 7: the dark lane latest, another lane at each skew;
+                // 8 and 9: the dark lane leading or in the middle; 10 and 11:
+                // an inactive lane dark, or at full width a lane dark twice
+                // and a lane back 60 beats ahead of the others
+                for (int kind = 0; kind < 12; kind++) begin
+                    /*verilator unroll_disable*/
+                    mask = dark_width_mask(width, pick);
+                    lane = dark_active(mask, pick % width);
+                    if (kind >= 10 && width < 4) begin
+                        lane = dark_active(~mask & 15, pick % (4 - width));
+                    end
+                    if (kind < 8) begin
+                        offsets = dark_profile(0, lane, skews[kind], pick);
+                    end else if (kind < 10) begin
+                        offsets = dark_profile(kind - 7, lane, 64, pick);
+                    end else begin
+                        offsets = dark_profile(0, lane, kind == 10 ? 64 : 0, pick);
+                    end
+                    add_dark_case(width, mask, lane, offsets, gaps ? dark_gap_phases(lane, offsets) : -1, beats[i],
+                                  (kind == 10 && width == 4) ? 2 : 1, (kind == 11 && width == 4 && !gaps) ? 60 : 0);
+                    pick++;
+                end
+            end
+        end
+    end
+endfunction
+
+// The default draw: the worst points first, then a few drawn from the sweep
+function automatic void dark_default_draw(int extra);
+    int mask;
+    int lane;
+    int offsets;
+    int width;
+    int beats [$];
+    add_dark_case(4, 4'hF, 1, dark_pack(0, 0, 0, 64), -1, 150);
+    add_dark_case(4, 4'hF, 1, dark_pack(52, 0, 0, 0), -1, 204);
+    add_dark_case(4, 4'hF, 2, dark_pack(0, 0, 0, 0), -1, 138, 2);
+    add_dark_case(4, 4'hF, 1, dark_pack(0, 0, 0, 0), -1, 204, 1, 60);
+    offsets = dark_pack(0, 64, 0, 20);
+    add_dark_case(4, 4'hF, 0, offsets, dark_gap_phases(0, offsets), 0);
+    offsets = dark_pack(64, 0, 30, 10);
+    add_dark_case(4, 4'hF, 1, offsets, dark_gap_phases(1, offsets), 180);
+    add_dark_case(4, 4'hF, 3, dark_pack(0, 0, 0, 64), -1, 1);
+    add_dark_case(3, 4'b1011, 0, dark_pack(0, 0, 64, 0), -1, 260);
+    offsets = dark_pack(0, 64, 0, 0);
+    add_dark_case(2, 4'b1001, 0, offsets, dark_gap_phases(0, offsets), 400);
+    // The lane ahead goes dark while the read is 64 beats behind it, in the
+    // middle of a group. Its beats of the epoch go with its lock, so the read
+    // stops there and that group is flagged.
+    add_dark_case(3, 4'b0111, 2, dark_pack(0, 0, 64, 0), -1, 183, 1, 0, 1);
+    for (int i = 0; i < extra; i++) begin
+        width = 2 + test_random(3);
+        mask = dark_width_mask(width, test_random(6));
+        lane = dark_active(mask, test_random(width));
+        offsets = dark_profile(test_random(3), lane, test_random(65), test_random(3));
+        dark_beats(width, beats);
+        add_dark_case(width, mask, lane, offsets, test_random(2) ? dark_gap_phases(lane, offsets) : -1,
+                      beats[test_random(beats.size())]);
+    end
+endfunction
+
+function automatic void dark_expect_epoch(string what, string label, int epoch, int intact);
+    int slot;
+    slot = epoch % EPOCH_SLOTS;
+    if (epoch_intact[slot] != intact || epoch_flagged[slot] != 0) begin
+        fail($sformatf("%s: epoch %0d %s: %0d groups intact, %0d flagged, %0d intact expected", what, epoch, label,
+                       epoch_intact[slot], epoch_flagged[slot], intact));
+    end
+endfunction
+
+task automatic dark_lane_case(int index);
+    int width;
+    int mask;
+    int lane;
+    int beat;
+    int events;
+    int return_ahead;
+    int lowest;
+    bit dark_latest;
+    int offsets [4];
+    int phases [4];
+    int leads [4];
+    int latest;
+    int skew;
+    int stop_epoch;
+    int first_epoch;
+    int case_first_epoch;
+    int epoch_cycles;
+    int intact_most;
+    int cut;
+    int align_wanted;
+    int align_either;
+    bit active;
+    int latency;
+    int slot;
+    bit gaps;
+    int errors_before;
+    drop_record_t drop;
+    string what;
+
+    errors_before = error_count;
+    width = dark_width[index];
+    mask = dark_mask[index];
+    lane = dark_lane[index];
+    beat = dark_beat[index];
+    events = dark_events[index];
+    return_ahead = dark_return[index];
+    gaps = dark_phases[index] != -1;
+    active = ((mask >> lane) & 1) != 0;
+    skew = 0;
+    for (int p = 0; p < 4; p++) begin
+        offsets[p] = dark_field(dark_offsets[index], p);
+        phases[p] = gaps ? dark_field(dark_phases[index], p) : 255;
+        if (offsets[p] > skew) begin
+            skew = offsets[p];
+        end
+    end
+    what = $sformatf("dark case %0d: width %0d mask %b, lane %0d dark at beat %0d%s, ahead %0d %0d %0d %0d%s",
+                     index, width, mask[3:0], lane, beat,
+                     events > 1 ? " twice" : (return_ahead > 0 ? $sformatf(" and back %0d beats ahead", return_ahead) : ""),
+                     offsets[0], offsets[1], offsets[2], offsets[3],
+                     gaps ? $sformatf(", gap phases %0d %0d %0d %0d", phases[0], phases[1], phases[2], phases[3]) : "");
+
+    // Leads that give each lane its skew by the interface's measure. With gaps
+    // the measure moves by a beat from one epoch to the next, and the planned
+    // skew is its largest value.
+    latest = 0;
+    for (int p = 0; p < 4; p++) begin
+        if (offsets[p] < offsets[latest]) begin
+            latest = p;
+        end
+    end
+    for (int p = 0; p < 4; p++) begin
+        leads[p] = 70 - offsets[p];
+        if (offsets[p] != 0) begin
+            for (int step = 0; step < 4 && dark_measure(leads[p], phases[p], 70, phases[latest], 816 / width) != offsets[p]; step++) begin
+                leads[p] += dark_measure(leads[p], phases[p], 70, phases[latest], 816 / width) - offsets[p];
+            end
+            if (dark_measure(leads[p], phases[p], 70, phases[latest], 816 / width) != offsets[p]) begin
+                fail($sformatf("bench: %s: no lead gives lane %0d its skew", what, p));
+            end
+        end
+    end
+
+    lanes_off();
+    lane_logical = '{0, 1, 2, 3};
+    next_mask = mask;
+    for (int p = 0; p < 4; p++) begin
+        lane_gaps[p] = gaps;
+        lane_gaps_anchored[p] = 1'b0;
+        lane_gap_phase[p] = phases[p];
+    end
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    unmatched_flagged = 0;
+    allow_skip = 1'b0;
+    epoch_cycles = (816 / width + 1) * (gaps ? 17 : 16) / 16 + 1;
+    start_lanes(leads[0], leads[1], leads[2], leads[3]);
+    start_skew_peak = 0;
+    start_skew_floor = 1000;
+    skew_watch = 1'b1;
+    wait_for_groups(delivered + 1, 3 * epoch_cycles + 400, {what, ", link up"});
+    first_epoch = last_epoch_delivered;
+    case_first_epoch = first_epoch;
+    align_wanted = 0;
+    align_either = 0;
+    latency = -1;
+
+    for (int outage = 0; outage < events; outage++) begin
+        dark_latest = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+            dark_latest = dark_latest && offsets[p] >= offsets[lane];
+        end
+        stop_epoch = epoch_count + 1;
+        dark_event_epoch = stop_epoch;
+        lane_stop_epoch[lane] = stop_epoch;
+        lane_stop_beat[lane] = beat;
+        lane_stop_state[lane] = LANE_DARK;
+        lane_resume_epoch[lane] = stop_epoch + 2;
+        lane_return_ahead[lane] = return_ahead;
+        while (lane_state[lane] != LANE_DARK) begin
+            @(posedge core_clk);
+        end
+        skew_watch = 1'b0;
+        if (start_skew_peak > skew || start_skew_floor < skew - (gaps ? 1 : 0)) begin
+            fail($sformatf("bench: %s: skew %0d to %0d at epoch starts, %0d planned", what, start_skew_floor,
+                           start_skew_peak, skew));
+        end
+
+        watch_drop(lane, stop_epoch, beat, drop);
+
+        allow_skip = 1'b1;
+        while (lane_state[lane] != LANE_RUN) begin
+            @(posedge core_clk);
+        end
+        if (return_ahead > 0) begin
+            offsets[lane] += return_ahead;
+            lowest = 1000;
+            for (int p = 0; p < 4; p++) begin
+                lowest = offsets[p] < lowest ? offsets[p] : lowest;
+            end
+            skew = 0;
+            for (int p = 0; p < 4; p++) begin
+                skew = offsets[p] - lowest > skew ? offsets[p] - lowest : skew;
+            end
+            return_ahead = 0;
+        end
+        start_skew_peak = 0;
+        start_skew_floor = 1000;
+        skew_watch = 1'b1;
+        wait_for_group_of(stop_epoch + 4, 0, 6 * epoch_cycles, what);
+        allow_skip = 1'b0;
+        wait_for_group_of(stop_epoch + 4, 2, epoch_cycles + 200, what);
+
+        // Groups before, during and after the event. The read waits for an
+        // inactive dark lane too, but loses nothing of it.
+        for (int e = first_epoch; e < (active ? stop_epoch - 1 : stop_epoch + 5); e++) begin
+            dark_expect_epoch(what, "before the event", e, 3);
+        end
+        slot = (stop_epoch - 1) % EPOCH_SLOTS;
+        cut = (active && epoch_intact[slot] != 3) ? 1 : 0;
+        if (cut && (beat > 1 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
+            fail($sformatf("%s: epoch %0d, sent in full before the event: %0d groups intact, %0d flagged", what,
+                           stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot]));
+        end
+        if (active) begin
+            slot = stop_epoch % EPOCH_SLOTS;
+            intact_most = beat > 1 ? width * (beat - 1) / GROUP_CHUNKS : 0;
+            if (epoch_intact[slot] > intact_most ||
+                (dark_latest && epoch_intact[slot] < intact_most - (gaps ? 1 : 0))) begin
+                fail($sformatf("%s: epoch %0d of the event: %0d groups intact, %0d of them sent in full", what,
+                               stop_epoch, epoch_intact[slot], intact_most));
+            end
+            for (int e = stop_epoch + 1; e < stop_epoch + 4; e++) begin
+                dark_expect_epoch(what, "without the dark lane", e, 0);
+            end
+        end
+        dark_expect_epoch(what, "of the dark lane's third AM", stop_epoch + 4, 3);
+
+        // The dark lane's loss and the epochs that the map leaves unread count
+        // four (with the one cut at the loss), a cut of the epoch before one
+        // more, and a drop before the watchdog next to a crowded buffer one more.
+        align_wanted += (active ? 4 + cut : 0) + drop.counted;
+        align_either += drop.open;
+        first_epoch = stop_epoch + 4;
+        dark_event_epoch = -100;
+    end
+
+    skew_watch = 1'b0;
+    if (start_skew_peak > skew || start_skew_floor < skew - (gaps ? 1 : 0)) begin
+        fail($sformatf("bench: %s: skew %0d to %0d at epoch starts after the dark lane is back, %0d planned", what,
+                       start_skew_floor, start_skew_peak, skew));
+    end
+    if (aborted_groups > (active ? events : 0)) begin
+        fail($sformatf("%s: %0d groups flagged, at most the one open at each loss", what, aborted_groups));
+    end
+    if (dark_flagged[index] >= 0 && aborted_groups != dark_flagged[index]) begin
+        fail($sformatf("%s: %0d groups flagged, %0d expected", what, aborted_groups, dark_flagged[index]));
+    end
+    take_snapshot(what);
+    check_status_up(mask, what);
+    expect_counter(SNAP_LOCK_LOSSES, events, "LOCK_LOSSES", {what, " (the dark lane alone)"});
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
+    if (snap[SNAP_ALIGN_ERRORS] < align_wanted || snap[SNAP_ALIGN_ERRORS] > align_wanted + align_either) begin
+        fail($sformatf("%s: ALIGN_ERRORS %0d, %0d to %0d expected (drop due %0d cycles after the last beat, fullest buffer %0d)",
+                       what, snap[SNAP_ALIGN_ERRORS], align_wanted, align_wanted + align_either, drop.drop, drop.fullest));
+    end
+
+    // latency of the intact full-width groups around the events, and of the
+    // groups after the last one
+    for (int s = epoch_first_group[case_first_epoch % EPOCH_SLOTS]; s < group_count; s++) begin
+        slot = s % GROUP_SLOTS;
+        if (group_serial[slot] != s || !group_delivered[slot] || group_aborted[slot]) begin
+            continue;
+        end
+        if (width == 4 && (group_latency[slot] > LATENCY_LIMIT || (!gaps && group_latency[slot] != LATENCY_STEADY))) begin
+            fail($sformatf("%s: group %0d (epoch %0d index %0d) latency %0d cycles%s", what, s, group_epoch[slot],
+                           group_index[slot], group_latency[slot], gaps ? "" : " with valid in every cycle"));
+        end
+        if (group_epoch[slot] >= stop_epoch + 4 && group_latency[slot] > latency) begin
+            latency = group_latency[slot];
+        end
+    end
+    if (latency > dark_latency_most[gaps][width]) begin
+        dark_latency_most[gaps][width] = latency;
+    end
+    if (width == 4 && !gaps && latency < dark_latency_least) begin
+        dark_latency_least = latency;
+    end
+    note($sformatf("%s: ALIGN_ERRORS %0d, LOCK_LOSSES %0d, %0d flagged, drop due %0d cycles after the last beat with the fullest buffer %0d, latency after %0d, %0d errors",
+                   what, snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES], aborted_groups, drop.drop, drop.fullest, latency,
+                   error_count - errors_before));
+    dark_cases_run++;
+endtask
+
+task automatic run_dark_cases(int shard, int shards, int only);
+    bit saved_any;
+    saved_any = abort_any;
+    abort_any = 1'b1;
+    foreach (dark_width[i]) begin
+        if ((only < 0 && i % shards == shard) || i == only) begin
+            dark_lane_case(i);
+        end
+    end
+    lanes_off();
+    lane_gaps = '{0, 0, 0, 0};
+    abort_any = saved_any;
+    allow_skip = 1'b0;
+    note($sformatf("dark lane: %0d cases; latency of the groups after the event at four lanes %0d to %0d cycles, %0d with gaps; at three lanes up to %0d and %0d; at two up to %0d and %0d",
+                   dark_cases_run, dark_latency_least, dark_latency_most[0][4], dark_latency_most[1][4],
+                   dark_latency_most[0][3], dark_latency_most[1][3], dark_latency_most[0][2], dark_latency_most[1][2]));
+endtask
+
+// One lane dark at a time, over widths, skews, gaps and the beat of the epoch.
+// +dark_full runs the whole sweep, +dark_shard=N of +dark_shards=K every Kth
+// case, and +dark_case=I one case.
+task automatic run_dark_lane();
+    int shard;
+    int shards;
+    int only;
+    power_on(40, 8);
+    if ($test$plusargs("dark_full")) begin
+        dark_full_sweep();
+    end else begin
+        dark_default_draw(1);
+    end
+    shard = 0;
+    shards = 1;
+    only = -1;
+    void'($value$plusargs("dark_shard=%d", shard));
+    void'($value$plusargs("dark_shards=%d", shards));
+    void'($value$plusargs("dark_case=%d", only));
+    note($sformatf("dark lane: %0d cases in the list", dark_width.size()));
+    run_dark_cases(shard, shards, only);
+endtask
+
+// Skew rule sweep
+// The skew rule allows a lead of 64 beats in every cycle, with at least 16
+// valid beats in any 17 cycles on every lane, so every such pattern must pass
+// with no lock loss, no alignment error and every group intact. Each case puts
+// the lead at exactly 64 at one of the points where a buffer has the least
+// room, and the bench measures the lead in every cycle: a case above 64 is a
+// bench error.
+localparam int RULE_STEADY = 0;
+localparam int RULE_PERIODIC = 1;
+localparam int RULE_MARKER = 2;
+localparam int RULE_DECISION = 3;
+
+int rule_width [$];
+int rule_mask [$];
+int rule_kind [$];
+int rule_leader [$];
+int rule_arrangement [$];
+int rule_count [$];
+int rule_where [$];
+int rule_extra [$];
+int rule_draw [$];
+int rule_cases_run = 0;
+int rule_latency_most [2] = '{-1, -1};
+
+function automatic void add_rule_case(int width, int mask, int kind, int leader, int arrangement, int count, int where,
+                                      int extra);
+    rule_width.push_back(width);
+    rule_mask.push_back(mask);
+    rule_kind.push_back(kind);
+    rule_leader.push_back(leader);
+    rule_arrangement.push_back(arrangement);
+    rule_count.push_back(count);
+    rule_where.push_back(where);
+    rule_extra.push_back(extra);
+    rule_draw.push_back(test_random(1 << 30));
+endfunction
+
+function automatic string rule_kind_name(int kind);
+    case (kind)
+        RULE_STEADY: return "no gaps";
+        RULE_PERIODIC: return "periodic gaps";
+        RULE_MARKER: return "gaps bunched at the leader's AM";
+        default: return "gaps bunched at the latest lane's AM";
+    endcase
+endfunction
+
+function automatic void rule_gaps_clear();
+    for (int p = 0; p < 4; p++) begin
+        lane_gaps[p] = 1'b0;
+        lane_gaps_anchored[p] = 1'b0;
+        lane_gap_beats[p] = 1'b0;
+        for (int b = 0; b < GAP_BEATS; b++) begin
+            lane_gap_at[p][b] = 1'b0;
+        end
+    end
+endfunction
+
+// A bunch of gaps 17 cycles apart, the last one before the given beat
+function automatic void rule_bunch_before(int p, int beat, int count, int length);
+    lane_gap_beats[p] = 1'b1;
+    for (int j = 0; j < count; j++) begin
+        lane_gap_at[p][((beat - 16 * j) % (length + 1) + length + 1) % (length + 1)] = 1'b1;
+    end
+endfunction
+
+function automatic void rule_bunch_from(int p, int beat, int count, int length);
+    lane_gap_beats[p] = 1'b1;
+    for (int j = 0; j < count; j++) begin
+        lane_gap_at[p][(beat + 16 * j) % (length + 1)] = 1'b1;
+    end
+endfunction
+
+// Lanes driven as drive_lanes drives them, from their start, with the lead
+// taken in every cycle. Returns 0 when a lane breaks the gearbox rule.
+function automatic bit lead_plan(int length, int leads [4], int cycles, ref lead_record_t record);
+    longint place [4];
+    int filler [4];
+    int beat [4];
+    longint done [4];
+    bit [16:0] window [4];
+    bit running [4];
+    bit gap [4];
+    bit marker [4];
+    bit legal;
+
+    legal = 1'b1;
+    lead_clear(record);
+    for (int p = 0; p < 4; p++) begin
+        place[p] = 0;
+        filler[p] = leads[p];
+        beat[p] = 0;
+        done[p] = -1;
+        window[p] = '1;
+        running[p] = 1'b1;
+    end
+    for (int c = 0; c < cycles; c++) begin
+        for (int p = 0; p < 4; p++) begin
+            gap[p] = lane_gaps[p] && ((c + lane_gap_phase[p]) % 17 == 0);
+            if (!gap[p] && lane_gap_beats[p] && filler[p] == 0 && lane_gap_at[p][beat[p]] && done[p] != place[p]) begin
+                gap[p] = 1'b1;
+                done[p] = place[p];
+            end
+            marker[p] = 1'b0;
+            if (!gap[p]) begin
+                if (filler[p] > 0) begin
+                    filler[p]--;
+                end else begin
+                    marker[p] = beat[p] == 0;
+                    place[p]++;
+                    beat[p] = beat[p] == length ? 0 : beat[p] + 1;
+                end
+            end
+            window[p] = {window[p][15:0], !gap[p]};
+            if (c >= 16 && $countones(window[p]) < 16) begin
+                legal = 1'b0;
+            end
+            gap[p] = gap[p] && filler[p] == 0;
+        end
+        lead_update(record, place, running, gap, marker);
+    end
+    return legal;
+endfunction
+
+// Gaps and starting leads of a case, the leader's lead made exactly 64
+function automatic void rule_setup(int index, output int leads [4], output string what);
+    int width;
+    int length;
+    int kind;
+    int leader;
+    int arrangement;
+    int count;
+    int where;
+    int extra;
+    int nominal;
+    int partner;
+    int between;
+    int phase;
+    int cycles;
+    int target;
+    int excess;
+    bit legal;
+    bit inline_leader [4];
+    lead_record_t record;
+
+    width = rule_width[index];
+    length = 816 / width;
+    kind = rule_kind[index];
+    leader = rule_leader[index];
+    arrangement = rule_arrangement[index];
+    count = rule_count[index];
+    where = rule_where[index];
+    extra = rule_extra[index];
+    partner = (leader + 1) % 4;
+    rule_gaps_clear();
+
+    // One other lane in line with the leader, or one in between. Every lane
+    // has as many gaps in an epoch as the others, or it would drift, so a lane
+    // in between takes the latest lanes' gaps in its own epoch.
+    for (int p = 0; p < 4; p++) begin
+        inline_leader[p] = p == leader || (arrangement == 1 && p == partner);
+    end
+    between = arrangement == 2 ? partner : -1;
+    case (kind)
+        RULE_STEADY: nominal = SKEW_RULE;
+        RULE_PERIODIC: nominal = SKEW_RULE - 1;
+        default: nominal = SKEW_RULE - count;
+    endcase
+    for (int p = 0; p < 4; p++) begin
+        leads[p] = inline_leader[p] ? 70 - nominal : 70;
+    end
+    if (between >= 0) begin
+        leads[between] = 70 - rule_draw[index] % (nominal - (kind == RULE_PERIODIC ? 1 : 0));
+    end
+
+    case (kind)
+        RULE_PERIODIC: begin
+            phase = (rule_draw[index] >> 8) % 17;
+            for (int p = 0; p < 4; p++) begin
+                lane_gaps[p] = 1'b1;
+                lane_gap_phase[p] = inline_leader[p] ? phase : (phase + where) % 17;
+            end
+            if (between >= 0) begin
+                lane_gap_phase[between] = (rule_draw[index] >> 16) % 17;
+            end
+        end
+        RULE_MARKER: begin
+            for (int p = 0; p < 4; p++) begin
+                if (inline_leader[p]) begin
+                    rule_bunch_from(p, 1 + extra, count, length);
+                end else begin
+                    rule_bunch_before(p, length + 2 - SKEW_RULE - where, count, length);
+                end
+            end
+        end
+        RULE_DECISION: begin
+            for (int p = 0; p < 4; p++) begin
+                if (inline_leader[p]) begin
+                    rule_bunch_from(p, SKEW_RULE + where + 4 + extra, count, length);
+                end else begin
+                    rule_bunch_before(p, where, count, length);
+                end
+            end
+        end
+        default: ;
+    endcase
+
+    // the leader's largest lead over the latest lane is made exactly 64
+    cycles = (length + 1) * 9;
+    target = SKEW_RULE;
+    for (int step = 0; step < 4; step++) begin
+        legal = lead_plan(length, leads, cycles, record);
+        excess = record.lane_peak[leader] - target;
+        if (excess == 0) begin
+            break;
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (inline_leader[p]) begin
+                leads[p] += excess;
+            end
+        end
+    end
+    legal = lead_plan(length, leads, cycles, record);
+
+    what = $sformatf("rule case %0d: width %0d mask %b, %s, lane %0d ahead%s", index, width, rule_mask[index][3:0],
+                     rule_kind_name(kind), leader,
+                     arrangement == 1 ? $sformatf(" with lane %0d", partner) :
+                     (arrangement == 2 ? $sformatf(", lane %0d between", partner) : ""));
+    case (kind)
+        RULE_PERIODIC: what = {what, $sformatf(", latest lanes' gaps %0d cycles after the leader's phase", where)};
+        RULE_MARKER: what = {what, $sformatf(", %0d gaps, the last %0d beats before its AM, its own from beat %0d",
+                                                          count, where, 1 + extra)};
+        RULE_DECISION: what = {what, $sformatf(", %0d gaps, the last before beat %0d of the latest lane, the leader's from beat %0d",
+                                               count, where, SKEW_RULE + where + 4 + extra)};
+        default: ;
+    endcase
+    if (!legal) begin
+        fail($sformatf("bench: %s: a lane has fewer than 16 valid beats in 17 cycles", what));
+    end
+    if (record.peak != target) begin
+        fail($sformatf("bench: %s: planned lead %0d, %0d wanted", what, record.peak, target));
+    end
+endfunction
+
+function automatic int rule_point(int kind, lead_record_t record);
+    case (kind)
+        RULE_MARKER: return record.at_marker;
+        RULE_DECISION: return record.at_decision;
+        RULE_PERIODIC: return record.at_gap;
+        default: return record.peak;
+    endcase
+endfunction
+
+task automatic rule_case(int index);
+    int leads [4];
+    int width;
+    int kind;
+    int length;
+    int epoch_cycles;
+    int skipped_before;
+    int errors_before;
+    int latency;
+    int first_serial;
+    int slot;
+    bit gaps;
+    string what;
+
+    width = rule_width[index];
+    kind = rule_kind[index];
+    length = 816 / width;
+    errors_before = error_count;
+    rule_setup(index, leads, what);
+    gaps = kind != RULE_STEADY;
+
+    lanes_off();
+    lane_logical = '{0, 1, 2, 3};
+    next_mask = rule_mask[index];
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    allow_skip = 1'b0;
+    latency_check = 1'b1;
+    skipped_before = skipped_groups;
+    epoch_cycles = (length + 1) * 17 / 16 + 1;
+    start_lanes(leads[0], leads[1], leads[2], leads[3]);
+    lead_watch = 1'b1;
+    wait_for_groups(delivered + 1, 4 * epoch_cycles + 400, {what, ", link up"});
+    first_serial = expect_serial - 1;
+    wait_for_groups(delivered + 9, 4 * epoch_cycles + 400, what);
+    lead_watch = 1'b0;
+    take_snapshot(what);
+
+    if (lead_seen.peak > SKEW_RULE) begin
+        fail($sformatf("bench: %s: lead %0d beats, above the skew rule", what, lead_seen.peak));
+    end
+    if (rule_point(kind, lead_seen) != SKEW_RULE) begin
+        fail($sformatf("bench: %s: lead %0d at its point, %0d planned", what, rule_point(kind, lead_seen), SKEW_RULE));
+    end
+    check_status_up(rule_mask[index], what);
+    expect_counter(SNAP_LOCK_LOSSES, 0, "LOCK_LOSSES", what);
+    expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", what);
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
+    if (skipped_groups != skipped_before || aborted_groups != 0) begin
+        fail($sformatf("%s: %0d groups lost, %0d flagged", what, skipped_groups - skipped_before, aborted_groups));
+    end
+
+    latency = -1;
+    for (int s = first_serial; s < expect_serial; s++) begin
+        slot = s % GROUP_SLOTS;
+        if (s >= 0 && group_serial[slot] == s && group_delivered[slot] && group_width[slot] == 4 &&
+            group_latency[slot] > latency) begin
+            latency = group_latency[slot];
+        end
+    end
+    if (latency > rule_latency_most[gaps]) begin
+        rule_latency_most[gaps] = latency;
+    end
+    note($sformatf("%s: lead %0d at most, %0d at the leader's AM, %0d in the map decision, %0d at gaps; latency %0d; %0d errors",
+                   what, lead_seen.peak, lead_seen.at_marker, lead_seen.at_decision, lead_seen.at_gap, latency,
+                   error_count - errors_before));
+    rule_cases_run++;
+endtask
+
+function automatic void rule_full_sweep();
+    int pick;
+    int counts [3];
+    counts = '{1, 3, 6};
+    pick = 0;
+    for (int width = 4; width >= 2; width--) begin
+        /*verilator unroll_disable*/
+        for (int leader = 0; leader < 4; leader++) begin
+            /*verilator unroll_disable*/
+            add_rule_case(width, dark_width_mask(width, pick), RULE_STEADY, leader, pick % 3, 0, 0, 0);
+            pick++;
+        end
+        for (int phase = 0; phase < 17; phase++) begin
+            /*verilator unroll_disable*/
+            for (int arrangement = 0; arrangement < 3; arrangement++) begin
+                /*verilator unroll_disable*/
+                add_rule_case(width, dark_width_mask(width, pick), RULE_PERIODIC, pick % 4, arrangement, 1, phase, 0);
+                pick++;
+            end
+        end
+        foreach (counts[i]) begin
+            for (int distance = 1; distance <= 9; distance++) begin
+                /*verilator unroll_disable*/
+                for (int extra = 0; extra <= 8; extra += 8) begin
+                    /*verilator unroll_disable*/
+                    add_rule_case(width, dark_width_mask(width, pick), RULE_MARKER, pick % 4, pick % 3, counts[i], distance,
+                                  extra);
+                    pick++;
+                end
+            end
+            for (int where = -2; where <= 3; where++) begin
+                /*verilator unroll_disable*/
+                for (int extra = 0; extra <= 8; extra += 8) begin
+                    /*verilator unroll_disable*/
+                    add_rule_case(width, dark_width_mask(width, pick), RULE_DECISION, pick % 4, pick % 3, counts[i], where,
+                                  extra);
+                    pick++;
+                end
+            end
+        end
+    end
+endfunction
+
+// The F2 patterns of the gaps at lane 1's AM, outside the rule: lane 1 64
+// beats ahead at the epoch starts without gaps, the last gap of the other
+// lanes 1 to 9 beats before its AM. Only the lead and the counters are
+// reported, so the checker's messages are not counted.
+task automatic rule_outside_patterns();
+    int errors_before;
+    bit saved_any;
+    saved_any = abort_any;
+    for (int step = -9; step <= -1; step++) begin
+        errors_before = error_count;
+        abort_any = 1'b1;
+        allow_skip = 1'b1;
+        gaps_at_marker_start(6);
+        gaps_before_marker(step);
+        wait_for_groups(delivered + 3, 3 * 300, "after the F2 gaps");
+        lead_watch = 1'b0;
+        take_snapshot("F2 gaps");
+        note($sformatf("F2 gaps, the last %0d beats before lane 1's AM: lead %0d beats at most, %0d at its AM; LOCK_LOSSES %0d, ALIGN_ERRORS %0d (%0d checker messages not counted)",
+                       -step, lead_seen.peak, lead_seen.at_marker, snap[SNAP_LOCK_LOSSES], snap[SNAP_ALIGN_ERRORS],
+                       error_count - errors_before));
+        error_count = errors_before;
+    end
+    abort_any = saved_any;
+    allow_skip = 1'b0;
+    latency_check = 1'b1;
+    lanes_off();
+endtask
+
+// The default draw: a case at each point, then a few drawn from the sweep
+function automatic void rule_default_draw(int extra);
+    int width;
+    int kind;
+    add_rule_case(4, 4'hF, RULE_STEADY, 3, 0, 0, 0, 0);
+    add_rule_case(4, 4'hF, RULE_PERIODIC, 0, 0, 1, 8, 0);
+    add_rule_case(3, 4'b1011, RULE_PERIODIC, 2, 2, 1, 1, 0);
+    add_rule_case(4, 4'hF, RULE_MARKER, 1, 0, 3, 3, 8);
+    add_rule_case(2, 4'b0110, RULE_MARKER, 2, 1, 6, 1, 0);
+    add_rule_case(4, 4'hF, RULE_DECISION, 0, 0, 3, 1, 8);
+    add_rule_case(3, 4'b1101, RULE_DECISION, 3, 2, 1, 0, 0);
+    for (int i = 0; i < extra; i++) begin
+        width = 2 + test_random(3);
+        kind = 1 + test_random(3);
+        add_rule_case(width, dark_width_mask(width, test_random(6)), kind, test_random(4), test_random(3),
+                      kind == RULE_PERIODIC ? 1 : 1 + test_random(6),
+                      kind == RULE_PERIODIC ? test_random(17) : (kind == RULE_MARKER ? 1 + test_random(9) : test_random(6) - 2),
+                      8 * test_random(2));
+    end
+endfunction
+
+task automatic run_rule_cases(int shard, int shards, int only);
+    bit saved_any;
+    saved_any = abort_any;
     abort_any = 1'b0;
+    foreach (rule_width[i]) begin
+        if ((only < 0 && i % shards == shard) || i == only) begin
+            rule_case(i);
+        end
+    end
+    lanes_off();
+    rule_gaps_clear();
+    abort_any = saved_any;
+    allow_skip = 1'b0;
+    latency_check = 1'b1;
+    note($sformatf("skew rule: %0d cases; full-width latency up to %0d cycles without gaps, %0d with them",
+                   rule_cases_run, rule_latency_most[0], rule_latency_most[1]));
+endtask
+
+// +rule_full runs the whole sweep, +rule_f2 measures the F2 patterns,
+// +rule_shard=N of +rule_shards=K every Kth case and +rule_case=I one case
+task automatic run_skew_rule();
+    int shard;
+    int shards;
+    int only;
+    power_on(40, 8);
+    if ($test$plusargs("rule_f2")) begin
+        rule_outside_patterns();
+        return;
+    end
+    if ($test$plusargs("rule_full")) begin
+        rule_full_sweep();
+    end else begin
+        rule_default_draw(2);
+    end
+    shard = 0;
+    shards = 1;
+    only = -1;
+    void'($value$plusargs("rule_shard=%d", shard));
+    void'($value$plusargs("rule_shards=%d", shards));
+    void'($value$plusargs("rule_case=%d", only));
+    note($sformatf("skew rule: %0d cases in the list", rule_width.size()));
+    run_rule_cases(shard, shards, only);
+endtask
+
+// Dark lane retired by the next mask
+// A lane goes dark late in an epoch, and the far end leaves it out of the
+// next epoch's mask, so that epoch is read at one lane less once the lane is
+// dropped. The lane comes back from the AM after that epoch's, in line or 60
+// beats ahead of the latest other lane, and the far end puts it back into the
+// mask at its third AM, where it locks. Another lane runs 60 to 64 beats ahead
+// while the dark lane is the latest, ahead or in the middle. No other lane may
+// lose its lock, and every full-width group after the return must leave
+// within the latency limit.
+int retired_width [$];
+int retired_mask [$];
+int retired_lane [$];
+int retired_offsets [$];
+int retired_phases [$];
+int retired_beat [$];
+int retired_next [$];
+int retired_ahead [$];
+int retired_cases_run = 0;
+int retired_latency_most [2] = '{-1, -1};
+int retired_latency_least [2] = '{1000, 1000};
+localparam int RETURN_AHEAD = 60;
+
+// next: 1 when the epoch after the one the lane goes dark in retires it, 0
+// when the epoch of its AM already does (beats 0 and 1)
+function automatic void add_retired_case(int width, int mask, int lane, int offsets, int phases, int beat, int next,
+                                         int ahead);
+    retired_width.push_back(width);
+    retired_mask.push_back(mask);
+    retired_lane.push_back(lane);
+    retired_offsets.push_back(offsets);
+    retired_phases.push_back(phases);
+    retired_beat.push_back(beat);
+    retired_next.push_back(next);
+    retired_ahead.push_back(ahead);
+endfunction
+
+// Offsets ahead of the latest lane: the dark lane latest (0), ahead of every
+// lane (1) or in the middle (2), another lane 60 to 64 ahead, and a latest
+// lane at 0 whichever the dark lane's place
+function automatic int retired_profile(int kind, int lane, int skew, int pick);
+    int offsets [4];
+    int leader;
+    int latest;
+    leader = (lane + 1 + pick % 3) % 4;
+    latest = (leader + 1) % 4 == lane ? (leader + 2) % 4 : (leader + 1) % 4;
+    for (int p = 0; p < 4; p++) begin
+        offsets[p] = test_random(skew + 1);
+    end
+    offsets[leader] = skew;
+    case (kind)
+        0: offsets[lane] = 0;
+        1: begin
+            offsets[lane] = SKEW_RULE;
+            offsets[latest] = 0;
+        end
+        default: begin
+            offsets[lane] = 16 + test_random(33);
+            offsets[latest] = 0;
+        end
+    endcase
+    return dark_pack(offsets[0], offsets[1], offsets[2], offsets[3]);
+endfunction
+
+// Logical beats complete in an epoch once the read has taken the given
+// beat of every lane, and the groups among them
+function automatic int retired_logical_at(int width, int beat);
+    return width * beat / 4;
+endfunction
+
+function automatic int retired_groups_at(int width, int beat);
+    return retired_logical_at(width, beat) / (GROUP_CHUNKS / 4);
+endfunction
+
+task automatic retired_case(int index);
+    int width;
+    int length;
+    int mask;
+    int lane;
+    int beat;
+    int next;
+    int offsets [4];
+    int phases [4];
+    int leads [4];
+    int skew;
+    int lowest_other;
+    int ahead;
+    int stop_epoch;
+    int retire_epoch;
+    int back_epoch;
+    int first_epoch;
+    int epoch_cycles;
+    int slot;
+    int cut;
+    int intact_most;
+    int flagged_low;
+    int flagged_high;
+    int align_wanted;
+    int align_either;
+    drop_record_t drop;
+    string back_lead;
+    int latency;
+    int latency_least;
+    int errors_before;
+    int excess;
+    int read_low;
+    int read_high;
+    bit gaps;
+    bit dark_latest;
+    bit legal;
+    lead_record_t record;
+    string what;
+
+    errors_before = error_count;
+    width = retired_width[index];
+    length = 816 / width;
+    mask = retired_mask[index];
+    lane = retired_lane[index];
+    beat = retired_beat[index];
+    next = retired_next[index];
+    gaps = retired_phases[index] != -1;
+    skew = 0;
+    for (int p = 0; p < 4; p++) begin
+        offsets[p] = dark_field(retired_offsets[index], p);
+        phases[p] = gaps ? dark_field(retired_phases[index], p) : 0;
+        skew = offsets[p] > skew ? offsets[p] : skew;
+    end
+    lowest_other = 1000;
+    dark_latest = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+        if (p != lane) begin
+            lowest_other = offsets[p] < lowest_other ? offsets[p] : lowest_other;
+            dark_latest = dark_latest && offsets[p] >= offsets[lane];
+        end
+    end
+    what = $sformatf("retired case %0d: width %0d mask %b, lane %0d dark at beat %0d, retired %s, back %s, ahead %0d %0d %0d %0d%s",
+                     index, width, mask[3:0], lane, beat, next ? "by the next mask" : "by the mask of its AM",
+                     retired_ahead[index] ? $sformatf("%0d beats ahead", RETURN_AHEAD) : "in line",
+                     offsets[0], offsets[1], offsets[2], offsets[3],
+                     gaps ? $sformatf(", gap phases %0d %0d %0d %0d", phases[0], phases[1], phases[2], phases[3]) : "");
+
+    // Leads that give each lane its offset as its largest lead over the latest lane
+    lanes_off();
+    rule_gaps_clear();
+    for (int p = 0; p < 4; p++) begin
+        lane_gaps[p] = gaps;
+        lane_gap_phase[p] = phases[p];
+        leads[p] = 70 - offsets[p];
+    end
+    for (int step = 0; step < 4; step++) begin
+        legal = lead_plan(length, leads, 6 * (length + 1), record);
+        excess = 0;
+        for (int p = 0; p < 4; p++) begin
+            excess += record.lane_peak[p] > offsets[p] ? record.lane_peak[p] - offsets[p] : offsets[p] - record.lane_peak[p];
+            leads[p] += record.lane_peak[p] - offsets[p];
+        end
+        if (excess == 0) begin
+            break;
+        end
+    end
+    legal = lead_plan(length, leads, 6 * (length + 1), record);
+    if (!legal || record.peak != skew) begin
+        fail($sformatf("bench: %s: planned lead %0d, %0d wanted", what, record.peak, skew));
+    end
+
+    lane_logical = '{0, 1, 2, 3};
+    next_mask = mask;
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    unmatched_flagged = 0;
+    allow_skip = 1'b0;
+    latency_check = 1'b0;
+    epoch_cycles = (length + 1) * 17 / 16 + 1;
+    start_lanes(leads[0], leads[1], leads[2], leads[3]);
+    lead_watch = 1'b1;
+    wait_for_groups(delivered + 1, 4 * epoch_cycles + 400, {what, ", link up"});
+    first_epoch = last_epoch_delivered;
+
+    // dark at the beat, retired by the far end, back from the AM after the
+    // retiring epoch's and in the mask again at its third AM
+    stop_epoch = epoch_count + 1;
+    retire_epoch = stop_epoch + next;
+    back_epoch = retire_epoch + 3;
+    mask_from(retire_epoch, mask & ~(1 << lane));
+    mask_from(back_epoch, mask);
+    lane_stop_epoch[lane] = stop_epoch;
+    lane_stop_beat[lane] = beat;
+    lane_stop_state[lane] = LANE_DARK;
+    lane_resume_epoch[lane] = retire_epoch + 1;
+    if (retired_ahead[index]) begin
+        ahead = RETURN_AHEAD + lowest_other - offsets[lane];
+        if (ahead > 0) begin
+            lane_return_ahead[lane] = ahead;
+        end else begin
+            lane_return_behind[lane] = -ahead;
+        end
+    end
+    while (lane_state[lane] != LANE_DARK) begin
+        @(posedge core_clk);
+    end
+
+    watch_drop(lane, stop_epoch, beat, drop);
+    allow_skip = 1'b1;
+    while (lane_state[lane] != LANE_RUN) begin
+        @(posedge core_clk);
+    end
+
+    // lead of the returning lane at its first AM
+    back_lead = $sformatf("back at cycle %0d leading", cycle);
+    for (int p = 0; p < 4; p++) begin
+        if (p != lane) begin
+            back_lead = {back_lead, $sformatf(" lane %0d by %0d", p, int'(lane_place[lane] - lane_place[p]))};
+        end
+    end
+    wait_for_group_of(back_epoch, 0, 4 * epoch_cycles + 400, what);
+    allow_skip = 1'b0;
+    wait_for_group_of(back_epoch + 1, 2, 2 * epoch_cycles + 300, what);
+    lead_watch = 1'b0;
+    if (lead_seen.peak > SKEW_RULE) begin
+        fail($sformatf("bench: %s: lead %0d beats, above the skew rule", what, lead_seen.peak));
+    end
+
+    // Epochs before the event are intact. The epoch of the loss keeps the
+    // groups that the read finished, and the next ones are read without the
+    // lane until it is back. A lane dark at the epoch boundary may take the
+    // previous epoch's last beats with it when it was ahead (cut).
+    for (int e = first_epoch; e < stop_epoch - 1; e++) begin
+        dark_expect_epoch(what, "before the event", e, 3);
+    end
+    slot = (stop_epoch - 1) % EPOCH_SLOTS;
+    cut = epoch_intact[slot] != 3 ? 1 : 0;
+    if (cut && (beat > 1 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
+        fail($sformatf("%s: epoch %0d, sent in full before the event: %0d groups intact, %0d flagged", what,
+                       stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot]));
+    end
+    if (beat > 1) begin
+        slot = stop_epoch % EPOCH_SLOTS;
+        intact_most = retired_groups_at(width, beat - 1);
+        if (epoch_intact[slot] > intact_most || (dark_latest && epoch_intact[slot] < intact_most - (gaps ? 1 : 0))) begin
+            fail($sformatf("%s: epoch %0d of the event: %0d groups intact, %0d of them sent in full", what,
+                           stop_epoch, epoch_intact[slot], intact_most));
+        end
+    end else if (next) begin
+        dark_expect_epoch(what, "with the dark lane in its mask", stop_epoch, 0);
+    end
+    for (int e = retire_epoch; e < back_epoch; e++) begin
+        dark_expect_epoch(what, "without the dark lane", e, 3);
+    end
+    dark_expect_epoch(what, "with the lane back", back_epoch, 3);
+    dark_expect_epoch(what, "after the lane is back", back_epoch + 1, 3);
+
+    // The open group is flagged. When the dark lane is the latest, the read
+    // has taken its last beat, so a group is open unless the logical beats
+    // complete with it end one.
+    // A lane ahead is dropped by the watchdog while the read is still behind
+    // it by its lead less the watchdog's 16 cycles, give or take the
+    // pipeline, which the interface leaves open, so a group boundary in that
+    // span allows either count.
+    flagged_low = cut;
+    flagged_high = cut;
+    if (beat > 1) begin
+        read_low = beat - 1;
+        read_high = beat - 1;
+        if (!dark_latest) begin
+            read_low = beat - 1 - (offsets[lane] - lowest_other) + 16 - 8;
+            read_high = beat - 1 - (offsets[lane] - lowest_other) + 16 + 8;
+            read_low = read_low < 0 ? 0 : (read_low > beat - 1 ? beat - 1 : read_low);
+            read_high = read_high > beat - 1 ? beat - 1 : read_high;
+        end
+        flagged_high++;
+        if (retired_logical_at(width, read_low) % (GROUP_CHUNKS / 4) != 0 &&
+            retired_groups_at(width, read_low) == retired_groups_at(width, read_high)) begin
+            flagged_low++;
+        end
+    end
+    if (aborted_groups < flagged_low || aborted_groups > flagged_high) begin
+        fail($sformatf("%s: %0d groups flagged, %0d to %0d expected", what, aborted_groups, flagged_low, flagged_high));
+    end
+
+    // The loss counts once when it cuts a read epoch or leaves the epoch of
+    // its AM unread, once more for a cut of the epoch before, and once more
+    // for a drop before the watchdog next to a crowded buffer.
+    align_wanted = ((beat > 1 || next) ? 1 + cut : cut) + drop.counted;
+    align_either = drop.open;
+    take_snapshot(what);
+    check_status_up(mask, what);
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", {what, " (the dark lane alone)"});
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
+    if (snap[SNAP_ALIGN_ERRORS] < align_wanted || snap[SNAP_ALIGN_ERRORS] > align_wanted + align_either) begin
+        fail($sformatf("%s: ALIGN_ERRORS %0d, %0d to %0d expected (drop due %0d cycles after the last beat, fullest buffer %0d)",
+                       what, snap[SNAP_ALIGN_ERRORS], align_wanted, align_wanted + align_either, drop.drop, drop.fullest));
+    end
+
+    // every full-width group within the limit, and the range after the return
+    latency = -1;
+    latency_least = 1000;
+    for (int s = epoch_first_group[first_epoch % EPOCH_SLOTS]; s < group_count; s++) begin
+        slot = s % GROUP_SLOTS;
+        if (group_serial[slot] != s || !group_delivered[slot] || group_aborted[slot] || group_width[slot] != 4) begin
+            continue;
+        end
+        if (group_latency[slot] > LATENCY_LIMIT) begin
+            fail($sformatf("%s: group %0d (epoch %0d index %0d) latency %0d cycles, limit %0d", what, s,
+                           group_epoch[slot], group_index[slot], group_latency[slot], LATENCY_LIMIT));
+        end
+        if (group_epoch[slot] >= back_epoch) begin
+            latency = group_latency[slot] > latency ? group_latency[slot] : latency;
+            latency_least = group_latency[slot] < latency_least ? group_latency[slot] : latency_least;
+        end
+    end
+    if (width == 4) begin
+        retired_latency_most[gaps] = latency > retired_latency_most[gaps] ? latency : retired_latency_most[gaps];
+        retired_latency_least[gaps] = latency_least < retired_latency_least[gaps] ? latency_least :
+                                      retired_latency_least[gaps];
+    end
+    note($sformatf("%s: ALIGN_ERRORS %0d, LOCK_LOSSES %0d, %0d flagged, drop due %0d cycles after the last beat with the fullest buffer %0d, lead %0d at most, %s, latency after the return %s, %0d errors",
+                   what, snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES], aborted_groups, drop.drop, drop.fullest, lead_seen.peak,
+                   back_lead,
+                   latency < 0 ? "none" : $sformatf("%0d to %0d", latency_least, latency), error_count - errors_before));
+    latency_check = 1'b1;
+    retired_cases_run++;
+endtask
+
+function automatic void retired_full_sweep();
+    int beats [$];
+    int mask;
+    int lane;
+    int offsets;
+    int pick;
+    int skew;
+    int spread [4];
+    int gap_phase [4];
+    pick = 0;
+    for (int width = 4; width >= 3; width--) begin
+        /*verilator unroll_disable*/
+        beats = {};
+        for (int b = 2 * GROUP_CHUNKS / width + 1; b <= 816 / width; b++) begin
+            /*verilator unroll_disable*/
+            beats.push_back(b);
+        end
+        beats.push_back(0);
+        beats.push_back(1);
+        for (int gaps = 0; gaps < 2; gaps++) begin
+            /*verilator unroll_disable*/
+            foreach (beats[i]) begin
+                for (int kind = 0; kind < 3; kind++) begin
+                    /*verilator unroll_disable*/
+                    for (int ahead = 0; ahead < 2; ahead++) begin
+                        /*verilator unroll_disable*/
+                        mask = dark_width_mask(width, pick);
+                        lane = dark_active(mask, pick % width);
+                        skew = 60 + pick % 5;
+                        offsets = retired_profile(kind, lane, skew, pick);
+                        add_retired_case(width, mask, lane, offsets, gaps ? dark_gap_phases(lane, offsets) : -1, beats[i], 1,
+                                         ahead);
+                        if (beats[i] <= 1) begin
+                            add_retired_case(width, mask, lane, offsets, gaps ? dark_gap_phases(lane, offsets) : -1,
+                                             beats[i], 0, ahead);
+                        end
+                        pick++;
+                    end
+                end
+            end
+        end
+
+        // The map of the epoch after the loss is completed by the watchdog's
+        // drop of the dark lane within a few cycles of the AM of the latest
+        // lane, 8 to 20 beats behind it
+        for (int beat = 0; beat < 2; beat++) begin
+            /*verilator unroll_disable*/
+            for (int next = 0; next < 2; next++) begin
+                /*verilator unroll_disable*/
+                for (int near = 8; near <= 20; near++) begin
+                    /*verilator unroll_disable*/
+                    mask = dark_width_mask(width, pick);
+                    lane = dark_active(mask, pick % width);
+                    for (int p = 0; p < 4; p++) begin
+                        spread[p] = p == lane ? near : (p == (lane + 1) % 4 ? 60 + pick % 5 : 0);
+                    end
+                    add_retired_case(width, mask, lane, dark_pack(spread[0], spread[1], spread[2], spread[3]),
+                                     -1, beat, next, 0);
+                    pick++;
+                end
+            end
+        end
+
+        // The same with the latest lanes' gaps at every phase against the
+        // leader's, so that the leader is 64 ahead in some cycles of the map
+        // decision and 63 in others
+        for (int next = 0; next < 2; next++) begin
+            /*verilator unroll_disable*/
+            for (int phase = 0; phase < 17; phase++) begin
+                /*verilator unroll_disable*/
+                for (int near = 10; near <= 22; near += 4) begin
+                    /*verilator unroll_disable*/
+                    mask = dark_width_mask(width, pick);
+                    lane = dark_active(mask, pick % width);
+                    for (int p = 0; p < 4; p++) begin
+                        spread[p] = p == lane ? near : (p == (lane + 1) % 4 ? SKEW_RULE : 0);
+                        gap_phase[p] = p == lane ? (phase + 5) % 17 : (p == (lane + 1) % 4 ? 0 : phase);
+                    end
+                    add_retired_case(width, mask, lane, dark_pack(spread[0], spread[1], spread[2], spread[3]),
+                                     dark_pack(gap_phase[0], gap_phase[1], gap_phase[2], gap_phase[3]), 0, next, 0);
+                    pick++;
+                end
+            end
+        end
+    end
+endfunction
+
+// One case from +retired_custom=W,MASK,LANE,O0,O1,O2,O3,BEAT,NEXT,AHEAD and,
+// for gaps, +retired_phases=P0,P1,P2,P3
+function automatic bit retired_custom();
+    int v [10];
+    int phases [4];
+    string text;
+    if (!$value$plusargs("retired_custom=%s", text)) begin
+        return 1'b0;
+    end
+    if ($sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9]) != 10) begin
+        fail($sformatf("bench: +retired_custom=%s needs ten numbers", text));
+        return 1'b0;
+    end
+    phases = '{-1, -1, -1, -1};
+    if ($value$plusargs("retired_phases=%s", text) &&
+        $sscanf(text, "%d,%d,%d,%d", phases[0], phases[1], phases[2], phases[3]) != 4) begin
+        fail($sformatf("bench: +retired_phases=%s needs four numbers", text));
+    end
+    add_retired_case(v[0], v[1], v[2], dark_pack(v[3], v[4], v[5], v[6]),
+                     phases[0] < 0 ? -1 : dark_pack(phases[0], phases[1], phases[2], phases[3]), v[7], v[8], v[9]);
+    return 1'b1;
+endfunction
+
+// The default draw: the worst points, then a few drawn from the sweep
+function automatic void retired_default_draw(int extra);
+    int width;
+    int mask;
+    int lane;
+    int offsets;
+    int beat;
+    add_retired_case(4, 4'hF, 1, dark_pack(0, 0, 0, 64), -1, 150, 1, 0);
+    add_retired_case(4, 4'hF, 1, dark_pack(0, 64, 0, 64), -1, 200, 1, 0);
+    offsets = dark_pack(60, 0, 30, 10);
+    add_retired_case(4, 4'hF, 2, offsets, dark_gap_phases(2, offsets), 204, 1, 1);
+    add_retired_case(3, 4'b0111, 0, dark_pack(0, 20, 62, 40), -1, 260, 1, 1);
+    add_retired_case(4, 4'hF, 3, dark_pack(8, 64, 30, 0), -1, 0, 0, 0);
+    add_retired_case(4, 4'hF, 0, dark_pack(0, 20, 63, 5), -1, 1, 1, 0);
+    add_retired_case(4, 4'hF, 2, dark_pack(0, 0, 14, 64), dark_pack(1, 1, 6, 0), 0, 1, 0);
+    // Lane 1, 13 beats ahead of the latest lanes, goes dark at the AM that
+    // retires it while lane 2 runs 64 ahead. Its drop completes the map just
+    // after the latest lanes' AM, and lane 2 keeps its lock only when the map
+    // is decided within three cycles of that AM.
+    add_retired_case(3, 4'b1011, 1, dark_pack(0, 13, 64, 0), -1, 0, 0, 0);
+    for (int i = 0; i < extra; i++) begin
+        width = 3 + test_random(2);
+        mask = dark_width_mask(width, test_random(4));
+        lane = dark_active(mask, test_random(width));
+        offsets = retired_profile(test_random(3), lane, 60 + test_random(5), test_random(3));
+        beat = 2 * GROUP_CHUNKS / width + 1 + test_random(GROUP_CHUNKS / width);
+        add_retired_case(width, mask, lane, offsets, test_random(2) ? dark_gap_phases(lane, offsets) : -1, beat, 1,
+                         test_random(2));
+    end
+endfunction
+
+task automatic run_retired_cases(int shard, int shards, int only);
+    bit saved_any;
+    saved_any = abort_any;
+    abort_any = 1'b1;
+    foreach (retired_width[i]) begin
+        if ((only < 0 && i % shards == shard) || i == only) begin
+            retired_case(i);
+        end
+    end
+    lanes_off();
+    rule_gaps_clear();
+    abort_any = saved_any;
+    allow_skip = 1'b0;
+    note($sformatf("retired lane: %0d cases; full-width latency after the return %0d to %0d cycles without gaps, %0d to %0d with them",
+                   retired_cases_run, retired_latency_least[0], retired_latency_most[0], retired_latency_least[1],
+                   retired_latency_most[1]));
+endtask
+
+// +retired_full runs the whole sweep, +retired_shard=N of +retired_shards=K
+// every Kth case, +retired_case=I one case and +retired_custom a case of one's own
+task automatic run_dark_retired_sweep();
+    int shard;
+    int shards;
+    int only;
+    power_on(40, 8);
+    if (!retired_custom()) begin
+        if ($test$plusargs("retired_full")) begin
+            retired_full_sweep();
+        end else begin
+            retired_default_draw(1);
+        end
+    end
+    shard = 0;
+    shards = 1;
+    only = -1;
+    void'($value$plusargs("retired_shard=%d", shard));
+    void'($value$plusargs("retired_shards=%d", shards));
+    void'($value$plusargs("retired_case=%d", only));
+    note($sformatf("retired lane: %0d cases in the list", retired_width.size()));
+    run_retired_cases(shard, shards, only);
 endtask
 
 // MBIST with and without a stuck bit
@@ -3718,6 +5635,7 @@ initial begin
     end
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("message_limit=%d", message_limit));
     trace_flits = $test$plusargs("trace_flits");
     dump_lanes = $test$plusargs("dump_lanes");
     dump_absolute = dump_lanes;
@@ -3739,8 +5657,11 @@ initial begin
         "workload": watchdog_ns = 6000.0;
         "mbist": watchdog_ns = 20000.0;
         "retire": watchdog_ns = 20000.0;
-        "skew": watchdog_ns = 20000.0;
-        "uncorrectable": watchdog_ns = 24000.0;
+        "skew": watchdog_ns = 50000.0;
+        "uncorrectable": watchdog_ns = 80000.0;
+        "dark_lane": watchdog_ns = $test$plusargs("dark_full") ? 40000000.0 : 60000.0;
+        "skew_rule": watchdog_ns = $test$plusargs("rule_full") ? 40000000.0 : 60000.0;
+        "dark_retired": watchdog_ns = $test$plusargs("retired_full") ? 40000000.0 : 60000.0;
         "resets": watchdog_ns = 60000.0;
         "ring": watchdog_ns = 30000.0;
         default: watchdog_ns = 12000.0;
@@ -3755,6 +5676,9 @@ initial begin
         "retire": run_retire();
         "skew": run_skew();
         "uncorrectable": run_uncorrectable();
+        "dark_lane": run_dark_lane();
+        "skew_rule": run_skew_rule();
+        "dark_retired": run_dark_retired_sweep();
         "resets": run_resets();
         "ring": run_ring();
         "mbist": run_mbist($test$plusargs("ram_fault"));

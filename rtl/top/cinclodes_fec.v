@@ -67,7 +67,11 @@ wire [3:0]   field_error;
 wire [3:0]   lock_loss;
 wire [3:0]   loss_complete;
 wire [3:0]   holding;
+wire [3:0]   discard;
 wire [3:0]   skew_overflow;
+wire [3:0]   align_drops;
+wire [3:0]   silent;
+wire [3:0]   crowded;
 wire [3:0]   buffer_overflow;
 wire [3:0]   lane_blame;
 wire [3:0]   map_abandoned;
@@ -147,6 +151,7 @@ generate
             .blame           (skew_overflow[lane]),
             .reject          (map_reject[lane]),
             .kept            (map_kept_level),
+            .discard         (discard[lane]),
             .write_valid     (write_valid[lane]),
             .write_data      (write_data[80 * lane +: 80]),
             .write_marker    (write_marker[lane]),
@@ -163,7 +168,8 @@ generate
             .waiting_first   (waiting_first[lane]),
             .beat_limit      (beat_limit[lane]),
             .write_next      (write_next[lane]),
-            .retired         (retired[lane])
+            .retired         (retired[lane]),
+            .silent          (silent[lane])
         );
 
         lane_deskew u_deskew (
@@ -186,6 +192,7 @@ generate
             .full_next          (full_next[lane]),
             .overflow           (buffer_overflow[lane]),
             .holding            (holding[lane]),
+            .crowded            (crowded[lane]),
             .read_data          (read_data[80 * lane +: 80]),
             .bist_select        (bist_mode),
             .bist_read_enable   (bist_read_enable),
@@ -201,7 +208,11 @@ generate
 endgenerate
 
 // Lanes that lose lock for skew, counted as alignment errors
+// A dark lane dropped before the watchdog is counted only while another lane
+// is within eight beats of a full buffer. Release 1.1 waited for it, and the
+// full buffer that then dropped it was counted, so the counters stay as they were.
 assign skew_overflow = lane_blame | buffer_overflow | map_abandoned;
+assign align_drops = (lane_blame & ~(silent & {4{crowded == 4'd0}})) | buffer_overflow | map_abandoned;
 
 lane_map u_map (
     .clock           (core_clk),
@@ -271,6 +282,7 @@ lane_crossbar u_crossbar (
     .beat_limit       (beat_limit),
     .write_valid      (write_valid),
     .write_marker     (write_marker),
+    .silent           (silent),
     .map_open         (map_open),
     .map_voted        (map_voted),
     .map_decided      (map_decided),
@@ -283,6 +295,7 @@ lane_crossbar u_crossbar (
     .map_readable     (map_readable),
     .epoch_length     (read_length),
     .pop              (pop),
+    .discard          (discard),
     .timeout          (map_timeout),
     .blame_now        (blame_now),
     .blame            (lane_blame),
@@ -512,7 +525,7 @@ register_ring u_ring (
     .uncorrectable_count (uncorrectable_count),
     .lane_charge_valid   (lane_charge_valid),
     .lane_charge         (lane_charge),
-    .skew_overflow       (skew_overflow),
+    .skew_overflow       (align_drops),
     .unreadable_epoch    (unreadable_epoch),
     .lost_active         (lost_active),
     .field_error         (field_error),

@@ -9,6 +9,8 @@
 // that locks at an AM whose epoch map is already decided writes nothing until
 // its next AM. A locked lane that its own AM leaves out of the mask is retired
 // for the epoch, and its data registers then load only at the expected AM.
+// From the start of an epoch that the map leaves unread, the lane stores none
+// of that epoch's beats.
 module lane_align (
     input  wire        clock,
     input  wire        reset,
@@ -21,6 +23,7 @@ module lane_align (
     input  wire        blame,
     input  wire        reject,
     input  wire        kept,
+    input  wire        discard,
     output reg         write_valid,
     output reg  [79:0] write_data,
     output reg         write_marker,
@@ -37,7 +40,8 @@ module lane_align (
     output wire        waiting_first,
     output reg         beat_limit,
     output wire        write_next,
-    output reg         retired
+    output reg         retired,
+    output wire        silent
 );
 
 localparam [9:0] PATTERN0 = 10'h2D9;
@@ -206,6 +210,7 @@ reg [19:0] lane_length;
 reg        first_pending;
 reg [4:0]  quiet_count;
 reg        writes;
+reg        discarding;
 
 // The expected-AM flag is kept as a register, set when the count reaches
 // the epoch length, so the 20-bit compare stays out of the counter loop.
@@ -353,7 +358,7 @@ always @(posedge clock) begin
                         beat_count <= beat_count + 20'd1;
                         if (writing) begin
                             first_pending <= 1'b0;
-                            write_valid <= 1'b1;
+                            write_valid <= ~discarding;
                             write_marker <= first_pending;
                             beat_limit <= beat_count == 20'd65;
                         end
@@ -366,6 +371,19 @@ always @(posedge clock) begin
                 end
             endcase
         end
+    end
+end
+
+wire write_due = valid_2 & (state == LOCKED) & ~at_expected & ~drop_lock & writing;
+
+// Beats of an epoch that is not read
+// From the start of an epoch that the map leaves unread, the lane's data beats
+// of that epoch are no longer stored, until its next AM.
+always @(posedge clock) begin
+    if (reset | drop_lock | (valid_2 & (state == LOCKED) & at_expected)) begin
+        discarding <= 1'b0;
+    end else if (discard & ~first_pending) begin
+        discarding <= 1'b1;
     end
 end
 
@@ -391,7 +409,7 @@ fec_clock_gate u_write_gate (
 
 always @(posedge write_clock) begin
     data_2 <= data_1;
-    if (write_next & ~retired) begin
+    if (write_due & ~retired) begin
         write_data <= data_2;
     end
 end
@@ -400,7 +418,10 @@ end
 // clock gate opens before the first write.
 assign locked = state[1];
 assign waiting_first = first_pending & writes;
-assign write_next = valid_2 & (state == LOCKED) & ~at_expected & ~drop_lock & writing;
+assign write_next = write_due & ~discarding;
+
+// No valid beat for two cycles in a row, which the gap rule never allows a live lane
+assign silent = quiet_count[4:1] != 4'd0;
 
 always @(posedge clock) begin
     if (reset) begin

@@ -9,7 +9,9 @@
 // of a cycle into 32-symbol logical beats, and each logical beat is split into
 // the four 8-symbol decoder streams with group framing and the epoch tag. When
 // an active lane is lost mid-epoch, the open group is filled with zero beats
-// marked as aborted and the rest of the epoch is drained without output.
+// marked as aborted while the rest of the epoch is drained without output, and
+// the next epoch starts behind the last drained beat without waiting for the
+// fill. An epoch that the map leaves unread is drained lane by lane.
 module lane_crossbar (
     input  wire         clock,
     input  wire         reset,
@@ -26,6 +28,7 @@ module lane_crossbar (
     input  wire [3:0]   beat_limit,
     input  wire [3:0]   write_valid,
     input  wire [3:0]   write_marker,
+    input  wire [3:0]   silent,
     input  wire         map_open,
     input  wire [3:0]   map_voted,
     input  wire         map_decided,
@@ -38,6 +41,7 @@ module lane_crossbar (
     input  wire         map_readable,
     input  wire [19:0]  epoch_length,
     output reg  [3:0]   pop,
+    output wire [3:0]   discard,
     output wire         timeout,
     output wire [3:0]   blame_now,
     output reg  [3:0]   blame,
@@ -97,15 +101,29 @@ wire [3:0] skew_blame = skew_limit ? (behind & (no_marker | ~occupied)) : 4'd0;
 wire       reading = (current & ~(available & marked)) != 4'd0;
 wire [3:0] waited = reading ? (current & ~available) : (candidates & ~available);
 wire       full_due = (full_next & locked & ~blame) != 4'd0;
-wire [3:0] full_blame = full_due ? waited : 4'd0;
+
+// A lane that has gone dark is dropped at once rather than at the watchdog once
+// the read waits for its beat or, at an epoch boundary, the map for its AM, so
+// the other lanes gain no backlog.
+wire [3:0] dark_blame = silent & locked & ~blame & (waited | (reading ? 4'd0 : no_marker));
+
+// The full-buffer select comes last, so full_due passes a single gate
+wire [3:0] early_blame = skew_blame | dark_blame;
 
 assign timeout = map_open & ((beat_limit & map_voted) != 4'd0);
-assign blame_now = skew_blame | full_blame;
+assign blame_now = full_due ? (early_blame | waited) : early_blame;
 
 wire [3:0] current_kept = current & ~blame_now;
 wire [3:0] members_kept = candidates & ~blame_now;
 wire continue_ready = in_epoch & (current_kept != 4'd0) & (&(~current_kept | (available & ~marked)));
-wire start_ready = (members_kept != 4'd0) & (&(~members_kept | (available & marked))) & ~filling & ~epoch_start;
+wire start_ready = (members_kept != 4'd0) & (&(~members_kept | (available & marked))) & ~epoch_start;
+
+// An epoch that is not read is drained lane by lane, each lane to its next
+// epoch marker, while its lanes no longer store the epoch's beats. Any backlog
+// that a wait left in the buffers is gone by the next epoch's start. In the
+// cycle of a start the new epoch's map is not known yet, so that cycle pops
+// the lanes together.
+wire draining = ~map_readable & ~epoch_start;
 
 reg [3:0] lost;
 
@@ -125,6 +143,9 @@ always @(posedge clock) begin
             pop <= members_kept;
             participants <= members_kept;
             in_epoch <= 1'b1;
+        end else if (draining) begin
+            pop <= current_kept & available & ~marked;
+            participants <= current_kept;
         end else begin
             pop <= continue_ready ? current_kept : 4'd0;
             participants <= current_kept;
@@ -148,6 +169,9 @@ always @(posedge clock) begin
         lost_popped <= lost;
     end
 end
+
+// Lanes stop storing from the first cycle that the new epoch's map is known
+assign discard = {4{start_popped & ~map_readable}} & participants & locked;
 
 // Epoch state
 reg        delivering;
@@ -183,7 +207,9 @@ always @(posedge clock) begin
         end else if ((lost_popped & map_active) != 4'd0) begin
             delivering <= 1'b0;
         end
-        epoch_open <= (start_popped | epoch_open) & (epoch_beats_next != epoch_length);
+        // The drain of an epoch that is not read counts no rows, so such an
+        // epoch is never open and a lane lost in it is counted once, for the epoch.
+        epoch_open <= (start_popped ? map_readable : epoch_open) & (epoch_beats_next != epoch_length);
         epoch_beats <= epoch_beats_next;
         tag <= tag_next;
         link_up <= link_up_next;
@@ -262,7 +288,13 @@ wire [2:0]  gathered = {1'b0, held_now} + ranked_width;
 wire        emit = ranked_valid & ~filling & (gathered >= 3'd4);
 wire        fill_beat = filling;
 wire        beat_out = emit | fill_beat;
-wire        filling_next = (filling & (group_beat != 7'd67)) | (ranked_abort & (group_beat != 7'd0));
+
+// The fill starts in the gearbox slot of the first beat popped after the loss,
+// so it never falls behind the drained beats and ends before the first beat of
+// the next epoch arrives, which may be popped in the cycle after the last
+// drained one. That beat would otherwise be lost under the fill.
+wire        group_open = emit ? (group_beat != 7'd67) : (group_beat != 7'd0);
+wire        filling_next = (filling & (group_beat != 7'd67)) | (abort_now & group_open);
 
 reg [79:0] beat_chunk [0:3];
 

@@ -29,6 +29,7 @@ module lane_deskew (
     output wire        full_next,
     output reg         overflow,
     output wire        holding,
+    output wire        crowded,
     output reg  [79:0] read_data,
     input  wire        bist_select,
     input  wire        bist_read_enable,
@@ -88,8 +89,17 @@ wire       pop_loaded = pop_now & ~slot_blank[head];
 wire [6:0] loaded_next = loaded + {6'd0, (ram_write | bypass) & ~write_blank} - {6'd0, pop_loaded};
 reg  overflow_seen;
 
-// A beat due next cycle for a full buffer, which only a pop in that cycle saves
-assign full_next = ~flush & write_next & (occupancy_next == DEPTH);
+// A beat due next cycle for a full buffer, which only a pop in that cycle saves.
+// It is taken from the occupancy rather than from the slot allocation to keep
+// it off the allocation's long path. Occupancy always equals ram_count plus
+// allocated, so a beat is lost exactly when the buffer holds DEPTH beats and
+// none is popped.
+wire at_depth = occupancy == DEPTH;
+wire below_depth = occupancy == DEPTH - 7'd1;
+assign full_next = ~flush & write_next & ((at_depth & (write_valid | ~pop_now)) | (below_depth & write_valid & ~pop_now));
+
+// Within eight beats of full
+assign crowded = occupancy >= 7'd60;
 
 reg [3:0] filled_next;
 reg [3:0] marker_next;

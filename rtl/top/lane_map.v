@@ -5,10 +5,10 @@
 // was about to lock then has locked or given up. The lanes that took the AM are
 // the epoch's members, and their decoded masks are voted on a few cycles later.
 // A timeout instead drops the verifying lanes still awaited and takes the vote
-// already in hand. A tie or no vote keeps the previous mask, counts a map error
-// and leaves the epoch unread. The decided map sets the spacing of the locked
-// lanes at once and becomes the read map, with ranks and readability, when the
-// epoch's read starts.
+// already in hand, as does a decision that a lost lane completes. A tie or no
+// vote keeps the previous mask, counts a map error and leaves the epoch unread.
+// The decided map sets the spacing of the locked lanes at once and becomes the
+// read map, with ranks and readability, when the epoch's read starts.
 module lane_map (
     input  wire        clock,
     input  wire        reset,
@@ -163,9 +163,21 @@ wire       decide = (open | opening) & (timeout | complete);
 
 // On a timeout the voters have been steady for 65 beats, so the vote already
 // in hand is taken at once. Waiting for a fresh vote would overflow the full
-// buffers of the lanes that took their AM first.
+// buffers of the lanes that took their AM first. The same holds when no AM has
+// been taken for three cycles.
+reg  [1:0] taken_recently;
+wire       settled = (taking == 4'd0) & (taken_recently == 2'd0);
 wire       steady = (voted_now & counted & field_decodable) == voter_seen;
-wire       hurry = timeout & steady;
+wire       hurry = decide & (timeout | settled) & steady;
+
+// A decision that a lost or dropped lane completes, with no AM taken in its
+// own cycle, needs the vote only as far as the newest AM. It ends three cycles
+// after that AM, so that the read is not held once the lanes it waited for are
+// gone. A voter dropped in the same cycle would still be in that vote, so it
+// takes the full pipeline.
+wire       shortened = decide & ~hurry & (taking == 4'd0) & ((voted_now & blame) == 4'd0);
+wire       skip_one = shortened & taken_recently[0];
+wire       skip_two = shortened & ~taken_recently[0] & taken_recently[1];
 
 assign reject = lock_taken & {4{~open & (late_count != 7'd0)}};
 assign settling = (deciding != 3'd0) | quick;
@@ -180,9 +192,11 @@ always @(posedge clock) begin
         deciding <= 3'd0;
         quick <= 1'b0;
         abandoned <= 4'd0;
+        taken_recently <= 2'd0;
     end else begin
+        taken_recently <= {taken_recently[0], taking != 4'd0};
         abandoned <= {4{timeout}} & awaited_now;
-        deciding <= {deciding[1:0], decide & ~hurry};
+        deciding <= {deciding[1] | skip_two, deciding[0] | skip_one, decide & ~hurry & ~skip_one & ~skip_two};
         quick <= hurry;
         if (decide) begin
             open <= 1'b0;
