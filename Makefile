@@ -229,33 +229,23 @@ partition-sources-bad:
 	  fi; \
 	done
 
-# ECOs of the top, releases 1.1 and 1.2, and the project's checks on them
-include eco/eco.mk
-include flow/eco_checks.mk
+include flow/scan_checks.mk
 
 # CI
 # A step is a target with its real prerequisites, and CI_STEPS += NAME adds
-# one. The benches of the released 1.0 and 1.1 tops run in their whole
-# sign-off runs only.
-CI_STEPS := model-test bench-decoder synth-decoder synth-top synth-eco \
-	eco-sources-bad eco-netlist-test eco-netlist-bad \
-	layout-decoder layout-top layout-eco eco-file-check eco-file-check-bad \
+# one.
+CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
+	layout-decoder layout-top \
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
-	early-decoder early-top equiv-decoder equiv-top equiv-eco gate-decoder gate-top gate-bad \
-	slack-check-eco scan-plain-flop-bad $(ECO_CI_STEPS)
-
-# Release 1.2
-CI_STEPS += bench-eco2 synth-eco2 eco2-sources-bad layout-eco2 eco2-file-check eco2-file-check-bad \
-	equiv-eco2 slack-check-eco2 $(ECO2_CI_STEPS)
+	early-decoder early-top equiv-decoder equiv-top gate-decoder gate-top gate-bad \
+	scan-plain-flop-bad
 
 include flow/ci.mk
 
 # Whole sign-off, outside CI
-# Both levels to GDS and the release 1.2 top, the sign-off command on the
-# partition and then on that top (one whole run at a time), and the project's
-# own checks on the results. signoff-1.1 and signoff-1.0 do the same for the
-# released 1.1 and 1.0 tops.
+# Both levels to GDS, the sign-off command on the partition and then on the
+# top (one whole run at a time), and the project's own checks on the results.
 # SIGNOFF_RECORD=--record writes the figures of each level into runs/signoff.csv.
 # SIGNOFF_RELEASE=1 holds both levels to the release bars, where nothing may be
 # open and only the design's own bench counts. A release run cannot record.
@@ -267,12 +257,10 @@ $(error a release run cannot record: set SIGNOFF_RECORD or SIGNOFF_RELEASE, not 
 endif
 endif
 SIGNOFF_FLAGS := $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
-SIGNOFF_STEPS := signoff-decoder signoff-eco2 $(ECO2_SIGNOFF_CHECKS)
-SIGNOFF_STEPS_1_1 := signoff-decoder signoff-eco $(ECO_SIGNOFF_CHECKS)
-SIGNOFF_STEPS_1_0 := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
+SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
 	slack-check vt-share check-final
 
-.PHONY: signoff signoff-1.1 signoff-1.0 signoff-decoder signoff-top signoff-top-1.1 signoff-top-1.0
+.PHONY: signoff signoff-decoder signoff-top
 # The partition is fed where the top's M7 straps meet its M6 pins, so its feed
 # points are written afresh from the routed top as well.
 signoff-decoder: gds
@@ -287,25 +275,16 @@ signoff-top: gds
 	$(SIGNOFF) run signoff/cinclodes_fec.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cinclodes_fec \
 		$(SIGNOFF_FLAGS)
 
-signoff-top-1.0: signoff-top
-signoff-top-1.1: signoff-eco
-
-# Steps $(1) one after the other, every one also after a failure, with the
-# top's sign-off run folder $(2); $(3) keeps each result.
-signoff_steps = mkdir -p $(BUILD)/signoff && rm -f $(3) && \
-	for step in $(1); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step FLAT_TOP_DIR=$(2) \
-	      FLAT_PARTITION_DIR=$(BUILD)/signoff/fec_decoder; then result=passed; else result=failed; fi; \
-	  printf '%s\t%s\n' $$step $$result >> $(3); \
-	done; \
-	awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(3)
+# Every step runs, also after a failure, and build/signoff/steps.tsv keeps
+# each result.
+SIGNOFF_STEPS_FILE := $(BUILD)/signoff/steps.tsv
 
 signoff:
-	+@$(call signoff_steps,$(SIGNOFF_STEPS),$(ECO2_SIGNOFF_DIR),$(BUILD)/signoff/steps.tsv)
-
-signoff-1.1:
-	+@$(call signoff_steps,$(SIGNOFF_STEPS_1_1),$(ECO_SIGNOFF_DIR),$(BUILD)/signoff/steps_1_1.tsv)
-
-signoff-1.0:
-	+@$(call signoff_steps,$(SIGNOFF_STEPS_1_0),$(BUILD)/signoff/cinclodes_fec,$(BUILD)/signoff/steps_1_0.tsv)
+	+@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_STEPS_FILE) && \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step FLAT_TOP_DIR=$(BUILD)/signoff/cinclodes_fec \
+	      FLAT_PARTITION_DIR=$(BUILD)/signoff/fec_decoder; then result=passed; else result=failed; fi; \
+	  printf '%s\t%s\n' $$step $$result >> $(SIGNOFF_STEPS_FILE); \
+	done; \
+	awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(SIGNOFF_STEPS_FILE)

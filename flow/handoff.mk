@@ -3,13 +3,12 @@
 include tools/handoff.mk
 
 # Release handed over
-# Release 1.2 hands over its ECO top under the top's own name, beside the
-# unchanged partition. HANDOFF_TOP_LEVEL names the layout folder and settings
-# of the top, and the power reports come from the measurement of that top.
+# HANDOFF_TOP_LEVEL names the layout folder and settings of the top, and the
+# power reports come from the measurement of that top.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP_LEVEL ?= cinclodes_fec_eco2
-HANDOFF_POWER_TARGET ?= power-ratios-eco2
-HANDOFF_POWER_DIR ?= $(ECO2_CHECKS)/power
+HANDOFF_TOP_LEVEL ?= cinclodes_fec
+HANDOFF_POWER_TARGET ?= power-ratios
+HANDOFF_POWER_DIR ?= $(POWER_DIR)
 
 HANDOFF_LEVELS := fec_decoder cinclodes_fec
 HANDOFF_CORNERS := slow typical fast
@@ -21,10 +20,8 @@ handoff_layout = $(if $(filter cinclodes_fec,$(1)),$(HANDOFF_TOP_LEVEL),$(1))
 
 # Content stamps of each session's inputs
 HANDOFF_LAYOUT_fec_decoder := $(DECODER_LAYOUT)/final/final.def flow/fec_decoder/setup.tcl
-# Each ECO level's settings read those of the level it changed.
-HANDOFF_LAYOUT_cinclodes_fec := $(BUILD)/$(HANDOFF_TOP_LEVEL)/final/final.def \
-	$(sort flow/cinclodes_fec/setup.tcl flow/$(HANDOFF_TOP_LEVEL)/setup.tcl \
-	$(if $(filter cinclodes_fec_eco2,$(HANDOFF_TOP_LEVEL)),flow/cinclodes_fec_eco/setup.tcl)) $(DECODER_VIEWS)
+HANDOFF_LAYOUT_cinclodes_fec := $(BUILD)/$(HANDOFF_TOP_LEVEL)/final/final.def flow/cinclodes_fec/setup.tcl \
+	$(DECODER_VIEWS)
 HANDOFF_COMMON := flow/lib.tcl flow/handoff/open.tcl tools/handoff.mk
 handoff_inputs = $(HANDOFF_LAYOUT_$(1)) $(HANDOFF_COMMON) flow/handoff/$(2).tcl constraints/$(1).sdc \
 	$(if $(filter views,$(2)),constraints/$(1)_view.sdc)
@@ -106,20 +103,11 @@ HANDOFF_POWER := $(addprefix $(HANDOFF)/power/,$(HANDOFF_POWER_FILES))
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_POWER) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) $(HANDOFF_LEVELS)
 
-.PHONY: handoff handoff-views handoff-1.1 handoff-1.0 handoff-bad
+.PHONY: handoff handoff-views handoff-bad
 handoff: $(HANDOFF)/MANIFEST
 
 # The views alone, which can be built while a sign-off run measures the power
 handoff-views: $(HANDOFF_VIEWS)
-
-# Releases 1.1 and 1.0, each from its own top and power measurement
-handoff-1.1:
-	@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1.1 HANDOFF_TOP_LEVEL=cinclodes_fec_eco \
-		HANDOFF_POWER_TARGET=power-ratios-eco HANDOFF_POWER_DIR=$(ECO_CHECKS)/power
-
-handoff-1.0:
-	@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1.0 HANDOFF_TOP_LEVEL=cinclodes_fec \
-		HANDOFF_POWER_TARGET=power-ratios HANDOFF_POWER_DIR=$(POWER_DIR)
 
 # The check must fail on each bad copy of the views, with the fault named: a
 # top abstract and a fast top view that each lack one port, a partition corner
