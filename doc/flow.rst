@@ -4,6 +4,14 @@ Cinclodes-FEC build flow
 Functional ECO
 --------------
 
+Releases 1.1 and 1.2 were functional ECOs on released databases. Release 1.3 lays
+out both levels afresh from rtl/, which holds the changes of both ECOs, so make no
+longer includes their rules. The ECO files and scripts stay in the tree (eco/,
+eco/1.2/, flow/cinclodes_fec_eco/, flow/cinclodes_fec_eco2/, flow/eco_checks.mk,
+scripts/eco_netlist.py, scripts/eco_frozen.py, scripts/scan_chain_growth.py and
+signoff/cinclodes_fec_eco*.toml), and they run as described here at commit
+``c8e1ab1``, whose rtl/ is still the frozen 1.0 RTL.
+
 Release 1.1 changes the function of the top on its routed 1.0 database. The RTL
 stays frozen, and the patches in eco/ are applied to a copy of it, which the same
 synthesis script synthesizes in full. ``make eco-netlist`` then compares that
