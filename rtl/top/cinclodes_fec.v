@@ -68,6 +68,7 @@ wire [3:0]   lock_loss;
 wire [3:0]   loss_complete;
 wire [3:0]   holding;
 wire [3:0]   discard;
+wire [3:0]   skip;
 wire [3:0]   skew_overflow;
 wire [3:0]   align_drops;
 wire [3:0]   silent;
@@ -185,6 +186,7 @@ generate
             .write_next         (write_next[lane]),
             .write_blank        (retired[lane]),
             .pop                (pop[lane]),
+            .skip               (skip[lane]),
             .filled_count       (filled_counts[3 * lane +: 3]),
             .head_marked        (head_marked[lane]),
             .next_marked        (next_marked[lane]),
@@ -295,6 +297,7 @@ lane_crossbar u_crossbar (
     .map_readable     (map_readable),
     .epoch_length     (read_length),
     .pop              (pop),
+    .skip             (skip),
     .discard          (discard),
     .timeout          (map_timeout),
     .blame_now        (blame_now),

@@ -9,9 +9,9 @@
 // of a cycle into 32-symbol logical beats, and each logical beat is split into
 // the four 8-symbol decoder streams with group framing and the epoch tag. When
 // an active lane is lost mid-epoch, the open group is filled with zero beats
-// marked as aborted while the rest of the epoch is drained without output, and
-// the next epoch starts behind the last drained beat without waiting for the
-// fill. An epoch that the map leaves unread is drained lane by lane.
+// marked as aborted, every buffer skips the rest of the epoch at once, and the
+// next epoch starts as the fill ends. An epoch that the map leaves unread is
+// drained lane by lane.
 module lane_crossbar (
     input  wire         clock,
     input  wire         reset,
@@ -41,6 +41,7 @@ module lane_crossbar (
     input  wire         map_readable,
     input  wire [19:0]  epoch_length,
     output reg  [3:0]   pop,
+    output reg  [3:0]   skip,
     output wire [3:0]   discard,
     output wire         timeout,
     output wire [3:0]   blame_now,
@@ -73,6 +74,12 @@ reg  [3:0] available;
 reg  [3:0] marked;
 reg        in_epoch;
 reg        filling;
+reg  [6:0] group_beat;
+reg        popped;
+reg        start_popped;
+reg  [3:0] lost_popped;
+reg        delivering;
+reg        epoch_open;
 wire [3:0] current = participants & (locked | holding) & ~blame;
 wire [3:0] candidates = map_decided ? (map_members & locked & ~blame) : 4'd0;
 
@@ -115,8 +122,15 @@ assign blame_now = full_due ? (early_blame | waited) : early_blame;
 
 wire [3:0] current_kept = current & ~blame_now;
 wire [3:0] members_kept = candidates & ~blame_now;
-wire continue_ready = in_epoch & (current_kept != 4'd0) & (&(~current_kept | (available & ~marked)));
-wire start_ready = (members_kept != 4'd0) & (&(~members_kept | (available & marked))) & ~epoch_start;
+// A cut epoch's rest is skipped rather than popped, unless the next epoch
+// starts in the same cycle. The read then holds for a cycle while the buffers
+// settle, and the next epoch starts no earlier than the abort fill's last two
+// beats, so none of its beats falls under the fill.
+wire cut_now = ~start_popped & delivering & epoch_open & ((lost_popped & map_active) != 4'd0);
+wire settling = skip != 4'd0;
+wire fill_clear = ~filling | (group_beat >= 7'd65);
+wire continue_ready = in_epoch & ~settling & (current_kept != 4'd0) & (&(~current_kept | (available & ~marked)));
+wire start_ready = (members_kept != 4'd0) & (&(~members_kept | (available & marked))) & ~epoch_start & ~settling & fill_clear;
 
 // An epoch that is not read is drained lane by lane, each lane to its next
 // epoch marker, while its lanes no longer store the epoch's beats. Any backlog
@@ -135,14 +149,20 @@ always @(posedge clock) begin
         in_epoch <= 1'b0;
         lost <= 4'd0;
         blame <= 4'd0;
+        skip <= 4'd0;
     end else begin
         epoch_start <= start_ready;
         lost <= participants & ~((locked | holding) & ~blame_now);
         blame <= blame_now & locked;
+        skip <= 4'd0;
         if (start_ready) begin
             pop <= members_kept;
             participants <= members_kept;
             in_epoch <= 1'b1;
+        end else if (cut_now & ~epoch_start) begin
+            pop <= 4'd0;
+            participants <= current_kept;
+            skip <= participants & locked & ~marked;
         end else if (draining) begin
             pop <= current_kept & available & ~marked;
             participants <= current_kept;
@@ -154,10 +174,6 @@ always @(posedge clock) begin
 end
 
 // Pipeline alongside the deskew read registers
-reg       popped;
-reg       start_popped;
-reg [3:0] lost_popped;
-
 always @(posedge clock) begin
     if (reset) begin
         popped <= 1'b0;
@@ -174,12 +190,10 @@ end
 assign discard = {4{start_popped & ~map_readable}} & participants & locked;
 
 // Epoch state
-reg        delivering;
-reg        epoch_open;
 reg [19:0] epoch_beats;
 reg [1:0]  tag;
 
-wire       abort_now = ~start_popped & delivering & epoch_open & ((lost_popped & map_active) != 4'd0);
+wire       abort_now = cut_now;
 wire       ranked_valid_next = popped & (start_popped ? map_readable : (delivering & ~abort_now));
 wire [19:0] epoch_beats_next = start_popped ? {19'd0, popped} : epoch_beats + {19'd0, popped};
 wire [1:0] tag_next = (start_popped & map_readable) ? tag + 2'd1 : tag;
@@ -280,7 +294,6 @@ end
 // Gearbox
 reg  [1:0]  held_count;
 reg  [239:0] held;
-reg  [6:0]  group_beat;
 reg  [1:0]  fill_tag;
 
 wire [1:0]  held_now = ranked_first ? 2'd0 : held_count;
@@ -289,10 +302,8 @@ wire        emit = ranked_valid & ~filling & (gathered >= 3'd4);
 wire        fill_beat = filling;
 wire        beat_out = emit | fill_beat;
 
-// The fill starts in the gearbox slot of the first beat popped after the loss,
-// so it never falls behind the drained beats and ends before the first beat of
-// the next epoch arrives, which may be popped in the cycle after the last
-// drained one. That beat would otherwise be lost under the fill.
+// The fill starts in the cycle of the cut. The next epoch's first beat reaches
+// the gearbox right after the fill's last, since its read waits for fill_clear.
 wire        group_open = emit ? (group_beat != 7'd67) : (group_beat != 7'd0);
 wire        filling_next = (filling & (group_beat != 7'd67)) | (abort_now & group_open);
 

@@ -22,6 +22,7 @@ module lane_deskew (
     input  wire        write_next,
     input  wire        write_blank,
     input  wire        pop,
+    input  wire        skip,
     output reg  [2:0]  filled_count,
     output reg         head_marked,
     output reg         next_marked,
@@ -75,18 +76,42 @@ reg  earlier_held;
 assign holding = ~locked & (draining | loss_complete | earlier_held);
 wire flush = ~locked & ~holding;
 wire pop_now = pop;
-wire slot_free = (allocated != 3'd4) | pop_now;
+
+// Skip to the next epoch marker
+// The read skips the rest of a cut epoch at once. The beats ahead of a
+// buffered marker are dropped, from the slots when the marker is among them
+// and otherwise with every slot and a jump of the macro read address. Without
+// a buffered marker the whole queue is dropped, and so is every beat written
+// until the marker arrives. The read never skips a lane whose head is the
+// marker, so a slot is always free after a skip.
+reg  [6:0] earlier;
+reg        marker_held;
+reg        seeking;
+wire [6:0] skip_count = marker_held ? earlier : occupancy;
+wire       skip_slots = skip & (skip_count < {4'd0, allocated});
+wire       skip_clear = skip & ~skip_slots;
+wire [6:0] skip_ram = skip_count - {4'd0, allocated};
+wire       skip_all = skip & ~marker_held;
+wire       write_kept = write_valid & (write_marker | ~(seeking | skip_all));
+wire [6:0] occupancy_base = skip ? occupancy - skip_count : occupancy;
+wire [5:0] read_address = skip_clear ? ram_read_address + skip_ram[5:0] : ram_read_address;
+wire [6:0] ram_count_base = skip_clear ? ram_count - skip_ram : ram_count;
+
+wire slot_free = (allocated != 3'd4) | pop_now | skip;
 wire ram_empty = ram_count == 7'd0;
-wire issue = ~flush & ~ram_empty & slot_free;
-wire bypass = ~flush & write_valid & ram_empty & slot_free;
-wire ram_room = (ram_count != 7'd64) | issue;
-wire ram_write = ~flush & write_valid & ~bypass & ram_room;
-wire lost_beat = ~flush & write_valid & ~bypass & ~ram_room;
-wire [6:0] occupancy_next = occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now};
+wire issue = ~flush & ~ram_empty & slot_free & ~skip_all;
+wire bypass = ~flush & write_kept & ram_empty & slot_free;
+wire ram_room = (ram_count != 7'd64) | issue | skip_all;
+wire ram_write = ~flush & write_kept & ~bypass & ram_room;
+wire lost_beat = ~flush & write_kept & ~bypass & ~ram_room;
+wire [6:0] occupancy_next = occupancy_base + {6'd0, ram_write | bypass} - {6'd0, pop_now};
 wire       marker_write = (ram_write | bypass) & write_marker;
 wire       refill_blank = ram_high_data[17];
 wire       pop_loaded = pop_now & ~slot_blank[head];
-wire [6:0] loaded_next = loaded + {6'd0, (ram_write | bypass) & ~write_blank} - {6'd0, pop_loaded};
+// A skip leaves loaded above the occupancy for a cycle, which keeps the data
+// clock on. Loaded never exceeds the occupancy otherwise.
+wire [6:0] loaded_base = (loaded > occupancy) ? occupancy : loaded;
+wire [6:0] loaded_next = loaded_base + {6'd0, (ram_write | bypass) & ~write_blank} - {6'd0, pop_loaded};
 reg  overflow_seen;
 
 // A beat due next cycle for a full buffer, which only a pop in that cycle saves.
@@ -105,6 +130,7 @@ reg [3:0] filled_next;
 reg [3:0] marker_next;
 reg [3:0] blank_next;
 reg [1:0] head_next;
+integer   position;
 
 always @(*) begin
     filled_next = slot_filled;
@@ -116,7 +142,16 @@ always @(*) begin
     if (pop_now) begin
         filled_next[head] = 1'b0;
     end
-    if (refill_valid) begin
+    if (skip_slots) begin
+        for (position = 0; position < 3; position = position + 1) begin
+            if (position < skip_count) begin
+                filled_next[head + position[1:0]] = 1'b0;
+            end
+        end
+    end
+    if (skip_clear) begin
+        filled_next = 4'd0;
+    end else if (refill_valid) begin
         filled_next[refill_slot] = 1'b1;
         marker_next[refill_slot] = ram_high_data[16];
         blank_next[refill_slot] = refill_blank;
@@ -126,7 +161,13 @@ always @(*) begin
         marker_next[tail] = write_marker;
         blank_next[tail] = write_blank;
     end
-    head_next = head + {1'b0, pop_now};
+    if (skip_clear) begin
+        head_next = tail;
+    end else if (skip_slots) begin
+        head_next = head + skip_count[1:0];
+    end else begin
+        head_next = head + {1'b0, pop_now};
+    end
 end
 
 always @(posedge clock) begin
@@ -148,15 +189,19 @@ always @(posedge clock) begin
         head_marked <= 1'b0;
         next_marked <= 1'b0;
     end else begin
-        ram_count <= ram_count + {6'd0, ram_write} - {6'd0, issue};
+        ram_count <= ram_count_base + {6'd0, ram_write} - {6'd0, issue};
         if (ram_write) begin
             ram_write_address <= ram_write_address + 6'd1;
         end
-        if (issue) begin
-            ram_read_address <= ram_read_address + 6'd1;
+        ram_read_address <= read_address + {5'd0, issue};
+        if (skip_clear) begin
+            allocated <= {2'd0, issue | bypass};
+        end else if (skip_slots) begin
+            allocated <= allocated - skip_count[2:0] + {2'd0, issue | bypass};
+        end else begin
+            allocated <= allocated + {2'd0, issue | bypass} - {2'd0, pop_now};
         end
-        allocated <= allocated + {2'd0, issue | bypass} - {2'd0, pop_now};
-        occupancy <= occupancy + {6'd0, ram_write | bypass} - {6'd0, pop_now};
+        occupancy <= occupancy_next;
         head <= head_next;
         tail <= tail + {1'b0, issue | bypass};
         slot_filled <= filled_next;
@@ -165,18 +210,25 @@ always @(posedge clock) begin
         loaded <= loaded_next;
         refill_valid <= issue;
         refill_slot <= tail;
-        filled_count <= filled_count + {2'd0, bypass} + {2'd0, refill_valid} - {2'd0, pop_now};
+        if (skip_clear) begin
+            filled_count <= {2'd0, bypass};
+        end else if (skip_slots) begin
+            filled_count <= filled_count - skip_count[2:0] + {2'd0, bypass} + {2'd0, refill_valid};
+        end else begin
+            filled_count <= filled_count + {2'd0, bypass} + {2'd0, refill_valid} - {2'd0, pop_now};
+        end
         head_marked <= filled_next[head_next] & marker_next[head_next];
         next_marked <= filled_next[head_next + 2'd1] & marker_next[head_next + 2'd1];
     end
 end
 
 // Beats queued ahead of the newest epoch marker
-reg  [6:0] earlier;
 reg  [6:0] earlier_next;
 
 always @(*) begin
-    if (marker_write) begin
+    if (skip) begin
+        earlier_next = 7'd0;
+    end else if (marker_write) begin
         earlier_next = occupancy - {6'd0, pop_now};
     end else if (pop_now & (earlier != 7'd0)) begin
         earlier_next = earlier - 7'd1;
@@ -188,8 +240,16 @@ end
 always @(posedge clock) begin
     if (reset | flush) begin
         earlier <= 7'd0;
+        marker_held <= 1'b0;
+        seeking <= 1'b0;
     end else begin
         earlier <= earlier_next;
+        marker_held <= (marker_held & ~(pop_now & slot_marker[head])) | marker_write;
+        if (skip) begin
+            seeking <= ~marker_held & ~marker_write;
+        end else if (marker_write) begin
+            seeking <= 1'b0;
+        end
     end
 end
 
@@ -248,7 +308,7 @@ wire [63:0] ram_high_write = {46'd0, write_blank, write_marker, write_data[79:64
 fec_ram_64x64 u_ram_low (
     .clock              (clock),
     .read_enable        (ram_read_enable),
-    .read_address       (ram_read_address),
+    .read_address       (read_address),
     .read_data          (ram_low_data),
     .write_enable       (ram_write_enable),
     .write_address      (ram_write_address),
@@ -264,7 +324,7 @@ fec_ram_64x64 u_ram_low (
 fec_ram_64x64 u_ram_high (
     .clock              (clock),
     .read_enable        (ram_read_enable),
-    .read_address       (ram_read_address),
+    .read_address       (read_address),
     .read_data          (ram_high_data),
     .write_enable       (ram_write_enable),
     .write_address      (ram_write_address),
