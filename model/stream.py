@@ -397,6 +397,7 @@ class Receiver:
         self.degrade_req = 0
         self.degrade_events = []
         self.opened = []
+        self.fill_end = 0
         self.cycle = 0
 
     def run(self, cycles):
@@ -486,8 +487,9 @@ class Receiver:
         if lane.epoch_beats == 0:
             lane.first_write = cycle
         lane.epoch_beats += 1
-        # From the start of an epoch that is not read, its beats are not stored.
-        if not (epoch.started and not epoch.readable):
+        # From the start of an epoch that is not read, and from the cut of one
+        # that is, its beats are not stored.
+        if not (epoch.started and not epoch.readable) and not epoch.dead:
             lane.fifo.append((epoch.number, beat, cycle))
         if epoch.decided and lane.epoch_beats >= epoch.length:
             lane.complete.add(epoch.number)
@@ -686,6 +688,8 @@ class Receiver:
                 return self._map_waits(epoch)
 
             if not epoch.started:
+                if cycle < self.fill_end:
+                    return []
                 counted = self._counted(epoch)
                 if not counted:
                     self.read_epoch += 1
@@ -695,7 +699,7 @@ class Receiver:
                     return waiting
                 self._start(epoch, counted)
 
-            if not epoch.participants or epoch.read_count >= epoch.length or epoch.drained:
+            if not epoch.participants or epoch.read_count >= epoch.length or epoch.drained or epoch.dead:
                 self.read_epoch += 1
                 continue
             waiting = [p for p in epoch.participants if not self._has_head(p, epoch)]
@@ -769,9 +773,15 @@ class Receiver:
         partial = epoch.symbols[start:]
         if partial:
             filled = partial + [0] * (GROUP_SYMBOLS - len(partial))
-            # The fill keeps pace with the rest of the epoch, which is drained,
-            # so the next epoch's read does not wait for it.
             self._deliver(epoch, filled, aborted=True)
+
+            # The next epoch starts as the fill, a logical beat a cycle, ends
+            missing = (GROUP_SYMBOLS - len(partial)) // LOGICAL_BEAT_SYMBOLS
+            self.fill_end = self.cycle + missing - 2
+
+        # The rest of the epoch is skipped in every buffer at once
+        for lane in self.lanes:
+            lane.fifo = deque(entry for entry in lane.fifo if entry[0] != epoch.number)
         epoch.dead = True
         self.events.append((self.cycle, None, f"epoch {epoch.number} cut"))
 

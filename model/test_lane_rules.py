@@ -298,9 +298,9 @@ def test_each_active_lane_lost_mid_epoch_is_counted():
 def test_lane_ahead_keeps_its_lock_when_the_next_mask_retires_a_dark_lane():
     # Lane 1 goes dark in the last group of epoch 3 while lane 3 runs 64 beats
     # ahead, and from epoch 4 the partner leaves lane 1 out of the mask. The
-    # open group is aborted, and epoch 4 is read on lanes 0, 2 and 3 right
-    # after the rest of epoch 3, without waiting for the abort fill, so lane
-    # 3's full buffer does not overflow.
+    # open group is aborted, the rest of epoch 3 is skipped, and epoch 4 is
+    # read on lanes 0, 2 and 3 as the abort fill ends, so lane 3's full buffer
+    # does not overflow.
     link = Link(40)
     for epoch in range(9):
         link.epoch(0xD if epoch >= 4 else 0xF)
@@ -310,4 +310,23 @@ def test_lane_ahead_keeps_its_lock_when_the_next_mask_retires_a_dark_lane():
     assert losses(result)[0] == (1, "dark")
     assert (3, "overflow") not in losses(result)
     assert [g.aborted for g in result.groups] == [False] * 5 + [True] + [False] * 15
+    assert [g.data for g in result.groups[6:]] == [e[3] for e in link.sent if e[0] >= 4]
+
+
+def test_read_skips_the_rest_of_a_cut_epoch():
+    # Three lanes. Lane 1, 20 beats behind the others, goes dark 230 beats into
+    # epoch 3, in its last group, and from epoch 4 the partner leaves it out of
+    # the mask. The rest of epoch 3 is skipped, so epoch 4 starts as the fill of
+    # the open group ends, 32 logical beats, rather than after the rest of the
+    # epoch, which the lanes left would otherwise keep as lag. The receiver
+    # counts epochs from the first one it reads, link epoch 2.
+    link = Link(41)
+    for epoch in range(8):
+        link.epoch(0x5 if epoch >= 4 else 0x7)
+    dark = 20 + 3 * 273 + 230
+    result = receive(schedule(link.lanes(lead_in=(0, 20, 0, 0)), outages=[(1, dark, 3 * 273)]))
+
+    events = {text: cycle for cycle, lane, text in result.events if lane is None}
+    assert events["epoch 2 read readable True"] - events["epoch 1 cut"] <= 32
+    assert [g.aborted for g in result.groups[:6]] == [False] * 5 + [True]
     assert [g.data for g in result.groups[6:]] == [e[3] for e in link.sent if e[0] >= 4]
