@@ -4600,7 +4600,9 @@ function automatic void retired_default_draw(int extra);
     add_retired_case(4, 4'hF, 1, dark_pack(0, 64, 0, 64), -1, 200, 1, 0);
     offsets = dark_pack(60, 0, 30, 10);
     add_retired_case(4, 4'hF, 2, offsets, dark_gap_phases(2, offsets), 204, 1, 1);
-    add_retired_case(3, 4'b0111, 0, dark_pack(0, 20, 62, 40), -1, 260, 1, 1);
+    // Lane 1, 24 beats behind the latest lane left, is back 60 beats ahead.
+    // It keeps its lock only when the read skips the rest of the cut epoch.
+    add_retired_case(3, 4'b1110, 1, dark_pack(24, 0, 61, 32), -1, 189, 1, 1);
     add_retired_case(4, 4'hF, 3, dark_pack(8, 64, 30, 0), -1, 0, 0, 0);
     add_retired_case(4, 4'hF, 0, dark_pack(0, 20, 63, 5), -1, 1, 1, 0);
     add_retired_case(4, 4'hF, 2, dark_pack(0, 0, 14, 64), dark_pack(1, 1, 6, 0), 0, 1, 0);
@@ -4619,6 +4621,16 @@ function automatic void retired_default_draw(int extra);
                          test_random(2));
     end
 endfunction
+
+// Returns 60 beats ahead that the read cannot hold yet, run by
+// +test=return_ahead outside the sign-off runs. In both the dark lane was 20
+// beats behind the latest lane left.
+task automatic run_return_ahead();
+    power_on(40, 8);
+    add_retired_case(3, 4'b0111, 0, dark_pack(0, 20, 62, 40), -1, 260, 1, 1);
+    add_retired_case(4, 4'hF, 1, dark_pack(20, 0, 20, 20), -1, 170, 1, 1);
+    run_retired_cases(0, 1, -1);
+endtask
 
 task automatic run_retired_cases(int shard, int shards, int only);
     bit saved_any;
@@ -5662,6 +5674,7 @@ initial begin
         "dark_lane": watchdog_ns = $test$plusargs("dark_full") ? 40000000.0 : 60000.0;
         "skew_rule": watchdog_ns = $test$plusargs("rule_full") ? 40000000.0 : 60000.0;
         "dark_retired": watchdog_ns = $test$plusargs("retired_full") ? 40000000.0 : 60000.0;
+        "return_ahead": watchdog_ns = 60000.0;
         "resets": watchdog_ns = 60000.0;
         "ring": watchdog_ns = 30000.0;
         default: watchdog_ns = 12000.0;
@@ -5679,6 +5692,7 @@ initial begin
         "dark_lane": run_dark_lane();
         "skew_rule": run_skew_rule();
         "dark_retired": run_dark_retired_sweep();
+        "return_ahead": run_return_ahead();
         "resets": run_resets();
         "ring": run_ring();
         "mbist": run_mbist($test$plusargs("ram_fault"));
