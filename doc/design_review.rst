@@ -471,25 +471,26 @@ cycle traces in runs/dark_lane_2.rst.
      - The dark drop ends the wait before the lanes gain a backlog, so the groups
        after the return take 119 cycles and a lane returning 60 beats ahead holds
        64. The drop is counted in ``ALIGN_ERRORS`` only while another buffer holds
-       60 or more beats, which keeps the counts of 1.1.
-     - The retire sweep with the return in line and 60 beats ahead, and the 1.1
-       bench's dark lane sweep, whose full-width groups after the event take 119
-       cycles (runs/dark_lane_2.rst). Still open: the retired lane sweep of the
-       1.2 bench fails 110 returns 60 beats ahead, and ``uncorrectable`` one. In
-       each the dark lane was the latest, so the read still lags the latest lane
-       left by up to its lead over the dark lane, less a beat per AM and gap, and
-       the returning lane needs 60 + 4 + lag - 1 places, 69 to 118 in those
-       cases (lag 6 to 55). With unlimited places, 30 of them, all at four lanes,
-       still break the 130-cycle limit, at 118 + lag cycles. A trial read jump
-       over the cut epoch's rest (eco/1.2/trial/read_jump.patch, not in the
-       release) passes 27 of the 110, 26 at three lanes, with no new failure,
-       because the next epoch still waits for the abort fill, which at four lanes
-       lasts as long as the rest did. All 8,192 bits of a lane's macros (103
-       places) would hold 71 of the 110 within the latency limit. The other 39
-       need a read faster than a beat a cycle while the link is narrower, a new
-       read path rather than an ECO (runs/dark_lane_3.rst). The case is inside
-       the skew rule, so it is a missed target, listed with its figure in
-       signoff/pending.
+       60 or more beats, which keeps the counts of 1.1. When the dark lane was the
+       latest, the lanes left are still ahead of the read by their lead over it.
+       Every buffer now skips the rest of the cut epoch in one cycle, and the next
+       epoch starts as the abort fill ends. That takes back the beats of the cut
+       epoch that the fill does not cover, up to 26 beats at three lanes. At four
+       lanes a loss in an epoch's last group leaves a fill as long as the skipped
+       rest, so nothing is won unless no group was open. The rest of the lag is the
+       fill and the beats of the next epoch that the lanes left already hold, which
+       are read one a cycle. Without the fill, 52 of the remaining 83 returns would
+       hold, but the cut group, the flit output's notice of the loss, would then not
+       be delivered, so that change of the ports is not made. The other 31 need a
+       read faster than a beat a cycle, or more than the 68 places. The interface
+       states the exception.
+     - Retired lane sweep, 2,380 cases: 83 fail (110 on 1.2), returns 60 beats
+       ahead of the latest lane left that need 69 to 114 places, or a lane retired
+       by the mask of the epoch in which it goes dark. Dark lane sweep (7,728),
+       skew rule sweep (435) and F2 patterns unchanged. ``uncorrectable`` holds a
+       three-lane return that fails without the skip. Two failing returns run in
+       ``return_ahead``, outside the sign-off runs and listed in signoff/pending
+       (runs/dark_lane_3.rst, runs/dark_lane_4.rst).
    * - G4
      - medium
      - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its

@@ -268,17 +268,18 @@ more than 64 beats in any cycle, while every lane keeps at least 16 valid beats 
 places of a lane's buffer are the 64 beats of lead and the 4 of the write-to-read
 pipeline.
 
-Every pattern inside the rule loses nothing. No lane loses its lock, ``ALIGN_ERRORS``
-stays unchanged, every group arrives intact, and full-width groups keep the latency
-limit below. This holds at four, three and two lanes, also where the lead is exactly
-64 in the cycle of the leading lane's AM, in the cycles while the map is decided after
-the latest lane's AM, and at every phase of the other lanes' gaps (bench run
-``skew``, and ``skew_rule`` for the whole sweep). For example, a lane 61 beats ahead
-while no lane has a gap may see three gaps on the other lanes 17 cycles apart just
-before its AM and take three of its own after it. Its lead is 64 at its AM and 61 at
-the epoch starts. Note that the lead at an epoch start can therefore be lower than
-between them, and a lane held a fixed number of cycles ahead with spread gaps
-measures one beat more or less from one epoch to the next.
+Every pattern inside the rule loses nothing, apart from one return of a retired lane
+(below). No lane loses its lock, ``ALIGN_ERRORS`` stays unchanged, every group arrives
+intact, and full-width groups keep the latency limit below. This holds at four, three
+and two lanes, also where the lead is exactly 64 in the cycle of the leading lane's
+AM, in the cycles while the map is decided after the latest lane's AM, and at every
+phase of the other lanes' gaps (bench run ``skew``, and ``skew_rule`` for the whole
+sweep). For example, a lane 61 beats ahead while no lane has a gap may see three gaps
+on the other lanes 17 cycles apart just before its AM and take three of its own after
+it. Its lead is 64 at its AM and 61 at the epoch starts. Note that the lead at an
+epoch start can therefore be lower than between them, and a lane held a fixed number
+of cycles ahead with spread gaps measures one beat more or less from one epoch to the
+next.
 
 A lane that writes its beat 65 of an epoch before, or in the same cycle as, some lane
 of the map writes its beat 0 of that epoch is more than 64 beats ahead. The lanes that
@@ -318,9 +319,11 @@ When an active lane loses lock in the middle of an epoch, the read stops. The co
 group that was open is completed with zero symbols marked as aborted, and comes out
 with ``flit_uncorrectable`` on its last flit (``GROUPS`` counts it and
 ``UNCORRECTABLE`` its four codewords). The fill takes one cycle for each missing
-logical beat and runs while the rest of the epoch is read and dropped, so it ends
-before the next epoch's first beat could follow. Reading resumes at the next epoch
-whose map can be read. Groups of the epoch that had not started are not delivered.
+logical beat. The rest of the epoch is not read. Every buffer drops its beats of that
+epoch in the cycle after the loss, and drops those still to come as they arrive.
+Reading resumes at the next epoch whose map can be read, at the earliest as the fill
+ends, because the decoder streams take one logical beat a cycle. Groups of the epoch
+that had not started are not delivered.
 
 A lane that the read or the map waits for is dropped as soon as it has had no valid
 beat for two cycles in a row, which the gap rule never allows a lane that is sending.
@@ -329,21 +332,33 @@ holds beats, is dropped by the watchdog or once the read reaches its last beat. 
 read therefore does not fall behind the other lanes, and no other lane loses its
 lock, whether the next epoch's AMs keep the dark lane in their mask or leave it out
 (a degrade that the far end announces at that epoch). In the second case that epoch
-is read at the narrower width right after the rest of the epoch in which the lane
-was lost. In either case the groups after the lane's return take at most 123 cycles.
-When the lane that went dark was the latest, the read stays behind the lanes left by
-their lead over it, and wins that back only one beat at each AM and valid gap of the
-latest of them. A lane that then comes back more than 64 beats ahead of the read
-overflows its own buffer about 70 cycles after it locks again and loses its lock once
-more, although it may be inside the skew rule (60 beats ahead of the latest lane left,
-which was 20 ahead of it before, say). Release 1.2 does not hold this case yet (the
-design review's row G3). For
-example, when lane 1 goes dark 13 beats into the last group of an epoch while lane 3
-runs 64 beats ahead, the read drops lane 1 five cycles later, when its buffer runs
-empty, and pops on without a cycle of waiting. The open group leaves flagged with 13
-logical beats received and 55 filled, the next epoch starts right behind the last
-beat of this one, and lane 3 keeps its lock (bench runs ``uncorrectable`` and
-``dark_lane``).
+is read at the narrower width as soon as the fill of the open group ends. For example,
+when lane 1 goes dark 13 beats into the last group of an epoch while lane 3 runs 64
+beats ahead, the read drops lane 1 five cycles later, when its buffer runs empty. The
+open group leaves flagged with 13 logical beats received and 55 filled, and lane 3
+keeps its lock (bench runs ``uncorrectable`` and ``dark_lane``). In either case the
+groups after the lane's return take at most 123 cycles, with one exception.
+
+The exception is a lane that was the latest when it went dark, is retired by the
+mask of that epoch or the next, and comes back ahead of the lanes left. Its loss
+leaves the read behind the latest lane left by that lane's lead over the dark lane,
+and only beats of a cut epoch can be skipped. The next epoch's read still waits for
+the fill, and the beats of that epoch that the lanes left hold by then must be read
+one a cycle. At four lanes a loss in an epoch's last group leaves a fill exactly as
+long as the rest of the epoch, so the whole lead stays as lag. At three lanes the fill
+lasts about three quarters of the rest, so the read takes back about a quarter of it.
+A lane retired by the mask of the epoch in which it goes dark cuts nothing, and the
+whole lead stays. After that the read wins back one beat at each AM and at each valid
+gap of the latest lane left. A lane that comes back ``R`` beats ahead of the latest
+lane left, while the read lags that lane by ``L`` beats when the returning lane
+locks, needs ``R + L + 3`` of its 68 places, and full-width groups take up to
+``118 + L`` cycles while the lag lasts. With ``R`` at 60 and every ``lane_valid``
+high, the lane overflows about 70 cycles after it locks once ``L`` is 6 or more, and
+loses its lock again (``LOCK_LOSSES`` 2), although the pattern is inside the skew
+rule. For example, lane 1 runs 20 beats behind the other three lanes, goes dark at
+its beat 170 of a four-lane epoch, is retired by the next mask and comes back 60
+beats ahead. At its lock the read lags by 17 beats, so it needs 80 places (bench run
+``return_ahead``, design review G3).
 
 An active lane that goes dark and sends again from the second AM after its last
 data beat locks at the AM after that, so it costs the rest of its epoch and three

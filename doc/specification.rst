@@ -189,9 +189,11 @@ differently between the stages. Every stage is a fixed count, so the latency is 
 same for every group, and the bench holds it to 119 in every run without valid gaps.
 That includes the groups after a lane went dark. The read drops a lane that it or the
 map waits for once the lane has sent nothing for two cycles, so the other lanes gain
-no backlog while it waits, and the abort fill of the open group runs beside the read
-of the rest of that epoch, so the next epoch starts right behind it (bench runs
-``uncorrectable`` and ``dark_lane``). Release 1.1 waited up to 11 cycles for the
+no backlog while it waits. The rest of the cut epoch is skipped in one cycle, and the
+next epoch starts as the abort fill of the open group ends (bench runs
+``uncorrectable`` and ``dark_lane``). A retired latest lane that comes back ahead of
+the lanes left is the one case in which the read still lags (interface, "Deskew and
+lost alignment"). Release 1.1 waited up to 11 cycles for the
 dark lane and took that backlog out only by draining the epochs that the map left
 unread, so an epoch read at once at a narrower width kept it. Release 1.0 kept the
 backlog, less one cycle for each AM, and its abort fill added to it. At line rate a codeword
@@ -544,9 +546,8 @@ model has the rule that an epoch is not read when the map makes active a lane th
 its own AM retired. The Python model and the bench's ``retire`` run check that rule.
 Physical lane ``p`` always carries logical lane ``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
 counter values are outside them. The pipeline model keeps release 1.0's read start,
-which waits for any abort fill. The read start of release 1.2, which never waits for
-the fill, the drain of an unread epoch lane by lane and the drop of a dark lane that
-the read waits for are checked by the bench and the Python model only. The epoch tag is not modelled,
+which waits for any abort fill. The skip of the rest of a cut epoch, the drain of an unread epoch lane by lane and the drop of a dark lane that the
+read waits for are checked by the bench and the Python model only. The epoch tag is not modelled,
 because tracking it took the pipeline model past five minutes; the model checks what
 the tag relies on instead, that the map register changes only at a read start and
 that no group spans two epochs.
