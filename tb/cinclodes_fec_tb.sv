@@ -4623,13 +4623,17 @@ function automatic void retired_default_draw(int extra);
 endfunction
 
 // Returns 60 beats ahead that the read cannot hold yet, run by
-// +test=return_ahead outside the sign-off runs. In both the dark lane was 20
-// beats behind the latest lane left.
+// +test=return_ahead outside the sign-off runs, one of them with
+// +retired_case=I. In both the dark lane was 20 beats behind the latest lane
+// left.
 task automatic run_return_ahead();
+    int only;
+    only = -1;
     power_on(40, 8);
     add_retired_case(3, 4'b0111, 0, dark_pack(0, 20, 62, 40), -1, 260, 1, 1);
     add_retired_case(4, 4'hF, 1, dark_pack(20, 0, 20, 20), -1, 170, 1, 1);
-    run_retired_cases(0, 1, -1);
+    void'($value$plusargs("retired_case=%d", only));
+    run_retired_cases(0, 1, only);
 endtask
 
 task automatic run_retired_cases(int shard, int shards, int only);
