@@ -234,7 +234,8 @@ Runs
 
 The sweeps ran on the scratch build of the new RTL on one thread a shard, the dark
 lane sweep in three shards of about 180 s, the retired lane sweep in three of about
-75 s and the skew rule sweep in three of about 12 s. The twelve runs ran on
+75 s and the skew rule sweep in three of about 12 s. They were repeated on the final
+bench build below with the same results, the same 83 retired lane cases failing. The twelve runs ran on
 the bench that ``signoff run --only lock,design,bench`` built from the committed
 sources (16 of 16 items), and ``return_ahead`` on the same build through the check in
 flow/bench_cases.mk, which runs each of its two cases on its own and holds it to its
