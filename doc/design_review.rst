@@ -484,7 +484,9 @@ cycle traces in runs/dark_lane_2.rst.
        be delivered, so that change of the ports is not made. The other 31 need a
        read faster than a beat a cycle, or more than the 68 places. The interface
        states the exception.
-     - Retired lane sweep, 2,380 cases: 83 fail (110 on 1.2), returns 60 beats
+     - For the dark drop, the retire sweep with the return in line and the 1.1
+       bench's dark lane sweep (runs/dark_lane_2.rst). For the skip, the retired
+       lane sweep, 2,380 cases: 83 fail (110 on 1.2), returns 60 beats
        ahead of the latest lane left that need 69 to 114 places, or a lane retired
        by the mask of the epoch in which it goes dark. Dark lane sweep (7,728),
        skew rule sweep (435) and F2 patterns unchanged. ``uncorrectable`` holds a
