@@ -230,11 +230,12 @@ partition-sources-bad:
 	done
 
 include flow/scan_checks.mk
+include flow/bench_cases.mk
 
 # CI
 # A step is a target with its real prerequisites, and CI_STEPS += NAME adds
 # one.
-CI_STEPS := model-test bench-decoder bench-top synth-decoder synth-top \
+CI_STEPS := model-test bench-decoder bench-top bench-cases synth-decoder synth-top \
 	layout-decoder layout-top \
 	vt-share check-layout check-final check-layout-bad slack-check slack-check-bad \
 	partition-sources-bad \
@@ -257,7 +258,7 @@ $(error a release run cannot record: set SIGNOFF_RECORD or SIGNOFF_RELEASE, not 
 endif
 endif
 SIGNOFF_FLAGS := $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
-SIGNOFF_STEPS := signoff-decoder signoff-top flat-timing gate power-ratios power-ratios-bad \
+SIGNOFF_STEPS := signoff-decoder signoff-top bench-cases flat-timing gate power-ratios power-ratios-bad \
 	slack-check vt-share check-final
 
 .PHONY: signoff signoff-decoder signoff-top
@@ -276,7 +277,8 @@ signoff-top: gds
 		$(SIGNOFF_FLAGS)
 
 # Every step runs, also after a failure, and build/signoff/steps.tsv keeps
-# each result.
+# each result. The bench cases outside the sign-off runs use the bench that
+# the top's sign-off built.
 SIGNOFF_STEPS_FILE := $(BUILD)/signoff/steps.tsv
 
 signoff:
@@ -284,7 +286,8 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step FLAT_TOP_DIR=$(BUILD)/signoff/cinclodes_fec \
-	      FLAT_PARTITION_DIR=$(BUILD)/signoff/fec_decoder; then result=passed; else result=failed; fi; \
+	      FLAT_PARTITION_DIR=$(BUILD)/signoff/fec_decoder BENCH_CASES_AFTER= \
+	      BENCH_CASES_BENCH=$(BUILD)/signoff/cinclodes_fec/bench/obj/bench; then result=passed; else result=failed; fi; \
 	  printf '%s\t%s\n' $$step $$result >> $(SIGNOFF_STEPS_FILE); \
 	done; \
 	awk -F '\t' '{ print } $$2 != "passed" { failed++ } END { exit failed > 0 }' $(SIGNOFF_STEPS_FILE)
