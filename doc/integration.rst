@@ -11,492 +11,89 @@ specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
 Every figure below names the run that made it, and the runs are recorded under those
-names in runs/. *release_1_0* is the release run of both levels and the hand-off
-views made from its databases, *signoff_5* the whole sign-off before it, on the same
-layouts, and *signoff_4* the one before that, on the top's earlier layout.
-*handoff_2* is the hand-off of release 1.1 with the figures of that top that need
-no sign-off run, *release_1_1* the release run of 1.1 and the hand-off made from its
-databases, and *mutants_3* the mutant draws on 1.1 with what they found.
-*release_1_2* is the whole sign-off run of release 1.2 from a fresh clone and the
-hand-off made from its databases, *skew_rule_1*, *dark_lane_2* and *dark_lane_3*
-the bench sweeps and traces behind the 1.2 change. The figures stand in tables with the run beside them,
-and the last section lists where each run's figures are read, so that a later run
-can replace them. Every figure that involves the register-file macros rests on their
-typical-only models and is an estimate.
+names in runs/. *release_1_3* is the whole sign-off run of release 1.3 and the
+hand-off made from its databases. *release_1_0* is the release run of both 1.0
+layouts and the hand-off views made from them, *signoff_5* the whole sign-off before
+it, on the same layouts, and *signoff_4* the one before that, on the top's earlier
+layout. The figures stand in tables with the run beside them, and the last section
+lists where each run's figures are read, so that a later run can replace them. Every
+figure that involves the register-file macros rests on their typical-only models and
+is an estimate.
+
+Release 1.3
+-----------
+
+Release 1.3 lays out both levels afresh from sources that hold the changes of
+releases 1.1 and 1.2 and three mends. The ports, their timing budgets and the modes
+are those of 1.2. At the ports, the mends change the following:
+
+- Memory BIST can be started while traffic flows. Every codeword that a partition
+  holds when it starts leaves flagged uncorrectable. At the top, the group being sent
+  is completed with its uncorrectable flag and the groups behind it are dropped.
+  Every lane loses its lock, and traffic is delivered again once the lanes have
+  locked after BIST. The interface gives the rules under "Test modes" and "Decoder
+  partition ports".
+- When an active lane is lost in the middle of an epoch, every deskew buffer drops
+  the rest of the cut epoch at once, where 1.2 read it out a beat a cycle and
+  discarded it (interface, "Deskew and lost alignment"). A lane that was the latest
+  when it went dark, is retired by the mask and comes back 60 beats ahead of the
+  lanes left can still overflow its buffer and lose its lock again. This happens in
+  83 of the 2,380 cases of the bench's retired lane sweep, against 110 in 1.2
+  (*dark_lane_4*, design review G3).
+- The register ring's snapshot and clear requests reach the core through four-phase
+  handshakes, and a core reset no longer clears the counter values of the last
+  snapshot. The interface states the outcomes under "Resets" and "Registers".
+
+Because both levels are laid out again, cell and net names, the scan chains, the
+clock tree and the partition's layout all change, and so does every figure of
+timing, power and drop. Test patterns must be generated for the 1.3 netlists, and a
+flat timing run must read the 1.3 views of both levels. The outline, the supply
+grid, the partition origins and the floorplan scripts are those of 1.0, and every
+pin keeps its edge, layer and range. ``core_clk`` stays at the centre of the south
+edge, but the pin placer places the other signal pins afresh within their ranges, so
+their positions differ from 1.0's (see Outline and pins). The figures of this
+release come from its whole sign-off run, *release_1_3*.
 
 Release 1.2
 -----------
 
-Release 1.2 changes the top's lane logic a second time, as an ECO on the routed 1.1
+Release 1.2 changed the top's lane logic a second time, as an ECO on the routed 1.1
 top, so that a lane far ahead of a lane that goes dark keeps its lock also when the
-next epoch's mask already leaves the dark lane out. The partition, the outline, the
-ports and their pins, the clock tree and the supply mesh are those of release 1.0,
-and no flop is added. ``make handoff`` hands over this top under the name
-``cinclodes_fec`` (see Views), and ``make handoff-1.1`` the released 1.1 top.
-
-Release 1.2 is not signed off, and release 1.1 stays the signed-off release. The
-whole sign-off run of 1.2 from a fresh clone (*release_1_2*) passed every check of the
-partition and of the 1.2 top except four, and every project check. The four stand in
-the pending list and come from one case, stated under "Known limits" below: the
-bench's ``uncorrectable`` run fails on it at RTL and on both gate-level netlists, and
-the coverage and mutant checks, which count only when every run passes, give no
-figure.
-
-Behaviour at the ports
-~~~~~~~~~~~~~~~~~~~~~~
-
-Skew is now stated as the lead of one lane over another in every cycle, at most 64
-beats, while every lane keeps at least 16 valid beats in any 17 cycles. Release 1.1
-stated it at epoch starts only, which admitted leads of up to 71 beats between them
-(77 at two lanes) that no 68-place buffer holds. Every pattern inside the rule passes
-on 1.1 and 1.2 at four, three and two lanes (435 of 435 cases of the bench's skew rule
-sweep, *skew_rule_1*). Bunched gaps that put a lane 67 beats ahead are outside the
-rule and cost the three other lanes their lock in every release.
-
-When a lane goes dark, release 1.2 changes three things:
-
-- the abort fill of the cut group runs in step with the rest of its epoch, so the next
-  epoch's read never waits for it;
-- a lane that the read or the map waits for is dropped once it has had no valid beat
-  for two cycles, where 1.1 waited up to the 11 cycles of the watchdog;
-- no epoch is drained at a retire, so an epoch whose mask leaves the dark lane out is
-  read at the narrower width right after the rest of the cut one.
-
-So a lane about 52 or more beats ahead of a lane that goes dark keeps its lock when
-the next mask retires the dark lane, where 1.1 lost it. ``LOCK_LOSSES`` and
-``ALIGN_ERRORS`` count as in 1.1: the earlier drop counts in ``ALIGN_ERRORS`` only
-while another buffer holds 60 or more beats, which is where 1.1's full buffer dropped
-the lane. The full-width groups after the dark lane's return take 119 to 123 cycles
-while the read still lags the lanes left, and 119 once it has caught up. Port
-budgets, registers, resets and the register map are unchanged.
-
-The bench's retired lane sweep of 2,380 cases (a lane dark at every beat of an
-epoch's last group and at the boundary, retired by the next mask, latest, ahead or in
-the middle with another lane 60 to 64 beats ahead, four and three lanes, with and
-without gaps, back in line or 60 beats ahead) fails 447 cases on the 1.1 RTL and 110
-on 1.2. The 1.1 bench's dark lane sweep of 7,728 cases passes on 1.2
-(*dark_lane_2*).
-
-Known limits
-~~~~~~~~~~~~
-
-One case inside the skew rule still costs a lane its lock in release 1.2. When the
-lane that goes dark was the latest and the next mask retires it, the read stays
-behind the lanes left by their old lead over it and wins that back only one beat at
-each AM and valid gap of the latest of them. A lane that then comes back 60 beats
-ahead of the latest lane left needs 60 + 4 + lag - 1 places, 69 to 118 in the 110
-failing cases of the sweep (lag 6 to 55 beats), and overflows its own 68 about 70
-cycles after it locks again. With valid gaps on the lanes left, only one such case
-fails. A trial change that skips the rest of the cut epoch at once holds 27 of the
-110, and the whole capacity of a lane's two macros would hold 71 of them within the
-130-cycle latency limit. The other 39 need a read faster than one beat a cycle, a
-new read path rather than an ECO (*dark_lane_3*, design review G3). Bunched valid
-gaps outside the skew rule cost the three other lanes their lock as in 1.0 and 1.1.
-
-Cells and nets
-~~~~~~~~~~~~~~
-
-The 1.2 ECO file adds 234 cells and removes 308, and the ECO stage places them,
-repairs the changed cones to its 8 ps setup margin and routes the changed nets. Its
-report on the 1.2 ECO level counts the following (*release_1_2*).
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - cells or nets
-     - which
-   * - inserted
-     - 491
-     - the ECO file's 234 logic cells and 257 from the repair (248 buffers and 9
-       inverters)
-   * - removed
-     - 308
-     - 1.1 logic that the ECO file replaces
-   * - resized
-     - 215
-     - 1.1 cells resized by the repair
-   * - moved
-     - 15
-     - 1.1 cells that the stage placed again
-   * - reconnected
-     - 334
-     - 1.1 cells with a pin on another net
-   * - nets routed
-     - 1,279
-     - every net whose pins changed or moved, routed again
-
-All 721 inserted, resized and moved cells lie in the south strip, 654 of them west
-of the keep-out among the cells of the lane map, the crossbar and the deskew control,
-as runs/cinclodes_fec_eco2_cells.png shows. The sign-off's frozen check compares the
-final 1.2 layout with the final 1.1 layout and counts 491 cells added, 308 removed,
-215 resized, 70 moved (place or orientation changed, also after a resize) and 1,603
-nets rerouted. Ports, pins, outline, the clock tree and the mesh above M7 are
-unchanged.
-
-Scan chains
-~~~~~~~~~~~
-
-Release 1.2 adds no flop and removes none. The top's 21 chains hold the same 19,598
-flops as in 1.1, each chain the same number, and the gate-level shift passed on every
-chain of the 1.2 netlist (*release_1_2*). Test patterns made for 1.1 keep their chain
-lengths and polarities, but the logic between the flops changed, so they must be
-generated again for the 1.2 netlist.
-
-Figures before and after
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Slack is the worst over the modes at the slow corner for setup and at the fast one
-for hold. Power is standard-cell power at the typical corner, macros excluded, and
-like the drop it is an estimate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.1
-     - run
-     - release 1.2
-     - run
-   * - setup slack of the top, sign-off
-     - +8.8 ps
-     - release_1_1
-     - +12.6 ps
-     - release_1_2
-   * - hold slack of the top, sign-off
-     - +7.3 ps
-     - release_1_1
-     - +7.3 ps
-     - release_1_2
-   * - setup and hold slack, flat timing of both levels
-     - +8.8 ps, +7.3 ps
-     - release_1_1
-     - +12.6 ps, +7.3 ps
-     - release_1_2
-   * - setup and hold slack of the top alone, hand-off views
-     - +3.5 ps, +7.5 ps
-     - handoff_2
-     - +8.5 ps, +7.5 ps
-     - release_1_2
-   * - setup and hold slack of the top's final layout, the layout flow's timer
-     - +3.5 ps, +7.5 ps
-     - handoff_2
-     - +8.3 ps, +7.5 ps
-     - release_1_2
-   * - power at full load, top and partitions
-     - 159.920 mW (31.618 + 128.302)
-     - handoff_2
-     - 159.928 mW (31.626 + 128.302)
-     - release_1_2
-   * - power idle, share of full load
-     - 6.283 mW, 3.9%
-     - handoff_2
-     - 6.289 mW, 3.9%
-     - release_1_2
-   * - power in two-lane traffic, share of full load
-     - 91.841 mW, 57.4%
-     - handoff_2
-     - 91.849 mW, 57.4%
-     - release_1_2
-   * - static drop of the top at full load, ``VDD`` and ``VSS``
-     - 1.722%, 1.636%
-     - release_1_1
-     - 1.722%, 1.636%
-     - release_1_2
-   * - SLVT share, top's own cells
-     - 9.5% (3,729 of 39,184)
-     - handoff_2
-     - 9.9% (3,902 of 39,367)
-     - release_1_2
-   * - SLVT share, whole block
-     - 7.1% (16,873 of 237,156)
-     - handoff_2
-     - 7.2% (17,046 of 237,339)
-     - release_1_2
-   * - port-register skew, worst corner
-     - 17.1 ps
-     - release_1_1
-     - 17.0 ps
-     - release_1_2
-
-The 1.1 top's worst path, from ``g_lane[3].u_deskew.allocated[2]`` to
-``u_crossbar.pop[1]``, no longer limits: the 1.2 change takes the buffer's full-beat
-prediction from its occupancy register, off that cone. The worst path of the 1.2 top
-runs from ``u_map.late_count[2]`` to ``u_crossbar.pop[1]``. The repair chose SLVT for
-328 of the 491 inserted cells and moved 69 resized cells to SLVT. The clock tree is
-1.1's, and the mean clock arrival at the top's registers moved by 0.3 ps at most
-(``core_clk`` 477.3 / 338.1 / 257.8 ps at slow, typical and fast, on the hand-off
-views).
+next epoch's mask retires the dark lane. A lane that the read waits for is dropped
+after two cycles without a valid beat, the abort fill runs in step with the rest of
+its epoch, and no epoch is drained at a retire. Skew became the lead of one lane over
+another in every cycle, at most 64 beats. No flop was added. Release 1.2 was not
+signed off, because a retired latest lane that came back 60 beats ahead could still
+lose its lock (110 cases of the retired lane sweep and one in the bench's
+``uncorrectable`` run, *release_1_2*, *dark_lane_3*).
 
 Release 1.1
 -----------
 
-Release 1.1 changes the top's lane logic so that a lane far ahead of a lane that
-goes dark keeps its lock. It was made as an ECO on the routed 1.0 top, so the
-partition, the outline, the ports and their pins, the clock tree and the supply mesh
-are those of release 1.0. ``make handoff-1.1`` hands over this top under the name
-``cinclodes_fec``. The sections after this one give release 1.0's figures unless a
-row names a later run.
+Release 1.1 is commit ``5875e36`` and was signed off (*release_1_1*). It changed the
+top's lane logic as an ECO on the routed 1.0 top, so that a lane far ahead of a lane
+that goes dark late in an epoch no longer overflows its buffer. The read of an epoch
+that cannot be read stopped waiting for the abort fill, the map decides sooner after
+a loss, and an epoch that is not read is drained lane by lane.
 
-Release 1.1 is commit ``5875e36`` and is signed off: its release run gave SIGNOFF
-PASS for the partition and for this top with the release bars, and every project
-check passed (*release_1_1*). Two cases where a healthy lane can still lose its lock
-are stated under "Known limits" below.
-
-Behaviour at the ports
-~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.0 the epoch after a lane's loss waited for the abort fill of the cut
-group and for a map decision three cycles after the loss. A lane about 50 or more
-beats ahead of a lane that went dark late in an epoch could overflow its 68-beat
-deskew buffer meanwhile and lose its lock as well. Release 1.1 shortens both waits
-and drains what piled up during them:
-
-- the read of an epoch that cannot be read whichever lanes stay (a kept mask, fewer
-  than two lanes, or a lane of the mask that no locked lane carries) starts without
-  waiting for the fill;
-- a map decision that the loss completes ends at most three cycles after the newest
-  AM that it counts;
-- an epoch that is not read is drained lane by lane, and its lanes store none of its
-  beats, so the backlog of the wait leaves the buffers before the next epoch that is
-  read.
-
-So a lane that goes dark takes no other lane's lock with it. ``LOCK_LOSSES`` counts
-one, and ``ALIGN_ERRORS`` four for a lane that sends again from the second AM after
-its last data beat, one more when a full buffer or the skew rule drops it before the
-watchdog. At full width
-with every ``lane_valid`` high, the groups after its return take 119 cycles, where
-1.0 took up to 130. With valid gaps both take up to 122. Ports, modes, port timing
-budgets, registers and resets are unchanged. The Cinclodes-FEC interface, "Deskew
-and lost alignment", gives the rules in full.
-
-The testbench's dark lane sweep of 7,728 cases (a lane dark at every beat of an
-epoch's last group and at eight others, four, three and two lanes, skew profiles up
-to 64 beats) failed 1,117 cases on the 1.0 RTL, 785 of them with a healthy lane's
-lock lost, and none on the 1.1 RTL (*dark_lane_1*).
-
-Known limits
-~~~~~~~~~~~~
-
-Two cases still cost a healthy lane its lock in release 1.1, and both are in the
-bench and in the interface (Cinclodes-FEC interface, "Deskew and lost alignment").
-When the far end leaves a lane that goes dark out of the mask of the very next
-epoch's AMs, that epoch can be read, so its read waits for the abort fill as in 1.0,
-and a lane about 52 or more beats ahead overflows and loses its lock. When a lane
-runs 64 beats ahead without valid gaps and the other lanes bunch their gaps so that
-the last one falls three or more beats before its AM, the three other lanes lose
-their lock, in 1.0 as in 1.1 (*mutants_3*). Release 1.2 ends the first case, and
-states the second as outside its skew rule (see Release 1.2).
-
-Cells and nets
-~~~~~~~~~~~~~~
-
-The ECO file adds 282 cells and removes 156, and the ECO stage places them, repairs
-the timing of the changed cones, and routes the changed nets. Its report counts the
-following, on the ECO level of commit ``bc79aee`` (*handoff_2*).
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - cells or nets
-     - which
-   * - inserted
-     - 791
-     - the ECO file's 282 (276 logic cells and the 6 new flops) and 509 from the
-       repair (478 buffers and 31 inverters)
-   * - removed
-     - 156
-     - 1.0 logic that the ECO file replaces
-   * - resized
-     - 366
-     - 1.0 cells, 264 from synthesis and 102 from the 1.0 layout's repair
-   * - moved
-     - 10
-     - 1.0 cells that the stage placed again
-   * - reconnected
-     - 1,198
-     - 1.0 cells with a pin on another net
-   * - nets routed
-     - 1,878
-     - every net whose pins changed or moved, routed again
-
-All but two of the changed cells lie in the south strip, west of the keep-out, among
-the cells of the lane map and the crossbar, as runs/cinclodes_fec_eco_cells.png
-shows. The sign-off's frozen check compares the two final layouts and counts every
-1.0 cell whose place or orientation differs, also after a resize, so its count of
-moved cells is higher.
-
-New registers and scan chains
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Six flops are new: ``discarding`` in each lane's ``lane_align`` and
-``taken_recently[1:0]`` in ``lane_map``. The ECO stage makes each a scan flop
-(``SDFHx1_ASAP7_75t_R``) and stitches it into a top chain of ``core_clk`` by its
-place. The gate-level shift passed on every chain of the 1.1 netlist, and each chain
-grew by exactly the new flops that the netlist puts on it (*handoff_2*).
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - chain
-     - after
-   * - ``g_lane[0].u_align.discarding``
-     - 16
-     - ``g_lane[0].u_align.data_1[9]``
-   * - ``g_lane[1].u_align.discarding``
-     - 16
-     - ``g_lane[3].u_align.data_1[25]``
-   * - ``g_lane[2].u_align.discarding``
-     - 18
-     - ``g_lane[2].u_align.data_1[56]``
-   * - ``g_lane[3].u_align.discarding``
-     - 19
-     - ``g_lane[3].u_align.data_1[22]``
-   * - ``u_map.taken_recently[1]``
-     - 18
-     - ``u_memory_bist.partition_fail_seen[1]``
-   * - ``u_map.taken_recently[0]``
-     - 18
-     - ``u_map.taken_recently[1]``
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - flops in 1.0
-     - flops in 1.1
-     - ``scan_out`` against ``scan_in`` in 1.1
-   * - 16
-     - 1,708
-     - 1,710
-     - same, as in 1.0
-   * - 17
-     - 1,709
-     - 1,709
-     - inverted, as in 1.0
-   * - 18
-     - 1,708
-     - 1,711
-     - inverted, where 1.0 gave the same value
-   * - 19
-     - 1,709
-     - 1,710
-     - same, where 1.0 gave the complement
-
-Note that chains 18 and 19 change their polarity, so test patterns made for 1.0 do
-not fit 1.1. The partitions' chains and the ring chain are unchanged. The block now
-has 19,598 scan flops, 19,404 of them on ``core_clk``, and the longest chain has
-1,711 flops, so one load takes 17.11 us at 100 MHz.
-
-Figures before and after
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Slack is the worst over the modes at the slow corner for setup and at the fast one
-for hold. Power is standard-cell power at the typical corner, macros excluded, and
-like the drop it is an estimate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.0
-     - run
-     - release 1.1
-     - run
-   * - setup slack of the top, sign-off
-     - +32.1 ps
-     - release_1_0
-     - +8.8 ps
-     - release_1_1
-   * - hold slack of the top, sign-off
-     - +7.3 ps
-     - release_1_0
-     - +7.3 ps
-     - release_1_1
-   * - setup and hold slack, flat timing of both levels
-     - +25.8 ps, +7.3 ps
-     - release_1_0
-     - +8.8 ps, +7.3 ps
-     - release_1_1
-   * - setup and hold slack of the top alone, hand-off views
-     - +25.2 ps, +7.5 ps
-     - release_1_0
-     - +3.5 ps, +7.5 ps
-     - handoff_2
-   * - setup and hold slack of the top's final layout, the layout flow's timer
-     - +19.5 ps, +7.5 ps
-     - handoff_2
-     - +3.5 ps, +7.5 ps
-     - handoff_2
-   * - power at full load, top and partitions
-     - 159.866 mW (31.564 + 128.302)
-     - release_1_0
-     - 159.920 mW (31.618 + 128.302)
-     - handoff_2
-   * - power idle, share of full load
-     - 6.258 mW, 3.9%
-     - release_1_0
-     - 6.283 mW, 3.9%
-     - handoff_2
-   * - power in two-lane traffic, share of full load
-     - 91.800 mW, 57.4%
-     - release_1_0
-     - 91.841 mW, 57.4%
-     - handoff_2
-   * - static drop of the top at full load, ``VDD`` and ``VSS``
-     - 1.722%, 1.636%
-     - release_1_0
-     - 1.722%, 1.636%
-     - release_1_1
-   * - static drop of both levels at 1.25 times full load, ``VDD`` and ``VSS``
-     - 2.51%, 2.43%
-     - release_1_0
-     - 2.51%, 2.43%
-     - release_1_1
-   * - SLVT share, top's own cells
-     - 8.4%
-     - release_1_0
-     - 9.5% (3,729 of 39,184)
-     - handoff_2
-   * - SLVT share, whole block
-     - 6.9% (16,380 of 236,521)
-     - release_1_0
-     - 7.1% (16,873 of 237,156)
-     - handoff_2
-
-The partition is the 1.0 one, so its own figures stay those of *release_1_0*. The
-ECO stage repairs the changed paths to an 8 ps setup margin in the flow's timer, and
-routing the new cones takes 4 to 5 ps of it, so the flow reads +3.9 ps after the
-stage and +3.5 ps on the final layout, where 1.0 read +19.5 ps. The hand-off's
-timing reports read the same +3.5 ps, from ``g_lane[3].u_deskew.allocated[2]`` to
-``u_crossbar.pop[1]``, one of the registers whose logic the ECO changed. The clock
-tree is 1.0's with the new flops on its leaves, and the mean clock arrival at the
-top's registers and at the partition clock pins moved by 0.8 ps at most. The repair
-chose SLVT for 394 of the 791 inserted cells and moved 198 resized cells to SLVT,
-which raised the SLVT share of the top's own cells.
+The ECO files and flows of releases 1.1 and 1.2 stay in the tree, but make no longer
+builds them. They run at commit ``c8e1ab1``.
 
 Views
 -----
 
-``make handoff`` fills ``build/handoff/`` from the final layouts of the partition
-and of the release 1.2 top, whose layout folder is ``build/cinclodes_fec_eco2/`` and
-whose views carry the top's own name, ``cinclodes_fec``. It rebuilds a view only
-when the content of its inputs changes, and it runs the power measurement of that top
-(``make power-ratios-eco2``) each time. At the end it checks that every view is
-there, that the abstract and every timing view of each level carry every port of its
+``make handoff`` fills ``build/handoff/`` from the final layouts of both levels,
+``build/fec_decoder/`` and ``build/cinclodes_fec/``. It rebuilds a view only when the
+content of its inputs changes, and it runs the power measurement
+(``make power-ratios``) each time. At the end it checks that every view is there,
+that the abstract and every timing view of each level carry every port of its
 netlist, and that each SPEF names its own level. It then writes
 ``build/handoff/MANIFEST``, which ``sha256sum -c MANIFEST`` reads in that folder.
 ``make handoff-bad`` shows the check failing on damaged copies of the views.
 
 ``make handoff-views`` builds the views without the power reports, for example while
-a sign-off run measures the power, and ``make handoff -o power-ratios-eco2`` then
-copies that run's reports instead of measuring again. ``make handoff-1.1`` and
-``make handoff-1.0`` write the views of the released 1.1 and 1.0 tops the same way
-into ``build/handoff_1.1/`` and ``build/handoff_1.0/``, from
-``build/cinclodes_fec_eco/`` and ``make power-ratios-eco``, and from
-``build/cinclodes_fec/`` and ``make power-ratios``.
+a sign-off run measures the power, and ``make handoff -o power-ratios`` then copies
+that run's reports from ``build/power/`` instead of measuring again.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +125,7 @@ into ``build/handoff_1.1/`` and ``build/handoff_1.0/``, from
    * - power reports
      - ``power/``: ``workload.rpt``, ``idle.rpt``, ``degraded.rpt``, ``summary.txt``
        (the ratios), ``breakdown.txt``
-     - ``make power-ratios-eco2`` (``-eco`` for 1.1, none for 1.0), copied
+     - ``make power-ratios``, copied
 
 ``LEVEL`` is ``cinclodes_fec`` or ``fec_decoder``, ``CORNER`` is ``slow`` (SS,
 0.63 V, 100 C), ``typical`` (TT, 0.7 V, 25 C) or ``fast`` (FF, 0.77 V, 0 C), and
@@ -542,7 +139,7 @@ constraint set as the timer holds it, with every port budget resolved. The reaso
 for its exceptions are given as comments in constraints/, which the SDC here does
 not carry.
 
-Note that ``make handoff`` fails when ``make power-ratios-eco2`` fails. ``make -k
+Note that ``make handoff`` fails when ``make power-ratios`` fails. ``make -k
 handoff`` then still builds every other view, but writes no manifest.
 
 Outline and pins
@@ -1234,24 +831,3 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
        delays and the arrival at the partition clock pins
      - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
-   * - handoff_2
-     - release 1.1: cells and nets changed, the flow's slack, new flops and chains,
-       power, SLVT share, slack of the top alone on the hand-off views
-     - ``cinclodes_fec_eco/reports/eco/changes.txt``, ``reports/final/checks.txt``
-       in ``cinclodes_fec`` and ``cinclodes_fec_eco``, ``eco_checks/scan_chains.txt``,
-       ``eco_checks/gate/scan_top.log``, ``eco_checks/power/summary.txt``, the output
-       of ``make vt-share-eco``, ``handoff/timing/cinclodes_fec/*/figures.txt``
-   * - release_1_1
-     - release 1.1: sign-off slack, flat timing and drop of the top
-     - ``signoff/cinclodes_fec_eco/report.json`` (checks ``slack`` and ``ir``),
-       ``eco_checks/flat/summary.txt``
-   * - release_1_2
-     - release 1.2: sign-off slack, flat timing, drop, frozen counts, cells and nets
-       changed, the flow's slack, chains, power, SLVT share, slack and clock arrival
-       of the top alone on the hand-off views
-     - ``signoff/cinclodes_fec_eco2/report.json`` (checks ``slack``, ``ir``,
-       ``clocks`` and ``frozen``), ``eco2_checks/flat/summary.txt``,
-       ``cinclodes_fec_eco2/reports/eco/changes.txt`` and
-       ``reports/final/checks.txt``, ``eco2_checks/scan_chains.txt``,
-       ``eco2_checks/power/summary.txt``, the output of ``make vt-share-eco2``,
-       ``handoff/timing/cinclodes_fec/*/figures.txt``
