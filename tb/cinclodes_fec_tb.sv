@@ -5456,6 +5456,82 @@ task automatic core_reset_across_configuration();
     expect_read(REG_CONTROL, 32'h1, "after core resets across configuration writes");
 endtask
 
+// A counter read whose frame meets the assertion of core_rst_n, swept from
+// the ring edge that samples its byte 0 over about a frame, with traffic and a
+// new snapshot before each. It must end with status 2, or with status 1 and the
+// snapshot's value.
+localparam int READ_RESET_POINTS = 34;
+localparam real READ_RESET_STEP_NS = 1.13;
+
+task automatic core_reset_across_counter_reads();
+    int id;
+    longint start;
+    realtime sample;
+    realtime offset;
+    int first_status;
+    int status;
+    bit [31:0] value;
+    bit [31:0] held;
+    int refused;
+    int kept;
+    bit done;
+
+    refused = 0;
+    kept = 0;
+    start_lanes(0, 0, 0, 0);
+    for (int i = 0; i < READ_RESET_POINTS; i++) begin
+        wait_for_groups(delivered + 2, 7 * 205 + 70, "traffic before a counter read meets a core reset");
+        expect_write(REG_SNAPSHOT, 1, 1, "snapshot before a counter read meets a core reset");
+        done = 1'b0;
+        for (int poll = 0; poll < 40 && !done; poll++) begin
+            ring_read(REG_SNAPSHOT, status, value);
+            done = value[1] && !value[0];
+        end
+        if (!done || value[2]) begin
+            fail($sformatf("snapshot before a counter read meets a core reset: SNAPSHOT %h", value));
+        end
+        ring_read(REG_STATUS + SNAP_GROUPS, first_status, held);
+        ring_read(REG_STATUS + SNAP_GROUPS, status, value);
+        if (first_status != 1 || status != 1 || value != held) begin
+            fail($sformatf("GROUPS read twice after a snapshot: status %0d value %0d, then status %0d value %0d",
+                           first_status, held, status, value));
+        end else if (held == 0) begin
+            fail("bench: the snapshot before a counter read meets a core reset holds no groups");
+        end
+
+        start = ring_cycle + 3;
+        id = frame_push(OP_READ, 0, REG_STATUS + SNAP_GROUPS, '0, 0, start);
+        sample = ring_sample_time(start);
+        while ($realtime < sample + i * READ_RESET_STEP_NS - period_ns) begin
+            @(posedge core_clk);
+        end
+        core_reset_request = core_reset_length();
+        wait (core_rst_n === 1'b0);
+        offset = $realtime - sample;
+        frame_wait(id);
+        status = frame_status[id % FRAME_SLOTS];
+        value = frame_data[id % FRAME_SLOTS];
+        if (frame_first_cycle[id % FRAME_SLOTS] != start) begin
+            fail("bench: the GROUPS read that meets a core reset started late");
+        end else if (status == 2) begin
+            refused++;
+        end else if (status == 1 && value == held) begin
+            kept++;
+        end else begin
+            fail($sformatf("core_rst_n asserted %0.2f ns after byte 0 of a GROUPS read: status %0d value %0d, the snapshot holds %0d",
+                           offset, status, value, held));
+        end
+        while (core_reset_left > 0 || core_reset_request > 0) begin
+            @(posedge core_clk);
+        end
+    end
+    note($sformatf("counter reads against a core reset: %0d refused, %0d with the snapshot's value, %0d wrong",
+                   refused, kept, READ_RESET_POINTS - refused - kept));
+    if (refused == 0 || kept == 0) begin
+        fail("bench: the core resets did not cover the counter read's decision");
+    end
+endtask
+
 task automatic run_resets();
     int id;
 
@@ -5551,6 +5627,8 @@ task automatic run_resets();
     wait_for_groups(delivered + 2, 2 * 70 + 100, "traffic after both resets");
     stop_and_drain("after both resets");
     check_counters("after both resets in traffic");
+
+    core_reset_across_counter_reads();
 endtask
 
 // Stimulus and expectations for the model cross-check
