@@ -565,6 +565,13 @@ counters and status live in the core domain and are read through a snapshot.
 Counters are 32 bits and stop at ``0xFFFFFFFF``. Reads of unused addresses and writes
 to read-only ones return status 3.
 
+A counter read returns the value that the last completed snapshot holds. A reset of
+either domain discards that snapshot, so ``STATUS`` and the counters read 0 with
+status 1 after the reset until the next snapshot completes. A core reset leaves
+``SNAPSHOT`` as it was, apart from a snapshot that it cuts (below), and a ring reset
+returns it to 0. A counter read whose frame meets the assertion of ``core_rst_n``
+ends with status 2, or with status 1 and the value of the last snapshot.
+
 Outcomes where requests meet:
 
 - Snapshot against an increment: the snapshot holds every counter's value at the end

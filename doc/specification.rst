@@ -259,9 +259,10 @@ crossbar and assembler, the north port registers and the four partition clock pi
 The partitions' own insertion comes from their timing views, and the top's tree
 drives each partition clock pin early by that amount. ``ring_clk`` has its own small
 tree in the south strip. The two clocks are asynchronous. Every crossing goes through
-``fec_synchronizer`` (single control bits and toggles) or is qualified data held
-stable while a synchronized toggle announces it. Crossings are bounded in the SDC by
-``set_max_delay`` of one core period with ``set_false_path -hold``.
+``fec_synchronizer`` (single control bits and handshake signals) or is qualified data
+held stable while a synchronized handshake signal announces it. Crossings are
+bounded in the SDC by ``set_max_delay`` of one core period with
+``set_false_path -hold``.
 
 Clock gating
 ------------

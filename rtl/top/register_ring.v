@@ -4,9 +4,9 @@
 // gets its status in byte 0 once the address is known, and read data in bytes
 // 3 to 6; a write executes when byte 6 arrives. The configuration lives in the
 // ring domain and is sent to the core without pause by a toggle handshake over
-// held data. Snapshot and clear are toggle handshakes too, and the ring side
-// ends them with an error when it sees the core domain in reset. The counters
-// and the snapshot registers live in the core domain.
+// held data, while snapshot and clear use four-phase handshakes that the ring
+// ends with an error when it sees the core domain in reset. The counters and
+// the snapshot registers live in the core domain.
 module register_ring (
     input  wire        core_clock,
     input  wire        core_reset,
@@ -151,6 +151,7 @@ reg  [15:0] threshold_ring;
 reg         snapshot_busy;
 reg         snapshot_done;
 reg         snapshot_error;
+reg         snapshot_valid;
 reg         clear_busy;
 reg  [31:0] snapshot_word [0:10];
 
@@ -190,8 +191,10 @@ always @(*) begin
         ADDRESS_WINDOW: decode_word = {16'd0, window_ring};
         ADDRESS_THRESHOLD: decode_word = {16'd0, threshold_ring};
         ADDRESS_SNAPSHOT: decode_word = {29'd0, snapshot_error, snapshot_done, snapshot_busy};
-        // Snapshot words change only while busy, so the read mux is closed then.
-        default: decode_word = ((address[3:0] <= 4'd10) & ~snapshot_busy) ? snapshot_word[address[3:0]] : 32'd0;
+        // The core writes the snapshot words only while a snapshot is busy, and a
+        // core reset leaves them as they are. They read as 0 from a reset of
+        // either domain until a snapshot completes.
+        default: decode_word = ((address[3:0] <= 4'd10) & snapshot_valid) ? snapshot_word[address[3:0]] : 32'd0;
     endcase
 end
 
@@ -293,7 +296,8 @@ always @(posedge ring_clock) begin
     end
 end
 
-// Snapshot request
+// Snapshot request. It rises only once the last acknowledge has fallen, and
+// the snapshot is done when the acknowledge rises.
 reg snapshot_request;
 
 always @(posedge ring_clock) begin
@@ -302,25 +306,33 @@ always @(posedge ring_clock) begin
         snapshot_busy <= 1'b0;
         snapshot_done <= 1'b0;
         snapshot_error <= 1'b0;
+        snapshot_valid <= 1'b0;
     end else if (core_in_reset) begin
         snapshot_request <= 1'b0;
+        snapshot_valid <= 1'b0;
         if (snapshot_busy) begin
             snapshot_busy <= 1'b0;
             snapshot_done <= 1'b1;
             snapshot_error <= 1'b1;
         end
     end else if (snapshot_start) begin
-        snapshot_request <= ~snapshot_request;
+        snapshot_request <= ~snapshot_ack_ring;
         snapshot_busy <= 1'b1;
         snapshot_done <= 1'b0;
         snapshot_error <= 1'b0;
-    end else if (snapshot_busy & (snapshot_ack_ring == snapshot_request)) begin
+        snapshot_valid <= 1'b0;
+    end else if (snapshot_busy & ~snapshot_request & ~snapshot_ack_ring) begin
+        snapshot_request <= 1'b1;
+    end else if (snapshot_busy & snapshot_request & snapshot_ack_ring) begin
+        snapshot_request <= 1'b0;
         snapshot_busy <= 1'b0;
         snapshot_done <= 1'b1;
+        snapshot_valid <= 1'b1;
     end
 end
 
-// Clear request, with the clear bits held for the core
+// Clear request, with the clear bits held for the core. Like the snapshot
+// request, it rises only once the last acknowledge has fallen.
 reg       clear_request;
 reg [4:0] clear_hold;
 
@@ -334,10 +346,13 @@ always @(posedge ring_clock) begin
         clear_busy <= 1'b0;
         clear_hold <= 5'd0;
     end else if (clear_start) begin
-        clear_request <= ~clear_request;
+        clear_request <= ~clear_ack_ring;
         clear_busy <= 1'b1;
         clear_hold <= {write_word[7:4], write_word[0]};
-    end else if (clear_busy & (clear_ack_ring == clear_request)) begin
+    end else if (clear_busy & ~clear_request & ~clear_ack_ring) begin
+        clear_request <= 1'b1;
+    end else if (clear_busy & clear_request & clear_ack_ring) begin
+        clear_request <= 1'b0;
         clear_busy <= 1'b0;
     end
 end
@@ -379,15 +394,27 @@ reg capture_late;
 reg clear_now;
 reg clear_counters;
 
-// The held data is stable from before its toggle until the acknowledge.
+wire snapshot_rise = snapshot_request_core & ~snapshot_seen;
+wire clear_rise = clear_request_core & ~clear_seen;
+wire config_change = config_request_core != config_seen;
+
+// The seen flags and the configuration acknowledge follow the requests in
+// reset too. A request made before a core reset is then never taken after it,
+// and the reset leaves the configuration handshake running.
+always @(posedge core_clock) begin
+    snapshot_seen <= snapshot_request_core;
+    clear_seen <= clear_request_core;
+    config_seen <= config_request_core;
+    config_ack <= config_seen;
+end
+
+// The held data is stable from before its request until the acknowledge. The
+// acknowledges rest at 0, their reset value, so a core reset can cut one short
+// but never raise one.
 always @(posedge core_clock) begin
     if (core_reset) begin
-        snapshot_seen <= 1'b0;
-        clear_seen <= 1'b0;
-        config_seen <= 1'b0;
         snapshot_ack <= 1'b0;
         clear_ack <= 1'b0;
-        config_ack <= 1'b0;
         capture <= 1'b0;
         capture_late <= 1'b0;
         clear_now <= 1'b0;
@@ -398,27 +425,29 @@ always @(posedge core_clock) begin
         health_window <= 16'h0400;
         health_threshold <= 16'h0100;
     end else begin
-        snapshot_seen <= snapshot_request_core;
-        clear_seen <= clear_request_core;
-        config_seen <= config_request_core;
-        capture <= snapshot_request_core != snapshot_seen;
+        capture <= snapshot_rise;
         capture_late <= capture;
-        clear_now <= clear_request_core != clear_seen;
-        clear_counters <= (clear_request_core != clear_seen) & clear_hold[0];
+        clear_now <= clear_rise;
+        clear_counters <= clear_rise & clear_hold[0];
         if (capture_late) begin
-            snapshot_ack <= snapshot_seen;
+            snapshot_ack <= 1'b1;
+        end else if (~snapshot_seen) begin
+            snapshot_ack <= 1'b0;
         end
-        clear_ack <= clear_seen;
+        if (clear_now) begin
+            clear_ack <= 1'b1;
+        end else if (~clear_seen) begin
+            clear_ack <= 1'b0;
+        end
         clear_degrade_valid <= clear_now;
-        if (clear_request_core != clear_seen) begin
+        if (clear_rise) begin
             clear_degrade_lanes <= clear_hold[4:1];
         end
-        if (config_request_core != config_seen) begin
+        if (config_change) begin
             am_multiplier <= config_hold[39:32];
             health_window <= config_hold[31:16];
             health_threshold <= config_hold[15:0];
         end
-        config_ack <= config_seen;
     end
 end
 
@@ -470,7 +499,7 @@ end
 wire counter_clock;
 
 always @(posedge core_clock) begin
-    counter_enable <= core_reset | any_event | (clear_request_core != clear_seen);
+    counter_enable <= core_reset | any_event | clear_rise;
 end
 
 fec_clock_gate u_counter_gate (
@@ -519,9 +548,9 @@ always @(posedge counter_clock) begin
     end
 end
 
-// Snapshot registers, read by the ring while they are held. They take the
-// counter registers in the cycle after the capture cycle, so the values are
-// those at the end of the capture cycle.
+// Snapshot registers. They take the counter registers in the cycle after the
+// capture cycle, so the values are those at the end of the capture cycle. They
+// have no reset, because the ring masks them until a snapshot completes.
 reg  snapshot_enable;
 wire snapshot_clock;
 
@@ -537,11 +566,7 @@ fec_clock_gate u_snapshot_gate (
 );
 
 always @(posedge snapshot_clock) begin
-    if (core_reset) begin
-        for (counter = 0; counter < 11; counter = counter + 1) begin
-            snapshot_word[counter] <= 32'd0;
-        end
-    end else if (capture_late) begin
+    if (capture_late) begin
         snapshot_word[0] <= {4'd0, degrade_req, lane_numbers, 4'd0, active_lanes, 3'd0, link_up, locked};
         for (counter = 0; counter < 10; counter = counter + 1) begin
             snapshot_word[counter + 1] <= count[counter];
