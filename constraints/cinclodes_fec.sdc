@@ -117,9 +117,12 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Crossings between core_clk and ring_clk
-# Every crossing passes a two-flop synchronizer, or carries data held stable
-# while a synchronized toggle announces it, so each path is bounded by one core
-# period whatever the clock trees do, and has no hold check.
+# Every crossing passes a two-flop synchronizer, or carries data that is held
+# while the other domain may take it. The configuration and clear bits stay
+# still from their request until the core has loaded them. The snapshot words,
+# which no reset writes, change only before the snapshot acknowledge rises, and
+# the ring reads them only once it has seen that rise. Each path is therefore
+# bounded by one core period whatever the clock trees do, and has no hold check.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Same bound for the ring-to-core direction.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -48,19 +48,19 @@ reason = "the released core reset enters the ring domain only through its own tw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.clear_ack", "u_ring.clear_request", "u_ring.config_ack", "u_ring.config_request", "u_ring.snapshot_ack", "u_ring.snapshot_request"]
-reason = "request and acknowledge toggles of the configuration, snapshot and clear handshakes between the ring and core domains, each through a two-stage synchronizer"
+reason = "request and acknowledge of the configuration handshake (toggles) and of the snapshot and clear handshakes (four-phase levels) between the ring and core domains, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snapshot_word"]
 to = ["u_ring.frame_read_word"]
-reason = "snapshot words are written in the core domain before the snapshot acknowledge toggles, and read by the ring only after that toggle is synchronized"
+reason = "the core writes the snapshot words only between the rise of the snapshot request and the rise of its acknowledge, and no reset writes them. The ring selects them only from the synchronized rise of that acknowledge until it starts the next snapshot or sees a reset of either domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.clear_hold"]
 to = ["u_ring.clear_counters", "u_ring.clear_degrade_lanes"]
-reason = "the clear bits are held in the ring domain from the request toggle until its acknowledge, and loaded by the core on the synchronized request"
+reason = "the clear bits are held in the ring domain from the rise of the clear request until it falls, and loaded by the core on the synchronized rise"
 
 [[crossing]]
 scheme = "qualified"
