@@ -915,6 +915,7 @@ int last_index_delivered = -1;
 int aborted_groups = 0;
 int unmatched_flagged = 0;
 int skipped_groups = 0;
+int bist_group = -1;
 int mismatch_expected = 0;
 int mismatch_abort = 0;
 string first_mismatch = "";
@@ -1249,6 +1250,12 @@ function automatic void finish_group();
         end
         note($sformatf("aborted group %0d: %0d symbols differ from the %0d received symbols and zero fill",
                        check_serial, mismatch_abort, abort_limit));
+    end else if (check_serial == bist_group) begin
+        aborted = 1'b1;
+        if (flit_corrected !== 1'b0 || flit_uncorrectable !== 1'b1) begin
+            fail($sformatf("group %0d, on the flit port when mbist_en rose: flags corrected %b uncorrectable %b, expected 0 1; %0d symbols differ, first %s",
+                           check_serial, flit_corrected, flit_uncorrectable, mismatch_expected, first_mismatch));
+        end
     end else if (abort_any && flit_uncorrectable === 1'b1 && !uncorrectable) begin
         aborted = 1'b1;
         if (flit_corrected !== 1'b0) begin
@@ -4792,6 +4799,97 @@ task automatic run_mbist(bit faulty);
     end
     mbist_en = 1'b0;
     wait_cycles(10);
+    if (!faulty || fault_step_ns > 0.0) begin
+        bist_in_traffic();
+    end
+endtask
+
+// Memory BIST started in full-width traffic, with mbist_en raised while flit 4
+// of the first group of the fourth epoch leaves and held until mbist_done. That
+// group is completed and flagged, no later group leaves, and once mbist_en
+// falls the lanes lock again and deliver intact groups.
+task automatic bist_in_traffic();
+    int order [4];
+    int pick;
+    int swap;
+    int first_epoch;
+    int target;
+    int slot;
+    longint raised;
+    longint deadline;
+
+    lanes_off();
+    reset_core(core_reset_length());
+    flits_forbidden = 1'b0;
+
+    // lanes in a random physical order, 0 to 15 errors in every codeword
+    order = '{0, 1, 2, 3};
+    for (int p = 3; p > 0; p--) begin
+        pick = test_random(p + 1);
+        swap = order[p];
+        order[p] = order[pick];
+        order[pick] = swap;
+    end
+    lane_logical = order;
+    for (int g = 0; g < 24; g++) begin
+        group_plans.push_back(plan(KIND_COUNT + test_random(16), KIND_COUNT + test_random(16),
+                                   KIND_COUNT + test_random(16), KIND_COUNT + test_random(16)));
+    end
+    first_epoch = epoch_count;
+    start_lanes(0, 0, 0, 0);
+
+    deadline = cycle + 6 * 205;
+    target = -1;
+    while (!(target >= 0 && check_serial == target && check_flit == 4)) begin
+        if (cycle > deadline) begin
+            fail("memory BIST in traffic: flit 4 of the first group of the fourth epoch did not leave");
+            return;
+        end
+        if (epoch_count > first_epoch + 3) begin
+            target = epoch_first_group[(first_epoch + 3) % EPOCH_SLOTS];
+        end
+        @(posedge core_clk);
+    end
+    bist_group = target;
+    @(negedge core_clk);
+    mbist_en = 1'b1;
+    raised = cycle;
+    note($sformatf("mbist_en raised while flit 4 of group %0d (epoch %0d index 0) leaves", target, first_epoch + 3));
+
+    // the group completes, and nothing follows it while BIST runs
+    slot = target % GROUP_SLOTS;
+    while (!group_delivered[slot] && check_serial == target && cycle < raised + 80) begin
+        @(posedge core_clk);
+    end
+    if (!group_delivered[slot]) begin
+        fail($sformatf("group %0d, on the flit port when mbist_en rose, was not completed", target));
+    end
+    flits_forbidden = 1'b1;
+    while (mbist_done !== 1'b1 && cycle < raised + MBIST_LIMIT) begin
+        @(posedge core_clk);
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+        fail($sformatf("memory BIST in traffic: mbist_done %b mbist_fail %b %0d cycles after mbist_en",
+                       mbist_done, mbist_fail, cycle - raised));
+    end else begin
+        note($sformatf("memory BIST in traffic: mbist_done after %0d cycles, mbist_fail 0", cycle - raised));
+    end
+
+    // resumed traffic, read from the third AM after mbist_en falls
+    @(negedge core_clk);
+    mbist_en = 1'b0;
+    @(posedge core_clk);
+    flits_forbidden = 1'b0;
+    synced = 1'b0;
+    allow_skip = 1'b0;
+    resume_after = cycle;
+    lock_origin = cycle;
+    bist_group = -1;
+    wait_for_groups(delivered + 3, 6 * 205, "traffic after memory BIST");
+    stop_and_drain("after memory BIST in traffic");
+    check_counters("after memory BIST in traffic");
+    expect_counter(SNAP_ALIGN_ERRORS, 4, "ALIGN_ERRORS", "after memory BIST in traffic (the four active lanes)");
+    expect_counter(SNAP_LOCK_LOSSES, 8, "LOCK_LOSSES", "after memory BIST in traffic (four at BIST, four at the end)");
 endtask
 
 
