@@ -687,3 +687,13 @@ Symbol ``j`` of a codeword is the coefficient of ``x^(543-j)``, so symbol 0 leav
 first and the 30 parity symbols last. The decoder's latency is fixed: beat 0 leaves
 ``out_data`` exactly ``D`` cycles after beat 67 entered ``in_data``, whatever the
 data, the errors and the input cadence, with ``D`` at most 42.
+
+Memory BIST takes both buffer macros while ``mbist_en`` is high, and beats may go on
+arriving meanwhile (with ``enable`` high). A codeword then leaves with
+``out_uncorrectable``, and ``out_corrected`` at 0, when ``mbist_en`` is sampled high
+on any rising edge from the one that samples its ``in_first`` to the second edge
+before the one that sends its ``out_last``. This includes a codeword that is being
+read out when ``mbist_en`` rises. Its 68 beats still leave at the usual latency, but
+its data is not to be trusted. The buffer's write and read positions run on through
+BIST, so codewords whose ``in_first`` comes after the last edge with ``mbist_en`` high
+are decoded as usual, and a stream can go on after BIST.

@@ -297,13 +297,33 @@ always @(posedge clock) begin
     end
 end
 
+// Codewords that memory BIST may have touched
+// BIST owns the buffer macros while mbist_enable is high, so a codeword that
+// has a beat written, waiting or read in such a cycle leaves uncorrectable.
+// Each flag covers one stage and hands over as the codeword moves on.
+reg frame_bist;
+reg decode_bist;
+reg status_bist;
+
+always @(posedge clock) begin
+    if (reset) begin
+        frame_bist <= 1'b0;
+        decode_bist <= 1'b0;
+        status_bist <= 1'b0;
+    end else begin
+        frame_bist <= mbist_enable | (frame_bist & ~(beat_valid & in_first));
+        decode_bist <= mbist_enable | (beat_last ? frame_bist : decode_bist);
+        status_bist <= mbist_enable | (data_first ? decode_bist : status_bist);
+    end
+end
+
 assign output_valid = stage_valid;
 assign output_first = stage_first;
 assign output_last = stage_last;
 assign output_half = stage_half;
 assign output_epoch = status_epoch;
 assign output_correct = status_correct;
-assign output_uncorrectable = status_uncorrectable | (status_correct & root_mismatch);
+assign output_uncorrectable = status_uncorrectable | status_bist | (status_correct & root_mismatch);
 
 // Clock-gate enables, one cycle ahead
 always @(posedge clock) begin
