@@ -627,6 +627,38 @@ rising edge, counting the first edge that samples ``mbist_en`` high as the first
 is 1,280 cycles of March C- on the 128 words of the partition buffers and 10 cycles of
 start-up and result registers. Lane beats are ignored in this mode.
 
+BIST may also be started while traffic flows. Since it overwrites every buffer macro,
+the block then ends the traffic inside it. Counting from the rising edge that first
+samples ``mbist_en`` high:
+
+- A group whose flit 0 was sent on that edge or earlier is completed in the usual
+  cycles. Its last flit carries ``flit_uncorrectable`` unless that flit too was sent
+  on that edge or earlier.
+- Every other group that the block holds is dropped. None of its flits is sent, and
+  ``GROUPS``, ``CORRECTED`` and ``UNCORRECTABLE`` do not count it. It still counts
+  in the lane-health window, and with ``mbist_en`` held until ``mbist_done`` the
+  decoders flag its codewords, so it charges no lane.
+- Every lane that is locked or verifying returns to search on the second edge after
+  it, as after a loss of signal.
+
+``GROUPS`` counts the completed group. When its last flit leaves six or more cycles
+after that edge, its four codewords count in ``UNCORRECTABLE`` and its
+``flit_corrected`` is 0. Otherwise the decoders had read all of the group before BIST
+took their buffers, so its codewords count, and ``flit_corrected`` is set, as usual.
+``LOCK_LOSSES`` counts every lane that was locked, and ``ALIGN_ERRORS`` every active
+lane when BIST starts within an epoch that is read.
+
+Lane beats are taken again from the second edge that samples ``mbist_en`` low. The
+lanes lock as after a reset, so the first group delivered is the first of the epoch
+that the third good AM after that starts, and it and the groups after it are
+delivered as in normal operation. The configuration and the counters keep their
+values. For example, with every ``lane_valid`` high and ``mbist_en`` raised while
+flit 4 of a group leaves and held until ``mbist_done``, that group leaves in full
+with ``flit_uncorrectable`` and ``flit_corrected`` at 0, and all four of its codewords
+count in ``UNCORRECTABLE``. No flit follows until the lanes have locked again, and
+the first group after BIST starts about 550 cycles after ``mbist_en`` falls (bench
+run ``mbist``).
+
 Decoder partition ports
 -----------------------
 

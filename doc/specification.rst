@@ -481,6 +481,14 @@ per partition, four in the top's core domain and one in the ring domain. No chai
 ends on a synchronizer's first stage. Memory BIST runs March C- at speed in ``mbist``
 mode on all 16 macros.
 
+Memory BIST started in traffic ends that traffic as the interface states under "Test
+modes". In each partition, the framing, decode and read-out stages each keep a flag
+of the cycles with ``mbist_en`` high, which moves on with the codeword and ends in its
+status, so the partition needs nothing from the top. At the top, BIST sets the lanes'
+signal-loss watchdogs, so every lane drops its lock and its deskew buffer empties.
+The flit assembler completes the group on the port, flagged, and drops the groups
+behind it until BIST has ended and the crossbar and the decoders hold no group.
+
 Model checking of the lane-map switch
 -------------------------------------
 

@@ -459,6 +459,8 @@ flit_assembler u_assembler (
     .reset               (core_reset),
     .test_enable         (test_enable),
     .group_sent          (group_sent),
+    .crossbar_busy       (crossbar_busy),
+    .bist_mode           (bist_mode),
     .out_data            (out_data),
     .out_valid           (out_valid),
     .out_first           (out_first),

@@ -9,6 +9,8 @@ module flit_assembler (
     input  wire         reset,
     input  wire         test_enable,
     input  wire         group_sent,
+    input  wire         crossbar_busy,
+    input  wire         bist_mode,
     input  wire [319:0] out_data,
     input  wire [3:0]   out_valid,
     input  wire [3:0]   out_first,
@@ -118,11 +120,37 @@ always @(posedge flit_clock) begin
     end
 end
 
+// Memory BIST
+// The group on the flit port when BIST starts is completed and flagged, even
+// when the decoders read all of it before BIST took their buffers. Every later
+// group is dropped, up to the first one that starts after BIST has ended with
+// no group left in the crossbar or the decoders.
+reg bist_seen;
+reg group_bist;
+reg dropping;
+
+wire group_start = input_valid & input_first;
+wire drop_now = group_start ? (bist_mode | bist_seen) : dropping;
+
+always @(posedge clock) begin
+    if (reset) begin
+        bist_seen <= 1'b0;
+        group_bist <= 1'b0;
+        dropping <= 1'b0;
+    end else begin
+        bist_seen <= bist_mode | (bist_seen & (crossbar_busy | (pending_groups != 3'd0) | input_valid));
+        group_bist <= bist_mode | (group_bist & ~group_start);
+        dropping <= drop_now;
+    end
+end
+
 // Flit registers
 reg [79:0] last_symbols;
 
 wire full_flit = input_valid & ~input_last & (beat_now < 7'd64);
 wire keep_last = input_valid & ~input_last & (beat_now == 7'd64);
+wire group_out = group_done & ~drop_now;
+wire group_flagged = (input_uncorrectable != 4'd0) | group_bist | bist_mode;
 wire [3:0] corrected_good = input_corrected & ~input_uncorrectable;
 
 always @(posedge flit_clock) begin
@@ -145,10 +173,10 @@ always @(posedge flit_clock) begin
         flit_corrected <= 1'b0;
         flit_uncorrectable <= 1'b0;
     end else begin
-        flit_valid <= full_flit | group_done;
-        flit_last <= group_done;
-        flit_corrected <= group_done & (corrected_good != 4'd0);
-        flit_uncorrectable <= group_done & (input_uncorrectable != 4'd0);
+        flit_valid <= (full_flit | group_done) & ~drop_now;
+        flit_last <= group_out;
+        flit_corrected <= group_out & (corrected_good != 4'd0);
+        flit_uncorrectable <= group_out & group_flagged;
     end
 end
 
@@ -159,9 +187,9 @@ always @(posedge clock) begin
         corrected_count <= 3'd0;
         uncorrectable_count <= 3'd0;
     end else begin
-        group_delivered <= group_done;
-        corrected_count <= group_done ? ({2'd0, corrected_good[0]} + {2'd0, corrected_good[1]} + {2'd0, corrected_good[2]} + {2'd0, corrected_good[3]}) : 3'd0;
-        uncorrectable_count <= group_done ? ({2'd0, input_uncorrectable[0]} + {2'd0, input_uncorrectable[1]} + {2'd0, input_uncorrectable[2]} + {2'd0, input_uncorrectable[3]}) : 3'd0;
+        group_delivered <= group_out;
+        corrected_count <= group_out ? ({2'd0, corrected_good[0]} + {2'd0, corrected_good[1]} + {2'd0, corrected_good[2]} + {2'd0, corrected_good[3]}) : 3'd0;
+        uncorrectable_count <= group_out ? ({2'd0, input_uncorrectable[0]} + {2'd0, input_uncorrectable[1]} + {2'd0, input_uncorrectable[2]} + {2'd0, input_uncorrectable[3]}) : 3'd0;
     end
 end
 

@@ -239,9 +239,13 @@ always @(posedge clock) begin
 end
 
 // Signal-loss watchdog
+// Memory BIST takes the deskew macros, so it ends the lock at once as a loss
+// of signal would, and the lane searches again once BIST is over.
 always @(posedge clock) begin
     if (reset) begin
         quiet_count <= 5'd0;
+    end else if (bist_mode) begin
+        quiet_count <= 5'd15;
     end else if (valid_1) begin
         quiet_count <= 5'd0;
     end else if (quiet_count != 5'd16) begin
