@@ -521,3 +521,50 @@ cycle traces in runs/dark_lane_2.rst.
        minutes, did not finish. With that top's coverage and mutant checks left to
        ``make signoff`` while they stand in the pending list, 50 of 50 passed in
        32.7 minutes, the 1.2 top's bench last.
+
+Release 1.3
+-----------
+
+Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
+Both are mended in release 1.3, which lays out both levels afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - Memory BIST started in full-width traffic, while flit 4 of a group leaves.
+       The RAM wrappers hand the macros to BIST at once, while the partitions and
+       the crossbar go on reading them, so from flit 12 on the group carries the
+       March patterns and its last flit has ``flit_corrected`` 1 and
+       ``flit_uncorrectable`` 0.
+     - Each partition records, for the codeword in each of its framing, decode and
+       read-out stages, whether ``mbist_en`` was high, and flags it uncorrectable.
+       The top completes the group already on the flit port with
+       ``flit_uncorrectable`` and drops every later group until BIST has ended and
+       the crossbar and decoders are empty. BIST ends every lane's lock as a loss of
+       signal does (interface, "Test modes" and "Decoder partition ports").
+     - Bench run ``mbist``: BIST raised at flit 4 of a group in traffic, held until
+       ``mbist_done``; the group leaves whole and flagged, no flit follows during
+       BIST, and the first group after it is intact.
+   * - H2
+     - high
+     - A counter read whose frame meets the assertion of ``core_rst_n`` 5 to 15 ns
+       after the ring edge that samples byte 0 ends with status 1 and the value 0.
+       The core reset cleared the snapshot words and the snapshot acknowledge on the
+       second core edge, while the ring learns of the reset only through its
+       two-stage synchronizer.
+     - The snapshot words have no reset and change only at a capture. The ring
+       selects them only from a completed snapshot until the next start or a reset
+       of either domain. The snapshot and clear handshakes are four-phase, with the
+       acknowledge resting at its reset value, so a core reset can end an
+       acknowledge but never raise one (interface, "Registers").
+     - Bench run ``resets``: a core reset swept across the third read of
+       ``GROUPS`` in 34 steps of 1.13 ns; every frame ends with status 2 or with the
+       snapshot's value.
