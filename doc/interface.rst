@@ -580,6 +580,13 @@ counters and status live in the core domain and are read through a snapshot.
 Counters are 32 bits and stop at ``0xFFFFFFFF``. Reads of unused addresses and writes
 to read-only ones return status 3.
 
+A counter read returns the value that the last completed snapshot holds. A reset of
+either domain discards that snapshot, so ``STATUS`` and the counters read 0 with
+status 1 after the reset until the next snapshot completes. A core reset leaves
+``SNAPSHOT`` as it was, apart from a snapshot that it cuts (below), and a ring reset
+returns it to 0. A counter read whose frame meets the assertion of ``core_rst_n``
+ends with status 2, or with status 1 and the value of the last snapshot.
+
 Outcomes where requests meet:
 
 - Snapshot against an increment: the snapshot holds every counter's value at the end
@@ -642,6 +649,38 @@ rising edge, counting the first edge that samples ``mbist_en`` high as the first
 is 1,280 cycles of March C- on the 128 words of the partition buffers and 10 cycles of
 start-up and result registers. Lane beats are ignored in this mode.
 
+BIST may also be started while traffic flows. Since it overwrites every buffer macro,
+the block then ends the traffic inside it. Counting from the rising edge that first
+samples ``mbist_en`` high:
+
+- A group whose flit 0 was sent on that edge or earlier is completed in the usual
+  cycles. Its last flit carries ``flit_uncorrectable`` unless that flit too was sent
+  on that edge or earlier.
+- Every other group that the block holds is dropped. None of its flits is sent, and
+  ``GROUPS``, ``CORRECTED`` and ``UNCORRECTABLE`` do not count it. It still counts
+  in the lane-health window, and with ``mbist_en`` held until ``mbist_done`` the
+  decoders flag its codewords, so it charges no lane.
+- Every lane that is locked or verifying returns to search on the second edge after
+  it, as after a loss of signal.
+
+``GROUPS`` counts the completed group. When its last flit leaves six or more cycles
+after that edge, its four codewords count in ``UNCORRECTABLE`` and its
+``flit_corrected`` is 0. Otherwise the decoders had read all of the group before BIST
+took their buffers, so its codewords count, and ``flit_corrected`` is set, as usual.
+``LOCK_LOSSES`` counts every lane that was locked, and ``ALIGN_ERRORS`` every active
+lane when BIST starts within an epoch that is read.
+
+Lane beats are taken again from the second edge that samples ``mbist_en`` low. The
+lanes lock as after a reset, so the first group delivered is the first of the epoch
+that the third good AM after that starts, and it and the groups after it are
+delivered as in normal operation. The configuration and the counters keep their
+values. For example, with every ``lane_valid`` high and ``mbist_en`` raised while
+flit 4 of a group leaves and held until ``mbist_done``, that group leaves in full
+with ``flit_uncorrectable`` and ``flit_corrected`` at 0, and all four of its codewords
+count in ``UNCORRECTABLE``. No flit follows until the lanes have locked again, and
+the first group after BIST starts about 550 cycles after ``mbist_en`` falls (bench
+run ``mbist``).
+
 Decoder partition ports
 -----------------------
 
@@ -702,3 +741,13 @@ Symbol ``j`` of a codeword is the coefficient of ``x^(543-j)``, so symbol 0 leav
 first and the 30 parity symbols last. The decoder's latency is fixed: beat 0 leaves
 ``out_data`` exactly ``D`` cycles after beat 67 entered ``in_data``, whatever the
 data, the errors and the input cadence, with ``D`` at most 42.
+
+Memory BIST takes both buffer macros while ``mbist_en`` is high, and beats may go on
+arriving meanwhile (with ``enable`` high). A codeword then leaves with
+``out_uncorrectable``, and ``out_corrected`` at 0, when ``mbist_en`` is sampled high
+on any rising edge from the one that samples its ``in_first`` to the second edge
+before the one that sends its ``out_last``. This includes a codeword that is being
+read out when ``mbist_en`` rises. Its 68 beats still leave at the usual latency, but
+its data is not to be trusted. The buffer's write and read positions run on through
+BIST, so codewords whose ``in_first`` comes after the last edge with ``mbist_en`` high
+are decoded as usual, and a stream can go on after BIST.

@@ -261,9 +261,10 @@ crossbar and assembler, the north port registers and the four partition clock pi
 The partitions' own insertion comes from their timing views, and the top's tree
 drives each partition clock pin early by that amount. ``ring_clk`` has its own small
 tree in the south strip. The two clocks are asynchronous. Every crossing goes through
-``fec_synchronizer`` (single control bits and toggles) or is qualified data held
-stable while a synchronized toggle announces it. Crossings are bounded in the SDC by
-``set_max_delay`` of one core period with ``set_false_path -hold``.
+``fec_synchronizer`` (single control bits and handshake signals) or is qualified data
+held stable while a synchronized handshake signal announces it. Crossings are
+bounded in the SDC by ``set_max_delay`` of one core period with
+``set_false_path -hold``.
 
 Clock gating
 ------------
@@ -482,6 +483,14 @@ are separate per clock domain and stitched by location after global placement: f
 per partition, four in the top's core domain and one in the ring domain. No chain
 ends on a synchronizer's first stage. Memory BIST runs March C- at speed in ``mbist``
 mode on all 16 macros.
+
+Memory BIST started in traffic ends that traffic as the interface states under "Test
+modes". In each partition, the framing, decode and read-out stages each keep a flag
+of the cycles with ``mbist_en`` high, which moves on with the codeword and ends in its
+status, so the partition needs nothing from the top. At the top, BIST sets the lanes'
+signal-loss watchdogs, so every lane drops its lock and its deskew buffer empties.
+The flit assembler completes the group on the port, flagged, and drops the groups
+behind it until BIST has ended and the crossbar and the decoders hold no group.
 
 Model checking of the lane-map switch
 -------------------------------------

@@ -915,6 +915,7 @@ int last_index_delivered = -1;
 int aborted_groups = 0;
 int unmatched_flagged = 0;
 int skipped_groups = 0;
+int bist_group = -1;
 int mismatch_expected = 0;
 int mismatch_abort = 0;
 string first_mismatch = "";
@@ -1249,6 +1250,12 @@ function automatic void finish_group();
         end
         note($sformatf("aborted group %0d: %0d symbols differ from the %0d received symbols and zero fill",
                        check_serial, mismatch_abort, abort_limit));
+    end else if (check_serial == bist_group) begin
+        aborted = 1'b1;
+        if (flit_corrected !== 1'b0 || flit_uncorrectable !== 1'b1) begin
+            fail($sformatf("group %0d, on the flit port when mbist_en rose: flags corrected %b uncorrectable %b, expected 0 1; %0d symbols differ, first %s",
+                           check_serial, flit_corrected, flit_uncorrectable, mismatch_expected, first_mismatch));
+        end
     end else if (abort_any && flit_uncorrectable === 1'b1 && !uncorrectable) begin
         aborted = 1'b1;
         if (flit_corrected !== 1'b0) begin
@@ -4808,6 +4815,97 @@ task automatic run_mbist(bit faulty);
     end
     mbist_en = 1'b0;
     wait_cycles(10);
+    if (!faulty || fault_step_ns > 0.0) begin
+        bist_in_traffic();
+    end
+endtask
+
+// Memory BIST started in full-width traffic, with mbist_en raised while flit 4
+// of the first group of the fourth epoch leaves and held until mbist_done. That
+// group is completed and flagged, no later group leaves, and once mbist_en
+// falls the lanes lock again and deliver intact groups.
+task automatic bist_in_traffic();
+    int order [4];
+    int pick;
+    int swap;
+    int first_epoch;
+    int target;
+    int slot;
+    longint raised;
+    longint deadline;
+
+    lanes_off();
+    reset_core(core_reset_length());
+    flits_forbidden = 1'b0;
+
+    // lanes in a random physical order, 0 to 15 errors in every codeword
+    order = '{0, 1, 2, 3};
+    for (int p = 3; p > 0; p--) begin
+        pick = test_random(p + 1);
+        swap = order[p];
+        order[p] = order[pick];
+        order[pick] = swap;
+    end
+    lane_logical = order;
+    for (int g = 0; g < 24; g++) begin
+        group_plans.push_back(plan(KIND_COUNT + test_random(16), KIND_COUNT + test_random(16),
+                                   KIND_COUNT + test_random(16), KIND_COUNT + test_random(16)));
+    end
+    first_epoch = epoch_count;
+    start_lanes(0, 0, 0, 0);
+
+    deadline = cycle + 6 * 205;
+    target = -1;
+    while (!(target >= 0 && check_serial == target && check_flit == 4)) begin
+        if (cycle > deadline) begin
+            fail("memory BIST in traffic: flit 4 of the first group of the fourth epoch did not leave");
+            return;
+        end
+        if (epoch_count > first_epoch + 3) begin
+            target = epoch_first_group[(first_epoch + 3) % EPOCH_SLOTS];
+        end
+        @(posedge core_clk);
+    end
+    bist_group = target;
+    @(negedge core_clk);
+    mbist_en = 1'b1;
+    raised = cycle;
+    note($sformatf("mbist_en raised while flit 4 of group %0d (epoch %0d index 0) leaves", target, first_epoch + 3));
+
+    // the group completes, and nothing follows it while BIST runs
+    slot = target % GROUP_SLOTS;
+    while (!group_delivered[slot] && check_serial == target && cycle < raised + 80) begin
+        @(posedge core_clk);
+    end
+    if (!group_delivered[slot]) begin
+        fail($sformatf("group %0d, on the flit port when mbist_en rose, was not completed", target));
+    end
+    flits_forbidden = 1'b1;
+    while (mbist_done !== 1'b1 && cycle < raised + MBIST_LIMIT) begin
+        @(posedge core_clk);
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+        fail($sformatf("memory BIST in traffic: mbist_done %b mbist_fail %b %0d cycles after mbist_en",
+                       mbist_done, mbist_fail, cycle - raised));
+    end else begin
+        note($sformatf("memory BIST in traffic: mbist_done after %0d cycles, mbist_fail 0", cycle - raised));
+    end
+
+    // resumed traffic, read from the third AM after mbist_en falls
+    @(negedge core_clk);
+    mbist_en = 1'b0;
+    @(posedge core_clk);
+    flits_forbidden = 1'b0;
+    synced = 1'b0;
+    allow_skip = 1'b0;
+    resume_after = cycle;
+    lock_origin = cycle;
+    bist_group = -1;
+    wait_for_groups(delivered + 3, 6 * 205, "traffic after memory BIST");
+    stop_and_drain("after memory BIST in traffic");
+    check_counters("after memory BIST in traffic");
+    expect_counter(SNAP_ALIGN_ERRORS, 4, "ALIGN_ERRORS", "after memory BIST in traffic (the four active lanes)");
+    expect_counter(SNAP_LOCK_LOSSES, 8, "LOCK_LOSSES", "after memory BIST in traffic (four at BIST, four at the end)");
 endtask
 
 
@@ -5472,6 +5570,82 @@ task automatic core_reset_across_configuration();
     expect_read(REG_CONTROL, 32'h1, "after core resets across configuration writes");
 endtask
 
+// A counter read whose frame meets the assertion of core_rst_n, swept from
+// the ring edge that samples its byte 0 over about a frame, with traffic and a
+// new snapshot before each. It must end with status 2, or with status 1 and the
+// snapshot's value.
+localparam int READ_RESET_POINTS = 34;
+localparam real READ_RESET_STEP_NS = 1.13;
+
+task automatic core_reset_across_counter_reads();
+    int id;
+    longint start;
+    realtime sample;
+    realtime offset;
+    int first_status;
+    int status;
+    bit [31:0] value;
+    bit [31:0] held;
+    int refused;
+    int kept;
+    bit done;
+
+    refused = 0;
+    kept = 0;
+    start_lanes(0, 0, 0, 0);
+    for (int i = 0; i < READ_RESET_POINTS; i++) begin
+        wait_for_groups(delivered + 2, 7 * 205 + 70, "traffic before a counter read meets a core reset");
+        expect_write(REG_SNAPSHOT, 1, 1, "snapshot before a counter read meets a core reset");
+        done = 1'b0;
+        for (int poll = 0; poll < 40 && !done; poll++) begin
+            ring_read(REG_SNAPSHOT, status, value);
+            done = value[1] && !value[0];
+        end
+        if (!done || value[2]) begin
+            fail($sformatf("snapshot before a counter read meets a core reset: SNAPSHOT %h", value));
+        end
+        ring_read(REG_STATUS + SNAP_GROUPS, first_status, held);
+        ring_read(REG_STATUS + SNAP_GROUPS, status, value);
+        if (first_status != 1 || status != 1 || value != held) begin
+            fail($sformatf("GROUPS read twice after a snapshot: status %0d value %0d, then status %0d value %0d",
+                           first_status, held, status, value));
+        end else if (held == 0) begin
+            fail("bench: the snapshot before a counter read meets a core reset holds no groups");
+        end
+
+        start = ring_cycle + 3;
+        id = frame_push(OP_READ, 0, REG_STATUS + SNAP_GROUPS, '0, 0, start);
+        sample = ring_sample_time(start);
+        while ($realtime < sample + i * READ_RESET_STEP_NS - period_ns) begin
+            @(posedge core_clk);
+        end
+        core_reset_request = core_reset_length();
+        wait (core_rst_n === 1'b0);
+        offset = $realtime - sample;
+        frame_wait(id);
+        status = frame_status[id % FRAME_SLOTS];
+        value = frame_data[id % FRAME_SLOTS];
+        if (frame_first_cycle[id % FRAME_SLOTS] != start) begin
+            fail("bench: the GROUPS read that meets a core reset started late");
+        end else if (status == 2) begin
+            refused++;
+        end else if (status == 1 && value == held) begin
+            kept++;
+        end else begin
+            fail($sformatf("core_rst_n asserted %0.2f ns after byte 0 of a GROUPS read: status %0d value %0d, the snapshot holds %0d",
+                           offset, status, value, held));
+        end
+        while (core_reset_left > 0 || core_reset_request > 0) begin
+            @(posedge core_clk);
+        end
+    end
+    note($sformatf("counter reads against a core reset: %0d refused, %0d with the snapshot's value, %0d wrong",
+                   refused, kept, READ_RESET_POINTS - refused - kept));
+    if (refused == 0 || kept == 0) begin
+        fail("bench: the core resets did not cover the counter read's decision");
+    end
+endtask
+
 task automatic run_resets();
     int id;
 
@@ -5567,6 +5741,8 @@ task automatic run_resets();
     wait_for_groups(delivered + 2, 2 * 70 + 100, "traffic after both resets");
     stop_and_drain("after both resets");
     check_counters("after both resets in traffic");
+
+    core_reset_across_counter_reads();
 endtask
 
 // Stimulus and expectations for the model cross-check
