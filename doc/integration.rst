@@ -10,15 +10,14 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-Every figure below names the run that made it, and the runs are recorded under those
-names in runs/. *release_1_3* is the whole sign-off run of release 1.3 and the
-hand-off made from its databases. *release_1_0* is the release run of both 1.0
-layouts and the hand-off views made from them, *signoff_5* the whole sign-off before
-it, on the same layouts, and *signoff_4* the one before that, on the top's earlier
-layout. The figures stand in tables with the run beside them, and the last section
-lists where each run's figures are read, so that a later run can replace them. Every
-figure that involves the register-file macros rests on their typical-only models and
-is an estimate.
+The figures below come from *release_1_3*, the whole sign-off run of release 1.3,
+and from the hand-off views made from its layouts. The run is recorded under that
+name in runs/. Figures marked *signoff_5* come from the whole sign-off of the 1.0
+layouts, *signoff_4* from the one before it and *release_1_0* from the 1.0 release
+run, and they stand until *release_1_3* replaces them. The figures stand in tables
+with the run beside them, and the last section lists where they are read, so that a
+later run can replace them. Every figure that involves the register-file macros
+rests on their typical-only models and is an estimate.
 
 Release 1.3
 -----------
@@ -42,7 +41,7 @@ are those of 1.2. At the ports, the mends change the following:
   (*dark_lane_4*, design review G3).
 - The register ring's snapshot and clear requests reach the core through four-phase
   handshakes, and a core reset no longer clears the counter values of the last
-  snapshot. The interface states the outcomes under "Resets" and "Registers".
+  snapshot. The interface states the outcomes under "Registers".
 
 Because both levels are laid out again, cell and net names, the scan chains, the
 clock tree and the partition's layout all change, and so does every figure of
@@ -155,8 +154,7 @@ and the drop analysis below would no longer hold.
 
 Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
 M4 on the east and west edges. Positions are pin centres from the block's origin, in
-the abstract that ``make handoff`` wrote from the *release_1_0* layouts, whose 721
-signal pins lie where they lay in the *signoff_4* abstract.
+the abstract of the *release_1_3* top, which has 721 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -172,19 +170,19 @@ signal pins lie where they lay in the *signoff_4* abstract.
    * - south
      - M5
      - ``lane_data[79:0]``, ``lane_valid[0]``
-     - x 70.668 to 94.956, ``lane_valid[0]`` at 105.612
+     - x 69.996 to 96.684, ``lane_valid[0]`` at 105.612
    * - south
      - M5
      - ``lane_data[159:80]``, ``lane_valid[1]``
-     - x 177.516 to 206.988, ``lane_valid[1]`` at 207.948
+     - x 178.188 to 213.324, ``lane_valid[1]`` at 205.836
    * - south
      - M5
      - ``lane_data[239:160]``, ``lane_valid[2]``
-     - x 275.628 to 320.940, ``lane_valid[2]`` at 229.260
+     - x 276.012 to 320.940, ``lane_valid[2]`` at 220.044
    * - south
      - M5
      - ``lane_data[319:240]``, ``lane_valid[3]``
-     - x 333.228 to 358.284, ``lane_valid[3]`` at 325.068
+     - x 330.636 to 358.572, ``lane_valid[3]`` at 325.068
    * - north
      - M5
      - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
@@ -193,20 +191,20 @@ signal pins lie where they lay in the *signoff_4* abstract.
    * - north
      - M5
      - ``degrade_req[3:0]``
-     - x 120.876 to 121.356
+     - x 121.836 to 122.124
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-     - y 22.092 to 26.316
+     - y 20.844 to 25.740
    * - east
      - M4
      - ``core_rst_n``, ``mbist_en``, ``scan_en``
-     - y 19.116, 23.916 and 25.644
+     - y 25.548, 12.396 and 25.740
    * - east
      - M4
      - ``mbist_done``, ``mbist_fail``, ``test_mode``
-     - y 44.172 to 44.364
+     - y 35.820, 38.316 and 44.364
    * - east
      - M4
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (partition chains)
@@ -214,7 +212,7 @@ signal pins lie where they lay in the *signoff_4* abstract.
    * - east
      - M4
      - ``scan_in[20:16]``, ``scan_out[20:16]`` (top chains)
-     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 34.380 to 34.764
+     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 37.548 to 37.932
    * - every edge
      - M8, M9
      - ``VDD``, ``VSS``
@@ -257,7 +255,7 @@ analysis.
        apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
 
 So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
-The feed point counts are those of the *signoff_5* layout.
+The feed point counts are those of the *release_1_3* layout.
 
 Partition connection points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,29 +278,29 @@ its origin.
    * - M7 straps
      - 0.544 um wide, one of each rail every 2.592 um, ``VDD`` and ``VSS``
        1.296 um apart, across the partition's whole height (122.04 um)
-     - signoff_5
+     - release_1_3
    * - partition M6 supply pins
      - 0.288 um straps over the partition's whole width (95.472 um), one of each
        rail every 5.4 um, 23 a rail
-     - signoff_5
+     - release_1_3
    * - M6 pin centres, partition coordinates
      - ``VDD`` at y 1.977 + 5.4n um (1.977 to 120.777), ``VSS`` at
        y 1.593 + 5.4n um (1.593 to 120.393), n = 0 to 22
-     - signoff_5
+     - release_1_3
    * - landing points
      - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail,
        851 a rail in each partition (37 straps by 23 pins)
-     - signoff_5
+     - release_1_3
    * - ``VDD`` vias, partition coordinates
      - x 1.448 um, then every 2.592 um up to 94.760 um
-     - signoff_5
+     - release_1_3
    * - ``VSS`` vias, partition coordinates
      - x 0.212 um, then 2.744 um and every 2.592 um up to 93.464 um
-     - signoff_5
+     - release_1_3
    * - partition origins
      - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
        326.928 um, y 49.680 um, all R0
-     - signoff_5
+     - release_1_3
 
 The first ``VSS`` strap is centred at x 0.152 um and overhangs the partition's west
 edge, so its vias are cut to the 0.424 um over the partition and centred at
@@ -311,9 +309,7 @@ example, the first ``VDD`` strap lies at x 9.560 um from the block's origin.
 
 ``make signoff-decoder`` writes these points from the routed top into
 ``signoff/fec_decoder.sources.toml`` and stops when the four partitions do not have
-the same points or when an M6 pin has none. In *signoff_4* the M7 straps came every
-2.7 um and did not sit at the same offset in every partition, and the partition's
-drop analysis was fed over the whole length of its M6 pins.
+the same points or when an M6 pin has none.
 
 Static drop
 ~~~~~~~~~~~
@@ -372,14 +368,14 @@ signal of the block crosses the box below M8.
      - run
    * - box
      - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
-     - signoff_5
+     - release_1_3
    * - cells, rows and metal of the block on M1 to M7 inside the box
      - none, in the check of the final layout (``make check-final``), which also
        counts the routed signal wires below M8
-     - signoff_5
+     - release_1_3
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
-     - release_1_0
+     - release_1_3
 
 Clocks
 ------
@@ -419,28 +415,29 @@ specification, "Clocks"). The figures are the same in every mode.
        ``3``)
      - partition clock pin to the partition's registers
    * - slow
-     - 476.2 ps
-     - 157.3 ps
-     - 166.8 / 165.1 / 165.2 / 166.5 ps
-     - 310.5 ps
+     - 492.6 ps
+     - 154.5 ps
+     - 178.0 / 175.3 / 179.7 / 178.7 ps
+     - 317.4 ps
    * - typical
-     - 337.3 ps
-     - 112.0 ps
-     - 121.6 / 118.6 / 118.4 / 121.2 ps
-     - 219.6 ps
+     - 345.0 ps
+     - 109.9 ps
+     - 127.2 / 123.1 / 128.9 / 128.8 ps
+     - 224.4 ps
    * - fast
-     - 257.2 ps
-     - 86.2 ps
-     - 95.3 / 91.6 / 91.2 / 94.7 ps
-     - 167.4 ps
+     - 260.9 ps
+     - 84.6 ps
+     - 98.4 / 93.7 / 99.6 / 99.9 ps
+     - 171.0 ps
    * - run
-     - release_1_0
-     - release_1_0
-     - release_1_0
-     - release_1_0
+     - release_1_3
+     - release_1_3
+     - release_1_3
+     - release_1_3
 
 For example, a register in ``u_decoder1`` sees ``core_clk`` at slow about
-165.1 + 310.5 = 475.6 ps after the pin, within 1 ps of the top's mean. In the flat
+175.3 + 317.4 = 492.7 ps after the pin, within 1 ps of the top's mean, and in the
+other three partitions up to 4.5 ps later. In the flat
 timing of *signoff_5*, on the same layouts, the mean arrival at the partitions'
 registers was 476.8, 340.6 and 262.0 ps (slow, typical, fast), against 476.8, 338.3
 and 258.4 ps at the top's registers.
@@ -591,15 +588,15 @@ On the handed-over parasitics both levels meet every mode and corner.
      - hold, fast, every mode
      - run
    * - ``cinclodes_fec``
-     - +25.2 ps
-     - +241.2 ps
-     - +7.5 ps
-     - release_1_0
+     - +29.6 ps
+     - +274.8 ps
+     - +6.7 ps
+     - release_1_3
    * - ``fec_decoder``
-     - +11.4 ps
-     - +7,202 ps
-     - +9.4 ps
-     - release_1_0
+     - +18.7 ps
+     - +7,210 ps
+     - +11.2 ps
+     - release_1_3
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +32.1 ps setup
@@ -649,11 +646,12 @@ clear (Cinclodes-FEC specification, "Resets").
 The first cycle after the release of ``core_rst_n`` may carry a lane beat, and the
 first ``ring_clk`` cycle after the release of ``ring_rst_n`` may carry the first byte
 of a frame. The interface's reset section gives the full rules (Cinclodes-FEC
-interface, "Resets").
+interface, "Resets"). After a reset of either domain, counter reads return 0 with
+status 1 until the next snapshot completes (Cinclodes-FEC interface, "Registers").
 
 The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
-and 58 ring cycles that followed (*signoff_5*).
+and 58 ring cycles that followed (*release_1_3*).
 
 Scan
 ----
@@ -676,27 +674,27 @@ and a chain of even length the same value.
    * - ``[3:0]``, ``[7:4]``, ``[11:8]``, ``[15:12]``, those of ``u_decoder0`` to
        ``u_decoder3``
      - ``core_clk``
-     - 785, 785, 785, 786 in each partition
-     - inverted, inverted, inverted, same
-     - signoff_5
+     - 786, 786, 786, 786 in each partition
+     - same, same, same, same
+     - release_1_3
    * - ``[19:16]``, the top's core domain
      - ``core_clk``
-     - 1,708, 1,709, 1,708, 1,709
-     - same, inverted, same, inverted
-     - signoff_5
+     - 1,713, 1,714, 1,714, 1,714
+     - inverted, same, same, same
+     - release_1_3
    * - ``[20]``, the ring domain
      - ``ring_clk``
-     - 194
-     - same
-     - signoff_5
+     - 195
+     - inverted
+     - release_1_3
 
-That is 19,398 flops on ``core_clk`` and 194 on ``ring_clk``, 19,592 in all. The
+That is 19,431 flops on ``core_clk`` and 195 on ``ring_clk``, 19,626 in all. The
 gate-level check shifted patterns through every chain of the final netlists with no
-mismatch and no unknown bit (*signoff_5*).
+mismatch and no unknown bit (*release_1_3*).
 
-The longest chain sets the shift time. At 100 MHz one load of 1,709 bits takes
-17.09 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
-``(N + 1) x 1,709`` shift cycles plus ``N`` capture cycles, about
+The longest chain sets the shift time. At 100 MHz one load of 1,714 bits takes
+17.14 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
+``(N + 1) x 1,714`` shift cycles plus ``N`` capture cycles, about
 ``(N + 1) x 17.1`` us. The top's four core chains are about twice as long as the
 partition chains, so shorter top chains would roughly halve this time.
 
@@ -711,7 +709,9 @@ Memory BIST runs March C- at speed on all 16 macros at once, the eight deskew ma
 of the top and the two buffer macros of each partition. It is started in ``mbist``
 mode (see Modes): both resets released, both clocks at their functional periods,
 ``scan_en`` and ``test_mode`` at 0, and then ``mbist_en`` raised and held at 1. Lane
-beats are ignored while it runs.
+beats are ignored while it runs. When BIST is started in traffic, the group on the
+flit port is completed and flagged uncorrectable, and the groups behind it are
+dropped (Cinclodes-FEC interface, "Test modes").
 
 ``mbist_done`` rises when every macro is tested and stays high while ``mbist_en`` is
 1, and ``mbist_fail`` is valid with it (1 when any macro failed). Both are read at
@@ -731,12 +731,12 @@ clears both.
      - 1,290
      - 0.91 us
      - under 4,000 cycles
-     - signoff_5
+     - release_1_3
    * - ``fec_decoder`` alone, two macros
      - 1,285
      - 0.91 us
      -
-     - signoff_5
+     - release_1_3
 
 The cycle counts come from the gate-level check on the final netlists, which
 simulates without delays. The same check saw ``mbist_fail`` at 1 with a stuck bit in
