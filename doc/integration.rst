@@ -764,26 +764,26 @@ are estimates, because the register files have typical-only models.
      - limit
      - run
    * - full load
-     - 159.866
-     - 31.564
-     - 128.302
+     - 162.216
+     - 31.940
+     - 130.276
      -
      -
-     - signoff_5
+     - release_1_3
    * - idle
-     - 6.258
-     - 5.716
-     - 0.542
-     - 3.9%
+     - 6.470
+     - 6.029
+     - 0.441
+     - 4.0%
      - 15%
-     - signoff_5
+     - release_1_3
    * - two-lane
-     - 91.800
-     - 22.050
-     - 69.750
+     - 93.061
+     - 22.342
+     - 70.718
      - 57.4%
      - 60%
-     - signoff_5
+     - release_1_3
 
 ``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
 stay shut when idle.
