@@ -13,11 +13,11 @@ Cinclodes-FEC specification.
 The figures below come from *release_1_3*, the whole sign-off run of release 1.3,
 and from the hand-off views made from its layouts. The run is recorded under that
 name in runs/. Figures marked *signoff_5* come from the whole sign-off of the 1.0
-layouts, *signoff_4* from the one before it and *release_1_0* from the 1.0 release
-run, and they stand until *release_1_3* replaces them. The figures stand in tables
-with the run beside them, and the last section lists where they are read, so that a
-later run can replace them. Every figure that involves the register-file macros
-rests on their typical-only models and is an estimate.
+layouts and *release_1_0* from the 1.0 release run, and they stand until
+*release_1_3* replaces them. The figures stand in tables with the run beside them,
+and the last section lists where they are read, so that a later run can replace
+them. Every figure that involves the register-file macros rests on their
+typical-only models and is an estimate.
 
 Release 1.3
 -----------
@@ -498,9 +498,7 @@ In ``shift`` the scan ports add six port registers to the top's ``core_clk``, tw
 its ``ring_clk`` and one to the partition. Only the top's ``core_clk`` figure at
 typical changes, to 12.3 ps. The flat figure is the mean arrival at the
 partition-side registers less that at the top-side registers, so in *signoff_5* the
-partition side is clocked slightly earlier at every corner. In *signoff_4*, before
-the top's new layout, the top's ``core_clk`` figures were 18.3, 20.1 and 20.7 ps and
-the flat ones -0.8, +3.0 and +2.8 ps.
+partition side is clocked slightly earlier at every corner.
 
 Modes
 -----
@@ -814,20 +812,20 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
    * - run
      - figures
      - read from
-   * - signoff_5
+   * - release_1_3
      - drop per rail, feed points, partition connection points, port-register
-       skew, flat timing, the sign-off's clock arrival, chain lengths, reset and
-       BIST checks, power, keep-out of the final layout
-     - ``signoff/LEVEL/report.json`` (checks ``ir`` and ``clocks``),
+       skew, the sign-off's slack, flat timing, chain lengths, reset and BIST
+       checks, power, keep-out of the final layout
+     - ``signoff/LEVEL/report.json`` (checks ``ir``, ``clocks`` and ``slack``),
        ``cinclodes_fec/final/final.def`` and the repository's
-       ``signoff/fec_decoder.sources.toml``, ``flat/summary.txt``,
-       ``flat/MODE/CORNER/figures.txt``, ``gate/scan_top.log``,
-       ``gate/reset_top.log``, ``gate/bist_*.log``, ``power/summary.txt``, the
-       output of ``make check-final``
-   * - signoff_4
-     - the sign-off's clock arrival and the skew figures that *signoff_5* replaced
-     - the same files of that run
-   * - release_1_0, hand-off views
+       ``signoff/fec_decoder.sources.toml`` and ``signoff/cinclodes_fec.bumps.toml``,
+       ``flat/summary.txt``, ``flat/MODE/CORNER/figures.txt`` and ``regions.tsv``,
+       ``gate/scan_top.log``, ``gate/reset_top.log``, ``gate/bist_*.log``,
+       ``power/summary.txt``, the output of ``make check-final``
+   * - release_1_3, hand-off views
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
        delays and the arrival at the partition clock pins
      - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
+   * - signoff_5, release_1_0
+     - the figures still marked with these runs
+     - the same files of those runs
