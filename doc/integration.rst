@@ -479,12 +479,12 @@ arrival at the level's registers. Its limit is 5% of the period.
      - 250 ps, 500 ps in ``shift``
      - signoff_5
    * - ``fec_decoder``, ``core_clk``
-     - 193
-     - 19.1 ps
-     - 12.3 ps
-     - 9.2 ps
+     - 194
+     - 10.2 ps
+     - 7.4 ps
+     - 7.9 ps
      - 35.45 ps, 500 ps in ``shift``
-     - signoff_5
+     - release_1_3
    * - between the partitions' and the top's registers at the partition ports, in
        flat timing
      - 733 and 732
@@ -597,9 +597,9 @@ On the handed-over parasitics both levels meet every mode and corner.
      - release_1_3
 
 These figures time each level alone, the top on the partitions' views, on the
-hand-off's own extraction. The sign-off, on its own extraction, gives +32.1 ps setup
-and +7.3 ps hold at the top and +13.9 ps and +9.3 ps in the partition
-(*release_1_0*).
+hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
+and +10.6 ps hold in the partition (*release_1_3*), and +32.1 ps and +7.3 ps at the
+top (*release_1_0*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
 +25.8 ps setup and +7.3 ps hold over every mode and corner on the layouts of
