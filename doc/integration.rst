@@ -437,10 +437,10 @@ specification, "Clocks"). The figures are the same in every mode.
 
 For example, a register in ``u_decoder1`` sees ``core_clk`` at slow about
 175.3 + 317.4 = 492.7 ps after the pin, within 1 ps of the top's mean, and in the
-other three partitions up to 4.5 ps later. In the flat
-timing of *signoff_5*, on the same layouts, the mean arrival at the partitions'
-registers was 476.8, 340.6 and 262.0 ps (slow, typical, fast), against 476.8, 338.3
-and 258.4 ps at the top's registers.
+other three partitions up to 4.5 ps later. In the flat timing of *signoff_5*, on
+the 1.0 layouts, the mean arrival at the partitions' registers was 476.8, 340.6 and
+262.0 ps (slow, typical, fast), against 476.8, 338.3 and 258.4 ps at the top's
+registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
