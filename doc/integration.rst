@@ -437,10 +437,9 @@ specification, "Clocks"). The figures are the same in every mode.
 
 For example, a register in ``u_decoder1`` sees ``core_clk`` at slow about
 175.3 + 317.4 = 492.7 ps after the pin, within 1 ps of the top's mean, and in the
-other three partitions up to 4.5 ps later. In the flat timing of *signoff_5*, on
-the 1.0 layouts, the mean arrival at the partitions' registers was 476.8, 340.6 and
-262.0 ps (slow, typical, fast), against 476.8, 338.3 and 258.4 ps at the top's
-registers.
+other three partitions up to 4.5 ps later. In the flat timing of *release_1_3*, the
+mean arrival at the partitions' registers was 494.4, 352.1 and 270.3 ps (slow,
+typical, fast), against 492.4, 345.4 and 261.5 ps at the top's registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
@@ -487,18 +486,18 @@ arrival at the level's registers. Its limit is 5% of the period.
      - release_1_3
    * - between the partitions' and the top's registers at the partition ports, in
        flat timing
-     - 733 and 732
-     - -9.1 ps
-     - -4.8 ps
-     - -3.3 ps
+     - 733 and 734
+     - +1.2 ps
+     - +2.8 ps
+     - +2.7 ps
      -
-     - signoff_5
+     - release_1_3
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
 its ``ring_clk`` and one to the partition. Only the top's ``core_clk`` figure at
 typical changes, to 12.3 ps. The flat figure is the mean arrival at the
-partition-side registers less that at the top-side registers, so in *signoff_5* the
-partition side is clocked slightly earlier at every corner.
+partition-side registers less that at the top-side registers, so in *release_1_3*
+the partition side is clocked slightly later at every corner.
 
 Modes
 -----
@@ -602,10 +601,12 @@ and +10.6 ps hold in the partition (*release_1_3*), and +32.1 ps and +7.3 ps at 
 top (*release_1_0*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
-+25.8 ps setup and +7.3 ps hold over every mode and corner on the layouts of
-*signoff_5*. The worst setup path lies between registers of a partition's Forney
-numerator, with the same slack as in the partition alone, and the worst hold path is
-the top's own ring-to-core synchronizer.
++25.6 ps setup and +7.0 ps hold over every mode and corner on the layouts of
+*release_1_3*. The worst setup path lies between registers of a partition's Forney
+terms (``u_decoder1/u_chien_forney``), and the worst hold path is the first to the
+second stage of the top's own synchronizer into the ring domain
+(``u_ring.u_to_ring``). Paths across the partition ports keep at least 150.8 ps of
+setup and 29.6 ps of hold.
 
 Resets
 ------
