@@ -12,9 +12,7 @@ Cinclodes-FEC specification.
 
 The figures below come from *release_1_3*, the whole sign-off run of release 1.3,
 and from the hand-off views made from its layouts. The run is recorded under that
-name in runs/. Figures marked *signoff_5* come from the whole sign-off of the 1.0
-layouts and *release_1_0* from the 1.0 release run, and they stand until
-*release_1_3* replaces them. The figures stand in tables with the run beside them,
+name in runs/. The figures stand in tables with the run beside them,
 and the last section lists where they are read, so that a later run can replace
 them. Every figure that involves the register-file macros rests on their
 typical-only models and is an estimate.
@@ -318,7 +316,7 @@ The limit is 3% static drop per rail at 1.25 times full-load power. The drops of
 partition and of the top add, and a static drop scales with current, so the
 combined figure below is the sum of the two levels' worst drops on each rail at full
 load, scaled by 1.25. The two worst points lie in different places (the partition's
-at its symbol buffer macro, the top's at a deskew macro in the south strip), so the
+among its input registers, the top's at a deskew macro in the south strip), so the
 sum is an upper bound. The partition's analysis holds its supply ideal at the 851
 vias of each rail listed above, and the top's at the bump feed points. The figures
 are estimates, because the macros' power rests on their typical-only models.
@@ -334,19 +332,19 @@ are estimates, because the macros' power rests on their typical-only models.
      - limit
      - run
    * - ``VDD``
-     - 0.286%
-     - 1.722%
-     - 2.008%
-     - 2.51%
+     - 0.313%
+     - 1.728%
+     - 2.041%
+     - 2.55%
      - 3%
-     - signoff_5
+     - release_1_3
    * - ``VSS``
-     - 0.310%
-     - 1.636%
-     - 1.946%
-     - 2.43%
+     - 0.316%
+     - 1.644%
+     - 1.959%
+     - 2.45%
      - 3%
-     - signoff_5
+     - release_1_3
 
 The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
 at full load (Cinclodes-FEC specification, "Power grid and IR drop").
@@ -465,18 +463,18 @@ arrival at the level's registers. Its limit is 5% of the period.
      - run
    * - ``cinclodes_fec``, ``core_clk``
      - 664
-     - 17.6 ps
-     - 12.0 ps
-     - 10.7 ps
+     - 5.4 ps
+     - 5.0 ps
+     - 5.4 ps
      - 35.45 ps, 500 ps in ``shift``
-     - signoff_5
+     - release_1_3
    * - ``cinclodes_fec``, ``ring_clk``
      - 20
-     - 1.7 ps
-     - 1.4 ps
-     - 1.4 ps
+     - 2.1 ps
+     - 1.0 ps
+     - 1.2 ps
      - 250 ps, 500 ps in ``shift``
-     - signoff_5
+     - release_1_3
    * - ``fec_decoder``, ``core_clk``
      - 194
      - 10.2 ps
@@ -494,8 +492,9 @@ arrival at the level's registers. Its limit is 5% of the period.
      - release_1_3
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
-its ``ring_clk`` and one to the partition. Only the top's ``core_clk`` figure at
-typical changes, to 12.3 ps. The flat figure is the mean arrival at the
+its ``ring_clk`` and one to the partition. The top's figures then become 5.4, 5.3 and
+6.7 ps for ``core_clk`` and 2.1, 1.2 and 1.3 ps for ``ring_clk``, and the
+partition's stay as above. The flat figure is the mean arrival at the
 partition-side registers less that at the top-side registers, so in *release_1_3*
 the partition side is clocked slightly later at every corner.
 
@@ -597,8 +596,8 @@ On the handed-over parasitics both levels meet every mode and corner.
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
-and +10.6 ps hold in the partition (*release_1_3*), and +32.1 ps and +7.3 ps at the
-top (*release_1_0*).
+and +10.6 ps hold in the partition and +35.2 ps and +7.0 ps at the top
+(*release_1_3*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
 +25.6 ps setup and +7.0 ps hold over every mode and corner on the layouts of
@@ -827,6 +826,3 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
        delays and the arrival at the partition clock pins
      - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
-   * - signoff_5, release_1_0
-     - the figures still marked with these runs
-     - the same files of those runs

@@ -400,6 +400,33 @@ Runs
      - 0
      - 0
      - 5,557
+   * - fresh_layout_1 (release 1.2 RTL in rtl/, ``f5a6551``)
+     - ``cinclodes_fec``
+     - final (GDS), sign-off of the top alone
+     - +60.0 (flow) / +65.5 (sign-off)
+     - 0
+     - +6.8 (flow) / +6.6 (sign-off)
+     - 0
+     - 0
+     - 5,491
+   * - release_1_3 (``1551129``; partition in ``make signoff``, top and checks on a byte copy)
+     - ``fec_decoder``
+     - sign-off, project checks
+     - +19.6 (flow) / +19.9 (sign-off)
+     - 0
+     - +11.2 (flow) / +10.6 (sign-off)
+     - 0
+     - 0
+     - 6,657
+   * - release_1_3
+     - ``cinclodes_fec``
+     - sign-off, project checks
+     - +26.9 (flow) / +35.2 ps (sign-off)
+     - 0
+     - +7.1 (flow) / +7.0 ps (sign-off)
+     - 0
+     - 0
+     - 5,538
 
 Pictures
 --------
@@ -444,3 +471,7 @@ The two pictures of the release 1.2 ECO top were made the same way by
 All 721 changed cells lie in the south strip, 654 of them west of the keep-out (617
 between x 190 and 243 um, among the cells of the lane map, the crossbar and the
 deskew control) and 63 east of it.
+
+The picture of release 1.3, ``cinclodes_fec_1_3_route.png``, is the routed top of
+the *release_1_3* layouts with every signal layer, drawn by ``make pictures`` from
+``build/cinclodes_fec/route.def`` and scaled to 0.2 um a pixel.

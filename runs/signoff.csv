@@ -7,19 +7,19 @@ cinclodes_fec,bench_idle_to_ns,4235
 cinclodes_fec,bench_latency_cycles,119
 cinclodes_fec,bench_workload_from_ns,482
 cinclodes_fec,bench_workload_to_ns,1645
-cinclodes_fec,cell_area_um2,5475.53
+cinclodes_fec,cell_area_um2,5537.82
 cinclodes_fec,core_area_um2,76135.1
 cinclodes_fec,die_area_um2,77449.2
 cinclodes_fec,excepted_endpoints,588
 cinclodes_fec,exceptions,14
-cinclodes_fec,hold_slack_ns,0.007311
+cinclodes_fec,hold_slack_ns,0.006997
 cinclodes_fec,max_delays_ns,0.709
 cinclodes_fec,period_ns,0.709
-cinclodes_fec,power_mw,231.754
-cinclodes_fec,setup_slack_ns,0.032073
-cinclodes_fec,synth_cells,28771
-cinclodes_fec,timed_endpoints,46189
-cinclodes_fec,wire_length_um,328092
+cinclodes_fec,power_mw,233.199
+cinclodes_fec,setup_slack_ns,0.035227
+cinclodes_fec,synth_cells,28541
+cinclodes_fec,timed_endpoints,46321
+cinclodes_fec,wire_length_um,336796
 cinclodes_fec_eco,bench_codeword_interval_cycles,17
 cinclodes_fec_eco,bench_degraded_from_ns,816
 cinclodes_fec_eco,bench_degraded_to_ns,1976
@@ -70,15 +70,15 @@ fec_decoder,bench_idle_to_ns,4235
 fec_decoder,bench_latency_cycles,119
 fec_decoder,bench_workload_from_ns,482
 fec_decoder,bench_workload_to_ns,1645
-fec_decoder,cell_area_um2,6710.82
+fec_decoder,cell_area_um2,6657.46
 fec_decoder,core_area_um2,11186.2
 fec_decoder,die_area_um2,11651.4
 fec_decoder,excepted_endpoints,0
 fec_decoder,exceptions,8
-fec_decoder,hold_slack_ns,0.00928
+fec_decoder,hold_slack_ns,0.010594
 fec_decoder,period_ns,0.709
-fec_decoder,power_mw,33.3753
-fec_decoder,setup_slack_ns,0.013865
-fec_decoder,synth_cells,46900
-fec_decoder,timed_endpoints,19646
-fec_decoder,wire_length_um,258257
+fec_decoder,power_mw,33.6465
+fec_decoder,setup_slack_ns,0.019878
+fec_decoder,synth_cells,46679
+fec_decoder,timed_endpoints,19664
+fec_decoder,wire_length_um,276983
