@@ -82,7 +82,8 @@ gate-reset-decoder: tests/gate/decoder_reset_x_tb.v $(GATE_DECODER_FILES)
 gate-reset-top: tests/gate/reset_x_tb.v $(GATE_TOP_FILES)
 	@$(call gate_check,reset_top,reset_x_tb,$< $(GATE_TOP_FILES),)
 
-# Memory BIST, clean and with a stuck bit in every macro model
+# Memory BIST, clean and with a stuck bit in every macro model, and on the
+# partition also with enable raised together with mbist_en
 GATE_BIST_DECODER := tests/gate/decoder_bist_tb.v tests/gate/bist_driver.v
 GATE_BIST_TOP := tests/gate/bist_tb.v tests/gate/bist_driver.v
 
@@ -91,6 +92,8 @@ gate-bist-decoder: $(GATE_BIST_DECODER) $(GATE_DECODER_FILES)
 	@$(call gate_check,bist_decoder,decoder_bist_tb,$(GATE_BIST_DECODER) $(GATE_DECODER_FILES),)
 	@$(call gate_check,bist_decoder_fault,decoder_bist_tb,$(GATE_BIST_DECODER) $(GATE_DECODER_FILES), \
 		+ram_fault +expect_fail)
+	@$(call gate_check,bist_decoder_enable,decoder_bist_tb,$(GATE_BIST_DECODER) $(GATE_DECODER_FILES), \
+		+enable_with_bist)
 
 # The macros of one partition alone must reach mbist_fail through that
 # partition's own fail flag.

@@ -10,6 +10,11 @@ wire mbist_en;
 wire mbist_done;
 wire mbist_fail;
 
+// With +enable_with_bist, enable rises in the same cycle as mbist_en, as at a
+// top that raises both together. Otherwise enable is high throughout.
+reg  enable_with_bist = 1'b0;
+wire enable = enable_with_bist ? mbist_en : 1'b1;
+
 always begin
     #0.354 core_clk = 1'b1;
     #0.355 core_clk = 1'b0;
@@ -18,7 +23,7 @@ end
 fec_decoder dut (
     .core_clk          (core_clk),
     .rst_n             (rst_n),
-    .enable            (1'b1),
+    .enable            (enable),
     .in_data           (80'd0),
     .in_valid          (1'b0),
     .in_first          (1'b0),
@@ -50,6 +55,7 @@ bist_driver driver (
 );
 
 initial begin
+    enable_with_bist = $test$plusargs("enable_with_bist");
     repeat (RESET_CYCLES) @(negedge core_clk);
     rst_n = 1'b1;
 end
