@@ -128,5 +128,6 @@ Not run or not judged
 - The pictures were drawn from the copy's layouts (``make pictures``).
 - ``make handoff-views`` built the hand-off views in the copy, and the integration
   notes read their figures, but ``make handoff`` (the power reports copied in, the
-  manifest and its check) and ``make handoff-bad`` were not run on release 1.3.
+  manifest and its check) and ``make handoff-bad`` were not run in this run. They ran later in the same
+  copy and passed (runs/handoff_3.rst).
 - The mutant survivors of both levels were not answered with new tests.
