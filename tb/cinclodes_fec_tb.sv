@@ -5745,6 +5745,130 @@ task automatic run_resets();
     core_reset_across_counter_reads();
 endtask
 
+// ---------------------------------------------------------------------------
+// Snapshot write against a core reset
+// ---------------------------------------------------------------------------
+
+// core_rst_n is asserted at steps from the ring edge that samples byte 0 of a
+// SNAPSHOT write. A ring reset before each step returns SNAPSHOT to 0, so a
+// done or error read after the write belongs to it.
+localparam int SNAPSHOT_RESET_POINTS = 17;
+localparam real SNAPSHOT_RESET_FIRST_NS = -3.0;
+localparam real SNAPSHOT_RESET_STEP_NS = 3.0;
+
+// Assert core_rst_n between clock edges. The bench releases it on a falling
+// edge, so an assertion in the high phase is held one falling edge longer to
+// give the reset its full count of rising edges.
+task automatic assert_core_reset_now(int length);
+    core_rst_n = 1'b0;
+    core_reset_assert_cycle = cycle;
+    core_reset_left = (core_clk === 1'b1) ? length + 1 : length;
+    core_reset_request = 0;
+    on_core_reset();
+endtask
+
+task automatic run_snapshot_reset();
+    int id;
+    longint start;
+    realtime sample;
+    realtime offset;
+    int status;
+    int poll_status;
+    bit [31:0] value;
+    string verdict;
+    bit unexpected;
+    int refused;
+    int cut;
+    int completed;
+    int missed;
+    realtime first_miss;
+    realtime last_miss;
+
+    power_on(40, 8);
+    refused = 0;
+    cut = 0;
+    completed = 0;
+    missed = 0;
+    for (int i = 0; i < SNAPSHOT_RESET_POINTS; i++) begin
+        reset_ring(RING_RESET_MINIMUM);
+        while (ring_cycle < ring_reset_release_cycle + 3) begin
+            @(posedge core_clk);
+        end
+
+        start = ring_cycle + 3;
+        id = frame_push(OP_WRITE, 0, REG_SNAPSHOT, 1, 0, start);
+        sample = ring_sample_time(start);
+        offset = SNAPSHOT_RESET_FIRST_NS + i * SNAPSHOT_RESET_STEP_NS;
+        while ($realtime < sample + offset - period_ns) begin
+            @(posedge core_clk);
+        end
+        #(sample + offset - $realtime);
+        offset = $realtime - sample;
+        assert_core_reset_now(core_reset_length());
+        frame_wait(id);
+        status = frame_status[id % FRAME_SLOTS];
+        if (frame_first_cycle[id % FRAME_SLOTS] != start) begin
+            fail("bench: the SNAPSHOT write that meets a core reset started late");
+        end
+        while (core_reset_left > 0 || core_reset_request > 0) begin
+            @(posedge core_clk);
+        end
+        wait_cycles(8);
+
+        // wait for the end of a snapshot that the write may have started
+        for (int poll = 0; poll < 30; poll++) begin
+            ring_read(REG_SNAPSHOT, poll_status, value);
+            if (poll_status != 1 || !value[0]) begin
+                break;
+            end
+        end
+
+        unexpected = 1'b0;
+        if (poll_status != 1) begin
+            verdict = $sformatf("SNAPSHOT read has status %0d", poll_status);
+            unexpected = 1'b1;
+        end else if (value[0]) begin
+            verdict = "snapshot still busy";
+            unexpected = 1'b1;
+        end else if (status == 2 && value[2:0] == 3'b000) begin
+            verdict = "refused";
+            refused++;
+        end else if (status == 1 && value[2:0] == 3'b110) begin
+            verdict = "cut by the reset";
+            cut++;
+        end else if (status == 1 && value[2:0] == 3'b010) begin
+            verdict = "completed";
+            completed++;
+        end else if (status == 1 && value[2:0] == 3'b000) begin
+            verdict = "no snapshot and no error";
+            if (missed == 0) begin
+                first_miss = offset;
+            end
+            last_miss = offset;
+            missed++;
+        end else begin
+            verdict = "not an allowed outcome";
+            unexpected = 1'b1;
+        end
+        note($sformatf("SNAPSHOT write, core_rst_n %0.2f ns after byte 0: status %0d, SNAPSHOT %h, %s", offset, status,
+                       value, verdict));
+        if (unexpected) begin
+            fail($sformatf("SNAPSHOT write with core_rst_n %0.2f ns after byte 0: status %0d, SNAPSHOT %h, %s", offset,
+                           status, value, verdict));
+        end
+    end
+
+    note($sformatf("SNAPSHOT writes against a core reset: %0d refused, %0d cut, %0d completed, %0d with no snapshot and no error",
+                   refused, cut, completed, missed));
+    if (missed > 0) begin
+        fail($sformatf("%0d of %0d SNAPSHOT writes ended with status 1 and no new done or error (core_rst_n %0.2f to %0.2f ns after byte 0)",
+                       missed, SNAPSHOT_RESET_POINTS, first_miss, last_miss));
+    end
+    if (refused == 0 || cut + completed == 0) begin
+        fail("bench: the core resets did not cover the SNAPSHOT write's decision");
+    end
+endtask
+
 // Stimulus and expectations for the model cross-check
 task automatic run_selfcheck();
     lane_logical = '{3, 1, 0, 2};
@@ -5875,6 +5999,7 @@ initial begin
         "return_ahead": run_return_ahead();
         "resets": run_resets();
         "ring": run_ring();
+        "snapshot_reset": run_snapshot_reset();
         "mbist": run_mbist($test$plusargs("ram_fault"));
         "mbist_fault": run_mbist(1'b1);
         "selfcheck": run_selfcheck();
