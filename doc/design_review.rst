@@ -526,7 +526,8 @@ Release 1.3
 -----------
 
 Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
-Both are mended in release 1.3, which lays out both levels afresh.
+Both are mended in release 1.3, which lays out both levels afresh. A third fault (H3)
+was found in the 1.3 RTL and is not mended.
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +569,18 @@ Both are mended in release 1.3, which lays out both levels afresh.
      - Bench run ``resets``: a core reset swept across the third read of
        ``GROUPS`` in 34 steps of 1.13 ns; every frame ends with status 2 or with the
        snapshot's value.
+   * - H3
+     - medium
+     - A ``SNAPSHOT`` write whose frame meets the assertion of ``core_rst_n`` after
+       its address byte ends with status 1, since the status is decided there. When
+       the ring sees the core in reset as the frame's last byte arrives, no snapshot
+       starts and no error bit is set, so ``SNAPSHOT`` keeps the done bit of an
+       earlier snapshot, or stays 0 after a ring reset. Software that waits for the
+       snapshot, or reads the counters after a done, is misled.
+     - None in release 1.3. The interface states the outcome ("Outcomes where
+       requests meet"). The mend is to set ``SNAPSHOT``'s done and error bits when a
+       status-1 ``SNAPSHOT`` write reaches its last byte while the ring sees the core
+       in reset.
+     - Bench case ``snapshot_cut`` (``make bench-cases``), listed in the pending
+       list. The ``resets`` run counts these frames as completed and does not catch
+       it.

@@ -38,8 +38,9 @@ are those of 1.2. At the ports, the mends change the following:
   83 of the 2,380 cases of the bench's retired lane sweep, against 110 in 1.2
   (*dark_lane_4*, design review G3).
 - The register ring's snapshot and clear requests reach the core through four-phase
-  handshakes, and a core reset no longer clears the counter values of the last
-  snapshot. The interface states the outcomes under "Registers".
+  handshakes, and a counter read whose frame meets a core reset ends with status 2
+  or with the value of the last snapshot. The interface states the outcomes under
+  "Registers" and "Resets".
 
 Because both levels are laid out again, cell and net names, the scan chains, the
 clock tree and the partition's layout all change, and so does every figure of
@@ -626,9 +627,10 @@ clear (Cinclodes-FEC specification, "Resets").
      - after a reset of this domain alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles, and at least 4 ``ring_clk`` cycles
-     - lane beats are dropped, and the flit, degrade and BIST outputs are low.
-       The ring keeps passing frames, and accesses that need the core end with
-       status 2.
+     - lane beats are dropped. The flit, degrade and BIST outputs are low from
+       the first ``core_clk`` edge after the assertion until the release, except
+       ``flit_data``, which is low from the second. The ring keeps passing
+       frames, and accesses that need the core end with status 2.
      - every core register is back at its reset value: lanes unlocked, buffers
        empty, decoders emptied without output, counters at zero. The ring keeps
        the configuration and sends it again within 200 ns of the release, so the
@@ -636,16 +638,18 @@ clear (Cinclodes-FEC specification, "Resets").
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring frames are neither executed nor forwarded, and the ring outputs are
-       low. Frames inside the ring stage are lost.
+       low from the first ``ring_clk`` edge after the assertion until the release.
+       Frames inside the ring stage are lost.
      - the ring registers are back at their reset values, and the core receives
        them within 200 ns as after any write. Traffic goes on undisturbed unless
-       ``am_multiplier`` changes, in which case the lanes lose lock and lock again.
+       ``am_multiplier`` changes, which then acts as a write of it while the link
+       is up (Cinclodes-FEC interface, "Outcomes where requests meet").
 
 The first cycle after the release of ``core_rst_n`` may carry a lane beat, and the
 first ``ring_clk`` cycle after the release of ``ring_rst_n`` may carry the first byte
 of a frame. The interface's reset section gives the full rules (Cinclodes-FEC
 interface, "Resets"). After a reset of either domain, counter reads return 0 with
-status 1 until the next snapshot completes (Cinclodes-FEC interface, "Registers").
+status 1 until the next snapshot completes (Cinclodes-FEC interface, "Resets").
 
 The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
@@ -730,14 +734,21 @@ clears both.
      - 0.91 us
      - under 4,000 cycles
      - release_1_3
-   * - ``fec_decoder`` alone, two macros
+   * - ``fec_decoder`` alone, two macros, ``enable`` already high
      - 1,285
      - 0.91 us
      -
      - release_1_3
+   * - ``fec_decoder`` alone, two macros, ``enable`` rising with ``mbist_en``
+     - 1,286
+     - 0.91 us
+     -
+     - partition_figures
 
-The cycle counts come from the gate-level check on the final netlists, which
-simulates without delays. The same check saw ``mbist_fail`` at 1 with a stuck bit in
+The cycles are counted as in the interface: the first rising edge that samples
+``mbist_en`` high is the first, and ``mbist_done`` rises on the edge given. They
+come from the gate-level check on the final netlists, which simulates without
+delays. The same check saw ``mbist_fail`` at 1 with a stuck bit in
 every macro, and with the macros of ``u_decoder2`` alone faulty, and at 0 on good
 macros. The ``mbist`` mode is timed like ``func``.
 

@@ -112,8 +112,11 @@ Top-level ports
      - ``core_clk``
      - memory BIST result
 
-Outputs are driven straight from registers and are low while ``core_rst_n`` or
-``ring_rst_n`` (for the ring outputs) is asserted.
+Outputs are driven straight from registers. After ``core_rst_n`` is asserted,
+``flit_valid``, ``flit_last``, both flags, ``degrade_req``, ``mbist_done`` and
+``mbist_fail`` are low from the first ``core_clk`` edge until the release, and
+``flit_data`` from the second. The ring outputs are low from the first ``ring_clk``
+edge after the assertion of ``ring_rst_n`` until its release.
 
 Lane stream
 -----------
@@ -237,8 +240,11 @@ two lanes are active, the epoch is not read, nothing of it reaches the decoders,
 no data of the epoch, so it may share its number with an active lane (a retired
 lane, say) without harm. A locked lane whose own field decodes to a mask without its
 lane number writes no data of that epoch, so the epoch is likewise not read when the
-map makes that lane active. The link is up while epochs are read. Epochs that a lane
-delivered in full before it lost lock are still read.
+map makes that lane active. An epoch whose AM no locked lane takes (every lane
+silent at an epoch boundary, say) counts in neither ``ALIGN_ERRORS`` nor
+``MAP_ERRORS``, and each locked lane counts in ``LOCK_LOSSES``. The link is up while
+epochs are read. Epochs that a lane delivered in full before it lost lock are still
+read.
 
 Deskew and lost alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,8 +299,8 @@ Gap patterns that give a lead of 64 at every epoch start can lead by more betwee
 them, and these are outside the rule. The patterns below have lane 1 64 beats ahead at
 the epoch starts without gaps of its own before its AM. The other lanes have three
 gaps 17 cycles apart, the last one the given number of beats before lane 1's AM, and
-lane 1 has three gaps after its AM. Release 1.1 gave these results (bench run
-``skew_rule`` with ``+rule_f2``):
+lane 1 has three gaps after its AM. The bench run ``skew_rule`` with ``+rule_f2``
+gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -315,15 +321,23 @@ lane 1 has three gaps after its AM. Release 1.1 gave these results (bench run
 The patterns whose last gap falls one or two beats before the AM are also checked in
 the bench run ``skew``, where nothing may be lost.
 
-When an active lane loses lock in the middle of an epoch, the read stops. The codeword
-group that was open is completed with zero symbols marked as aborted, and comes out
-with ``flit_uncorrectable`` on its last flit (``GROUPS`` counts it and
+When an active lane loses lock in the middle of an epoch, the read stops. The
+codeword group that was open is completed with zero symbols marked as aborted, and
+comes out with ``flit_uncorrectable`` on its last flit (``GROUPS`` counts it and
 ``UNCORRECTABLE`` its four codewords). The fill takes one cycle for each missing
-logical beat. The rest of the epoch is not read. Every buffer drops its beats of that
-epoch in the cycle after the loss, and drops those still to come as they arrive.
-Reading resumes at the next epoch whose map can be read, at the earliest as the fill
-ends, because the decoder streams take one logical beat a cycle. Groups of the epoch
-that had not started are not delivered.
+logical beat. The rest of the epoch is not read. Every buffer drops its beats of
+that epoch in the cycle after the loss, and drops those still to come as they
+arrive. Reading resumes at the next epoch whose map can be read, at the earliest as
+the fill ends, because the decoder streams take one logical beat a cycle. Groups of
+the epoch that had not started are not delivered.
+
+A group is open once a logical beat of it has gone to the decoders, which at four
+lanes is as soon as the read has taken a beat of it. At three and two lanes a read
+beat carries three or two chunks, so a cut can find a few chunks of the next group
+gathered but no logical beat sent. These are dropped, and that group is neither
+delivered nor counted. A lane lost before the read of its epoch has started (dark
+after its first few data beats, say) leaves that epoch unread, with no aborted
+group.
 
 A lane that the read or the map waits for is dropped as soon as it has had no valid
 beat for two cycles in a row, which the gap rule never allows a lane that is sending.
@@ -360,31 +374,31 @@ its beat 170 of a four-lane epoch, is retired by the next mask and comes back 60
 beats ahead. At its lock the read lags by 17 beats, so it needs 80 places (bench run
 ``return_ahead``, design review G3).
 
-An active lane that goes dark and sends again from the second AM after its last
-data beat locks at the AM after that, so it costs the rest of its epoch and three
-more epochs. ``LOCK_LOSSES`` counts one, and ``ALIGN_ERRORS`` counts four: the epoch
-cut at its loss, or the epoch not read when it goes dark before the epoch's first
-data beat, and the three epochs not read. When the next epoch's AMs leave the lane
-out of their mask, those epochs are read, and only the epoch cut at its loss counts.
-``ALIGN_ERRORS`` counts one more when the lane is dropped before the watchdog while
-another lane's buffer holds 60 or more beats, which is where the full buffer dropped
-it in release 1.1 (another lane about 56 or more beats ahead of it). An inactive lane
-that goes dark costs no group. Release 1.1 waited for a dark lane until the
-watchdog, 11 cycles when every ``lane_valid`` is high, and held a next epoch that
-could be read for the abort fill, so a lane about 52 or more beats ahead of a dark
-lane that the next mask left out could overflow and lose its lock, and the groups
-after such a wait took up to 11 cycles longer. Release 1.0 held every next epoch for
-the fill and for a three-cycle map decision, so a lane about 50 or more beats ahead
-could overflow whatever the next mask.
+An active lane that goes dark and sends again locks at its third good AM, and
+``LOCK_LOSSES`` counts one. While the next epochs' AMs keep the lane in their mask,
+``ALIGN_ERRORS`` counts one for each epoch from the one in which it went dark to the
+one before it is locked again: the epoch cut at its loss, or not read when it went
+dark before the epoch's first data beat, and each epoch not read after it. For
+example, a lane that goes dark inside epoch ``n`` and sends again from the AM of
+epoch ``n+2`` is locked again at the AM of epoch ``n+4``, and costs epochs ``n`` to
+``n+3``, four. A lane that goes dark at the AM of epoch ``n`` and sends again from
+the next AM costs epochs ``n`` to ``n+2``, three. When the next epoch's AMs leave
+the lane out of their mask, those epochs are read, and only the epoch cut at its
+loss counts. ``ALIGN_ERRORS`` counts one more when the loss also cuts the epoch
+before (below), and one more when the lane is dropped before the watchdog while
+another lane's buffer holds 60 or more beats (another lane about 56 or more beats
+ahead of it). An inactive lane that goes dark costs no group.
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
 epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1``
 then has no locked lane for that lane's number and is not read. A lane that goes
-dark at its AM, or after its AM and before the epoch's first data beat, may still
-hold beats of epoch ``n`` that the read has not taken. These are lost when the lane
-is dropped before the watchdog, or by the watchdog after its AM, and epoch ``n`` is
-then cut as above, with one more ``ALIGN_ERRORS``.
+dark at its AM of epoch ``n+1`` (its AM beat not sent) keeps the beats of epoch ``n``
+that the read has not taken, and epoch ``n`` is read whole, whatever the lane's lead.
+A lane that goes dark after that AM and before the first data beat of epoch ``n+1``
+loses them when it still holds two or more beats of epoch ``n`` as it is dropped
+(at four lanes with every ``lane_valid`` high, from a lead of 13 beats), and epoch
+``n`` is then cut as above, with one more ``ALIGN_ERRORS``.
 
 Flit output
 ~~~~~~~~~~~
@@ -430,13 +444,14 @@ Degrade requests
 Each corrected symbol of a correctable codeword is charged to the physical lane that
 carried it, using the map of the epoch in which its group arrived. Corrections in
 uncorrectable codewords are not charged. Counting runs over windows of
-``HEALTH_WINDOW`` codeword groups. At the end of a window, ``degrade_req[p]`` is set
-for each lane ``p`` whose corrections in that window exceed ``HEALTH_THRESHOLD``, and
-the window's counts restart from zero. While ``HEALTH_WINDOW`` is 0 nothing is
-counted, so a group charged then counts in no window, and the first window after the
-register leaves 0 holds only groups charged after that. ``degrade_req[p]`` stays set
-until cleared through ``CLEAR``. When a clear and a new set of the same lane fall in
-the same cycle, the request stays set.
+``HEALTH_WINDOW`` codeword groups, which count every group that the decoders
+deliver, aborted and uncorrectable ones included. At the end of a window,
+``degrade_req[p]`` is set for each lane ``p`` whose corrections in that window
+exceed ``HEALTH_THRESHOLD``, and the window's counts restart from zero. While
+``HEALTH_WINDOW`` is 0 nothing is counted, so a group charged then counts in no
+window, and the first window after the register leaves 0 holds only groups charged
+after that. ``degrade_req[p]`` stays set until cleared through ``CLEAR``. When a
+clear and a new set of the same lane fall in the same cycle, the request stays set.
 
 Register ring
 -------------
@@ -478,8 +493,8 @@ entered, byte for byte, in order.
    * - 1
      - done
    * - 2
-     - refused: the core domain is in reset, a counter is read while a snapshot is
-       busy, or a snapshot or clear was cut by a core reset
+     - refused: a counter read or a write of ``SNAPSHOT`` or ``CLEAR`` while the
+       core domain is in reset, or a counter read while a snapshot is busy
    * - 3
      - no such register, or a write to a read-only register; nothing changes
 
@@ -536,7 +551,10 @@ counters and status live in the core domain and are read through a snapshot.
      - ``STATUS``
      - RO, snapshot
      - 0
-     - ``[3:0]`` lane locked, ``[4]`` link up, ``[11:8]`` active physical lanes,
+     - ``[3:0]`` lane locked, ``[4]`` link up, ``[11:8]`` active physical lanes of
+       the epoch being read, kept until the next read starts, and 0 before the
+       first read, after the loss of an active lane and during an epoch that is
+       not read,
        ``[23:16]`` logical number of lane ``p`` in ``[2p+17:2p+16]``,
        ``[27:24]`` ``degrade_req``
    * - 0x11
@@ -564,7 +582,8 @@ counters and status live in the core domain and are read through a snapshot.
      - RO, snapshot
      - 0
      - skew overflows, unreadable epochs and active lanes lost in the middle of
-       an epoch that is read
+       an epoch that is read. An epoch whose mask was kept counts in
+       ``MAP_ERRORS`` only.
    * - 0x19
      - ``MAP_ERRORS``
      - RO, snapshot
@@ -578,14 +597,13 @@ counters and status live in the core domain and are read through a snapshot.
      - locked lanes returned to search
 
 Counters are 32 bits and stop at ``0xFFFFFFFF``. Reads of unused addresses and writes
-to read-only ones return status 3.
+to read-only ones return status 3. Bits outside the fields of ``CONTROL``,
+``HEALTH_WINDOW`` and ``HEALTH_THRESHOLD`` read as 0 and are ignored when written.
 
 A counter read returns the value that the last completed snapshot holds. A reset of
-either domain discards that snapshot, so ``STATUS`` and the counters read 0 with
-status 1 after the reset until the next snapshot completes. A core reset leaves
-``SNAPSHOT`` as it was, apart from a snapshot that it cuts (below), and a ring reset
-returns it to 0. A counter read whose frame meets the assertion of ``core_rst_n``
-ends with status 2, or with status 1 and the value of the last snapshot.
+either domain discards that snapshot (see "Resets"). A counter read whose frame meets
+the assertion of ``core_rst_n`` ends with status 2, or with status 1 and the value of
+the last snapshot.
 
 Outcomes where requests meet:
 
@@ -596,12 +614,24 @@ Outcomes where requests meet:
 - ``degrade_req`` clear against a new set in the same cycle: the request stays set.
 - A write of ``SNAPSHOT`` while a snapshot is busy, or of ``CLEAR`` while a clear is
   busy, is done (status 1) and starts nothing new.
-- A snapshot or clear that is busy when ``core_rst_n`` is asserted ends with status
-  2 for the frame that started it, or ``SNAPSHOT[2]`` set once it completes.
+- A write of ``SNAPSHOT`` or ``CLEAR`` against the assertion of ``core_rst_n``: the
+  frame ends with status 2 and starts nothing when the ring sees the core in reset
+  as it decodes the address. A frame with status 1 whose last byte arrives while the
+  ring sees the core in reset starts nothing either, and ``SNAPSHOT`` keeps its bits.
+  A snapshot that is busy when the ring sees the reset ends with ``SNAPSHOT[2]`` set
+  (``SNAPSHOT`` reads 6), and a busy clear ends without a sign, since the reset
+  clears the counters and ``degrade_req`` itself (design review H3).
 - Configuration written on the ring reaches the core domain within 200 ns. The
-  order of a configuration write and an epoch boundary is free: a changed
-  ``am_multiplier`` is meant to be written while the link is down, and a change while
-  it is up makes the lanes lose lock and lock again.
+  order of a configuration write and an epoch boundary is free. The length of an
+  epoch comes from the ``am_multiplier`` that the core holds four ``core_clk``
+  cycles before the epoch's map is decided. A change while the link is up keeps the
+  lock when the partner changes its epoch length at that epoch. Otherwise no locked
+  lane finds an AM where the core expects one. ``MAP_ERRORS`` counts each lane's
+  field and the kept mask, and one AM later every lane returns to search
+  (``LOCK_LOSSES`` counts each). When the core's epoch is the longer, the groups
+  read beyond the partner's epoch come out with ``flit_uncorrectable``. When it is
+  the shorter, the rest of the partner's epoch is not delivered. The lanes lock
+  again once the core's ``am_multiplier`` and the partner's epoch length agree.
 - An AM map change against a lane's lock loss in the same epoch: the lock loss wins,
   and if the lost lane is in the new mask the epoch is not read.
 
@@ -619,13 +649,20 @@ Resets
      - every core-domain register returns to its reset value: lanes unlocked,
        buffers empty, decoders emptied, flit and degrade outputs low, counters zero.
        The core's copy of the configuration is reloaded from the ring domain within
-       200 ns of the release. The ring keeps passing frames; accesses that need the
-       core end with status 2.
+       200 ns of the release. The ring keeps passing frames, and accesses that need
+       the core end with status 2. The reset also discards the last snapshot, so
+       ``STATUS`` and the counters read 0 with status 1 after the release until the
+       next snapshot completes. ``SNAPSHOT`` reads with status 1 and keeps its bits
+       during and after the reset, apart from a snapshot that the reset cuts
+       ("Outcomes where requests meet"), so its done bit may belong to a snapshot
+       taken before the reset.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ring registers return to their reset values and the ring outputs are low;
-       frames inside the ring stage are lost. The core keeps running and receives
-       the reset configuration within 200 ns, as after any write.
+     - ring registers return to their reset values, ``SNAPSHOT`` reads 0 and the
+       last snapshot is discarded, so ``STATUS`` and the counters read 0 until the
+       next snapshot completes. The ring outputs are low, and frames inside the ring
+       stage are lost. The core keeps running and receives the reset configuration
+       within 200 ns, as after any write.
 
 Both resets may be asserted together, in any order. While a reset is asserted, its
 domain's inputs are ignored: lane beats are dropped, ring frames are not executed or
@@ -685,7 +722,9 @@ Decoder partition ports
 -----------------------
 
 All ports of ``fec_decoder`` are on its south edge and timed by ``core_clk``. Every
-input enters a register and every output leaves one.
+input enters a register and every output leaves one. The partition takes ``P``
+symbols a beat, set by ``DECODER_PARALLELISM`` (8 in the top, 4 the lowest), so a
+codeword is ``544/P`` beats (68 at 8, 136 at 4).
 
 .. list-table::
    :header-rows: 1
@@ -703,28 +742,29 @@ input enters a register and every output leaves one.
      - in
      - high from at least two cycles before the first ``in_valid`` while traffic
        may arrive, and in memory BIST
-   * - ``in_data[79:0]``, ``in_valid``
+   * - ``in_data[10P-1:0]``, ``in_valid``
      - in
-     - beat ``b`` of a codeword holds its symbols ``8b`` to ``8b+7``
+     - beat ``b`` of a codeword holds its symbols ``Pb`` to ``Pb+P-1``
    * - ``in_first``
      - in
-     - with beat 0; exactly 68 valid beats form a codeword
+     - with beat 0; exactly ``544/P`` valid beats form a codeword
    * - ``in_abort``
      - in
      - on any beat: the codeword is uncorrectable and passes uncorrected
    * - ``in_epoch[1:0]``
      - in
      - epoch tag, constant over a codeword
-   * - ``out_data[79:0]``, ``out_valid``
+   * - ``out_data[10P-1:0]``, ``out_valid``
      - out
-     - corrected beat; the 68 beats of a codeword leave in consecutive cycles
+     - corrected beat; the ``544/P`` beats of a codeword leave in consecutive
+       cycles
    * - ``out_first``, ``out_last``
      - out
-     - beat 0, beat 67
+     - beat 0, beat ``544/P-1``
    * - ``out_epoch[1:0]``
      - out
      - the codeword's tag
-   * - ``out_error[7:0]``
+   * - ``out_error[P-1:0]``
      - out
      - symbol ``i`` of this beat was changed
    * - ``out_corrected``, ``out_uncorrectable``
@@ -739,15 +779,17 @@ input enters a register and every output leaves one.
 
 Symbol ``j`` of a codeword is the coefficient of ``x^(543-j)``, so symbol 0 leaves
 first and the 30 parity symbols last. The decoder's latency is fixed: beat 0 leaves
-``out_data`` exactly ``D`` cycles after beat 67 entered ``in_data``, whatever the
-data, the errors and the input cadence, with ``D`` at most 42.
+``out_data`` exactly ``D`` cycles after the last beat entered ``in_data``, whatever
+the data, the errors and the input cadence. ``D`` is 40 at ``P`` = 8 and 70 at ``P``
+= 4, as measured by the partition's unit testbench (runs ``full`` and ``gaps``,
+*partition_figures*).
 
 Memory BIST takes both buffer macros while ``mbist_en`` is high, and beats may go on
 arriving meanwhile (with ``enable`` high). A codeword then leaves with
 ``out_uncorrectable``, and ``out_corrected`` at 0, when ``mbist_en`` is sampled high
 on any rising edge from the one that samples its ``in_first`` to the second edge
 before the one that sends its ``out_last``. This includes a codeword that is being
-read out when ``mbist_en`` rises. Its 68 beats still leave at the usual latency, but
+read out when ``mbist_en`` rises. Its beats still leave at the usual latency, but
 its data is not to be trusted. The buffer's write and read positions run on through
 BIST, so codewords whose ``in_first`` comes after the last edge with ``mbist_en`` high
 are decoded as usual, and a stream can go on after BIST.

@@ -183,23 +183,17 @@ lane to the cycle of its first flit. With valid in every cycle:
      - 119
 
 That leaves 11 cycles under the limit of 130. The stages come from a trace of the
-bench's ``workload`` run, whose every group takes 119 cycles. The first version of
-this table was planned before the RTL and gave 121 cycles, with its counts split
-differently between the stages. Every stage is a fixed count, so the latency is the
-same for every group, and the bench holds it to 119 in every run without valid gaps.
-That includes the groups after a lane went dark. The read drops a lane that it or the
-map waits for once the lane has sent nothing for two cycles, so the other lanes gain
-no backlog while it waits. The rest of the cut epoch is skipped in one cycle, and the
-next epoch starts as the abort fill of the open group ends (bench runs
-``uncorrectable`` and ``dark_lane``). A retired latest lane that comes back ahead of
-the lanes left is the one case in which the read still lags (interface, "Deskew and
-lost alignment"). Release 1.1 waited up to 11 cycles for the
-dark lane and took that backlog out only by draining the epochs that the map left
-unread, so an epoch read at once at a narrower width kept it. Release 1.0 kept the
-backlog, less one cycle for each AM, and its abort fill added to it. At line rate a codeword
-takes about 72 cycles to arrive (16 valid beats in 17 cycles), and the runs with
-valid gaps (``three_lanes``, ``line_rate``) measure 121 and 122 cycles at full
-width.
+bench's ``workload`` run, whose every group takes 119 cycles. Every stage is a fixed
+count, so the latency is the same for every group, and the bench holds it to 119 in
+every run without valid gaps. That includes the groups after a lane went dark. The
+read drops a lane that it or the map waits for once the lane has sent nothing for
+two cycles, so the other lanes gain no backlog while it waits. The rest of the cut
+epoch is skipped in one cycle, and the next epoch starts as the abort fill of the
+open group ends (bench runs ``uncorrectable`` and ``dark_lane``). A retired latest
+lane that comes back ahead of the lanes left is the one case in which the read still
+lags (interface, "Deskew and lost alignment"). At line rate a codeword takes about
+72 cycles to arrive (16 valid beats in 17 cycles), and the runs with valid gaps
+(``three_lanes``, ``line_rate``) measure 121 and 122 cycles at full width.
 
 Timing budget of the solver loop
 --------------------------------
@@ -323,13 +317,14 @@ partitions through a registered pipeline of the same depth for all four. The res
 synchronizers are left off the scan chains.
 
 The minimum lengths in the interface cover the longest chain that each reset must
-clear. For ``core_rst_n``: the synchronizer output falls at once, the pipeline to the
-partitions is three registers, the partition registers its reset once more, the gate
-enables take one cycle to open, and one edge then clears every gated register, eight
-cycles in all. The ring domain must also see the core reset, through two ring-clock
-synchronizer stages, to end a pending snapshot or clear with an error. Four ring
-cycles are 20 ns, so 32 core cycles (22.7 ns) cover both. For ``ring_rst_n``: two
-synchronizer stages and the frame pipeline, four ring cycles.
+clear. For ``core_rst_n``: the synchronizer output falls at once, the pipeline to
+the partitions is three registers, the partition registers its reset once more, the
+gate enables take one cycle to open, and one edge then clears every gated register,
+eight cycles in all. The ring domain must also see the core reset, through two
+ring-clock synchronizer stages, to end a pending snapshot with an error and a
+pending clear. Four ring cycles are 20 ns, so 32 core cycles (22.7 ns) cover both.
+For ``ring_rst_n``: two synchronizer stages and the frame pipeline, four ring
+cycles.
 
 A reset of one domain alone:
 
@@ -553,13 +548,14 @@ for the design's two good AMs in verify, its lanes carry no AM field, and the
 awaited verifying lanes of the map decision are left to the message model. Neither
 model has the rule that an epoch is not read when the map makes active a lane that
 its own AM retired. The Python model and the bench's ``retire`` run check that rule.
-Physical lane ``p`` always carries logical lane ``p``. Changes of ``M``, resets, the decoders, flit assembly, lane health and exact
-counter values are outside them. The pipeline model keeps release 1.0's read start,
-which waits for any abort fill. The skip of the rest of a cut epoch, the drain of an unread epoch lane by lane and the drop of a dark lane that the
-read waits for are checked by the bench and the Python model only. The epoch tag is not modelled,
-because tracking it took the pipeline model past five minutes; the model checks what
-the tag relies on instead, that the map register changes only at a read start and
-that no group spans two epochs.
+Physical lane ``p`` always carries logical lane ``p``. Changes of ``M``, resets, the
+decoders, flit assembly, lane health and exact counter values are outside them. The
+pipeline model's read start waits for any abort fill, unlike the design's. The skip
+of the rest of a cut epoch, the drain of an unread epoch lane by lane and the drop
+of a dark lane that the read waits for are checked by the bench and the Python model
+only. The epoch tag is not modelled, because tracking it took the pipeline model
+past five minutes; the model checks what the tag relies on instead, that the map
+register changes only at a read start and that no group spans two epochs.
 
 .. list-table::
    :header-rows: 1
