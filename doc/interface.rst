@@ -391,14 +391,15 @@ ahead of it). An inactive lane that goes dark costs no group.
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
-epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1``
-then has no locked lane for that lane's number and is not read. A lane that goes
-dark at its AM of epoch ``n+1`` (its AM beat not sent) keeps the beats of epoch ``n``
-that the read has not taken, and epoch ``n`` is read whole, whatever the lane's lead.
-A lane that goes dark after that AM and before the first data beat of epoch ``n+1``
-loses them when it still holds two or more beats of epoch ``n`` as it is dropped
-(at four lanes with every ``lane_valid`` high, from a lead of 13 beats), and epoch
-``n`` is then cut as above, with one more ``ALIGN_ERRORS``.
+epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1`` then
+has no locked lane for that lane's number and is not read. A lane that goes dark at
+its AM of epoch ``n+1`` (its AM beat not sent) keeps the beats of epoch ``n`` that
+the read has not taken, and epoch ``n`` is read whole, whatever the lane's lead. A
+lane that goes dark after that AM and before the first data beat of epoch ``n+1``
+loses them when it still holds two or more beats of epoch ``n`` as it is dropped (at
+four lanes with every ``lane_valid`` high, from a lead of 13 beats, in
+*interface_probes_1*), and epoch ``n`` is then cut as above, with one more
+``ALIGN_ERRORS``.
 
 Flit output
 ~~~~~~~~~~~
@@ -624,7 +625,7 @@ Outcomes where requests meet:
 - Configuration written on the ring reaches the core domain within 200 ns. The
   order of a configuration write and an epoch boundary is free. The length of an
   epoch comes from the ``am_multiplier`` that the core holds four ``core_clk``
-  cycles before the epoch's map is decided. A change while the link is up keeps the
+  cycles before the epoch's map is decided (*interface_probes_1*). A change while the link is up keeps the
   lock when the partner changes its epoch length at that epoch. Otherwise no locked
   lane finds an AM where the core expects one. ``MAP_ERRORS`` counts each lane's
   field and the kept mask, and one AM later every lane returns to search
