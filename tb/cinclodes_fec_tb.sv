@@ -5357,6 +5357,51 @@ task automatic writes_while_busy();
     end
 endtask
 
+// A CLEAR that executes after the last clear has ended, while that clear's
+// acknowledge is still high in the ring domain. At a 40 ns core clock the
+// first clear ends 27 to 35 ring cycles after it executes, and its
+// acknowledge falls 26 to 34 cycles after that. A second write 36 to 53
+// cycles after the first lands in that time at any clock phase, and we take
+// the middle.
+localparam int CLEAR_SPACING = 44;
+
+task automatic clear_after_clear();
+    int first;
+    int second;
+    real normal;
+
+    take_snapshot("before a clear right after another");
+    if (snap[SNAP_GROUPS] == 0) begin
+        fail("bench: no groups counted before a clear right after another");
+    end
+    normal = period_ns;
+    set_core_period(40.0);
+    wait_cycles(3);
+
+    // The first clears degrade_req[0] only, the second every counter
+    first = frame_push(OP_WRITE, 0, REG_CLEAR, 32'h10);
+    while (frame_first_cycle[first % FRAME_SLOTS] < 0) begin
+        @(posedge core_clk);
+    end
+    second = frame_push(OP_WRITE, 0, REG_CLEAR, 32'h1, 0, frame_first_cycle[first % FRAME_SLOTS] + CLEAR_SPACING);
+    frame_wait(second);
+    if (frame_status[first % FRAME_SLOTS] != 1 || frame_status[second % FRAME_SLOTS] != 1) begin
+        fail($sformatf("CLEAR writes %0d ring cycles apart: status %0d and %0d, expected 1 and 1", CLEAR_SPACING,
+                       frame_status[first % FRAME_SLOTS], frame_status[second % FRAME_SLOTS]));
+    end
+    wait_cycles(16);
+    set_core_period(normal);
+
+    take_snapshot("after a clear right after another");
+    for (int i = SNAP_GROUPS; i < SNAP_WORDS; i++) begin
+        if (snap[i] != 0) begin
+            fail($sformatf("CLEAR %0d ring cycles after another: register 0x%02h is %0d", CLEAR_SPACING,
+                           REG_STATUS + i, snap[i]));
+        end
+    end
+    note($sformatf("CLEAR %0d ring cycles after another at a 40 ns core clock: done, counters read 0", CLEAR_SPACING));
+endtask
+
 task automatic run_ring();
     int id;
     int ids [$];
@@ -5442,6 +5487,7 @@ task automatic run_ring();
     clears_during_traffic();
     writes_while_busy();
     window_off();
+    clear_after_clear();
 endtask
 
 // ---------------------------------------------------------------------------
