@@ -618,21 +618,21 @@ Outcomes where requests meet:
 - A write of ``SNAPSHOT`` or ``CLEAR`` against the assertion of ``core_rst_n``: the
   frame ends with status 2 and starts nothing when the ring sees the core in reset
   as it decodes the address. A frame with status 1 whose last byte arrives while the
-  ring sees the core in reset starts nothing either, and ``SNAPSHOT`` keeps its bits.
-  A snapshot that is busy when the ring sees the reset ends with ``SNAPSHOT[2]`` set
-  (``SNAPSHOT`` reads 6), and a busy clear ends without a sign, since the reset
-  clears the counters and ``degrade_req`` itself (design review H3).
-- Configuration written on the ring reaches the core domain within 200 ns. The
-  order of a configuration write and an epoch boundary is free. The length of an
-  epoch comes from the ``am_multiplier`` that the core holds four ``core_clk``
-  cycles before the epoch's map is decided (*interface_probes_1*). A change while the link is up keeps the
-  lock when the partner changes its epoch length at that epoch. Otherwise no locked
-  lane finds an AM where the core expects one. ``MAP_ERRORS`` counts each lane's
-  field and the kept mask, and one AM later every lane returns to search
-  (``LOCK_LOSSES`` counts each). When the core's epoch is the longer, the groups
-  read beyond the partner's epoch come out with ``flit_uncorrectable``. When it is
-  the shorter, the rest of the partner's epoch is not delivered. The lanes lock
-  again once the core's ``am_multiplier`` and the partner's epoch length agree.
+  ring sees the core in reset starts nothing either, and ``SNAPSHOT`` keeps its bits
+  (design review H3). A snapshot that is busy when the ring sees the reset ends with
+  ``SNAPSHOT[2]`` set (``SNAPSHOT`` reads 6), and a busy clear ends without a sign,
+  since the reset clears the counters and ``degrade_req`` itself.
+- Configuration written on the ring reaches the core domain within 200 ns. The order
+  of a configuration write and an epoch boundary is free. The length of an epoch
+  comes from the ``am_multiplier`` that the core holds four ``core_clk`` cycles
+  before the epoch's map is decided (*interface_probes_1*). A change while the link
+  is up keeps the lock when the partner changes its epoch length at that epoch.
+  Otherwise no locked lane finds an AM where the core expects one. ``MAP_ERRORS``
+  counts each lane's field and the kept mask, and one AM later every lane returns to
+  search (``LOCK_LOSSES`` counts each). When the core's epoch is the longer, the
+  groups read beyond the partner's epoch come out with ``flit_uncorrectable``. When
+  it is the shorter, the rest of the partner's epoch is not delivered. The lanes
+  lock again once the core's ``am_multiplier`` and the partner's epoch length agree.
 - An AM map change against a lane's lock loss in the same epoch: the lock loss wins,
   and if the lost lane is in the new mask the epoch is not read.
 
