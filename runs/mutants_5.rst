@@ -78,8 +78,18 @@ The new case in ``ring`` adds about 1,450 core cycles. All twelve runs passed on
 the bench with it (``signoff run signoff/cinclodes_fec.toml --only
 lock,design,bench``), in 9.1 s of simulation together.
 
-Not run: the mutant check on the new bench, the new case on the netlists, and
-coverage. The framing and decode BIST flags of a partition, held at 0, were also
+The CI trial of ``d4c947b`` (a clean clone, ``.ci/run`` on eight threads) then ran
+the mutant check and coverage on the new bench::
+
+    cinclodes_fec 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    cinclodes_fec 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+        survivor 15, 90, 98, 105
+    cinclodes_fec lines 99.108 %, 1555 of 1569; branches 98.544 %, 609 of 618
+    fec_decoder 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    fec_decoder 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+        survivor 8, 91, 100, 103, 107, 108
+
+Not run: the new case on the netlists. The framing and decode BIST flags of a partition, held at 0, were also
 tried, though they were not drawn. Their port traces are identical at the top,
 because the top's interface holds ``mbist_en`` until ``mbist_done`` and no codeword
 is framed or decoded across the end of BIST. Only the partition's interface, for a
