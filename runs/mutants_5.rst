@@ -89,7 +89,15 @@ the mutant check and coverage on the new bench::
     fec_decoder 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
         survivor 8, 91, 100, 103, 107, 108
 
-Not run: the new case on the netlists. The framing and decode BIST flags of a partition, held at 0, were also
+The sign-off's gate-level check then ran the twelve runs of the new bench on the
+release 1.3 netlists, in a byte copy of the release clone with only tb/ taken from
+``ffddcb7`` (``signoff run signoff/LEVEL.toml --only lock,design,gatesim``)::
+
+    cinclodes_fec  PASS  gatesim      24 of 24 items passed, 1578 s
+    fec_decoder    PASS  gatesim      24 of 24 items passed, 1582 s
+
+Each item is one run on the synthesized or the final netlist, from four start
+states. The framing and decode BIST flags of a partition, held at 0, were also
 tried, though they were not drawn. Their port traces are identical at the top,
 because the top's interface holds ``mbist_en`` until ``mbist_done`` and no codeword
 is framed or decoded across the end of BIST. Only the partition's interface, for a
