@@ -294,7 +294,7 @@ always @(posedge clock) begin
             retired <= 1'b0;
             writes <= 1'b0;
             lock_loss <= state == LOCKED;
-            loss_complete <= (state == LOCKED) & at_expected;
+            loss_complete <= (state == LOCKED) & (at_expected | first_pending);
         end else if (valid_2) begin
             case (state)
                 SEARCH: begin

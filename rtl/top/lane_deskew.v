@@ -69,8 +69,8 @@ wire [63:0] ram_high_data;
 // Slot allocation
 // A lane that loses lock keeps the beats of the epochs it wrote in full while
 // the read takes them, so those epochs are still delivered. They are the whole
-// queue when the loss falls at the AM position, and otherwise the beats ahead
-// of the newest epoch marker.
+// queue when the loss falls at the AM position or before the first data beat
+// after it, and otherwise the beats ahead of the newest epoch marker.
 reg  draining;
 reg  earlier_held;
 assign holding = ~locked & (draining | loss_complete | earlier_held);

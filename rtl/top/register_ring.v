@@ -297,7 +297,10 @@ always @(posedge ring_clock) begin
 end
 
 // Snapshot request. It rises only once the last acknowledge has fallen, and
-// the snapshot is done when the acknowledge rises.
+// the snapshot is done when the acknowledge rises. A write that was accepted at
+// its address byte but executes while the core is in reset ends at once with
+// the error bit, as a cut snapshot does, so the frame's status 1 always leads
+// to a done bit.
 reg snapshot_request;
 
 always @(posedge ring_clock) begin
@@ -310,7 +313,7 @@ always @(posedge ring_clock) begin
     end else if (core_in_reset) begin
         snapshot_request <= 1'b0;
         snapshot_valid <= 1'b0;
-        if (snapshot_busy) begin
+        if (snapshot_busy | snapshot_start) begin
             snapshot_busy <= 1'b0;
             snapshot_done <= 1'b1;
             snapshot_error <= 1'b1;
