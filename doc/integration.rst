@@ -627,9 +627,9 @@ clear (Cinclodes-FEC specification, "Resets").
      - after a reset of this domain alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles, and at least 4 ``ring_clk`` cycles
-     - lane beats are dropped. The flit, degrade and BIST outputs are low from
-       the first ``core_clk`` edge after the assertion until the release, except
-       ``flit_data``, which is low from the second. The ring keeps passing
+     - lane beats are dropped. The flit outputs are low from the second
+       ``core_clk`` edge after the assertion until the release, and the degrade
+       and BIST outputs from the first. The ring keeps passing
        frames, and accesses that need the core end with status 2.
      - every core register is back at its reset value: lanes unlocked, buffers
        empty, decoders emptied without output, counters at zero. The ring keeps

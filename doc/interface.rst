@@ -113,9 +113,11 @@ Top-level ports
      - memory BIST result
 
 Outputs are driven straight from registers. After ``core_rst_n`` is asserted,
-``flit_valid``, ``flit_last``, both flags, ``degrade_req``, ``mbist_done`` and
-``mbist_fail`` are low from the first ``core_clk`` edge until the release, and
-``flit_data`` from the second. The ring outputs are low from the first ``ring_clk``
+``flit_valid``, ``flit_last``, both flags and ``flit_data`` are low from the second
+``core_clk`` edge until the release, and ``degrade_req``, ``mbist_done`` and
+``mbist_fail`` from the first. The flit registers sit behind the flit clock gate,
+whose enable register holds any value at power-up, so they clear one edge after the
+gate opens. The ring outputs are low from the first ``ring_clk``
 edge after the assertion of ``ring_rst_n`` until its release.
 
 Lane stream
@@ -705,8 +707,9 @@ samples ``mbist_en`` high:
 after that edge, its four codewords count in ``UNCORRECTABLE`` and its
 ``flit_corrected`` is 0. Otherwise the decoders had read all of the group before BIST
 took their buffers, so its codewords count, and ``flit_corrected`` is set, as usual.
-``LOCK_LOSSES`` counts every lane that was locked, and ``ALIGN_ERRORS`` every active
-lane when BIST starts within an epoch that is read.
+``LOCK_LOSSES`` counts every lane that was locked. When BIST starts within an epoch
+that is read, ``ALIGN_ERRORS`` counts each active lane that has not yet sent its AM
+of the next epoch.
 
 Lane beats are taken again from the second edge that samples ``mbist_en`` low. The
 lanes lock as after a reset, so the first group delivered is the first of the epoch
