@@ -12,5 +12,4 @@ bench-cases: $(BENCH_CASES_AFTER)
 	$(PYTHON) scripts/bench_cases.py --pending signoff/pending --design designs/cinclodes_fec.json \
 		--level cinclodes_fec --bench $(BENCH_CASES_BENCH) --logs $(BENCH_CASES_LOGS) \
 		--case return_three_lanes "+test=return_ahead +retired_case=0" \
-		--case return_four_lanes "+test=return_ahead +retired_case=1" \
-		--case snapshot_cut "+test=snapshot_reset"
+		--case return_four_lanes "+test=return_ahead +retired_case=1"

@@ -5494,18 +5494,80 @@ endtask
 // Resets run
 // ---------------------------------------------------------------------------
 
+// SNAPSHOT back to 0 from a ring reset, so that the bits read after the next
+// write belong to it. The wait lets the reset configuration reach the core.
+task automatic snapshot_register_clear(string what);
+    realtime ring_released;
+
+    reset_ring(RING_RESET_MINIMUM);
+    ring_released = $realtime;
+    while (ring_cycle < ring_reset_release_cycle + 3 || $realtime < ring_released + 250.0) begin
+        @(posedge core_clk);
+    end
+    expect_read(REG_SNAPSHOT, 32'h0, what);
+endtask
+
+// Outcome of a SNAPSHOT write that meets a core reset, from its status and the
+// SNAPSHOT bits read after the release. A write that executes after the ring
+// has seen the release runs a whole snapshot, so a completed one is allowed.
+localparam int SNAPSHOT_REFUSED = 0;
+localparam int SNAPSHOT_CUT = 1;
+localparam int SNAPSHOT_COMPLETED = 2;
+localparam int SNAPSHOT_WRONG = 3;
+
+function automatic int snapshot_outcome(int status, int poll_status, bit [31:0] value, output string verdict);
+    if (poll_status != 1) begin
+        verdict = $sformatf("SNAPSHOT read has status %0d", poll_status);
+    end else if (value[0]) begin
+        verdict = "snapshot still busy";
+    end else if (status == 2 && value == 32'h0) begin
+        verdict = "refused";
+        return SNAPSHOT_REFUSED;
+    end else if (status == 1 && value == 32'h6) begin
+        verdict = "cut by the reset";
+        return SNAPSHOT_CUT;
+    end else if (status == 1 && value == 32'h2) begin
+        verdict = "completed";
+        return SNAPSHOT_COMPLETED;
+    end else if (status == 1 && value == 32'h0) begin
+        verdict = "no snapshot and no error";
+    end else begin
+        verdict = "not an allowed outcome";
+    end
+    return SNAPSHOT_WRONG;
+endfunction
+
+// Wait for the frame and the core reset's release, then read SNAPSHOT until a
+// snapshot that the write may have started has ended
+task automatic snapshot_write_result(int id, output int status, output bit [31:0] value, output string verdict,
+                                     output int outcome);
+    int poll_status;
+
+    frame_wait(id);
+    status = frame_status[id % FRAME_SLOTS];
+    while (core_reset_left > 0 || core_reset_request > 0) begin
+        @(posedge core_clk);
+    end
+    wait_cycles(8);
+    for (int poll = 0; poll < 30; poll++) begin
+        ring_read(REG_SNAPSHOT, poll_status, value);
+        if (poll_status != 1 || !value[0]) begin
+            break;
+        end
+    end
+    outcome = snapshot_outcome(status, poll_status, value, verdict);
+endtask
+
 // Core reset asserted in each cycle around a snapshot's crossing
 task automatic core_reset_across_snapshots();
     int id;
     longint start;
     realtime sample;
     int status;
-    int poll_status;
     bit [31:0] value;
-    bit idle;
-    int refused;
-    int cut;
-    int completed;
+    string verdict;
+    int outcome;
+    int counts [4];
     int offsets [$];
 
     for (int o = -42; o < -6; o += 7) begin
@@ -5514,10 +5576,9 @@ task automatic core_reset_across_snapshots();
     for (int o = -6; o <= 24; o++) begin
         offsets.push_back(o);
     end
-    refused = 0;
-    cut = 0;
-    completed = 0;
+    counts = '{0, 0, 0, 0};
     foreach (offsets[i]) begin
+        snapshot_register_clear("SNAPSHOT after a ring reset");
         start = ring_cycle + 3;
         id = frame_push(OP_WRITE, 0, REG_SNAPSHOT, 1, 0, start);
         sample = ring_sample_time(start + 6);
@@ -5525,35 +5586,88 @@ task automatic core_reset_across_snapshots();
             @(posedge core_clk);
         end
         core_reset_request = core_reset_length();
-        frame_wait(id);
-        status = frame_status[id % FRAME_SLOTS];
-        while (core_reset_left > 0 || core_reset_request > 0) begin
-            @(posedge core_clk);
-        end
-        wait_cycles(8);
-        idle = 1'b0;
-        for (int poll = 0; poll < 30 && !idle; poll++) begin
-            ring_read(REG_SNAPSHOT, poll_status, value);
-            idle = !value[0];
-        end
-        if (!idle) begin
-            fail($sformatf("core reset %0d cycles from a snapshot's last byte: SNAPSHOT still busy", offsets[i]));
-        end else if (status == 2) begin
-            refused++;
-        end else if (status == 1 && value[2]) begin
-            cut++;
-        end else if (status == 1 && value[1]) begin
-            completed++;
-        end else begin
-            fail($sformatf("core reset %0d cycles from a snapshot's last byte: status %0d, SNAPSHOT %h",
-                           offsets[i], status, value));
+        snapshot_write_result(id, status, value, verdict, outcome);
+        counts[outcome]++;
+        if (outcome == SNAPSHOT_WRONG) begin
+            fail($sformatf("core reset %0d cycles from a snapshot's last byte: status %0d, SNAPSHOT %h, %s",
+                           offsets[i], status, value, verdict));
         end
     end
-    note($sformatf("core reset across snapshots: %0d refused, %0d cut, %0d completed", refused, cut, completed));
-    if (refused + cut == 0 || completed == 0) begin
+    note($sformatf("core reset across snapshots: %0d refused, %0d cut, %0d completed, %0d wrong",
+                   counts[SNAPSHOT_REFUSED], counts[SNAPSHOT_CUT], counts[SNAPSHOT_COMPLETED], counts[SNAPSHOT_WRONG]));
+    if (counts[SNAPSHOT_REFUSED] + counts[SNAPSHOT_CUT] == 0 || counts[SNAPSHOT_COMPLETED] == 0) begin
         fail("bench: the core resets did not cover the snapshot's crossing");
     end
     take_snapshot("after core resets across snapshots");
+endtask
+
+// core_rst_n asserted at steps of 1.13 ns from the ring edge that samples
+// byte 0 of a SNAPSHOT write, up to 37.3 ns, past the edge that samples byte 6.
+// The status is decided at the address byte and the write executes at byte 6,
+// so the sweep puts the reset's crossing into the ring domain between them.
+localparam int SNAPSHOT_WRITE_POINTS = 34;
+localparam real SNAPSHOT_WRITE_STEP_NS = 1.13;
+
+// Assert core_rst_n between clock edges. The bench releases it on a falling
+// edge, so an assertion in the high phase is held one falling edge longer to
+// give the reset its full count of rising edges.
+task automatic assert_core_reset_now(int length);
+    core_rst_n = 1'b0;
+    core_reset_assert_cycle = cycle;
+    core_reset_left = (core_clk === 1'b1) ? length + 1 : length;
+    core_reset_request = 0;
+    on_core_reset();
+endtask
+
+task automatic core_reset_across_snapshot_writes();
+    int id;
+    longint start;
+    realtime sample;
+    realtime offset;
+    int status;
+    bit [31:0] value;
+    string verdict;
+    int outcome;
+    int counts [4];
+    realtime first_wrong;
+    realtime last_wrong;
+
+    counts = '{0, 0, 0, 0};
+    for (int i = 0; i < SNAPSHOT_WRITE_POINTS; i++) begin
+        snapshot_register_clear("SNAPSHOT after a ring reset");
+        start = ring_cycle + 3;
+        id = frame_push(OP_WRITE, 0, REG_SNAPSHOT, 1, 0, start);
+        sample = ring_sample_time(start);
+        offset = i * SNAPSHOT_WRITE_STEP_NS;
+        while ($realtime < sample + offset - period_ns) begin
+            @(posedge core_clk);
+        end
+        #(sample + offset - $realtime);
+        offset = $realtime - sample;
+        assert_core_reset_now(core_reset_length());
+        snapshot_write_result(id, status, value, verdict, outcome);
+        if (frame_first_cycle[id % FRAME_SLOTS] != start) begin
+            fail("bench: the SNAPSHOT write that meets a core reset started late");
+        end
+        if (outcome == SNAPSHOT_WRONG) begin
+            if (counts[SNAPSHOT_WRONG] == 0) begin
+                first_wrong = offset;
+            end
+            last_wrong = offset;
+        end
+        counts[outcome]++;
+        note($sformatf("SNAPSHOT write, core_rst_n %0.2f ns after byte 0: status %0d, SNAPSHOT %h, %s", offset, status,
+                       value, verdict));
+    end
+    note($sformatf("SNAPSHOT writes against a core reset: %0d refused, %0d cut, %0d completed, %0d wrong",
+                   counts[SNAPSHOT_REFUSED], counts[SNAPSHOT_CUT], counts[SNAPSHOT_COMPLETED], counts[SNAPSHOT_WRONG]));
+    if (counts[SNAPSHOT_WRONG] > 0) begin
+        fail($sformatf("%0d of %0d SNAPSHOT writes against a core reset ended wrong (core_rst_n %0.2f to %0.2f ns after byte 0)",
+                       counts[SNAPSHOT_WRONG], SNAPSHOT_WRITE_POINTS, first_wrong, last_wrong));
+    end
+    if (counts[SNAPSHOT_REFUSED] == 0 || counts[SNAPSHOT_CUT] == 0) begin
+        fail("bench: the core resets did not cover the SNAPSHOT write's decision");
+    end
 endtask
 
 // Ring reset asserted in each ring cycle after a snapshot's last byte
@@ -5765,6 +5879,7 @@ task automatic run_resets();
 
     // resets in each cycle of the crossings
     core_reset_across_snapshots();
+    core_reset_across_snapshot_writes();
     ring_reset_across_snapshots();
     core_reset_across_configuration();
 
@@ -5789,130 +5904,6 @@ task automatic run_resets();
     check_counters("after both resets in traffic");
 
     core_reset_across_counter_reads();
-endtask
-
-// ---------------------------------------------------------------------------
-// Snapshot write against a core reset
-// ---------------------------------------------------------------------------
-
-// core_rst_n is asserted at steps from the ring edge that samples byte 0 of a
-// SNAPSHOT write. A ring reset before each step returns SNAPSHOT to 0, so a
-// done or error read after the write belongs to it.
-localparam int SNAPSHOT_RESET_POINTS = 17;
-localparam real SNAPSHOT_RESET_FIRST_NS = -3.0;
-localparam real SNAPSHOT_RESET_STEP_NS = 3.0;
-
-// Assert core_rst_n between clock edges. The bench releases it on a falling
-// edge, so an assertion in the high phase is held one falling edge longer to
-// give the reset its full count of rising edges.
-task automatic assert_core_reset_now(int length);
-    core_rst_n = 1'b0;
-    core_reset_assert_cycle = cycle;
-    core_reset_left = (core_clk === 1'b1) ? length + 1 : length;
-    core_reset_request = 0;
-    on_core_reset();
-endtask
-
-task automatic run_snapshot_reset();
-    int id;
-    longint start;
-    realtime sample;
-    realtime offset;
-    int status;
-    int poll_status;
-    bit [31:0] value;
-    string verdict;
-    bit unexpected;
-    int refused;
-    int cut;
-    int completed;
-    int missed;
-    realtime first_miss;
-    realtime last_miss;
-
-    power_on(40, 8);
-    refused = 0;
-    cut = 0;
-    completed = 0;
-    missed = 0;
-    for (int i = 0; i < SNAPSHOT_RESET_POINTS; i++) begin
-        reset_ring(RING_RESET_MINIMUM);
-        while (ring_cycle < ring_reset_release_cycle + 3) begin
-            @(posedge core_clk);
-        end
-
-        start = ring_cycle + 3;
-        id = frame_push(OP_WRITE, 0, REG_SNAPSHOT, 1, 0, start);
-        sample = ring_sample_time(start);
-        offset = SNAPSHOT_RESET_FIRST_NS + i * SNAPSHOT_RESET_STEP_NS;
-        while ($realtime < sample + offset - period_ns) begin
-            @(posedge core_clk);
-        end
-        #(sample + offset - $realtime);
-        offset = $realtime - sample;
-        assert_core_reset_now(core_reset_length());
-        frame_wait(id);
-        status = frame_status[id % FRAME_SLOTS];
-        if (frame_first_cycle[id % FRAME_SLOTS] != start) begin
-            fail("bench: the SNAPSHOT write that meets a core reset started late");
-        end
-        while (core_reset_left > 0 || core_reset_request > 0) begin
-            @(posedge core_clk);
-        end
-        wait_cycles(8);
-
-        // wait for the end of a snapshot that the write may have started
-        for (int poll = 0; poll < 30; poll++) begin
-            ring_read(REG_SNAPSHOT, poll_status, value);
-            if (poll_status != 1 || !value[0]) begin
-                break;
-            end
-        end
-
-        unexpected = 1'b0;
-        if (poll_status != 1) begin
-            verdict = $sformatf("SNAPSHOT read has status %0d", poll_status);
-            unexpected = 1'b1;
-        end else if (value[0]) begin
-            verdict = "snapshot still busy";
-            unexpected = 1'b1;
-        end else if (status == 2 && value[2:0] == 3'b000) begin
-            verdict = "refused";
-            refused++;
-        end else if (status == 1 && value[2:0] == 3'b110) begin
-            verdict = "cut by the reset";
-            cut++;
-        end else if (status == 1 && value[2:0] == 3'b010) begin
-            verdict = "completed";
-            completed++;
-        end else if (status == 1 && value[2:0] == 3'b000) begin
-            verdict = "no snapshot and no error";
-            if (missed == 0) begin
-                first_miss = offset;
-            end
-            last_miss = offset;
-            missed++;
-        end else begin
-            verdict = "not an allowed outcome";
-            unexpected = 1'b1;
-        end
-        note($sformatf("SNAPSHOT write, core_rst_n %0.2f ns after byte 0: status %0d, SNAPSHOT %h, %s", offset, status,
-                       value, verdict));
-        if (unexpected) begin
-            fail($sformatf("SNAPSHOT write with core_rst_n %0.2f ns after byte 0: status %0d, SNAPSHOT %h, %s", offset,
-                           status, value, verdict));
-        end
-    end
-
-    note($sformatf("SNAPSHOT writes against a core reset: %0d refused, %0d cut, %0d completed, %0d with no snapshot and no error",
-                   refused, cut, completed, missed));
-    if (missed > 0) begin
-        fail($sformatf("%0d of %0d SNAPSHOT writes ended with status 1 and no new done or error (core_rst_n %0.2f to %0.2f ns after byte 0)",
-                       missed, SNAPSHOT_RESET_POINTS, first_miss, last_miss));
-    end
-    if (refused == 0 || cut + completed == 0) begin
-        fail("bench: the core resets did not cover the SNAPSHOT write's decision");
-    end
 endtask
 
 // Stimulus and expectations for the model cross-check
@@ -6025,7 +6016,7 @@ initial begin
         "skew_rule": watchdog_ns = $test$plusargs("rule_full") ? 40000000.0 : 60000.0;
         "dark_retired": watchdog_ns = $test$plusargs("retired_full") ? 40000000.0 : 60000.0;
         "return_ahead": watchdog_ns = 60000.0;
-        "resets": watchdog_ns = 60000.0;
+        "resets": watchdog_ns = 100000.0;
         "ring": watchdog_ns = 30000.0;
         default: watchdog_ns = 12000.0;
     endcase
@@ -6045,7 +6036,6 @@ initial begin
         "return_ahead": run_return_ahead();
         "resets": run_resets();
         "ring": run_ring();
-        "snapshot_reset": run_snapshot_reset();
         "mbist": run_mbist($test$plusargs("ram_fault"));
         "mbist_fault": run_mbist(1'b1);
         "selfcheck": run_selfcheck();
