@@ -527,7 +527,8 @@ Release 1.3
 
 Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
 Both are mended in release 1.3, which lays out both levels afresh. A third fault (H3)
-was found in the 1.3 RTL and is not mended.
+was found in the 1.3 RTL. It is mended in the RTL after release 1.3, so the 1.3
+layouts still carry it.
 
 .. list-table::
    :header-rows: 1
@@ -577,10 +578,12 @@ was found in the 1.3 RTL and is not mended.
        starts and no error bit is set, so ``SNAPSHOT`` keeps the done bit of an
        earlier snapshot, or stays 0 after a ring reset. Software that waits for the
        snapshot, or reads the counters after a done, is misled.
-     - None in release 1.3. The interface states the outcome ("Outcomes where
-       requests meet"). The mend is to set ``SNAPSHOT``'s done and error bits when a
-       status-1 ``SNAPSHOT`` write reaches its last byte while the ring sees the core
-       in reset.
-     - Bench case ``snapshot_cut`` (``make bench-cases``), listed in the pending
-       list. The ``resets`` run counts these frames as completed and does not catch
-       it.
+     - A snapshot start that arrives while the ring sees the core in reset ends at
+       once with the done and error bits, as a snapshot that the reset cuts does, so
+       a ``SNAPSHOT`` write with status 1 always ends with the done bit (interface,
+       "Outcomes where requests meet").
+     - Bench run ``resets``: a core reset swept across a ``SNAPSHOT`` write from
+       the ring edge that samples byte 0 in 34 steps of 1.13 ns, and in each core
+       cycle around its last byte, with ``SNAPSHOT`` at 0 from a ring reset before
+       each write. Every frame ends with status 2 and ``SNAPSHOT`` 0, or with
+       status 1 and the done bit set.

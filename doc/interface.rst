@@ -494,8 +494,9 @@ entered, byte for byte, in order.
    * - 1
      - done
    * - 2
-     - refused: a counter read or a write of ``SNAPSHOT`` or ``CLEAR`` while the
-       core domain is in reset, or a counter read while a snapshot is busy
+     - refused: a counter read or a write of ``SNAPSHOT`` or ``CLEAR`` whose
+       address the ring decodes while it sees the core domain in reset, or a
+       counter read while a snapshot is busy. Nothing is started.
    * - 3
      - no such register, or a write to a read-only register; nothing changes
 
@@ -617,11 +618,15 @@ Outcomes where requests meet:
   busy, is done (status 1) and starts nothing new.
 - A write of ``SNAPSHOT`` or ``CLEAR`` against the assertion of ``core_rst_n``: the
   frame ends with status 2 and starts nothing when the ring sees the core in reset
-  as it decodes the address. A frame with status 1 whose last byte arrives while the
-  ring sees the core in reset starts nothing either, and ``SNAPSHOT`` keeps its bits
-  (design review H3). A snapshot that is busy when the ring sees the reset ends with
-  ``SNAPSHOT[2]`` set (``SNAPSHOT`` reads 6), and a busy clear ends without a sign,
-  since the reset clears the counters and ``degrade_req`` itself.
+  as it decodes the address. Otherwise it ends with status 1, and a ``SNAPSHOT``
+  write then always ends with the done bit. A snapshot that completes before the
+  ring sees the reset leaves ``SNAPSHOT`` at 2. One that is busy when the ring sees
+  the reset, or whose last byte arrives while the ring sees the core in reset, ends
+  at once with the done and error bits (``SNAPSHOT`` reads 6) and holds no counters.
+  A ``CLEAR`` write whose last byte arrives while the ring sees the core in reset
+  starts nothing, and a busy clear ends without a sign. Nothing is lost, since the
+  reset clears the counters and ``degrade_req`` itself and the ring sees the
+  release within three ``ring_clk`` cycles, long before a lane can lock.
 - Configuration written on the ring reaches the core domain within 200 ns. The order
   of a configuration write and an epoch boundary is free. The length of an epoch
   comes from the ``am_multiplier`` that the core holds four ``core_clk`` cycles
@@ -654,9 +659,9 @@ Resets
        the core end with status 2. The reset also discards the last snapshot, so
        ``STATUS`` and the counters read 0 with status 1 after the release until the
        next snapshot completes. ``SNAPSHOT`` reads with status 1 and keeps its bits
-       during and after the reset, apart from a snapshot that the reset cuts
-       ("Outcomes where requests meet"), so its done bit may belong to a snapshot
-       taken before the reset.
+       during and after the reset, so its done bit may belong to a snapshot taken
+       before the reset. A snapshot that the reset cuts or meets at its start ends
+       with the done and error bits ("Outcomes where requests meet").
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring registers return to their reset values, ``SNAPSHOT`` reads 0 and the
