@@ -3058,6 +3058,7 @@ task automatic run_uncorrectable();
     run_dark_retired();
     retired_default_draw(1);
     run_retired_cases(0, 1, -1);
+    run_dark_after_marker();
 endtask
 
 // Dark lane retired by the next epoch's mask
@@ -3106,6 +3107,95 @@ task automatic run_dark_retired();
     stop_and_drain(what);
     check_counters({"after ", what});
     abort_any = saved_any;
+endtask
+
+// Lane dark after its AM
+// A lane ahead of the others sends its AM of an epoch and then nothing until
+// its next AM. The beats of the epoch before that it still holds when it is
+// dropped must be read, so that epoch arrives whole with no group flagged. The
+// epoch of the dark AM and the next two have no locked lane for its number and
+// are not read, and the lane locks again at its third AM.
+task automatic dark_after_marker_case(int width, int mask, int lane, int lead);
+    int stop_epoch;
+    int first_epoch;
+    int skipped_before;
+    int epoch_cycles;
+    int leads [4];
+    string what;
+
+    what = $sformatf("lane %0d dark after its AM, %0d beats ahead, width %0d mask %b", lane, lead, width, mask[3:0]);
+    for (int p = 0; p < 4; p++) begin
+        leads[p] = p == lane ? 0 : lead;
+    end
+    lanes_off();
+    rule_gaps_clear();
+    lane_logical = '{0, 1, 2, 3};
+    lane_return_ahead[lane] = 0;
+    next_mask = mask;
+    reset_core(core_reset_length());
+    aborted_groups = 0;
+    allow_skip = 1'b0;
+    epoch_cycles = 816 / width + 2;
+    start_lanes(leads[0], leads[1], leads[2], leads[3]);
+    wait_for_groups(delivered + 1, 3 * epoch_cycles + 400, {what, ", link up"});
+    first_epoch = last_epoch_delivered;
+    skipped_before = skipped_groups;
+
+    stop_epoch = epoch_count + 1;
+    dark_event_epoch = stop_epoch;
+    lane_stop_epoch[lane] = stop_epoch;
+    lane_stop_beat[lane] = 1;
+    lane_stop_state[lane] = LANE_DARK;
+    lane_resume_epoch[lane] = stop_epoch + 1;
+    while (lane_state[lane] != LANE_DARK) begin
+        @(posedge core_clk);
+    end
+    allow_skip = 1'b1;
+    wait_for_group_of(stop_epoch + 3, 0, 5 * epoch_cycles, what);
+    allow_skip = 1'b0;
+    wait_for_group_of(stop_epoch + 3, 2, epoch_cycles + 200, what);
+    dark_event_epoch = -100;
+
+    for (int e = first_epoch; e < stop_epoch; e++) begin
+        dark_expect_epoch(what, "sent in full", e, 3);
+    end
+    for (int e = stop_epoch; e < stop_epoch + 3; e++) begin
+        dark_expect_epoch(what, "without the dark lane", e, 0);
+    end
+    dark_expect_epoch(what, "of the lane's third AM", stop_epoch + 3, 3);
+    if (skipped_groups - skipped_before != 9 || aborted_groups != 0) begin
+        fail($sformatf("%s: %0d groups skipped and %0d flagged, the 9 of epochs %0d to %0d and none expected",
+                       what, skipped_groups - skipped_before, aborted_groups, stop_epoch, stop_epoch + 2));
+    end
+    take_snapshot(what);
+    check_status_up(mask, what);
+    expect_counter(SNAP_ALIGN_ERRORS, 3, "ALIGN_ERRORS", {what, " (epochs of the dark AM and the next two)"});
+    expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", what);
+    expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
+    expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", what);
+    note($sformatf("%s: epoch %0d %0d groups intact, %0d flagged, ALIGN_ERRORS %0d, LOCK_LOSSES %0d", what,
+                   stop_epoch - 1, epoch_intact[(stop_epoch - 1) % EPOCH_SLOTS],
+                   epoch_flagged[(stop_epoch - 1) % EPOCH_SLOTS], snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES]));
+    stop_and_drain(what);
+    check_counters({"after ", what});
+endtask
+
+// Leads from 20 to 60 at four lanes, and one lane ahead at three and two
+task automatic run_dark_after_marker();
+    bit saved_any;
+    saved_any = abort_any;
+    abort_any = 1'b1;
+    dark_after_marker_case(4, 4'hF, 0, 20);
+    dark_after_marker_case(4, 4'hF, 1, 33);
+    dark_after_marker_case(4, 4'hF, 2, 47);
+    dark_after_marker_case(4, 4'hF, 3, 60);
+    dark_after_marker_case(3, 4'b1011, 3, 40);
+    dark_after_marker_case(3, 4'b0111, 1, 56);
+    dark_after_marker_case(2, 4'b0101, 2, 25);
+    dark_after_marker_case(2, 4'b1001, 0, 52);
+    lanes_off();
+    abort_any = saved_any;
+    allow_skip = 1'b0;
 endtask
 
 // Dark lane sweep
@@ -6020,7 +6110,7 @@ initial begin
         "mbist": watchdog_ns = 20000.0;
         "retire": watchdog_ns = 20000.0;
         "skew": watchdog_ns = 50000.0;
-        "uncorrectable": watchdog_ns = 80000.0;
+        "uncorrectable": watchdog_ns = 100000.0;
         "dark_lane": watchdog_ns = $test$plusargs("dark_full") ? 40000000.0 : 60000.0;
         "skew_rule": watchdog_ns = $test$plusargs("rule_full") ? 40000000.0 : 60000.0;
         "dark_retired": watchdog_ns = $test$plusargs("retired_full") ? 40000000.0 : 60000.0;
