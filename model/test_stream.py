@@ -534,6 +534,26 @@ def test_epoch_delivered_before_lock_loss_is_read():
     assert result.counters["align_errors"] == 3
 
 
+
+@pytest.mark.parametrize("lead", [20, 60])
+def test_lane_dark_after_its_marker_keeps_the_epoch_before(lead):
+    # Lane 0 runs ahead, sends its AM of epoch 4 and then nothing until its AM
+    # of epoch 5. The beats of epoch 3 still in its buffer are read.
+    link = Link(19)
+    for _ in range(9):
+        link.epoch(0xF)
+    lanes = link.lanes(lead_in=(0, lead, lead, lead))
+    result = receive(schedule(lanes, outages=[(0, 4 * 205 + 1, 204)]))
+
+    sent = {(entry[0], entry[1]): entry[3] for entry in link.sent}
+    assert [(g.epoch, g.index) for g in result.groups] == [(e, i) for e in (0, 1, 5, 6) for i in range(3)]
+    assert [g.data for g in result.groups] == [sent[(g.epoch + 2, g.index)] for g in result.groups]
+    assert not any(g.aborted or g.uncorrectable for g in result.groups)
+    losses = [event for event in result.events if event[2].startswith("lost")]
+    assert losses[0][1] == 0 and losses[0][2] == "lost signal" and losses[0][0] < 4 * 205 + 20
+    # epochs 4 to 6 lack lane 0, which locks again at the AM of epoch 7
+    assert result.counters["align_errors"] == 3
+
 def test_multiplier_two():
     link = Link(14, multiplier=2)
     for _ in range(4):
