@@ -3676,13 +3676,17 @@ task automatic dark_lane_case(int index);
         wait_for_group_of(stop_epoch + 4, 2, epoch_cycles + 200, what);
 
         // Groups before, during and after the event. The read waits for an
-        // inactive dark lane too, but loses nothing of it.
+        // inactive dark lane too, but loses nothing of it. The epoch before
+        // the event was sent in full. A lane dark at its AM position may still
+        // take that epoch's last beats with it (cut) when another lane's buffer
+        // fills while the map waits for the dark lane, which the interface
+        // lists as an exception. A lane that sent its AM keeps them.
         for (int e = first_epoch; e < (active ? stop_epoch - 1 : stop_epoch + 5); e++) begin
             dark_expect_epoch(what, "before the event", e, 3);
         end
         slot = (stop_epoch - 1) % EPOCH_SLOTS;
         cut = (active && epoch_intact[slot] != 3) ? 1 : 0;
-        if (cut && (beat > 1 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
+        if (cut && (beat > 0 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
             fail($sformatf("%s: epoch %0d, sent in full before the event: %0d groups intact, %0d flagged", what,
                            stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot]));
         end
@@ -4477,14 +4481,16 @@ task automatic retired_case(int index);
 
     // Epochs before the event are intact. The epoch of the loss keeps the
     // groups that the read finished, and the next ones are read without the
-    // lane until it is back. A lane dark at the epoch boundary may take the
-    // previous epoch's last beats with it when it was ahead (cut).
+    // lane until it is back. A lane dark at its AM position may still take
+    // the previous epoch's last beats with it (cut) when another lane's buffer
+    // fills while the map waits for the dark lane, which the interface lists
+    // as an exception. A lane that sent its AM keeps them.
     for (int e = first_epoch; e < stop_epoch - 1; e++) begin
         dark_expect_epoch(what, "before the event", e, 3);
     end
     slot = (stop_epoch - 1) % EPOCH_SLOTS;
     cut = epoch_intact[slot] != 3 ? 1 : 0;
-    if (cut && (beat > 1 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
+    if (cut && (beat > 0 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
         fail($sformatf("%s: epoch %0d, sent in full before the event: %0d groups intact, %0d flagged", what,
                        stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot]));
     end
