@@ -527,7 +527,8 @@ Release 1.3
 
 Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
 Both are mended in release 1.3, which lays out both levels afresh. A third fault (H3)
-was found in the 1.3 RTL and is not mended.
+was found in the 1.3 RTL and is not mended. A fourth (H4), also in the 1.3 RTL, is
+mended in the RTL after the release.
 
 .. list-table::
    :header-rows: 1
@@ -584,3 +585,22 @@ was found in the 1.3 RTL and is not mended.
      - Bench case ``snapshot_cut`` (``make bench-cases``), listed in the pending
        list. The ``resets`` run counts these frames as completed and does not catch
        it.
+   * - H4
+     - high
+     - A lane 20 to 60 beats ahead of the others sends its AM of epoch ``n+1`` and
+       then no valid beat until its next AM. The watchdog drops it while its buffer
+       still holds beats of epoch ``n``, which it had sent in full, and the buffer is
+       flushed. The group of epoch ``n`` open at the drop leaves with
+       ``flit_uncorrectable``, the rest of epoch ``n`` is not delivered, and
+       ``ALIGN_ERRORS`` counts 4 instead of 3. The alignment marked a loss as
+       complete, which lets the deskew buffer hold and drain the epochs written in
+       full, only at the expected AM position.
+     - Mended after release 1.3. The alignment also marks the loss complete after
+       the AM and before the first data beat of the new epoch, so epoch ``n`` is
+       read whole at four, three and two lanes (interface, "Deskew and lost
+       alignment").
+     - Bench run ``uncorrectable``: eight cases with the lane dark after its AM, at
+       leads of 20 to 60 beats and four, three and two lanes; epoch ``n`` arrives
+       whole with no group flagged, ``ALIGN_ERRORS`` 3 and ``LOCK_LOSSES`` 1. The
+       dark lane and retired lane sweeps refuse a cut of the epoch before for a lane
+       that sent its AM, and a model test holds the same case.

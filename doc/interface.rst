@@ -393,13 +393,19 @@ Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
 epoch ``n+1`` still delivers all of epoch ``n`` from its buffer. Epoch ``n+1`` then
 has no locked lane for that lane's number and is not read. A lane that goes dark at
-its AM of epoch ``n+1`` (its AM beat not sent) keeps the beats of epoch ``n`` that
-the read has not taken, and epoch ``n`` is read whole, whatever the lane's lead. A
-lane that goes dark after that AM and before the first data beat of epoch ``n+1``
-loses them when it still holds two or more beats of epoch ``n`` as it is dropped (at
-four lanes with every ``lane_valid`` high, from a lead of 13 beats, in
-*interface_probes_1*), and epoch ``n`` is then cut as above, with one more
-``ALIGN_ERRORS``.
+its AM of epoch ``n+1`` (its AM beat not sent), or after that AM and before the first
+data beat of epoch ``n+1``, keeps the beats of epoch ``n`` that the read has not
+taken, and epoch ``n`` is read whole, whatever the lane's lead and the width
+(bench runs ``uncorrectable`` and ``dark_lane``).
+
+One exception is known. A lane that goes dark at its AM beat while it is the latest
+lane, or at most 10 beats ahead of it, and another lane runs 64 beats ahead, can lose
+epoch ``n`` after all. The leading lane's buffer fills while the map still waits for
+the dark lane's AM, so the dark lane is dropped with epoch ``n`` cut as above. Its
+last group leaves flagged, with one more ``ALIGN_ERRORS``. The dark lane sweep shows
+this in 3 of its 7,728 cases, one at each width, and the retired lane sweep (bench run
+``dark_retired``) in 7 of its 2,380, whether the next masks keep the dark lane or
+retire it.
 
 Flit output
 ~~~~~~~~~~~
