@@ -527,8 +527,8 @@ Release 1.3
 
 Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
 Both are mended in release 1.3, which lays out both levels afresh. A third fault (H3)
-was found in the 1.3 RTL. It is mended in the RTL after release 1.3, so the 1.3
-layouts still carry it.
+was found in the 1.3 RTL, and a fourth (H4) in the 1.3 RTL and the releases
+before it. Both are mended in release 1.4, which lays out the top afresh.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +587,35 @@ layouts still carry it.
        cycle around its last byte, with ``SNAPSHOT`` at 0 from a ring reset before
        each write. Every frame ends with status 2 and ``SNAPSHOT`` 0, or with
        status 1 and the done bit set.
+   * - H4
+     - high
+     - A lane 20 to 60 beats ahead of the others sends its AM of epoch ``n+1`` and
+       then no valid beat until its next AM. The watchdog drops it while its buffer
+       still holds beats of epoch ``n``, which it had sent in full, and the buffer is
+       flushed. The group of epoch ``n`` open at the drop leaves with
+       ``flit_uncorrectable``, the rest of epoch ``n`` is not delivered, and
+       ``ALIGN_ERRORS`` counts 4 instead of 3. The alignment marked a loss as
+       complete, which lets the deskew buffer hold and drain the epochs written in
+       full, only at the expected AM position.
+     - Mended in release 1.4. The alignment also marks the loss complete after
+       the AM and before the first data beat of the new epoch, so epoch ``n`` is
+       read whole at four, three and two lanes (interface, "Deskew and lost
+       alignment").
+     - Bench run ``uncorrectable``: eight cases with the lane dark after its AM, at
+       leads of 20 to 60 beats and four, three and two lanes; epoch ``n`` arrives
+       whole with no group flagged, ``ALIGN_ERRORS`` 3 and ``LOCK_LOSSES`` 1. The
+       dark lane and retired lane sweeps refuse a cut of the epoch before for a lane
+       that sent its AM, and a model test holds the same case.
+   * - H5
+     - high
+     - A lane goes dark at its AM beat of epoch ``n+1`` while it is the latest lane,
+       or at most 10 beats ahead of it, and another lane runs 64 beats ahead. The
+       leading lane's buffer fills while the map waits for the dark lane's AM, so
+       the dark lane is dropped with epoch ``n`` cut: its last group leaves flagged
+       and ``ALIGN_ERRORS`` counts one more. Found by the sweeps that checked H4;
+       releases 1.3 and 1.4 behave alike.
+     - None yet. The interface states it as the one known exception to the rule that
+       a lane keeps the epochs it sent in full ("Deskew and lost alignment").
+     - Dark lane sweep (3 of 7,728 cases) and retired lane sweep (7 of 2,380), which
+       accept the cut for a lane dark at its AM beat and report it. No failing case
+       holds it yet.
