@@ -522,13 +522,14 @@ cycle traces in runs/dark_lane_2.rst.
        ``make signoff`` while they stand in the pending list, 50 of 50 passed in
        32.7 minutes, the 1.2 top's bench last.
 
-Release 1.3
------------
+Releases 1.3 and 1.4
+--------------------
 
 Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
 Both are mended in release 1.3, which lays out both levels afresh. A third fault (H3)
 was found in the 1.3 RTL, and a fourth (H4) in the 1.3 RTL and the releases
-before it. Both are mended in release 1.4, which lays out the top afresh.
+before it. Both are mended in release 1.4, which lays out the top afresh. A fifth
+(H5), found while H4 was checked, is open.
 
 .. list-table::
    :header-rows: 1
