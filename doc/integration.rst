@@ -17,6 +17,28 @@ and the last section lists where they are read, so that a later run can replace
 them. Every figure that involves the register-file macros rests on their
 typical-only models and is an estimate.
 
+Release 1.4
+-----------
+
+Release 1.4 lays out the top afresh with two mends in its lane logic and register
+ring. The partition's sources and layout are those of release 1.3, byte for byte, and
+so are its hand-off views. At the ports, the mends change the following:
+
+- A lane that goes dark after sending its AM and before the first data beat of the
+  next epoch keeps the epoch before, which it had sent in full, and that epoch is
+  delivered whole (Cinclodes-FEC interface, "Deskew and lost alignment").
+- A ``SNAPSHOT`` write that ends with status 1 always sets the done bit. When the
+  ring sees the core in reset as the write executes, the write ends at once with the
+  done and error bits, as a snapshot that the reset cuts does (Cinclodes-FEC
+  interface, "Registers").
+
+The ports, their timing budgets, the modes, the outline, the supply grid and the
+partition origins are those of 1.3. The top's cell and net names, its scan chains
+and its clock tree change, and so do the top's figures of timing, power and drop.
+The pin placer places the signal pins afresh within their edges, layers and
+ranges, so most positions differ from those of 1.3 by a few microns (see Outline
+and pins). Test patterns must be generated for the 1.4 top netlist.
+
 Release 1.3
 -----------
 
