@@ -10,7 +10,7 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-The figures below come from *release_1_3*, the whole sign-off run of release 1.3,
+The figures below come from *release_1_4*, the whole sign-off run of release 1.4,
 and from the hand-off views made from its layouts. The run is recorded under that
 name in runs/. The figures stand in tables with the run beside them,
 and the last section lists where they are read, so that a later run can replace
@@ -175,7 +175,7 @@ and the drop analysis below would no longer hold.
 
 Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
 M4 on the east and west edges. Positions are pin centres from the block's origin, in
-the abstract of the *release_1_3* top, which has 721 signal pins.
+the abstract of the *release_1_4* top, which has 721 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +191,19 @@ the abstract of the *release_1_3* top, which has 721 signal pins.
    * - south
      - M5
      - ``lane_data[79:0]``, ``lane_valid[0]``
-     - x 69.996 to 96.684, ``lane_valid[0]`` at 105.612
+     - x 70.092 to 93.996, ``lane_valid[0]`` at 105.612
    * - south
      - M5
      - ``lane_data[159:80]``, ``lane_valid[1]``
-     - x 178.188 to 213.324, ``lane_valid[1]`` at 205.836
+     - x 162.060 to 203.436, ``lane_valid[1]`` at 211.308
    * - south
      - M5
      - ``lane_data[239:160]``, ``lane_valid[2]``
-     - x 276.012 to 320.940, ``lane_valid[2]`` at 220.044
+     - x 279.084 to 320.940, ``lane_valid[2]`` at 228.204
    * - south
      - M5
      - ``lane_data[319:240]``, ``lane_valid[3]``
-     - x 330.636 to 358.572, ``lane_valid[3]`` at 325.068
+     - x 330.828 to 376.044, ``lane_valid[3]`` at 325.068
    * - north
      - M5
      - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
@@ -212,20 +212,20 @@ the abstract of the *release_1_3* top, which has 721 signal pins.
    * - north
      - M5
      - ``degrade_req[3:0]``
-     - x 121.836 to 122.124
+     - x 120.876 to 122.124
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-     - y 20.844 to 25.740
+     - y 16.620 to 22.188
    * - east
      - M4
      - ``core_rst_n``, ``mbist_en``, ``scan_en``
-     - y 25.548, 12.396 and 25.740
+     - y 25.068, 15.276 and 25.356
    * - east
      - M4
      - ``mbist_done``, ``mbist_fail``, ``test_mode``
-     - y 35.820, 38.316 and 44.364
+     - y 32.748, 37.644 and 44.364
    * - east
      - M4
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (partition chains)
@@ -233,7 +233,7 @@ the abstract of the *release_1_3* top, which has 721 signal pins.
    * - east
      - M4
      - ``scan_in[20:16]``, ``scan_out[20:16]`` (top chains)
-     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 37.548 to 37.932
+     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 37.932 to 38.412
    * - every edge
      - M8, M9
      - ``VDD``, ``VSS``
@@ -276,7 +276,7 @@ analysis.
        apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
 
 So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
-The feed point counts are those of the *release_1_3* layout.
+The feed point counts are those of the *release_1_4* layout.
 
 Partition connection points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,29 +299,29 @@ its origin.
    * - M7 straps
      - 0.544 um wide, one of each rail every 2.592 um, ``VDD`` and ``VSS``
        1.296 um apart, across the partition's whole height (122.04 um)
-     - release_1_3
+     - release_1_4
    * - partition M6 supply pins
      - 0.288 um straps over the partition's whole width (95.472 um), one of each
        rail every 5.4 um, 23 a rail
-     - release_1_3
+     - release_1_4
    * - M6 pin centres, partition coordinates
      - ``VDD`` at y 1.977 + 5.4n um (1.977 to 120.777), ``VSS`` at
        y 1.593 + 5.4n um (1.593 to 120.393), n = 0 to 22
-     - release_1_3
+     - release_1_4
    * - landing points
      - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail,
        851 a rail in each partition (37 straps by 23 pins)
-     - release_1_3
+     - release_1_4
    * - ``VDD`` vias, partition coordinates
      - x 1.448 um, then every 2.592 um up to 94.760 um
-     - release_1_3
+     - release_1_4
    * - ``VSS`` vias, partition coordinates
      - x 0.212 um, then 2.744 um and every 2.592 um up to 93.464 um
-     - release_1_3
+     - release_1_4
    * - partition origins
      - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
        326.928 um, y 49.680 um, all R0
-     - release_1_3
+     - release_1_4
 
 The first ``VSS`` strap is centred at x 0.152 um and overhangs the partition's west
 edge, so its vias are cut to the 0.424 um over the partition and centred at
@@ -389,14 +389,14 @@ signal of the block crosses the box below M8.
      - run
    * - box
      - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
-     - release_1_3
+     - release_1_4
    * - cells, rows and metal of the block on M1 to M7 inside the box
      - none, in the check of the final layout (``make check-final``), which also
        counts the routed signal wires below M8
-     - release_1_3
+     - release_1_4
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
-     - release_1_3
+     - release_1_4
 
 Clocks
 ------
@@ -436,31 +436,31 @@ specification, "Clocks"). The figures are the same in every mode.
        ``3``)
      - partition clock pin to the partition's registers
    * - slow
-     - 492.6 ps
-     - 154.5 ps
-     - 178.0 / 175.3 / 179.7 / 178.7 ps
+     - 489.2 ps
+     - 157.1 ps
+     - 164.5 / 168.6 / 166.4 / 168.8 ps
      - 317.4 ps
    * - typical
-     - 345.0 ps
-     - 109.9 ps
-     - 127.2 / 123.1 / 128.9 / 128.8 ps
+     - 344.2 ps
+     - 112.7 ps
+     - 118.3 / 119.7 / 118.5 / 122.0 ps
      - 224.4 ps
    * - fast
-     - 260.9 ps
-     - 84.6 ps
-     - 98.4 / 93.7 / 99.6 / 99.9 ps
+     - 261.0 ps
+     - 87.2 ps
+     - 91.6 / 91.5 / 90.8 / 94.8 ps
      - 171.0 ps
    * - run
-     - release_1_3
-     - release_1_3
-     - release_1_3
-     - release_1_3
+     - release_1_4
+     - release_1_4
+     - release_1_4
+     - release_1_4
 
-For example, a register in ``u_decoder1`` sees ``core_clk`` at slow about
-175.3 + 317.4 = 492.7 ps after the pin, within 1 ps of the top's mean, and in the
-other three partitions up to 4.5 ps later. In the flat timing of *release_1_3*, the
-mean arrival at the partitions' registers was 494.4, 352.1 and 270.3 ps (slow,
-typical, fast), against 492.4, 345.4 and 261.5 ps at the top's registers.
+For example, a register in ``u_decoder3`` sees ``core_clk`` at slow about
+168.8 + 317.4 = 486.2 ps after the pin, 3.0 ps before the top's mean, and in the
+other three partitions up to 4.3 ps earlier. In the flat timing of *release_1_4*, the
+mean arrival at the partitions' registers was 485.7, 346.0 and 265.6 ps (slow,
+typical, fast), against 490.2, 345.5 and 262.4 ps at the top's registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
@@ -504,22 +504,22 @@ arrival at the level's registers. Its limit is 5% of the period.
      - 7.4 ps
      - 7.9 ps
      - 35.45 ps, 500 ps in ``shift``
-     - release_1_3
+     - release_1_4
    * - between the partitions' and the top's registers at the partition ports, in
        flat timing
      - 733 and 734
-     - +1.2 ps
-     - +2.8 ps
-     - +2.7 ps
+     - -7.3 ps
+     - -5.1 ps
+     - -4.3 ps
      -
-     - release_1_3
+     - release_1_4
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
 its ``ring_clk`` and one to the partition. The top's figures then become 5.4, 5.3 and
 6.7 ps for ``core_clk`` and 2.1, 1.2 and 1.3 ps for ``ring_clk``, and the
 partition's stay as above. The flat figure is the mean arrival at the
-partition-side registers less that at the top-side registers, so in *release_1_3*
-the partition side is clocked slightly later at every corner.
+partition-side registers less that at the top-side registers, so in *release_1_4*
+the partition side is clocked slightly earlier at every corner.
 
 Modes
 -----
@@ -607,15 +607,15 @@ On the handed-over parasitics both levels meet every mode and corner.
      - hold, fast, every mode
      - run
    * - ``cinclodes_fec``
-     - +29.6 ps
-     - +274.8 ps
-     - +6.7 ps
-     - release_1_3
+     - +34.6 ps
+     - +303.2 ps
+     - +6.8 ps
+     - release_1_4
    * - ``fec_decoder``
      - +18.7 ps
      - +7,210 ps
      - +11.2 ps
-     - release_1_3
+     - release_1_4
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
@@ -623,12 +623,12 @@ and +10.6 ps hold in the partition and +35.2 ps and +7.0 ps at the top
 (*release_1_3*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
-+25.6 ps setup and +7.0 ps hold over every mode and corner on the layouts of
-*release_1_3*. The worst setup path lies between registers of a partition's Forney
-terms (``u_decoder1/u_chien_forney``), and the worst hold path is the first to the
-second stage of the top's own synchronizer into the ring domain
-(``u_ring.u_to_ring``). Paths across the partition ports keep at least 150.8 ps of
-setup and 29.6 ps of hold.
++25.6 ps setup and +6.2 ps hold over every mode and corner on the layouts of
+*release_1_4*. The worst setup path lies between registers of a partition's Forney
+terms (``u_decoder0/u_chien_forney``), and the worst hold path runs from the
+``ring_in_data`` input to the first register of the top's ring stage
+(``u_ring.stage_data``). Paths across the partition ports keep at least 129.4 ps of
+setup and 31.7 ps of hold.
 
 Resets
 ------
@@ -675,7 +675,7 @@ status 1 until the next snapshot completes (Cinclodes-FEC interface, "Resets").
 
 The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
-and 58 ring cycles that followed (*release_1_3*).
+and 58 ring cycles that followed (*release_1_4*).
 
 Scan
 ----
@@ -700,21 +700,21 @@ and a chain of even length the same value.
      - ``core_clk``
      - 786, 786, 786, 786 in each partition
      - same, same, same, same
-     - release_1_3
+     - release_1_4
    * - ``[19:16]``, the top's core domain
      - ``core_clk``
      - 1,713, 1,714, 1,714, 1,714
      - inverted, same, same, same
-     - release_1_3
+     - release_1_4
    * - ``[20]``, the ring domain
      - ``ring_clk``
      - 195
      - inverted
-     - release_1_3
+     - release_1_4
 
 That is 19,431 flops on ``core_clk`` and 195 on ``ring_clk``, 19,626 in all. The
 gate-level check shifted patterns through every chain of the final netlists with no
-mismatch and no unknown bit (*release_1_3*).
+mismatch and no unknown bit (*release_1_4*).
 
 The longest chain sets the shift time. At 100 MHz one load of 1,714 bits takes
 17.14 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
@@ -755,17 +755,17 @@ clears both.
      - 1,290
      - 0.91 us
      - under 4,000 cycles
-     - release_1_3
+     - release_1_4
    * - ``fec_decoder`` alone, two macros, ``enable`` already high
      - 1,285
      - 0.91 us
      -
-     - release_1_3
+     - release_1_4
    * - ``fec_decoder`` alone, two macros, ``enable`` rising with ``mbist_en``
      - 1,286
      - 0.91 us
      -
-     - partition_figures
+     - release_1_4
 
 The cycles are counted as in the interface: the first rising edge that samples
 ``mbist_en`` high is the first, and ``mbist_done`` rises on the edge given. They
@@ -795,26 +795,26 @@ are estimates, because the register files have typical-only models.
      - limit
      - run
    * - full load
-     - 162.216
-     - 31.940
+     - 161.792
+     - 31.516
      - 130.276
      -
      -
-     - release_1_3
+     - release_1_4
    * - idle
-     - 6.470
-     - 6.029
+     - 6.369
+     - 5.927
      - 0.441
-     - 4.0%
+     - 3.9%
      - 15%
-     - release_1_3
+     - release_1_4
    * - two-lane
-     - 93.061
-     - 22.342
+     - 92.941
+     - 22.223
      - 70.718
      - 57.4%
      - 60%
-     - release_1_3
+     - release_1_4
 
 ``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
 stay shut when idle.
@@ -845,7 +845,7 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
    * - run
      - figures
      - read from
-   * - release_1_3
+   * - release_1_4
      - drop per rail, feed points, partition connection points, port-register
        skew, the sign-off's slack, flat timing, chain lengths, reset and BIST
        checks, power, keep-out of the final layout
@@ -855,7 +855,7 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
        ``flat/summary.txt``, ``flat/MODE/CORNER/figures.txt`` and ``regions.tsv``,
        ``gate/scan_top.log``, ``gate/reset_top.log``, ``gate/bist_*.log``,
        ``power/summary.txt``, the output of ``make check-final``
-   * - release_1_3, hand-off views
+   * - release_1_4, hand-off views
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
        delays and the arrival at the partition clock pins
      - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
