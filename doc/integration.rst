@@ -356,18 +356,18 @@ are estimates, because the macros' power rests on their typical-only models.
      - run
    * - ``VDD``
      - 0.313%
-     - 1.728%
-     - 2.041%
+     - 1.725%
+     - 2.038%
      - 2.55%
      - 3%
-     - release_1_3
+     - release_1_4
    * - ``VSS``
      - 0.316%
-     - 1.644%
-     - 1.959%
+     - 1.647%
+     - 1.962%
      - 2.45%
      - 3%
-     - release_1_3
+     - release_1_4
 
 The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
 at full load (Cinclodes-FEC specification, "Power grid and IR drop").
@@ -486,18 +486,18 @@ arrival at the level's registers. Its limit is 5% of the period.
      - run
    * - ``cinclodes_fec``, ``core_clk``
      - 664
-     - 5.4 ps
-     - 5.0 ps
-     - 5.4 ps
+     - 16.0 ps
+     - 9.9 ps
+     - 7.1 ps
      - 35.45 ps, 500 ps in ``shift``
-     - release_1_3
+     - release_1_4
    * - ``cinclodes_fec``, ``ring_clk``
      - 20
      - 2.1 ps
-     - 1.0 ps
-     - 1.2 ps
+     - 1.1 ps
+     - 1.4 ps
      - 250 ps, 500 ps in ``shift``
-     - release_1_3
+     - release_1_4
    * - ``fec_decoder``, ``core_clk``
      - 194
      - 10.2 ps
@@ -515,9 +515,9 @@ arrival at the level's registers. Its limit is 5% of the period.
      - release_1_4
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
-its ``ring_clk`` and one to the partition. The top's figures then become 5.4, 5.3 and
-6.7 ps for ``core_clk`` and 2.1, 1.2 and 1.3 ps for ``ring_clk``, and the
-partition's stay as above. The flat figure is the mean arrival at the
+its ``ring_clk`` and one to the partition. The top's ``ring_clk`` figures then become
+2.1, 1.6 and 1.7 ps, and the top's ``core_clk`` figures and the partition's stay as
+above. The flat figure is the mean arrival at the
 partition-side registers less that at the top-side registers, so in *release_1_4*
 the partition side is clocked slightly earlier at every corner.
 
@@ -619,8 +619,8 @@ On the handed-over parasitics both levels meet every mode and corner.
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
-and +10.6 ps hold in the partition and +35.2 ps and +7.0 ps at the top
-(*release_1_3*).
+and +10.6 ps hold in the partition and +35.8 ps and +6.2 ps at the top
+(*release_1_4*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
 +25.6 ps setup and +6.2 ps hold over every mode and corner on the layouts of
