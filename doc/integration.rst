@@ -21,8 +21,8 @@ Release 1.4
 -----------
 
 Release 1.4 lays out the top afresh with two mends in its lane logic and register
-ring. The partition's sources and layout are those of release 1.3, byte for byte, and
-so are its hand-off views. At the ports, the mends change the following:
+ring. The partition's sources, netlists and layout are those of release 1.3, byte for
+byte, and so are its hand-off views apart from the dates that the GDS holds. At the ports, the mends change the following:
 
 - A lane that goes dark after sending its AM and before the first data beat of the
   next epoch keeps the epoch before, which it had sent in full, and that epoch is

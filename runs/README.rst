@@ -427,6 +427,24 @@ Runs
      - 0
      - 0
      - 5,538
+   * - release_1_4 (``ae2bdd7``; partition ``make signoff-decoder`` on ``20c2471``)
+     - ``fec_decoder``
+     - sign-off, function checks again on the final bench
+     - +19.6 (flow) / +19.9 (sign-off)
+     - 0
+     - +11.2 (flow) / +10.6 (sign-off)
+     - 0
+     - 0
+     - 6,657
+   * - release_1_4
+     - ``cinclodes_fec``
+     - sign-off, project checks
+     - +34.7 (flow) / +35.8 (sign-off)
+     - 0
+     - +6.8 (flow) / +6.2 (sign-off)
+     - 0
+     - 0
+     - 5,532
 
 Pictures
 --------
@@ -475,3 +493,6 @@ deskew control) and 63 east of it.
 The picture of release 1.3, ``cinclodes_fec_1_3_route.png``, is the routed top of
 the *release_1_3* layouts with every signal layer, drawn by ``make pictures`` from
 ``build/cinclodes_fec/route.def`` and scaled to 0.2 um a pixel.
+
+The picture of release 1.4, ``cinclodes_fec_1_4_route.png``, is the routed top of
+the *release_1_4* layouts, drawn the same way from ``build/cinclodes_fec/route.def``.
