@@ -67,6 +67,7 @@ wire [3:0]   field_error;
 wire [3:0]   lock_loss;
 wire [3:0]   loss_complete;
 wire [3:0]   holding;
+wire [3:0]   epoch_sent;
 wire [3:0]   discard;
 wire [3:0]   skip;
 wire [3:0]   skew_overflow;
@@ -164,6 +165,7 @@ generate
             .field_error     (field_error[lane]),
             .lock_loss       (lock_loss[lane]),
             .loss_complete   (loss_complete[lane]),
+            .epoch_sent      (epoch_sent[lane]),
             .am_taken        (am_taken[lane]),
             .lock_taken      (lock_taken[lane]),
             .waiting_first   (waiting_first[lane]),
@@ -280,6 +282,7 @@ lane_crossbar u_crossbar (
     .read_data        (read_data),
     .locked           (locked),
     .holding          (holding),
+    .epoch_sent       (epoch_sent),
     .waiting_first    (waiting_first),
     .beat_limit       (beat_limit),
     .write_valid      (write_valid),

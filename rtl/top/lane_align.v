@@ -35,6 +35,7 @@ module lane_align (
     output reg         field_error,
     output reg         lock_loss,
     output reg         loss_complete,
+    output wire        epoch_sent,
     output reg         am_taken,
     output reg         lock_taken,
     output wire        waiting_first,
@@ -423,6 +424,9 @@ end
 assign locked = state[1];
 assign waiting_first = first_pending & writes;
 assign write_next = write_due & ~discarding;
+
+// A loss in this state leaves the buffer holding the epoch sent before
+assign epoch_sent = (state == LOCKED) & (at_expected | first_pending);
 
 // No valid beat for two cycles in a row, which the gap rule never allows a live lane
 assign silent = quiet_count[4:1] != 4'd0;

@@ -4,7 +4,9 @@
 // once its map is decided and every member shows its marked first beat, and
 // then runs in every cycle in which each participating lane has a beat. Lanes
 // that the read or the map waits for lose lock when another lane gets more than
-// 64 beats ahead or a beat is due for a full buffer. The popped beats are put
+// 64 beats ahead or a beat is due for a full buffer. A lane lost after it has
+// sent its epoch in full stays in the read until its buffer has given up that
+// epoch's beats. The popped beats are put
 // in rank order, a two-beat gearbox packs the 8A symbols
 // of a cycle into 32-symbol logical beats, and each logical beat is split into
 // the four 8-symbol decoder streams with group framing and the epoch tag. When
@@ -24,6 +26,7 @@ module lane_crossbar (
     input  wire [319:0] read_data,
     input  wire [3:0]   locked,
     input  wire [3:0]   holding,
+    input  wire [3:0]   epoch_sent,
     input  wire [3:0]   waiting_first,
     input  wire [3:0]   beat_limit,
     input  wire [3:0]   write_valid,
@@ -80,7 +83,8 @@ reg        start_popped;
 reg  [3:0] lost_popped;
 reg        delivering;
 reg        epoch_open;
-wire [3:0] current = participants & (locked | holding) & ~blame;
+reg  [3:0] spared;
+wire [3:0] current = participants & (locked | holding) & ~(blame & ~spared);
 wire [3:0] candidates = map_decided ? (map_members & locked & ~blame) : 4'd0;
 
 always @(*) begin
@@ -120,7 +124,14 @@ wire [3:0] early_blame = skew_blame | dark_blame;
 assign timeout = map_open & ((beat_limit & map_voted) != 4'd0);
 assign blame_now = full_due ? (early_blame | waited) : early_blame;
 
-wire [3:0] current_kept = current & ~blame_now;
+// A blamed lane that has sent its epoch in full keeps its place in the read.
+// Its lock still ends, the buffer then holds the epoch's last beats, and the
+// lane leaves the read once the buffer has given them up.
+wire [3:0] early_dropped = early_blame & ~epoch_sent;
+wire [3:0] full_dropped = (early_blame | waited) & ~epoch_sent;
+wire [3:0] dropped_now = full_due ? full_dropped : early_dropped;
+
+wire [3:0] current_kept = current & ~dropped_now;
 wire [3:0] members_kept = candidates & ~blame_now;
 // A cut epoch's rest is skipped rather than popped, unless the next epoch
 // starts in the same cycle. The read then holds for a cycle while the buffers
@@ -149,11 +160,13 @@ always @(posedge clock) begin
         in_epoch <= 1'b0;
         lost <= 4'd0;
         blame <= 4'd0;
+        spared <= 4'd0;
         skip <= 4'd0;
     end else begin
         epoch_start <= start_ready;
-        lost <= participants & ~((locked | holding) & ~blame_now);
+        lost <= participants & ~((locked | holding) & ~dropped_now);
         blame <= blame_now & locked;
+        spared <= blame_now & epoch_sent;
         skip <= 4'd0;
         if (start_ready) begin
             pop <= members_kept;
