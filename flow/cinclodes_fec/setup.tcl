@@ -87,10 +87,11 @@ set route_setup_margin 5
 set route_hold_margin 0
 
 # ECO on extracted parasitics
-# The SDC's uncertainty and derates are the sign-off margins, so the ECO
-# keeps none of its own. FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN
+# Flat timing across the hierarchy has read about 10 ps of setup below the
+# top's own, so the ECO brings the top's setup up to 25 ps. Hold keeps the
+# SDC's margins alone. FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN
 # override these for one run.
-set eco_setup_margin 0
+set eco_setup_margin 25
 set eco_hold_margin 0
 
 # Filler
