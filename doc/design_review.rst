@@ -522,14 +522,15 @@ cycle traces in runs/dark_lane_2.rst.
        ``make signoff`` while they stand in the pending list, 50 of 50 passed in
        32.7 minutes, the 1.2 top's bench last.
 
-Releases 1.3 and 1.4
---------------------
+Releases 1.3 to 1.5
+-------------------
 
 Two faults of the 1.2 RTL besides G3 were found at the ports of the released top.
 Both are mended in release 1.3, which lays out both levels afresh. A third fault (H3)
 was found in the 1.3 RTL, and a fourth (H4) in the 1.3 RTL and the releases
 before it. Both are mended in release 1.4, which lays out the top afresh. A fifth
-(H5), found while H4 was checked, is open.
+(H5), found while H4 was checked, is mended in release 1.5, which again lays out the
+top afresh.
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +611,21 @@ before it. Both are mended in release 1.4, which lays out the top afresh. A fift
    * - H5
      - high
      - A lane goes dark at its AM beat of epoch ``n+1`` while it is the latest lane,
-       or at most 10 beats ahead of it, and another lane runs 64 beats ahead. The
-       leading lane's buffer fills while the map waits for the dark lane's AM, so
-       the dark lane is dropped with epoch ``n`` cut: its last group leaves flagged
-       and ``ALIGN_ERRORS`` counts one more. Found by the sweeps that checked H4;
-       releases 1.3 and 1.4 behave alike.
-     - None yet. The interface states it as the one known exception to the rule that
-       a lane keeps the epochs it sent in full ("Deskew and lost alignment").
-     - Dark lane sweep (3 of 7,728 cases) and retired lane sweep (7 of 2,380), which
-       accept the cut for a lane dark at its AM beat and report it. No failing case
-       holds it yet.
+       or at most 10 beats ahead of it, and another lane runs exactly 64 beats ahead.
+       When the leading lane writes beat 65 of epoch ``n+1``, the skew limit blames
+       the dark lane, which has no AM of that epoch. The read dropped a blamed lane
+       in that very cycle and counted it as lost, so epoch ``n``, a few beats short
+       of its end, was cut although the lane's buffer held its last beats: its last
+       group left flagged and ``ALIGN_ERRORS`` counted one more. Found by the sweeps
+       that checked H4; releases 1.3 and 1.4 behave alike.
+     - Mended in release 1.5. A blamed lane that has sent its epoch in full (locked,
+       at its expected AM or before its first data beat) keeps its place in the read.
+       Its lock ends as before, its buffer holds the epoch's last beats, and the lane
+       leaves the read once they are taken. This holds for every path that blames a
+       lane: the skew limit, a full buffer and a dark lane (interface, "Deskew and
+       lost alignment").
+     - Bench run ``uncorrectable``: cases with the dark lane 0 to 10 beats ahead of
+       the latest lane and another lane 64 ahead, at four, three and two lanes,
+       with the next masks keeping or retiring the lane; epoch ``n`` arrives whole.
+       The dark lane and retired lane sweeps refuse a cut of the epoch before for a
+       lane dark at its AM beat.

@@ -386,10 +386,9 @@ epoch ``n+2`` is locked again at the AM of epoch ``n+4``, and costs epochs ``n``
 ``n+3``, four. A lane that goes dark at the AM of epoch ``n`` and sends again from
 the next AM costs epochs ``n`` to ``n+2``, three. When the next epoch's AMs leave
 the lane out of their mask, those epochs are read, and only the epoch cut at its
-loss counts. ``ALIGN_ERRORS`` counts one more when the loss also cuts the epoch
-before (below), and one more when the lane is dropped before the watchdog while
-another lane's buffer holds 60 or more beats (another lane about 56 or more beats
-ahead of it). An inactive lane that goes dark costs no group.
+loss counts. ``ALIGN_ERRORS`` counts one more when the lane is dropped before the
+watchdog while another lane's buffer holds 60 or more beats (another lane about 56
+or more beats ahead of it). An inactive lane that goes dark costs no group.
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
@@ -400,14 +399,14 @@ data beat of epoch ``n+1``, keeps the beats of epoch ``n`` that the read has not
 taken, and epoch ``n`` is read whole, whatever the lane's lead and the width
 (bench runs ``uncorrectable`` and ``dark_lane``).
 
-One exception is known. A lane that goes dark at its AM beat while it is the latest
-lane, or at most 10 beats ahead of it, and another lane runs 64 beats ahead, can lose
-epoch ``n`` after all. The leading lane's buffer fills while the map still waits for
-the dark lane's AM, so the dark lane is dropped with epoch ``n`` cut as above. Its
-last group leaves flagged, with one more ``ALIGN_ERRORS``. The dark lane sweep shows
-this in 3 of its 7,728 cases, one at each width, and the retired lane sweep (bench run
-``dark_retired``) in 7 of its 2,380, whether the next masks keep the dark lane or
-retire it.
+This also holds when the dark lane is dropped before the watchdog. For example, lane
+1 is the latest lane, lane 3 runs exactly 64 beats ahead of it, and lane 1 sends no
+valid beat from its AM of epoch ``n+1`` on. When lane 3 writes beat 65 of epoch
+``n+1``, lane 1 is dropped for skew, since it has no AM of that epoch. The read of
+epoch ``n`` is then a few beats short of its end, and it still takes the beats of
+epoch ``n`` that lane 1 holds before lane 1 leaves it. Epoch ``n`` arrives whole, and
+``ALIGN_ERRORS`` counts the epochs that the map rules above leave unread, plus one
+for the early drop (bench run ``uncorrectable``).
 
 Flit output
 ~~~~~~~~~~~
