@@ -3058,7 +3058,7 @@ task automatic run_uncorrectable();
     run_dark_retired();
     retired_default_draw(1);
     run_retired_cases(0, 1, -1);
-    run_dark_after_marker();
+    run_marker_outages();
 endtask
 
 // Dark lane retired by the next epoch's mask
@@ -3109,24 +3109,24 @@ task automatic run_dark_retired();
     abort_any = saved_any;
 endtask
 
-// Lane dark after its AM
-// A lane ahead of the others sends its AM of an epoch and then nothing until
-// its next AM. The beats of the epoch before that it still holds when it is
-// dropped must be read, so that epoch arrives whole with no group flagged. The
-// epoch of the dark AM and the next two have no locked lane for its number and
-// are not read, and the lane locks again at its third AM.
-task automatic dark_after_marker_case(int width, int mask, int lane, int lead);
+// Lane dark at or after its AM
+// A lane sends its AM of an epoch, or skips it (beat 0), and then nothing
+// until its next AM. The epoch before was sent in full, so the beats of it
+// that the lane still holds when it is dropped must be read, and that epoch
+// arrives whole with no group flagged. When the masks keep the lane, the
+// epoch of the dark AM and the next two have no locked lane for its number
+// and are not read, and the lane locks again at its third AM. When the masks
+// of that epoch and the next five retire it, those six are read at one lane
+// less.
+task automatic marker_outage_case(string what, int width, int mask, int lane, int beat, int leads [4], bit retire,
+                                  int align_wanted, string align_reason);
     int stop_epoch;
+    int back_epoch;
     int first_epoch;
     int skipped_before;
     int epoch_cycles;
-    int leads [4];
-    string what;
+    int slot;
 
-    what = $sformatf("lane %0d dark after its AM, %0d beats ahead, width %0d mask %b", lane, lead, width, mask[3:0]);
-    for (int p = 0; p < 4; p++) begin
-        leads[p] = p == lane ? 0 : lead;
-    end
     lanes_off();
     rule_gaps_clear();
     lane_logical = '{0, 1, 2, 3};
@@ -3135,53 +3135,107 @@ task automatic dark_after_marker_case(int width, int mask, int lane, int lead);
     reset_core(core_reset_length());
     aborted_groups = 0;
     allow_skip = 1'b0;
-    epoch_cycles = 816 / width + 2;
+    latency_check = !retire;
+    epoch_cycles = 816 / (retire ? width - 1 : width) + 2;
     start_lanes(leads[0], leads[1], leads[2], leads[3]);
     wait_for_groups(delivered + 1, 3 * epoch_cycles + 400, {what, ", link up"});
     first_epoch = last_epoch_delivered;
     skipped_before = skipped_groups;
 
     stop_epoch = epoch_count + 1;
+    back_epoch = stop_epoch + (retire ? 6 : 3);
+    if (retire) begin
+        mask_from(stop_epoch, mask & ~(1 << lane));
+        mask_from(back_epoch, mask);
+    end
     dark_event_epoch = stop_epoch;
     lane_stop_epoch[lane] = stop_epoch;
-    lane_stop_beat[lane] = 1;
+    lane_stop_beat[lane] = beat;
     lane_stop_state[lane] = LANE_DARK;
     lane_resume_epoch[lane] = stop_epoch + 1;
     while (lane_state[lane] != LANE_DARK) begin
         @(posedge core_clk);
     end
     allow_skip = 1'b1;
-    wait_for_group_of(stop_epoch + 3, 0, 5 * epoch_cycles, what);
+    wait_for_group_of(back_epoch, 0, (back_epoch - stop_epoch + 2) * epoch_cycles, what);
     allow_skip = 1'b0;
-    wait_for_group_of(stop_epoch + 3, 2, epoch_cycles + 200, what);
+    wait_for_group_of(back_epoch, 2, epoch_cycles + 200, what);
     dark_event_epoch = -100;
 
     for (int e = first_epoch; e < stop_epoch; e++) begin
         dark_expect_epoch(what, "sent in full", e, 3);
     end
-    for (int e = stop_epoch; e < stop_epoch + 3; e++) begin
-        dark_expect_epoch(what, "without the dark lane", e, 0);
+    for (int e = stop_epoch; e < back_epoch; e++) begin
+        dark_expect_epoch(what, "without the dark lane", e, retire ? 3 : 0);
     end
-    dark_expect_epoch(what, "of the lane's third AM", stop_epoch + 3, 3);
-    if (skipped_groups - skipped_before != 9 || aborted_groups != 0) begin
-        fail($sformatf("%s: %0d groups skipped and %0d flagged, the 9 of epochs %0d to %0d and none expected",
-                       what, skipped_groups - skipped_before, aborted_groups, stop_epoch, stop_epoch + 2));
+    dark_expect_epoch(what, retire ? "with the lane back in the mask" : "of the lane's third AM", back_epoch, 3);
+    if (skipped_groups - skipped_before != (retire ? 0 : 9) || aborted_groups != 0) begin
+        fail($sformatf("%s: %0d groups skipped and %0d flagged, %0d and none expected", what,
+                       skipped_groups - skipped_before, aborted_groups, retire ? 0 : 9));
     end
+
+    // The read may lag the lanes left by a few beats after a retiring
+    // epoch, so full-width groups are held to the limit alone.
+    for (int s = epoch_first_group[back_epoch % EPOCH_SLOTS]; s < group_count; s++) begin
+        slot = s % GROUP_SLOTS;
+        if (group_delivered[slot] && width == 4 && group_latency[slot] > LATENCY_LIMIT) begin
+            fail($sformatf("%s: group %0d latency %0d cycles, limit %0d", what, s, group_latency[slot], LATENCY_LIMIT));
+        end
+    end
+    latency_check = 1'b1;
+
     take_snapshot(what);
     check_status_up(mask, what);
-    expect_counter(SNAP_ALIGN_ERRORS, 3, "ALIGN_ERRORS", {what, " (epochs of the dark AM and the next two)"});
+    expect_counter(SNAP_ALIGN_ERRORS, align_wanted, "ALIGN_ERRORS", {what, align_reason});
     expect_counter(SNAP_LOCK_LOSSES, 1, "LOCK_LOSSES", what);
     expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
     expect_counter(SNAP_UNCORRECTABLE, 0, "UNCORRECTABLE", what);
+    slot = (stop_epoch - 1) % EPOCH_SLOTS;
     note($sformatf("%s: epoch %0d %0d groups intact, %0d flagged, ALIGN_ERRORS %0d, LOCK_LOSSES %0d", what,
-                   stop_epoch - 1, epoch_intact[(stop_epoch - 1) % EPOCH_SLOTS],
-                   epoch_flagged[(stop_epoch - 1) % EPOCH_SLOTS], snap[SNAP_ALIGN_ERRORS], snap[SNAP_LOCK_LOSSES]));
+                   stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot], snap[SNAP_ALIGN_ERRORS],
+                   snap[SNAP_LOCK_LOSSES]));
     stop_and_drain(what);
     check_counters({"after ", what});
 endtask
 
-// Leads from 20 to 60 at four lanes, and one lane ahead at three and two
-task automatic run_dark_after_marker();
+// A lane ahead of the three others, which run together, dark after its AM
+task automatic dark_after_marker_case(int width, int mask, int lane, int lead);
+    int leads [4];
+    for (int p = 0; p < 4; p++) begin
+        leads[p] = p == lane ? 0 : lead;
+    end
+    marker_outage_case($sformatf("lane %0d dark after its AM, %0d beats ahead, width %0d mask %b", lane, lead, width,
+                                 mask[3:0]), width, mask, lane, 1, leads, 1'b0, 3,
+                       " (epochs of the dark AM and the next two)");
+endtask
+
+// A lane at most 10 beats ahead of the latest lane dark at its AM, while
+// another lane runs exactly 64 beats ahead. The leading lane's buffer fills
+// while the map waits for the dark lane's AM, so the dark lane is dropped
+// before the watchdog next to a crowded buffer, which counts once more.
+task automatic dark_at_marker_case(int width, int mask, int lane, int ahead, int leader, bit retire);
+    int leads [4];
+    string what;
+    for (int p = 0; p < 4; p++) begin
+        leads[p] = SKEW_RULE;
+    end
+    leads[leader] = 0;
+    leads[lane] = SKEW_RULE - ahead;
+    what = $sformatf("lane %0d dark at its AM, %0d beats ahead, lane %0d 64 ahead, width %0d mask %b", lane, ahead,
+                     leader, width, mask[3:0]);
+    if (retire) begin
+        marker_outage_case({what, ", retired by the masks of its AM and the next five"}, width, mask, lane, 0, leads,
+                           1'b1, 1, " (the crowded drop)");
+    end else begin
+        marker_outage_case({what, ", kept in the mask"}, width, mask, lane, 0, leads, 1'b0, 4,
+                           " (epochs of the dark AM and the next two, and the crowded drop)");
+    end
+endtask
+
+// After the AM, leads from 20 to 60 at four lanes and one lane ahead at three
+// and two. At the AM, the dark lane latest or up to 10 beats ahead, kept and
+// retired, at every width.
+task automatic run_marker_outages();
     bit saved_any;
     saved_any = abort_any;
     abort_any = 1'b1;
@@ -3193,6 +3247,14 @@ task automatic run_dark_after_marker();
     dark_after_marker_case(3, 4'b0111, 1, 56);
     dark_after_marker_case(2, 4'b0101, 2, 25);
     dark_after_marker_case(2, 4'b1001, 0, 52);
+    dark_at_marker_case(4, 4'hF, 0, 0, 3, 1'b0);
+    dark_at_marker_case(4, 4'hF, 2, 10, 1, 1'b0);
+    dark_at_marker_case(4, 4'hF, 1, 5, 0, 1'b1);
+    dark_at_marker_case(3, 4'b1011, 3, 7, 0, 1'b0);
+    dark_at_marker_case(3, 4'b0111, 2, 10, 1, 1'b1);
+    dark_at_marker_case(3, 4'b1110, 3, 0, 2, 1'b1);
+    dark_at_marker_case(2, 4'b0101, 2, 3, 0, 1'b0);
+    dark_at_marker_case(2, 4'b1010, 1, 0, 3, 1'b0);
     lanes_off();
     abort_any = saved_any;
     allow_skip = 1'b0;
@@ -3550,7 +3612,6 @@ task automatic dark_lane_case(int index);
     int case_first_epoch;
     int epoch_cycles;
     int intact_most;
-    int cut;
     int align_wanted;
     int align_either;
     bit active;
@@ -3677,18 +3738,10 @@ task automatic dark_lane_case(int index);
 
         // Groups before, during and after the event. The read waits for an
         // inactive dark lane too, but loses nothing of it. The epoch before
-        // the event was sent in full. A lane dark at its AM position may still
-        // take that epoch's last beats with it (cut) when another lane's buffer
-        // fills while the map waits for the dark lane, which the interface
-        // lists as an exception. A lane that sent its AM keeps them.
-        for (int e = first_epoch; e < (active ? stop_epoch - 1 : stop_epoch + 5); e++) begin
+        // the event was sent in full and arrives whole, also for a lane dark
+        // at its AM beat.
+        for (int e = first_epoch; e < (active ? stop_epoch : stop_epoch + 5); e++) begin
             dark_expect_epoch(what, "before the event", e, 3);
-        end
-        slot = (stop_epoch - 1) % EPOCH_SLOTS;
-        cut = (active && epoch_intact[slot] != 3) ? 1 : 0;
-        if (cut && (beat > 0 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
-            fail($sformatf("%s: epoch %0d, sent in full before the event: %0d groups intact, %0d flagged", what,
-                           stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot]));
         end
         if (active) begin
             slot = stop_epoch % EPOCH_SLOTS;
@@ -3705,9 +3758,9 @@ task automatic dark_lane_case(int index);
         dark_expect_epoch(what, "of the dark lane's third AM", stop_epoch + 4, 3);
 
         // The dark lane's loss and the epochs that the map leaves unread count
-        // four (with the one cut at the loss), a cut of the epoch before one
-        // more, and a drop before the watchdog next to a crowded buffer one more.
-        align_wanted += (active ? 4 + cut : 0) + drop.counted;
+        // four (with the one cut at the loss), and a drop before the watchdog
+        // next to a crowded buffer one more.
+        align_wanted += (active ? 4 : 0) + drop.counted;
         align_either += drop.open;
         first_epoch = stop_epoch + 4;
         dark_event_epoch = -100;
@@ -4350,7 +4403,6 @@ task automatic retired_case(int index);
     int first_epoch;
     int epoch_cycles;
     int slot;
-    int cut;
     int intact_most;
     int flagged_low;
     int flagged_high;
@@ -4479,20 +4531,12 @@ task automatic retired_case(int index);
         fail($sformatf("bench: %s: lead %0d beats, above the skew rule", what, lead_seen.peak));
     end
 
-    // Epochs before the event are intact. The epoch of the loss keeps the
-    // groups that the read finished, and the next ones are read without the
-    // lane until it is back. A lane dark at its AM position may still take
-    // the previous epoch's last beats with it (cut) when another lane's buffer
-    // fills while the map waits for the dark lane, which the interface lists
-    // as an exception. A lane that sent its AM keeps them.
-    for (int e = first_epoch; e < stop_epoch - 1; e++) begin
+    // Epochs before the event are intact, the last of them also for a lane
+    // dark at its AM beat. The epoch of the loss keeps the groups that the
+    // read finished, and the next ones are read without the lane until it is
+    // back.
+    for (int e = first_epoch; e < stop_epoch; e++) begin
         dark_expect_epoch(what, "before the event", e, 3);
-    end
-    slot = (stop_epoch - 1) % EPOCH_SLOTS;
-    cut = epoch_intact[slot] != 3 ? 1 : 0;
-    if (cut && (beat > 0 || epoch_intact[slot] + epoch_flagged[slot] > 3)) begin
-        fail($sformatf("%s: epoch %0d, sent in full before the event: %0d groups intact, %0d flagged", what,
-                       stop_epoch - 1, epoch_intact[slot], epoch_flagged[slot]));
     end
     if (beat > 1) begin
         slot = stop_epoch % EPOCH_SLOTS;
@@ -4517,8 +4561,8 @@ task automatic retired_case(int index);
     // it by its lead less the watchdog's 16 cycles, give or take the
     // pipeline, which the interface leaves open, so a group boundary in that
     // span allows either count.
-    flagged_low = cut;
-    flagged_high = cut;
+    flagged_low = 0;
+    flagged_high = 0;
     if (beat > 1) begin
         read_low = beat - 1;
         read_high = beat - 1;
@@ -4539,9 +4583,9 @@ task automatic retired_case(int index);
     end
 
     // The loss counts once when it cuts a read epoch or leaves the epoch of
-    // its AM unread, once more for a cut of the epoch before, and once more
-    // for a drop before the watchdog next to a crowded buffer.
-    align_wanted = ((beat > 1 || next) ? 1 + cut : cut) + drop.counted;
+    // its AM unread, and once more for a drop before the watchdog next to a
+    // crowded buffer.
+    align_wanted = ((beat > 1 || next) ? 1 : 0) + drop.counted;
     align_either = drop.open;
     take_snapshot(what);
     check_status_up(mask, what);
@@ -6107,7 +6151,7 @@ initial begin
         "mbist": watchdog_ns = 20000.0;
         "retire": watchdog_ns = 20000.0;
         "skew": watchdog_ns = 50000.0;
-        "uncorrectable": watchdog_ns = 100000.0;
+        "uncorrectable": watchdog_ns = 130000.0;
         "dark_lane": watchdog_ns = $test$plusargs("dark_full") ? 40000000.0 : 60000.0;
         "skew_rule": watchdog_ns = $test$plusargs("rule_full") ? 40000000.0 : 60000.0;
         "dark_retired": watchdog_ns = $test$plusargs("retired_full") ? 40000000.0 : 60000.0;
