@@ -554,6 +554,49 @@ def test_lane_dark_after_its_marker_keeps_the_epoch_before(lead):
     # epochs 4 to 6 lack lane 0, which locks again at the AM of epoch 7
     assert result.counters["align_errors"] == 3
 
+
+@pytest.mark.parametrize(
+    "mask, dark, ahead, leader, retire",
+    [
+        (0xF, 0, 0, 3, False),
+        (0xF, 2, 10, 1, False),
+        (0xF, 1, 5, 0, True),
+        (0xB, 3, 7, 0, False),
+        (0x7, 2, 10, 1, True),
+        (0x5, 2, 3, 0, False),
+    ],
+)
+def test_lane_dark_at_its_marker_beside_a_lane_64_ahead_keeps_the_epoch_before(mask, dark, ahead, leader, retire):
+    # The leader runs 64 beats ahead of the latest lanes and the dark lane
+    # 0 to 10. The dark lane skips its AM of epoch 5 and sends nothing until
+    # its AM of epoch 6, so the leader's buffer fills while the map waits for
+    # it. Epoch 4, which it sent in full, is read whole. Retired, it is out of
+    # the masks of epochs 5 to 10.
+    link = Link(20)
+    masks = [mask] * 5 + [mask & ~(1 << dark) if retire else mask] * 6 + [mask]
+    for epoch_mask in masks:
+        link.epoch(epoch_mask)
+    lead_in = [64] * 4
+    lead_in[leader] = 0
+    lead_in[dark] = 64 - ahead
+    lengths = [epoch_data_beats(epoch_mask, 1) + 1 for epoch_mask in masks]
+    dark_from = lead_in[dark] + sum(lengths[:5])
+    lanes = link.lanes(lead_in=tuple(lead_in))
+    result = receive(schedule(lanes, outages=[(dark, dark_from, lengths[5])]))
+
+    read = [2, 3, 4] + list(range(5 if retire else 8, 12))
+    sent = {(entry[0], entry[1]): entry[3] for entry in link.sent}
+    assert [(g.epoch + 2, g.index) for g in result.groups] == [(e, i) for e in read for i in range(3)]
+    assert [g.data for g in result.groups] == [sent[(g.epoch + 2, g.index)] for g in result.groups]
+    assert not any(g.aborted or g.uncorrectable for g in result.groups)
+
+    # dropped before the watchdog, next to the leader's crowded buffer
+    losses = [event for event in result.events if event[2].startswith("lost")]
+    assert losses[0][1:] == (dark, "lost dark") and losses[0][0] < dark_from + stream.SIGNAL_LOSS_CYCLES
+    assert all(event[1] == leader and event[2] == "lost signal" for event in losses[1:])
+    assert result.counters["align_errors"] == (1 if retire else 4)
+
+
 def test_multiplier_two():
     link = Link(14, multiplier=2)
     for _ in range(4):
