@@ -5,8 +5,8 @@
 // then runs in every cycle in which each participating lane has a beat. Lanes
 // that the read or the map waits for lose lock when another lane gets more than
 // 64 beats ahead or a beat is due for a full buffer. A lane lost after it has
-// sent its epoch in full stays in the read until its buffer has given up that
-// epoch's beats. The popped beats are put
+// sent its epoch in full stays in the read until its buffer has given up the
+// beats of that epoch. The popped beats are put
 // in rank order, a two-beat gearbox packs the 8A symbols
 // of a cycle into 32-symbol logical beats, and each logical beat is split into
 // the four 8-symbol decoder streams with group framing and the epoch tag. When
@@ -110,7 +110,7 @@ wire [3:0] skew_blame = skew_limit ? (behind & (no_marker | ~occupied)) : 4'd0;
 
 // Lanes that the read waits for when a beat is due for a full buffer
 wire       reading = (current & ~(available & marked)) != 4'd0;
-wire [3:0] waited = reading ? (current & ~available) : (candidates & ~available);
+wire [3:0] waited = reading ? (current & ~blame & ~available) : (candidates & ~available);
 wire       full_due = (full_next & locked & ~blame) != 4'd0;
 
 // A lane that has gone dark is dropped at once rather than at the watchdog once
@@ -124,11 +124,12 @@ wire [3:0] early_blame = skew_blame | dark_blame;
 assign timeout = map_open & ((beat_limit & map_voted) != 4'd0);
 assign blame_now = full_due ? (early_blame | waited) : early_blame;
 
-// A blamed lane that has sent its epoch in full keeps its place in the read.
-// Its lock still ends, the buffer then holds the epoch's last beats, and the
-// lane leaves the read once the buffer has given them up.
-wire [3:0] early_dropped = early_blame & ~epoch_sent;
-wire [3:0] full_dropped = (early_blame | waited) & ~epoch_sent;
+// A blamed lane that has sent its epoch in full keeps its place in the read
+// while its buffer still has beats for it. Its lock ends all the same, the
+// buffer holds those beats, and the lane leaves the read once they are taken.
+wire [3:0] held_whole = epoch_sent & available;
+wire [3:0] early_dropped = early_blame & ~held_whole;
+wire [3:0] full_dropped = (early_blame | waited) & ~held_whole;
 wire [3:0] dropped_now = full_due ? full_dropped : early_dropped;
 
 wire [3:0] current_kept = current & ~dropped_now;
@@ -166,7 +167,7 @@ always @(posedge clock) begin
         epoch_start <= start_ready;
         lost <= participants & ~((locked | holding) & ~dropped_now);
         blame <= blame_now & locked;
-        spared <= blame_now & epoch_sent;
+        spared <= blame_now & held_whole;
         skip <= 4'd0;
         if (start_ready) begin
             pop <= members_kept;
