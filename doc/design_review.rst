@@ -619,11 +619,12 @@ top afresh.
        group left flagged and ``ALIGN_ERRORS`` counted one more. Found by the sweeps
        that checked H4; releases 1.3 and 1.4 behave alike.
      - Mended in release 1.5. A blamed lane that has sent its epoch in full (locked,
-       at its expected AM or before its first data beat) keeps its place in the read.
-       Its lock ends as before, its buffer holds the epoch's last beats, and the lane
-       leaves the read once they are taken. This holds for every path that blames a
-       lane: the skew limit, a full buffer and a dark lane (interface, "Deskew and
-       lost alignment").
+       at its expected AM or before its first data beat) keeps its place in the read
+       while its buffer still has beats for it, and is blamed once. Its lock ends as
+       before, its buffer holds the epoch's last beats, and the lane leaves the read
+       once they are taken. This holds for every path that blames a lane: the skew
+       limit, a full buffer and a dark lane (interface, "Deskew and lost
+       alignment").
      - Bench run ``uncorrectable``: cases with the dark lane 0 to 10 beats ahead of
        the latest lane and another lane 64 ahead, at four, three and two lanes,
        with the next masks keeping or retiring the lane; epoch ``n`` arrives whole.
