@@ -10,19 +10,45 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-The figures below come from *release_1_4*, the whole sign-off run of release 1.4,
-and from the hand-off views made from its layouts. The run is recorded under that
-name in runs/. The figures stand in tables with the run beside them,
-and the last section lists where they are read, so that a later run can replace
-them. Every figure that involves the register-file macros rests on their
-typical-only models and is an estimate.
+The figures below come from *release_1_5*, the whole sign-off run of release 1.5,
+and from the hand-off views made from the release's layouts. The run is recorded
+under that name in runs/. The figures stand in tables with the run beside them, and
+the last section lists where they are read, so that a later run can replace them.
+Every figure that involves the register-file macros rests on their typical-only
+models and is an estimate.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out the top afresh with one mend in its lane logic. The partition's
+sources, netlists and layout are those of releases 1.3 and 1.4, byte for byte, and so
+are its hand-off views apart from the dates that the GDS holds. At the ports, the
+mend changes the following:
+
+- A lane that goes dark at its AM beat while another lane runs 64 beats ahead keeps
+  the epoch before, and that epoch is read whole (Cinclodes-FEC interface, "Deskew
+  and lost alignment"). Before, when the dark lane was the latest lane or at most 10
+  beats ahead of it, the skew limit took it out of the read in the same cycle. The
+  epoch was then cut a few beats short of its end, its last group left flagged
+  uncorrectable, and ``ALIGN_ERRORS`` counted one more.
+
+The ports, their timing budgets, the modes, the outline, the supply grid and the
+partition origins are those of 1.4. The top's cell and net names, its scan chains
+and its clock tree change, and so do the top's figures of timing, power and drop.
+The repair after routing now raises the top's setup slack to 25 ps, and in this
+layout it resized one cell. The pin placer places the signal pins afresh within
+their edges, layers and ranges. Against 1.4, 579 of the 721 signal pins moved along
+their edges, 457 of them by 5 um or less and the farthest by 50.7 um, while
+``core_clk``, ``test_mode``, every ``scan_in`` and the partition chains' ``scan_out``
+kept their places (see Outline and pins). Test patterns must be generated for the 1.5
+top netlist.
 
 Release 1.4
 -----------
 
-Release 1.4 lays out the top afresh with two mends in its lane logic and register
-ring. The partition's sources, netlists and layout are those of release 1.3, byte for
-byte, and so are its hand-off views apart from the dates that the GDS holds. At the ports, the mends change the following:
+Release 1.4 laid out the top afresh with two mends in its lane logic and register
+ring, and kept the partition of release 1.3. At the ports, the mends changed the
+following:
 
 - A lane that goes dark after sending its AM and before the first data beat of the
   next epoch keeps the epoch before, which it had sent in full, and that epoch is
@@ -33,11 +59,7 @@ byte, and so are its hand-off views apart from the dates that the GDS holds. At 
   interface, "Registers").
 
 The ports, their timing budgets, the modes, the outline, the supply grid and the
-partition origins are those of 1.3. The top's cell and net names, its scan chains
-and its clock tree change, and so do the top's figures of timing, power and drop.
-The pin placer places the signal pins afresh within their edges, layers and
-ranges, so most positions differ from those of 1.3 by a few microns (see Outline
-and pins). Test patterns must be generated for the 1.4 top netlist.
+partition origins stayed those of 1.3.
 
 Release 1.3
 -----------
@@ -175,7 +197,7 @@ and the drop analysis below would no longer hold.
 
 Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
 M4 on the east and west edges. Positions are pin centres from the block's origin, in
-the abstract of the *release_1_4* top, which has 721 signal pins.
+the abstract of the *release_1_5* top, which has 721 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +213,19 @@ the abstract of the *release_1_4* top, which has 721 signal pins.
    * - south
      - M5
      - ``lane_data[79:0]``, ``lane_valid[0]``
-     - x 70.092 to 93.996, ``lane_valid[0]`` at 105.612
+     - x 69.996 to 96.108, ``lane_valid[0]`` at 105.612
    * - south
      - M5
      - ``lane_data[159:80]``, ``lane_valid[1]``
-     - x 162.060 to 203.436, ``lane_valid[1]`` at 211.308
+     - x 162.156 to 199.788, ``lane_valid[1]`` at 211.404
    * - south
      - M5
      - ``lane_data[239:160]``, ``lane_valid[2]``
-     - x 279.084 to 320.940, ``lane_valid[2]`` at 228.204
+     - x 275.340 to 320.940, ``lane_valid[2]`` at 226.668
    * - south
      - M5
      - ``lane_data[319:240]``, ``lane_valid[3]``
-     - x 330.828 to 376.044, ``lane_valid[3]`` at 325.068
+     - x 328.812 to 358.380, ``lane_valid[3]`` at 325.068
    * - north
      - M5
      - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
@@ -212,20 +234,20 @@ the abstract of the *release_1_4* top, which has 721 signal pins.
    * - north
      - M5
      - ``degrade_req[3:0]``
-     - x 120.876 to 122.124
+     - x 122.124 to 122.412
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-     - y 16.620 to 22.188
+     - y 17.772 to 25.356
    * - east
      - M4
      - ``core_rst_n``, ``mbist_en``, ``scan_en``
-     - y 25.068, 15.276 and 25.356
+     - y 25.356, 12.876 and 25.164
    * - east
      - M4
      - ``mbist_done``, ``mbist_fail``, ``test_mode``
-     - y 32.748, 37.644 and 44.364
+     - y 44.172, 44.268 and 44.364
    * - east
      - M4
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (partition chains)
@@ -233,7 +255,7 @@ the abstract of the *release_1_4* top, which has 721 signal pins.
    * - east
      - M4
      - ``scan_in[20:16]``, ``scan_out[20:16]`` (top chains)
-     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 37.932 to 38.412
+     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 39.180 to 39.564
    * - every edge
      - M8, M9
      - ``VDD``, ``VSS``
@@ -396,7 +418,7 @@ signal of the block crosses the box below M8.
      - release_1_4
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
-     - release_1_4
+     - release_1_5
 
 Clocks
 ------
@@ -436,29 +458,29 @@ specification, "Clocks"). The figures are the same in every mode.
        ``3``)
      - partition clock pin to the partition's registers
    * - slow
-     - 489.2 ps
-     - 157.1 ps
-     - 164.5 / 168.6 / 166.4 / 168.8 ps
+     - 474.2 ps
+     - 154.8 ps
+     - 177.5 / 176.8 / 171.8 / 171.4 ps
      - 317.4 ps
    * - typical
-     - 344.2 ps
-     - 112.7 ps
-     - 118.3 / 119.7 / 118.5 / 122.0 ps
+     - 333.2 ps
+     - 110.6 ps
+     - 126.0 / 124.7 / 119.4 / 121.4 ps
      - 224.4 ps
    * - fast
-     - 261.0 ps
-     - 87.2 ps
-     - 91.6 / 91.5 / 90.8 / 94.8 ps
+     - 252.8 ps
+     - 85.4 ps
+     - 96.6 / 95.0 / 89.9 / 92.8 ps
      - 171.0 ps
    * - run
-     - release_1_4
-     - release_1_4
-     - release_1_4
-     - release_1_4
+     - release_1_5
+     - release_1_5
+     - release_1_5
+     - release_1_5
 
-For example, a register in ``u_decoder3`` sees ``core_clk`` at slow about
-168.8 + 317.4 = 486.2 ps after the pin, 3.0 ps before the top's mean, and in the
-other three partitions up to 4.3 ps earlier. In the flat timing of *release_1_4*, the
+For example, a register in ``u_decoder0`` sees ``core_clk`` at slow about
+177.5 + 317.4 = 494.9 ps after the pin, 20.7 ps after the top's mean, and in the
+other three partitions up to 6.1 ps earlier. In the flat timing of *release_1_4*, the
 mean arrival at the partitions' registers was 485.7, 346.0 and 265.6 ps (slow,
 typical, fast), against 490.2, 345.5 and 262.4 ps at the top's registers.
 
@@ -607,15 +629,15 @@ On the handed-over parasitics both levels meet every mode and corner.
      - hold, fast, every mode
      - run
    * - ``cinclodes_fec``
-     - +34.6 ps
-     - +303.2 ps
-     - +6.8 ps
-     - release_1_4
+     - +25.8 ps
+     - +292.8 ps
+     - +7.5 ps
+     - release_1_5
    * - ``fec_decoder``
      - +18.7 ps
      - +7,210 ps
      - +11.2 ps
-     - release_1_4
+     - release_1_5
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
@@ -795,26 +817,26 @@ are estimates, because the register files have typical-only models.
      - limit
      - run
    * - full load
-     - 161.792
-     - 31.516
+     - 161.033
+     - 30.757
      - 130.276
      -
      -
-     - release_1_4
+     - release_1_5
    * - idle
-     - 6.369
-     - 5.927
+     - 6.129
+     - 5.688
      - 0.441
-     - 3.9%
+     - 3.8%
      - 15%
-     - release_1_4
+     - release_1_5
    * - two-lane
-     - 92.941
-     - 22.223
+     - 91.980
+     - 21.262
      - 70.718
-     - 57.4%
+     - 57.1%
      - 60%
-     - release_1_4
+     - release_1_5
 
 ``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
 stay shut when idle.
@@ -837,7 +859,12 @@ Sources of the figures
 ----------------------
 
 A new run replaces the figures of the run that it repeats. The hand-off figures come
-from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
+from ``make handoff`` and the others from ``make signoff``, both in ``build/``. The
+hand-off views of release 1.5 were made by ``make handoff`` from the release's
+layouts, which ``make`` built from commit ``a266d78`` (the RTL, constraints and
+layout scripts of the release) in a build folder apart from the sign-off run's. The
+hand-off wrote and checked 102 files (HANDOFF PASS), and its power reports come from
+the ``make power-ratios`` that it ran.
 
 .. list-table::
    :header-rows: 1
@@ -845,17 +872,18 @@ from ``make handoff`` and the others from ``make signoff``, both in ``build/``.
    * - run
      - figures
      - read from
-   * - release_1_4
+   * - release_1_5
      - drop per rail, feed points, partition connection points, port-register
        skew, the sign-off's slack, flat timing, chain lengths, reset and BIST
-       checks, power, keep-out of the final layout
+       checks, keep-out of the final layout
      - ``signoff/LEVEL/report.json`` (checks ``ir``, ``clocks`` and ``slack``),
        ``cinclodes_fec/final/final.def`` and the repository's
        ``signoff/fec_decoder.sources.toml`` and ``signoff/cinclodes_fec.bumps.toml``,
        ``flat/summary.txt``, ``flat/MODE/CORNER/figures.txt`` and ``regions.tsv``,
-       ``gate/scan_top.log``, ``gate/reset_top.log``, ``gate/bist_*.log``,
-       ``power/summary.txt``, the output of ``make check-final``
-   * - release_1_4, hand-off views
+       ``gate/scan_top.log``, ``gate/reset_top.log``, ``gate/bist_*.log``, the
+       output of ``make check-final``
+   * - release_1_5, hand-off views
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
-       delays and the arrival at the partition clock pins
-     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
+       delays and the arrival at the partition clock pins, power
+     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``,
+       ``power/summary.txt`` and its copy ``handoff/power/summary.txt``
