@@ -445,6 +445,15 @@ Runs
      - 0
      - 0
      - 5,532
+   * - release_1_5 layout (``a266d78``, the H5 mend; ``make gds``, ``make handoff``)
+     - ``cinclodes_fec``
+     - final (GDS), hand-off
+     - +21.7 (route) / +25.3 (ECO stage)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 5,348
 
 Pictures
 --------
@@ -496,3 +505,7 @@ the *release_1_3* layouts with every signal layer, drawn by ``make pictures`` fr
 
 The picture of release 1.4, ``cinclodes_fec_1_4_route.png``, is the routed top of
 the *release_1_4* layouts, drawn the same way from ``build/cinclodes_fec/route.def``.
+
+The picture of release 1.5, ``cinclodes_fec_1_5_route.png``, is the routed top of
+the release 1.5 layout, drawn the same way from ``build/cinclodes_fec/route.def``,
+ahead of the ECO stage, which resized one cell.
