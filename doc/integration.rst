@@ -298,7 +298,7 @@ analysis.
        apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
 
 So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
-The feed point counts are those of the *release_1_4* layout.
+The feed point counts are those of the *release_1_5* layout.
 
 Partition connection points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,29 +321,29 @@ its origin.
    * - M7 straps
      - 0.544 um wide, one of each rail every 2.592 um, ``VDD`` and ``VSS``
        1.296 um apart, across the partition's whole height (122.04 um)
-     - release_1_4
+     - release_1_5
    * - partition M6 supply pins
      - 0.288 um straps over the partition's whole width (95.472 um), one of each
        rail every 5.4 um, 23 a rail
-     - release_1_4
+     - release_1_5
    * - M6 pin centres, partition coordinates
      - ``VDD`` at y 1.977 + 5.4n um (1.977 to 120.777), ``VSS`` at
        y 1.593 + 5.4n um (1.593 to 120.393), n = 0 to 22
-     - release_1_4
+     - release_1_5
    * - landing points
      - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail,
        851 a rail in each partition (37 straps by 23 pins)
-     - release_1_4
+     - release_1_5
    * - ``VDD`` vias, partition coordinates
      - x 1.448 um, then every 2.592 um up to 94.760 um
-     - release_1_4
+     - release_1_5
    * - ``VSS`` vias, partition coordinates
      - x 0.212 um, then 2.744 um and every 2.592 um up to 93.464 um
-     - release_1_4
+     - release_1_5
    * - partition origins
      - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
        326.928 um, y 49.680 um, all R0
-     - release_1_4
+     - release_1_5
 
 The first ``VSS`` strap is centred at x 0.152 um and overhangs the partition's west
 edge, so its vias are cut to the 0.424 um over the partition and centred at
@@ -411,11 +411,11 @@ signal of the block crosses the box below M8.
      - run
    * - box
      - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
-     - release_1_4
+     - release_1_5
    * - cells, rows and metal of the block on M1 to M7 inside the box
      - none, in the check of the final layout (``make check-final``), which also
        counts the routed signal wires below M8
-     - release_1_4
+     - release_1_5
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
      - release_1_5
@@ -480,9 +480,9 @@ specification, "Clocks"). The figures are the same in every mode.
 
 For example, a register in ``u_decoder0`` sees ``core_clk`` at slow about
 177.5 + 317.4 = 494.9 ps after the pin, 20.7 ps after the top's mean, and in the
-other three partitions up to 6.1 ps earlier. In the flat timing of *release_1_4*, the
-mean arrival at the partitions' registers was 485.7, 346.0 and 265.6 ps (slow,
-typical, fast), against 490.2, 345.5 and 262.4 ps at the top's registers.
+other three partitions up to 6.1 ps earlier. In the flat timing of *release_1_5*, the
+mean arrival at the partitions' registers was 490.1, 347.6 and 265.9 ps (slow,
+typical, fast), against 476.7, 335.4 and 255.0 ps at the top's registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
@@ -526,22 +526,22 @@ arrival at the level's registers. Its limit is 5% of the period.
      - 7.4 ps
      - 7.9 ps
      - 35.45 ps, 500 ps in ``shift``
-     - release_1_4
+     - release_1_5
    * - between the partitions' and the top's registers at the partition ports, in
        flat timing
      - 733 and 734
-     - -7.3 ps
-     - -5.1 ps
-     - -4.3 ps
+     - 13.0 ps
+     - 9.7 ps
+     - 6.9 ps
      -
-     - release_1_4
+     - release_1_5
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
 its ``ring_clk`` and one to the partition. The top's ``ring_clk`` figures then become
 2.1, 1.6 and 1.7 ps, and the top's ``core_clk`` figures and the partition's stay as
 above. The flat figure is the mean arrival at the
-partition-side registers less that at the top-side registers, so in *release_1_4*
-the partition side is clocked slightly earlier at every corner.
+partition-side registers less that at the top-side registers, so in *release_1_5*
+the partition side is clocked slightly later at every corner.
 
 Modes
 -----
@@ -645,12 +645,12 @@ and +10.6 ps hold in the partition and +35.8 ps and +6.2 ps at the top
 (*release_1_4*).
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
-+25.6 ps setup and +6.2 ps hold over every mode and corner on the layouts of
-*release_1_4*. The worst setup path lies between registers of a partition's Forney
-terms (``u_decoder0/u_chien_forney``), and the worst hold path runs from the
-``ring_in_data`` input to the first register of the top's ring stage
-(``u_ring.stage_data``). Paths across the partition ports keep at least 129.4 ps of
-setup and 31.7 ps of hold.
++25.6 ps setup and +7.4 ps hold over every mode and corner on the layouts of
+*release_1_5*. The worst setup path lies between registers of a partition's Forney
+terms (``u_decoder3/u_chien_forney``), and the worst hold path runs between the two
+stages of a synchronizer from the ring to the core domain (``u_ring.u_to_core``).
+The top's own paths keep +33.6 ps of setup there, and paths across the partition
+ports at least 110.5 ps of setup and 35.4 ps of hold.
 
 Resets
 ------
@@ -697,7 +697,7 @@ status 1 until the next snapshot completes (Cinclodes-FEC interface, "Resets").
 
 The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
-and 58 ring cycles that followed (*release_1_4*).
+and 58 ring cycles that followed (*release_1_5*).
 
 Scan
 ----
@@ -722,25 +722,25 @@ and a chain of even length the same value.
      - ``core_clk``
      - 786, 786, 786, 786 in each partition
      - same, same, same, same
-     - release_1_4
+     - release_1_5
    * - ``[19:16]``, the top's core domain
      - ``core_clk``
-     - 1,713, 1,714, 1,714, 1,714
-     - inverted, same, same, same
-     - release_1_4
+     - 1,714, 1,715, 1,715, 1,715
+     - same, inverted, inverted, inverted
+     - release_1_5
    * - ``[20]``, the ring domain
      - ``ring_clk``
      - 195
      - inverted
-     - release_1_4
+     - release_1_5
 
-That is 19,431 flops on ``core_clk`` and 195 on ``ring_clk``, 19,626 in all. The
+That is 19,435 flops on ``core_clk`` and 195 on ``ring_clk``, 19,630 in all. The
 gate-level check shifted patterns through every chain of the final netlists with no
-mismatch and no unknown bit (*release_1_4*).
+mismatch and no unknown bit (*release_1_5*).
 
-The longest chain sets the shift time. At 100 MHz one load of 1,714 bits takes
-17.14 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
-``(N + 1) x 1,714`` shift cycles plus ``N`` capture cycles, about
+The longest chain sets the shift time. At 100 MHz one load of 1,715 bits takes
+17.15 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
+``(N + 1) x 1,715`` shift cycles plus ``N`` capture cycles, about
 ``(N + 1) x 17.1`` us. The top's four core chains are about twice as long as the
 partition chains, so shorter top chains would roughly halve this time.
 
@@ -777,17 +777,17 @@ clears both.
      - 1,290
      - 0.91 us
      - under 4,000 cycles
-     - release_1_4
+     - release_1_5
    * - ``fec_decoder`` alone, two macros, ``enable`` already high
      - 1,285
      - 0.91 us
      -
-     - release_1_4
+     - release_1_5
    * - ``fec_decoder`` alone, two macros, ``enable`` rising with ``mbist_en``
      - 1,286
      - 0.91 us
      -
-     - release_1_4
+     - release_1_5
 
 The cycles are counted as in the interface: the first rising edge that samples
 ``mbist_en`` high is the first, and ``mbist_done`` rises on the edge given. They
