@@ -445,6 +445,15 @@ Runs
      - 0
      - 0
      - 5,532
+   * - release_1_5 (``211f09f``; partition ``make signoff-decoder`` on ``6ee4d79``)
+     - ``fec_decoder``
+     - sign-off
+     - +19.6 (flow) / +19.9 (sign-off)
+     - 0
+     - +11.2 (flow) / +10.6 (sign-off)
+     - 0
+     - 0
+     - 6,657
    * - release_1_5 layout (``a266d78``, the H5 mend; ``make gds``, ``make handoff``)
      - ``cinclodes_fec``
      - final (GDS), hand-off
