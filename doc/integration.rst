@@ -10,9 +10,11 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-The figures below come from *release_1_5*, the whole sign-off run of release 1.5,
-and from the hand-off views made from the release's layouts. The run is recorded
-under that name in runs/. The figures stand in tables with the run beside them, and
+The figures below come from *release_1_5*, the sign-off run of release 1.5 and the
+project's checks on its layouts, and from the hand-off views made from those
+layouts. The top's own sign-off in that run had not ended when these notes were
+written, so the top's drop, port-register skew and sign-off slack below are still
+those of *release_1_4* and name it. The run is recorded under that name in runs/. The figures stand in tables with the run beside them, and
 the last section lists where they are read, so that a later run can replace them.
 Every figure that involves the register-file macros rests on their typical-only
 models and is an estimate.
