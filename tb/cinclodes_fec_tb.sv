@@ -131,6 +131,7 @@ int message_limit = MESSAGE_LIMIT;
 longint cycle = 0;
 longint ring_cycle = 0;
 real period_ns = 0.709;
+bit run_ready = 1'b0;
 realtime core_high_ns = 0.355;
 realtime core_low_ns = 0.354;
 
@@ -195,7 +196,10 @@ task automatic set_core_period(real value);
     period_ns = value;
 endtask
 
+// The clock starts once the run's period is set, so that its first low phase
+// does not depend on which process runs first at time 0.
 initial begin
+    wait (run_ready);
     forever begin
         #(core_low_ns);
         core_clk = 1'b1;
@@ -3066,7 +3070,7 @@ endtask
 // next epoch's mask leaves lane 1 out. That epoch is read without lane 1, and
 // lane 3 keeps its lock. Only the group open at lane 1's loss may be flagged,
 // so a beat lost without a lock loss shows as more flagged groups.
-task automatic run_dark_retired();
+task automatic dark_retired_part();
     int stop_epoch;
     bit saved_any;
     string what;
@@ -3223,38 +3227,32 @@ task automatic dark_at_marker_case(int width, int mask, int lane, int ahead, int
     leads[lane] = SKEW_RULE - ahead;
     what = $sformatf("lane %0d dark at its AM, %0d beats ahead, lane %0d 64 ahead, width %0d mask %b", lane, ahead,
                      leader, width, mask[3:0]);
-    if (retire) begin
-        marker_outage_case({what, ", retired by the masks of its AM and the next five"}, width, mask, lane, 0, leads,
-                           1'b1, 1, " (the crowded drop)");
-    end else begin
-        marker_outage_case({what, ", kept in the mask"}, width, mask, lane, 0, leads, 1'b0, 4,
-                           " (epochs of the dark AM and the next two, and the crowded drop)");
-    end
+    marker_outage_case(retire ? {what, ", retired by the masks of its AM and the next five"} : {what, ", kept in the mask"},
+                       width, mask, lane, 0, leads, retire, retire ? 1 : 4,
+                       retire ? " (the crowded drop)" : " (epochs of the dark AM and the next two, and the crowded drop)");
 endtask
 
 // After the AM, leads from 20 to 60 at four lanes and one lane ahead at three
 // and two. At the AM, the dark lane latest or up to 10 beats ahead, kept and
 // retired, at every width.
-task automatic run_marker_outages();
+task automatic marker_outages_part();
+    // width, mask, dark lane, lead of the others
+    int after_marker [8][4] = '{'{4, 4'hF, 0, 20}, '{4, 4'hF, 1, 33}, '{4, 4'hF, 2, 47}, '{4, 4'hF, 3, 60},
+                                '{3, 4'b1011, 3, 40}, '{3, 4'b0111, 1, 56}, '{2, 4'b0101, 2, 25}, '{2, 4'b1001, 0, 52}};
+    // width, mask, dark lane, its lead over the latest lane, leader 64 ahead, retired
+    int at_marker [8][6] = '{'{4, 4'hF, 0, 0, 3, 0}, '{4, 4'hF, 2, 10, 1, 0}, '{4, 4'hF, 1, 5, 0, 1},
+                             '{3, 4'b1011, 3, 7, 0, 0}, '{3, 4'b0111, 2, 10, 1, 1}, '{3, 4'b1110, 3, 0, 2, 1},
+                             '{2, 4'b0101, 2, 3, 0, 0}, '{2, 4'b1010, 1, 0, 3, 0}};
     bit saved_any;
     saved_any = abort_any;
     abort_any = 1'b1;
-    dark_after_marker_case(4, 4'hF, 0, 20);
-    dark_after_marker_case(4, 4'hF, 1, 33);
-    dark_after_marker_case(4, 4'hF, 2, 47);
-    dark_after_marker_case(4, 4'hF, 3, 60);
-    dark_after_marker_case(3, 4'b1011, 3, 40);
-    dark_after_marker_case(3, 4'b0111, 1, 56);
-    dark_after_marker_case(2, 4'b0101, 2, 25);
-    dark_after_marker_case(2, 4'b1001, 0, 52);
-    dark_at_marker_case(4, 4'hF, 0, 0, 3, 1'b0);
-    dark_at_marker_case(4, 4'hF, 2, 10, 1, 1'b0);
-    dark_at_marker_case(4, 4'hF, 1, 5, 0, 1'b1);
-    dark_at_marker_case(3, 4'b1011, 3, 7, 0, 1'b0);
-    dark_at_marker_case(3, 4'b0111, 2, 10, 1, 1'b1);
-    dark_at_marker_case(3, 4'b1110, 3, 0, 2, 1'b1);
-    dark_at_marker_case(2, 4'b0101, 2, 3, 0, 1'b0);
-    dark_at_marker_case(2, 4'b1010, 1, 0, 3, 1'b0);
+    foreach (after_marker[i]) begin
+        dark_after_marker_case(after_marker[i][0], after_marker[i][1], after_marker[i][2], after_marker[i][3]);
+    end
+    foreach (at_marker[i]) begin
+        dark_at_marker_case(at_marker[i][0], at_marker[i][1], at_marker[i][2], at_marker[i][3], at_marker[i][4],
+                            at_marker[i][5] != 0);
+    end
     lanes_off();
     abort_any = saved_any;
     allow_skip = 1'b0;
@@ -3813,7 +3811,7 @@ task automatic dark_lane_case(int index);
     dark_cases_run++;
 endtask
 
-task automatic run_dark_cases(int shard, int shards, int only);
+task automatic dark_cases_part(int shard, int shards, int only);
     bit saved_any;
     saved_any = abort_any;
     abort_any = 1'b1;
@@ -4267,7 +4265,7 @@ function automatic void rule_default_draw(int extra);
     end
 endfunction
 
-task automatic run_rule_cases(int shard, int shards, int only);
+task automatic rule_cases_part(int shard, int shards, int only);
     bit saved_any;
     saved_any = abort_any;
     abort_any = 1'b0;
@@ -4783,7 +4781,7 @@ task automatic run_return_ahead();
     run_retired_cases(0, 1, only);
 endtask
 
-task automatic run_retired_cases(int shard, int shards, int only);
+task automatic retired_cases_part(int shard, int shards, int only);
     bit saved_any;
     saved_any = abort_any;
     abort_any = 1'b1;
@@ -6095,6 +6093,10 @@ endtask
 // ---------------------------------------------------------------------------
 
 realtime watchdog_ns = 40000.0;
+localparam int RUN_COUNT = 17;
+localparam string RUN_NAMES [RUN_COUNT] = '{
+    "workload", "idle", "degraded", "three_lanes", "line_rate", "retire", "skew", "uncorrectable", "dark_lane",
+    "skew_rule", "dark_retired", "return_ahead", "resets", "ring", "mbist", "mbist_fault", "selfcheck"};
 
 initial begin
     real requested;
@@ -6161,27 +6163,103 @@ initial begin
         default: watchdog_ns = 12000.0;
     endcase
 
-    case (test_name)
-        "workload": run_workload();
-        "idle": run_idle();
-        "degraded": run_degraded();
-        "three_lanes": run_three_lanes();
-        "line_rate": run_line_rate();
-        "retire": run_retire();
-        "skew": run_skew();
-        "uncorrectable": run_uncorrectable();
-        "dark_lane": run_dark_lane();
-        "skew_rule": run_skew_rule();
-        "dark_retired": run_dark_retired_sweep();
-        "return_ahead": run_return_ahead();
-        "resets": run_resets();
-        "ring": run_ring();
-        "mbist": run_mbist($test$plusargs("ram_fault"));
-        "mbist_fault": run_mbist(1'b1);
-        "selfcheck": run_selfcheck();
-        default: fail($sformatf("unknown run '%s'", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {RUN_NAMES})) begin
+        fail($sformatf("unknown run '%s'", test_name));
+        finish_run();
+    end
+    run_ready = 1'b1;
+end
+
+// Parts of runs in processes of their own
+// The case loops of the sweeps, and the retired dark lane and the marker
+// outages of the uncorrectable run, are run by a process each. The simulator
+// inlines every task into its caller, and one process holding a whole run
+// gave a C++ function that took the compiler most of an hour.
+typedef enum int {
+    PART_IDLE,
+    PART_DARK_CASES,
+    PART_RULE_CASES,
+    PART_RETIRED_CASES,
+    PART_DARK_RETIRED,
+    PART_MARKER_OUTAGES
+} part_t;
+
+part_t part_running = PART_IDLE;
+int part_shard;
+int part_shards;
+int part_only;
+
+task automatic run_part(part_t part, int shard, int shards, int only);
+    part_shard = shard;
+    part_shards = shards;
+    part_only = only;
+    part_running = part;
+    wait (part_running == PART_IDLE);
+endtask
+
+task automatic run_dark_cases(int shard, int shards, int only);
+    run_part(PART_DARK_CASES, shard, shards, only);
+endtask
+
+task automatic run_rule_cases(int shard, int shards, int only);
+    run_part(PART_RULE_CASES, shard, shards, only);
+endtask
+
+task automatic run_retired_cases(int shard, int shards, int only);
+    run_part(PART_RETIRED_CASES, shard, shards, only);
+endtask
+
+task automatic run_dark_retired();
+    run_part(PART_DARK_RETIRED, 0, 1, -1);
+endtask
+
+task automatic run_marker_outages();
+    run_part(PART_MARKER_OUTAGES, 0, 1, -1);
+endtask
+
+for (genvar part = PART_DARK_CASES; part <= PART_MARKER_OUTAGES; part++) begin : parts
+    initial forever begin
+        wait (part_running == part);
+        case (part)
+            PART_DARK_CASES: dark_cases_part(part_shard, part_shards, part_only);
+            PART_RULE_CASES: rule_cases_part(part_shard, part_shards, part_only);
+            PART_RETIRED_CASES: retired_cases_part(part_shard, part_shards, part_only);
+            PART_DARK_RETIRED: dark_retired_part();
+            PART_MARKER_OUTAGES: marker_outages_part();
+        endcase
+        part_running = PART_IDLE;
+    end
+end
+
+// Runs
+// Each run starts from a process of its own, so that the simulator builds
+// each one as a function of its own and not one function for all of them.
+for (genvar run = 0; run < RUN_COUNT; run++) begin : runs
+    initial begin
+        wait (run_ready);
+        if (test_name == RUN_NAMES[run]) begin
+            case (run)
+                0: run_workload();
+                1: run_idle();
+                2: run_degraded();
+                3: run_three_lanes();
+                4: run_line_rate();
+                5: run_retire();
+                6: run_skew();
+                7: run_uncorrectable();
+                8: run_dark_lane();
+                9: run_skew_rule();
+                10: run_dark_retired_sweep();
+                11: run_return_ahead();
+                12: run_resets();
+                13: run_ring();
+                14: run_mbist($test$plusargs("ram_fault"));
+                15: run_mbist(1'b1);
+                16: run_selfcheck();
+            endcase
+            finish_run();
+        end
+    end
 end
 
 initial begin
