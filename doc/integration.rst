@@ -12,10 +12,9 @@ Cinclodes-FEC specification.
 
 The figures below come from *release_1_5*, the sign-off run of release 1.5 and the
 project's checks on its layouts, and from the hand-off views made from those
-layouts. The top's own sign-off in that run had not ended when these notes were
-written, so the top's drop, port-register skew and sign-off slack below are still
-those of *release_1_4* and name it. The run is recorded under that name in runs/. The figures stand in tables with the run beside them, and
-the last section lists where they are read, so that a later run can replace them.
+layouts. The run is recorded under that name in runs/. The figures stand in tables
+with the run beside them, and the last section lists where they are read, so that a
+later run can replace them.
 Every figure that involves the register-file macros rests on their typical-only
 models and is an estimate.
 
@@ -380,18 +379,18 @@ are estimates, because the macros' power rests on their typical-only models.
      - run
    * - ``VDD``
      - 0.313%
-     - 1.725%
-     - 2.038%
+     - 1.729%
+     - 2.043%
      - 2.55%
      - 3%
-     - release_1_4
+     - release_1_5
    * - ``VSS``
      - 0.316%
-     - 1.647%
-     - 1.962%
-     - 2.45%
+     - 1.629%
+     - 1.944%
+     - 2.43%
      - 3%
-     - release_1_4
+     - release_1_5
 
 The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
 at full load (Cinclodes-FEC specification, "Power grid and IR drop").
@@ -510,18 +509,18 @@ arrival at the level's registers. Its limit is 5% of the period.
      - run
    * - ``cinclodes_fec``, ``core_clk``
      - 664
-     - 16.0 ps
-     - 9.9 ps
-     - 7.1 ps
+     - 14.7 ps
+     - 10.2 ps
+     - 8.2 ps
      - 35.45 ps, 500 ps in ``shift``
-     - release_1_4
+     - release_1_5
    * - ``cinclodes_fec``, ``ring_clk``
      - 20
-     - 2.1 ps
      - 1.1 ps
-     - 1.4 ps
+     - 0.6 ps
+     - 0.9 ps
      - 250 ps, 500 ps in ``shift``
-     - release_1_4
+     - release_1_5
    * - ``fec_decoder``, ``core_clk``
      - 194
      - 10.2 ps
@@ -540,7 +539,7 @@ arrival at the level's registers. Its limit is 5% of the period.
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
 its ``ring_clk`` and one to the partition. The top's ``ring_clk`` figures then become
-2.1, 1.6 and 1.7 ps, and the top's ``core_clk`` figures and the partition's stay as
+1.1, 0.8 and 1.0 ps, and the top's ``core_clk`` figures and the partition's stay as
 above. The flat figure is the mean arrival at the
 partition-side registers less that at the top-side registers, so in *release_1_5*
 the partition side is clocked slightly later at every corner.
@@ -643,8 +642,7 @@ On the handed-over parasitics both levels meet every mode and corner.
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
-and +10.6 ps hold in the partition and +35.8 ps and +6.2 ps at the top
-(*release_1_4*).
+and +10.6 ps hold in the partition and +33.6 ps and +7.4 ps at the top.
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
 +25.6 ps setup and +7.4 ps hold over every mode and corner on the layouts of

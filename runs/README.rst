@@ -445,21 +445,21 @@ Runs
      - 0
      - 0
      - 5,532
-   * - release_1_5 (``211f09f``; partition ``make signoff-decoder`` on ``6ee4d79``)
+   * - release_1_5 (``87c76f5``; one ``make signoff`` over both levels)
      - ``fec_decoder``
-     - sign-off
+     - sign-off, project checks
      - +19.6 (flow) / +19.9 (sign-off)
      - 0
      - +11.2 (flow) / +10.6 (sign-off)
      - 0
      - 0
      - 6,657
-   * - release_1_5 layout (``a266d78``, the H5 mend; ``make gds``, ``make handoff``)
+   * - release_1_5 (layout of ``211f09f``; hand-off from ``a266d78``)
      - ``cinclodes_fec``
-     - final (GDS), hand-off
-     - +21.7 (route) / +25.3 (ECO stage)
+     - sign-off, project checks, hand-off
+     - +21.7 (route) / +25.3 (ECO stage) / +33.6 (sign-off)
      - 0
-     - +7.5
+     - +7.5 (flow) / +7.4 (sign-off)
      - 0
      - 0
      - 5,348

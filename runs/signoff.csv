@@ -7,19 +7,19 @@ cinclodes_fec,bench_idle_to_ns,4235
 cinclodes_fec,bench_latency_cycles,119
 cinclodes_fec,bench_workload_from_ns,482
 cinclodes_fec,bench_workload_to_ns,1645
-cinclodes_fec,cell_area_um2,5532.32
+cinclodes_fec,cell_area_um2,5347.9
 cinclodes_fec,core_area_um2,76135.1
 cinclodes_fec,die_area_um2,77449.2
 cinclodes_fec,excepted_endpoints,588
 cinclodes_fec,exceptions,14
-cinclodes_fec,hold_slack_ns,0.006247
+cinclodes_fec,hold_slack_ns,0.007388
 cinclodes_fec,max_delays_ns,0.709
 cinclodes_fec,period_ns,0.709
-cinclodes_fec,power_mw,232.974
-cinclodes_fec,setup_slack_ns,0.035813
-cinclodes_fec,synth_cells,28637
-cinclodes_fec,timed_endpoints,46321
-cinclodes_fec,wire_length_um,336856
+cinclodes_fec,power_mw,232.228
+cinclodes_fec,setup_slack_ns,0.033649
+cinclodes_fec,synth_cells,28346
+cinclodes_fec,timed_endpoints,46345
+cinclodes_fec,wire_length_um,327673
 cinclodes_fec_eco,bench_codeword_interval_cycles,17
 cinclodes_fec_eco,bench_degraded_from_ns,816
 cinclodes_fec_eco,bench_degraded_to_ns,1976
