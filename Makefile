@@ -29,10 +29,17 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 # or its settings change, not their dates.
 # Makes started by recipes hash the same inputs again at the same time, so
 # each writes its own new stamp and only a changed one replaces the old.
+# The stamps are checked under make -n as well, so that a dry run shows the
+# stages that a change runs. A dry run keeps the stamp that it replaces, with
+# its date, as STAMP.kept, and the next check puts that back first: a change
+# undone before the next build runs nothing.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define update_stamp
-@mkdir -p $(@D)
-@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
-	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
++@mkdir -p $(@D) && { mv -f $@.kept $@ 2>/dev/null || true; } && \
+	new=$@.new.$$$$ && { sha256sum $(1); echo '$(2)'; } > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; \
+	else $(if $(dry_run),if [ -f $@ ]; then mv -f $@ $@.kept; fi;) mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE

@@ -10,6 +10,7 @@ LAYOUT_PICTURE_ENV := QT_QPA_PLATFORM=offscreen
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl
 DECODER_LAYOUT := $(BUILD)/fec_decoder
 TOP_LAYOUT := $(BUILD)/cinclodes_fec
+DECODER_ABSTRACT_STAGE ?= final
 
 # One stage of one level: $(1) level, $(2) stage script, $(3) log name,
 # $(4) environment settings, $(5) layout command (default $(PNR)).
@@ -20,55 +21,96 @@ run_stage = mkdir -p $(BUILD)/$(1)/logs && start=$$(date +%s) && \
 	|| { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; } && \
 	echo "$(3) $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/logs/runtime.txt
 
-# Decoder partition
-DECODER_FLOW := $(FLOW_COMMON) flow/fec_decoder/setup.tcl constraints/fec_decoder.sdc
+# Content stamps of the stages
+# A stage depends on the stamp of the committed files that it reads, which
+# update_stamp (Makefile) replaces only when their content changes, so new
+# dates alone, as after a fresh checkout, run no stage again. Build products
+# stay prerequisites of their own.
+# $(1) level, $(2) stamp, $(3) committed files, $(4) settings
+define layout_stamp
+$(BUILD)/$(1)/stamps/$(2).sha256: $(3) FORCE
+	$$(call update_stamp,$(strip $(3)),$(strip $(4)))
+endef
 
-$(DECODER_LAYOUT)/floorplan.odb: $(DECODER_LAYOUT)/synth/synth.v $(DECODER_FLOW) \
-		flow/fec_decoder/floorplan.tcl flow/fec_decoder/pdn.tcl
+# Files that every stage of a level reads: $(1) level
+stage_files = tools/layout.mk flow/lib.tcl flow/$(1)/setup.tcl constraints/$(1).sdc
+
+# The scripts in flow/stages
+$(foreach level,fec_decoder cinclodes_fec,$(foreach stage,place cts groute repair route fill final, \
+	$(eval $(call layout_stamp,$(level),$(stage),$(call stage_files,$(level)) flow/stages/$(stage).tcl \
+		$(if $(filter place,$(stage)),flow/scan.tcl)))))
+
+# The ECO stage reads the margins that override the settings for one run.
+$(foreach level,fec_decoder cinclodes_fec,$(eval $(call layout_stamp,$(level),eco, \
+	$(call stage_files,$(level)) flow/stages/eco.tcl flow/$(level)/eco.tcl, \
+	FLOW_ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN))))
+
+# Floorplan, which reads FLOW_NETLIST in place of the synthesized netlist
+# where it is set
+floorplan_files = $(call stage_files,$(1)) flow/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+$(eval $(call layout_stamp,fec_decoder,floorplan,$(call floorplan_files,fec_decoder),FLOW_NETLIST=$(FLOW_NETLIST)))
+$(eval $(call layout_stamp,cinclodes_fec,floorplan,$(call floorplan_files,cinclodes_fec) \
+	tools/top_floorplan_settings.tcl,FLOW_NETLIST=$(FLOW_NETLIST)))
+
+# Partition views, one session a corner
+$(foreach corner,slow fast typical,$(eval $(call layout_stamp,fec_decoder,abstract_$(corner), \
+	tools/layout.mk flow/lib.tcl flow/fec_decoder/setup.tcl flow/fec_decoder/abstract.tcl \
+	constraints/fec_decoder_view.sdc,FLOW_CORNER=$(corner) FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))))
+
+# Power estimate of the partition and early drop analysis of the top
+$(eval $(call layout_stamp,fec_decoder,power,$(call stage_files,fec_decoder) flow/fec_decoder/power.tcl,))
+$(eval $(call layout_stamp,cinclodes_fec,ir,$(call stage_files,cinclodes_fec) flow/cinclodes_fec/ir.tcl,))
+
+# GDS merge
+$(foreach level,fec_decoder cinclodes_fec,$(eval $(call layout_stamp,$(level),gds,flow/gds.py,)))
+
+DECODER_STAMPS := $(DECODER_LAYOUT)/stamps
+TOP_STAMPS := $(TOP_LAYOUT)/stamps
+
+# Decoder partition
+$(DECODER_LAYOUT)/floorplan.odb: $(DECODER_LAYOUT)/synth/synth.v $(DECODER_STAMPS)/floorplan.sha256
 	$(call run_stage,fec_decoder,flow/fec_decoder/floorplan.tcl,floorplan)
 
-$(DECODER_LAYOUT)/place.odb: $(DECODER_LAYOUT)/floorplan.odb flow/stages/place.tcl
+$(DECODER_LAYOUT)/place.odb: $(DECODER_LAYOUT)/floorplan.odb $(DECODER_STAMPS)/place.sha256
 	$(call run_stage,fec_decoder,flow/stages/place.tcl,place)
 
-$(DECODER_LAYOUT)/cts.odb: $(DECODER_LAYOUT)/place.odb flow/stages/cts.tcl
+$(DECODER_LAYOUT)/cts.odb: $(DECODER_LAYOUT)/place.odb $(DECODER_STAMPS)/cts.sha256
 	$(call run_stage,fec_decoder,flow/stages/cts.tcl,cts)
 
-$(DECODER_LAYOUT)/groute.odb: $(DECODER_LAYOUT)/cts.odb flow/stages/groute.tcl
+$(DECODER_LAYOUT)/groute.odb: $(DECODER_LAYOUT)/cts.odb $(DECODER_STAMPS)/groute.sha256
 	$(call run_stage,fec_decoder,flow/stages/groute.tcl,groute)
 
-$(DECODER_LAYOUT)/repair.odb: $(DECODER_LAYOUT)/groute.odb flow/stages/repair.tcl
+$(DECODER_LAYOUT)/repair.odb: $(DECODER_LAYOUT)/groute.odb $(DECODER_STAMPS)/repair.sha256
 	$(call run_stage,fec_decoder,flow/stages/repair.tcl,repair)
 
-$(DECODER_LAYOUT)/route.odb: $(DECODER_LAYOUT)/repair.odb flow/stages/route.tcl
+$(DECODER_LAYOUT)/route.odb: $(DECODER_LAYOUT)/repair.odb $(DECODER_STAMPS)/route.sha256
 	$(call run_stage,fec_decoder,flow/stages/route.tcl,route,,$(PNR_ROUTE))
 
-$(DECODER_LAYOUT)/eco.odb: $(DECODER_LAYOUT)/route.odb flow/stages/eco.tcl flow/fec_decoder/eco.tcl
+$(DECODER_LAYOUT)/eco.odb: $(DECODER_LAYOUT)/route.odb $(DECODER_STAMPS)/eco.sha256
 	$(call run_stage,fec_decoder,flow/stages/eco.tcl,eco,,$(PNR_ROUTE))
 
-$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/eco.odb flow/stages/fill.tcl
+$(DECODER_LAYOUT)/fill.odb: $(DECODER_LAYOUT)/eco.odb $(DECODER_STAMPS)/fill.sha256
 	$(call run_stage,fec_decoder,flow/stages/fill.tcl,fill)
 
-$(DECODER_LAYOUT)/final.odb $(DECODER_LAYOUT)/final/final.def &: $(DECODER_LAYOUT)/fill.odb flow/stages/final.tcl
+$(DECODER_LAYOUT)/final.odb $(DECODER_LAYOUT)/final/final.def &: $(DECODER_LAYOUT)/fill.odb $(DECODER_STAMPS)/final.sha256
 	$(call run_stage,fec_decoder,flow/stages/final.tcl,final)
 
-$(DECODER_LAYOUT)/final/final.gds: $(DECODER_LAYOUT)/final/final.def flow/gds.py
+$(DECODER_LAYOUT)/final/final.gds: $(DECODER_LAYOUT)/final/final.def $(DECODER_STAMPS)/gds.sha256
 	$(call merge_gds,fec_decoder,$(DECODER_GDS_LEFS),,)
 
 # The top is laid out on the views of the routed partition.
 DECODER_ABSTRACT := $(DECODER_LAYOUT)/abstract
-DECODER_ABSTRACT_STAGE ?= final
 
 $(DECODER_ABSTRACT)/fec_decoder_slow.lib $(DECODER_ABSTRACT)/fec_decoder.lef &: \
-		$(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb flow/fec_decoder/abstract.tcl \
-		constraints/fec_decoder_view.sdc
+		$(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb $(DECODER_STAMPS)/abstract_slow.sha256
 	$(call run_stage,fec_decoder,flow/fec_decoder/abstract.tcl,abstract_slow,FLOW_CORNER=slow FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
 
 $(DECODER_ABSTRACT)/fec_decoder_fast.lib: $(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb \
-		flow/fec_decoder/abstract.tcl constraints/fec_decoder_view.sdc
+		$(DECODER_STAMPS)/abstract_fast.sha256
 	$(call run_stage,fec_decoder,flow/fec_decoder/abstract.tcl,abstract_fast,FLOW_CORNER=fast FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
 
 $(DECODER_ABSTRACT)/fec_decoder_typical.lib: $(DECODER_LAYOUT)/$(DECODER_ABSTRACT_STAGE).odb \
-		flow/fec_decoder/abstract.tcl constraints/fec_decoder_view.sdc
+		$(DECODER_STAMPS)/abstract_typical.sha256
 	$(call run_stage,fec_decoder,flow/fec_decoder/abstract.tcl,abstract_typical,FLOW_CORNER=typical FLOW_STAGE=$(DECODER_ABSTRACT_STAGE))
 
 DECODER_VIEWS := $(DECODER_ABSTRACT)/fec_decoder.lef $(DECODER_ABSTRACT)/fec_decoder_slow.lib \
@@ -89,47 +131,45 @@ merge_gds = start=$$(date +%s) && klayout -zz -r flow/gds.py -rd design_def=$(BU
 	echo "gds $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/logs/runtime.txt
 
 # Top level, with the partitions as abstracts
-TOP_FLOW := $(FLOW_COMMON) flow/cinclodes_fec/setup.tcl constraints/cinclodes_fec.sdc $(DECODER_VIEWS)
-
-$(TOP_LAYOUT)/floorplan.odb: $(TOP_LAYOUT)/synth/synth.v $(TOP_FLOW) \
-		flow/cinclodes_fec/floorplan.tcl flow/cinclodes_fec/pdn.tcl
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_LAYOUT)/synth/synth.v $(DECODER_VIEWS) $(TOP_STAMPS)/floorplan.sha256
 	$(call run_stage,cinclodes_fec,flow/cinclodes_fec/floorplan.tcl,floorplan)
 
-$(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/floorplan.odb flow/stages/place.tcl
+$(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/floorplan.odb $(TOP_STAMPS)/place.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/place.tcl,place)
 
-$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/place.odb flow/stages/cts.tcl
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/place.odb $(TOP_STAMPS)/cts.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/cts.tcl,cts)
 
-$(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb flow/stages/groute.tcl
+$(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/cts.odb $(TOP_STAMPS)/groute.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/groute.tcl,groute)
 
-$(TOP_LAYOUT)/repair.odb: $(TOP_LAYOUT)/groute.odb flow/stages/repair.tcl
+$(TOP_LAYOUT)/repair.odb: $(TOP_LAYOUT)/groute.odb $(TOP_STAMPS)/repair.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/repair.tcl,repair)
 
-$(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/repair.odb flow/stages/route.tcl
+$(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/repair.odb $(TOP_STAMPS)/route.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/route.tcl,route,,$(PNR_ROUTE))
 
-$(TOP_LAYOUT)/eco.odb: $(TOP_LAYOUT)/route.odb flow/stages/eco.tcl flow/cinclodes_fec/eco.tcl
+$(TOP_LAYOUT)/eco.odb: $(TOP_LAYOUT)/route.odb $(TOP_STAMPS)/eco.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/eco.tcl,eco,,$(PNR_ROUTE))
 
-$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/eco.odb flow/stages/fill.tcl
+$(TOP_LAYOUT)/fill.odb: $(TOP_LAYOUT)/eco.odb $(TOP_STAMPS)/fill.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/fill.tcl,fill)
 
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final/final.def &: $(TOP_LAYOUT)/fill.odb flow/stages/final.tcl
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final/final.def &: $(TOP_LAYOUT)/fill.odb $(TOP_STAMPS)/final.sha256
 	$(call run_stage,cinclodes_fec,flow/stages/final.tcl,final)
 
 TOP_GDS_LEFS := $(KIT_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef $(DECODER_ABSTRACT)/fec_decoder.lef
 
-$(TOP_LAYOUT)/final/final.gds: $(TOP_LAYOUT)/final/final.def $(DECODER_LAYOUT)/final/final.gds flow/gds.py
+$(TOP_LAYOUT)/final/final.gds: $(TOP_LAYOUT)/final/final.def $(DECODER_LAYOUT)/final/final.gds \
+		$(TOP_STAMPS)/gds.sha256
 	$(call merge_gds,cinclodes_fec,$(TOP_GDS_LEFS),$(DECODER_LAYOUT)/final/final.gds)
 
 # Early drop analysis of the placed top, with the partitions' own estimate
-$(DECODER_LAYOUT)/reports/power/power_mw.txt: $(DECODER_LAYOUT)/cts.odb flow/fec_decoder/power.tcl
+$(DECODER_LAYOUT)/reports/power/power_mw.txt: $(DECODER_LAYOUT)/cts.odb $(DECODER_STAMPS)/power.sha256
 	$(call run_stage,fec_decoder,flow/fec_decoder/power.tcl,power)
 
 $(TOP_LAYOUT)/reports/ir/VDD.voltage.csv: $(TOP_LAYOUT)/cts.odb $(DECODER_LAYOUT)/reports/power/power_mw.txt \
-		flow/cinclodes_fec/ir.tcl
+		$(TOP_STAMPS)/ir.sha256
 	$(call run_stage,cinclodes_fec,flow/cinclodes_fec/ir.tcl,ir)
 
 .PHONY: ir-top
@@ -165,10 +205,15 @@ eco: eco-decoder eco-top
 gds: gds-decoder gds-top
 
 # Pictures of a stage, from its DEF
-%/place.png: %/place.odb flow/picture.tcl
+PICTURE_STAMP := $(BUILD)/stamps/picture.sha256
+
+$(PICTURE_STAMP): flow/picture.tcl flow/lib.tcl FORCE
+	$(call update_stamp,flow/picture.tcl flow/lib.tcl,)
+
+%/place.png: %/place.odb $(PICTURE_STAMP)
 	LAYOUT_DEF=$*/place.def LAYOUT_PNG=$@ $(LAYOUT_PICTURE_ENV) $(LAYOUT_VIEWER) flow/picture.tcl > $*/logs/picture.log 2>&1
 
-%/route.png: %/route.odb flow/picture.tcl
+%/route.png: %/route.odb $(PICTURE_STAMP)
 	LAYOUT_DEF=$*/route.def LAYOUT_PNG=$@ LAYOUT_HIDDEN_LAYERS= $(LAYOUT_PICTURE_ENV) $(LAYOUT_VIEWER) flow/picture.tcl > $*/logs/picture_route.log 2>&1
 
 .PHONY: pictures

@@ -18,7 +18,12 @@ $(PLAIN_FLOP_BAD)/top_plain_flop.scan_flops: $(PLAIN_FLOP_BAD)/top_plain_flop.v 
 		scripts/gate_scan_flops.py
 	$(PYTHON) scripts/gate_scan_flops.py cinclodes_fec $< $(GATE_DECODER_NETLIST) > $@.new && mv -f $@.new $@
 
-$(PLAIN_FLOP_LAYOUT)/top_plain_flop.def: $(CHECK_FINAL_DEF) $(PLAIN_FLOP_ECO_FILE) scripts/layout_plain_flop.tcl
+PLAIN_FLOP_SCRIPTS := scripts/layout_plain_flop.tcl flow/lib.tcl
+
+$(PLAIN_FLOP_LAYOUT)/scripts.sha256: $(PLAIN_FLOP_SCRIPTS) FORCE
+	$(call update_stamp,$(PLAIN_FLOP_SCRIPTS),)
+
+$(PLAIN_FLOP_LAYOUT)/top_plain_flop.def: $(CHECK_FINAL_DEF) $(PLAIN_FLOP_ECO_FILE) $(PLAIN_FLOP_LAYOUT)/scripts.sha256
 	@mkdir -p $(@D)
 	BREAK_DEF=$< BREAK_OUT=$@ BREAK_ECO_FILE=$(PLAIN_FLOP_ECO_FILE) $(CHECK_VIEWER) scripts/layout_plain_flop.tcl \
 		> $@.log 2>&1 \
