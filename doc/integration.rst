@@ -860,11 +860,10 @@ Sources of the figures
 
 A new run replaces the figures of the run that it repeats. The hand-off figures come
 from ``make handoff`` and the others from ``make signoff``, both in ``build/``. The
-hand-off views of release 1.5 were made by ``make handoff`` from the release's
-layouts, which ``make`` built from commit ``a266d78`` (the RTL, constraints and
-layout scripts of the release) in a build folder apart from the sign-off run's. The
-hand-off wrote and checked 102 files (HANDOFF PASS), and its power reports come from
-the ``make power-ratios`` that it ran.
+hand-off views of release 1.5 were made by ``make handoff`` on commit ``752cac3``
+in the sign-off run's build folder, from the release's layouts. The hand-off wrote
+and checked 102 files (HANDOFF PASS), and its power reports come from the ``make
+power-ratios`` that it ran.
 
 .. list-table::
    :header-rows: 1

@@ -454,7 +454,7 @@ Runs
      - 0
      - 0
      - 6,657
-   * - release_1_5 (layout of ``211f09f``; hand-off from ``a266d78``)
+   * - release_1_5 (layout of ``211f09f``; hand-off on ``752cac3``)
      - ``cinclodes_fec``
      - sign-off, project checks, hand-off
      - +21.7 (route) / +25.3 (ECO stage) / +33.6 (sign-off)

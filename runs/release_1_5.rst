@@ -48,6 +48,11 @@ commit of that split, ``87c76f5``, whose design and layouts are those of
 - A clean-clone CI trial of ``95cdd34`` (``87c76f5`` and the record of the build
   time) ran beside it at low priority (``nice -n 10``, eight threads): 23 of 23 steps
   passed in 1,680 s.
+- ``make handoff PNR_THREADS=4`` on ``752cac3`` (the release and its records), 13:26
+  to 13:56: HANDOFF PASS, 102 files. Every file has the SHA-256 of the hand-off
+  written earlier from the same layouts in a separate worktree, apart from the two
+  GDS files, which hold their dates, and the three power reports, in which 14
+  figures differ by one to three units in their seventh digit.
 
 Partition
 ---------
@@ -180,6 +185,3 @@ Not run or not judged
 - No ``--release`` run: signoff/pending lists the two G3 bench cases.
 - The DRC deck ran on a sample of windows at each level, as in every run.
 - The mutant survivors were not answered with new tests in this run.
-- ``make handoff`` was not run again on ``87c76f5``. The hand-off views come from the
-  same layouts, built from ``a266d78`` (the code of ``211f09f``), and the testbench
-  change does not reach them.
