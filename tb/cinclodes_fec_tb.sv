@@ -161,6 +161,9 @@ endtask
 // Random numbers
 // Own generators keep every simulator on the same stimulus: the lanes draw
 // from one, the test sequence from another and the ring filler from a third.
+// Each draw is a statement of its own, since simulators evaluate a call's
+// arguments in different orders; where several were once drawn in one call,
+// they are drawn last argument first, which keeps the earlier cases.
 int unsigned lane_random_state = 32'h1234_5678;
 int unsigned test_random_state = 32'h9ABC_DEF1;
 int unsigned ring_random_state = 32'h0F1E_2D3C;
@@ -596,8 +599,14 @@ endfunction
 
 function automatic bit [79:0] filler_beat();
     bit [79:0] beat;
-    beat[31:0] = 32'(lane_random(32'h7FFF_FFFF)) ^ (32'(lane_random(2)) << 31);
-    beat[63:32] = 32'(lane_random(32'h7FFF_FFFF)) ^ (32'(lane_random(2)) << 31);
+    int low;
+    int high;
+    low = lane_random(32'h7FFF_FFFF);
+    high = lane_random(2);
+    beat[31:0] = 32'(low) ^ (32'(high) << 31);
+    low = lane_random(32'h7FFF_FFFF);
+    high = lane_random(2);
+    beat[63:32] = 32'(low) ^ (32'(high) << 31);
     beat[79:64] = 16'(lane_random(65536));
     return beat;
 endfunction
@@ -3172,7 +3181,7 @@ task automatic marker_outage_case(string what, int width, int mask, int lane, in
     for (int e = stop_epoch; e < back_epoch; e++) begin
         dark_expect_epoch(what, "without the dark lane", e, retire ? 3 : 0);
     end
-    dark_expect_epoch(what, retire ? "with the lane back in the mask" : "of the lane's third AM", back_epoch, 3);
+    dark_expect_epoch(what, retire ? string'("with the lane back in the mask") : string'("of the lane's third AM"), back_epoch, 3);
     if (skipped_groups - skipped_before != (retire ? 0 : 9) || aborted_groups != 0) begin
         fail($sformatf("%s: %0d groups skipped and %0d flagged, %0d and none expected", what,
                        skipped_groups - skipped_before, aborted_groups, retire ? 0 : 9));
@@ -3229,7 +3238,8 @@ task automatic dark_at_marker_case(int width, int mask, int lane, int ahead, int
                      leader, width, mask[3:0]);
     marker_outage_case(retire ? {what, ", retired by the masks of its AM and the next five"} : {what, ", kept in the mask"},
                        width, mask, lane, 0, leads, retire, retire ? 1 : 4,
-                       retire ? " (the crowded drop)" : " (epochs of the dark AM and the next two, and the crowded drop)");
+                       retire ? string'(" (the crowded drop)")
+                              : string'(" (epochs of the dark AM and the next two, and the crowded drop)"));
 endtask
 
 // After the AM, leads from 20 to 60 at four lanes and one lane ahead at three
@@ -3555,6 +3565,11 @@ function automatic void dark_default_draw(int extra);
     int offsets;
     int width;
     int beats [$];
+    int kind;
+    int skew;
+    int pick;
+    int phases;
+    int beat;
     add_dark_case(4, 4'hF, 1, dark_pack(0, 0, 0, 64), -1, 150);
     add_dark_case(4, 4'hF, 1, dark_pack(52, 0, 0, 0), -1, 204);
     add_dark_case(4, 4'hF, 2, dark_pack(0, 0, 0, 0), -1, 138, 2);
@@ -3575,10 +3590,14 @@ function automatic void dark_default_draw(int extra);
         width = 2 + test_random(3);
         mask = dark_width_mask(width, test_random(6));
         lane = dark_active(mask, test_random(width));
-        offsets = dark_profile(test_random(3), lane, test_random(65), test_random(3));
+        pick = test_random(3);
+        skew = test_random(65);
+        kind = test_random(3);
+        offsets = dark_profile(kind, lane, skew, pick);
         dark_beats(width, beats);
-        add_dark_case(width, mask, lane, offsets, test_random(2) ? dark_gap_phases(lane, offsets) : -1,
-                      beats[test_random(beats.size())]);
+        beat = beats[test_random(beats.size())];
+        phases = test_random(2) ? dark_gap_phases(lane, offsets) : -1;
+        add_dark_case(width, mask, lane, offsets, phases, beat);
     end
 endfunction
 
@@ -3793,7 +3812,7 @@ task automatic dark_lane_case(int index);
         end
         if (width == 4 && (group_latency[slot] > LATENCY_LIMIT || (!gaps && group_latency[slot] != LATENCY_STEADY))) begin
             fail($sformatf("%s: group %0d (epoch %0d index %0d) latency %0d cycles%s", what, s, group_epoch[slot],
-                           group_index[slot], group_latency[slot], gaps ? "" : " with valid in every cycle"));
+                           group_index[slot], group_latency[slot], gaps ? string'("") : string'(" with valid in every cycle")));
         end
         if (group_epoch[slot] >= stop_epoch + 4 && group_latency[slot] > latency) begin
             latency = group_latency[slot];
@@ -4248,6 +4267,12 @@ endtask
 function automatic void rule_default_draw(int extra);
     int width;
     int kind;
+    int mask;
+    int leader;
+    int arrangement;
+    int count;
+    int where;
+    int extra_beats;
     add_rule_case(4, 4'hF, RULE_STEADY, 3, 0, 0, 0, 0);
     add_rule_case(4, 4'hF, RULE_PERIODIC, 0, 0, 1, 8, 0);
     add_rule_case(3, 4'b1011, RULE_PERIODIC, 2, 2, 1, 1, 0);
@@ -4258,10 +4283,13 @@ function automatic void rule_default_draw(int extra);
     for (int i = 0; i < extra; i++) begin
         width = 2 + test_random(3);
         kind = 1 + test_random(3);
-        add_rule_case(width, dark_width_mask(width, test_random(6)), kind, test_random(4), test_random(3),
-                      kind == RULE_PERIODIC ? 1 : 1 + test_random(6),
-                      kind == RULE_PERIODIC ? test_random(17) : (kind == RULE_MARKER ? 1 + test_random(9) : test_random(6) - 2),
-                      8 * test_random(2));
+        extra_beats = 8 * test_random(2);
+        where = kind == RULE_PERIODIC ? test_random(17) : (kind == RULE_MARKER ? 1 + test_random(9) : test_random(6) - 2);
+        count = kind == RULE_PERIODIC ? 1 : 1 + test_random(6);
+        arrangement = test_random(3);
+        leader = test_random(4);
+        mask = dark_width_mask(width, test_random(6));
+        add_rule_case(width, mask, kind, leader, arrangement, count, where, extra_beats);
     end
 endfunction
 
@@ -4443,7 +4471,7 @@ task automatic retired_case(int index);
         end
     end
     what = $sformatf("retired case %0d: width %0d mask %b, lane %0d dark at beat %0d, retired %s, back %s, ahead %0d %0d %0d %0d%s",
-                     index, width, mask[3:0], lane, beat, next ? "by the next mask" : "by the mask of its AM",
+                     index, width, mask[3:0], lane, beat, next ? string'("by the next mask") : string'("by the mask of its AM"),
                      retired_ahead[index] ? $sformatf("%0d beats ahead", RETURN_AHEAD) : "in line",
                      offsets[0], offsets[1], offsets[2], offsets[3],
                      gaps ? $sformatf(", gap phases %0d %0d %0d %0d", phases[0], phases[1], phases[2], phases[3]) : "");
@@ -4741,6 +4769,11 @@ function automatic void retired_default_draw(int extra);
     int lane;
     int offsets;
     int beat;
+    int kind;
+    int skew;
+    int pick;
+    int phases;
+    int ahead;
     add_retired_case(4, 4'hF, 1, dark_pack(0, 0, 0, 64), -1, 150, 1, 0);
     add_retired_case(4, 4'hF, 1, dark_pack(0, 64, 0, 64), -1, 200, 1, 0);
     offsets = dark_pack(60, 0, 30, 10);
@@ -4760,10 +4793,14 @@ function automatic void retired_default_draw(int extra);
         width = 3 + test_random(2);
         mask = dark_width_mask(width, test_random(4));
         lane = dark_active(mask, test_random(width));
-        offsets = retired_profile(test_random(3), lane, 60 + test_random(5), test_random(3));
+        pick = test_random(3);
+        skew = 60 + test_random(5);
+        kind = test_random(3);
+        offsets = retired_profile(kind, lane, skew, pick);
         beat = 2 * GROUP_CHUNKS / width + 1 + test_random(GROUP_CHUNKS / width);
-        add_retired_case(width, mask, lane, offsets, test_random(2) ? dark_gap_phases(lane, offsets) : -1, beat, 1,
-                         test_random(2));
+        ahead = test_random(2);
+        phases = test_random(2) ? dark_gap_phases(lane, offsets) : -1;
+        add_retired_case(width, mask, lane, offsets, phases, beat, 1, ahead);
     end
 endfunction
 
@@ -4852,7 +4889,7 @@ task automatic bist_pass(bit faulty, string what);
             fail($sformatf("%s: mbist_done rose %0d cycles after mbist_en, %0d expected", what, count, MBIST_CYCLES));
         end
         if (mbist_fail !== faulty) begin
-            fail($sformatf("%s: mbist_fail %b with %s", what, mbist_fail, faulty ? "a stuck RAM bit" : "fault-free RAMs"));
+            fail($sformatf("%s: mbist_fail %b with %s", what, mbist_fail, faulty ? string'("a stuck RAM bit") : string'("fault-free RAMs")));
         end
     end
 endtask
@@ -4966,6 +5003,7 @@ task automatic bist_in_traffic();
     int order [4];
     int pick;
     int swap;
+    int kinds [4];
     int first_epoch;
     int target;
     int slot;
@@ -4986,8 +5024,10 @@ task automatic bist_in_traffic();
     end
     lane_logical = order;
     for (int g = 0; g < 24; g++) begin
-        group_plans.push_back(plan(KIND_COUNT + test_random(16), KIND_COUNT + test_random(16),
-                                   KIND_COUNT + test_random(16), KIND_COUNT + test_random(16)));
+        for (int d = 3; d >= 0; d--) begin
+            kinds[d] = KIND_COUNT + test_random(16);
+        end
+        group_plans.push_back(plan(kinds[0], kinds[1], kinds[2], kinds[3]));
     end
     first_epoch = epoch_count;
     start_lanes(0, 0, 0, 0);
@@ -5548,6 +5588,7 @@ task automatic run_ring();
     bit [31:0] value;
     int unknown [5] = '{'h06, 'h0F, 'h1B, 'h80, 'hFF};
     int read_only [4] = '{REG_ID, REG_STATUS, REG_STATUS + SNAP_GROUPS, REG_LOCK_LOSSES};
+    int frame_fields [4];
 
     power_on(40, 8);
 
@@ -5588,8 +5629,11 @@ task automatic run_ring();
 
     // frames for other ports, back to back with this port's own
     for (int i = 0; i < 12; i++) begin
-        ids.push_back(frame_push(1 + test_random(3), hops[i % 6], test_random(256), 32'(test_random(32'h7FFF_FFFF)),
-                                 test_random(4)));
+        frame_fields[3] = test_random(4);
+        frame_fields[2] = test_random(32'h7FFF_FFFF);
+        frame_fields[1] = test_random(256);
+        frame_fields[0] = 1 + test_random(3);
+        ids.push_back(frame_push(frame_fields[0], hops[i % 6], frame_fields[1], 32'(frame_fields[2]), frame_fields[3]));
         if (i % 3 == 2) begin
             ids.push_back(frame_push(OP_READ, 0, REG_ID, 32'(test_random(32'h7FFF_FFFF))));
         end
