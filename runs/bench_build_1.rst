@@ -85,9 +85,32 @@ the simulator's closing report (path, wall time and memory):
 - The generated C++ of the committed testbench equals that of the compared build,
   line numbers aside.
 
+The other simulator
+-------------------
+
+The 19 runs were also run in the design flow's own simulator, from source, on the
+old and on the new testbench: every line is the same on both. Against the
+sign-off's simulator they showed two old differences, in six runs. A call that
+draws several random numbers in its arguments, such as
+``dark_profile(test_random(3), lane, test_random(65), test_random(3))``, is
+evaluated last argument first by the sign-off's simulator and first argument
+first by the other, which the standard leaves open, so the default draws of the
+sweeps and the group plans of the BIST-in-traffic case differed (every run passed
+in both). And a message that chooses between two string literals of different
+lengths printed the shorter one padded with spaces in the sign-off's simulator
+only.
+
+Commit ``9049355`` draws each of those numbers in a statement of its own, last
+argument first, and casts such literals to strings. The 19 runs in the sign-off's
+simulator then give the same lines as before apart from the padding, and the two
+simulators give the same lines in every run.
+
 Not checked
 -----------
 
-- The testbench was not run in the other simulator after the change.
+- The full sweeps were not run again after ``9049355``. Their case lists draw
+  nothing at random, and the filler beats of the lanes, whose two draws also became
+  statements of their own, keep the order in which the sign-off's simulator made
+  them.
 - Only the bench's build was timed by hand. The sign-off and CI times with it are in
   the records of the runs that used it.
