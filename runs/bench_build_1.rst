@@ -103,14 +103,12 @@ only.
 Commit ``9049355`` draws each of those numbers in a statement of its own, last
 argument first, and casts such literals to strings. The 19 runs in the sign-off's
 simulator then give the same lines as before apart from the padding, and the two
-simulators give the same lines in every run.
+simulators give the same lines in every run. So do the twelve shards of the dark
+lane, retired lane and skew rule sweeps in the sign-off's simulator, against the
+same shards on ``87c76f5``.
 
 Not checked
 -----------
 
-- The full sweeps were not run again after ``9049355``. Their case lists draw
-  nothing at random, and the filler beats of the lanes, whose two draws also became
-  statements of their own, keep the order in which the sign-off's simulator made
-  them.
 - Only the bench's build was timed by hand. The sign-off and CI times with it are in
   the records of the runs that used it.
