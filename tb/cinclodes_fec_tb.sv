@@ -5988,6 +5988,50 @@ task automatic core_reset_across_counter_reads();
     end
 endtask
 
+// Core reset asserted in each cycle from an epoch's AM beats to the latency
+// limit, with the lanes in step and M = 1. The read of the epoch starts before
+// its first flit, which leaves at most 130 cycles after the epoch's first data
+// beat, so one of these resets meets the cycle of the start. The ports show
+// nothing of where the start falls, so the window covers every cycle that the
+// latency limit allows. Each event counter must read zero after the reset, in a
+// snapshot taken while the lanes lock again.
+localparam int START_RESET_POINTS = 131;
+
+task automatic core_reset_across_epoch_starts();
+    int epoch;
+    longint marker;
+    string what;
+    int counted;
+
+    counted = 0;
+    partner_multiplier = 1;
+    start_lanes(0, 0, 0, 0);
+    wait_for_groups(delivered + 1, 7 * 205 + 70, "link up before the core resets at epoch starts");
+    for (int o = 0; o < START_RESET_POINTS; o++) begin
+        epoch = epoch_count;
+        while (epoch_count <= epoch || epoch_first_marker[epoch % EPOCH_SLOTS] < 0) begin
+            @(posedge core_clk);
+        end
+        marker = epoch_first_marker[epoch % EPOCH_SLOTS];
+        while (cycle < marker + o) begin
+            @(posedge core_clk);
+        end
+        core_reset_request = core_reset_length();
+        wait_for_release();
+        what = $sformatf("core reset %0d cycles after the AM beats of an epoch", o);
+        take_snapshot(what);
+        expect_counter(SNAP_ALIGN_ERRORS, 0, "ALIGN_ERRORS", what);
+        expect_counter(SNAP_MAP_ERRORS, 0, "MAP_ERRORS", what);
+        expect_counter(SNAP_LOCK_LOSSES, 0, "LOCK_LOSSES", what);
+        if (snap[SNAP_ALIGN_ERRORS] != 0 || snap[SNAP_MAP_ERRORS] != 0 || snap[SNAP_LOCK_LOSSES] != 0) begin
+            counted++;
+        end
+        wait_for_groups(delivered + 1, 7 * 205 + 70, {"link up after a ", what});
+    end
+    note($sformatf("core resets in each of the %0d cycles from an epoch's AM beats: %0d with an event counted",
+                   START_RESET_POINTS, counted));
+endtask
+
 task automatic run_resets();
     int id;
 
@@ -6086,6 +6130,7 @@ task automatic run_resets();
     check_counters("after both resets in traffic");
 
     core_reset_across_counter_reads();
+    core_reset_across_epoch_starts();
 endtask
 
 // Stimulus and expectations for the model cross-check
@@ -6202,7 +6247,7 @@ initial begin
         "skew_rule": watchdog_ns = $test$plusargs("rule_full") ? 40000000.0 : 60000.0;
         "dark_retired": watchdog_ns = $test$plusargs("retired_full") ? 40000000.0 : 60000.0;
         "return_ahead": watchdog_ns = 60000.0;
-        "resets": watchdog_ns = 100000.0;
+        "resets": watchdog_ns = 200000.0;
         "ring": watchdog_ns = 30000.0;
         default: watchdog_ns = 12000.0;
     endcase
