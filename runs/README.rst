@@ -463,6 +463,24 @@ Runs
      - 0
      - 0
      - 5,348
+   * - signoff_6 (``1bf2882``; layouts of release 1.5 from an empty build, one ``make signoff``)
+     - ``fec_decoder``
+     - sign-off, project checks
+     - +19.9 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 6,657
+   * - signoff_6 (``1bf2882``; layouts of release 1.5 from an empty build, one ``make signoff``)
+     - ``cinclodes_fec``
+     - sign-off, project checks
+     - +33.6 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 5,348
 
 Pictures
 --------
