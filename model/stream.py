@@ -9,6 +9,7 @@ LANES = 4
 STREAMS = 4
 CHUNK_SYMBOLS = 8
 LOGICAL_BEAT_SYMBOLS = 32
+LOGICAL_BEAT_CHUNKS = LOGICAL_BEAT_SYMBOLS // CHUNK_SYMBOLS
 GROUP_SYMBOLS = STREAMS * rs544.CODEWORD_SYMBOLS
 GROUP_DATA_SYMBOLS = STREAMS * rs544.DATA_SYMBOLS
 GROUP_CHUNKS = GROUP_SYMBOLS // CHUNK_SYMBOLS
@@ -338,6 +339,8 @@ class EpochRecord:
     symbols: list = field(default_factory=list)
     groups_done: int = 0
     read_count: int = 0
+    read_cycles: int = 0
+    pair_cycles: list = field(default_factory=list)
     drained: bool = False
     skew: int = None
 
@@ -705,14 +708,49 @@ class Receiver:
             waiting = [p for p in epoch.participants if not self._has_head(p, epoch)]
             if waiting:
                 return waiting
-            row = {p: self.lanes[p].fifo.popleft() for p in epoch.participants}
-            epoch.rows.append({p: (entry[1], entry[2]) for p, entry in row.items()})
-            epoch.read_count += 1
+            rows = 1
+            if self._pair_read(epoch):
+                rows = 2
+                epoch.pair_cycles.append(cycle)
+            for _ in range(rows):
+                row = {p: self.lanes[p].fifo.popleft() for p in epoch.participants}
+                epoch.rows.append({p: (entry[1], entry[2]) for p, entry in row.items()})
+                epoch.read_count += 1
+            epoch.read_cycles += 1
             self._process(epoch)
             if epoch.read_count >= epoch.length:
                 self.read_epoch += 1
             return None
         return []
+
+    def _pair_read(self, epoch):
+        """Whether the read takes two beats from every lane of the epoch in this cycle.
+
+        At two or three active lanes this drains the lag that a lost latest lane
+        leaves behind the lanes ahead of it, which reads of one beat a cycle win
+        back only at AMs and gaps.
+        """
+        width = popcount(epoch.mask)
+        if width == LANES:
+            return False
+
+        # Single beats in the cycle that starts the read and in the next one,
+        # while the read control does not have the epoch's map yet
+        if epoch.read_cycles < 2:
+            return False
+
+        for p in epoch.participants:
+            fifo = self.lanes[p].fifo
+            if len(fifo) < 2 or fifo[1][0] != epoch.number:
+                return False
+
+        # The gearbox emits one logical beat of four chunks a cycle and holds
+        # up to three, so a pair of six chunks at three lanes fits only while
+        # the reads before leave it at most one. Two lanes always fit.
+        if width == 3:
+            held = epoch.read_count * width % LOGICAL_BEAT_CHUNKS
+            return held <= 1
+        return True
 
     def _has_head(self, p, epoch):
         fifo = self.lanes[p].fifo

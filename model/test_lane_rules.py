@@ -1,6 +1,6 @@
 import pytest
 
-from stream import field_word, schedule
+from stream import am_beat, epoch_data_beats, field_word, filler_beat, popcount, schedule
 from test_stream import Link, delivered, receive
 
 UNDECODABLE = [(4, 1), (5, 2), (6, 4)]
@@ -330,3 +330,55 @@ def test_read_skips_the_rest_of_a_cut_epoch():
     assert events["epoch 2 read readable True"] - events["epoch 1 cut"] <= 32
     assert [g.aborted for g in result.groups[:6]] == [False] * 5 + [True]
     assert [g.data for g in result.groups[6:]] == [e[3] for e in link.sent if e[0] >= 4]
+
+
+@pytest.mark.parametrize(
+    "mask, retired, dark_lane, dark_beat",
+    [(0xF, 0xB, 2, 190), (0x7, 0x6, 0, 260)],
+    ids=["four_lanes", "three_lanes"],
+)
+def test_latest_lane_back_ahead_keeps_its_lock(mask, retired, dark_lane, dark_beat):
+    # The dark lane runs 20 beats behind the others and goes dark in the last
+    # group of epoch 3. The masks of epochs 4 to 9 retire it, and while it is
+    # dark the far end moves its stream 80 beats on, so it sends again from its
+    # AM of epoch 5, 60 beats ahead of the lanes left. After the cut the read
+    # lags those lanes by most of their lead over the dark lane. Read one beat
+    # a cycle, the lag lasts until the lane is locked again, and its buffer
+    # overflows. Pair reads at the narrower width drain the lag early in
+    # epoch 4.
+    link = Link(42)
+    for epoch in range(13):
+        link.epoch(retired if 4 <= epoch <= 9 else mask)
+    lead_in = [0] * 4
+    lead_in[dark_lane] = 20
+    lanes = link.lanes(lead_in=tuple(lead_in))
+
+    # Valid in every cycle, so a beat's place in its stream is its cycle
+    full = epoch_data_beats(mask, 1) + 1
+    narrow = epoch_data_beats(retired, 1) + 1
+    dark = 20 + 3 * full + 1 + dark_beat
+    back = 20 + 4 * full + narrow - 80
+    del lanes[dark_lane][dark : dark + 80]
+
+    # The returning lane sends its next AM and filler while the others end
+    # their last epoch, so that no lane falls silent or misses an AM.
+    ahead = max(len(beats) for beats in lanes) - len(lanes[dark_lane])
+    lanes[dark_lane] += [am_beat(dark_lane, mask)] + [filler_beat() for _ in range(ahead - 1)]
+    result = receive(schedule(lanes, outages=[(dark_lane, dark, back - dark)]))
+
+    assert losses(result) == [(dark_lane, "dark")]
+    assert result.locked == 0xF
+    assert result.counters["lock_losses"] == 1
+    assert result.counters["align_errors"] == 1
+    assert result.counters["map_errors"] == 0
+    assert [g.aborted for g in result.groups[:6]] == [False] * 5 + [True]
+    assert [g.data for g in result.groups[6:]] == [e[3] for e in link.sent if e[0] >= 4]
+
+    # The receiver counts epochs from link epoch 2. At three lanes a pair
+    # leaves the gearbox room for the next only after two single reads.
+    events = {text: cycle for cycle, lane, text in result.events if lane is None}
+    pairs = result.epochs[2].pair_cycles
+    assert [epoch.number for epoch in result.epochs if epoch.pair_cycles] == [2]
+    assert pairs[0] - events["epoch 2 read readable True"] >= 2
+    spacing = {b - a for a, b in zip(pairs, pairs[1:])}
+    assert spacing == ({3} if popcount(retired) == 3 else {1})
