@@ -255,10 +255,12 @@ A lane's data beats are buffered from the first data beat after the AM that
 completes its lock, 68 beats deep, so the first epoch delivered after a lane locks
 is the one that its third good AM starts. An epoch's read starts when its map is
 decided, the previous epoch's read is done, and every lane counted in the map has
-the epoch's first data beat at the head of its buffer. It never waits for the abort
-fill (below) of the epoch before. The lanes counted in the map of an epoch that is
-read are read together, one beat each, in every cycle in which each of them has a
-beat. Inactive lanes among them are read and their beats dropped. An epoch that is
+the epoch's first data beat at the head of its buffer. After a cut epoch it starts
+no earlier than the last beats of the abort fill (below). The lanes counted in the
+map of an epoch that is read are read together, one beat each in every cycle in
+which each of them has a beat. At three and two lanes they are read two beats each
+in a cycle in which each of them has two (the pair read of the Cinclodes-FEC
+specification, "Deskew buffer and read"). Inactive lanes among them are read and their beats dropped. An epoch that is
 not read is drained lane by lane instead. From its start, none of its lanes stores
 another beat of it, and each buffer is emptied on its own up to the next epoch's
 first beat. A lane that locks later keeps its beats from its epoch-start marker
@@ -276,8 +278,7 @@ more than 64 beats in any cycle, while every lane keeps at least 16 valid beats 
 places of a lane's buffer are the 64 beats of lead and the 4 of the write-to-read
 pipeline.
 
-Every pattern inside the rule loses nothing, apart from one return of a retired lane
-(below). No lane loses its lock, ``ALIGN_ERRORS`` stays unchanged, every group arrives
+Every pattern inside the rule loses nothing. No lane loses its lock, ``ALIGN_ERRORS`` stays unchanged, every group arrives
 intact, and full-width groups keep the latency limit below. This holds at four, three
 and two lanes, also where the lead is exactly 64 in the cycle of the leading lane's
 AM, in the cycles while the map is decided after the latest lane's AM, and at every
@@ -353,28 +354,25 @@ when lane 1 goes dark 13 beats into the last group of an epoch while lane 3 runs
 beats ahead, the read drops lane 1 five cycles later, when its buffer runs empty. The
 open group leaves flagged with 13 logical beats received and 55 filled, and lane 3
 keeps its lock (bench runs ``uncorrectable`` and ``dark_lane``). In either case the
-groups after the lane's return take at most 123 cycles, with one exception.
+groups after the lane's return take at most 123 cycles.
 
-The exception is a lane that was the latest when it went dark, is retired by the
-mask of that epoch or the next, and comes back ahead of the lanes left. Its loss
-leaves the read behind the latest lane left by that lane's lead over the dark lane,
-and only beats of a cut epoch can be skipped. The next epoch's read still waits for
-the fill, and the beats of that epoch that the lanes left hold by then must be read
-one a cycle. At four lanes a loss in an epoch's last group leaves a fill exactly as
-long as the rest of the epoch, so the whole lead stays as lag. At three lanes the fill
-lasts about three quarters of the rest, so the read takes back about a quarter of it.
-A lane retired by the mask of the epoch in which it goes dark cuts nothing, and the
-whole lead stays. After that the read wins back one beat at each AM and at each valid
-gap of the latest lane left. A lane that comes back ``R`` beats ahead of the latest
-lane left, while the read lags that lane by ``L`` beats when the returning lane
-locks, needs ``R + L + 3`` of its 68 places, and full-width groups take up to
-``118 + L`` cycles while the lag lasts. With ``R`` at 60 and every ``lane_valid``
-high, the lane overflows about 70 cycles after it locks once ``L`` is 6 or more, and
-loses its lock again (``LOCK_LOSSES`` 2), although the pattern is inside the skew
-rule. For example, lane 1 runs 20 beats behind the other three lanes, goes dark at
-its beat 170 of a four-lane epoch, is retired by the next mask and comes back 60
-beats ahead. At its lock the read lags by 17 beats, so it needs 80 places (bench run
-``return_ahead``, design review G3).
+This includes a lane that was the latest when it went dark, is retired by the mask of
+that epoch or the next, and comes back ahead of the lanes left. Its loss leaves the
+read behind the latest lane left by that lane's lead over the dark lane: the fill of
+the cut group, and the beats of the next epoch that the lanes left hold by then.
+While the width is degraded the read takes two beats a cycle from every lane that
+holds two, so it runs up to two beats closer to the latest lane's writes than at
+four lanes, and the lag is won back before the lane can lock again. No lane loses
+its lock, ``ALIGN_ERRORS`` counts as the rules below give, every group from the
+next epoch on arrives intact, and full-width groups after the return keep the latency
+limit. For example, lane 2 is the latest, the three other lanes run 20 beats ahead
+of it, and lane 2 sends no valid beat from its data beat 190 of a four-lane epoch
+on. The AMs of the next six epochs leave it out of their mask, and the far end
+moves its stream 80 beats on, so it sends again from its AM of the second epoch
+after the loss, 60 beats ahead of the other lanes. The open group leaves flagged,
+the three-lane epochs are read whole, lane 2 locks at its third AM and keeps its
+lock, ``LOCK_LOSSES`` is 1 and ``ALIGN_ERRORS`` 1, and the four-lane groups after
+the return take 119 cycles (bench runs ``uncorrectable`` and ``return_ahead``).
 
 An active lane that goes dark and sends again locks at its third good AM, and
 ``LOCK_LOSSES`` counts one. While the next epochs' AMs keep the lane in their mask,
@@ -388,7 +386,8 @@ the next AM costs epochs ``n`` to ``n+2``, three. When the next epoch's AMs leav
 the lane out of their mask, those epochs are read, and only the epoch cut at its
 loss counts. ``ALIGN_ERRORS`` counts one more when the lane is dropped before the
 watchdog while another lane's buffer holds 60 or more beats (another lane about 56
-or more beats ahead of it). An inactive lane that goes dark costs no group.
+or more beats ahead of it at four lanes, and about 58 at three and two lanes, where
+the read runs closer to the writes). An inactive lane that goes dark costs no group.
 
 Only the beats of the epoch that a lane was writing are lost with its lock. For
 example, a lane 60 beats ahead of the others that loses its signal a few beats into
@@ -440,8 +439,7 @@ Latency and rate
 Latency is counted from the cycle in which the first beat of a group has arrived on
 every active lane to the cycle of the group's first flit. At full width it is at most
 130 cycles, valid gaps included. With every ``lane_valid`` high in every cycle it is
-exactly 119 cycles for every group at full width, whatever the skew, unless the read
-still lags the lanes after the loss of the latest lane (above). The groups after a
+exactly 119 cycles for every group at full width, whatever the skew. The groups after a
 dark lane's return take 119 to 123 cycles, and with valid gaps up to 122 in the
 bench's sweeps. At full width with every ``lane_valid`` high except on AM beats, one
 group leaves every 68 cycles, a codeword interval of 17 cycles.

@@ -79,14 +79,15 @@ Datapath
      - combines the locked lanes' fields into the epoch map, ranks active lanes
    * - ``lane_deskew`` x4
      - top
-     - writes a locked lane's data beats with an epoch-start marker into a pair of
-       ``fakeregfile_64x64`` macros (64 entries of 128 bits) and a four-entry
-       register extension, 68 entries in all; detects overflow
+     - queues a locked lane's data beats with an epoch-start marker, 64 in a
+       pair of ``fakeregfile_64x64`` macros and four in register slots, 68 in all;
+       gives one or two beats a cycle to the read; detects overflow
    * - ``lane_crossbar``
      - top
-     - joint read control, orders active lanes by rank, two-beat gearbox from ``8A``
-       symbols a cycle to 32-symbol logical beats, stream split, group framing,
-       epoch tag, abort fill, lane-by-lane drain of epochs that are not read
+     - joint read control with the pair read at degraded width, orders active
+       lanes by rank, gearbox from ``8A`` or ``16A`` symbols a cycle to 32-symbol
+       logical beats, stream split, group framing, epoch tag, abort fill,
+       lane-by-lane drain of epochs that are not read
    * - ``flit_assembler``
      - top
      - re-interleaves the four corrected streams, drops parity, emits 65 flits per
@@ -149,6 +150,69 @@ all 68 beats and the status with beat 67, and the assembler holds the last flit 
 three cycles. The corrected parity beats also reach lane health, which charges their
 corrections to lanes.
 
+Deskew buffer and read
+----------------------
+
+Each lane's buffer holds 68 beats, 64 in its macro pair and four in register slots
+at the head, from which the joint read pops. A beat is stored as 82 bits: 80 data
+bits, the epoch marker and the blank flag of a retired lane. The two macros form
+one ring of 128-bit rows, the low macro holding bits 0 to 63 of a row and the high
+macro bits 64 to 127, and every two rows hold three beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat of the three
+     - even row
+     - odd row
+   * - first
+     - bits 0 to 81
+     -
+   * - second
+     - bits 82 to 127
+     - bits 0 to 35
+   * - third
+     -
+     - bits 36 to 117
+
+A beat is written with the macros' bit masks to its share of one row in each
+macro, so no write needs the old contents of a row. The ring has 96 places, 32
+pairs of rows, and never holds more than 64 beats, so a write never reaches the rows
+of the oldest beat in the macros. One macro read returns a row
+from each macro. A read of the first beat also keeps the 46 bits of the second
+beat that share its row, and the next read then returns both the second and the
+third beat. A backlog therefore leaves the macros at three beats in two reads,
+while the lane writes at most one beat a cycle. The read never takes a beat from a
+row that is written in the same cycle: a beat alone in the macros goes to its slot
+from a register copy of the last beat written, and a beat arrives straight in a
+slot while the macros are empty. A macro read is issued in the cycle of the pop that
+frees its slots, from the read control's pop registers, so the refill keeps pace
+with two pops a cycle.
+
+While an epoch is read at three or two lanes, the joint read pops two beats from
+each participating lane in one cycle whenever every one of them has two beats of
+the epoch in its slots (the pair read). The first three pops of an epoch are
+single, while its map reaches the rank stage. The rank stage then holds ``2A`` chunks of 8
+symbols, and the gearbox sends at most one 32-symbol logical beat a cycle and holds
+up to three chunks. At two lanes a pair is exactly one logical beat. At three lanes
+it is six chunks, so the read pairs only while the gearbox will hold at most one
+chunk when the pair arrives, and it keeps its own count of those chunks for that
+purpose. At four lanes the decoder streams already take one logical beat a cycle
+and the read stays at one beat a lane.
+
+The pair read wins back a lag that a lost lane leaves. When the latest lane is
+lost, the read is behind the lanes left by their lead over it. The gearbox would
+allow a gain of a third of a beat a cycle at three lanes and the macros half a beat
+at two. The read, which refills its four slots only as pops empty them, gains about
+one beat in five cycles at either width in the bench's traces. For example, a lane 20 beats behind the three others goes dark in the last
+group of an epoch and is retired by the next mask. The three lanes left hold 23
+beats each when the next epoch's read starts, and 3 about 100 cycles later. At two
+lanes the lanes left fall from 17 beats to 3 in about 70 cycles. Both are long
+before the dark lane can lock again at its third AM, at least 480 cycles after its
+loss at three lanes. In steady degraded traffic the
+read keeps the latest lane's buffer at two beats instead of four, and full-width
+reads are unchanged.
+
 Latency
 -------
 
@@ -189,9 +253,10 @@ every run without valid gaps. That includes the groups after a lane went dark. T
 read drops a lane that it or the map waits for once the lane has sent nothing for
 two cycles, so the other lanes gain no backlog while it waits. The rest of the cut
 epoch is skipped in one cycle, and the next epoch starts as the abort fill of the
-open group ends (bench runs ``uncorrectable`` and ``dark_lane``). A retired latest
-lane that comes back ahead of the lanes left is the one case in which the read still
-lags (interface, "Deskew and lost alignment"). At line rate a codeword takes about
+open group ends (bench runs ``uncorrectable`` and ``dark_lane``). When the lost lane
+was the latest, the lanes left are ahead of the read by their lead over it, and the
+pair read at the narrower width wins that back before the lane can return ("Deskew
+buffer and read"). At line rate a codeword takes about
 72 cycles to arrive (16 valid beats in 17 cycles), and the runs with valid gaps
 (``three_lanes``, ``line_rate``) measure 121 and 122 cycles at full width.
 
@@ -291,14 +356,17 @@ view of the epoch as well as by valid beats.
   and write registers load only from the last data beat before the expected AM, in
   time for the first data beat after an AM that returns the lane.
 - A retired lane's deskew buffer queues its beats blank, with their epoch markers
-  but no data, so every count that the joint read sees is unchanged. A blank bit per
-  entry rides in the high macro beside the marker. The slot and read data registers
-  are clocked only while a beat with data is written or held.
+  but no data, so every count that the joint read sees is unchanged. The blank
+  flag is bit 81 of each stored beat, beside the marker in bit 80. The slot, read
+  data and kept-bit registers and the copy of the last beat written are clocked only
+  while a beat with data is written or held.
 - A lane whose own field is undecodable keeps its data. If the combined map makes a
   retired lane active, the epoch is not read (interface, "Combined map").
   This needs three field copies damaged alike, which the AM format makes negligible.
-- The crossbar's four rank registers load only for the ranks that the epoch's width
-  uses and only while its groups are delivered. The held chunks load only when the
+- The crossbar's rank registers, four of a beat's chunks and two more for a pair's
+  last two at three lanes, each behind its own gate, load only for the chunks that
+  the epoch's width and the read's pairs use, and only while its groups are
+  delivered. The two extra chunks run only in a pair read at three lanes. The held chunks load only when the
   gearbox keeps them, and the stream registers only on an output beat, so at width
   2 each runs half the time and at width 4 the held chunks never run.
 - The later stages of lane health and the flit registers of the assembler follow the

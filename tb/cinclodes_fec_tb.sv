@@ -10,7 +10,10 @@ localparam int GROUP_SYMBOLS = 2176;
 localparam int GROUP_DATA = 2056;
 localparam int GROUP_CHUNKS = 272;
 localparam int GROUP_SLOTS = 64;
-localparam int EPOCH_SLOTS = 16;
+// The dark lane cases with two outages, and a retired lane case out of six
+// masks whose return is lost, make more than 16 epochs between their first
+// checked epoch and their last check, so the slots hold twice that.
+localparam int EPOCH_SLOTS = 32;
 localparam int FRAME_SLOTS = 1024;
 
 // Limits from the interface
@@ -4342,10 +4345,10 @@ endtask
 // next epoch's mask, so that epoch is read at one lane less once the lane is
 // dropped. The lane comes back from the AM after that epoch's, in line or 60
 // beats ahead of the latest other lane, and the far end puts it back into the
-// mask at its third AM, where it locks. Another lane runs 60 to 64 beats ahead
-// while the dark lane is the latest, ahead or in the middle. No other lane may
-// lose its lock, and every full-width group after the return must leave
-// within the latency limit.
+// mask at its third AM, where it locks, or some epochs after it. Another lane
+// runs 60 to 64 beats ahead while the dark lane is the latest, ahead or in the
+// middle. No other lane may lose its lock, and every full-width group after
+// the return must leave within the latency limit.
 int retired_width [$];
 int retired_mask [$];
 int retired_lane [$];
@@ -4354,15 +4357,17 @@ int retired_phases [$];
 int retired_beat [$];
 int retired_next [$];
 int retired_ahead [$];
+int retired_span [$];
 int retired_cases_run = 0;
 int retired_latency_most [2] = '{-1, -1};
 int retired_latency_least [2] = '{1000, 1000};
 localparam int RETURN_AHEAD = 60;
 
 // next: 1 when the epoch after the one the lane goes dark in retires it, 0
-// when the epoch of its AM already does (beats 0 and 1)
+// when the epoch of its AM already does (beats 0 and 1); span: epochs whose
+// masks leave the lane out
 function automatic void add_retired_case(int width, int mask, int lane, int offsets, int phases, int beat, int next,
-                                         int ahead);
+                                         int ahead, int span = 3);
     retired_width.push_back(width);
     retired_mask.push_back(mask);
     retired_lane.push_back(lane);
@@ -4371,6 +4376,7 @@ function automatic void add_retired_case(int width, int mask, int lane, int offs
     retired_beat.push_back(beat);
     retired_next.push_back(next);
     retired_ahead.push_back(ahead);
+    retired_span.push_back(span);
 endfunction
 
 // Offsets ahead of the latest lane: the dark lane latest (0), ahead of every
@@ -4423,11 +4429,13 @@ task automatic retired_case(int index);
     int skew;
     int lowest_other;
     int ahead;
+    int span;
     int stop_epoch;
     int retire_epoch;
     int back_epoch;
     int first_epoch;
     int epoch_cycles;
+    int narrow_cycles;
     int slot;
     int intact_most;
     int flagged_low;
@@ -4455,6 +4463,7 @@ task automatic retired_case(int index);
     lane = retired_lane[index];
     beat = retired_beat[index];
     next = retired_next[index];
+    span = retired_span[index];
     gaps = retired_phases[index] != -1;
     skew = 0;
     for (int p = 0; p < 4; p++) begin
@@ -4470,8 +4479,9 @@ task automatic retired_case(int index);
             dark_latest = dark_latest && offsets[p] >= offsets[lane];
         end
     end
-    what = $sformatf("retired case %0d: width %0d mask %b, lane %0d dark at beat %0d, retired %s, back %s, ahead %0d %0d %0d %0d%s",
+    what = $sformatf("retired case %0d: width %0d mask %b, lane %0d dark at beat %0d, retired %s%s, back %s, ahead %0d %0d %0d %0d%s",
                      index, width, mask[3:0], lane, beat, next ? string'("by the next mask") : string'("by the mask of its AM"),
+                     span != 3 ? $sformatf(" for %0d epochs", span) : "",
                      retired_ahead[index] ? $sformatf("%0d beats ahead", RETURN_AHEAD) : "in line",
                      offsets[0], offsets[1], offsets[2], offsets[3],
                      gaps ? $sformatf(", gap phases %0d %0d %0d %0d", phases[0], phases[1], phases[2], phases[3]) : "");
@@ -4508,16 +4518,18 @@ task automatic retired_case(int index);
     allow_skip = 1'b0;
     latency_check = 1'b0;
     epoch_cycles = (length + 1) * 17 / 16 + 1;
+    narrow_cycles = (816 / (width - 1) + 1) * 17 / 16 + 1;
     start_lanes(leads[0], leads[1], leads[2], leads[3]);
     lead_watch = 1'b1;
     wait_for_groups(delivered + 1, 4 * epoch_cycles + 400, {what, ", link up"});
     first_epoch = last_epoch_delivered;
 
     // dark at the beat, retired by the far end, back from the AM after the
-    // retiring epoch's and in the mask again at its third AM
+    // retiring epoch's and in the mask again span epochs after the retire
+    // (with a span of 3 at its third AM)
     stop_epoch = epoch_count + 1;
     retire_epoch = stop_epoch + next;
-    back_epoch = retire_epoch + 3;
+    back_epoch = retire_epoch + span;
     mask_from(retire_epoch, mask & ~(1 << lane));
     mask_from(back_epoch, mask);
     lane_stop_epoch[lane] = stop_epoch;
@@ -4549,7 +4561,7 @@ task automatic retired_case(int index);
             back_lead = {back_lead, $sformatf(" lane %0d by %0d", p, int'(lane_place[lane] - lane_place[p]))};
         end
     end
-    wait_for_group_of(back_epoch, 0, 4 * epoch_cycles + 400, what);
+    wait_for_group_of(back_epoch, 0, 4 * epoch_cycles + 400 + (span - 3) * narrow_cycles, what);
     allow_skip = 1'b0;
     wait_for_group_of(back_epoch + 1, 2, 2 * epoch_cycles + 300, what);
     lead_watch = 1'b0;
@@ -4739,17 +4751,27 @@ function automatic void retired_full_sweep();
     end
 endfunction
 
-// One case from +retired_custom=W,MASK,LANE,O0,O1,O2,O3,BEAT,NEXT,AHEAD and,
-// for gaps, +retired_phases=P0,P1,P2,P3
+// One case from +retired_custom=W,MASK,LANE,O0,O1,O2,O3,BEAT,NEXT,AHEAD[,SPAN]
+// and, for gaps, +retired_phases=P0,P1,P2,P3
 function automatic bit retired_custom();
-    int v [10];
+    int v [11];
+    int count;
     int phases [4];
     string text;
     if (!$value$plusargs("retired_custom=%s", text)) begin
         return 1'b0;
     end
-    if ($sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9]) != 10) begin
-        fail($sformatf("bench: +retired_custom=%s needs ten numbers", text));
+
+    // Simulators differ in what $sscanf returns when the text ends before the
+    // format does, so the span is read apart.
+    count = $sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9],
+                    v[10]);
+    if (count != 11) begin
+        v[10] = 3;
+        count = $sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9]);
+    end
+    if (count < 10 || v[10] < 3) begin
+        fail($sformatf("bench: +retired_custom=%s needs ten numbers and an optional span of 3 or more", text));
         return 1'b0;
     end
     phases = '{-1, -1, -1, -1};
@@ -4758,11 +4780,13 @@ function automatic bit retired_custom();
         fail($sformatf("bench: +retired_phases=%s needs four numbers", text));
     end
     add_retired_case(v[0], v[1], v[2], dark_pack(v[3], v[4], v[5], v[6]),
-                     phases[0] < 0 ? -1 : dark_pack(phases[0], phases[1], phases[2], phases[3]), v[7], v[8], v[9]);
+                     phases[0] < 0 ? -1 : dark_pack(phases[0], phases[1], phases[2], phases[3]), v[7], v[8], v[9],
+                     v[10]);
     return 1'b1;
 endfunction
 
-// The default draw: the worst points, then a few drawn from the sweep
+// The default draw: the worst points, then a few drawn from the sweep and one
+// more fixed point
 function automatic void retired_default_draw(int extra);
     int width;
     int mask;
@@ -4802,6 +4826,12 @@ function automatic void retired_default_draw(int extra);
         phases = test_random(2) ? dark_gap_phases(lane, offsets) : -1;
         add_retired_case(width, mask, lane, offsets, phases, beat, 1, ahead);
     end
+
+    // Lane 2, 20 beats behind the others, goes dark at its data beat 190 and
+    // stays out of the masks for six epochs. It sends again from its AM of the
+    // second epoch after the loss, 60 beats ahead, and is locked for three
+    // epochs outside the mask before it is read again.
+    add_retired_case(4, 4'hF, 2, dark_pack(20, 20, 0, 20), -1, 191, 1, 1, 6);
 endfunction
 
 // Returns 60 beats ahead that the read cannot hold yet, run by

@@ -44,7 +44,7 @@ if {$row_width > $die_width} {
 }
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set strip_height [expr {$core_height - $partition_gap - $partition_height - $partition_margin + $core_margin}]
+set strip_height [expr {$core_height - $partition_gap - $partition_height - $partition_north_margin + $core_margin}]
 if {$strip_height < $keepout_floor + $keepout_size + $keepout_clearance} {
     error [format "floorplan: the south strip of %.2f um cannot hold the keep-out" $strip_height]
 }
@@ -58,7 +58,7 @@ puts [format "floorplan: cells %.1f um2, deskew macros %.1f um2, partition %.3f 
     [expr {$cell_area / ($core_width * $strip_height - $deskew_area - $keepout_size * $keepout_size)}]]
 
 # Partitions in a row along the north edge, stream k in the k-th place
-set partition_y [snap_down [expr {$die_height - $partition_margin - $partition_height - $core_margin}] $row_height]
+set partition_y [snap_down [expr {$die_height - $partition_north_margin - $partition_height - $core_margin}] $row_height]
 set partition_y [expr {$partition_y + $core_margin}]
 set partition_x {}
 set index 0
@@ -123,12 +123,16 @@ foreach {first second} $deskew_macros {
     if {$west + $pair_width + $front > $keepout_x0 && $west - $front < $keepout_x1} {
         set west_side [expr {$keepout_x0 - $front - $pair_width}]
         set east_side [expr {$keepout_x1 + $front}]
-        if {$centre < $die_width / 2} {
-            set west_side [expr {$west_side - $keepout_room}]
+        set west_nearer [expr {abs($west_side - $west) < abs($east_side - $west)}]
+        if {$west_nearer && $centre < $die_width / 2} {
+            set west [expr {$west_side - $keepout_room}]
+        } elseif {$west_nearer} {
+            set west $west_side
+        } elseif {$centre < $die_width / 2} {
+            set west $east_side
         } else {
-            set east_side [expr {$east_side + $keepout_room}]
+            set west [expr {$east_side + $keepout_room}]
         }
-        set west [expr {abs($west_side - $west) < abs($east_side - $west) ? $west_side : $east_side}]
     }
     set west [expr {$core_margin + [snap_down [expr {$west - $core_margin}] $site_width]}]
     set east [expr {$core_margin + [snap_up [expr {$west + $macro_width + $lane_channel - $core_margin}] $site_width]}]

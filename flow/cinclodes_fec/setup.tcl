@@ -30,6 +30,9 @@ set die_width 430.704
 set die_height 179.820
 set core_margin 1.08
 set partition_margin 8.1
+# The partitions sit 4.05 um from the north edge rather than 8.1, which gives
+# the south strip 50.49 um for the deskew buffers' pair read logic.
+set partition_north_margin 4.05
 set partition_channel 10.8
 set partition_gap 2.16
 set keepout_size 30.0
@@ -40,7 +43,8 @@ set keepout_corner_margin 2.0
 set macro_halo 1.08
 set hold_buffer_strip 3.0
 set lane_channel 8.1
-set keepout_room 15.0
+# Room for lane 2's logic between the keep-out and the pins of its macro pair
+set keepout_room 25.0
 set tap_distance 20
 
 # Power grid
@@ -88,11 +92,12 @@ set route_hold_margin 0
 
 # ECO on extracted parasitics
 # Flat timing across the hierarchy has read about 10 ps of setup below the
-# top's own, so the ECO brings the top's setup up to 25 ps. Hold keeps the
-# SDC's margins alone. FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN
-# override these for one run.
+# top's own, so the ECO brings the top's setup up to 25 ps. The sign-off
+# timer has read hold on the lane input registers about 14 ps below the
+# flow's own figure at the fast corner, so the ECO repairs hold to 15 ps.
+# FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN override these for one run.
 set eco_setup_margin 25
-set eco_hold_margin 0
+set eco_hold_margin 15
 
 # Filler
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

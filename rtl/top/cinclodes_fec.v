@@ -100,10 +100,11 @@ wire [3:0]   write_valid;
 wire [319:0] write_data;
 wire [3:0]   write_marker;
 wire [11:0]  filled_counts;
-wire [3:0]   head_marked;
-wire [3:0]   next_marked;
+wire [15:0]  slot_marks;
 wire [319:0] read_data;
+wire [319:0] read_second;
 wire [3:0]   pop;
+wire         pop_pair;
 wire         epoch_start;
 wire [3:0]   participants;
 
@@ -188,16 +189,17 @@ generate
             .write_next         (write_next[lane]),
             .write_blank        (retired[lane]),
             .pop                (pop[lane]),
+            .pop_pair           (pop_pair),
             .skip               (skip[lane]),
             .filled_count       (filled_counts[3 * lane +: 3]),
-            .head_marked        (head_marked[lane]),
-            .next_marked        (next_marked[lane]),
+            .slot_marks         (slot_marks[4 * lane +: 4]),
             .occupied           (occupied[lane]),
             .full_next          (full_next[lane]),
             .overflow           (buffer_overflow[lane]),
             .holding            (holding[lane]),
             .crowded            (crowded[lane]),
             .read_data          (read_data[80 * lane +: 80]),
+            .read_second        (read_second[80 * lane +: 80]),
             .bist_select        (bist_mode),
             .bist_read_enable   (bist_read_enable),
             .bist_read_address  (bist_read_address),
@@ -275,11 +277,11 @@ lane_crossbar u_crossbar (
     .reset            (core_reset),
     .test_enable      (test_enable),
     .filled_counts    (filled_counts),
-    .head_marked      (head_marked),
-    .next_marked      (next_marked),
+    .slot_marks       (slot_marks),
     .occupied         (occupied),
     .full_next        (full_next),
     .read_data        (read_data),
+    .read_second      (read_second),
     .locked           (locked),
     .holding          (holding),
     .epoch_sent       (epoch_sent),
@@ -300,6 +302,7 @@ lane_crossbar u_crossbar (
     .map_readable     (map_readable),
     .epoch_length     (read_length),
     .pop              (pop),
+    .pop_pair         (pop_pair),
     .skip             (skip),
     .discard          (discard),
     .timeout          (map_timeout),

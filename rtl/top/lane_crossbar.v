@@ -2,12 +2,15 @@
 //
 // The read control pops the members of an epoch's map together. An epoch starts
 // once its map is decided and every member shows its marked first beat, and
-// then runs in every cycle in which each participating lane has a beat. Lanes
+// then runs in every cycle in which each participating lane has a beat. While
+// a degraded epoch is delivered, the read takes two beats a lane in a cycle
+// whenever every lane has them, so a backlog left by a lost lane is won back
+// before that lane can return. Lanes
 // that the read or the map waits for lose lock when another lane gets more than
 // 64 beats ahead or a beat is due for a full buffer. A lane lost after it has
 // sent its epoch in full stays in the read until its buffer has given up the
 // beats of that epoch. The popped beats are put
-// in rank order, a two-beat gearbox packs the 8A symbols
+// in rank order, a gearbox packs the 8A or 16A symbols
 // of a cycle into 32-symbol logical beats, and each logical beat is split into
 // the four 8-symbol decoder streams with group framing and the epoch tag. When
 // an active lane is lost mid-epoch, the open group is filled with zero beats
@@ -19,11 +22,11 @@ module lane_crossbar (
     input  wire         reset,
     input  wire         test_enable,
     input  wire [11:0]  filled_counts,
-    input  wire [3:0]   head_marked,
-    input  wire [3:0]   next_marked,
+    input  wire [15:0]  slot_marks,
     input  wire [3:0]   occupied,
     input  wire [3:0]   full_next,
     input  wire [319:0] read_data,
+    input  wire [319:0] read_second,
     input  wire [3:0]   locked,
     input  wire [3:0]   holding,
     input  wire [3:0]   epoch_sent,
@@ -44,6 +47,7 @@ module lane_crossbar (
     input  wire         map_readable,
     input  wire [19:0]  epoch_length,
     output reg  [3:0]   pop,
+    output reg          pop_pair,
     output reg  [3:0]   skip,
     output wire [3:0]   discard,
     output wire         timeout,
@@ -75,10 +79,12 @@ integer symbol;
 // Read control
 reg  [3:0] available;
 reg  [3:0] marked;
+reg  [3:0] pair_ready;
 reg        in_epoch;
 reg        filling;
 reg  [6:0] group_beat;
 reg        popped;
+reg        popped_pair;
 reg        start_popped;
 reg  [3:0] lost_popped;
 reg        delivering;
@@ -87,15 +93,17 @@ reg  [3:0] spared;
 wire [3:0] current = participants & (locked | holding) & ~(blame & ~spared);
 wire [3:0] candidates = map_decided ? (map_members & locked & ~blame) : 4'd0;
 
+// Beats after the current pop, and whether the first one or two are marked
+reg  [2:0] taken;
+reg  [3:0] marks;
+
 always @(*) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
-        if (pop[lane]) begin
-            available[lane] = filled_counts[3 * lane +: 3] >= 3'd2;
-            marked[lane] = next_marked[lane];
-        end else begin
-            available[lane] = filled_counts[3 * lane +: 3] != 3'd0;
-            marked[lane] = head_marked[lane];
-        end
+        taken = {1'b0, pop[lane] & pop_pair, pop[lane] & ~pop_pair};
+        marks = slot_marks[4 * lane +: 4];
+        available[lane] = filled_counts[3 * lane +: 3] > taken;
+        marked[lane] = marks[taken[1:0]];
+        pair_ready[lane] = (filled_counts[3 * lane +: 3] >= taken + 3'd2) & ~marks[taken[1:0]] & ~marks[taken[1:0] + 2'd1];
     end
 end
 
@@ -144,6 +152,30 @@ wire fill_clear = ~filling | (group_beat >= 7'd65);
 wire continue_ready = in_epoch & ~settling & (current_kept != 4'd0) & (&(~current_kept | (available & ~marked)));
 wire start_ready = (members_kept != 4'd0) & (&(~members_kept | (available & marked))) & ~epoch_start & ~settling & fill_clear;
 
+// Pairs
+// The gearbox may hold three chunks after it sends a logical beat, so at
+// three lanes a pair's six chunks are read only when it will hold at most
+// one as they arrive. The read keeps a copy of that count, from the epoch's
+// start, when the map and its width are known, and pairs start two cycles
+// later.
+reg  [1:0] chunks_held;
+wire [2:0] start_chunks = (map_width == 3'd4) ? 3'd0 : map_width;
+wire [1:0] held_before = start_popped ? start_chunks[1:0] : chunks_held;
+wire [2:0] pop_chunks = (pop == 4'd0) ? 3'd0 : (pop_pair ? {map_width[1:0], 1'b0} : map_width);
+wire [3:0] chunks_gathered = {2'd0, held_before} + {1'b0, pop_chunks};
+wire [1:0] chunks_after = chunks_gathered[1:0];
+wire pair_width = (map_width == 3'd2) | ((map_width == 3'd3) & ~chunks_after[1]);
+wire pair_next = delivering & ~epoch_start & ~start_popped & pair_width & continue_ready
+                 & (&(~current_kept | pair_ready));
+
+always @(posedge clock) begin
+    if (reset) begin
+        chunks_held <= 2'd0;
+    end else begin
+        chunks_held <= chunks_after;
+    end
+end
+
 // An epoch that is not read is drained lane by lane, each lane to its next
 // epoch marker, while its lanes no longer store the epoch's beats. Any backlog
 // that a wait left in the buffers is gone by the next epoch's start. In the
@@ -156,6 +188,7 @@ reg [3:0] lost;
 always @(posedge clock) begin
     if (reset) begin
         pop <= 4'd0;
+        pop_pair <= 1'b0;
         epoch_start <= 1'b0;
         participants <= 4'd0;
         in_epoch <= 1'b0;
@@ -169,6 +202,7 @@ always @(posedge clock) begin
         blame <= blame_now & locked;
         spared <= blame_now & held_whole;
         skip <= 4'd0;
+        pop_pair <= 1'b0;
         if (start_ready) begin
             pop <= members_kept;
             participants <= members_kept;
@@ -182,6 +216,7 @@ always @(posedge clock) begin
             participants <= current_kept;
         end else begin
             pop <= continue_ready ? current_kept : 4'd0;
+            pop_pair <= pair_next;
             participants <= current_kept;
         end
     end
@@ -191,10 +226,12 @@ end
 always @(posedge clock) begin
     if (reset) begin
         popped <= 1'b0;
+        popped_pair <= 1'b0;
         start_popped <= 1'b0;
         lost_popped <= 4'd0;
     end else begin
         popped <= pop != 4'd0;
+        popped_pair <= (pop != 4'd0) & pop_pair;
         start_popped <= epoch_start;
         lost_popped <= lost;
     end
@@ -209,7 +246,7 @@ reg [1:0]  tag;
 
 wire       abort_now = cut_now;
 wire       ranked_valid_next = popped & (start_popped ? map_readable : (delivering & ~abort_now));
-wire [19:0] epoch_beats_next = start_popped ? {19'd0, popped} : epoch_beats + {19'd0, popped};
+wire [19:0] epoch_beats_next = start_popped ? {19'd0, popped} : epoch_beats + {18'd0, popped_pair, popped & ~popped_pair};
 wire [1:0] tag_next = (start_popped & map_readable) ? tag + 2'd1 : tag;
 wire       link_up_next = start_popped ? map_readable : (link_up & ((lost_popped & map_active) == 4'd0));
 
@@ -252,67 +289,101 @@ always @(posedge clock) begin
 end
 
 // Rank order
+// A pair's second beats follow its first beats, so at width A chunk A + r of
+// a pair is lane rank r's second beat.
 reg         ranked_valid;
 reg         ranked_first;
 reg         ranked_abort;
-reg  [2:0]  ranked_width;
+reg  [2:0]  ranked_count;
 reg  [1:0]  ranked_tag;
-reg  [319:0] ranked;
-reg  [3:0]  rank_enable;
-wire [3:0]  rank_clock;
+reg  [319:0] ranked_beat;
+reg  [159:0] ranked_pair;
+wire [479:0] ranked = {ranked_pair, ranked_beat};
+reg  [4:0]  rank_enable;
+wire [4:0]  rank_clock;
+reg  [79:0] rank_source [0:5];
 
 // Each rank loads only while the epoch is delivered and uses it. In the
 // cycle of an epoch start the map is not yet the epoch's, so every rank loads.
 wire delivering_ahead = start_popped ? map_readable : delivering;
+wire [3:0] pair_chunks = {map_width, 1'b0};
 
 always @(posedge clock) begin
     for (rank = 0; rank < 4; rank = rank + 1) begin
-        rank_enable[rank] <= reset | ((pop != 4'd0) & (epoch_start | (delivering_ahead & (map_width > rank[2:0]))));
+        rank_enable[rank] <= reset | ((pop != 4'd0) & (epoch_start | (delivering_ahead
+            & ((map_width > rank[2:0]) | (pop_pair & (pair_chunks > rank[3:0]))))));
+    end
+    rank_enable[4] <= reset | ((pop != 4'd0) & pop_pair & delivering_ahead & (map_width == 3'd3));
+end
+
+always @(*) begin
+    for (rank = 0; rank < 4; rank = rank + 1) begin
+        rank_source[rank] = read_data[80 * map_lane_of_rank[2 * rank +: 2] +: 80];
+    end
+    rank_source[4] = read_second[80 * map_lane_of_rank[2 +: 2] +: 80];
+    rank_source[5] = read_second[80 * map_lane_of_rank[4 +: 2] +: 80];
+    if (popped_pair) begin
+        if (map_width == 3'd2) begin
+            rank_source[2] = read_second[80 * map_lane_of_rank[0 +: 2] +: 80];
+            rank_source[3] = read_second[80 * map_lane_of_rank[2 +: 2] +: 80];
+        end else begin
+            rank_source[3] = read_second[80 * map_lane_of_rank[0 +: 2] +: 80];
+        end
     end
 end
 
 genvar gate;
 generate
-    for (gate = 0; gate < 4; gate = gate + 1) begin : g_rank
+    for (gate = 0; gate < 5; gate = gate + 1) begin : g_rank
         fec_clock_gate u_rank_gate (
             .clock       (clock),
             .enable      (rank_enable[gate]),
             .test_enable (test_enable),
             .gated_clock (rank_clock[gate])
         );
+    end
 
+    for (gate = 0; gate < 4; gate = gate + 1) begin : g_rank_load
         always @(posedge rank_clock[gate]) begin
             if (popped) begin
-                ranked[80 * gate +: 80] <= read_data[80 * map_lane_of_rank[2 * gate +: 2] +: 80];
+                ranked_beat[80 * gate +: 80] <= rank_source[gate];
             end
         end
     end
 endgenerate
+
+always @(posedge rank_clock[4]) begin
+    if (popped) begin
+        ranked_pair <= {rank_source[5], rank_source[4]};
+    end
+end
 
 always @(posedge clock) begin
     if (reset) begin
         ranked_valid <= 1'b0;
         ranked_first <= 1'b0;
         ranked_abort <= 1'b0;
-        ranked_width <= 3'd0;
+        ranked_count <= 3'd0;
         ranked_tag <= 2'd0;
     end else begin
         ranked_valid <= ranked_valid_next;
         ranked_first <= start_popped;
         ranked_abort <= abort_now;
-        ranked_width <= map_width;
+        ranked_count <= popped_pair ? {map_width[1:0], 1'b0} : map_width;
         ranked_tag <= tag_next;
     end
 end
 
 // Gearbox
+// It holds up to three chunks, and the read's pair rule keeps the chunks
+// gathered in a cycle at seven or fewer.
 reg  [1:0]  held_count;
 reg  [239:0] held;
 reg  [1:0]  fill_tag;
 
 wire [1:0]  held_now = ranked_first ? 2'd0 : held_count;
-wire [2:0]  gathered = {1'b0, held_now} + ranked_width;
-wire        emit = ranked_valid & ~filling & (gathered >= 3'd4);
+wire [3:0]  gathered = {2'd0, held_now} + {1'b0, ranked_count};
+wire        emit = ranked_valid & ~filling & (gathered >= 4'd4);
 wire        fill_beat = filling;
 wire        beat_out = emit | fill_beat;
 
@@ -321,33 +392,39 @@ wire        beat_out = emit | fill_beat;
 wire        group_open = emit ? (group_beat != 7'd67) : (group_beat != 7'd0);
 wire        filling_next = (filling & (group_beat != 7'd67)) | (abort_now & group_open);
 
-reg [79:0] beat_chunk [0:3];
+// Chunks gathered, the held ones first
+reg [79:0] gathered_chunk [0:6];
 
 always @(*) begin
+    for (symbol = 0; symbol < 7; symbol = symbol + 1) begin
+        gathered_chunk[symbol] = 80'd0;
+    end
     case (held_now)
         2'd1: begin
-            beat_chunk[0] = held[79:0];
-            beat_chunk[1] = ranked[79:0];
-            beat_chunk[2] = ranked[159:80];
-            beat_chunk[3] = ranked[239:160];
+            gathered_chunk[0] = held[79:0];
+            for (symbol = 0; symbol < 6; symbol = symbol + 1) begin
+                gathered_chunk[symbol + 1] = ranked[80 * symbol +: 80];
+            end
         end
         2'd2: begin
-            beat_chunk[0] = held[79:0];
-            beat_chunk[1] = held[159:80];
-            beat_chunk[2] = ranked[79:0];
-            beat_chunk[3] = ranked[159:80];
+            gathered_chunk[0] = held[79:0];
+            gathered_chunk[1] = held[159:80];
+            for (symbol = 0; symbol < 5; symbol = symbol + 1) begin
+                gathered_chunk[symbol + 2] = ranked[80 * symbol +: 80];
+            end
         end
         2'd3: begin
-            beat_chunk[0] = held[79:0];
-            beat_chunk[1] = held[159:80];
-            beat_chunk[2] = held[239:160];
-            beat_chunk[3] = ranked[79:0];
+            gathered_chunk[0] = held[79:0];
+            gathered_chunk[1] = held[159:80];
+            gathered_chunk[2] = held[239:160];
+            for (symbol = 0; symbol < 4; symbol = symbol + 1) begin
+                gathered_chunk[symbol + 3] = ranked[80 * symbol +: 80];
+            end
         end
         default: begin
-            beat_chunk[0] = ranked[79:0];
-            beat_chunk[1] = ranked[159:80];
-            beat_chunk[2] = ranked[239:160];
-            beat_chunk[3] = ranked[319:240];
+            for (symbol = 0; symbol < 6; symbol = symbol + 1) begin
+                gathered_chunk[symbol] = ranked[80 * symbol +: 80];
+            end
         end
     endcase
 end
@@ -393,7 +470,8 @@ end
 // Gearbox a cycle ahead, for the clock gates of the held chunks and streams
 wire [1:0] held_count_next = (ranked_valid & ~filling) ? gathered[1:0] : ((ranked_abort | ranked_first) ? 2'd0 : held_count);
 wire [1:0] held_ahead = start_popped ? 2'd0 : held_count_next;
-wire [2:0] gathered_ahead = {1'b0, held_ahead} + map_width;
+wire [2:0] count_ahead = popped_pair ? {map_width[1:0], 1'b0} : map_width;
+wire [3:0] gathered_ahead = {2'd0, held_ahead} + {1'b0, count_ahead};
 wire       gather_ahead = ranked_valid_next & ~filling_next;
 
 // Held chunk k loads only when the gearbox keeps more than k chunks.
@@ -406,7 +484,7 @@ always @(posedge clock) begin
     held_enable[0] <= reset | (gather_ahead & (gathered_ahead[1:0] != 2'd0));
     held_enable[1] <= reset | (gather_ahead & gathered_ahead[1]);
     held_enable[2] <= reset | (gather_ahead & (gathered_ahead[1:0] == 2'd3));
-    stream_enable <= reset | filling_next | (gather_ahead & gathered_ahead[2]);
+    stream_enable <= reset | filling_next | (gather_ahead & (gathered_ahead >= 4'd4));
 end
 
 generate
@@ -417,6 +495,13 @@ generate
             .test_enable (test_enable),
             .gated_clock (held_clock[gate])
         );
+
+        // A sent beat takes the first four gathered chunks.
+        always @(posedge held_clock[gate]) begin
+            if (ranked_valid & ~filling) begin
+                held[80 * gate +: 80] <= emit ? gathered_chunk[gate + 4] : gathered_chunk[gate];
+            end
+        end
     end
 endgenerate
 
@@ -427,41 +512,11 @@ fec_clock_gate u_stream_gate (
     .gated_clock (stream_clock)
 );
 
-always @(posedge held_clock[0]) begin
-    if (ranked_valid & ~filling) begin
-        if (emit) begin
-            if (held_now == 2'd3) begin
-                held[79:0] <= ranked[159:80];
-            end else begin
-                held[79:0] <= ranked[239:160];
-            end
-        end else begin
-            held[79:0] <= ranked[79:0];
-        end
-    end
-end
-
-always @(posedge held_clock[1]) begin
-    if (ranked_valid & ~filling) begin
-        if (emit) begin
-            held[159:80] <= ranked[239:160];
-        end else begin
-            held[159:80] <= ranked[159:80];
-        end
-    end
-end
-
-always @(posedge held_clock[2]) begin
-    if (ranked_valid & ~filling & ~emit) begin
-        held[239:160] <= ranked[239:160];
-    end
-end
-
 // Symbol 4i+s of the logical beat goes to position i of stream s.
 always @(posedge stream_clock) begin
     if (beat_out) begin
         for (symbol = 0; symbol < 32; symbol = symbol + 1) begin
-            stream_data[80 * (symbol % 4) + 10 * (symbol / 4) +: 10] <= fill_beat ? 10'd0 : beat_chunk[symbol / 8][10 * (symbol % 8) +: 10];
+            stream_data[80 * (symbol % 4) + 10 * (symbol / 4) +: 10] <= fill_beat ? 10'd0 : gathered_chunk[symbol / 8][10 * (symbol % 8) +: 10];
         end
     end
 end
