@@ -3300,11 +3300,15 @@ int dark_latency_least = 1000;
 // while another buffer holds CROWDED or more beats. A buffer holds the beats
 // its lane has sent past the read, less AMs and the WRITE_LAG beats still on
 // their way in. The ports do not fix the pipeline to the cycle, so where a
-// cycle earlier or later changes the count, both counts are taken.
+// cycle earlier or later changes the count, both counts are taken. At three
+// and two lanes the pair read can run up to PAIR_LEAD beats closer to the
+// latest lane's writes than at four, so the drop can also come up to PAIR_LEAD
+// cycles sooner, and those drops are taken as well.
 localparam int DROP_DELAY = 6;
 localparam int DROP_WATCHDOG = 16;
 localparam int CROWDED = 60;
 localparam int WRITE_LAG = 2;
+localparam int PAIR_LEAD = 2;
 localparam int NOT_YET = -1000;
 
 typedef struct {
@@ -3315,7 +3319,7 @@ typedef struct {
     int fullest;
 } drop_record_t;
 
-task automatic watch_drop(int lane, int stop_epoch, int beat, output drop_record_t record);
+task automatic watch_drop(int lane, int width, int stop_epoch, int beat, output drop_record_t record);
     longint last_data;
     int fullest [DROP_WATCHDOG + 3];
     int first_marker;
@@ -3366,6 +3370,18 @@ task automatic watch_drop(int lane, int stop_epoch, int beat, output drop_record
             fullest[record.drop + 1] >= CROWDED;
     possible = record.drop - 1 < DROP_WATCHDOG && (fullest[record.drop - 1] >= CROWDED ||
                                                     fullest[record.drop + 1] >= CROWDED);
+
+    // earlier drops of the pair read
+    if (width < 4) begin
+        for (int early = record.drop - 1 - PAIR_LEAD; early < record.drop - 1; early++) begin
+            if (early < DROP_WATCHDOG && fullest[early] >= CROWDED) begin
+                possible = 1'b1;
+            end else begin
+                sure = 1'b0;
+            end
+        end
+    end
+
     if (sure) begin
         record.counted = 1;
     end else if (possible) begin
@@ -3731,7 +3747,7 @@ task automatic dark_lane_case(int index);
                            start_skew_peak, skew));
         end
 
-        watch_drop(lane, stop_epoch, beat, drop);
+        watch_drop(lane, width, stop_epoch, beat, drop);
 
         allow_skip = 1'b1;
         while (lane_state[lane] != LANE_RUN) begin
@@ -4548,7 +4564,7 @@ task automatic retired_case(int index);
         @(posedge core_clk);
     end
 
-    watch_drop(lane, stop_epoch, beat, drop);
+    watch_drop(lane, width, stop_epoch, beat, drop);
     allow_skip = 1'b1;
     while (lane_state[lane] != LANE_RUN) begin
         @(posedge core_clk);
