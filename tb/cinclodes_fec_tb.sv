@@ -4850,10 +4850,10 @@ function automatic void retired_default_draw(int extra);
     add_retired_case(4, 4'hF, 2, dark_pack(20, 20, 0, 20), -1, 191, 1, 1, 6);
 endfunction
 
-// Returns 60 beats ahead that the read cannot hold yet, run by
+// Two returns 60 beats ahead of a lost and retired latest lane, run by
 // +test=return_ahead outside the sign-off runs, one of them with
-// +retired_case=I. In both the dark lane was 20 beats behind the latest lane
-// left.
+// +retired_case=I. In both the dark lane was 20 beats behind the lanes left,
+// so the read lags them by that lead until the pair read wins it back.
 task automatic run_return_ahead();
     int only;
     only = -1;
