@@ -92,12 +92,11 @@ set route_hold_margin 0
 
 # ECO on extracted parasitics
 # Flat timing across the hierarchy has read about 10 ps of setup below the
-# top's own, so the ECO brings the top's setup up to 25 ps. The sign-off
-# timer has read hold on the lane input registers about 14 ps below the
-# flow's own figure at the fast corner, so the ECO repairs hold to 15 ps.
-# FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN override these for one run.
+# top's own, so the ECO brings the top's setup up to 25 ps. Hold keeps the
+# SDC's margins alone. FLOW_ECO_SETUP_MARGIN and FLOW_ECO_HOLD_MARGIN
+# override these for one run.
 set eco_setup_margin 25
-set eco_hold_margin 15
+set eco_hold_margin 0
 
 # Filler
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
