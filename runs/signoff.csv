@@ -1,25 +1,25 @@
 name,figure,value
 cinclodes_fec,bench_codeword_interval_cycles,17
-cinclodes_fec,bench_degraded_from_ns,816
-cinclodes_fec,bench_degraded_to_ns,1976
+cinclodes_fec,bench_degraded_from_ns,814
+cinclodes_fec,bench_degraded_to_ns,1974
 cinclodes_fec,bench_idle_from_ns,1082
 cinclodes_fec,bench_idle_to_ns,4235
 cinclodes_fec,bench_latency_cycles,119
 cinclodes_fec,bench_workload_from_ns,482
 cinclodes_fec,bench_workload_to_ns,1645
-cinclodes_fec,cell_area_um2,5347.9
+cinclodes_fec,cell_area_um2,6954.67
 cinclodes_fec,core_area_um2,76135.1
 cinclodes_fec,die_area_um2,77449.2
 cinclodes_fec,excepted_endpoints,588
 cinclodes_fec,exceptions,14
-cinclodes_fec,hold_slack_ns,0.007388
+cinclodes_fec,hold_slack_ns,0.005049
 cinclodes_fec,max_delays_ns,0.709
 cinclodes_fec,period_ns,0.709
-cinclodes_fec,power_mw,232.228
-cinclodes_fec,setup_slack_ns,0.033649
-cinclodes_fec,synth_cells,28346
-cinclodes_fec,timed_endpoints,46345
-cinclodes_fec,wire_length_um,327673
+cinclodes_fec,power_mw,236.911
+cinclodes_fec,setup_slack_ns,0.026511
+cinclodes_fec,synth_cells,35960
+cinclodes_fec,timed_endpoints,54250
+cinclodes_fec,wire_length_um,451320
 cinclodes_fec_eco,bench_codeword_interval_cycles,17
 cinclodes_fec_eco,bench_degraded_from_ns,816
 cinclodes_fec_eco,bench_degraded_to_ns,1976
@@ -63,8 +63,8 @@ cinclodes_fec_eco2,synth_cells,27675
 cinclodes_fec_eco2,timed_endpoints,46225
 cinclodes_fec_eco2,wire_length_um,335557
 fec_decoder,bench_codeword_interval_cycles,17
-fec_decoder,bench_degraded_from_ns,816
-fec_decoder,bench_degraded_to_ns,1976
+fec_decoder,bench_degraded_from_ns,814
+fec_decoder,bench_degraded_to_ns,1974
 fec_decoder,bench_idle_from_ns,1082
 fec_decoder,bench_idle_to_ns,4235
 fec_decoder,bench_latency_cycles,119
