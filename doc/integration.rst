@@ -10,13 +10,39 @@ over as well, for a flat timing run that reads both netlists. What the ports do 
 specified in the Cinclodes-FEC interface, and the design behind them in the
 Cinclodes-FEC specification.
 
-The figures below come from *release_1_5*, the sign-off run of release 1.5 and the
+The figures below come from *release_1_6*, the sign-off run of release 1.6 and the
 project's checks on its layouts, and from the hand-off views made from those
-layouts. The run is recorded under that name in runs/. The figures stand in tables
-with the run beside them, and the last section lists where they are read, so that a
-later run can replace them.
+layouts. The run is recorded under that name in runs/. Neither that run nor its
+hand-off completed the power measurement, so the power figures are still those of
+*release_1_5* and name it. The figures stand in tables with the run beside them, and
+the last section lists where they are read, so that a later run can replace them.
 Every figure that involves the register-file macros rests on their typical-only
 models and is an estimate.
+
+Release 1.6
+-----------
+
+Release 1.6 lays out the top afresh with the mend of design review G3 in its deskew
+buffers and read, and keeps the partition of releases 1.3 to 1.5: its sources and
+synthesized netlist are the same byte for byte, and its layout gives the same
+figures. At the ports, the mend changes the following:
+
+- A lane that goes dark while it is the latest lane, is retired by the masks and
+  comes back ahead of the lanes left keeps its lock, and every group from the epoch
+  after the cut one arrives intact (Cinclodes-FEC interface, "Deskew and lost
+  alignment"). Before, a return 60 beats ahead could overflow the lane's buffer, end
+  its lock again and lose up to three epochs.
+- At three and two lanes the read takes two beats a lane in a cycle when every lane
+  holds two, so it runs up to two beats closer to the lanes' writes, and the lead at
+  which the early drop of a dark lane counts one more ``ALIGN_ERRORS`` is about 58
+  beats there instead of 56. Full-width timing at the ports is unchanged (119 cycles
+  without valid gaps).
+
+The ports, their timing budgets, the modes and the outline are those of 1.5. The four
+partitions sit 4.05 um further north (y 53.730 um), which gives the south strip room
+for the added logic, so the partition origins and every figure of timing, power and
+drop change, and the pin placer places the signal pins afresh within their edges,
+layers and ranges. Test patterns must be generated for the 1.6 top netlist.
 
 Release 1.5
 -----------
@@ -198,7 +224,7 @@ and the drop analysis below would no longer hold.
 
 Signal pins are 0.024 x 0.084 um shapes on M5 on the north and south edges and on
 M4 on the east and west edges. Positions are pin centres from the block's origin, in
-the abstract of the *release_1_5* top, which has 721 signal pins.
+the abstract of the *release_1_6* top, which has 721 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -214,19 +240,19 @@ the abstract of the *release_1_5* top, which has 721 signal pins.
    * - south
      - M5
      - ``lane_data[79:0]``, ``lane_valid[0]``
-     - x 69.996 to 96.108, ``lane_valid[0]`` at 105.612
+     - x 70.956 to 105.420, ``lane_valid[0]`` at 105.612
    * - south
      - M5
      - ``lane_data[159:80]``, ``lane_valid[1]``
-     - x 162.156 to 199.788, ``lane_valid[1]`` at 211.404
+     - x 177.804 to 198.156, ``lane_valid[1]`` at 179.148
    * - south
      - M5
      - ``lane_data[239:160]``, ``lane_valid[2]``
-     - x 275.340 to 320.940, ``lane_valid[2]`` at 226.668
+     - x 282.636 to 316.236, ``lane_valid[2]`` at 217.356
    * - south
      - M5
      - ``lane_data[319:240]``, ``lane_valid[3]``
-     - x 328.812 to 358.380, ``lane_valid[3]`` at 325.068
+     - x 338.796 to 359.340, ``lane_valid[3]`` at 325.068
    * - north
      - M5
      - ``flit_data[319:0]``, ``flit_valid``, ``flit_last``, ``flit_corrected``,
@@ -235,28 +261,28 @@ the abstract of the *release_1_5* top, which has 721 signal pins.
    * - north
      - M5
      - ``degrade_req[3:0]``
-     - x 122.124 to 122.412
+     - x 115.884 to 117.996
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-     - y 17.772 to 25.356
+     - y 39.372 to 48.300
    * - east
      - M4
      - ``core_rst_n``, ``mbist_en``, ``scan_en``
-     - y 25.356, 12.876 and 25.164
+     - y 48.012, 18.156 and 30.828
    * - east
      - M4
      - ``mbist_done``, ``mbist_fail``, ``test_mode``
-     - y 44.172, 44.268 and 44.364
+     - y 45.708, 45.900 and 48.492
    * - east
      - M4
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (partition chains)
-     - y 44.460 to 47.436
+     - y 48.588 to 51.564
    * - east
      - M4
      - ``scan_in[20:16]``, ``scan_out[20:16]`` (top chains)
-     - ``scan_in`` y 2.220 to 2.604, ``scan_out`` y 39.180 to 39.564
+     - ``scan_in`` y 2.124 to 2.508, ``scan_out`` y 41.484 to 41.964
    * - every edge
      - M8, M9
      - ``VDD``, ``VSS``
@@ -299,7 +325,7 @@ analysis.
        apart along the strap (699 points on ``VDD``, 687 on ``VSS``)
 
 So the block's origin must lie 25 um west and 25 um south of a ``VDD`` bump centre.
-The feed point counts are those of the *release_1_5* layout.
+The feed point counts are those of the *release_1_6* layout.
 
 Partition connection points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,29 +348,29 @@ its origin.
    * - M7 straps
      - 0.544 um wide, one of each rail every 2.592 um, ``VDD`` and ``VSS``
        1.296 um apart, across the partition's whole height (122.04 um)
-     - release_1_5
+     - release_1_6
    * - partition M6 supply pins
      - 0.288 um straps over the partition's whole width (95.472 um), one of each
        rail every 5.4 um, 23 a rail
-     - release_1_5
+     - release_1_6
    * - M6 pin centres, partition coordinates
      - ``VDD`` at y 1.977 + 5.4n um (1.977 to 120.777), ``VSS`` at
        y 1.593 + 5.4n um (1.593 to 120.393), n = 0 to 22
-     - release_1_5
+     - release_1_6
    * - landing points
      - a via array (M6 to M7) wherever an M7 strap crosses an M6 pin of its rail,
        851 a rail in each partition (37 straps by 23 pins)
-     - release_1_5
+     - release_1_6
    * - ``VDD`` vias, partition coordinates
      - x 1.448 um, then every 2.592 um up to 94.760 um
-     - release_1_5
+     - release_1_6
    * - ``VSS`` vias, partition coordinates
      - x 0.212 um, then 2.744 um and every 2.592 um up to 93.464 um
-     - release_1_5
+     - release_1_6
    * - partition origins
      - ``u_decoder0`` to ``u_decoder3`` at x 8.112, 114.384, 220.656 and
-       326.928 um, y 49.680 um, all R0
-     - release_1_5
+       326.928 um, y 53.730 um, all R0
+     - release_1_6
 
 The first ``VSS`` strap is centred at x 0.152 um and overhangs the partition's west
 edge, so its vias are cut to the 0.424 um over the partition and centred at
@@ -362,10 +388,11 @@ The limit is 3% static drop per rail at 1.25 times full-load power. The drops of
 partition and of the top add, and a static drop scales with current, so the
 combined figure below is the sum of the two levels' worst drops on each rail at full
 load, scaled by 1.25. The two worst points lie in different places (the partition's
-among its input registers, the top's at a deskew macro in the south strip), so the
-sum is an upper bound. The partition's analysis holds its supply ideal at the 851
-vias of each rail listed above, and the top's at the bump feed points. The figures
-are estimates, because the macros' power rests on their typical-only models.
+among its input registers, the top's in the south strip, at a leaf clock buffer on
+``VDD`` and at a deskew macro on ``VSS``), so the sum is an upper bound. The
+partition's analysis holds its supply ideal at the 851 vias of each rail listed
+above, and the top's at the bump feed points. The figures are estimates, because
+the macros' power rests on their typical-only models.
 
 .. list-table::
    :header-rows: 1
@@ -379,18 +406,18 @@ are estimates, because the macros' power rests on their typical-only models.
      - run
    * - ``VDD``
      - 0.313%
-     - 1.729%
-     - 2.043%
-     - 2.55%
+     - 1.824%
+     - 2.137%
+     - 2.67%
      - 3%
-     - release_1_5
+     - release_1_6
    * - ``VSS``
      - 0.316%
-     - 1.629%
-     - 1.944%
-     - 2.43%
+     - 1.759%
+     - 2.074%
+     - 2.59%
      - 3%
-     - release_1_5
+     - release_1_6
 
 The levels' own shares are limited to 0.4% for the partition and 2.0% for the top
 at full load (Cinclodes-FEC specification, "Power grid and IR drop").
@@ -412,14 +439,14 @@ signal of the block crosses the box below M8.
      - run
    * - box
      - x 243.422 to 273.422 um, y 8.000 to 38.000 um from the block's origin
-     - release_1_5
+     - release_1_6
    * - cells, rows and metal of the block on M1 to M7 inside the box
      - none, in the check of the final layout (``make check-final``), which also
        counts the routed signal wires below M8
-     - release_1_5
+     - release_1_6
    * - abstract
      - M1 to M7 obstructions cut around the box, M8 and M9 obstructed over it
-     - release_1_5
+     - release_1_6
 
 Clocks
 ------
@@ -459,31 +486,32 @@ specification, "Clocks"). The figures are the same in every mode.
        ``3``)
      - partition clock pin to the partition's registers
    * - slow
-     - 474.2 ps
-     - 154.8 ps
-     - 177.5 / 176.8 / 171.8 / 171.4 ps
+     - 498.1 ps
+     - 145.3 ps
+     - 190.8 / 182.1 / 188.5 / 191.7 ps
      - 317.4 ps
    * - typical
-     - 333.2 ps
-     - 110.6 ps
-     - 126.0 / 124.7 / 119.4 / 121.4 ps
+     - 351.9 ps
+     - 103.6 ps
+     - 140.1 / 129.9 / 136.6 / 141.8 ps
      - 224.4 ps
    * - fast
-     - 252.8 ps
-     - 85.4 ps
-     - 96.6 / 95.0 / 89.9 / 92.8 ps
+     - 267.8 ps
+     - 80.1 ps
+     - 110.0 / 99.6 / 105.9 / 111.4 ps
      - 171.0 ps
    * - run
-     - release_1_5
-     - release_1_5
-     - release_1_5
-     - release_1_5
+     - release_1_6
+     - release_1_6
+     - release_1_6
+     - release_1_6
 
 For example, a register in ``u_decoder0`` sees ``core_clk`` at slow about
-177.5 + 317.4 = 494.9 ps after the pin, 20.7 ps after the top's mean, and in the
-other three partitions up to 6.1 ps earlier. In the flat timing of *release_1_5*, the
-mean arrival at the partitions' registers was 490.1, 347.6 and 265.9 ps (slow,
-typical, fast), against 476.7, 335.4 and 255.0 ps at the top's registers.
+190.8 + 317.4 = 508.2 ps after the pin, 10.1 ps after the top's mean. In
+``u_decoder1`` it sees the clock 8.7 ps earlier and in ``u_decoder3`` 0.9 ps later.
+In the flat timing of *release_1_6*, the mean arrival at the partitions' registers
+was 502.7, 360.8 and 278.3 ps (slow, typical, fast), against 499.7, 353.9 and
+269.7 ps at the top's registers.
 
 The port budgets below count from the mean arrival at the top's registers, so the
 chip's registers on the other side of a port see the budget if their clock arrives
@@ -509,40 +537,39 @@ arrival at the level's registers. Its limit is 5% of the period.
      - run
    * - ``cinclodes_fec``, ``core_clk``
      - 664
-     - 14.7 ps
-     - 10.2 ps
-     - 8.2 ps
+     - 22.8 ps
+     - 19.6 ps
+     - 16.7 ps
      - 35.45 ps, 500 ps in ``shift``
-     - release_1_5
+     - release_1_6
    * - ``cinclodes_fec``, ``ring_clk``
      - 20
-     - 1.1 ps
-     - 0.6 ps
      - 0.9 ps
+     - 0.5 ps
+     - 0.4 ps
      - 250 ps, 500 ps in ``shift``
-     - release_1_5
+     - release_1_6
    * - ``fec_decoder``, ``core_clk``
      - 194
      - 10.2 ps
      - 7.4 ps
      - 7.9 ps
      - 35.45 ps, 500 ps in ``shift``
-     - release_1_5
+     - release_1_6
    * - between the partitions' and the top's registers at the partition ports, in
        flat timing
-     - 733 and 734
-     - 13.0 ps
-     - 9.7 ps
-     - 6.9 ps
+     - 733 and 734 (the top's 733 at slow)
+     - -1.1 ps
+     - -0.3 ps
+     - -1.5 ps
      -
-     - release_1_5
+     - release_1_6
 
 In ``shift`` the scan ports add six port registers to the top's ``core_clk``, two to
-its ``ring_clk`` and one to the partition. The top's ``ring_clk`` figures then become
-1.1, 0.8 and 1.0 ps, and the top's ``core_clk`` figures and the partition's stay as
-above. The flat figure is the mean arrival at the
-partition-side registers less that at the top-side registers, so in *release_1_5*
-the partition side is clocked slightly later at every corner.
+its ``ring_clk`` and one to the partition, and every figure stays as above to the
+tenth of a picosecond. The flat figure is the mean arrival at the partition-side
+registers less that at the top-side registers, so in *release_1_6* the partition
+side is clocked slightly earlier at every corner.
 
 Modes
 -----
@@ -630,27 +657,27 @@ On the handed-over parasitics both levels meet every mode and corner.
      - hold, fast, every mode
      - run
    * - ``cinclodes_fec``
-     - +25.8 ps
-     - +292.8 ps
-     - +7.5 ps
-     - release_1_5
+     - +15.4 ps
+     - +323.5 ps
+     - +5.1 ps
+     - release_1_6
    * - ``fec_decoder``
      - +18.7 ps
      - +7,210 ps
      - +11.2 ps
-     - release_1_5
+     - release_1_6
 
 These figures time each level alone, the top on the partitions' views, on the
 hand-off's own extraction. The sign-off, on its own extraction, gives +19.9 ps setup
-and +10.6 ps hold in the partition and +33.6 ps and +7.4 ps at the top.
+and +10.6 ps hold in the partition and +26.5 ps and +5.0 ps at the top.
 
 Flat timing of both netlists together (``make flat-timing``, in OpenSTA) gave
-+25.6 ps setup and +7.4 ps hold over every mode and corner on the layouts of
-*release_1_5*. The worst setup path lies between registers of a partition's Forney
-terms (``u_decoder3/u_chien_forney``), and the worst hold path runs between the two
-stages of a synchronizer from the ring to the core domain (``u_ring.u_to_core``).
-The top's own paths keep +33.6 ps of setup there, and paths across the partition
-ports at least 110.5 ps of setup and 35.4 ps of hold.
++25.6 ps setup and +5.0 ps hold over every mode and corner on the layouts of
+*release_1_6*. The worst setup path lies between registers of a partition's Forney
+terms (``u_decoder0/u_chien_forney``), and the worst hold path runs at fast from the
+ring input ``ring_in_data[7]`` to the ring's first stage register
+(``u_ring.stage_data``). The top's own paths keep +26.5 ps of setup there, and paths
+across the partition ports at least 104.3 ps of setup and 24.5 ps of hold.
 
 Resets
 ------
@@ -697,7 +724,7 @@ status 1 until the next snapshot completes (Cinclodes-FEC interface, "Resets").
 
 The gate-level check released ``core_rst_n`` after exactly 32 ``core_clk`` and 5
 ``ring_clk`` edges from an unknown start, and no output was unknown in the 401 core
-and 58 ring cycles that followed (*release_1_5*).
+and 58 ring cycles that followed (*release_1_6*).
 
 Scan
 ----
@@ -722,27 +749,27 @@ and a chain of even length the same value.
      - ``core_clk``
      - 786, 786, 786, 786 in each partition
      - same, same, same, same
-     - release_1_5
+     - release_1_6
    * - ``[19:16]``, the top's core domain
      - ``core_clk``
-     - 1,714, 1,715, 1,715, 1,715
-     - same, inverted, inverted, inverted
-     - release_1_5
+     - 1,980, 1,980, 1,980, 1,980
+     - same, same, same, same
+     - release_1_6
    * - ``[20]``, the ring domain
      - ``ring_clk``
      - 195
      - inverted
-     - release_1_5
+     - release_1_6
 
-That is 19,435 flops on ``core_clk`` and 195 on ``ring_clk``, 19,630 in all. The
+That is 20,496 flops on ``core_clk`` and 195 on ``ring_clk``, 20,691 in all. The
 gate-level check shifted patterns through every chain of the final netlists with no
-mismatch and no unknown bit (*release_1_5*).
+mismatch and no unknown bit (*release_1_6*).
 
-The longest chain sets the shift time. At 100 MHz one load of 1,715 bits takes
-17.15 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
-``(N + 1) x 1,715`` shift cycles plus ``N`` capture cycles, about
-``(N + 1) x 17.1`` us. The top's four core chains are about twice as long as the
-partition chains, so shorter top chains would roughly halve this time.
+The longest chain sets the shift time. At 100 MHz one load of 1,980 bits takes
+19.80 us. Unloading a pattern overlaps loading the next, so ``N`` patterns take
+``(N + 1) x 1,980`` shift cycles plus ``N`` capture cycles, about
+``(N + 1) x 19.8`` us. The top's four core chains are about two and a half times as
+long as the partition chains, so shorter top chains would roughly halve this time.
 
 Only shifting is timed and simulated. No sign-off mode holds ``test_mode`` at 1 with
 ``scan_en`` at 0, so the capture cycle is not timed, and no test patterns or fault
@@ -777,17 +804,17 @@ clears both.
      - 1,290
      - 0.91 us
      - under 4,000 cycles
-     - release_1_5
+     - release_1_6
    * - ``fec_decoder`` alone, two macros, ``enable`` already high
      - 1,285
      - 0.91 us
      -
-     - release_1_5
+     - release_1_6
    * - ``fec_decoder`` alone, two macros, ``enable`` rising with ``mbist_en``
      - 1,286
      - 0.91 us
      -
-     - release_1_5
+     - release_1_6
 
 The cycles are counted as in the interface: the first rising edge that samples
 ``mbist_en`` high is the first, and ``mbist_done`` rises on the edge given. They
@@ -860,10 +887,17 @@ Sources of the figures
 
 A new run replaces the figures of the run that it repeats. The hand-off figures come
 from ``make handoff`` and the others from ``make signoff``, both in ``build/``. The
-hand-off views of release 1.5 were made by ``make handoff`` on commit ``752cac3``
+hand-off views of release 1.6 were made by ``make handoff`` on commit ``be3c31d``
 in the sign-off run's build folder, from the release's layouts. The hand-off wrote
-and checked 102 files (HANDOFF PASS), and its power reports come from the ``make
-power-ratios`` that it ran.
+96 files, every view except the power reports and ``timing/summary.txt``, and then
+stopped with exit status 2 in ``make power-ratios``, which could not read the
+workload's activity file (``power/workload/window.vcd``). It therefore did not check
+the views and wrote no ``MANIFEST``. The sign-off run measured the power at the same
+time in the same ``build/power/`` folder, and its ``make power-ratios`` failed as
+well, because ``power/workload.rpt`` held no section for ``cinclodes_fec``. The two
+measurements most likely failed on files that the other one was rewriting. No
+``power/summary.txt`` was written, so the power figures remain those of the release
+1.5 hand-off (``make handoff`` on commit ``752cac3``, HANDOFF PASS with 102 files).
 
 .. list-table::
    :header-rows: 1
@@ -871,7 +905,7 @@ power-ratios`` that it ran.
    * - run
      - figures
      - read from
-   * - release_1_5
+   * - release_1_6
      - drop per rail, feed points, partition connection points, port-register
        skew, the sign-off's slack, flat timing, chain lengths, reset and BIST
        checks, keep-out of the final layout
@@ -881,8 +915,10 @@ power-ratios`` that it ran.
        ``flat/summary.txt``, ``flat/MODE/CORNER/figures.txt`` and ``regions.tsv``,
        ``gate/scan_top.log``, ``gate/reset_top.log``, ``gate/bist_*.log``, the
        output of ``make check-final``
-   * - release_1_5, hand-off views
+   * - release_1_6, hand-off views
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
-       delays and the arrival at the partition clock pins, power
-     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``,
-       ``power/summary.txt`` and its copy ``handoff/power/summary.txt``
+       delays and the arrival at the partition clock pins
+     - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
+   * - release_1_5, hand-off views
+     - power
+     - ``power/summary.txt`` and its copy ``handoff/power/summary.txt``
