@@ -473,26 +473,22 @@ cycle traces in runs/dark_lane_2.rst.
        64. The drop is counted in ``ALIGN_ERRORS`` only while another buffer holds
        60 or more beats, which keeps the counts of 1.1. When the dark lane was the
        latest, the lanes left are still ahead of the read by their lead over it.
-       Every buffer now skips the rest of the cut epoch in one cycle, and the next
-       epoch starts as the abort fill ends. That takes back the beats of the cut
-       epoch that the fill does not cover, up to 26 beats at three lanes. At four
-       lanes a loss in an epoch's last group leaves a fill as long as the skipped
-       rest, so nothing is won unless no group was open. The rest of the lag is the
-       fill and the beats of the next epoch that the lanes left already hold, which
-       are read one a cycle. Without the fill, 52 of the remaining 83 returns would
-       hold, but the cut group, the flit output's notice of the loss, would then not
-       be delivered, so that change of the ports is not made. The other 31 need a
-       read faster than a beat a cycle, or more than the 68 places. The interface
-       states the exception.
-     - For the dark drop, the retire sweep with the return in line and the 1.1
-       bench's dark lane sweep (runs/dark_lane_2.rst). For the skip, the retired
-       lane sweep, 2,380 cases: 83 fail (110 on 1.2), returns 60 beats
-       ahead of the latest lane left that need 69 to 114 places, or a lane retired
-       by the mask of the epoch in which it goes dark. Dark lane sweep (7,728),
-       skew rule sweep (435) and F2 patterns unchanged. ``uncorrectable`` holds a
-       three-lane return that fails without the skip. Two failing returns run in
-       ``return_ahead``, outside the sign-off runs and listed in signoff/pending
-       (runs/dark_lane_3.rst, runs/dark_lane_4.rst).
+       Every buffer skips the rest of the cut epoch in one cycle, and the next
+       epoch starts as the abort fill ends. The rest of the lag, the fill of the
+       cut group and the beats of the next epoch that the lanes left already hold,
+       is won back by the pair read: at three and two lanes the read takes two
+       beats a cycle from each lane whenever each holds two, from a buffer whose
+       macro pair gives up to three beats in two reads (specification, "Deskew
+       buffer and read"; rows P1 to P9 below). The cut group is still delivered
+       filled and flagged.
+     - Retired lane sweep, 2,380 cases, at four and three lanes, with and without
+       valid gaps, with the 130-cycle limit checked on every full-width group after
+       the return: every case passes (83 fail on 1.5), and those groups take 119 cycles,
+       121 to 122 with gaps. ``return_ahead``, the two returns that failed
+       on 1.5, and a four-lane return 60 beats ahead after the latest lane went
+       dark at its data beat 190 in ``uncorrectable`` pass, and fail on the 1.5
+       RTL. Dark lane sweep (7,728) and skew rule sweep (435) pass
+       (runs/dark_lane_7.rst).
    * - G4
      - medium
      - With lanes 1 and 3 64 beats ahead of lanes 0 and 2 and lane 1 dark at its
@@ -630,3 +626,111 @@ top afresh.
        with the next masks keeping or retiring the lane; epoch ``n`` arrives whole.
        The dark lane and retired lane sweeps refuse a cut of the epoch before for a
        lane dark at its AM beat.
+
+Deskew pair read
+----------------
+
+The mend of G3 changes the plan's deskew buffer and read (specification, "Deskew
+buffer and read"), so the plan of the change was read like those of 1.1 and 1.2: a
+reader with no part in it had the requirements, the specification with the change,
+the interface and this table, and worked cases through them cycle by cycle with
+small models of the slots, the refill and the gearbox. Each finding was checked
+against the RTL and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - With the macro read decided from the registered slot state, a lane with a
+       backlog gives exactly one beat a cycle through its four slots at three and
+       two lanes, so the pair read wins nothing back: the plan's example stays at
+       22 to 23 beats for 200 cycles.
+     - The plan now states that a macro read is issued in the cycle of the pop
+       that frees its slots, from the read control's pop registers, as the RTL
+       does. The read gains about one beat in five cycles at three and at two
+       lanes. The path from the pop registers to the macro read pins has 84.6 ps
+       of setup slack at the slow corner (sign-off parasitics of the
+       ``04db446`` layout, whose route release 1.6 keeps). A fifth slot, the other fix, is not
+       needed.
+     - Retired lane sweep and ``return_ahead`` (runs/dark_lane_7.rst); the
+       catch-up traces there; the sign-off's timing.
+   * - P2
+     - medium
+     - A ring of 64 places fails at a lead of 64: the lane holds 68 beats, and the
+       next write lands on the rows of the oldest beat in the macros.
+     - The ring has 96 places (32 pairs of rows) and holds at most 64 beats, so a
+       write never reaches the rows of the oldest beat. The plan states it.
+     - Bench run ``skew`` at a lead of exactly 64 and the skew rule sweep (435
+       cases). The macro model returns the old word on a read and write of one
+       word, so a collision would corrupt a beat that the bench checks.
+   * - P3
+     - medium
+     - March C- writes whole words through the BIST port, so a stuck write-mask
+       bit of a deskew macro (say bit 35 of the low macro, which the third beat of
+       a row pair must not write) is not found by BIST, and scan treats the macro
+       as a black box. The fault would turn a beat's blank flag.
+     - Not mended: the mend adds no test feature, and BIST stays March C- with
+       full masks. The README lists it as an open weakness.
+     - None. The bench drives every mask pattern of the row layout in normal
+       traffic, which finds a wrong mask in the RTL but not a fault in silicon.
+   * - P4
+     - medium
+     - The interface still stated the exception of G3, the read of one beat a
+       lane and a read that never waits for the abort fill, so a bench written
+       from it would expect the overflow that the change removes.
+     - The interface's "Deskew and lost alignment" and "Latency and rate" state
+       the mended outcome and the pair read, and the start after a cut epoch no
+       earlier than the last beats of the fill.
+     - Retired case 9 of ``uncorrectable``, ``return_ahead`` and the retired lane
+       sweep.
+   * - P5
+     - medium
+     - At three and two lanes the latest lane's buffer holds 2 beats instead of 4,
+       so the lead at which an early drop of a dark lane counts one more
+       ``ALIGN_ERRORS`` moves from about 56 to about 58, and the drop can come two
+       cycles earlier. Four cases of the retired lane sweep (2196, 2209, 2223 and
+       2236) counted one more than the bench allowed.
+     - The interface states the lead at each width, and the bench's drop model
+       takes the read up to two beats closer to the writes at three and two
+       lanes. The count keeps its rule (a buffer of 60 beats or more).
+     - Retired lane sweep, the four cases among the 2,380 (runs/dark_lane_7.rst).
+   * - P6
+     - medium
+     - The Murphi pipeline model's epochs are too short to reach a pair at three
+       lanes, so the pair rule, the read's chunk count and the hold rule go
+       unchecked there.
+     - Not mended: the Murphi models are those of release 1.0 and were not run
+       for this change. The Python model has the pair read and a test of the
+       return (``test_latest_lane_back_ahead_keeps_its_lock``).
+     - Model tests (100 pass); the README lists the Murphi models as not rerun.
+   * - P7
+     - low
+     - The plan gave a gain of a third of a beat a cycle at three lanes and a
+       whole beat at two, and 100 cycles for the example, which do not agree:
+       the macros give at most three beats in two reads.
+     - The plan gives the rates that the bench measures, about one beat in five
+       cycles at either width (23 beats to 3 in about 100 cycles at three lanes,
+       17 to 3 in about 70 at two), and the lock time that bounds them.
+     - Catch-up traces (runs/dark_lane_7.rst).
+   * - P8
+     - low
+     - "A blank bit rides in the high macro beside the marker" cannot hold: a
+       second beat's marker and blank bit lie in the low macro's odd row.
+     - The plan places the flags as bits 80 and 81 of each stored beat, wherever
+       the beat lies in its rows.
+     - Bench run ``retire`` and every run with a retired lane.
+   * - P9
+     - low
+     - The clock gating section still spoke of four rank registers, and the
+       two-lane power ratio was not measured with the pair read.
+     - The section lists the pair's rank registers and their gates, and the
+       kept bits and the copy of the last beat on the slot data clock. The
+       two-lane ratio is 56.7% of full load (*release_1_6*, 57.1% in 1.5).
+     - The sign-off's power ratios.

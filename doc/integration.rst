@@ -12,9 +12,7 @@ Cinclodes-FEC specification.
 
 The figures below come from *release_1_6*, the sign-off run of release 1.6 and the
 project's checks on its layouts, and from the hand-off views made from those
-layouts. The run is recorded under that name in runs/. Neither that run nor its
-hand-off completed the power measurement, so the power figures are still those of
-*release_1_5* and name it. The figures stand in tables with the run beside them, and
+layouts. The run is recorded under that name in runs/. The figures stand in tables with the run beside them, and
 the last section lists where they are read, so that a later run can replace them.
 Every figure that involves the register-file macros rests on their typical-only
 models and is an estimate.
@@ -844,26 +842,26 @@ are estimates, because the register files have typical-only models.
      - limit
      - run
    * - full load
-     - 161.033
-     - 30.757
+     - 168.396
+     - 38.119
      - 130.276
      -
      -
-     - release_1_5
+     - release_1_6
    * - idle
-     - 6.129
-     - 5.688
+     - 6.513
+     - 6.072
      - 0.441
-     - 3.8%
+     - 3.9%
      - 15%
-     - release_1_5
+     - release_1_6
    * - two-lane
-     - 91.980
-     - 21.262
-     - 70.718
-     - 57.1%
+     - 95.401
+     - 24.710
+     - 70.691
+     - 56.7%
      - 60%
-     - release_1_5
+     - release_1_6
 
 ``power/breakdown.txt`` splits each figure by clock gate, which shows the gates that
 stay shut when idle.
@@ -888,16 +886,13 @@ Sources of the figures
 A new run replaces the figures of the run that it repeats. The hand-off figures come
 from ``make handoff`` and the others from ``make signoff``, both in ``build/``. The
 hand-off views of release 1.6 were made by ``make handoff`` on commit ``be3c31d``
-in the sign-off run's build folder, from the release's layouts. The hand-off wrote
-96 files, every view except the power reports and ``timing/summary.txt``, and then
-stopped with exit status 2 in ``make power-ratios``, which could not read the
-workload's activity file (``power/workload/window.vcd``). It therefore did not check
-the views and wrote no ``MANIFEST``. The sign-off run measured the power at the same
-time in the same ``build/power/`` folder, and its ``make power-ratios`` failed as
-well, because ``power/workload.rpt`` held no section for ``cinclodes_fec``. The two
-measurements most likely failed on files that the other one was rewriting. No
-``power/summary.txt`` was written, so the power figures remain those of the release
-1.5 hand-off (``make handoff`` on commit ``752cac3``, HANDOFF PASS with 102 files).
+in the sign-off run's build folder, from the release's layouts. A first ``make
+handoff``, started beside the sign-off's project checks, wrote every view but the
+power reports and stopped in its power measurement, which the sign-off's own power
+step was running at the same time in the same ``build/power/`` folder, and that step
+failed as well. ``make handoff`` run again alone measured the power (POWER PASS),
+kept the views already written, and wrote and checked all 102 files of the manifest
+(HANDOFF PASS). Its power reports come from the ``make power-ratios`` that it ran.
 
 .. list-table::
    :header-rows: 1
@@ -919,6 +914,6 @@ measurements most likely failed on files that the other one was rewriting. No
      - pin positions, keep-out in the abstract, slack of each level alone, insertion
        delays and the arrival at the partition clock pins
      - ``handoff/lef/cinclodes_fec.lef``, ``handoff/timing/LEVEL/*/figures.txt``
-   * - release_1_5, hand-off views
+   * - release_1_6, hand-off power
      - power
      - ``power/summary.txt`` and its copy ``handoff/power/summary.txt``

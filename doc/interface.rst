@@ -354,7 +354,8 @@ when lane 1 goes dark 13 beats into the last group of an epoch while lane 3 runs
 beats ahead, the read drops lane 1 five cycles later, when its buffer runs empty. The
 open group leaves flagged with 13 logical beats received and 55 filled, and lane 3
 keeps its lock (bench runs ``uncorrectable`` and ``dark_lane``). In either case the
-groups after the lane's return take at most 123 cycles.
+full-width groups after the lane's return take 119 cycles, and up to 122 with valid
+gaps.
 
 This includes a lane that was the latest when it went dark, is retired by the mask of
 that epoch or the next, and comes back ahead of the lanes left. Its loss leaves the
@@ -439,9 +440,9 @@ Latency and rate
 Latency is counted from the cycle in which the first beat of a group has arrived on
 every active lane to the cycle of the group's first flit. At full width it is at most
 130 cycles, valid gaps included. With every ``lane_valid`` high in every cycle it is
-exactly 119 cycles for every group at full width, whatever the skew. The groups after a
-dark lane's return take 119 to 123 cycles, and with valid gaps up to 122 in the
-bench's sweeps. At full width with every ``lane_valid`` high except on AM beats, one
+exactly 119 cycles for every group at full width, whatever the skew. In the bench's
+sweeps the groups after a dark or retired lane's return take 119 cycles, and up to
+122 with valid gaps. At full width with every ``lane_valid`` high except on AM beats, one
 group leaves every 68 cycles, a codeword interval of 17 cycles.
 
 Degrade requests

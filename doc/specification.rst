@@ -464,18 +464,23 @@ standard-cell area at 63% utilization:
    * - top die width
      - 4 x 95.5 + 3 x 10.8 channels + 2 x 8.2 margins
      - 430.7 um
-   * - south strip
-     - keep-out 8 + 30 um, plus a channel above it
-     - 46.4 um
    * - top die height
-     - 46.4 + 122.0 + margins
+     - a strip of 46.4 um (keep-out 8 + 30 um, plus a channel above it), 122.0 um
+       of partition and the margins, frozen with the RTL
      - 179.8 um
+   * - south strip
+     - 179.8 um less the partitions, a 2.2 um gap, a 4.05 um north margin and the
+       core margins
+     - 50.5 um
    * - aspect ratio
      - 430.7 / 179.8
      - 2.40:1
 
-The strip is set by the keep-out, not by area: the top's own cells (about 4,600 um2
-placed) and the eight deskew macros (1,870 um2) fill about a quarter of it.
+The outline was set by the keep-out, not by area. The pair read of the deskew
+buffers added logic to the strip, so the partitions moved 4.05 um north within the
+frozen outline, to a north margin of 4.05 um, and the strip grew from 46.4 to
+50.5 um. The top's own cells and the eight deskew macros (1,870 um2) fill about a
+third of it.
 
 RTL freeze
 ~~~~~~~~~~

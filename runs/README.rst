@@ -481,6 +481,33 @@ Runs
      - 0
      - 0
      - 5,348
+   * - release_1_6 trial (``04db446``; ECO hold margin 15 ps)
+     - ``cinclodes_fec``
+     - final, sign-off slack
+     - -6.4 (route) / +4.1 (ECO stage) / +17.3 (sign-off)
+     - 0
+     - +15.7 (flow) / +14.5 (sign-off)
+     - 96 above the adjusted capacity, all with free tracks
+     - 0
+     - 7,043
+   * - release_1_6 (``be3c31d``; one ``make signoff`` over both levels)
+     - ``fec_decoder``
+     - sign-off, project checks
+     - +19.6 (flow) / +19.9 (sign-off)
+     - 0
+     - +11.2 (flow) / +10.6 (sign-off)
+     - 0
+     - 0
+     - 6,657
+   * - release_1_6 (``be3c31d``; one ``make signoff`` over both levels)
+     - ``cinclodes_fec``
+     - sign-off, project checks
+     - -6.4 (route) / +15.5 (ECO stage) / +26.5 (sign-off)
+     - 0
+     - +5.0 (flow) / +5.0 (sign-off)
+     - 96 above the adjusted capacity, all with free tracks
+     - 0
+     - 6,955
 
 Pictures
 --------
@@ -536,3 +563,7 @@ the *release_1_4* layouts, drawn the same way from ``build/cinclodes_fec/route.d
 The picture of release 1.5, ``cinclodes_fec_1_5_route.png``, is the routed top of
 the release 1.5 layout, drawn the same way from ``build/cinclodes_fec/route.def``,
 ahead of the ECO stage, which resized one cell.
+
+The picture of release 1.6, ``cinclodes_fec_1_6_route.png``, is the routed top of
+the *release_1_6* layouts, drawn the same way from ``build/cinclodes_fec/route.def``
+and scaled to 0.2 um a pixel, ahead of the ECO stage.
