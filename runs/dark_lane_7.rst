@@ -1,5 +1,5 @@
 The deskew pair read: a retired latest lane back ahead keeps its lock
-====================================================================
+=====================================================================
 
 On the RTL of release 1.5 a lane that goes dark while it is the latest lane, is
 retired by the next masks and comes back 60 beats ahead of the lanes left overflowed
